@@ -1,0 +1,608 @@
+Mansard-AHCI plan
+=================
+
+Mansard-AHCI is a two-port SATA 3 Gb/s AHCI host controller with native
+command queuing, built in IHP SG13G2 with a 150 MHz core clock. Each port
+has its own link and transport layers. A shared command engine, PRD walker
+logic, byte realigner and 64-bit AXI4 master move commands, received FIS
+and data between the ports and memory. The block sits between the two SATA
+PHY macros to the south and the SoC interconnect to the north.
+
+We build it as one flat level, ``mansard_ahci``, of about 31,000 standard
+cells and ten SRAM macros. At this size a flat run takes minutes, and a
+hardened port would add abstracts, budgets and a second IR-drop share
+without giving anything that placement regions don't.
+
+What is seen at the pins and in the registers is in the interface
+specification. The hierarchy and the signals between units are in the
+microarchitecture note. This plan gives the sizes, clocking, floorplan and
+budgets, and derives the figures that the other two rely on.
+
+Units
+-----
+
+The per-port rows count once per port (10,700 cells each), so the total is
+31,000 cells before hold buffers.
+
+===========================================  ===========  ==================================================  =======
+unit                                         clock        job                                                 cells
+===========================================  ===========  ==================================================  =======
+``link_rx`` (per port)                       pN_rxclk     capture registers, ALIGN and CONT removal,            1,200
+                                                          primitive decode, descrambler, CRC check, dword
+                                                          assembly
+``link_ctrl`` (per port)                     phy_txclk    OOB, link state machine, HOLD, primitive and          2,000
+                                                          ALIGN insertion, CRC, scrambler, TX launch
+                                                          registers
+``rx_buffer``, ``tx_buffer`` (per port)      both sides   bank steering, Gray pointers, frame FIFO,               900
+                                                          crossing resets
+``transport`` (per port)                     core_clk     FIS parse and build, received-FIS copy                2,200
+``port_regs`` (per port)                     core_clk     AHCI port registers                                   1,500
+``tag_ctx`` (per port)                       core_clk     context load, progress write-back and its bypass        600
+``prd_walker`` (per port)                    core_clk     PRD prefetch FIFO of ``PRD_DEPTH`` entries, burst     2,300
+                                                          split
+``hba_regs``                                 core_clk     generic host control, interrupt                         500
+``cmd_engine``                               core_clk     slot scan, header and command FIS fetch, NCQ          3,500
+                                                          issue
+``axi_master``                               core_clk     channel arbitration, 4 KB split, write                2,500
+                                                          responses, owed beats of flushed bursts
+``realigner``                                core_clk     byte realignment in both directions                   2,500
+wrappers                                     all          SRAM, clock gate, clock inverter, synchronizer,         600
+                                                          reset and crossing-reset wrappers
+===========================================  ===========  ==================================================  =======
+
+``PRD_DEPTH`` moves the size most, at about 90 flops per entry and port. It
+is planned at 8 and accepted from 4 to 16, and we keep it at 8 or more,
+because at 4 with 512-byte entries the PRD lead derived under "Throughput
+and latency" falls short of the latency that the buffers tolerate. After
+the first synthesis it is set within 8 to 16 to come nearest 31,000 cells,
+since a deeper FIFO buys tolerance of memory latency. If the count at 8 is
+already above 31,000, the planned size is corrected instead.
+
+Memories
+--------
+
+==========================  ================================  ============  ============  =========================================
+instance                    macro                             A side        B side        use
+==========================  ================================  ============  ============  =========================================
+pN RX bank 0, 1             RM_IHPSG13_2P_256x32_c2_bm_bist   pN_rxclk,     core_clk,     RX buffer of 512 dwords, even dwords in
+                                                              write         read          bank 0
+pN TX bank 0, 1             RM_IHPSG13_2P_256x32_c2_bm_bist   phy_txclk,    core_clk,     TX buffer of 512 dwords
+                                                              read          write
+pN tag context              RM_IHPSG13_1P_64x64_c2_bm_bist    core_clk                    32 tags of two words
+==========================  ================================  ============  ============  =========================================
+
+The two-port macro is 702.83 x 136.97 um (96,267 um2) and the single-port
+macro 784.48 x 64.36 um (50,490 um2), so the ten macros take 871,111 um2.
+
+The kit's slow Liberty gives a clock-to-output of 5.25 to 5.5 ns on both
+macros and input hold times up to 1.03 ns. We therefore keep one rule for
+every macro:
+
+- Every SRAM output goes straight into a register at the macro's pins, and
+  every input comes from a register there.
+- The macro clock pins sit on an early branch, 0.2 to 0.4 ns ahead of their
+  domain's registers and within its 0.6 ns skew.
+- One delay cell is budgeted on each of the 560 functional SRAM inputs
+  (about 9,000 um2), because the early branch alone leaves input hold at
+  -0.3 to -0.5 ns at the slow corner.
+- The wrappers tie ``A_DLY`` and ``B_DLY`` to 1 and the BIST inputs off.
+
+With this rule the read path at the slow corner is 5.5 ns x 1.05 (OCV) plus
+0.35 ns of scan-flop setup and 0.2 ns of uncertainty, 6.33 ns in a period of
+6.666 ns. That leaves 0.34 ns before the early branch adds its 0.2 to
+0.4 ns.
+
+Clocking
+--------
+
+All four clock sources are mutually asynchronous. The spread-spectrum
+modulation on phy_txclk and on the recovered clocks is down-spread, so it
+only lengthens the period. The SDC name of each clock is its source port.
+
+================  ==========================  =============  ==========  ==================================================
+clock             source                      func period    shift       drives
+================  ==========================  =============  ==========  ==================================================
+core_clk          SoC generator, north        6.666 ns       40 ns       all core logic, B side of every buffer, tag-context
+                                                                         SRAMs
+phy_txclk         PHY TX PLL, south centre    6.666 ns       40 ns       link control and TX of both ports, A side of TX
+                                                                         buffers, TX launch registers, forwarded clocks
+pN_rxclk          each port's CDR, in its     6.664 ns       40 ns       RX capture registers, link RX, A side of RX buffers
+                  south pin group
+pN_txclk_fwd      phy_txclk inverted by one   6.666 ns       40 ns       the PHY's TX capture
+                  ``clock_inv`` per port
+================  ==========================  =============  ==========  ==================================================
+
+The rxclk period is that of 150 MHz plus 350 ppm. The modes are ``func``
+and ``shift``. In shift mode every source clock runs at 25 MHz.
+
+Each port's 21 RX capture registers hang on one short branch of its rxclk.
+Its 21 TX launch registers and its forwarded-clock inverter hang on one
+short branch of phy_txclk. Each of these branches has at most 1.0 ns of
+insertion and 150 ps of arrival spread. Every other flop and macro has at
+most 3.0 ns of insertion, and the skew within each domain is at most
+0.6 ns. The kit's fanout limit of 8 applies to clock nets too.
+
+Forwarded clock
+~~~~~~~~~~~~~~~
+
+TX data is launched on the rising phy_txclk edge. The forwarded clock rises
+on the falling phy_txclk edge, so the PHY captures half a period later. The
+PHY asks for data valid from 1.5 ns before to 1.0 ns after each rising edge
+of pN_txclk_fwd at the pins, which is an output delay of max 1.5 ns and
+min -1.0 ns against the forwarded clock. Because the launch registers and
+the inverter share one branch, the insertion cancels and only the spread
+``s`` between them remains. With ``t_cq`` the launch flop's clock-to-output
+and ``t_inv`` the inverter's delay to the rising pin edge:
+
+- setup margin = T/2 + t_inv - t_cq - 1.5 ns - s - 0.2 ns
+- hold margin = T/2 - 1.0 ns + t_cq - t_inv - s - 0.05 ns
+
+We take T/2 = 3.333 ns, s = 150 ps, and the kit's Liberty for
+sg13g2_sdfrbp_1 and sg13g2_inv_4 at a 0.15 ns input slew and a 22 fF load
+(the 20 fF pin load and about 2 fF of wire):
+
+==========  ==============  ==============  ==============  ==============
+corner      t_cq            t_inv (rise)    setup margin    hold margin
+==========  ==============  ==============  ==============  ==============
+slow        0.417-0.448 ns  0.086 ns        1.12 ns         2.46 ns
+fast        0.194-0.207 ns  0.043 ns        1.32 ns         2.28 ns
+==========  ==============  ==============  ==============  ==============
+
+Setup uses the larger clock-to-output, hold the smaller. 5% OCV on the two
+cells takes at most another 0.03 ns. The earlier estimate of 1.2 ns of
+setup margin is therefore corrected to 1.1 ns, and the hold margin is about
+2.3 ns. These figures assume that phy_txclk is high for half its period at
+the branch. Any shortening of the high phase comes off the setup margin.
+
+RX capture
+~~~~~~~~~~
+
+The PHY holds RX data valid from 1.8 ns before to 1.4 ns after each rising
+pN_rxclk edge, which is an input delay of min 1.4 ns and max
+6.664 - 1.8 = 4.864 ns against the clock at the pin. With ``I`` the
+insertion from the pN_rxclk pin to the capture registers and ``d`` the data
+delay from the pin:
+
+- setup margin = 1.8 ns + I - d - t_setup - 0.2 ns
+- hold margin = 1.4 ns - I + d - t_hold - 0.05 ns
+
+For sg13g2_sdfrbp_1 the Liberty gives a setup time of 0.35 ns (slow) and
+0.14 ns (fast), and hold times of -0.22 ns (slow) and -0.10 ns (fast).
+Insertion eats the hold side. At the full 1.0 ns of insertion and d = 0,
+the hold margin is still 0.57 ns (slow) and 0.45 ns (fast), and the setup
+margin is 2.25 ns at the slow corner. This is why the RX branch must stay
+within its 1.0 ns.
+
+Receive latency
+~~~~~~~~~~~~~~~
+
+The interface specification defines ``tag_switch_cycles`` from the core
+cycle in which a FIS becomes visible to core logic. Seen from the pins, a
+FIS is visible at most ``LINK_RX_CYCLES`` core cycles after the rising
+pN_rxclk edge that samples the second word of its EOF primitive. The path
+runs through the capture registers, primitive decode, descrambler and CRC
+check in pN_rxclk, the frame-mark write, the two-flop synchronizer with up
+to one cycle of phase, and the core-side register that presents the mark.
+
+===================  =====================================================
+figure               value
+===================  =====================================================
+``LINK_RX_CYCLES``   **not yet measured**, taken from the RTL's pipeline
+                     and filled in before the testbench uses it
+===================  =====================================================
+
+Crossings and resets
+--------------------
+
+Crossings are of four kinds:
+
+- Buffer data is qualified by Gray pointers through ``sync_2ff``. Both
+  pointers of a buffer count dword pairs (one address in both banks), so a
+  synchronized pointer moves one Gray step at a time although the core side
+  moves two dwords a cycle. Each FIS is padded to an even dword count in
+  the buffer, and its true length travels in the frame FIFO.
+- Received primitives go from pN_rxclk to phy_txclk through an eight-entry
+  flop FIFO with Gray pointers.
+- Commands between core and link (send FIS, COMRESET) use toggle
+  handshakes.
+- Levels such as PHY ready and buffer almost-full use two-flop
+  synchronizers.
+
+The data pointer and the frame mark of a FIS cross on separate
+synchronizers, so the pointer can arrive first. The core side therefore
+never takes the newest visible pair of an open FIS until a later pair or the
+frame mark is visible. Otherwise the pad dword of an odd-length FIS would be
+taken as payload.
+
+Every reset is asserted asynchronously and released through ``reset_sync``
+in its own domain. A crossing structure (buffer pointers and their
+synchronizers, primitive FIFO, toggle pairs) has a half in each domain, and
+each half is cleared asynchronously only by its own domain's reset. The
+other half is cleared synchronously by the ``crossing_reset`` handshake of
+the microarchitecture note:
+
+- The side in reset sets its request flop asynchronously.
+- The other side synchronizes the request, clears its half synchronously,
+  blocks its outputs and acknowledges.
+- Both halves restart once each side has seen the other's answer, and only
+  then does the structure report itself up.
+
+Nothing is cleared asynchronously in a domain whose reset is not asserted,
+so running logic never sees a flop change under it. The handshake needs no
+clock during the reset. If the peer clock is stopped, the side that was
+reset waits until that clock runs. A port stays unavailable (``link_ready``
+low) until every crossing structure of the port is up, and no port accepts a
+transfer while the logic behind it is in reset. The minimum reset length is
+given in the interface specification, section "Clocks and resets".
+
+Link aborts (SYNC escape, COMRESET, PxCMD.ST cleared) use a second
+handshake per port, ``flush_req`` and ``flush_ack``. It stops both sides,
+empties both buffers and frame FIFOs, and settles owed AXI beats as for a
+reset before the next FIS is taken.
+
+A reset or abort that flushes a buffer can strand an AXI burst. The AXI
+master counts the beats it owes. It completes a write burst whose source was
+flushed with WSTRB at zero, accepts and drops the read beats of a flushed
+destination, and the command is failed, so the other port never waits
+behind it.
+
+Clock gates use ``clock_gate`` around sg13g2_slgcp_1, with its test enable
+on ``scan_en``.
+
+Floorplan
+---------
+
+The SRAMs block Metal1 to Metal4. Metal5 runs east to west, so a signal
+crosses a macro only in that direction, and north-south traffic needs
+channels beside the macros. The data flow runs from the PHY at the south,
+through the buffers, to the AXI pins at the north.
+
+::
+
+   north   reg, irq          AXI (338), core_clk              resets, scan
+   +-------------+----------------------------------------+-------------+
+   | p0 TX bank1 |  realigner, AXI master                 | p1 TX bank1 |
+   |==== C2 =====|  hba_regs, cmd_engine                  |==== C2 =====|
+   | p0 TX bank0 |  PRD walkers         [tag ctx p0]      | p1 TX bank0 |
+   | p0 RX bank1 |  transports          == ctx channel == | p1 RX bank1 |
+   |==== C1 =====|                      [tag ctx p1]      |==== C1 =====|
+   | p0 RX bank0 |                                        | p1 RX bank0 |
+   |   port 0 link logic   |   phy_txclk trunk   |   port 1 link logic  |
+   +--------------------------------------------------------------------+
+   south              p0 pins      phy_txclk      p1 pins
+
+     column 703 + lane 60     middle 1,497          lane 60 + column 703
+                         core 3,023 x 968 um
+
+Outline
+~~~~~~~
+
+The utilization is cells and macros over core area, taken on the
+scan-replaced netlist at the floorplan and judged on the placed database
+before the clock tree. The tree, hold cells and repair add 15 to 20%, so the
+routed figure (about 55%) is only recorded. The die is 3:1 with a 30 um
+margin around the core.
+
+- Area at 52%: (871,111 + 650,000) / 0.52 = 2,925,214 um2 of core.
+- With the die at 3H x H and the core at (3H - 60) x (H - 60), solving
+  (3H - 60)(H - 60) = 2,925,214 gives H = 1,027.7 um.
+- Rounded to 256 rows of 3.78 um, the core is 3,023.0 x 967.7 um and the
+  die 3,083.0 x 1,027.7 um.
+
+The standard-cell area is an estimate until the first synthesis. The table
+below is recomputed from it and fixed at RTL freeze.
+
+==============================  ======================  ======================
+figure                          planned                 first synthesis
+==============================  ======================  ======================
+standard cells                  31,000                  not yet measured
+``PRD_DEPTH``                   8                       not yet measured
+standard-cell area with scan    650,000 um2             not yet measured
+macro area                      871,111 um2             871,111 um2
+core area at 52%                2,925,214 um2           not yet measured
+core                            3,023.0 x 967.7 um      not yet measured
+die                             3,083.0 x 1,027.7 um    not yet measured
+==============================  ======================  ======================
+
+Columns
+~~~~~~~
+
+Each port's four buffer macros stand in a column at its own end of the die,
+flush with the side edge, above that port's link logic. RX bank 0 (MX, pins
+up) and RX bank 1 (R0, pins down) face channel C1. TX bank 0 (MX) and TX
+bank 1 (R0) face channel C2. Each channel is about 100 um high, holds both
+domains' interface registers for its two macros and opens toward the die
+centre. A vertical lane about 60 um wide on the column's inner side carries
+link signals and link clock branches from the south band up to C1 and C2.
+
+The heights from the south are: link band 190 um, RX bank 0 137 um, C1
+100 um, RX bank 1 137 um, a 10 um gap, TX bank 0 137 um, C2 100 um and TX
+bank 1 137 um. That is 948 um of the 968 um core, which leaves 20 um at the
+north edge.
+
+Middle and south band
+~~~~~~~~~~~~~~~~~~~~~
+
+The middle is 3,023 - 2 x (703 + 60) = 1,497 um wide. The realigner and AXI
+master sit under the AXI pins, the register file by its pins, and each
+transport leans toward its port's column. The two tag-context SRAMs are
+stacked in the middle and face a shared channel with the context logic.
+Each is 784 um wide, so 356 um is left on each side for north-south
+traffic.
+
+Port 0's pins lie just inside the inner end of its column, within about
+600 um of the phy_txclk pin at the centre, and port 1's mirror them. Each
+port's link logic lies under its column. Its port registers are fenced
+within about 60 um of their pins. The phy_txclk trunk is built by hand on
+Metal5 with strong buffers, from the centre pin to a tap at each port's TX
+register cluster. We budget the insertion to the TX launch registers as
+0.6 ns of trunk and 0.3 ns of branch, because a tree grown by the tool over
+1.1 mm would come to about 1.3 ns with OCV.
+
+Pins
+~~~~
+
+North and south pins are on the vertical layers Metal2 and Metal4, four
+tracks (1.92 um) apart.
+
+==========================  =======  =======  ==============================
+group                       edge     pins     place
+==========================  =======  =======  ==============================
+port 0 RX and TX, clocks    south    44       inner end of the west column
+``phy_txclk``               south    1        centre
+port 1 RX and TX, clocks    south    44       inner end of the east column
+register port, ``irq``      north    80       west of the AXI group
+AXI4 master, ``core_clk``   north    339      centre, over the realigner
+resets                      north    4        east
+test                        north    26       east
+==========================  =======  =======  ==============================
+
+At four tracks the AXI group takes 339 x 1.92 = 651 um and each port group
+84 um, which fit over the realigner and within the port fences.
+
+Power grid
+----------
+
+The grid has Metal1 rails, horizontal Metal5 straps over everything, and
+vertical TopMetal1 straps that are the block's supply pins. The Metal5
+straps also cross the SRAMs' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!``
+pins and connect to them. TopMetal2 is left to the SoC. Signals use Metal1
+to Metal5 only.
+
+Static IR drop is at most 3% on each rail (36 mV at the nominal 1.2 V).
+This is the block's share of the chip's drop, since the SoC grid's own drop
+adds to it.
+
+Timing plan
+-----------
+
+The binding paths are, in order:
+
+- SRAM reads at the slow corner (see "Memories").
+- The AXI and register port budgets. The 3.0 ns of the AXI ports leaves
+  6.666 - 3.0 - 0.2 = 3.47 ns inside the block and the 3.5 ns of the
+  register port 2.97 ns. Every north input goes straight to a register or a
+  register's enable, and every north output comes straight from a register.
+  These budgets are taken against the mean core_clk arrival inside the
+  block.
+- The tag-switch pipeline (see "Throughput and latency").
+- The 16-bit CRC-32 and the scrambler in the link.
+
+The first placed timing must come within 5% of the period at the slow
+corner, with scan flops, clock gates, OCV and uncertainty in. Setup
+uncertainty is 200 ps and hold uncertainty 50 ps. Hold is checked at the
+slow and fast corners.
+
+Throughput and latency
+----------------------
+
+Line rate
+~~~~~~~~~
+
+The line runs at 3.0 Gb/s with 8b/10b coding, 300 MB/s. A port moves one
+16-bit word per link cycle each way, so one dword takes 13.33 ns. The
+testbench's Data FIS carry 8 KB (2,048 dwords). Each adds SOF, the FIS
+header dword, CRC and EOF, 2,052 dwords in all. The transmitter sends two
+ALIGN in every 256 dwords, so at most 254 other dwords lie between pairs
+and a frame holds at most ceil(2,052 / 254) = 9 pairs, 18 dwords.
+
+- Frame time: (2,052 + 18) x 13.33 ns = 27.60 us.
+- data_mbps: 8,192 B / 27.60 us = 296.8 MB/s.
+
+The locked goal is 290 MB/s. At 290 MB/s an 8 KB frame may last
+8,192 / 290 = 28.25 us, or 2,118 dwords, so a frame can lose 48 dwords to
+HOLD or gaps before it misses the goal. The full 0.5% down-spread of
+phy_txclk lowers the expected figure to 295.3 MB/s.
+
+AXI budget
+~~~~~~~~~~
+
+The AXI master moves 8 bytes per core cycle on each channel, 1.2 GB/s. One
+port at full rate needs 300 MB/s, a quarter of one channel. The worst case
+puts both ports in one direction on one channel:
+
+- Realigned data may add one partial beat per 16-beat burst, 65 beats for
+  64, so each port needs 300 x 65 / 64 = 305 MB/s.
+- PRD reads add 16 bytes per 512-byte entry, 9.4 MB/s per port on the read
+  channel.
+- Two ports: 2 x (305 + 9.4) = 629 MB/s, 52% of the read channel.
+
+The rest serves headers, command FIS, PRDBC writes and received-FIS copies.
+
+Memory latency and the PRD lead
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The testbench's memory answers a read after L = 2.0 us and gives a write
+response 2.0 us after the last beat. At 300 MB/s, L covers
+2.0 us x 300 MB/s = 600 bytes of link data.
+
+- After a tag switch the prefetch FIFO restarts empty, and no data write can
+  start before the first PRD read returns. The RX buffer must absorb L of
+  data below its high-water mark of 384 dwords. Less the DMA Setup FIS
+  (8 dwords padded) and one 16-beat burst of the previous tag (32 dwords),
+  344 dwords (1,376 bytes) remain, so L may reach 1,376 B / 300 MB/s =
+  4.6 us. At 2.0 us the buffer holds 150 dwords.
+- In the TX direction the link starts a frame with at least 256 dwords
+  (1 KB, 3.41 us of link time) buffered, which covers one more read latency.
+- To keep 600 bytes in flight, each port needs 600 / 128 = 4.7, so five
+  16-beat bursts outstanding per direction. Write responses don't hold
+  buffer space, because a buffer pair is freed when its W beat leaves.
+
+The walker refills half its FIFO (``PRD_DEPTH``/2 entries) in one burst of
+PRD reads, so its guaranteed lead is ``PRD_DEPTH``/2 entries. That lead must
+cover L at link rate.
+
+===========  ==========  ===========  ====================  =================
+depth        entry       lead         lead at 300 MB/s      covers L = 2.0 us
+===========  ==========  ===========  ====================  =================
+8            512 B       2,048 B      6.83 us               yes
+4            512 B       1,024 B      3.41 us               yes, up to 3.4 us
+4            1 KB        2,048 B      6.83 us               yes
+16           512 B       4,096 B      13.65 us              yes
+===========  ==========  ===========  ====================  =================
+
+At depth 8 with 512-byte entries the lead is 2 KB and covers L up to
+6.8 us, beyond the 4.6 us that the RX buffer allows. At depth 4 with
+512-byte entries the lead is 1 KB. That still covers the testbench's 2.0 us
+but not the 4.6 us that the buffers allow, so at depth 4 we require 1 KB
+entries for full rate, which restore the 2 KB lead.
+
+RX high-water mark
+~~~~~~~~~~~~~~~~~~
+
+The RX buffer holds 512 dwords, and the block sends HOLD from 384 (see the
+interface specification, section "SATA link (per port)"). The 128 dwords
+above the mark must take every dword that can arrive after the level first
+reaches it. One dword is two cycles at 150 MHz. The PHY's own latency is not
+given to us, so we allow 8 dwords each way for PHY and line.
+
+================================================================  ========
+step                                                              dwords
+================================================================  ========
+level compare and flag register in pN_rxclk (2 cycles)            1
+crossing to phy_txclk (two flops, phase, read register)           2
+wait for the current dword and an ALIGN pair already started      3
+TX pipeline to the launch registers (4 cycles)                    2
+host PHY TX, line, device PHY RX (allowance)                      8
+device's response to HOLD, at most 20 dwords in SATA              20
+device PHY TX, line, host PHY RX to the pins (allowance)          8
+RX pipeline from the pins to the buffer write (6 cycles)          3
+level kept in whole pairs, and the pad dword                      2
+total                                                             49
+================================================================  ========
+
+The crossing may take either the almost-full synchronizer or the primitive
+FIFO, and both are within four phy_txclk cycles. The margin is
+128 - 49 = 79 dwords, so the two PHY allowances together may grow from 16
+to 95 dwords before the buffer overflows. The level is computed against the
+synchronized read pointer, which lags and so only overstates the level.
+
+Tag switch
+~~~~~~~~~~
+
+The limit is 8 core cycles without contention, from the core cycle in which
+a complete DMA Setup FIS with good CRC is first visible to core logic to
+``axi_arvalid`` for that tag. With a register at every SRAM pin the sequence
+from that cycle would take nine, so the context is read early. As soon as
+the pointer of the pair holding dwords 0 and 1 is visible, the transport
+reads it without popping it. A DMA Setup FIS is seven dwords long, so
+dword 1 is never a pad and the pad rule does not delay this read.
+
+Early sequence, counted from the cycle p in which pair 0 is visible (each
+row is what a register holds at the end of the cycle):
+
+=====  ==============================================================
+cycle  step
+=====  ==============================================================
+p      RX buffer read address (early header read)
+p+1    RX macro read
+p+2    RX output register holds dwords 0 and 1, type and tag decoded
+p+3    tag registered at ``tag_ctx`` after the 1.5 mm run
+p+4    context SRAM address of word 0
+p+5    context SRAM read of word 0, address of word 1
+p+6    word 0 output register, context SRAM read of word 1
+p+7    word 1 output register, context offered to the walker (bypass
+       of a pending write-back is applied here)
+p+8    walker load
+p+9    PRD entry address (CTBA + 80h + 16 x index)
+=====  ==============================================================
+
+Dword 1 ends seven dwords (14 link cycles) before the second word of EOF.
+The two synchronizers may differ by one cycle of phase, and the frame mark
+also waits for the CRC check, which only adds to the lead. Pair 0 is
+therefore visible at least 13 core cycles before the mark, and the ten
+cycles above leave three to spare. After the mark:
+
+=====  ==============================================================
+cycle  step
+=====  ==============================================================
+0      good-CRC mark visible to core logic
+1      ``ctx_commit``
+2      walker's PRD read request
+3      AR register, ``axi_arvalid`` high
+=====  ==============================================================
+
+==========================  ===================
+figure                      value
+==========================  ===================
+planned tag switch          3 cycles
+``tag_switch_cycles``       **not yet measured**
+==========================  ===================
+
+The five spare cycles against the limit absorb an early sequence that
+finishes up to five cycles late. A tag's progress is written back when its
+Data FIS ends, and a DMA Setup for a tag whose write-back is still pending
+takes the progress from the bypass.
+
+Test
+----
+
+Full scan is inserted in 12 chains, each inside one clock domain. Their
+assignment to scan pins and domains is in the interface specification,
+section "Test mode". Shift mode holds ``scan_en`` and ``test_mode`` at 1 and
+runs every source clock at 25 MHz. With ``test_mode`` at 1, ``reset_sync``
+passes its reset pin straight through, so scan controls every flop's reset.
+No chain ends on a synchronizer's first stage. The SRAM macros are not
+covered by scan, and their BIST inputs are tied off.
+
+The link handshake and the tag-context pipeline are model-checked by
+``make model``, outside CI. The link model covers host and device link
+layers with X_RDY collision, HOLD and HOLDA, R_OK and R_ERR and SYNC escape.
+The pipeline model follows the early header read, context load, progress
+write-back and its bypass, cycle by cycle, under back-to-back DMA Setup FIS
+for one tag and for alternating tags.
+
+The self-checking testbench drives both PHY ports from a device model and
+memory from an AXI slave model with the latency given above. Its memory
+updates only with the write response. The workload run streams NCQ reads and
+writes on both ports with 512-byte PRD entries and prints ``data_mbps``,
+``host_hold_dwords`` and ``tag_switch_cycles`` as defined in the interface
+specification, section "Throughput and measured figures".
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - judged by
+   * - periods, uncertainty, port budgets, drivers and loads, IR drop 3%,
+       Metal5 top signal layer, ceiling of 62,000 planned cells
+     - locked limits, sign-off
+   * - about 31,000 cells
+     - every synthesis, reported in the README
+   * - data_mbps at least 290, host_hold_dwords 0, tag_switch_cycles at
+       most 8
+     - locked goals on the testbench figures
+   * - 150 ps spread and 1.0 ns insertion at the port registers, 3.0 ns
+       elsewhere, 0.6 ns skew per domain
+     - the project's clock check on the routed design
+   * - 52% utilization, 3:1 outline
+     - the floorplan check on the placed database before the clock tree
+   * - outline area
+     - a locked goal from RTL freeze
+
+The ceiling of 62,000 planned cells is twice the estimate, because synthesis
+settings alone can move the count by half. It stops a runaway synthesis and
+does not relax the 31,000-cell estimate.
