@@ -1,0 +1,500 @@
+// Prefetches the PRD entries of the loaded tag and cuts them into AXI data bursts.
+module prd_walker #(
+  parameter int PRD_DEPTH = 8
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        port_abort,
+
+  // CONTEXT
+  input  logic        ctx_valid,
+  output logic        ctx_ready,
+  input  logic [63:0] ctx_ctba,
+  input  logic [15:0] ctx_prdtl,
+  input  logic [15:0] ctx_index,
+  input  logic [21:0] ctx_offset,
+  input  logic        ctx_dir,
+  input  logic        ctx_commit,
+  input  logic        ctx_cancel,
+  output logic [15:0] pos_index,
+  output logic [21:0] pos_offset,
+  output logic        pos_idle,
+  output logic        dps_event,
+  output logic        prd_overflow,
+
+  // PAYLOAD LEVELS AND STREAM TAPS
+  input  logic [11:0] rxd_avail,
+  input  logic        rxd_valid,
+  input  logic        rxd_ready,
+  input  logic [1:0]  rxd_count,
+  input  logic [11:0] txd_space,
+  input  logic [11:0] txd_need,
+  input  logic        txd_valid,
+  input  logic [1:0]  txd_count,
+
+  // PRD READS
+  output logic        prd_req_valid,
+  input  logic        prd_req_ready,
+  output logic [63:0] prd_req_addr,
+  output logic [7:0]  prd_req_len,
+  input  logic        prd_rd_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // DBA bits 1:0 are reserved because data buffers are dword aligned.
+  input  logic [63:0] prd_rd_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        prd_rd_last,
+  input  logic        prd_rd_err,
+
+  // DATA BURSTS
+  output logic        burst_valid,
+  input  logic        burst_ready,
+  output logic        burst_write,
+  output logic [63:0] burst_addr,
+  output logic [7:0]  burst_len,
+  output logic [5:0]  burst_dwords,
+  output logic        burst_dps,
+  input  logic        burst_done,
+  input  logic        burst_done_dps
+);
+
+  localparam int HALF = PRD_DEPTH / 2;
+  localparam int PTR_W = $clog2(PRD_DEPTH);
+  localparam int COUNT_W = $clog2(PRD_DEPTH + 1);
+
+  // Cycles without new payload after which a short D2H burst is sent anyway.
+  localparam int QUIET_CYCLES = 12;
+
+  typedef enum logic [2:0] {
+    E_LOAD,
+    E_ADJUST,
+    E_SIZE,
+    E_DECIDE,
+    E_ISSUE
+  } engine_t;
+
+  // CONTEXT STATE
+  logic        accept;
+  logic        commit_go;
+  logic        loaded_q;        // accepted, waiting for commit or cancel
+  logic        commit_early_q;  // commit came with the accept
+  logic        active_q;
+  logic        failed_q;        // PRD overflow or AXI error, wait for abort
+  logic        dir_q;
+  logic [21:0] offset_q;
+  logic        first_q;         // next entry loaded is the context's first
+  logic        quiet;
+  logic        idle_now;
+
+  assign accept = ctx_valid && ctx_ready && !port_abort;
+  assign commit_go = loaded_q && (ctx_commit || commit_early_q) && !port_abort;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      loaded_q <= 1'b0;
+      commit_early_q <= 1'b0;
+      active_q <= 1'b0;
+      dir_q <= 1'b0;
+      offset_q <= '0;
+    end else if (port_abort) begin
+      loaded_q <= 1'b0;
+      commit_early_q <= 1'b0;
+      active_q <= 1'b0;
+    end else if (accept) begin
+      loaded_q <= 1'b1;
+      commit_early_q <= ctx_commit;
+      active_q <= 1'b0;
+      dir_q <= ctx_dir;
+      offset_q <= ctx_offset;
+    end else if (commit_go) begin
+      loaded_q <= 1'b0;
+      commit_early_q <= 1'b0;
+      active_q <= 1'b1;
+    end else if (loaded_q && ctx_cancel) begin
+      loaded_q <= 1'b0;
+      commit_early_q <= 1'b0;
+    end
+  end
+
+  // PRD FETCH
+  // The first entry address is formed when the context is accepted, so the
+  // read can leave in the cycle after the commit. A read asks for half the
+  // FIFO, and a second one may follow before the first returns.
+  logic [59:0]        fetch_entry_q;   // entry address in 16-byte units
+  logic [16:0]        fetch_left_q;    // entries not yet requested
+  logic [8:0]         fetch_to4k_q;    // entries before the next 4 KB boundary
+  logic [COUNT_W-1:0] pending_q;       // entries requested, not yet arrived
+  logic               fifo_push;
+  logic               fifo_pop;
+  logic               prd_busy;
+  logic               prd_beat_q;      // 1: dwords 2 and 3 of an entry come next
+  logic               fetch_now;
+  logic [8:0]         fetch_entries;
+  logic [8:0]         request_entries_q;
+  logic [COUNT_W-1:0] count_q;
+  logic [7:0]         first_low;
+
+  assign first_low = ctx_ctba[11:4] + ctx_index[7:0] + 8'd8;
+
+  always_comb begin
+    fetch_entries = 9'(HALF);
+    if (fetch_left_q < 17'(HALF)) begin
+      fetch_entries = fetch_left_q[8:0];
+    end
+    if (fetch_to4k_q < fetch_entries) begin
+      fetch_entries = fetch_to4k_q;
+    end
+  end
+
+  // The fetch pointer moves on when the read is taken, so it is the address.
+  assign prd_req_addr = {fetch_entry_q, 4'd0};
+  assign prd_busy = pending_q != '0;
+  assign fetch_now = (active_q || commit_go) && !failed_q && !prd_req_valid && fetch_left_q != '0
+                     && (COUNT_W + 1)'(count_q) + (COUNT_W + 1)'(pending_q) <= (COUNT_W + 1)'(PRD_DEPTH - HALF)
+                     && !port_abort && !accept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_entry_q <= '0;
+      fetch_left_q <= '0;
+      fetch_to4k_q <= '0;
+      pending_q <= '0;
+      prd_beat_q <= 1'b0;
+      prd_req_valid <= 1'b0;
+      prd_req_len <= '0;
+      request_entries_q <= '0;
+    end else if (port_abort) begin
+      fetch_left_q <= '0;
+      pending_q <= '0;
+      prd_beat_q <= 1'b0;
+      prd_req_valid <= 1'b0;
+    end else if (accept) begin
+      fetch_entry_q <= ctx_ctba[63:4] + {44'd0, ctx_index} + 60'd8;
+      fetch_left_q <= (ctx_prdtl > ctx_index) ? {1'b0, ctx_prdtl} - {1'b0, ctx_index} : '0;
+      fetch_to4k_q <= 9'd256 - {1'b0, first_low};
+      pending_q <= '0;
+      prd_beat_q <= 1'b0;
+    end else begin
+      if (fetch_now) begin
+        prd_req_valid <= 1'b1;
+        prd_req_len <= {fetch_entries[6:0], 1'b0} - 8'd1;
+        request_entries_q <= fetch_entries;
+      end else if (prd_req_valid && prd_req_ready) begin
+        prd_req_valid <= 1'b0;
+        fetch_entry_q <= fetch_entry_q + {51'd0, request_entries_q};
+        fetch_left_q <= fetch_left_q - {8'd0, request_entries_q};
+        fetch_to4k_q <= (fetch_to4k_q == request_entries_q) ? 9'd256 : fetch_to4k_q - request_entries_q;
+      end
+      pending_q <= pending_q + (fetch_now ? COUNT_W'(fetch_entries) : '0) - COUNT_W'(fifo_push);
+      if (prd_rd_valid && prd_busy) begin
+        prd_beat_q <= !prd_beat_q;
+      end
+    end
+  end
+
+  // PRD FIFO
+  logic [61:0]      fifo_dba_q [PRD_DEPTH];     // byte address bits 63:2
+  logic [20:0]      fifo_dwords_q [PRD_DEPTH];
+  logic             fifo_irq_q [PRD_DEPTH];
+  logic [PTR_W-1:0] wr_ptr_q;
+  logic [PTR_W-1:0] rd_ptr_q;
+
+  assign fifo_push = prd_rd_valid && prd_busy && prd_beat_q && !port_abort && !accept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_ptr_q <= '0;
+      rd_ptr_q <= '0;
+      count_q <= '0;
+    end else if (port_abort || accept) begin
+      wr_ptr_q <= '0;
+      rd_ptr_q <= '0;
+      count_q <= '0;
+    end else begin
+      if (fifo_push) begin
+        wr_ptr_q <= (wr_ptr_q == PTR_W'(PRD_DEPTH - 1)) ? '0 : wr_ptr_q + 1'b1;
+      end
+      if (fifo_pop) begin
+        rd_ptr_q <= (rd_ptr_q == PTR_W'(PRD_DEPTH - 1)) ? '0 : rd_ptr_q + 1'b1;
+      end
+      count_q <= count_q + COUNT_W'(fifo_push) - COUNT_W'(fifo_pop);
+    end
+  end
+
+  // Dword 3 holds the I bit and the byte count minus one, whose two low bits
+  // are ignored because the count is a multiple of four.
+  always_ff @(posedge clk) begin
+    if (prd_rd_valid && prd_busy && !prd_beat_q) begin
+      fifo_dba_q[wr_ptr_q] <= prd_rd_data[63:2];
+    end
+    if (fifo_push) begin
+      fifo_dwords_q[wr_ptr_q] <= {1'b0, prd_rd_data[53:34]} + 21'd1;
+      fifo_irq_q[wr_ptr_q] <= prd_rd_data[63];
+    end
+  end
+
+  // DEMAND
+  // Payload already promised to bursts is subtracted from the transport's
+  // levels. The taps are counted one cycle late, which can only understate
+  // the demand.
+  logic signed [13:0] outstanding_q;
+  logic [1:0]         tap_q;
+  logic signed [13:0] demand_q;
+  logic signed [13:0] space_q;
+  logic [11:0]        avail_last_q;
+  logic [3:0]         quiet_q;
+  logic [5:0]         issue_dwords_q;
+  logic               issue;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tap_q <= '0;
+      outstanding_q <= '0;
+      demand_q <= '0;
+      space_q <= '0;
+      avail_last_q <= '0;
+      quiet_q <= '0;
+    end else begin
+      if (dir_q) begin
+        tap_q <= (rxd_valid && rxd_ready) ? rxd_count : 2'd0;
+      end else begin
+        tap_q <= txd_valid ? txd_count : 2'd0;
+      end
+      if (port_abort || accept) begin
+        outstanding_q <= '0;
+      end else begin
+        outstanding_q <= outstanding_q + (issue ? 14'(issue_dwords_q) : 14'sd0) - 14'(tap_q);
+      end
+      demand_q <= (dir_q ? 14'(rxd_avail) : 14'(txd_need)) - outstanding_q;
+      space_q <= 14'(txd_space) - outstanding_q;
+      avail_last_q <= rxd_avail;
+      if (rxd_avail != avail_last_q) begin
+        quiet_q <= '0;
+      end else if (quiet_q != 4'(QUIET_CYCLES)) begin
+        quiet_q <= quiet_q + 4'd1;
+      end
+    end
+  end
+
+  // BURST ENGINE
+  // One burst takes three cycles: size it, check the demand, then issue.
+  engine_t     state_q;
+  logic        head_valid_q;
+  logic [63:0] entry_addr_q;
+  logic [20:0] entry_left_q;
+  logic        entry_irq_q;
+  logic [5:0]  natural_q;
+  logic        issue_end_q;     // the burst finishes the entry
+  logic [5:0]  max_dwords;
+  logic [5:0]  decide_dwords;
+  logic signed [13:0] natural_wide;
+  logic signed [13:0] decide_wide;
+  logic        decide_ok;
+  logic        load_wait_q;
+  logic        entries_gone;
+  logic signed [21:0] adjusted_left;
+
+  assign fifo_pop = state_q == E_LOAD && !head_valid_q && count_q != '0 && active_q && !failed_q
+                    && !port_abort && !accept;
+  assign issue = state_q == E_ISSUE && !port_abort && !accept;
+  assign entries_gone = count_q == '0 && !prd_busy && !prd_req_valid && fetch_left_q == '0;
+  assign adjusted_left = 22'(entry_left_q) - 22'(offset_q[21:2]);
+
+  // Sixteen beats at most, and never across 4 KB.
+  always_comb begin
+    if (entry_addr_q[11:7] == 5'h1F) begin
+      max_dwords = 6'd32 - {1'b0, entry_addr_q[6:2]};
+    end else begin
+      max_dwords = 6'd32 - {5'd0, entry_addr_q[2]};
+    end
+  end
+
+  // A D2H burst waits until the payload covers it, unless the stream has
+  // stopped. An H2D burst is cut to what the FIS still needs.
+  assign natural_wide = 14'(natural_q);
+  assign decide_wide = 14'(decide_dwords);
+
+  always_comb begin
+    decide_dwords = natural_q;
+    decide_ok = 1'b0;
+    if (dir_q) begin
+      if (demand_q >= natural_wide) begin
+        decide_ok = 1'b1;
+      end else if (demand_q > 14'sd0 && quiet_q == 4'(QUIET_CYCLES)) begin
+        decide_ok = 1'b1;
+        decide_dwords = demand_q[5:0];
+      end
+    end else begin
+      if (demand_q < natural_wide) begin
+        decide_dwords = demand_q[5:0];
+      end
+      decide_ok = demand_q > 14'sd0 && space_q >= decide_wide;
+    end
+    if (burst_valid && !burst_ready) begin
+      decide_ok = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_q <= E_LOAD;
+      head_valid_q <= 1'b0;
+      first_q <= 1'b0;
+      load_wait_q <= 1'b0;
+      entry_addr_q <= '0;
+      entry_left_q <= '0;
+      entry_irq_q <= 1'b0;
+      natural_q <= '0;
+      issue_dwords_q <= '0;
+      issue_end_q <= 1'b0;
+      pos_index <= '0;
+      pos_offset <= '0;
+      failed_q <= 1'b0;
+      prd_overflow <= 1'b0;
+    end else begin
+      prd_overflow <= 1'b0;
+      if (port_abort) begin
+        state_q <= E_LOAD;
+        head_valid_q <= 1'b0;
+        failed_q <= 1'b0;
+        load_wait_q <= 1'b0;
+      end else if (accept) begin
+        state_q <= E_LOAD;
+        head_valid_q <= 1'b0;
+        first_q <= 1'b1;
+        failed_q <= 1'b0;
+        load_wait_q <= 1'b0;
+        pos_index <= ctx_index;
+        pos_offset <= ctx_offset;
+      end else begin
+        if (prd_rd_valid && prd_busy && prd_rd_err) begin
+          failed_q <= 1'b1;
+        end
+        case (state_q)
+          E_LOAD: begin
+            load_wait_q <= active_q && !head_valid_q && !fifo_pop;
+            if (fifo_pop) begin
+              head_valid_q <= 1'b1;
+              entry_addr_q <= {fifo_dba_q[rd_ptr_q], 2'b00};
+              entry_left_q <= fifo_dwords_q[rd_ptr_q];
+              entry_irq_q <= fifo_irq_q[rd_ptr_q];
+              first_q <= 1'b0;
+              state_q <= (first_q && offset_q != '0) ? E_ADJUST : E_SIZE;
+            end else if (head_valid_q) begin
+              state_q <= E_SIZE;
+            end else if (load_wait_q && entries_gone && !failed_q && demand_q > 14'sd0) begin
+              prd_overflow <= 1'b1;
+              failed_q <= 1'b1;
+            end
+          end
+          E_ADJUST: begin
+            if (adjusted_left > 22'sd0) begin
+              entry_addr_q <= entry_addr_q + {42'd0, offset_q[21:2], 2'b00};
+              entry_left_q <= adjusted_left[20:0];
+              state_q <= E_SIZE;
+            end else begin
+              head_valid_q <= 1'b0;
+              pos_index <= pos_index + 16'd1;
+              pos_offset <= '0;
+              state_q <= E_LOAD;
+            end
+          end
+          E_SIZE: begin
+            natural_q <= (entry_left_q < 21'(max_dwords)) ? entry_left_q[5:0] : max_dwords;
+            state_q <= E_DECIDE;
+          end
+          E_DECIDE: begin
+            if (decide_ok && active_q && !failed_q) begin
+              issue_dwords_q <= decide_dwords;
+              issue_end_q <= entry_left_q == 21'(decide_dwords);
+              state_q <= E_ISSUE;
+            end else begin
+              state_q <= E_SIZE;
+            end
+          end
+          E_ISSUE: begin
+            entry_addr_q <= entry_addr_q + {56'd0, issue_dwords_q, 2'b00};
+            entry_left_q <= entry_left_q - 21'(issue_dwords_q);
+            if (issue_end_q) begin
+              head_valid_q <= 1'b0;
+              pos_index <= pos_index + 16'd1;
+              pos_offset <= '0;
+              state_q <= E_LOAD;
+            end else begin
+              pos_offset <= pos_offset + {14'd0, issue_dwords_q, 2'b00};
+              state_q <= E_SIZE;
+            end
+          end
+          default: begin
+            state_q <= E_LOAD;
+          end
+        endcase
+      end
+    end
+  end
+
+  // BURST OUTPUT
+  logic [5:0] inflight_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_valid <= 1'b0;
+      burst_write <= 1'b0;
+      burst_dps <= 1'b0;
+      burst_len <= '0;
+      burst_dwords <= '0;
+      inflight_q <= '0;
+      dps_event <= 1'b0;
+    end else begin
+      dps_event <= burst_done && burst_done_dps && !port_abort;
+      if (port_abort) begin
+        burst_valid <= 1'b0;
+        inflight_q <= '0;
+      end else begin
+        if (issue) begin
+          burst_valid <= 1'b1;
+          burst_write <= dir_q;
+          burst_len <= 8'((7'(issue_dwords_q) + 7'(entry_addr_q[2]) - 7'd1) >> 1);
+          burst_dwords <= issue_dwords_q;
+          burst_dps <= entry_irq_q && issue_end_q;
+        end else if (burst_ready) begin
+          burst_valid <= 1'b0;
+        end
+        inflight_q <= inflight_q + 6'(issue) - 6'(burst_done);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      burst_addr <= entry_addr_q;
+    end
+  end
+
+  // IDLE AND READY
+  // The walker is idle when nothing is owed or in flight and the current
+  // FIS has no payload left for it.
+  assign quiet = !burst_valid && !prd_req_valid && !prd_busy && inflight_q == '0
+                 && state_q != E_ISSUE && !fetch_now && !(state_q == E_DECIDE && decide_ok);
+  assign idle_now = quiet && (!active_q || failed_q || port_abort || demand_q == '0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctx_ready <= 1'b0;
+      pos_idle <= 1'b0;
+    end else begin
+      ctx_ready <= idle_now && !port_abort && !accept && !loaded_q;
+      pos_idle <= idle_now;
+    end
+  end
+
+  // CHECKS
+  done_expected: assert property (@(posedge clk) disable iff (port_abort)
+    !burst_done || (inflight_q != '0));
+  burst_not_empty: assert property (@(posedge clk) disable iff (port_abort)
+    !issue || (issue_dwords_q != '0));
+  entry_ends_burst: assert property (@(posedge clk) disable iff (port_abort)
+    !(prd_rd_valid && prd_busy && prd_rd_last) || prd_beat_q);
+  table_aligned: assert property (@(posedge clk) disable iff (port_abort)
+    !accept || (ctx_ctba[6:0] == 7'd0 && ctx_offset[1:0] == 2'd0));
+
+endmodule
