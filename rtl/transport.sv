@@ -1,0 +1,1247 @@
+// Transport layer of one port: FIS parse and build, received-FIS copies and tag context.
+module transport (
+  input  logic          core_clk,
+  input  logic          core_rst_sync_n,
+
+  // PORT LINK, RECEIVE
+  input  logic          rx_pair_valid,
+  output logic          rx_pair_ready,
+  input  logic [63:0]   rx_pair_data,
+  input  logic          rx_pair_sof,
+  input  logic          rx_pair_eof,
+  input  logic [11:0]   rx_pair_dwords,
+  input  logic          rx_pair_good,
+  input  logic [8:0]    rx_pairs_visible,
+
+  // PORT LINK, TRANSMIT
+  output logic          tx_pair_valid,
+  input  logic          tx_pair_ready,
+  output logic [63:0]   tx_pair_data,
+  output logic          tx_pair_eof,
+  output logic [11:0]   tx_pair_dwords,
+  input  logic [8:0]    tx_free_pairs,
+  input  logic          tx_done,
+  input  logic [1:0]    tx_done_status,
+
+  // COMMAND ENGINE
+  input  logic          cfis_valid,
+  output logic          cfis_ready,
+  input  logic [159:0]  cfis_data,
+  input  logic [4:0]    cfis_slot,
+  input  logic          cfis_ncq,
+  input  logic          cfis_write,
+  input  logic [15:0]   cfis_prdtl,
+  input  logic [63:0]   cfis_ctba,
+  output logic          cfis_sent,
+  output logic          cfis_sent_ok,
+
+  // PORT REGISTERS
+  input  logic [63:0]   fb,
+  input  logic          fre,
+  input  logic          port_abort,
+  output logic          transport_idle,
+  output logic [31:0]   prdbc,
+  output logic          ev_d2h,
+  output logic [7:0]    ev_d2h_status,
+  output logic [7:0]    ev_d2h_error,
+  output logic          ev_d2h_irq,
+  output logic [7:0]    ev_d2h_device,
+  output logic [31:0]   ev_d2h_sig,
+  output logic          ev_sdb,
+  output logic [7:0]    ev_sdb_status,
+  output logic [7:0]    ev_sdb_error,
+  output logic          ev_sdb_irq,
+  output logic [31:0]   ev_sdb_sactive,
+  output logic          ev_pio,
+  output logic [7:0]    ev_pio_status,
+  output logic [7:0]    ev_pio_error,
+  output logic [7:0]    ev_pio_e_status,
+  output logic          ev_pio_irq,
+  output logic [15:0]   ev_pio_count,
+  output logic          ev_pio_dir,
+  output logic          ev_dma,
+  output logic          ev_dma_irq,
+  output logic          ev_unknown,
+  output logic [2:0]    ev_error,
+
+  // AXI REQUESTER, FIS COPIES
+  output logic          fis_req_valid,
+  input  logic          fis_req_ready,
+  output logic          fis_req_write,
+  output logic [63:0]   fis_req_addr,
+  output logic [7:0]    fis_req_len,
+  output logic          fis_wd_valid,
+  input  logic          fis_wd_ready,
+  output logic [63:0]   fis_wd_data,
+  output logic [7:0]    fis_wd_strb,
+  output logic          fis_wd_last,
+  input  logic          fis_rd_valid,
+  input  logic [63:0]   fis_rd_data,
+  input  logic          fis_rd_last,
+  input  logic          fis_rd_err,
+  input  logic          fis_b_valid,
+  input  logic          fis_b_err,
+  input  logic          wr_pending,
+
+  // PRD WALKER
+  output logic          ctx_valid,
+  input  logic          ctx_ready,
+  output logic [63:0]   ctx_ctba,
+  output logic [15:0]   ctx_prdtl,
+  output logic [15:0]   ctx_index,
+  output logic [21:0]   ctx_offset,
+  output logic          ctx_dir,
+  output logic          ctx_commit,
+  output logic          ctx_cancel,
+  input  logic [15:0]   pos_index,
+  input  logic [21:0]   pos_offset,
+  input  logic          pos_idle,
+
+  // REALIGNER
+  output logic          rxd_valid,
+  input  logic          rxd_ready,
+  output logic [63:0]   rxd_data,
+  output logic [1:0]    rxd_count,
+  output logic [11:0]   rxd_avail,
+  input  logic          txd_valid,
+  input  logic [63:0]   txd_data,
+  input  logic [1:0]    txd_count,
+  output logic [11:0]   txd_space,
+  output logic [11:0]   txd_need,
+
+  // TAG CONTEXT MEMORY
+  output logic          context_read_valid,
+  input  logic          context_read_ready,
+  output logic [4:0]    context_read_tag,
+  input  logic          context_read_done,
+  input  logic [63:0]   context_read_word0,
+  input  logic [63:0]   context_read_word1,
+  output logic          context_write_valid,
+  input  logic          context_write_ready,
+  output logic [4:0]    context_write_tag,
+  output logic          context_write_both,
+  output logic [63:0]   context_write_word0,
+  output logic [63:0]   context_write_word1,
+  input  logic          context_idle
+);
+
+  // FIS TYPES
+  localparam logic [7:0] TYPE_REGISTER_H2D = 8'h27;
+  localparam logic [7:0] TYPE_REGISTER_D2H = 8'h34;
+  localparam logic [7:0] TYPE_DMA_ACTIVATE = 8'h39;
+  localparam logic [7:0] TYPE_DMA_SETUP = 8'h41;
+  localparam logic [7:0] TYPE_DATA = 8'h46;
+  localparam logic [7:0] TYPE_PIO_SETUP = 8'h5F;
+  localparam logic [7:0] TYPE_SET_DEVICE_BITS = 8'hA1;
+
+  localparam logic [11:0] DATA_FIS_MAX_DWORDS = 12'd2049;
+  localparam logic [31:0] DATA_FIS_MAX_BYTES = 32'd8192;
+  localparam logic [4:0] SETTLE_CYCLES = 5'd31;
+  localparam logic [3:0] COPIES_MAX = 4'd15;
+
+  typedef enum logic [2:0] {
+    KIND_D2H,
+    KIND_SDB,
+    KIND_PIO,
+    KIND_DMA_SETUP,
+    KIND_ACTIVATE,
+    KIND_UNKNOWN,
+    KIND_DATA,
+    KIND_BAD
+  } kind_t;
+
+  typedef enum logic [2:0] {
+    RX_IDLE,
+    RX_REQUEST,
+    RX_FIS,
+    RX_PAD,
+    RX_FINISH,
+    RX_DATA,
+    RX_DROP
+  } rx_state_t;
+
+  typedef enum logic [2:0] {
+    TX_IDLE,
+    TX_COMMAND,
+    TX_ACCEPT,
+    TX_COMMAND_WAIT,
+    TX_DATA,
+    TX_DATA_WAIT
+  } tx_state_t;
+
+  typedef enum logic [2:0] {
+    CTX_IDLE,
+    CTX_READ,
+    CTX_HOLD,
+    CTX_OFFER,
+    CTX_TAKEN
+  } ctx_state_t;
+
+  // Copies never read through the requester bundle, the FIS area is 256-byte
+  // aligned, a command table 128-byte aligned, and the context words have
+  // reserved low bits.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic unused_inputs;
+  assign unused_inputs = ^{fis_rd_valid, fis_rd_data, fis_rd_last, fis_rd_err, fb[7:0], cfis_ctba[6:0],
+                           context_read_word0[4:0], context_read_word1[9:0]};
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // KIND TABLES
+  function automatic logic [3:0] kind_beats(input kind_t kind);
+    case (kind)
+      KIND_D2H: kind_beats = 4'd3;
+      KIND_SDB: kind_beats = 4'd1;
+      KIND_PIO: kind_beats = 4'd3;
+      KIND_DMA_SETUP: kind_beats = 4'd4;
+      KIND_UNKNOWN: kind_beats = 4'd8;
+      default: kind_beats = 4'd0;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] kind_offset(input kind_t kind);
+    case (kind)
+      KIND_DMA_SETUP: kind_offset = 8'h00;
+      KIND_PIO: kind_offset = 8'h20;
+      KIND_D2H: kind_offset = 8'h40;
+      KIND_SDB: kind_offset = 8'h58;
+      default: kind_offset = 8'h60;
+    endcase
+  endfunction
+
+  function automatic logic kind_length_ok(input kind_t kind, input logic [11:0] dwords);
+    case (kind)
+      KIND_D2H: kind_length_ok = (dwords == 12'd5);
+      KIND_SDB: kind_length_ok = (dwords == 12'd2);
+      KIND_PIO: kind_length_ok = (dwords == 12'd5);
+      KIND_DMA_SETUP: kind_length_ok = (dwords == 12'd7);
+      KIND_ACTIVATE: kind_length_ok = (dwords == 12'd1);
+      KIND_UNKNOWN: kind_length_ok = (dwords <= 12'd16);
+      default: kind_length_ok = 1'b0;
+    endcase
+  endfunction
+
+  kind_t offered_kind;
+
+  always_comb begin
+    case (rx_pair_data[7:0])
+      TYPE_REGISTER_D2H: offered_kind = KIND_D2H;
+      TYPE_SET_DEVICE_BITS: offered_kind = KIND_SDB;
+      TYPE_PIO_SETUP: offered_kind = KIND_PIO;
+      TYPE_DMA_SETUP: offered_kind = KIND_DMA_SETUP;
+      TYPE_DMA_ACTIVATE: offered_kind = KIND_ACTIVATE;
+      TYPE_DATA: offered_kind = KIND_DATA;
+      TYPE_REGISTER_H2D: offered_kind = KIND_BAD;
+      default: offered_kind = KIND_UNKNOWN;
+    endcase
+  end
+
+  // STATE
+  rx_state_t   rx_state;
+  tx_state_t   tx_state;
+  ctx_state_t  ctx_state;
+
+  kind_t       fis_kind;
+  logic        fis_copy;
+  logic [3:0]  copy_beats;
+  logic [3:0]  beats_loaded;
+  logic [3:0]  pair_index;
+  logic        fis_crc_bad;
+  logic        fis_length_bad;
+  logic [4:0]  settle_count;
+  logic [8:0]  visible_seen;
+  logic [3:0]  copies_open;      // copy requests without a write response
+  logic [7:0]  copy_offset;
+
+  logic        slot_pending;     // D2H, SDB, PIO or unknown event held
+  kind_t       slot_kind;
+  logic [7:0]  slot_status;
+  logic [7:0]  slot_error;
+  logic        slot_irq;
+  logic        slot_dir;
+  logic [31:0] slot_dword1;
+  logic [15:0] slot_dword3;      // bits 31:24 and 7:0 of dword 3
+  logic [15:0] slot_dword4;
+
+  logic        dma_event_pending;
+  logic        dma_event_irq;
+  logic [2:0]  dma_flags;        // A, I, D
+  logic [63:0] dma_pair [4];     // whole DMA Setup FIS for its copy
+  logic        dma_copy_pending;
+  logic        dma_copy_requested;
+  logic [1:0]  dma_copy_beat;
+  logic        request_is_dma;
+  logic        fis_fre;
+  logic        verdict_good;
+  logic        verdict_bad;
+
+  logic [4:0]  ctx_tag;
+  logic        context_current;  // committed context that data FIS may use
+  logic [4:0]  current_tag;
+  logic [15:0] current_prdtl;
+
+  logic        writeback_owed;   // a data FIS ended, progress not yet taken
+
+  logic        data_request;
+  logic [31:0] bytes_left;
+  logic        prdbc_enable;
+  logic [2:0]  prdbc_step;       // payload dwords moved in the last cycle
+
+  logic [1:0]  fifo_entries;
+  logic [2:0]  fifo_dwords;
+  logic [63:0] head_data;
+  logic [1:0]  head_count;
+  logic        head_last;
+  logic [63:0] spare_data;
+  logic [1:0]  spare_count;
+  logic        spare_last;
+
+  logic [1:0]  command_pair;
+  logic        carry_valid;
+  logic [31:0] carry_dword;
+  logic [11:0] tx_left;          // FIS dwords not yet in the pair register
+  logic [11:0] tx_fis_dwords;
+
+  // RECEIVE CONTROL
+  logic        rx_pop;
+  logic        fis_start;
+  logic        dma_start;
+  logic        command_start;
+  logic        fis_eof_pop;
+  logic        wd_load;
+  logic [63:0] wd_load_data;
+  logic [7:0]  wd_load_strb;
+  logic        fifo_push;
+  logic [63:0] push_data;
+  logic [1:0]  push_count;
+  logic        drop_error;
+  logic        data_end_error_crc;
+  logic        data_end_error_length;
+  logic        slot_free_kind;
+  logic        copy_issue;
+  logic        fifo_room;
+  logic [3:0]  beats_after;
+  logic        stream_copy;
+  logic        stream_busy;
+  logic        finish_ok;
+
+  assign fifo_room = (fifo_entries != 2'd2);
+  assign slot_free_kind = (offered_kind == KIND_D2H) || (offered_kind == KIND_SDB) ||
+                          (offered_kind == KIND_PIO) || (offered_kind == KIND_UNKNOWN);
+  // The DMA Setup is popped at link pace into its own registers and copied
+  // from there, so that its eof mark, and with it ctx_commit, is never held
+  // back behind write data.
+  assign stream_copy = fre && (kind_beats(offered_kind) != 4'd0) && (offered_kind != KIND_DMA_SETUP);
+  assign stream_busy = fis_copy && (((rx_state == RX_REQUEST) && fis_req_valid) || (rx_state == RX_FIS) ||
+                                    (rx_state == RX_PAD));
+  assign copy_issue = !fis_req_valid && (copies_open != COPIES_MAX) && !dma_copy_pending &&
+                      (({5'd0, copy_beats} <= rx_pairs_visible) || (rx_pair_valid && rx_pair_eof) ||
+                       (settle_count == SETTLE_CYCLES));
+  assign beats_after = beats_loaded + 4'd1;
+  assign finish_ok = (rx_state == RX_FINISH) && !fis_crc_bad && !fis_length_bad;
+
+  always_comb begin
+    rx_pair_ready = 1'b0;
+    fis_start = 1'b0;
+    dma_start = 1'b0;
+    fis_eof_pop = 1'b0;
+    wd_load = 1'b0;
+    wd_load_data = rx_pair_data;
+    wd_load_strb = 8'hFF;
+    fifo_push = 1'b0;
+    push_data = rx_pair_data;
+    push_count = 2'd2;
+    drop_error = 1'b0;
+    data_end_error_crc = 1'b0;
+    data_end_error_length = 1'b0;
+
+    if (!port_abort) begin
+      case (rx_state)
+        RX_IDLE: begin
+          if (rx_pair_valid && rx_pair_sof) begin
+            if (offered_kind == KIND_DMA_SETUP) begin
+              dma_start = (ctx_state == CTX_IDLE) && context_read_ready && !dma_copy_pending && !command_start &&
+                          (tx_state != TX_COMMAND) && (tx_state != TX_ACCEPT);
+              fis_start = dma_start;
+            end else if (slot_free_kind) begin
+              fis_start = !slot_pending;
+            end else if (offered_kind == KIND_ACTIVATE) begin
+              fis_start = 1'b1;
+            end
+          end
+        end
+
+        RX_FIS: begin
+          if (fis_copy && (beats_loaded != copy_beats)) begin
+            rx_pair_ready = !fis_wd_valid;
+            wd_load = rx_pair_valid && !fis_wd_valid;
+            if (rx_pair_eof && rx_pair_dwords[0]) begin
+              wd_load_strb = 8'h0F;
+            end
+          end else begin
+            rx_pair_ready = 1'b1;
+          end
+          fis_eof_pop = rx_pair_valid && rx_pair_ready && rx_pair_eof;
+        end
+
+        RX_PAD: begin
+          wd_load = !fis_wd_valid;
+          wd_load_data = 64'd0;
+          wd_load_strb = 8'h00;
+        end
+
+        RX_DATA: begin
+          rx_pair_ready = fifo_room;
+          if (rx_pair_sof) begin
+            push_data = {32'd0, rx_pair_data[63:32]};
+            push_count = 2'd1;
+          end else if (rx_pair_eof && rx_pair_dwords[0]) begin
+            push_count = 2'd1;
+          end
+          fifo_push = rx_pair_valid && fifo_room && !(rx_pair_sof && rx_pair_eof && (rx_pair_dwords <= 12'd1));
+          if (rx_pair_valid && fifo_room && rx_pair_eof) begin
+            data_end_error_crc = !rx_pair_good;
+            data_end_error_length = rx_pair_dwords > DATA_FIS_MAX_DWORDS;
+          end
+        end
+
+        RX_DROP: begin
+          rx_pair_ready = 1'b1;
+          drop_error = rx_pair_valid && rx_pair_eof;
+        end
+
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  assign rx_pop = rx_pair_valid && rx_pair_ready;
+
+  // RECEIVE STATE
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      rx_state <= RX_IDLE;
+      fis_kind <= KIND_BAD;
+      fis_copy <= 1'b0;
+      fis_fre <= 1'b0;
+      copy_beats <= 4'd0;
+      beats_loaded <= 4'd0;
+      pair_index <= 4'd0;
+      fis_crc_bad <= 1'b0;
+      fis_length_bad <= 1'b0;
+      settle_count <= 5'd0;
+      visible_seen <= 9'd0;
+    end else if (port_abort) begin
+      rx_state <= RX_IDLE;
+      beats_loaded <= 4'd0;
+      pair_index <= 4'd0;
+    end else begin
+      case (rx_state)
+        RX_IDLE: begin
+          beats_loaded <= 4'd0;
+          pair_index <= 4'd0;
+          settle_count <= 5'd0;
+          visible_seen <= rx_pairs_visible;
+          if (rx_pair_valid && !rx_pair_sof) begin
+            rx_state <= RX_DROP;
+          end else if (rx_pair_valid && (offered_kind == KIND_BAD)) begin
+            rx_state <= RX_DROP;
+          end else if (rx_pair_valid && (offered_kind == KIND_DATA)) begin
+            if (context_current) begin
+              rx_state <= RX_DATA;
+            end else if (ctx_state == CTX_IDLE) begin
+              rx_state <= RX_DROP;
+            end
+          end else if (fis_start) begin
+            fis_kind <= offered_kind;
+            fis_fre <= fre;
+            fis_copy <= stream_copy;
+            copy_beats <= kind_beats(offered_kind);
+            rx_state <= stream_copy ? RX_REQUEST : RX_FIS;
+          end
+        end
+
+        RX_REQUEST: begin
+          if (rx_pairs_visible != visible_seen) begin
+            settle_count <= 5'd0;
+          end else if (settle_count != SETTLE_CYCLES) begin
+            settle_count <= settle_count + 5'd1;
+          end
+          visible_seen <= rx_pairs_visible;
+          if (fis_req_valid && fis_req_ready) begin
+            rx_state <= RX_FIS;
+          end
+        end
+
+        RX_FIS: begin
+          if (wd_load) begin
+            beats_loaded <= beats_after;
+          end
+          if (rx_pop && (pair_index != 4'd15)) begin
+            pair_index <= pair_index + 4'd1;
+          end
+          if (fis_eof_pop) begin
+            fis_crc_bad <= !rx_pair_good;
+            fis_length_bad <= !kind_length_ok(fis_kind, rx_pair_dwords);
+            if (fis_copy && ((wd_load ? beats_after : beats_loaded) != copy_beats)) begin
+              rx_state <= RX_PAD;
+            end else begin
+              rx_state <= RX_FINISH;
+            end
+          end
+        end
+
+        RX_PAD: begin
+          if (wd_load) begin
+            beats_loaded <= beats_after;
+            if (beats_after == copy_beats) begin
+              rx_state <= RX_FINISH;
+            end
+          end
+        end
+
+        RX_FINISH: begin
+          rx_state <= RX_IDLE;
+        end
+
+        RX_DATA: begin
+          if (rx_pop && rx_pair_eof) begin
+            rx_state <= RX_IDLE;
+          end
+        end
+
+        RX_DROP: begin
+          if (rx_pop && rx_pair_eof) begin
+            rx_state <= RX_IDLE;
+          end
+        end
+
+        default: begin
+          rx_state <= RX_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // FIELD CAPTURE
+  logic capture_slot;
+
+  assign capture_slot = rx_pop && (rx_state == RX_FIS) &&
+                        ((fis_kind == KIND_D2H) || (fis_kind == KIND_SDB) || (fis_kind == KIND_PIO));
+
+  always_ff @(posedge core_clk) begin
+    if (capture_slot && (pair_index == 4'd0)) begin
+      slot_status <= rx_pair_data[23:16];
+      slot_error <= rx_pair_data[31:24];
+      slot_irq <= rx_pair_data[14];
+      slot_dir <= rx_pair_data[13];
+      slot_dword1 <= rx_pair_data[63:32];
+    end
+    if (capture_slot && (pair_index == 4'd1)) begin
+      slot_dword3 <= {rx_pair_data[63:56], rx_pair_data[39:32]};
+    end
+    if (capture_slot && (pair_index == 4'd2)) begin
+      slot_dword4 <= rx_pair_data[15:0];
+    end
+    if (rx_pop && (rx_state == RX_FIS) && (fis_kind == KIND_DMA_SETUP) && (pair_index < 4'd4)) begin
+      dma_pair[pair_index[1:0]] <= rx_pair_data;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      dma_flags <= 3'd0;
+    end else if (dma_start) begin
+      dma_flags <= {rx_pair_data[15], rx_pair_data[14], rx_pair_data[13]};
+    end
+  end
+
+  // COPY REQUEST AND WRITE DATA
+  logic dma_copy_start;
+  logic dma_wd_load;
+
+  assign dma_copy_start = dma_copy_pending && !dma_copy_requested && !fis_req_valid && !stream_busy &&
+                          (copies_open != COPIES_MAX);
+  assign dma_wd_load = dma_copy_requested && !fis_wd_valid;
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      fis_req_valid <= 1'b0;
+      copy_offset <= 8'd0;
+      fis_req_len <= 8'd0;
+      fis_wd_valid <= 1'b0;
+      fis_wd_last <= 1'b0;
+      fis_wd_strb <= 8'd0;
+      copies_open <= 4'd0;
+      request_is_dma <= 1'b0;
+      dma_copy_pending <= 1'b0;
+      dma_copy_requested <= 1'b0;
+      dma_copy_beat <= 2'd0;
+    end else if (port_abort) begin
+      fis_req_valid <= 1'b0;
+      fis_wd_valid <= 1'b0;
+      copies_open <= 4'd0;
+      dma_copy_pending <= 1'b0;
+      dma_copy_requested <= 1'b0;
+      dma_copy_beat <= 2'd0;
+    end else begin
+      if (fis_req_valid && fis_req_ready) begin
+        fis_req_valid <= 1'b0;
+      end else if (dma_copy_start) begin
+        fis_req_valid <= 1'b1;
+        copy_offset <= kind_offset(KIND_DMA_SETUP);
+        fis_req_len <= 8'd3;
+        request_is_dma <= 1'b1;
+      end else if ((rx_state == RX_REQUEST) && copy_issue) begin
+        fis_req_valid <= 1'b1;
+        copy_offset <= kind_offset(fis_kind);
+        fis_req_len <= {4'd0, copy_beats - 4'd1};
+        request_is_dma <= 1'b0;
+      end
+
+      if (finish_ok && (fis_kind == KIND_DMA_SETUP) && fis_fre) begin
+        dma_copy_pending <= 1'b1;
+      end else if (dma_wd_load && (dma_copy_beat == 2'd3)) begin
+        dma_copy_pending <= 1'b0;
+      end
+
+      if (fis_req_valid && fis_req_ready && request_is_dma) begin
+        dma_copy_requested <= 1'b1;
+      end else if (dma_wd_load && (dma_copy_beat == 2'd3)) begin
+        dma_copy_requested <= 1'b0;
+      end
+
+      if (dma_wd_load) begin
+        dma_copy_beat <= dma_copy_beat + 2'd1;
+      end
+
+      if (dma_wd_load) begin
+        fis_wd_valid <= 1'b1;
+        fis_wd_strb <= (dma_copy_beat == 2'd3) ? 8'h0F : 8'hFF;
+        fis_wd_last <= (dma_copy_beat == 2'd3);
+      end else if (wd_load) begin
+        fis_wd_valid <= 1'b1;
+        fis_wd_strb <= wd_load_strb;
+        fis_wd_last <= (beats_after == copy_beats);
+      end else if (fis_wd_ready) begin
+        fis_wd_valid <= 1'b0;
+      end
+
+      case ({fis_req_valid && fis_req_ready, fis_b_valid})
+        2'b10: copies_open <= copies_open + 4'd1;
+        2'b01: copies_open <= copies_open - 4'd1;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (dma_wd_load) begin
+      fis_wd_data <= dma_pair[dma_copy_beat];
+    end else if (wd_load) begin
+      fis_wd_data <= wd_load_data;
+    end
+  end
+
+  // PxFB may change only while FIS receive is off, so the request address
+  // takes its upper bits straight from the port register.
+  assign fis_req_write = 1'b1;
+  assign fis_req_addr = {fb[63:8], copy_offset};
+
+  // EVENTS
+  logic       events_clear;
+  logic       slot_fire;
+  logic       dma_fire;
+
+  assign events_clear = (copies_open == 4'd0) && !dma_copy_pending && !wr_pending;
+  assign slot_fire = slot_pending && events_clear;
+  assign dma_fire = dma_event_pending && events_clear;
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      slot_pending <= 1'b0;
+      slot_kind <= KIND_BAD;
+      dma_event_pending <= 1'b0;
+      dma_event_irq <= 1'b0;
+      ev_d2h <= 1'b0;
+      ev_sdb <= 1'b0;
+      ev_pio <= 1'b0;
+      ev_unknown <= 1'b0;
+      ev_dma <= 1'b0;
+      ev_dma_irq <= 1'b0;
+    end else begin
+      ev_d2h <= 1'b0;
+      ev_sdb <= 1'b0;
+      ev_pio <= 1'b0;
+      ev_unknown <= 1'b0;
+      ev_dma <= 1'b0;
+      if (port_abort) begin
+        slot_pending <= 1'b0;
+        dma_event_pending <= 1'b0;
+        dma_event_irq <= 1'b0;
+      end else begin
+        if (slot_fire) begin
+          slot_pending <= 1'b0;
+          ev_d2h <= (slot_kind == KIND_D2H);
+          ev_sdb <= (slot_kind == KIND_SDB);
+          ev_pio <= (slot_kind == KIND_PIO);
+          ev_unknown <= (slot_kind == KIND_UNKNOWN);
+        end else if (finish_ok && ((fis_kind == KIND_D2H) || (fis_kind == KIND_SDB) ||
+                                   (fis_kind == KIND_PIO) || (fis_kind == KIND_UNKNOWN))) begin
+          slot_pending <= 1'b1;
+          slot_kind <= fis_kind;
+        end
+
+        if (finish_ok && (fis_kind == KIND_DMA_SETUP)) begin
+          dma_event_pending <= 1'b1;
+          dma_event_irq <= dma_event_irq || dma_flags[1];
+        end else if (dma_fire) begin
+          dma_event_pending <= 1'b0;
+          dma_event_irq <= 1'b0;
+          ev_dma <= 1'b1;
+          ev_dma_irq <= dma_event_irq;
+        end
+      end
+    end
+  end
+
+  assign ev_d2h_status = slot_status;
+  assign ev_d2h_error = slot_error;
+  assign ev_d2h_irq = slot_irq;
+  assign ev_d2h_device = slot_dword1[31:24];
+  assign ev_d2h_sig = {slot_dword1[23:0], slot_dword3[7:0]};
+  assign ev_sdb_status = {1'b0, slot_status[6:4], 1'b0, slot_status[2:0]};
+  assign ev_sdb_error = slot_error;
+  assign ev_sdb_irq = slot_irq;
+  assign ev_sdb_sactive = slot_dword1;
+  assign ev_pio_status = slot_status;
+  assign ev_pio_error = slot_error;
+  assign ev_pio_e_status = slot_dword3[15:8];
+  assign ev_pio_irq = slot_irq;
+  assign ev_pio_count = slot_dword4;
+  assign ev_pio_dir = slot_dir;
+
+  // CONTEXT OFFER
+  logic        context_load;
+  logic        context_invalid;
+  logic        dma_eof_offered;
+  logic        eof_good_now;
+  logic        eof_bad_now;
+  logic        writeback_take;
+  logic        command_accept;
+  logic        command_data;
+  logic        commit_now;
+  logic        cancel_now;
+  logic        taken_now;
+
+  assign command_accept = cfis_valid && cfis_ready;
+  assign command_data = (cfis_prdtl != 16'd0);
+  assign context_load = (ctx_state == CTX_READ) && context_read_done;
+  assign context_invalid = !context_read_word0[5] || (context_read_word0[6] != dma_flags[0]);
+  assign dma_eof_offered = (rx_state == RX_FIS) && (fis_kind == KIND_DMA_SETUP) && rx_pair_valid && rx_pair_eof &&
+                           !verdict_good && !verdict_bad;
+  assign eof_good_now = dma_eof_offered && rx_pair_good && (rx_pair_dwords == 12'd7);
+  assign eof_bad_now = dma_eof_offered && !eof_good_now;
+  assign taken_now = (ctx_state == CTX_TAKEN) || ((ctx_state == CTX_OFFER) && ctx_ready);
+  assign commit_now = !port_abort && taken_now && (verdict_good || eof_good_now);
+  assign cancel_now = !port_abort && taken_now && (verdict_bad || eof_bad_now);
+
+  // Progress is taken once the walker is idle after the last payload dword
+  // and goes straight into the tag-context memory, whose bypass covers a
+  // later read. It is never taken while a context read is in flight, because
+  // a write in the cycle of read_done would be missed by both that bypass
+  // and the update in CTX_HOLD. It also waits while a command FIS is being
+  // written, which keeps the memory free for the issue write.
+  assign writeback_take = writeback_owed && pos_idle && context_write_ready && !port_abort &&
+                          (ctx_state != CTX_READ) && (tx_state != TX_COMMAND) && (tx_state != TX_ACCEPT);
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      ctx_state <= CTX_IDLE;
+      ctx_tag <= 5'd0;
+      ctx_dir <= 1'b0;
+      ctx_commit <= 1'b0;
+      ctx_cancel <= 1'b0;
+      verdict_good <= 1'b0;
+      verdict_bad <= 1'b0;
+      context_current <= 1'b0;
+      current_tag <= 5'd0;
+      current_prdtl <= 16'd0;
+    end else if (port_abort) begin
+      ctx_state <= CTX_IDLE;
+      ctx_commit <= 1'b0;
+      ctx_cancel <= 1'b0;
+      verdict_good <= 1'b0;
+      verdict_bad <= 1'b0;
+      context_current <= 1'b0;
+    end else begin
+      ctx_commit <= commit_now;
+      ctx_cancel <= cancel_now;
+
+      if (dma_start) begin
+        verdict_good <= 1'b0;
+        verdict_bad <= 1'b0;
+      end else if (command_accept && !cfis_ncq && command_data) begin
+        verdict_good <= 1'b1;
+        verdict_bad <= 1'b0;
+      end else if (eof_good_now) begin
+        verdict_good <= 1'b1;
+      end else if (eof_bad_now) begin
+        verdict_bad <= 1'b1;
+      end
+
+      if (dma_start || (command_accept && !cfis_ncq)) begin
+        context_current <= 1'b0;
+      end else if (commit_now) begin
+        context_current <= 1'b1;
+      end
+
+      if (commit_now) begin
+        current_tag <= ctx_tag;
+        current_prdtl <= ctx_prdtl;
+      end
+
+      case (ctx_state)
+        CTX_IDLE: begin
+          if (dma_start) begin
+            ctx_state <= CTX_READ;
+            ctx_tag <= rx_pair_data[36:32];
+            ctx_dir <= rx_pair_data[13];
+          end else if (command_accept && !cfis_ncq && command_data) begin
+            ctx_state <= CTX_HOLD;
+            ctx_tag <= cfis_slot;
+            ctx_dir <= !cfis_write;
+          end
+        end
+
+        CTX_READ: begin
+          if (context_read_done) begin
+            ctx_state <= context_invalid ? CTX_IDLE : CTX_HOLD;
+          end
+        end
+
+        CTX_HOLD: begin
+          if (verdict_bad || eof_bad_now) begin
+            ctx_state <= CTX_IDLE;
+          end else if (!writeback_owed) begin
+            ctx_state <= CTX_OFFER;
+          end
+        end
+
+        CTX_OFFER: begin
+          if (commit_now || cancel_now) begin
+            ctx_state <= CTX_IDLE;
+          end else if (ctx_ready) begin
+            ctx_state <= CTX_TAKEN;
+          end
+        end
+
+        CTX_TAKEN: begin
+          if (commit_now || cancel_now) begin
+            ctx_state <= CTX_IDLE;
+          end
+        end
+
+        default: begin
+          ctx_state <= CTX_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if ((ctx_state == CTX_IDLE) && !dma_start && command_accept && !cfis_ncq && command_data) begin
+      ctx_ctba <= {cfis_ctba[63:7], 7'd0};
+      ctx_prdtl <= cfis_prdtl;
+      ctx_index <= 16'd0;
+      ctx_offset <= 22'd0;
+    end else if (context_load) begin
+      ctx_ctba <= {context_read_word0[63:7], 7'd0};
+      ctx_prdtl <= context_read_word1[63:48];
+      ctx_index <= context_read_word1[47:32];
+      ctx_offset <= context_read_word1[31:10];
+    end else if ((ctx_state == CTX_HOLD) && writeback_take && (current_tag == ctx_tag)) begin
+      ctx_index <= pos_index;
+      ctx_offset <= pos_offset;
+    end
+  end
+
+  assign ctx_valid = (ctx_state == CTX_OFFER);
+  assign context_read_valid = dma_start;
+  assign context_read_tag = rx_pair_data[36:32];
+
+  // ERROR EVENTS
+  logic tx_error;
+
+  assign tx_error = (tx_state == TX_DATA_WAIT) && tx_done && (tx_done_status != 2'd0);
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      ev_error <= 3'd0;
+    end else begin
+      ev_error[0] <= drop_error || data_end_error_length ||
+                     ((rx_state == RX_FINISH) && !fis_crc_bad && fis_length_bad) ||
+                     (context_load && context_invalid) ||
+                     ((tx_state == TX_IDLE) && data_request && context_current && (bytes_left == 32'd0));
+      ev_error[1] <= (drop_error && !rx_pair_good) || data_end_error_crc ||
+                     ((rx_state == RX_FINISH) && fis_crc_bad) || tx_error;
+      ev_error[2] <= fis_b_valid && fis_b_err;
+    end
+  end
+
+  // PROGRESS WRITE-BACK AND ISSUE WRITE
+  logic payload_end_rx;
+  logic payload_end_tx;
+  logic issue_write;
+
+  assign issue_write = command_accept && !port_abort && (cfis_ncq || command_data);
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      writeback_owed <= 1'b0;
+    end else if (port_abort) begin
+      writeback_owed <= 1'b0;
+    end else if (issue_write && (cfis_slot == current_tag)) begin
+      writeback_owed <= 1'b0;
+    end else if (payload_end_rx || payload_end_tx) begin
+      writeback_owed <= 1'b1;
+    end else if (writeback_take) begin
+      writeback_owed <= 1'b0;
+    end
+  end
+
+  assign context_write_valid = issue_write || writeback_take;
+  assign context_write_tag = issue_write ? cfis_slot : current_tag;
+  assign context_write_both = issue_write;
+  assign context_write_word0 = {cfis_ctba[63:7], !cfis_write, 1'b1, 5'd0};
+  assign context_write_word1 = issue_write ? {cfis_prdtl, 16'd0, 22'd0, 10'd0} :
+                                              {current_prdtl, pos_index, pos_offset, 10'd0};
+
+  // DEVICE-TO-HOST PAYLOAD
+  logic        fifo_pop;
+  logic [2:0]  fifo_dwords_next;
+
+  assign fifo_pop = rxd_valid && rxd_ready;
+  assign payload_end_rx = fifo_pop && head_last;
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      fifo_entries <= 2'd0;
+      fifo_dwords <= 3'd0;
+      head_count <= 2'd0;
+      head_last <= 1'b0;
+      spare_count <= 2'd0;
+      spare_last <= 1'b0;
+    end else if (port_abort) begin
+      fifo_entries <= 2'd0;
+      fifo_dwords <= 3'd0;
+    end else begin
+      fifo_entries <= fifo_entries + {1'b0, fifo_push} - {1'b0, fifo_pop};
+      fifo_dwords <= fifo_dwords_next;
+      if ((fifo_entries == 2'd0) || ((fifo_entries == 2'd1) && fifo_pop)) begin
+        if (fifo_push) begin
+          head_count <= push_count;
+          head_last <= rx_pair_eof;
+        end
+      end else if ((fifo_entries == 2'd2) && fifo_pop) begin
+        head_count <= spare_count;
+        head_last <= spare_last;
+      end
+      if ((fifo_entries == 2'd1) && fifo_push && !fifo_pop) begin
+        spare_count <= push_count;
+        spare_last <= rx_pair_eof;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if ((fifo_entries == 2'd0) || ((fifo_entries == 2'd1) && fifo_pop)) begin
+      if (fifo_push) begin
+        head_data <= push_data;
+      end
+    end else if ((fifo_entries == 2'd2) && fifo_pop) begin
+      head_data <= spare_data;
+    end
+    if ((fifo_entries == 2'd1) && fifo_push && !fifo_pop) begin
+      spare_data <= push_data;
+    end
+  end
+
+  always_comb begin
+    fifo_dwords_next = fifo_dwords;
+    if (fifo_push) begin
+      fifo_dwords_next = fifo_dwords_next + {1'b0, push_count};
+    end
+    if (fifo_pop) begin
+      fifo_dwords_next = fifo_dwords_next - {1'b0, head_count};
+    end
+  end
+
+  assign rxd_valid = (fifo_entries != 2'd0);
+  assign rxd_data = head_data;
+  assign rxd_count = head_count;
+
+  // The last visible pair may hold the pad dword, which only its eof mark
+  // tells, so one dword is held back until the eof pair is offered.
+  logic [9:0] visible_dwords;
+
+  always_comb begin
+    visible_dwords = 10'd0;
+    if ((rx_state == RX_DATA) && rx_pair_valid && !port_abort) begin
+      if (rx_pair_eof) begin
+        visible_dwords = rx_pair_dwords[0] ? 10'd1 : 10'd2;
+      end else if (rx_pairs_visible >= 9'd2) begin
+        visible_dwords = {rx_pairs_visible, 1'b0} - 10'd1;
+      end else begin
+        visible_dwords = 10'd2;
+      end
+      if (rx_pair_sof) begin
+        visible_dwords = visible_dwords - 10'd1;
+      end
+    end
+  end
+
+  assign rxd_avail = {9'd0, fifo_dwords} + {2'd0, visible_dwords};
+
+  // TRANSMIT
+  logic [1:0]  in_count;
+  logic [1:0]  stream_count;
+  logic [31:0] stream0;
+  logic [31:0] stream1;
+  logic [31:0] stream2;
+  logic        pair_free;
+  logic        data_start;
+  logic [31:0] fis_bytes;
+  logic [11:0] fis_payload;
+  logic        pack_pair;
+  logic        pack_single;
+  logic        pack_last;
+
+  assign pair_free = !tx_pair_valid || tx_pair_ready;
+  assign in_count = (txd_valid && (tx_state == TX_DATA)) ? txd_count : 2'd0;
+  assign stream_count = in_count + {1'b0, carry_valid};
+  assign stream0 = carry_valid ? carry_dword : txd_data[31:0];
+  assign stream1 = carry_valid ? txd_data[31:0] : txd_data[63:32];
+  assign stream2 = txd_data[63:32];
+
+  assign pack_pair = (tx_state == TX_DATA) && pair_free && (stream_count >= 2'd2);
+  assign pack_single = (tx_state == TX_DATA) && pair_free && (stream_count == 2'd1) && (tx_left == 12'd1);
+  assign pack_last = (pack_pair && (tx_left == 12'd2)) || pack_single;
+
+  assign fis_bytes = (bytes_left > DATA_FIS_MAX_BYTES) ? DATA_FIS_MAX_BYTES : bytes_left;
+  assign fis_payload = fis_bytes[13:2] + {11'd0, (fis_bytes[1:0] != 2'd0)};
+  assign data_start = (tx_state == TX_IDLE) && !port_abort && data_request && context_current &&
+                      (bytes_left != 32'd0);
+  assign command_start = (tx_state == TX_IDLE) && !port_abort && !data_start && cfis_valid &&
+                         context_write_ready && !writeback_take &&
+                         (cfis_ncq || !command_data || (ctx_state == CTX_IDLE));
+  assign payload_end_tx = (in_count != 2'd0) && (txd_need == {10'd0, in_count});
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      tx_state <= TX_IDLE;
+      command_pair <= 2'd0;
+      cfis_ready <= 1'b0;
+      cfis_sent <= 1'b0;
+      cfis_sent_ok <= 1'b0;
+      tx_pair_valid <= 1'b0;
+      tx_pair_eof <= 1'b0;
+      tx_pair_dwords <= 12'd0;
+      carry_valid <= 1'b0;
+      tx_left <= 12'd0;
+      tx_fis_dwords <= 12'd0;
+      txd_need <= 12'd0;
+    end else if (port_abort) begin
+      tx_state <= TX_IDLE;
+      cfis_ready <= 1'b0;
+      cfis_sent <= (tx_state == TX_ACCEPT) || (tx_state == TX_COMMAND_WAIT);
+      cfis_sent_ok <= 1'b0;
+      tx_pair_valid <= 1'b0;
+      carry_valid <= 1'b0;
+      txd_need <= 12'd0;
+    end else begin
+      cfis_ready <= 1'b0;
+      cfis_sent <= 1'b0;
+      if (tx_pair_valid && tx_pair_ready) begin
+        tx_pair_valid <= 1'b0;
+      end
+
+      case (tx_state)
+        TX_IDLE: begin
+          command_pair <= 2'd0;
+          if (data_start) begin
+            tx_state <= TX_DATA;
+            carry_valid <= 1'b1;
+            tx_left <= fis_payload + 12'd1;
+            tx_fis_dwords <= fis_payload + 12'd1;
+            txd_need <= fis_payload;
+          end else if (command_start) begin
+            tx_state <= TX_COMMAND;
+          end
+        end
+
+        TX_COMMAND: begin
+          if (pair_free) begin
+            tx_pair_valid <= 1'b1;
+            tx_pair_eof <= (command_pair == 2'd2);
+            tx_pair_dwords <= 12'd5;
+            command_pair <= command_pair + 2'd1;
+            if (command_pair == 2'd2) begin
+              cfis_ready <= 1'b1;
+              tx_state <= TX_ACCEPT;
+            end
+          end
+        end
+
+        TX_ACCEPT: begin
+          tx_state <= TX_COMMAND_WAIT;
+        end
+
+        TX_COMMAND_WAIT: begin
+          if (tx_done) begin
+            cfis_sent <= 1'b1;
+            cfis_sent_ok <= (tx_done_status == 2'd0);
+            tx_state <= TX_IDLE;
+          end
+        end
+
+        TX_DATA: begin
+          txd_need <= txd_need - {10'd0, in_count};
+          if (pack_pair || pack_single) begin
+            tx_pair_valid <= 1'b1;
+            tx_pair_eof <= pack_last;
+            tx_pair_dwords <= tx_fis_dwords;
+            tx_left <= tx_left - (pack_pair ? 12'd2 : 12'd1);
+            carry_valid <= pack_pair && (stream_count == 2'd3);
+            if (pack_last) begin
+              tx_state <= TX_DATA_WAIT;
+            end
+          end else if (stream_count == 2'd1) begin
+            carry_valid <= 1'b1;
+          end
+        end
+
+        TX_DATA_WAIT: begin
+          if (tx_done) begin
+            tx_state <= TX_IDLE;
+          end
+        end
+
+        default: begin
+          tx_state <= TX_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (data_start) begin
+      carry_dword <= {24'd0, TYPE_DATA};
+    end else if (pack_pair) begin
+      carry_dword <= stream2;
+    end else if ((tx_state == TX_DATA) && !pack_single && (stream_count == 2'd1)) begin
+      carry_dword <= stream0;
+    end
+
+    if ((tx_state == TX_COMMAND) && pair_free) begin
+      case (command_pair)
+        2'd0: tx_pair_data <= cfis_data[63:0];
+        2'd1: tx_pair_data <= cfis_data[127:64];
+        default: tx_pair_data <= {32'd0, cfis_data[159:128]};
+      endcase
+    end else if (pack_pair) begin
+      tx_pair_data <= {stream1, stream0};
+    end else if (pack_single) begin
+      tx_pair_data <= {32'd0, stream0};
+    end
+  end
+
+  // The walker counts its own outstanding reads against this figure. Six
+  // dwords are kept back: four for the free count that lags our own writes
+  // and two for the dwords taken in the cycle that this register is stale.
+  logic [9:0] space_free;
+  logic [9:0] space_held;
+
+  assign space_free = {tx_free_pairs, 1'b0};
+  assign space_held = (tx_pair_valid ? 10'd2 : 10'd0) + {9'd0, carry_valid} + 10'd6;
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      txd_space <= 12'd0;
+    end else if ((tx_state == TX_DATA) && !port_abort && (space_free > space_held)) begin
+      txd_space <= {2'd0, space_free - space_held};
+    end else begin
+      txd_space <= 12'd0;
+    end
+  end
+
+  // DATA REQUEST AND BYTE COUNTS
+  logic [7:0]  command_opcode;
+  logic [16:0] command_sectors;
+
+  assign command_opcode = cfis_data[23:16];
+
+  always_comb begin
+    if ((command_opcode == 8'hC8) || (command_opcode == 8'hCA)) begin
+      command_sectors = (cfis_data[103:96] == 8'd0) ? 17'd256 : {9'd0, cfis_data[103:96]};
+    end else begin
+      command_sectors = (cfis_data[111:96] == 16'd0) ? 17'h10000 : {1'b0, cfis_data[111:96]};
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      data_request <= 1'b0;
+      bytes_left <= 32'd0;
+      prdbc_enable <= 1'b0;
+      prdbc_step <= 3'd0;
+      prdbc <= 32'd0;
+    end else if (port_abort) begin
+      data_request <= 1'b0;
+      bytes_left <= 32'd0;
+    end else begin
+      if (data_start) begin
+        data_request <= 1'b0;
+        bytes_left <= bytes_left - fis_bytes;
+      end else if ((tx_state == TX_IDLE) && data_request && context_current) begin
+        data_request <= 1'b0;
+      end else if (finish_ok && (fis_kind == KIND_DMA_SETUP)) begin
+        bytes_left <= dma_pair[2][63:32];
+        data_request <= !dma_flags[0] && dma_flags[2];
+      end else if (finish_ok && (fis_kind == KIND_PIO) && !slot_dir) begin
+        bytes_left <= {16'd0, slot_dword4};
+        data_request <= 1'b1;
+      end else if (finish_ok && (fis_kind == KIND_ACTIVATE)) begin
+        data_request <= 1'b1;
+      end else if (command_accept && !cfis_ncq && command_data && cfis_write) begin
+        bytes_left <= {6'd0, command_sectors, 9'd0};
+      end
+
+      if (command_accept) begin
+        prdbc_enable <= !cfis_ncq;
+        prdbc_step <= 3'd0;
+        if (!cfis_ncq) begin
+          prdbc <= 32'd0;
+        end
+      end else if (prdbc_enable) begin
+        prdbc_step <= {1'b0, (fifo_pop ? head_count : 2'd0)} + {1'b0, in_count};
+        prdbc <= prdbc + {27'd0, prdbc_step, 2'd0};
+      end
+    end
+  end
+
+  // IDLE
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      transport_idle <= 1'b0;
+    end else begin
+      transport_idle <= (rx_state == RX_IDLE) && (tx_state == TX_IDLE) && (ctx_state == CTX_IDLE) &&
+                        (fifo_entries == 2'd0) && !fis_req_valid && !fis_wd_valid && !tx_pair_valid &&
+                        (copies_open == 4'd0) && !slot_pending && !dma_event_pending && !dma_copy_pending &&
+                        !writeback_owed && !data_request && context_idle &&
+                        !cfis_ready && !cfis_sent;
+    end
+  end
+
+endmodule
