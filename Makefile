@@ -1,0 +1,41 @@
+# TOP-LEVEL BUILD
+SHELL := /bin/bash
+TOP := mansard_ahci
+CONFIG := signoff/$(TOP).toml
+BUILD := build
+JOBS ?= 8
+
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: all ci lint function early signoff clean
+
+all: place
+
+-include tools/tools.mk
+-include mk/flow.mk
+-include models/model.mk
+
+# KIT MODELS
+KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+KIT_MODELS := \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_64x64_c2_bm_bist.v \
+  $(KIT_VERILOG)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+  $(KIT_VERILOG)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# LINT
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module $(TOP) $(KIT_MODELS) $(RTL_FILES) 2>&1 | grep -v -e '^ ' -e 'sg13g2_s' | grep -E '^%(Error|Warning)' ; test $${PIPESTATUS[0]} -eq 0
+
+# FUNCTION: lock, design rules, bench, mutants
+function:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function -j $(JOBS)
+
+# CONTINUOUS INTEGRATION
+ci:
+	bash scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD)/*
