@@ -14,6 +14,7 @@ all: place
 -include tools/tools.mk
 -include mk/flow.mk
 -include models/model.mk
+-include tb/Makefile.inc
 
 # KIT MODELS
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
