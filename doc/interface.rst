@@ -134,8 +134,10 @@ offset  register  bits  access     meaning
                                    NCS = 31 (32 slots), NP = 1 (2 ports)
 04h     GHC       31    RO 1       AE
                   1     RW         IE, enables irq
-                  0     RW1, self  HR: resets the ports and their registers, reads
-                                   1 until done
+                  0     RW1, self  HR: resets the ports and their registers (PxCLB,
+                                   PxCLBU, PxFB and PxFBU keep their values, as
+                                   in AHCI), starts COMRESET on both ports, and
+                                   reads 1 until done
 08h     IS        1:0   RW1C       IPS, port N interrupt pending
 0Ch     PI        31:0  RO         0000_0003h
 10h     VS        31:0  RO         0001_0300h
@@ -328,8 +330,12 @@ them. Examples: the CRC of the single dword 0000_0000h is 3394_3510h, of
 Out of band initialization, after any reset of the port's link domains or a
 COMRESET request (PxSCTL.DET = 1, held while DET is 1):
 
-1. The transmitter is in electrical idle. pN_tx_cominit is high for 64
-   phy_txclk cycles, or for as long as PxSCTL.DET is 1.
+1. The transmitter is in electrical idle. pN_tx_cominit is high while a
+   COMRESET is requested (PxSCTL.DET is 1, or GHC.HR is in progress) and
+   for 64 phy_txclk cycles after the request ends, so a COMRESET lasts at
+   least 64 cycles. After a reset of a link domain it lasts 64 cycles
+   counted from the release of that reset inside the block, which is up to
+   16 cycles after the reset pin rises.
 2. The block waits for pN_rx_cominit to rise and fall (device COMINIT),
    then sets PxSERR.DIAG.X and PxSSTS.DET = 1. Without COMINIT it repeats
    step 1 every 2^16 phy_txclk cycles.

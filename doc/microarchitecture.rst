@@ -27,33 +27,33 @@ Conventions
 Hierarchy
 ---------
 
-==================  ==================  =====================================
-instance            module              contents
-==================  ==================  =====================================
-(top)               ``mansard_ahci``    ports, reset synchronizers
-u_core_rst          ``reset_sync``      core_clk reset
-u_tx_rst            ``reset_sync``      phy_txclk reset
-u_p0_rx_rst         ``reset_sync``      p0_rxclk reset
-u_p1_rx_rst         ``reset_sync``      p1_rxclk reset
-u_port0, u_port1    ``sata_port``       everything per port (parameter PORT)
-.u_link             ``port_link``       link_rx, link_ctrl, rx_buffer, tx_buffer
-.u_link.u_link_rx   ``link_rx``         pN_rxclk
-.u_link.u_link_ctrl ``link_ctrl``       phy_txclk, holds ``u_fwd_clk`` (clock_inv)
-.u_link.u_rx_buffer ``rx_buffer``       ``u_bank0``, ``u_bank1`` (sram_2p_256x32)
-.u_link.u_tx_buffer ``tx_buffer``       ``u_bank0``, ``u_bank1`` (sram_2p_256x32)
-.u_transport        ``transport``       FIS parse and build
-.u_tag_ctx          ``tag_ctx``         ``u_ram`` (sram_1p_64x64)
-.u_prd_walker       ``prd_walker``      PRD prefetch, burst split
-.u_port_regs        ``port_regs``       AHCI port registers
-u_hba_regs          ``hba_regs``        register port decode, generic host control, irq
-u_cmd_engine        ``cmd_engine``      slot scan, header and command FIS fetch
-u_realigner         ``realigner``       dword stream to beat alignment, both directions
-u_axi_master        ``axi_master``      arbitration, AXI4 channels
-==================  ==================  =====================================
+====================  ==================  ======================================================
+instance              module              contents
+====================  ==================  ======================================================
+(top)                 ``mansard_ahci``    ports, reset synchronizers
+u_core_rst            ``reset_sync``      core_clk reset
+u_tx_rst              ``reset_sync``      phy_txclk reset
+u_p0_rx_rst           ``reset_sync``      p0_rxclk reset
+u_p1_rx_rst           ``reset_sync``      p1_rxclk reset
+u_port0, u_port1      ``sata_port``       everything per port (parameter PORT)
+.u_link               ``port_link``       link_rx, link_ctrl, rx_buffer, tx_buffer
+.u_link.u_link_rx     ``link_rx``         pN_rxclk
+.u_link.u_link_ctrl   ``link_ctrl``       phy_txclk, holds ``u_fwd_clk`` (clock_inv)
+.u_link.u_rx_buffer   ``rx_buffer``       ``u_bank0``, ``u_bank1`` (sram_2p_256x32)
+.u_link.u_tx_buffer   ``tx_buffer``       ``u_bank0``, ``u_bank1`` (sram_2p_256x32)
+.u_transport          ``transport``       FIS parse and build
+.u_tag_ctx            ``tag_ctx``         ``u_ram`` (sram_1p_64x64)
+.u_prd_walker         ``prd_walker``      PRD prefetch, burst split
+.u_port_regs          ``port_regs``       AHCI port registers
+u_hba_regs            ``hba_regs``        register port decode, generic host control, irq
+u_cmd_engine          ``cmd_engine``      slot scan, header and command FIS fetch
+u_realigner           ``realigner``       dword stream to beat alignment, both directions
+u_axi_master          ``axi_master``      arbitration, AXI4 channels
+====================  ==================  ======================================================
 
 Wrappers: ``sram_2p_256x32`` (macro instance ``u_macro``),
 ``sram_1p_64x64`` (``u_macro``), ``clock_gate`` (sg13g2_slgcp_1,
-instance ``u_cell``), ``clock_inv`` (sg13g2_inv_4, ``u_cell``),
+instance              ``u_cell``),        ``clock_inv`` (sg13g2_inv_4, ``u_cell``),
 ``sync_2ff`` (two flops ``stage1_q``, ``stage2_q``), ``reset_sync``, and
 ``crossing_reset`` (the reset handshake of one crossing structure).
 
