@@ -1,0 +1,32 @@
+# SYNTHESIS
+# $(call synthesize,OUT_DIR,SDC,SOURCES)
+synthesize = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_DIR=$(SRAM_DIR) SYNTH_THREADS=$(THREADS) \
+	SYNTH_TOP=$(TOP) SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	gatesyn --run-record $(1)/synth.run.json tools/synth.tcl $(1) $(2) $(3) > $(1)/synth.log 2>&1 \
+	|| { tail -20 $(1)/synth.log; exit 1; }
+synth_summary = grep -E 'FLOW-040|OUT-012|SDC-002' $(1)/synth.log || true
+
+# PLACE AND ROUTE
+PNR_EXE = /usr/local/bin/laypnr
+# $(call orfs,TARGETS)
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_BUILD) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) $(1)
+# $(call pnr_script,SCRIPT,LOG)
+pnr_script = $(PNR_EXE) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
+# $(call pnr_run,SCRIPT,LOG), which leaves the status to the caller
+pnr_run = $(PNR_EXE) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real folder with its inputs one level below.
+# $(call reference,OUT_FILE,SOURCES)
+reference = gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
+	--findings $(1).findings -o $(1) $(2) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
+# $(call equivalence,WORK_DIR,JOB), JOB being rtl or layout
+comma := ,
+space := $(subst x, ,x)
+eq_liberty = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS),'$(lib)')))
+equivalence = sed -e 's|@TOP@|$(TOP)|' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBERTY@|$(eq_liberty)|" \
+	tools/eqcheck_$(2).yaml > $(1)/$(2).yaml && \
+	cd $(1) && eqcheck --config $(2).yaml > $(2).log 2>&1; status=$$?; grep -m1 'Verdict' $(1)/$(2).log | cut -c1-240; exit $$status
