@@ -1,0 +1,50 @@
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_2P = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_1P = RM_IHPSG13_1P_64x64_c2_bm_bist
+
+export DESIGN_NAME = mansard_ahci
+export DESIGN_NICKNAME = mansard_ahci
+export PLATFORM = ihp-sg13g2
+
+# NETLIST AND CONSTRAINTS
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/mansard_ahci.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_2P).lef $(SRAM_DIR)/lef/$(SRAM_1P).lef
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_typ_1p20V_25C.lib $(SRAM_DIR)/lib/$(SRAM_1P)_typ_1p20V_25C.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_2P).gds $(SRAM_DIR)/gds/$(SRAM_1P).gds
+export CORNERS = slow fast
+
+# FLOORPLAN
+# The die is sized in the floorplan hook from the scan-replaced netlist, so
+# that cells and macros fill 52% of the core after placement. Port buffers and
+# placement repair add cell area, measured on the last placed run.
+export CORE_UTILIZATION_TARGET = 0.52
+export PLACEMENT_GROWTH = 1.05
+export DIE_ASPECT = 3.0
+export DIE_MARGIN = 30
+export LINK_BAND_HEIGHT = 190
+export CHANNEL_HEIGHT = 100
+export MACRO_GAP = 10
+export MACRO_HALO = 10
+export PORT_FENCE_REACH = 60
+export LOAD_ADDITIONAL_FILES = 0
+export FLOW_DIR = $(PROJECT_DIR)/flow
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
+export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/regions.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/place_repair.tcl
+export PLACE_DENSITY = 0.62
+export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_TIMING_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,9 @@
+# The scan outputs are taken off a copy of the netlist, since the RTL
+# ties them low and the equivalence check compares the functional ports.
+foreach lib $::env(LIB_FILES) { read_liberty $lib }
+read_db $::env(NETLIST_DB)
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} { odb::dbBTerm_destroy $bterm }
+}
+write_verilog $::env(NETLIST)

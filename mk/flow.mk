@@ -1,0 +1,132 @@
+TOP = mansard_ahci
+THREADS ?= 8
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SIGNOFF_DIR = /opt/signoff
+SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
+RTL_SOURCES ?= $(RTL_FILES)
+
+SYNTH_BUILD = build/synth
+FLOW_BUILD = $(CURDIR)/build/flow
+SYNTH_NETLIST = $(CURDIR)/$(SYNTH_BUILD)/$(TOP).v
+RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(TOP)/base
+STAMPS = build/flow/stamps
+PLACED_DEF = $(FLOW_BUILD)/placed.def
+
+FLOW_SDC = constraints/func.sdc constraints/shift.sdc constraints/mansard_ahci.sdc
+FLOORPLAN_SCRIPTS = flow/config.mk flow/scan_cells.tcl flow/floorplan.tcl flow/pins.tcl \
+	flow/scan_replace.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl
+
+.PHONY: synth place eq early check-floorplan check-place-faults flow-stamps-force
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the checksums of its inputs change, so that
+# a stage reruns on a changed input and not on a touched one.
+# $(call content_stamp,STAMP,FILES)
+define content_stamp
+$(1): flow-stamps-force
+	@mkdir -p $$(dir $$@)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+$(eval $(call content_stamp,$(STAMPS)/synth.sha,$(RTL_SOURCES) tools/synth.tcl $(FLOW_SDC)))
+$(eval $(call content_stamp,$(STAMPS)/floorplan.sha,$(FLOORPLAN_SCRIPTS) $(FLOW_SDC)))
+$(eval $(call content_stamp,$(STAMPS)/place.sha,$(PLACE_SCRIPTS)))
+
+# SYNTHESIS
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(SYNTH_BUILD)
+	$(call synthesize,$(SYNTH_BUILD),constraints/func.sdc,$(RTL_SOURCES))
+	@$(call synth_summary,$(SYNTH_BUILD))
+	@awk '$$1 ~ /^sg13g2_/ { cells++; if ($$1 !~ /^sg13g2_(buf|clkbuf|dlygate)/) logic++ } \
+		END { printf "Synthesis: %d cells, %d logic cells without buffers\n", cells, logic }' $@
+
+# FLOORPLAN
+# The flow starts from the synthesized netlist and the functional constraints.
+$(RESULTS)/2_floorplan.odb: $(SYNTH_NETLIST) $(STAMPS)/floorplan.sha
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	echo "source $(CURDIR)/constraints/func.sdc" > $(RESULTS)/1_2_yosys.sdc
+	$(call orfs,do-1_synth do-floorplan)
+
+# PLACEMENT
+place: $(PLACED_DEF)
+
+$(RESULTS)/3_place.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha
+	$(call orfs,do-place)
+
+$(PLACED_DEF): $(RESULTS)/3_place.odb flow/check_place.tcl
+	PLACED_DB=$(RESULTS)/3_place.odb PLACED_DEF=$@ REPORT_DIR=$(FLOW_BUILD) PLATFORM_DIR=$(PLATFORM_DIR) \
+	LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(CURDIR)/constraints/func.sdc \
+	$(call pnr_script,flow/check_place.tcl,$(FLOW_BUILD)/check_place.log)
+	@grep -E '^(Placed:|worst slack|tns)' $(FLOW_BUILD)/check_place.log
+
+# FLOORPLAN CHECK
+# The placed design against the floorplan and scan targets, then each planted
+# fault of tests/cases, which the check must catch.
+LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
+FLOORPLAN_FAULTS = $(sort $(wildcard tests/cases/floorplan_*.tcl))
+CHECK_FLOORPLAN = PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk LEF_FILES="$(LEF_FILES)"
+
+check-floorplan: $(PLACED_DEF)
+	$(CHECK_FLOORPLAN) $(call pnr_script,scripts/check_floorplan.tcl,$(FLOW_BUILD)/check_floorplan.log)
+	@grep -E '^(FAIL|ok|chain|Floorplan)' $(FLOW_BUILD)/check_floorplan.log
+	@for fault in $(FLOORPLAN_FAULTS); do \
+		log=$(FLOW_BUILD)/check_floorplan_$$(basename $$fault .tcl).log; \
+		$(CHECK_FLOORPLAN) FAULT=$$fault $(call pnr_run,scripts/check_floorplan.tcl,$$log); \
+		if grep -q 'Floorplan check failed' $$log; then \
+			echo "$$fault: caught, $$(grep -m1 '^FAIL' $$log)"; \
+		else \
+			echo "$$fault: not caught"; exit 1; \
+		fi; \
+	done
+
+# EQUIVALENCE
+# The RTL against the synthesized netlist, guided by the stages of synthesis,
+# then that netlist against the placed one. Both are taken without their scan
+# outputs.
+EQ_REAL = $(realpath build)/eq
+
+eq: $(PLACED_DEF)
+	rm -rf $(EQ_REAL) && mkdir -p $(EQ_REAL)/in
+	NETLIST_DB=$(RESULTS)/1_synth.odb NETLIST=$(EQ_REAL)/in/synth.v LIB_FILES="$(SLOW_LIBS)" \
+	$(call pnr_script,flow/write_netlist.tcl,$(EQ_REAL)/write_synth.log)
+	NETLIST_DB=$(RESULTS)/3_place.odb NETLIST=$(EQ_REAL)/in/placed.v LIB_FILES="$(SLOW_LIBS)" \
+	$(call pnr_script,flow/write_netlist.tcl,$(EQ_REAL)/write_placed.log)
+	$(call reference,$(EQ_REAL)/in/ref.v,$(RTL_SOURCES))
+	cp -r $(SYNTH_BUILD)/stages $(EQ_REAL)/in/stages
+	$(call equivalence,$(EQ_REAL),rtl)
+	$(call equivalence,$(EQ_REAL),layout)
+
+# PLACEMENT CHECK FAULTS
+# Each planted fault of tests/cases, which the placement check must catch.
+PLACE_FAULTS = $(sort $(wildcard tests/cases/place_*.tcl))
+PLACE_BAD_SDC = $(sort $(wildcard tests/cases/place_*.sdc))
+CHECK_PLACE = PLACED_DB=$(RESULTS)/3_place.odb PLACED_DEF=$(PLACED_DEF) REPORT_DIR=$(FLOW_BUILD)/cases \
+	PLATFORM_DIR=$(PLATFORM_DIR) LIB_FILES="$(SLOW_LIBS)"
+
+check-place-faults: $(PLACED_DEF)
+	@mkdir -p $(FLOW_BUILD)/cases
+	@for fault in $(PLACE_FAULTS) $(PLACE_BAD_SDC); do \
+		log=$(FLOW_BUILD)/cases/$$(basename $$fault).log; \
+		case $$fault in \
+			*.tcl) $(CHECK_PLACE) FAULT=$$fault SDC_FILE=constraints/func.sdc $(call pnr_run,flow/check_place.tcl,$$log) ;; \
+			*.sdc) $(CHECK_PLACE) FAULT=/dev/null SDC_FILE=$$fault $(call pnr_run,flow/check_place.tcl,$$log) ;; \
+		esac; \
+		if grep -q 'Placement check failed' $$log; then \
+			echo "$$fault: caught, $$(grep -m1 '^FAIL' $$log)"; \
+		else \
+			echo "$$fault: not caught"; exit 1; \
+		fi; \
+	done
+
+# EARLY SIGN-OFF
+# Constraints, exceptions and taps on the placed design.
+early: $(PLACED_DEF)
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
