@@ -333,9 +333,11 @@ COMRESET request (PxSCTL.DET = 1, held while DET is 1):
 1. The transmitter is in electrical idle. pN_tx_cominit is high while a
    COMRESET is requested (PxSCTL.DET is 1, or GHC.HR is in progress) and
    for 64 phy_txclk cycles after the request ends, so a COMRESET lasts at
-   least 64 cycles. After a reset of a link domain it lasts 64 cycles
-   counted from the release of that reset inside the block, which is up to
-   16 cycles after the reset pin rises.
+   least 64 cycles. A request reaches the link within 8 phy_txclk cycles
+   of the register write or of GHC.HR. After a reset of a link domain the
+   COMRESET lasts 64 cycles counted from the release of that reset inside
+   the block, which is up to 16 cycles after the reset pin rises; after a
+   core reset it ends within 89 phy_txclk cycles of the pin.
 2. The block waits for pN_rx_cominit to rise and fall (device COMINIT),
    then sets PxSERR.DIAG.X and PxSSTS.DET = 1. Without COMINIT it repeats
    step 1 every 2^16 phy_txclk cycles.
