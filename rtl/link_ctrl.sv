@@ -176,6 +176,7 @@ module link_ctrl (
   logic [3:0] read_ptr_q;
   logic [3:0] read_gray_q;
   logic [3:0] rx_code_q;                        // last primitive received
+  logic       sync_seen_q;                      // SYNC received since the last slot acted
   logic       align_seen_q;
   logic       result_valid_q;
   logic       result_good_q;
@@ -452,7 +453,9 @@ module link_ctrl (
 
       S_TX_WTRM: begin
         next_dword = PRIM_WTRM;
-        if (flush || rx_code_q == CODE_SYNC) begin
+        // A flush waits here for the result, because the device may already
+        // have taken the FIS and only a SYNC from it ends the handshake early.
+        if (rx_code_q == CODE_SYNC) begin
           next_state  = S_IDLE;
           next_dword  = PRIM_SYNC;
           done_now    = 1'b1;
@@ -493,7 +496,7 @@ module link_ctrl (
 
       S_RX_STATUS: begin
         next_dword = result_good_q ? PRIM_ROK : PRIM_RERR;
-        if (rx_code_q == CODE_SYNC) begin
+        if (rx_code_q == CODE_SYNC || sync_seen_q) begin
           next_state = S_IDLE;
           next_dword = PRIM_SYNC;
         end
@@ -516,6 +519,21 @@ module link_ctrl (
 
   assign pair_ready = (act & take_dword & (dword_select_q | feed_last))
                     | (discard_q & pair_valid);
+
+  // The device may send a single SYNC between R_OK and its next X_RDY. That
+  // dword can fall between slot boundaries or in a slot taken by an ALIGN,
+  // so it is kept until the state machine next acts.
+  always_ff @(posedge phy_txclk or negedge txclk_rst_sync_n) begin
+    if (!txclk_rst_sync_n) begin
+      sync_seen_q <= 1'b0;
+    end else if (prim_clear) begin
+      sync_seen_q <= 1'b0;
+    end else if (entry_ready && entry_code == CODE_SYNC) begin
+      sync_seen_q <= 1'b1;
+    end else if (act) begin
+      sync_seen_q <= 1'b0;
+    end
+  end
 
   always_ff @(posedge phy_txclk or negedge txclk_rst_sync_n) begin
     if (!txclk_rst_sync_n) begin

@@ -262,6 +262,16 @@ module transport (
   logic [15:0] slot_dword3;      // bits 31:24 and 7:0 of dword 3
   logic [15:0] slot_dword4;
 
+  logic        parse_pending;    // parsed FIS waiting for the event slot
+  kind_t       parse_kind;
+  logic [7:0]  parse_status;
+  logic [7:0]  parse_error;
+  logic        parse_irq;
+  logic        parse_dir;
+  logic [31:0] parse_dword1;
+  logic [15:0] parse_dword3;
+  logic [15:0] parse_dword4;
+
   logic        dma_event_pending;
   logic        dma_event_irq;
   logic [2:0]  dma_flags;        // A, I, D
@@ -363,7 +373,7 @@ module transport (
                           (tx_state != TX_COMMAND) && (tx_state != TX_ACCEPT);
               fis_start = dma_start;
             end else if (slot_free_kind) begin
-              fis_start = !slot_pending;
+              fis_start = !parse_pending;
             end else if (offered_kind == KIND_ACTIVATE) begin
               fis_start = 1'b1;
             end
@@ -531,17 +541,17 @@ module transport (
 
   always_ff @(posedge core_clk) begin
     if (capture_slot && (pair_index == 4'd0)) begin
-      slot_status <= rx_pair_data[23:16];
-      slot_error <= rx_pair_data[31:24];
-      slot_irq <= rx_pair_data[14];
-      slot_dir <= rx_pair_data[13];
-      slot_dword1 <= rx_pair_data[63:32];
+      parse_status <= rx_pair_data[23:16];
+      parse_error <= rx_pair_data[31:24];
+      parse_irq <= rx_pair_data[14];
+      parse_dir <= rx_pair_data[13];
+      parse_dword1 <= rx_pair_data[63:32];
     end
     if (capture_slot && (pair_index == 4'd1)) begin
-      slot_dword3 <= {rx_pair_data[63:56], rx_pair_data[39:32]};
+      parse_dword3 <= {rx_pair_data[63:56], rx_pair_data[39:32]};
     end
     if (capture_slot && (pair_index == 4'd2)) begin
-      slot_dword4 <= rx_pair_data[15:0];
+      parse_dword4 <= rx_pair_data[15:0];
     end
     if (rx_pop && (rx_state == RX_FIS) && (fis_kind == KIND_DMA_SETUP) && (pair_index < 4'd4)) begin
       dma_pair[pair_index[1:0]] <= rx_pair_data;
@@ -652,11 +662,52 @@ module transport (
   // EVENTS
   logic       events_clear;
   logic       slot_fire;
+  logic       slot_free;
+  logic       parse_done;
+  logic       slot_load;
   logic       dma_fire;
 
+  // A parsed FIS waits in its own registers while the slot holds the event
+  // before it, so that the FIS behind it, often a DMA Setup, is not held up
+  // for a whole write response time. The slot is refilled only after the
+  // event pulse, which reads the event fields straight from the slot.
   assign events_clear = (copies_open == 4'd0) && !dma_copy_pending && !wr_pending;
   assign slot_fire = slot_pending && events_clear;
+  assign slot_free = !slot_pending;
+  assign parse_done = finish_ok && ((fis_kind == KIND_D2H) || (fis_kind == KIND_SDB) ||
+                                    (fis_kind == KIND_PIO) || (fis_kind == KIND_UNKNOWN));
+  assign slot_load = (parse_done || parse_pending) && slot_free;
   assign dma_fire = dma_event_pending && events_clear;
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      parse_pending <= 1'b0;
+      parse_kind <= KIND_BAD;
+    end else if (port_abort) begin
+      parse_pending <= 1'b0;
+    end else begin
+      if (parse_done) begin
+        parse_kind <= fis_kind;
+      end
+      if (parse_done && !slot_free) begin
+        parse_pending <= 1'b1;
+      end else if (slot_load) begin
+        parse_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (slot_load) begin
+      slot_status <= parse_status;
+      slot_error <= parse_error;
+      slot_irq <= parse_irq;
+      slot_dir <= parse_dir;
+      slot_dword1 <= parse_dword1;
+      slot_dword3 <= parse_dword3;
+      slot_dword4 <= parse_dword4;
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
@@ -682,15 +733,17 @@ module transport (
         dma_event_irq <= 1'b0;
       end else begin
         if (slot_fire) begin
-          slot_pending <= 1'b0;
           ev_d2h <= (slot_kind == KIND_D2H);
           ev_sdb <= (slot_kind == KIND_SDB);
           ev_pio <= (slot_kind == KIND_PIO);
           ev_unknown <= (slot_kind == KIND_UNKNOWN);
-        end else if (finish_ok && ((fis_kind == KIND_D2H) || (fis_kind == KIND_SDB) ||
-                                   (fis_kind == KIND_PIO) || (fis_kind == KIND_UNKNOWN))) begin
+        end
+
+        if (slot_fire) begin
+          slot_pending <= 1'b0;
+        end else if (slot_load) begin
           slot_pending <= 1'b1;
-          slot_kind <= fis_kind;
+          slot_kind <= parse_pending ? parse_kind : fis_kind;
         end
 
         if (finish_ok && (fis_kind == KIND_DMA_SETUP)) begin
@@ -1209,8 +1262,8 @@ module transport (
       end else if (finish_ok && (fis_kind == KIND_DMA_SETUP)) begin
         bytes_left <= dma_pair[2][63:32];
         data_request <= !dma_flags[0] && dma_flags[2];
-      end else if (finish_ok && (fis_kind == KIND_PIO) && !slot_dir) begin
-        bytes_left <= {16'd0, slot_dword4};
+      end else if (finish_ok && (fis_kind == KIND_PIO) && !parse_dir) begin
+        bytes_left <= {16'd0, parse_dword4};
         data_request <= 1'b1;
       end else if (finish_ok && (fis_kind == KIND_ACTIVATE)) begin
         data_request <= 1'b1;
@@ -1238,8 +1291,8 @@ module transport (
     end else begin
       transport_idle <= (rx_state == RX_IDLE) && (tx_state == TX_IDLE) && (ctx_state == CTX_IDLE) &&
                         (fifo_entries == 2'd0) && !fis_req_valid && !fis_wd_valid && !tx_pair_valid &&
-                        (copies_open == 4'd0) && !slot_pending && !dma_event_pending && !dma_copy_pending &&
-                        !writeback_owed && !data_request && context_idle &&
+                        (copies_open == 4'd0) && !slot_pending && !parse_pending && !dma_event_pending &&
+                        !dma_copy_pending && !writeback_owed && !data_request && context_idle &&
                         !cfis_ready && !cfis_sent;
     end
   end
