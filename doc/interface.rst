@@ -199,9 +199,11 @@ offset  register  bits    access     meaning
 ======  ========  ======  =========  ==============================================
 
 Other bits read 0. Clearing PxCMD.ST stops the port: the current command is
-abandoned, PxCI and PxSACT are cleared, and CR falls when nothing of the
-port is still in flight on AXI or in the buffers. FR follows FRE the same
-way.
+abandoned, PxCI and PxSACT are cleared, and CR falls when none of the
+port's command-list, PRD or data transfers (AXI IDs 0 for that port, 1 to
+4) is still in flight and its buffers are empty. Received-FIS copies (IDs 5
+and 6) belong to FIS receive: with FRE set they go on after ST is cleared,
+and may be in flight when CR falls. FR follows FRE the same way.
 
 Interrupts
 ----------
@@ -243,8 +245,11 @@ Command flow
   when the device answers with a Register D2H FIS with BSY clear. Its data
   follows a DMA Setup FIS naming its tag. Its PxSACT bit clears on a Set
   Device Bits FIS whose SActive field names it.
-- Non-queued DMA or PIO command: the tag context is loaded at issue. At the
-  Register D2H FIS that ends it (BSY and DRQ clear), PRDBC is written into
+- Non-queued DMA or PIO command: the tag context is loaded at issue. The
+  command ends at the Register D2H FIS with BSY and DRQ clear, except a PIO
+  data-in command, which ends when its data has moved and the E_Status of
+  its last PIO Setup FIS has BSY and DRQ clear (as ATA devices send no
+  Register D2H FIS after PIO data-in). At the end, PRDBC is written into
   header dword 1, then the PxCI bit clears.
 - Device-to-host data of a Data FIS is written to the PRD entries of the
   current tag in order. Host-to-device data is sent on DMA Activate, on a
@@ -279,7 +284,9 @@ any time (RREADY may stay high) and write responses at any time. Write data
 follows the order of AW. A write burst of a port is issued only when all its
 data is in the block, and a read burst only when space is reserved for all
 its data, so that one stalled port never holds a channel. Partial beats
-carry WSTRB of 0Fh or F0h.
+carry WSTRB of 0Fh or F0h. Every port abort (ST cleared, COMRESET, GHC.HR,
+a link or rxclk reset, a fatal error) completes a write burst of that port
+that still owes beats with WSTRB zero, and drops the port's read data.
 
 Order between the two ports' transactions is free. Within one ID the AXI
 rules hold. The block never reads an address that it is writing with an
