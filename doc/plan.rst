@@ -291,20 +291,32 @@ margin around the core.
 - Rounded to 256 rows of 3.78 um, the core is 3,023.0 x 967.7 um and the
   die 3,083.0 x 1,027.7 um.
 
-The standard-cell area is an estimate until the first synthesis. The table
-below is recomputed from it and fixed at RTL freeze.
+The standard-cell area was an estimate until the first synthesis. The
+table below is recomputed by the floorplan script from the scan-replaced
+netlist and is fixed at RTL freeze. The synthesized design came out at
+about 58,000 cells with ``PRD_DEPTH`` at 8, well above the estimate of
+31,000 and under the ceiling of 62,000, so ``PRD_DEPTH`` stays at 8 and the
+planned size is corrected to the measured one. The growth is spread over
+the units (each port's link and buffers about 6,300 cells, transport and
+tag context about 6,900, walker about 6,000, and the realigner and AXI
+master about 5,300 and 5,800), mostly in registers that the SRAM rule and
+the crossings require and in multiplexers on register enables.
 
 ==============================  ======================  ======================
 figure                          planned                 first synthesis
 ==============================  ======================  ======================
-standard cells                  31,000                  not yet measured
-``PRD_DEPTH``                   8                       not yet measured
-standard-cell area with scan    650,000 um2             not yet measured
+standard cells                  31,000                  58,338
+``PRD_DEPTH``                   8                       8
+standard-cell area with scan    650,000 um2             1,174,633 um2
 macro area                      871,111 um2             871,111 um2
-core area at 52%                2,925,214 um2           not yet measured
-core                            3,023.0 x 967.7 um      not yet measured
-die                             3,083.0 x 1,027.7 um    not yet measured
+core area                       2,925,214 um2           4,032,656 um2
+core                            3,023.0 x 967.7 um      3,544.3 x 1,137.8 um
+die                             3,083.0 x 1,027.7 um    3,604.8 x 1,201.6 um
 ==============================  ======================  ======================
+
+The floorplan sizes the core so that the placed database, with its
+placement buffers, reaches 52% before the clock tree (52.4% in the run
+recorded under runs/); the floorplan itself starts at 50.6%.
 
 Columns
 ~~~~~~~
