@@ -13,6 +13,7 @@ all: place
 
 -include tools/tools.mk
 -include mk/flow.mk
+-include mk/checks.mk
 -include models/model.mk
 -include tb/Makefile.inc
 
