@@ -284,7 +284,9 @@ any time (RREADY may stay high) and write responses at any time. Write data
 follows the order of AW. A write burst of a port is issued only when all its
 data is in the block, and a read burst only when space is reserved for all
 its data, so that one stalled port never holds a channel. Partial beats
-carry WSTRB of 0Fh or F0h. Every port abort (ST cleared, COMRESET, GHC.HR,
+carry WSTRB of 0Fh or F0h. An unknown FIS is copied to its area as one
+burst of 8 beats (64 bytes) before its end is known, so beats past its end
+carry WSTRB zero. Every port abort (ST cleared, COMRESET, GHC.HR,
 a link or rxclk reset, a fatal error) completes a write burst of that port
 that still owes beats with WSTRB zero, and drops the port's read data.
 
