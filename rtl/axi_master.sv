@@ -2,6 +2,7 @@
 module axi_master (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_pin_n,  // reset pin, for the checks only
 
   // COMMAND ENGINE, ID 0
   input  logic        ce_req_valid,
@@ -702,13 +703,22 @@ module axi_master (
   assign ar_end = {4'd0, ar_addr_in[11:3]} + {5'd0, ar_len_in} + 13'd1;
   assign aw_end = {4'd0, aw_addr_in[11:3]} + {5'd0, aw_len_in} + 13'd1;
 
-  no_ar_4k_cross: assert property (@(posedge clk) !ar_push || (ar_end <= 13'd512));
-  no_aw_4k_cross: assert property (@(posedge clk) !aw_push || (aw_end <= 13'd512));
-  wlast_matches: assert property (@(posedge clk)
+  // The resets are used only to disable the assertions.
+  // verilator lint_off SYNCASYNCNET
+  no_ar_4k_cross: assert property (@(posedge clk) disable iff (!rst_pin_n || !rst_n)
+    !ar_push || (ar_end <= 13'd512));
+  no_aw_4k_cross: assert property (@(posedge clk) disable iff (!rst_pin_n || !rst_n)
+    !aw_push || (aw_end <= 13'd512));
+  wlast_matches: assert property (@(posedge clk) disable iff (!rst_pin_n || !rst_n)
     !w_take_src || ((|(wd_last_in & wd_ready_q)) == w_last_in));
-  p0_read_known: assert property (@(posedge clk) !r_done_port[0] || (rd_count_q[0] != '0));
-  p1_read_known: assert property (@(posedge clk) !r_done_port[1] || (rd_count_q[1] != '0));
-  p0_write_known: assert property (@(posedge clk) !b_port[0] || (wr_count_q[0] != '0));
-  p1_write_known: assert property (@(posedge clk) !b_port[1] || (wr_count_q[1] != '0));
+  p0_read_known: assert property (@(posedge clk) disable iff (!rst_pin_n || !rst_n)
+    !r_done_port[0] || (rd_count_q[0] != '0));
+  p1_read_known: assert property (@(posedge clk) disable iff (!rst_pin_n || !rst_n)
+    !r_done_port[1] || (rd_count_q[1] != '0));
+  p0_write_known: assert property (@(posedge clk) disable iff (!rst_pin_n || !rst_n)
+    !b_port[0] || (wr_count_q[0] != '0));
+  p1_write_known: assert property (@(posedge clk) disable iff (!rst_pin_n || !rst_n)
+    !b_port[1] || (wr_count_q[1] != '0));
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

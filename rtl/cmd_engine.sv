@@ -34,6 +34,7 @@ module cmd_engine (
   output logic         p0_issue_ncq,
   output logic         p0_release_busy,
   output logic         p0_engine_error,
+  output logic         p0_engine_busy,
   input  logic         p0_complete_req,
   input  logic [4:0]   p0_complete_slot,
   output logic         p0_complete_ack,
@@ -63,6 +64,7 @@ module cmd_engine (
   output logic         p1_issue_ncq,
   output logic         p1_release_busy,
   output logic         p1_engine_error,
+  output logic         p1_engine_busy,
   input  logic         p1_complete_req,
   input  logic [4:0]   p1_complete_slot,
   output logic         p1_complete_ack,
@@ -355,11 +357,19 @@ module cmd_engine (
     end
   end
 
+  // The port's CR must wait for a header, command FIS or PRDBC access that
+  // is still in flight on ID 0.
+  logic busy_q [2];
+
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       idle_q <= 1'b0;
+      busy_q[0] <= 1'b0;
+      busy_q[1] <= 1'b0;
     end else begin
       idle_q <= (state_q == IDLE);
+      busy_q[0] <= (state_q != IDLE) & (port_q == 1'b0);
+      busy_q[1] <= (state_q != IDLE) & (port_q == 1'b1);
     end
   end
 
@@ -448,6 +458,8 @@ module cmd_engine (
 
   // OUTPUTS
   assign engine_idle = idle_q;
+  assign p0_engine_busy = busy_q[0];
+  assign p1_engine_busy = busy_q[1];
   assign ce_req_valid = req_valid_q;
   assign ce_req_write = req_write_q;
   assign ce_req_addr = req_addr_q;

@@ -2,6 +2,7 @@
 module link_ctrl (
   input  logic        phy_txclk,
   input  logic        txclk_rst_sync_n,
+  input  logic        txclk_rst_n,  // reset pin, for the checks only
   output logic [15:0] tx_data,
   output logic [1:0]  tx_charisk,
   output logic        tx_cominit,
@@ -573,11 +574,12 @@ module link_ctrl (
       end
 
       if (restart) begin
-        // A crossing coming up again must not stretch a burst in progress.
+        // The count restarts while the receive side comes out of its own
+        // reset, so the burst lasts 64 cycles from the last link release.
         state_q        <= S_COMRESET;
         kind_q         <= KIND_PRIMITIVE;
         cur_q          <= PRIM_SYNC;
-        if (state_q != S_COMRESET || comreset_sync) begin
+        if (state_q != S_COMRESET || comreset_sync || prim_ack) begin
           timer_q <= '0;
         end else begin
           timer_q <= timer_q + 17'd1;
@@ -731,7 +733,7 @@ module link_ctrl (
   // POINTER CHECK
   // The reset is used only to disable the assertion.
   // verilator lint_off SYNCASYNCNET
-  assert property (@(posedge phy_txclk) disable iff (!txclk_rst_sync_n)
+  assert property (@(posedge phy_txclk) disable iff (!txclk_rst_n || !txclk_rst_sync_n)
     $past(prim_clear) || $countones(read_gray_q ^ $past(read_gray_q)) <= 1);
   // verilator lint_on SYNCASYNCNET
 

@@ -2,6 +2,7 @@
 module link_rx (
   input  logic        rxclk,
   input  logic        rxclk_rst_sync_n,
+  input  logic        rxclk_rst_n,  // reset pin, for the checks only
   input  logic        scan_en,
   input  logic [15:0] rx_data,
   input  logic [1:0]  rx_charisk,
@@ -322,7 +323,7 @@ module link_rx (
 
   // ERROR EVENTS
   assign crc_error      = dword_eof & held_valid_q & (crc_q != 32'h0);
-  assign decode_error   = dword_valid_q & dword_in_frame_q & dword_decerr_q;
+  assign decode_error   = dword_valid_q & dword_decerr_q;
   assign protocol_error = dword_valid_q & dword_primitive_q & dword_code_q == CODE_OTHER;
 
   // PRIMITIVE RUN FOR LINK START
@@ -454,7 +455,7 @@ module link_rx (
   // POINTER CHECK
   // The reset is used only to disable the assertion.
   // verilator lint_off SYNCASYNCNET
-  assert property (@(posedge rxclk) disable iff (!rxclk_rst_sync_n)
+  assert property (@(posedge rxclk) disable iff (!rxclk_rst_n || !rxclk_rst_sync_n)
     $past(prim_clear) || $countones(write_gray_q ^ $past(write_gray_q)) <= 1);
   // verilator lint_on SYNCASYNCNET
 

@@ -153,6 +153,7 @@ module mansard_ahci (
   logic         p0_issue_ncq;
   logic         p0_release_busy;
   logic         p0_engine_error;
+  logic         p0_engine_busy;
   logic [31:0]  p0_ci;
   logic [31:0]  p0_sact;
   logic         p0_cmd_st;
@@ -178,6 +179,7 @@ module mansard_ahci (
   logic         p1_issue_ncq;
   logic         p1_release_busy;
   logic         p1_engine_error;
+  logic         p1_engine_busy;
   logic [31:0]  p1_ci;
   logic [31:0]  p1_sact;
   logic         p1_cmd_st;
@@ -339,10 +341,13 @@ module mansard_ahci (
   ) u_port0 (
     .core_clk         (core_clk),
     .core_rst_sync_n  (core_rst_sync_n),
+    .core_rst_n       (core_rst_n),
     .phy_txclk        (phy_txclk),
     .txclk_rst_sync_n (txclk_rst_sync_n),
+    .txclk_rst_n      (txclk_rst_n),
     .rxclk            (p0_rxclk),
     .rxclk_rst_sync_n (p0_rxclk_rst_sync_n),
+    .rxclk_rst_n      (p0_rxclk_rst_n),
     .scan_en          (scan_en),
     .rx_data          (p0_rx_data),
     .rx_charisk       (p0_rx_charisk),
@@ -369,6 +374,7 @@ module mansard_ahci (
     .issue_ncq        (p0_issue_ncq),
     .release_busy     (p0_release_busy),
     .engine_error     (p0_engine_error),
+    .engine_busy      (p0_engine_busy),
     .ci               (p0_ci),
     .sact             (p0_sact),
     .cmd_st           (p0_cmd_st),
@@ -441,10 +447,13 @@ module mansard_ahci (
   ) u_port1 (
     .core_clk         (core_clk),
     .core_rst_sync_n  (core_rst_sync_n),
+    .core_rst_n       (core_rst_n),
     .phy_txclk        (phy_txclk),
     .txclk_rst_sync_n (txclk_rst_sync_n),
+    .txclk_rst_n      (txclk_rst_n),
     .rxclk            (p1_rxclk),
     .rxclk_rst_sync_n (p1_rxclk_rst_sync_n),
+    .rxclk_rst_n      (p1_rxclk_rst_n),
     .scan_en          (scan_en),
     .rx_data          (p1_rx_data),
     .rx_charisk       (p1_rx_charisk),
@@ -471,6 +480,7 @@ module mansard_ahci (
     .issue_ncq        (p1_issue_ncq),
     .release_busy     (p1_release_busy),
     .engine_error     (p1_engine_error),
+    .engine_busy      (p1_engine_busy),
     .ci               (p1_ci),
     .sact             (p1_sact),
     .cmd_st           (p1_cmd_st),
@@ -597,6 +607,7 @@ module mansard_ahci (
     .p0_issue_ncq     (p0_issue_ncq),
     .p0_release_busy  (p0_release_busy),
     .p0_engine_error  (p0_engine_error),
+    .p0_engine_busy   (p0_engine_busy),
     .p0_complete_req  (p0_complete_req),
     .p0_complete_slot (p0_complete_slot),
     .p0_complete_ack  (p0_complete_ack),
@@ -622,6 +633,7 @@ module mansard_ahci (
     .p1_issue_ncq     (p1_issue_ncq),
     .p1_release_busy  (p1_release_busy),
     .p1_engine_error  (p1_engine_error),
+    .p1_engine_busy   (p1_engine_busy),
     .p1_complete_req  (p1_complete_req),
     .p1_complete_slot (p1_complete_slot),
     .p1_complete_ack  (p1_complete_ack),
@@ -642,6 +654,7 @@ module mansard_ahci (
   realigner u_realigner (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
+    .rst_pin_n         (core_rst_n),
     .port_abort        (port_abort),
     .p0_burst_valid    (p0_burst_valid),
     .p0_burst_ready    (p0_burst_ready),
@@ -707,6 +720,7 @@ module mansard_ahci (
   axi_master u_axi_master (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
+    .rst_pin_n        (core_rst_n),
     .ce_req_valid     (ce_req_valid),
     .ce_req_ready     (ce_req_ready),
     .ce_req_write     (ce_req_write),

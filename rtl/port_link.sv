@@ -2,10 +2,13 @@
 module port_link (
   input  logic        core_clk,
   input  logic        core_rst_sync_n,
+  input  logic        core_rst_n,  // reset pin, for the checks only
   input  logic        phy_txclk,
   input  logic        txclk_rst_sync_n,
+  input  logic        txclk_rst_n,  // reset pin, for the checks only
   input  logic        rxclk,
   input  logic        rxclk_rst_sync_n,
+  input  logic        rxclk_rst_n,  // reset pin, for the checks only
   input  logic        scan_en,
   input  logic [15:0] rx_data,
   input  logic [1:0]  rx_charisk,
@@ -97,6 +100,7 @@ module port_link (
   link_rx u_link_rx (
     .rxclk               (rxclk),
     .rxclk_rst_sync_n    (rxclk_rst_sync_n),
+    .rxclk_rst_n         (rxclk_rst_n),
     .scan_en             (scan_en),
     .rx_data             (rx_data),
     .rx_charisk          (rx_charisk),
@@ -128,6 +132,7 @@ module port_link (
   link_ctrl u_link_ctrl (
     .phy_txclk           (phy_txclk),
     .txclk_rst_sync_n    (txclk_rst_sync_n),
+    .txclk_rst_n         (txclk_rst_n),
     .tx_data             (tx_data),
     .tx_charisk          (tx_charisk),
     .tx_cominit          (tx_cominit),
@@ -166,8 +171,10 @@ module port_link (
   rx_buffer u_rx_buffer (
     .rxclk            (rxclk),
     .rxclk_rst_sync_n (rxclk_rst_sync_n),
+    .rxclk_rst_n      (rxclk_rst_n),
     .core_clk         (core_clk),
     .core_rst_sync_n  (core_rst_sync_n),
+    .core_rst_n       (core_rst_n),
     .scan_en          (scan_en),
     .frame_start      (frame_start),
     .dword_valid      (dword_valid),
@@ -197,8 +204,10 @@ module port_link (
   tx_buffer u_tx_buffer (
     .core_clk          (core_clk),
     .core_rst_sync_n   (core_rst_sync_n),
+    .core_rst_n        (core_rst_n),
     .phy_txclk         (phy_txclk),
     .txclk_rst_sync_n  (txclk_rst_sync_n),
+    .txclk_rst_n       (txclk_rst_n),
     .scan_en           (scan_en),
     .tx_pair_valid     (tx_pair_valid),
     .tx_pair_ready     (tx_pair_ready),

@@ -154,6 +154,7 @@ module port_regs (
   logic        pio_wait_q;
   logic        pio_reached_q;
   logic        pio_irq_q;
+  logic        pio_in_q;                      // last PIO Setup was device to host
   logic [7:0]  pio_e_status_q;
   logic [31:0] pio_target_q;
   logic        abort_q;
@@ -218,7 +219,7 @@ module port_regs (
   assign issue_taken = issue & st_q;
   assign d2h_ends = ev_d2h & ~ev_d2h_status[7] & ~ev_d2h_status[3] & ~ev_d2h_status[0];
   assign pio_done = pio_wait_q & pio_reached_q;
-  assign pio_ends = pio_done & ~pio_e_status_q[7] & ~pio_e_status_q[3] & ~pio_e_status_q[0];
+  assign pio_ends = pio_done & pio_in_q & ~pio_e_status_q[7] & ~pio_e_status_q[3] & ~pio_e_status_q[0];
   assign ncq_clear = issued_q & issued_ncq_q & d2h_ends;
   assign release_clear = issued_q & release_busy;
   assign complete_start = issued_q & ~issued_ncq_q & ~complete_req_q & (d2h_ends | pio_ends);
@@ -232,7 +233,7 @@ module port_regs (
 
   // FIELDS NOT KEPT
   logic unused_fields;
-  assign unused_fields = ^{ev_d2h_device, ev_pio_dir, ev_sdb_status[7], ev_sdb_status[3], preg_addr[1:0]};
+  assign unused_fields = ^{ev_d2h_device, ev_sdb_status[7], ev_sdb_status[3], preg_addr[1:0]};
 
   // BASE ADDRESSES
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
@@ -416,24 +417,31 @@ module port_regs (
 
   // PIO END STATUS
   // E_status applies once the payload of the PIO Setup FIS has moved, seen
-  // as PRDBC reaching the count that the FIS announced, and the walker has
-  // the write responses of that data.
+  // as PRDBC reaching the sum of the counts announced since issue, and the
+  // walker has the write responses of that data. The sum is kept instead of
+  // PRDBC plus the count because the event can arrive after its data moved.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       pio_wait_q <= 1'b0;
       pio_reached_q <= 1'b0;
       pio_irq_q <= 1'b0;
+      pio_in_q <= 1'b0;
       pio_e_status_q <= '0;
       pio_target_q <= '0;
     end else begin
       pio_reached_q <= pio_wait_q & ~ev_pio & pos_idle & (prdbc >= pio_target_q);
+      if (issue_taken) begin
+        pio_target_q <= '0;
+      end else if (ev_pio) begin
+        pio_target_q <= pio_target_q + {16'd0, ev_pio_count};
+      end
       if (hba_reset || !st_q || abort_q) begin
         pio_wait_q <= 1'b0;
       end else if (ev_pio) begin
         pio_wait_q <= 1'b1;
         pio_irq_q <= ev_pio_irq;
+        pio_in_q <= ev_pio_dir;
         pio_e_status_q <= ev_pio_e_status;
-        pio_target_q <= prdbc + {16'd0, ev_pio_count};
       end else if (pio_done) begin
         pio_wait_q <= 1'b0;
       end
@@ -589,7 +597,7 @@ module port_regs (
         hr_count_q <= hr_count_q - 8'd1;
       end
       reset_done_q <= hba_reset & hr_active_q & (hr_count_q == 8'd0) & idle_seen;
-      comreset_q <= (sctl_q[3:0] == 4'd1) | (hr_active_q & (hr_count_q != 8'd0));
+      comreset_q <= (sctl_q[3:0] == 4'd1) | hba_reset;
     end
   end
 

@@ -4,6 +4,7 @@ module prd_walker #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_pin_n,  // reset pin, for the checks only
   input  logic        port_abort,
 
   // CONTEXT
@@ -60,6 +61,8 @@ module prd_walker #(
   localparam int HALF = PRD_DEPTH / 2;
   localparam int PTR_W = $clog2(PRD_DEPTH);
   localparam int COUNT_W = $clog2(PRD_DEPTH + 1);
+  localparam int STALE_W = COUNT_W + 3;
+  localparam int STALE_ROOM = (1 << STALE_W) - 2 * PRD_DEPTH;
 
   // Cycles without new payload after which a short D2H burst is sent anyway.
   localparam int QUIET_CYCLES = 12;
@@ -126,7 +129,11 @@ module prd_walker #(
   logic               fifo_push;
   logic               fifo_pop;
   logic               prd_busy;
+  logic               prd_beat;        // a beat of this context's PRD reads
   logic               prd_beat_q;      // 1: dwords 2 and 3 of an entry come next
+  logic [STALE_W-1:0] stale_q;         // beats still owed to reads of earlier contexts
+  logic               stale_beat;
+  logic [STALE_W-1:0] stale_added;
   logic               fetch_now;
   logic [8:0]         fetch_entries;
   logic [8:0]         request_entries_q;
@@ -148,6 +155,25 @@ module prd_walker #(
   // The fetch pointer moves on when the read is taken, so it is the address.
   assign prd_req_addr = {fetch_entry_q, 4'd0};
   assign prd_busy = pending_q != '0;
+
+  // STALE PRD READS
+  // A new context is taken while PRD reads of the last one are outstanding,
+  // so that the tag switch does not wait for memory. Those beats return first
+  // on the port's PRD ID and are counted off and dropped.
+  assign stale_beat = prd_rd_valid && stale_q != '0;
+  assign prd_beat = prd_rd_valid && stale_q == '0 && prd_busy;
+  assign stale_added = STALE_W'({pending_q, 1'b0}) - STALE_W'(prd_beat_q) - STALE_W'(prd_beat);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stale_q <= '0;
+    end else if (port_abort) begin
+      stale_q <= '0;
+    end else begin
+      stale_q <= stale_q - STALE_W'(stale_beat) + (accept ? stale_added : '0);
+    end
+  end
+
   assign fetch_now = (active_q || commit_go) && !failed_q && !prd_req_valid && fetch_left_q != '0
                      && (COUNT_W + 1)'(count_q) + (COUNT_W + 1)'(pending_q) <= (COUNT_W + 1)'(PRD_DEPTH - HALF)
                      && !port_abort && !accept;
@@ -185,7 +211,7 @@ module prd_walker #(
         fetch_to4k_q <= (fetch_to4k_q == request_entries_q) ? 9'd256 : fetch_to4k_q - request_entries_q;
       end
       pending_q <= pending_q + (fetch_now ? COUNT_W'(fetch_entries) : '0) - COUNT_W'(fifo_push);
-      if (prd_rd_valid && prd_busy) begin
+      if (prd_beat) begin
         prd_beat_q <= !prd_beat_q;
       end
     end
@@ -198,7 +224,7 @@ module prd_walker #(
   logic [PTR_W-1:0] wr_ptr_q;
   logic [PTR_W-1:0] rd_ptr_q;
 
-  assign fifo_push = prd_rd_valid && prd_busy && prd_beat_q && !port_abort && !accept;
+  assign fifo_push = prd_beat && prd_beat_q && !port_abort && !accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,7 +249,7 @@ module prd_walker #(
   // Dword 3 holds the I bit and the byte count minus one, whose two low bits
   // are ignored because the count is a multiple of four.
   always_ff @(posedge clk) begin
-    if (prd_rd_valid && prd_busy && !prd_beat_q) begin
+    if (prd_beat && !prd_beat_q) begin
       fifo_dba_q[wr_ptr_q] <= prd_rd_data[63:2];
     end
     if (fifo_push) begin
@@ -366,7 +392,7 @@ module prd_walker #(
         pos_index <= ctx_index;
         pos_offset <= ctx_offset;
       end else begin
-        if (prd_rd_valid && prd_busy && prd_rd_err) begin
+        if (prd_beat && prd_rd_err) begin
           failed_q <= 1'b1;
         end
         case (state_q)
@@ -471,9 +497,9 @@ module prd_walker #(
   end
 
   // IDLE AND READY
-  // The walker is idle when nothing is owed or in flight and the current
-  // FIS has no payload left for it.
-  assign quiet = !burst_valid && !prd_req_valid && !prd_busy && inflight_q == '0
+  // The walker is idle when no burst is owed or in flight and the current
+  // FIS has no payload left for it. PRD reads may still be outstanding.
+  assign quiet = !burst_valid && !prd_req_valid && inflight_q == '0
                  && state_q != E_ISSUE && !fetch_now && !(state_q == E_DECIDE && decide_ok);
   assign idle_now = quiet && (!active_q || failed_q || port_abort || demand_q == '0);
 
@@ -482,19 +508,22 @@ module prd_walker #(
       ctx_ready <= 1'b0;
       pos_idle <= 1'b0;
     end else begin
-      ctx_ready <= idle_now && !port_abort && !accept && !loaded_q;
+      ctx_ready <= idle_now && !port_abort && !accept && !loaded_q && (32'(stale_q) < STALE_ROOM);
       pos_idle <= idle_now;
     end
   end
 
   // CHECKS
-  done_expected: assert property (@(posedge clk) disable iff (port_abort)
+  // The resets are used only to disable the assertions.
+  // verilator lint_off SYNCASYNCNET
+  done_expected: assert property (@(posedge clk) disable iff (!rst_pin_n || !rst_n || port_abort)
     !burst_done || (inflight_q != '0));
-  burst_not_empty: assert property (@(posedge clk) disable iff (port_abort)
+  burst_not_empty: assert property (@(posedge clk) disable iff (!rst_pin_n || !rst_n || port_abort)
     !issue || (issue_dwords_q != '0));
-  entry_ends_burst: assert property (@(posedge clk) disable iff (port_abort)
-    !(prd_rd_valid && prd_busy && prd_rd_last) || prd_beat_q);
-  table_aligned: assert property (@(posedge clk) disable iff (port_abort)
+  entry_ends_burst: assert property (@(posedge clk) disable iff (!rst_pin_n || !rst_n || port_abort)
+    !(prd_beat && prd_rd_last) || prd_beat_q);
+  table_aligned: assert property (@(posedge clk) disable iff (!rst_pin_n || !rst_n || port_abort)
     !accept || (ctx_ctba[6:0] == 7'd0 && ctx_offset[1:0] == 2'd0));
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -2,6 +2,7 @@
 module realigner (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        rst_pin_n,  // reset pin, for the checks only
   input  logic [1:0]  port_abort,
 
   // PORT 0 BURSTS FROM THE WALKER
@@ -475,12 +476,15 @@ module realigner (
     end
 
     // CHECKS
-    one_direction: assert property (@(posedge clk) disable iff (abort_q)
+    // The resets are used only to disable the assertions.
+    // verilator lint_off SYNCASYNCNET
+    one_direction: assert property (@(posedge clk) disable iff (!rst_pin_n || !rst_n || abort_q)
       !(write_done && read_done));
-    read_expected: assert property (@(posedge clk) disable iff (abort_q)
+    read_expected: assert property (@(posedge clk) disable iff (!rst_pin_n || !rst_n || abort_q)
       !dat_rd_valid[p] || (active_valid_q && !active_write_q && dat_rd_last[p] == active_end));
-    length_matches: assert property (@(posedge clk) disable iff (abort_q)
+    length_matches: assert property (@(posedge clk) disable iff (!rst_pin_n || !rst_n || abort_q)
       !grant || (issue_len_q == 8'((7'(issue_dwords_q) + 7'(issue_odd_q) - 7'd1) >> 1)));
+    // verilator lint_on SYNCASYNCNET
 
   end
 

@@ -2,8 +2,10 @@
 module rx_buffer (
   input  logic        rxclk,
   input  logic        rxclk_rst_sync_n,
+  input  logic        rxclk_rst_n,  // reset pin, for the checks only
   input  logic        core_clk,
   input  logic        core_rst_sync_n,
+  input  logic        core_rst_n,  // reset pin, for the checks only
   input  logic        scan_en,
   input  logic        frame_start,
   input  logic        dword_valid,
@@ -600,13 +602,13 @@ module rx_buffer (
   // its own clock, except when its half is cleared. The resets are used
   // only to disable the assertions.
   // verilator lint_off SYNCASYNCNET
-  assert property (@(posedge rxclk) disable iff (!rxclk_rst_sync_n)
+  assert property (@(posedge rxclk) disable iff (!rxclk_rst_n || !rxclk_rst_sync_n)
     $past(link_clear) || $countones(write_gray_q ^ $past(write_gray_q)) <= 1);
-  assert property (@(posedge rxclk) disable iff (!rxclk_rst_sync_n)
+  assert property (@(posedge rxclk) disable iff (!rxclk_rst_n || !rxclk_rst_sync_n)
     $past(link_clear) || $countones(frame_write_gray_q ^ $past(frame_write_gray_q)) <= 1);
-  assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_rst_sync_n)
     $past(core_clear) || $countones(read_gray_q ^ $past(read_gray_q)) <= 1);
-  assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_rst_sync_n)
     $past(core_clear) || $countones(frame_read_gray_q ^ $past(frame_read_gray_q)) <= 1);
   // verilator lint_on SYNCASYNCNET
 

@@ -4,10 +4,13 @@ module sata_port #(
 ) (
   input  logic         core_clk,
   input  logic         core_rst_sync_n,
+  input  logic         core_rst_n,  // reset pin, for the checks only
   input  logic         phy_txclk,
   input  logic         txclk_rst_sync_n,
+  input  logic         txclk_rst_n,  // reset pin, for the checks only
   input  logic         rxclk,
   input  logic         rxclk_rst_sync_n,
+  input  logic         rxclk_rst_n,  // reset pin, for the checks only
   input  logic         scan_en,
 
   // PHY pins
@@ -40,6 +43,7 @@ module sata_port #(
   input  logic         issue_ncq,
   input  logic         release_busy,
   input  logic         engine_error,
+  input  logic         engine_busy,
   output logic [31:0]  ci,
   output logic [31:0]  sact,
   output logic         cmd_st,
@@ -203,10 +207,13 @@ module sata_port #(
   port_link u_link (
     .core_clk         (core_clk),
     .core_rst_sync_n  (core_rst_sync_n),
+    .core_rst_n       (core_rst_n),
     .phy_txclk        (phy_txclk),
     .txclk_rst_sync_n (txclk_rst_sync_n),
+    .txclk_rst_n      (txclk_rst_n),
     .rxclk            (rxclk),
     .rxclk_rst_sync_n (rxclk_rst_sync_n),
+    .rxclk_rst_n      (rxclk_rst_n),
     .scan_en          (scan_en),
     .rx_data          (rx_data),
     .rx_charisk       (rx_charisk),
@@ -381,6 +388,7 @@ module sata_port #(
   ) u_prd_walker (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .rst_pin_n      (core_rst_n),
     .port_abort     (port_abort),
     .ctx_valid      (ctx_valid),
     .ctx_ready      (ctx_ready),
@@ -424,7 +432,7 @@ module sata_port #(
   );
 
   // PORT REGISTERS
-  assign port_idle = transport_idle & pos_idle & abort_done & flush_ack & context_idle;
+  assign port_idle = transport_idle & pos_idle & abort_done & flush_ack & context_idle & ~engine_busy;
 
   port_regs u_port_regs (
     .core_clk        (core_clk),

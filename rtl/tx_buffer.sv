@@ -2,8 +2,10 @@
 module tx_buffer (
   input  logic        core_clk,
   input  logic        core_rst_sync_n,
+  input  logic        core_rst_n,  // reset pin, for the checks only
   input  logic        phy_txclk,
   input  logic        txclk_rst_sync_n,
+  input  logic        txclk_rst_n,  // reset pin, for the checks only
   input  logic        scan_en,
   input  logic        tx_pair_valid,
   output logic        tx_pair_ready,
@@ -594,13 +596,13 @@ module tx_buffer (
   // its own clock, except when its half is cleared. The resets are used
   // only to disable the assertions.
   // verilator lint_off SYNCASYNCNET
-  assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_rst_sync_n)
     $past(core_clear) || $countones(write_gray_q ^ $past(write_gray_q)) <= 1);
-  assert property (@(posedge core_clk) disable iff (!core_rst_sync_n)
+  assert property (@(posedge core_clk) disable iff (!core_rst_n || !core_rst_sync_n)
     $past(core_clear) || $countones(frame_write_gray_q ^ $past(frame_write_gray_q)) <= 1);
-  assert property (@(posedge phy_txclk) disable iff (!txclk_rst_sync_n)
+  assert property (@(posedge phy_txclk) disable iff (!txclk_rst_n || !txclk_rst_sync_n)
     $past(link_clear) || $countones(read_gray_q ^ $past(read_gray_q)) <= 1);
-  assert property (@(posedge phy_txclk) disable iff (!txclk_rst_sync_n)
+  assert property (@(posedge phy_txclk) disable iff (!txclk_rst_n || !txclk_rst_sync_n)
     $past(link_clear) || $countones(frame_read_gray_q ^ $past(frame_read_gray_q)) <= 1);
   // verilator lint_on SYNCASYNCNET
 

@@ -147,6 +147,7 @@ module tb_axi;
     prd_walker #(.PRD_DEPTH(PRD_DEPTH)) u_walker (
       .clk            (clk),
       .rst_n          (rst_n),
+      .rst_pin_n      (rst_n),
       .port_abort     (port_abort[p]),
       .ctx_valid      (ctx_valid[p]),
       .ctx_ready      (ctx_ready[p]),
@@ -193,6 +194,7 @@ module tb_axi;
   realigner u_realigner (
     .clk               (clk),
     .rst_n             (rst_n),
+    .rst_pin_n         (rst_n),
     .port_abort        (port_abort),
     .p0_burst_valid    (burst_valid[0]),
     .p0_burst_ready    (burst_ready[0]),
@@ -257,6 +259,7 @@ module tb_axi;
   axi_master u_axi_master (
     .clk              (clk),
     .rst_n            (rst_n),
+    .rst_pin_n        (rst_n),
     .ce_req_valid     (rq_req_valid[0]),
     .ce_req_ready     (rq_req_ready[0]),
     .ce_req_write     (rq_req_write[0]),

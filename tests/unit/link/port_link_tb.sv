@@ -93,10 +93,13 @@ module port_link_tb;
   port_link dut (
     .core_clk         (core_clk),
     .core_rst_sync_n  (core_rst_sync_n),
+    .core_rst_n       (core_rst_n),
     .phy_txclk        (phy_txclk),
     .txclk_rst_sync_n (txclk_rst_sync_n),
+    .txclk_rst_n      (txclk_rst_n),
     .rxclk            (rxclk),
     .rxclk_rst_sync_n (rxclk_rst_sync_n),
+    .rxclk_rst_n      (rxclk_rst_n),
     .scan_en          (1'b0),
     .rx_data          (rx_data),
     .rx_charisk       (rx_charisk),

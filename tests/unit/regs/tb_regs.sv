@@ -74,6 +74,7 @@ module tb_regs;
   logic [7:0]  ev_pio_e_status [2];
   logic        ev_pio_irq [2];
   logic [15:0] ev_pio_count [2];
+  logic        ev_pio_dir [2];
   logic        ev_dma [2];
   logic        ev_dma_irq [2];
   logic        ev_unknown [2];
@@ -189,7 +190,7 @@ module tb_regs;
       .ev_pio_e_status(ev_pio_e_status[p]),
       .ev_pio_irq(ev_pio_irq[p]),
       .ev_pio_count(ev_pio_count[p]),
-      .ev_pio_dir(1'b1),
+      .ev_pio_dir(ev_pio_dir[p]),
       .ev_dma(ev_dma[p]),
       .ev_dma_irq(ev_dma_irq[p]),
       .ev_unknown(ev_unknown[p]),
@@ -709,6 +710,7 @@ module tb_regs;
       ev_pio_e_status[p] = '0;
       ev_pio_irq[p] = 1'b0;
       ev_pio_count[p] = '0;
+      ev_pio_dir[p] = 1'b1;
       ev_dma[p] = 1'b0;
       ev_dma_irq[p] = 1'b0;
       ev_unknown[p] = 1'b0;
@@ -872,6 +874,35 @@ module tb_regs;
     check_value(get_dword(list_address(0) + 64'(7 * 32 + 4)), 32'd512, "PRDBC of the PIO command");
     write_register(port_address(0, 7'h10), 32'hFFFF_FFFF);
 
+    // PIO DATA-OUT ENDS AT THE REGISTER FIS
+    build_command(0, 13, 1'b1, 1'b0, 16'd1);
+    prdbc[0] = 32'h0;
+    write_register(port_address(0, 7'h38), 32'h0000_2000);
+    wait_taken(0, 4, 500);
+    @(negedge clk);
+    ev_pio[0] = 1'b1;
+    ev_pio_status[0] = 8'h58;
+    ev_pio_e_status[0] = 8'h50;
+    ev_pio_irq[0] = 1'b1;
+    ev_pio_count[0] = 16'd512;
+    ev_pio_dir[0] = 1'b0;
+    @(negedge clk);
+    ev_pio[0] = 1'b0;
+    ev_pio_dir[0] = 1'b1;
+    cycles(20);
+    prdbc[0] = 32'd512;
+    cycles(100);
+    expect_register(port_address(0, 7'h20), 32'h0000_0050, "TFD from E_status of a data-out PIO Setup");
+    expect_register(port_address(0, 7'h38), 32'h0000_2000, "PIO data-out waits for the Register D2H FIS");
+    expect_register(port_address(0, 7'h10), 32'h0000_0002, "PSS after the data-out");
+    write_register(port_address(0, 7'h10), 32'hFFFF_FFFF);
+    send_d2h(0, 8'h50, 8'h00, 1'b1, 32'h0);
+    cycles(100);
+    expect_register(port_address(0, 7'h38), 32'h0000_0000, "PIO data-out complete at the Register D2H FIS");
+    expect_register(port_address(0, 7'h10), 32'h0000_0001, "DHRS of the data-out");
+    check_value(get_dword(list_address(0) + 64'(13 * 32 + 4)), 32'd512, "PRDBC of the PIO data-out");
+    write_register(port_address(0, 7'h10), 32'hFFFF_FFFF);
+
     // CLEAR-BUSY COMMAND
     build_command(1, 2, 1'b0, 1'b1, 16'd0);
     write_register(port_address(1, 7'h38), 32'h0000_0004);
@@ -894,10 +925,10 @@ module tb_regs;
     write_register(port_address(1, 7'h34), 32'h0000_0F00);
     write_register(port_address(0, 7'h38), 32'h0000_0F00);
     write_register(port_address(1, 7'h38), 32'h0000_0F00);
-    wait_taken(0, 7, 3000);
+    wait_taken(0, 8, 3000);
     wait_taken(1, 5, 3000);
     for (int index = 0; index < 4; index++) begin
-      check_taken(0, 3 + index, 8 + index, 1'b0, 1'b1, 16'(8 + index));
+      check_taken(0, 4 + index, 8 + index, 1'b0, 1'b1, 16'(8 + index));
       check_taken(1, 1 + index, 8 + index, 1'b0, 1'b1, 16'(8 + index));
     end
     order_errors = 0;
@@ -973,7 +1004,7 @@ module tb_regs;
     build_command(0, 12, 1'b0, 1'b0, 16'd1);
     build_command(0, 13, 1'b0, 1'b0, 16'd1);
     write_register(port_address(0, 7'h38), 32'h0000_3000);
-    wait_taken(0, 8, 500);
+    wait_taken(0, 9, 500);
     send_d2h(0, 8'h51, 8'h04, 1'b1, 32'h0);
     cycles(4);
     check(port_abort[0] == 1'b1, "abort after TFES");
@@ -981,7 +1012,7 @@ module tb_regs;
     expect_register(port_address(0, 7'h20), 32'h0000_0451, "TFD with the error");
     write_register(port_address(0, 7'h18), 32'h0000_0011);
     cycles(300);
-    check(taken_slot[0].size() == 8, "no issue after TFES");
+    check(taken_slot[0].size() == 9, "no issue after TFES");
     expect_register(port_address(0, 7'h38), 32'h0000_3000, "CI kept after TFES");
     write_register(port_address(0, 7'h18), 32'h0000_0010);
     expect_register(port_address(0, 7'h38), 32'h0000_0000, "CI cleared with ST");
@@ -1003,15 +1034,15 @@ module tb_regs;
     write_register(port_address(0, 7'h38), 32'h0000_4000);
     write_register(port_address(0, 7'h18), 32'h0000_0010);
     cycles(200);
-    check(taken_slot[0].size() == 8, "no command FIS after ST is cleared during its fetch");
+    check(taken_slot[0].size() == 9, "no command FIS after ST is cleared during its fetch");
     write_register(port_address(0, 7'h18), 32'h0000_0011);
     cycles(100);
-    check(taken_slot[0].size() == 8, "no command FIS after ST is set again");
+    check(taken_slot[0].size() == 9, "no command FIS after ST is set again");
     write_register(port_address(0, 7'h38), 32'h0000_4000);
     write_register(port_address(0, 7'h18), 32'h0000_0010);
     write_register(port_address(0, 7'h18), 32'h0000_0011);
     cycles(200);
-    check(taken_slot[0].size() == 8, "no command FIS when ST is cleared and set again during its fetch");
+    check(taken_slot[0].size() == 9, "no command FIS when ST is cleared and set again during its fetch");
     ready_always[0] = 1'b0;
 
     // AXI ERROR ON A HEADER
@@ -1122,12 +1153,12 @@ module tb_regs;
     @(negedge clk);
     reg_req = 1'b0;
     cycles(200);
-    check(taken_slot[0].size() == 8, "no command FIS after the core reset");
+    check(taken_slot[0].size() == 9, "no command FIS after the core reset");
     expect_register(port_address(0, 7'h38), 32'h0000_0000, "CI after the core reset");
     expect_register(port_address(0, 7'h18), 32'h0000_0006, "CMD after the core reset");
     expect_register(port_address(0, 7'h20), 32'h0000_007F, "TFD after the core reset");
 
-    check(write_count == 3, $sformatf("one PRDBC write per completion: %0d writes", write_count));
+    check(write_count == 4, $sformatf("one PRDBC write per completion: %0d writes", write_count));
     if (errors != 0) begin
       $fatal(1, "FAIL tb_regs: %0d errors", errors);
     end
