@@ -4,9 +4,16 @@ Mansard-AHCI design review
 The plan was reviewed against the requirements before any design work, by
 working concrete cases through it and recomputing its budgets. Rows R1 to
 R10 come from that review, N1 and N2 are findings that were not acted on,
-and S1 to S5 come from a second reading of the revised plan. Each fix is
-now part of the plan, the interface specification or the microarchitecture
-note. Where no test covers a row yet, the coverage reads "open".
+and S1 to S5 come from a second reading of the revised plan. B1 to B7 are
+faults of the plan that the build itself exposed, each of which changed the
+architecture or the interface specification. Each fix is now part of the
+plan, the interface specification or the microarchitecture note.
+
+The last column names the check that covers the row. Testbench runs are
+named by their ``+test`` value. The unit testbenches are those of the port
+link, the transport, the walker with realigner and AXI master, and the
+command engine with the registers. The models are the link and tag-context
+Murphi models.
 
 .. list-table::
    :header-rows: 1
@@ -28,9 +35,11 @@ note. Where no test covers a row yet, the coverage reads "open".
      - Every crossing structure gets its own reset handshake, and each
        side stays blocked until it has seen the other side's answer. The
        first form of this fix was revised by S4.
-     - Testbench runs that reset each domain alone in mid-traffic, a core
-       reset with an rxclk stopped, and a reset at the minimum length in
-       each cycle of a cross-clock transfer.
+     - The resets run (each domain alone in mid-traffic, all four
+       together, a core reset with p1_rxclk stopped), the reset_offsets
+       run (16-cycle resets at eight offsets after a FIS crosses, in every
+       domain), the Gray step assertions, and the resets test of the port
+       link unit testbench.
    * - R2
      - An rxclk reset of port 0 flushes its RX buffer after 10 of 64 W
        beats of a burst. The 54 owed beats have no source, AXI4 cannot
@@ -39,8 +48,9 @@ note. Where no test covers a row yet, the coverage reads "open".
      - The AXI master counts owed beats, completes a flushed write burst
        with WSTRB at zero, drops read beats for a flushed destination and
        fails the command.
-     - A testbench run that resets one port mid-burst while the other
-       streams and checks the other port's data.
+     - The resets run (p0_rxclk reset during a port 0 write burst while
+       port 1 streams, with port 1's data checked), and the abort test of
+       the AXI unit testbench.
    * - R3
      - With a register at every SRAM pin the tag switch takes nine cycles
        against the limit of 8. Joining the RX output to the context
@@ -51,8 +61,10 @@ note. Where no test covers a row yet, the coverage reads "open".
        AR register loads on the good-CRC mark (plan, section "Throughput
        and latency"). Progress is written back at the end of each Data FIS
        with a bypass.
-     - The tag-context model, and ``tag_switch_cycles`` at most 8 with
-       back-to-back DMA Setup FIS for one tag and for alternating tags.
+     - The tag-context model and its late_header_read fault,
+       ``tag_switch_cycles`` at most 8 in the workload run (locked goal),
+       and the commands run with back-to-back DMA Setup FIS for one tag
+       and for alternating tags.
    * - R4
      - A PRD lead of at least 4 KB implies a memory latency of 6.8 to
        13.7 us, longer than a 2 KB buffer lasts at 300 MB/s. After a tag
@@ -62,8 +74,9 @@ note. Where no test covers a row yet, the coverage reads "open".
      - The testbench latency is set first from the buffers. The lead is
        ``PRD_DEPTH``/2 entries, and at depth 4 full rate needs 1 KB
        entries.
-     - The workload run at that latency with 512-byte entries, with
-       ``data_mbps`` at least 290 and ``host_hold_dwords`` 0.
+     - The workload run at 2.0 us of memory latency with 512-byte
+       entries, with ``data_mbps`` at least 290 and ``host_hold_dwords``
+       0 (locked goals).
    * - R5
      - WRITE DMA hangs, because the device answers with DMA Activate, which
        was not parsed. An NCQ write of 16 KB hangs after its first 8 KB.
@@ -72,8 +85,9 @@ note. Where no test covers a row yet, the coverage reads "open".
      - The transport parses DMA Activate and starts each host-to-device
        Data FIS on it. The command engine loads the slot's context at the
        issue of a non-queued DMA or PIO command.
-     - Testbench runs with READ DMA, WRITE DMA, PIO and an NCQ write
-       longer than 8 KB.
+     - The commands run (READ DMA, WRITE DMA, PIO in both directions, an
+       NCQ write of 64 KB under one DMA Setup) and the transport unit
+       testbench.
    * - R6
      - The core writes a pair per cycle, so the TX write pointer steps from
        6 to 8 and two Gray bits change. The phy_txclk side can catch
@@ -82,8 +96,9 @@ note. Where no test covers a row yet, the coverage reads "open".
      - serious
      - Both pointers count dword pairs. Each FIS is padded to an even
        dword count, and its true length travels in the frame FIFO.
-     - A testbench assertion that each synchronized pointer moves by at
-       most one Gray step, and FIS of odd length in the runs.
+     - The Gray step assertion on the source of every synchronized
+       pointer, active in every run, and Data FIS of odd and even dword
+       counts in the commands run.
    * - R7
      - With port 0's pins under the middle of its column, phy_txclk is
        1.1 mm away. A tree grown by the tool needs about six stages, about
@@ -92,26 +107,27 @@ note. Where no test covers a row yet, the coverage reads "open".
      - The port pins move to the inner end of each column, within about
        600 um of phy_txclk, and the trunk is built by hand on Metal5.
        Insertion is budgeted as 0.6 ns of trunk and 0.3 ns of branch.
-     - The project's clock check on the routed design at both corners.
+     - The project's clock check on the routed design at both corners,
+       and the interface sheets. See B1 for the pin distance.
    * - R8
      - SRAM input hold is up to 1.03 ns at the slow corner. A scan flop
        and the early branch leave -0.3 to -0.5 ns on about 560 inputs.
      - minor
      - One delay cell per SRAM input is budgeted (about 9,000 um2).
-     - Sign-off hold at the slow and fast corners.
+     - Sign-off hold at the slow and fast corners on the routed design.
    * - R9
      - 52% was set on the scan netlist at the floorplan but judged on the
        routed design, which comes to about 55%.
      - minor
      - 52% is judged on the placed database before the clock tree. The
        routed figure is recorded only.
-     - The floorplan check in CI.
+     - The floorplan check in CI, on the placed database.
    * - R10
      - The unit table summed to 30,200 cells, not 31,000.
      - minor
      - ``link_ctrl`` and ``transport`` were corrected, so each port has
        10,700 cells and the total is 31,000.
-     - The cell count at the first synthesis.
+     - The first synthesis, which found the count far off (B2).
    * - N1
      - The ceiling of 62,000 planned cells was read as relaxing the
        31,000-cell target.
@@ -119,7 +135,7 @@ note. Where no test covers a row yet, the coverage reads "open".
      - Not changed. 31,000 is an estimate, not a bound. The ceiling only
        stops a runaway synthesis, and the measured count is reported
        against 31,000.
-     - The cell count at every synthesis.
+     - The cell count at every synthesis, reported in the README.
    * - N2
      - Setting ``PRD_DEPTH`` to come nearest 31,000 cells was read as
        logic added to reach a size.
@@ -127,7 +143,7 @@ note. Where no test covers a row yet, the coverage reads "open".
      - Not changed. Any depth from 4 to 16 is accepted, and a deeper FIFO
        buys tolerance of memory latency, so it is function. R4 makes 8
        the floor.
-     - The workload run.
+     - The workload run at ``PRD_DEPTH`` 8.
    * - S1
      - A write response can take microseconds while the SDB FIS comes
        sooner, so PxSACT could clear and ``irq`` rise before the data of
@@ -137,7 +153,10 @@ note. Where no test covers a row yet, the coverage reads "open".
        the write responses of all earlier data and FIS writes of the port.
        The testbench memory updates only with the write response and
        delays it.
-     - open
+     - The ordering run (each completion seen by its interrupt must find
+       the data in memory, with write responses 1,500 core cycles late),
+       and the scoreboard of every run, whose memory updates only with the
+       write response.
    * - S2
      - The data pointer can cross before the frame mark, since they use
        separate synchronizers, and the pad dword of an odd-length FIS is
@@ -145,7 +164,8 @@ note. Where no test covers a row yet, the coverage reads "open".
      - serious
      - The core side holds the newest visible pair of an open FIS until a
        later pair or its frame mark is visible.
-     - open
+     - The commands run (Data FIS of odd and even dword counts with every
+       ready of the memory stalling) and the port link unit testbench.
    * - S3
      - One stalled port can block the shared AXI channels with a write
        burst issued before its data was buffered, or a read burst whose
@@ -153,7 +173,8 @@ note. Where no test covers a row yet, the coverage reads "open".
      - serious
      - A write burst is issued only when all its data is buffered, and a
        read burst only with space reserved for every beat.
-     - open
+     - The ordering run (port 0 must keep 290 MB/s while port 1's device
+       stalls in both directions).
    * - S4
      - The combined reset of a crossing structure clears flops
        asynchronously in the other domain too, under logic that is still
@@ -163,7 +184,8 @@ note. Where no test covers a row yet, the coverage reads "open".
        side synchronizes the request, clears its half synchronously and
        acknowledges, and the port stays unavailable until both sides are
        up.
-     - open
+     - The resets and reset_offsets runs, the resets test of the port
+       link unit testbench, and the crossing check of sign-off.
    * - S5
      - A SYNC escape, COMRESET or command stop can leave an unfinished
        frame in the TX buffer, which is then sent before the next FIS.
@@ -171,4 +193,93 @@ note. Where no test covers a row yet, the coverage reads "open".
      - A per-port abort handshake (``flush_req`` and ``flush_ack``) stops
        both sides, empties the buffers and frame FIFOs, settles owed AXI
        beats as for a reset, and acknowledges before the next FIS.
-     - open
+     - The ordering run (SYNC escape in a host Data FIS, COMRESET in the
+       middle of a read), the errors run (ST cleared in WTRM), and the
+       flush test of the port link unit testbench.
+   * - B1
+     - R7 put each port's pins at the inner end of its column, within about
+       600 um of phy_txclk. A column is 703 um wide and stands 30 um from
+       the die edge, so that end was already 808 um from the centre of the
+       planned 3,083 um die, and is about 1,070 um from the centre of the
+       built 3,604.8 um die. The routed trunk is about 1,030 um a side and
+       takes 0.65 ns at the slow corner against the 0.6 ns budgeted (run
+       record "Balanced gated trees and the scan-enable tree").
+     - serious
+     - The pins stay at the inner end of each column. The trunk is four
+       sg13g2_buf_16 stages a side on Metal5, tapped at each port's TX
+       launch registers, and the port branch is held short enough that
+       trunk and branch stay within 1.0 ns. The interface sheets give
+       0.905 ns (port 0) and 0.896 ns (port 1) at the launch registers at
+       the slow corner.
+     - The interface sheets, and the project's clock check on the routed
+       design at both corners.
+   * - B2
+     - The first synthesis at ``PRD_DEPTH`` 8 gave 58,338 cells and
+       1,174,633 um2 with scan, against 31,000 cells and 650,000 um2. At
+       52% the core grows from 2,925,214 to 4,032,656 um2 and the die from
+       3.09 x 1.03 mm to 3.60 x 1.20 mm.
+     - serious
+     - ``PRD_DEPTH`` stays at 8, its floor, and the plan takes the measured
+       size and outline. The count is still under the ceiling of 62,000
+       planned cells. The growth lies in registers that the SRAM rule and
+       the crossings require and in multiplexers on register enables.
+     - The first synthesis, the cell count at every synthesis, and the
+       floorplan check (52.4% on the placed database).
+   * - B3
+     - GHC.HR was specified to reset the port registers, but AHCI keeps
+       PxCLB, PxCLBU, PxFB and PxFBU, and software that relies on that
+       would lose its command list base. The testbench read PxCLB back as
+       12345400h after GHC.HR where the specification asked for 0.
+     - serious
+     - PxCLB, PxCLBU, PxFB and PxFBU keep their values over GHC.HR, and
+       GHC.HR reads 1 until both ports and the command engine are done.
+     - The registers run (HBA reset).
+   * - B4
+     - The COMRESET length was open. Held by GHC.HR it lasted 191
+       phy_txclk cycles against a stated 64, and after the four resets
+       were released in random order the burst ended 61 cycles after the
+       last release, because a later release did not restart it.
+     - serious
+     - pN_tx_cominit stays high while COMRESET is requested and for 64
+       cycles after the request ends. After a reset of a link domain it
+       lasts 64 cycles from the last release inside the block, and the
+       count restarts while the receive side leaves its own reset.
+     - The COMRESET check of the device model on every COMRESET of every
+       run, at power-up and after every reset.
+   * - B5
+     - A PIO data-out command ends with a last PIO Setup FIS (E_Status
+       50h) followed by a Register D2H FIS. The block completed it on the
+       E_Status, so software saw the command complete before the D2H copy
+       was written.
+     - serious
+     - A PIO data-in command ends at the E_Status of its last PIO Setup FIS
+       with BSY and DRQ clear, since ATA devices send no Register D2H FIS
+       after PIO data-in. A PIO data-out command ends at the Register D2H
+       FIS.
+     - The commands run (PIO in both directions, with the D2H copy
+       checked) and the register unit testbench.
+   * - B6
+     - With FRE set, a Register D2H copy (ID 5) was still in flight when
+       PxCMD.CR fell after software cleared ST, because FIS receive runs on.
+       The specification did not say whether CR waits for FIS copies.
+     - minor
+     - CR covers the command-list, PRD and data traffic of the port (ID 0
+       for that port, IDs 1 to 4) and the command engine's own accesses.
+       Received-FIS copies belong to FR and may be in flight when CR
+       falls.
+     - The CR check at every stop in the errors, ordering and
+       reset_offsets runs.
+   * - B7
+     - Clearing ST during an NCQ read completed the owed W beats with
+       WSTRB zero, which the specification allowed only after a link or
+       rxclk reset. An unknown FIS copy also carries zero strobes past the
+       end of the FIS, because its 8-beat burst is requested before its
+       length is known.
+     - minor
+     - Every port abort (ST cleared, COMRESET, GHC.HR, a link or rxclk
+       reset, a fatal error) completes owed write beats with WSTRB zero.
+       An unknown FIS is always copied as 8 beats, with zero strobes past
+       its end. Zero strobes appear nowhere else.
+     - The strobe check of the testbench memory in every run, the
+       ST-clear ordering case of the registers run, and the unknown FIS
+       case of the errors run.

@@ -170,7 +170,7 @@ offset  register  bits    access     meaning
                   14      RO         FR, FIS receive running
                   12:8    RO         CCS, slot last issued
                   4       RW         FRE, FIS receive enable
-                  3       RW1, self  CLO, clears PxTFD.STS BSY and DRQ
+                  3       W1         CLO, clears PxTFD.STS BSY and DRQ, reads 0
                   2       RO 1       POD
                   1       RO 1       SUD
                   0       RW         ST, start
@@ -256,20 +256,54 @@ Command flow
   DMA Setup FIS with A set and D clear, or after a PIO Setup FIS with D
   clear, as one Data FIS of at most 8 KB, bounded by the DMA Setup or PIO
   Setup transfer count, or for a non-queued DMA command by the sector count
-  of its command FIS times 512 (0 means 256 for C8h and CAh, 65536 for 25h
-  and 35h).
+  of its command FIS times 512. The count is 8 bits (FIS byte 12, 0 meaning
+  256) for C8h and CAh, and 16 bits (bytes 12 and 13, 0 meaning 65536) for
+  every other command.
 - With FRE set, every received FIS but Data FIS is copied to its area.
 - Completion order: PxCI and PxSACT bits are cleared, and PxIS bits set,
   only after the write responses of all earlier data writes of that port
   and of the received-FIS copy have returned. When software sees a command
   complete, its data and its FIS are in memory.
-- Errors: a FIS with a bad CRC or decode error is answered with R_ERR and
-  dropped (sets PxSERR.DIAG.C or DIAG.B, ERR.T and PxIS.INFS); a Register
-  D2H or SDB FIS with STS.ERR sets PxIS.TFES; a host FIS answered with R_ERR
-  sets DIAG.H and PxIS.IFS and fails the command; an AXI error response sets
-  PxIS.HBFS and ERR.E and stops the port; more data than the PRD table holds
-  sets PxIS.IFS. After IFS, HBFS or TFES the port issues no further command
-  until software clears ST (AHCI error recovery).
+
+Errors
+------
+
+Each case sets the bits shown. After IFS, HBFS or TFES the command in
+progress fails and the port issues no further command until software clears
+ST (AHCI error recovery). INFS alone stops nothing.
+
+==============================================  ==============  ======  ==========================
+case                                            PxSERR          PxIS    the FIS or command
+==============================================  ==============  ======  ==========================
+received FIS with a bad CRC                     DIAG.C, ERR.T   INFS    answered R_ERR, dropped
+received FIS with pN_rx_decerr on one of its    DIAG.B, ERR.T   INFS    answered R_ERR, dropped
+words
+pN_rx_decerr on a word outside a frame, while   DIAG.B                  none
+the link is up
+received FIS ended by SYNC or by a second SOF,  ERR.T           INFS    dropped
+longer than 4,095 dwords, or overflowing the
+RX buffer part way
+received FIS that starts with no room in the                            answered R_ERR, dropped
+RX buffer
+primitive that is not in the link table         ERR.P                   ignored
+received FIS of a known type with a wrong       ERR.P           IFS     dropped
+length, Register H2D FIS from the device, Data
+FIS with no current command
+DMA Setup FIS for a tag with no context, or     ERR.P           IFS     not acted on
+whose D bit differs from the direction of the
+tag's command
+Register D2H, Set Device Bits or PIO Setup FIS                  TFES    command fails
+with STS.ERR, or a last E_Status with ERR
+host FIS answered with R_ERR                    DIAG.H          IFS     command fails
+host FIS ended by the device's SYNC before its                  IFS     command fails
+result, unless the port is already aborting
+more data than the PRD table holds                              IFS     command fails
+AXI error response                              ERR.E           HBFS    command fails
+loss of the link                                DIAG.N, ERR.C   IFS     command fails, IFS only
+                                                                        with a command outstanding
+==============================================  ==============  ======  ==========================
+
+A host Data FIS that fails sets ERR.T and INFS as well.
 
 AXI4 master
 -----------
@@ -305,7 +339,7 @@ the block finds dword alignment from the primitives.
 =========  ===========  ==================================================
 primitive  dword        use by the block
 =========  ===========  ==================================================
-ALIGN      7B4A_4ABCh   two sent at least every 256 dwords; dropped on receipt
+ALIGN      7B4A_4ABCh   two sent after every 252 other dwords, dropped on receipt
 CONT       9999_AA7Ch   received: repeat the previous primitive; never sent
 SYNC       B5B5_957Ch   idle
 X_RDY      5757_B57Ch   transmitter ready
@@ -348,17 +382,22 @@ COMRESET request (PxSCTL.DET = 1, held while DET is 1):
    the block, which is up to 16 cycles after the reset pin rises; after a
    core reset it ends within 89 phy_txclk cycles of the pin.
 2. The block waits for pN_rx_cominit to rise and fall (device COMINIT),
-   then sets PxSERR.DIAG.X and PxSSTS.DET = 1. Without COMINIT it repeats
-   step 1 every 2^16 phy_txclk cycles.
+   then sets PxSERR.DIAG.X and PxSSTS.DET = 1. If pN_rx_cominit has not
+   risen 2^16 phy_txclk cycles after the COMRESET began, step 1 is
+   repeated.
 3. pN_tx_comwake is high for 64 cycles. The block waits for pN_rx_comwake
-   to rise and fall.
+   to rise and fall. If it has not risen 2^16 cycles after the block's
+   COMWAKE ended, the sequence starts again at step 1.
 4. The transmitter leaves electrical idle and sends D10.2 (4A4A_4A4Ah as
    data) until it receives an ALIGN, then sends ALIGN until it receives
    three primitives other than ALIGN in a row. The link is then up
-   (PxSSTS.DET = 3) and sends SYNC. Without ALIGN within 2^17 cycles the
-   sequence starts again at step 1.
+   (PxSSTS.DET = 3) and sends SYNC. If the link is not up 2^17 cycles after
+   step 4 began, one limit for both phases, the sequence starts again at
+   step 1.
 
-The first Register D2H FIS after the link comes up sets PxSIG.
+A COMINIT from the device at any later time, with the link up or not,
+sets PxSERR.DIAG.X and restarts the sequence at step 3. The first Register
+D2H FIS after the link comes up sets PxSIG.
 
 Transmitting a FIS: from idle (sending SYNC and receiving SYNC), the block
 sends X_RDY until it receives R_RDY, then SOF, the scrambled dwords and
@@ -367,16 +406,23 @@ frame only when the whole FIS, or at least 256 dwords of it, is in the TX
 buffer. If the device sends HOLD, the block sends HOLDA within 20 dwords and
 resumes when HOLD stops. If the TX buffer runs dry inside a frame, the block
 sends HOLD until data is there. If the device sends SYNC inside a frame, the
-frame is abandoned and reported as failed. If both sides send X_RDY, the
-block gives way: it answers R_RDY, receives the device's frame, and then
-sends its own.
+block sends SYNC, drops the rest of the FIS and reports it as failed (see
+"Errors"). If both sides send X_RDY, the block gives way: it answers R_RDY,
+receives the device's frame, and then sends its own. While a port abort is
+in progress (ST cleared, COMRESET, GHC.HR, a reset, a fatal error), the
+block sends SYNC, answers no X_RDY and starts no frame. A frame already in
+WTRM still waits for its result.
 
 Receiving a FIS: on X_RDY the block sends R_RDY, on SOF it sends R_IP, and
-it stores the descrambled dwords. When the RX buffer holds 384 dwords or
-more (its high-water mark, derived in the plan), it sends HOLD until the
-level falls; it answers the device's HOLD with HOLDA. After EOF it sends
-R_IP until the CRC is checked, then R_OK if the CRC was good and no word had
-pN_rx_decerr, else R_ERR, until the device sends SYNC.
+it stores the descrambled dwords. The RX buffer is full when it holds 384
+dwords or more (its high-water mark, derived in the plan) or 7 received FIS
+that the core has not yet taken. While it is full, the block sends HOLD
+inside a frame until the level falls, and in idle it answers X_RDY with
+SYNC, not R_RDY. It answers the device's HOLD with HOLDA. After EOF it sends
+R_IP until the CRC is checked, then R_OK if the CRC was good, no word had
+pN_rx_decerr and the FIS fitted in the buffer, else R_ERR, until the device
+sends SYNC. A SYNC or a second SOF inside a frame ends it, and the FIS is
+dropped.
 
 Ordering where requests meet
 ----------------------------

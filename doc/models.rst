@@ -127,8 +127,9 @@ tag_context    43,219   79,584        107 bits    0.5 s
 Both end with no error. The cover points show that the checked runs include
 a collision in which the host gives way, HOLD answered in both directions,
 a HOLD arriving after EOF, a device resend, a load that waits for the
-walker, and a DMA Setup whose tag still has a write-back queued. The second entry of the write-back queue is never used
-in these runs.
+walker, and a DMA Setup whose tag still has a write-back queued. The second entry of
+the write-back queue is never used in these runs, and the RTL keeps a single
+pending write.
 
 Decisions
 ---------
@@ -206,7 +207,43 @@ replay. A link case lists primitive changes in the order they reach the
 far side. The device lines are driven by the device model and the host
 lines are checked in order. A tag case lists core cycles counted from the
 cycle in which the DMA Setup header pair is visible. Lines that begin with
-``expect`` give the outcome. The testbench does not replay them yet.
+``expect`` give the outcome.
+
+The testbench reproduces each case at the pins. It cannot force the inner
+cycle of an event, so a tag case is aimed at by its stimulus, and the
+outcome is checked as in every other command (data in memory, status,
+completion).
+
+================================  ==========  ===============================================
+case                              run         stimulus in the testbench
+================================  ==========  ===============================================
+link_collision                    errors      the device holds its DMA Setup FIS until the
+                                              host sends X_RDY, and exactly one collision
+                                              must be seen
+link_collision_device_escape      errors      a collision, then the device escapes before its
+                                              own SOF
+link_collision_host_abort         errors      software clears ST while the device holds back
+                                              R_RDY, with the device X_RDY at 20 offsets. The
+                                              host FIS must be dropped, the device FIS taken,
+                                              and at least one trial must hit the case
+link_escape_before_sof            errors      the device escapes after R_RDY, before the host
+                                              SOF (IFS expected), then before its own SOF
+                                              (nothing reported)
+link_sync_after_eof               errors      SYNC right after the EOF of a Register D2H FIS
+link_abort_during_wtrm            errors      ST cleared while the host waits in WTRM for an
+                                              R_OK that comes 1,500 dwords late
+tag_cancel_at_handover            commands    a DMA Setup FIS with a bad CRC, which must give
+                                              INFS and DIAG.C while the command, resent by
+                                              the device, completes with its data
+tag_same_tag_late_writeback       commands    the same tag again while its last write burst
+                                              is held by WREADY stalls (70%, with AWREADY and
+                                              ARREADY at 50%)
+tag_data_before_commit            commands    no sequence of its own: back-to-back DMA Setup
+                                              FIS with no gap before the Data FIS, for one
+                                              tag and for alternating tags
+tag_switch_early_header           workload    no sequence of its own: ``tag_switch_cycles``
+                                              must stay at 8 or less
+================================  ==========  ===============================================
 
 What the models leave out
 -------------------------
