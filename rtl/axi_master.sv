@@ -105,7 +105,9 @@ module axi_master (
   // PORT STATUS
   input  logic [1:0]  port_abort,
   output logic [1:0]  abort_done,
-  output logic [1:0]  wr_pending,
+  output logic [5:0]  p0_data_writes_open,  // data bursts granted, B not yet returned
+  output logic [5:0]  p1_data_writes_open,
+  output logic [1:0]  data_write_done,      // B of a data burst
   output logic [1:0]  axi_err_event,
 
   // AXI4
@@ -660,41 +662,38 @@ module axi_master (
   logic [1:0] r_done_port;
   logic [1:0] b_port;
   logic [1:0] hold_port;
-  logic [1:0] hold_write_port;
-  logic [6:0] hold_write_next;
-  logic [5:0] wr_count_next [2];
+  logic [5:0] data_open_q [2];
 
   assign ar_port = {|(ar_grant & PORT1), |(ar_grant & PORT0)};
   assign aw_port = {|(aw_grant & PORT1), |(aw_grant & PORT0)};
   assign r_done_port = {port_of(PORT1, r_id_q), port_of(PORT0, r_id_q)} & {2{r_valid_q && r_last_q}};
   assign b_port = {port_of(PORT1, b_id_q), port_of(PORT0, b_id_q)} & {2{b_valid_q}};
   assign hold_port = {|(hold_valid_q & PORT1), |(hold_valid_q & PORT0)};
-  assign hold_write_next = OUTSIDE & offer_valid & ~granted & ~req_abort & offer_write;
-  assign hold_write_port = {|(hold_write_next & PORT1), |(hold_write_next & PORT0)};
-
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      wr_count_next[p] = wr_count_q[p] + {5'd0, aw_port[p]} - {5'd0, b_port[p]};
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int p = 0; p < 2; p++) begin
         rd_count_q[p] <= '0;
         wr_count_q[p] <= '0;
+        data_open_q[p] <= '0;
       end
-      wr_pending <= '0;
+      data_write_done <= '0;
       abort_done <= '0;
     end else begin
       for (int p = 0; p < 2; p++) begin
         rd_count_q[p] <= rd_count_q[p] + {5'd0, ar_port[p]} - {5'd0, r_done_port[p]};
-        wr_count_q[p] <= wr_count_next[p];
-        wr_pending[p] <= wr_count_next[p] != '0 || hold_write_port[p];
+        wr_count_q[p] <= wr_count_q[p] + {5'd0, aw_port[p]} - {5'd0, b_port[p]};
+        data_open_q[p] <= data_open_q[p] + {5'd0, aw_grant[3 + p]} - {5'd0, b_hit[3 + p]};
+        data_write_done[p] <= b_hit[3 + p];
         abort_done[p] <= abort_q[p] && rd_count_q[p] == '0 && wr_count_q[p] == '0 && !hold_port[p];
       end
     end
   end
+
+  // Responses of one ID return in order, so the transport can count off the
+  // data bursts that were open when a FIS arrived.
+  assign p0_data_writes_open = data_open_q[0];
+  assign p1_data_writes_open = data_open_q[1];
 
   // CHECKS
   logic [12:0] ar_end;

@@ -332,7 +332,9 @@ module mansard_ahci (
 
   logic [1:0]  port_abort;
   logic [1:0]  abort_done;
-  logic [1:0]  wr_pending;
+  logic [5:0]  p0_data_writes_open;
+  logic [5:0]  p1_data_writes_open;
+  logic [1:0]  data_write_done;
   logic [1:0]  axi_err_event;
 
   // PORT 0
@@ -435,7 +437,8 @@ module mansard_ahci (
     .txd_valid        (p0_txd_valid),
     .txd_data         (p0_txd_data),
     .txd_count        (p0_txd_count),
-    .wr_pending       (wr_pending[0]),
+    .data_writes_open (p0_data_writes_open),
+    .data_write_done  (data_write_done[0]),
     .abort_done       (abort_done[0]),
     .axi_err_event    (axi_err_event[0]),
     .port_abort       (port_abort[0])
@@ -541,7 +544,8 @@ module mansard_ahci (
     .txd_valid        (p1_txd_valid),
     .txd_data         (p1_txd_data),
     .txd_count        (p1_txd_count),
-    .wr_pending       (wr_pending[1]),
+    .data_writes_open (p1_data_writes_open),
+    .data_write_done  (data_write_done[1]),
     .abort_done       (abort_done[1]),
     .axi_err_event    (axi_err_event[1]),
     .port_abort       (port_abort[1])
@@ -813,7 +817,9 @@ module mansard_ahci (
     .p1_fis_b_err     (p1_fis_b_err),
     .port_abort       (port_abort),
     .abort_done       (abort_done),
-    .wr_pending       (wr_pending),
+    .p0_data_writes_open (p0_data_writes_open),
+    .p1_data_writes_open (p1_data_writes_open),
+    .data_write_done  (data_write_done),
     .axi_err_event    (axi_err_event),
     .axi_awid         (axi_awid),
     .axi_awaddr       (axi_awaddr),

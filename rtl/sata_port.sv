@@ -112,7 +112,8 @@ module sata_port #(
   input  logic [1:0]   txd_count,
 
   // AXI status of this port
-  input  logic         wr_pending,
+  input  logic [5:0]   data_writes_open,
+  input  logic         data_write_done,
   input  logic         abort_done,
   input  logic         axi_err_event,
   output logic         port_abort
@@ -325,7 +326,8 @@ module sata_port #(
     .fis_rd_err          (fis_rd_err),
     .fis_b_valid         (fis_b_valid),
     .fis_b_err           (fis_b_err),
-    .wr_pending          (wr_pending),
+    .data_writes_open    (data_writes_open),
+    .data_write_done     (data_write_done),
     .ctx_valid           (ctx_valid),
     .ctx_ready           (ctx_ready),
     .ctx_ctba            (ctx_ctba),

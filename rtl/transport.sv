@@ -81,7 +81,8 @@ module transport (
   input  logic          fis_rd_err,
   input  logic          fis_b_valid,
   input  logic          fis_b_err,
-  input  logic          wr_pending,
+  input  logic [5:0]    data_writes_open,
+  input  logic          data_write_done,
 
   // PRD WALKER
   output logic          ctx_valid,
@@ -660,24 +661,82 @@ module transport (
   assign fis_req_addr = {fb[63:8], copy_offset};
 
   // EVENTS
-  logic       events_clear;
+  logic       copies_clear;
+  logic       payload_drained;
   logic       slot_fire;
   logic       slot_free;
   logic       parse_done;
   logic       slot_load;
+  logic       dma_load;
   logic       dma_fire;
+  logic       parse_counted;       // parse_writes_owed holds its count
+  logic [5:0] parse_writes_owed;   // earlier data bursts without a response
+  logic [5:0] parse_owed_next;
+  logic       slot_counted;
+  logic [5:0] slot_writes_owed;
+  logic       dma_counted;
+  logic [5:0] dma_writes_owed;
 
   // A parsed FIS waits in its own registers while the slot holds the event
   // before it, so that the FIS behind it, often a DMA Setup, is not held up
   // for a whole write response time. The slot is refilled only after the
   // event pulse, which reads the event fields straight from the slot.
-  assign events_clear = (copies_open == 4'd0) && !dma_copy_pending && !wr_pending;
-  assign slot_fire = slot_pending && events_clear;
+  assign copies_clear = (copies_open == 4'd0) && !dma_copy_pending;
+  assign payload_drained = (fifo_entries == 2'd0) && pos_idle;
+  assign slot_fire = slot_pending && slot_counted && (slot_writes_owed == 6'd0) && copies_clear;
   assign slot_free = !slot_pending;
   assign parse_done = finish_ok && ((fis_kind == KIND_D2H) || (fis_kind == KIND_SDB) ||
                                     (fis_kind == KIND_PIO) || (fis_kind == KIND_UNKNOWN));
   assign slot_load = (parse_done || parse_pending) && slot_free;
-  assign dma_fire = dma_event_pending && events_clear;
+  assign dma_load = finish_ok && (fis_kind == KIND_DMA_SETUP);
+  assign dma_fire = dma_event_pending && dma_counted && (dma_writes_owed == 6'd0) && copies_clear;
+
+  // EARLIER DATA WRITES
+  // An event waits only for the data bursts of the port that were open when
+  // its FIS ended. The count is taken once the payload FIFO is empty and the
+  // walker idle, because only then has every earlier dword a granted burst.
+  // Responses are then counted off, and they return in order on the data ID.
+  // A parsed FIS keeps its count when it moves into the slot.
+  assign parse_owed_next = parse_writes_owed - {5'd0, data_write_done && (parse_writes_owed != 6'd0)};
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      parse_counted <= 1'b0;
+      parse_writes_owed <= 6'd0;
+      slot_counted <= 1'b0;
+      slot_writes_owed <= 6'd0;
+      dma_counted <= 1'b0;
+      dma_writes_owed <= 6'd0;
+    end else if (port_abort) begin
+      parse_counted <= 1'b0;
+      slot_counted <= 1'b0;
+      dma_counted <= 1'b0;
+    end else begin
+      if (parse_done || (parse_pending && !parse_counted)) begin
+        parse_counted <= payload_drained;
+        parse_writes_owed <= data_writes_open;
+      end else begin
+        parse_writes_owed <= parse_owed_next;
+      end
+
+      if (slot_load && parse_pending && parse_counted) begin
+        slot_counted <= 1'b1;
+        slot_writes_owed <= parse_owed_next;
+      end else if (slot_load || (slot_pending && !slot_counted)) begin
+        slot_counted <= payload_drained;
+        slot_writes_owed <= data_writes_open;
+      end else if (data_write_done && (slot_writes_owed != 6'd0)) begin
+        slot_writes_owed <= slot_writes_owed - 6'd1;
+      end
+
+      if (dma_load || (dma_event_pending && !dma_counted)) begin
+        dma_counted <= payload_drained;
+        dma_writes_owed <= data_writes_open;
+      end else if (data_write_done && (dma_writes_owed != 6'd0)) begin
+        dma_writes_owed <= dma_writes_owed - 6'd1;
+      end
+    end
+  end
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
@@ -746,7 +805,7 @@ module transport (
           slot_kind <= parse_pending ? parse_kind : fis_kind;
         end
 
-        if (finish_ok && (fis_kind == KIND_DMA_SETUP)) begin
+        if (dma_load) begin
           dma_event_pending <= 1'b1;
           dma_event_irq <= dma_event_irq || dma_flags[1];
         end else if (dma_fire) begin
@@ -874,10 +933,13 @@ module transport (
           end
         end
 
+        // The offer also waits for the payload FIFO to drain, because the
+        // tail of the last Data FIS can sit there before its write-back is
+        // owed, and the walker would then start from stale progress.
         CTX_HOLD: begin
           if (verdict_bad || eof_bad_now) begin
             ctx_state <= CTX_IDLE;
-          end else if (!writeback_owed) begin
+          end else if (!writeback_owed && (fifo_entries == 2'd0)) begin
             ctx_state <= CTX_OFFER;
           end
         end

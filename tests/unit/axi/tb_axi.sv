@@ -74,6 +74,9 @@ module tb_axi;
   logic [1:0]  port_abort;
   logic [1:0]  abort_done;
   logic [1:0]  wr_pending;
+  logic [5:0]  data_writes_open [2];
+  logic [1:0]  data_write_done;
+  assign wr_pending = {data_writes_open[1] != 0, data_writes_open[0] != 0};
   logic [1:0]  axi_err_event;
 
   // OTHER REQUESTERS
@@ -352,7 +355,9 @@ module tb_axi;
     .p1_fis_b_err     (rq_b_err[2]),
     .port_abort       (port_abort),
     .abort_done       (abort_done),
-    .wr_pending       (wr_pending),
+    .p0_data_writes_open (data_writes_open[0]),
+    .p1_data_writes_open (data_writes_open[1]),
+    .data_write_done  (data_write_done),
     .axi_err_event    (axi_err_event),
     .axi_awid         (axi_awid),
     .axi_awaddr       (axi_awaddr),
@@ -670,10 +675,10 @@ module tb_axi;
       end
     end
     for (int p = 0; p < 2; p++) begin
-      if (axi_awvalid && axi_awready && (axi_awid == 4'(3 + p) || axi_awid == 4'(5 + p))) begin
+      if (axi_awvalid && axi_awready && axi_awid == 4'(3 + p)) begin
         writes_open[p]++;
       end
-      if (axi_bvalid && axi_bready && (axi_bid == 4'(3 + p) || axi_bid == 4'(5 + p))) begin
+      if (axi_bvalid && axi_bready && axi_bid == 4'(3 + p)) begin
         writes_open[p]--;
       end
       if (!wr_pending[p] && writes_open[p] != 0) begin

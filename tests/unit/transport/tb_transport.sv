@@ -78,6 +78,8 @@ module tb_transport;
   logic          fis_wd_last;
   logic          fis_b_valid;
   logic          wr_pending;
+  logic [5:0]    data_writes_open;
+  logic          data_write_done;
   logic          ctx_valid;
   logic          ctx_ready;
   logic [63:0]   ctx_ctba;
@@ -186,7 +188,8 @@ module tb_transport;
     .fis_rd_err          (1'b0),
     .fis_b_valid         (fis_b_valid),
     .fis_b_err           (1'b0),
-    .wr_pending          (wr_pending),
+    .data_writes_open    (data_writes_open),
+    .data_write_done     (data_write_done),
     .ctx_valid           (ctx_valid),
     .ctx_ready           (ctx_ready),
     .ctx_ctba            (ctx_ctba),
@@ -446,6 +449,18 @@ module tb_transport;
   int         copies_answered = 0;
   int         copy_outstanding = 0;
   int         walker_writes = 0;
+  int         probe_pop [$];
+  int         probe_done [$];
+  int         probe_slot_end [$];
+  int         probe_dma_end = 0;
+  function automatic int probe_oldest();
+    int oldest;
+    oldest = 1 << 30;
+    for (int i = 0; i < probe_pop.size(); i++) begin
+      if (probe_done[i] > cycle && probe_pop[i] < oldest) oldest = probe_pop[i];
+    end
+    return oldest;
+  endfunction
 
   always @(posedge clk) begin
     int outstanding;
@@ -601,7 +616,13 @@ module tb_transport;
       check(!expect_no_rxd, "payload offered while aborted");
       walker_position <= walker_position + 4 * int'(rxd_count);
       tag_position[walker_tag] = walker_position + 4 * int'(rxd_count);
-      write_done_at.push_back(cycle + walker_write_latency + $urandom_range(0, walker_write_spread));
+      begin
+        int done_cycle;
+        done_cycle = cycle + walker_write_latency + $urandom_range(0, walker_write_spread);
+        write_done_at.push_back(done_cycle);
+        probe_pop.push_back(cycle);
+        probe_done.push_back(done_cycle);
+      end
     end
     burst_left <= burst_next;
     if ((burst_left > 0) && !rxd_valid) begin
@@ -611,10 +632,13 @@ module tb_transport;
       starve_cycles = 0;
     end
     write_done_at.sort();
+    data_write_done <= 1'b0;
     while ((write_done_at.size() > 0) && (write_done_at[0] <= cycle)) begin
       void'(write_done_at.pop_front());
+      data_write_done <= 1'b1;
     end
     walker_writes = write_done_at.size();
+    data_writes_open <= (walker_writes > 63) ? 6'd63 : 6'(walker_writes);
 
     // host-to-device reads, sized by txd_need and txd_space
     if (read_issue_gap > 0) begin
@@ -682,17 +706,24 @@ module tb_transport;
                          context_write_valid}), "control output unknown after reset");
     end
     wr_pending_before <= wr_pending;
+    if (u_transport.dma_load) probe_dma_end = cycle;
+    if (u_transport.parse_done) probe_slot_end.push_back(cycle);
+    if (u_transport.port_abort) probe_slot_end.delete();
     for (int e = 0; e < 3; e++) begin
       if (ev_error[e]) error_events[e]++;
     end
     if (ev_dma) begin
       dma_events++;
       if (ev_dma_irq) dma_irq_events++;
-      check(!wr_pending_before, "ev_dma raised while writes were pending");
+      check(probe_oldest() >= probe_dma_end, $sformatf("ev_dma raised while a write popped at %0d before its FIS end %0d is pending", probe_oldest(), probe_dma_end));
     end
     if (ev_d2h || ev_sdb || ev_pio || ev_unknown) begin
       check((ev_d2h + ev_sdb + ev_pio + ev_unknown) == 1, "two events at once");
-      check(!wr_pending_before, "event raised while writes were pending");
+      begin
+        int fis_end;
+        fis_end = (probe_slot_end.size() > 0) ? probe_slot_end.pop_front() : 0;
+        check(probe_oldest() >= fis_end, $sformatf("event raised while a write popped at %0d before its FIS end %0d is pending", probe_oldest(), fis_end));
+      end
       if (events_expected.size() == 0) begin
         check(1'b0, "event without one expected");
       end else begin
@@ -1013,6 +1044,8 @@ module tb_transport;
     tx_free_pairs = 9'd256;
     fis_b_valid = 1'b0;
     wr_pending = 1'b0;
+    data_writes_open = '0;
+    data_write_done = 1'b0;
     for (int t = 0; t < 32; t++) tag_position[t] = 0;
 
     wait_cycles(5);
