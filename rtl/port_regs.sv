@@ -59,6 +59,7 @@ module port_regs (
 
   // WALKER AND AXI
   input  logic        pos_idle,
+  input  logic [5:0]  data_writes_open,
   input  logic        dps_event,
   input  logic        prd_overflow,
   input  logic        axi_err_event,
@@ -429,7 +430,8 @@ module port_regs (
       pio_e_status_q <= '0;
       pio_target_q <= '0;
     end else begin
-      pio_reached_q <= pio_wait_q & ~ev_pio & pos_idle & (prdbc >= pio_target_q);
+      // PIO data-in ends only once every data write of the port has its response.
+      pio_reached_q <= pio_wait_q & ~ev_pio & pos_idle & (data_writes_open == 6'd0) & (prdbc >= pio_target_q);
       if (issue_taken) begin
         pio_target_q <= '0;
       end else if (ev_pio) begin

@@ -488,6 +488,7 @@ module sata_port #(
     .ev_unknown      (ev_unknown),
     .ev_error        (ev_error),
     .pos_idle        (pos_idle),
+    .data_writes_open (data_writes_open),
     .dps_event       (dps_event),
     .prd_overflow    (prd_overflow),
     .axi_err_event   (axi_err_event),

@@ -80,6 +80,7 @@ module tb_regs;
   logic        ev_unknown [2];
   logic [2:0]  ev_error [2];
   logic        pos_idle [2];
+  logic [5:0]  data_writes_open [2];
   logic        dps_event [2];
   logic        prd_overflow [2];
   logic        axi_err_event [2];
@@ -196,6 +197,7 @@ module tb_regs;
       .ev_unknown(ev_unknown[p]),
       .ev_error(ev_error[p]),
       .pos_idle(pos_idle[p]),
+      .data_writes_open(data_writes_open[p]),
       .dps_event(dps_event[p]),
       .prd_overflow(prd_overflow[p]),
       .axi_err_event(axi_err_event[p]),
@@ -717,6 +719,7 @@ module tb_regs;
       ev_error[p] = '0;
       dps_event[p] = 1'b0;
       pos_idle[p] = 1'b1;
+      data_writes_open[p] = 6'd0;
       prd_overflow[p] = 1'b0;
       axi_err_event[p] = 1'b0;
       link_up[p] = 1'b0;
@@ -867,6 +870,10 @@ module tb_regs;
     cycles(100);
     expect_register(port_address(0, 7'h38), 32'h0000_0080, "PIO command waits for the data write responses");
     pos_idle[0] = 1'b1;
+    data_writes_open[0] = 6'd2;
+    cycles(100);
+    expect_register(port_address(0, 7'h38), 32'h0000_0080, "PIO command waits for open data writes");
+    data_writes_open[0] = 6'd0;
     cycles(100);
     expect_register(port_address(0, 7'h20), 32'h0000_0050, "TFD from E_status");
     expect_register(port_address(0, 7'h38), 32'h0000_0000, "PIO command complete");
