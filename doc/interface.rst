@@ -259,7 +259,12 @@ Command flow
   of its command FIS times 512. The count is 8 bits (FIS byte 12, 0 meaning
   256) for C8h and CAh, and 16 bits (bytes 12 and 13, 0 meaning 65536) for
   every other command.
-- With FRE set, every received FIS but Data FIS is copied to its area.
+- With FRE set, every received FIS but Data FIS is copied to its area. The
+  copy's AWVALID rises at most 8 core cycles after the FIS becomes visible
+  to core logic, when no other write of the port waits for the channel.
+- Header C bit: when it is set, the command needs no answer from the
+  device. BSY and the slot's PxCI bit clear once the device answers the
+  command FIS with R_OK (as for a software reset FIS, AHCI).
 - Completion order: PxCI and PxSACT bits are cleared, and PxIS bits set,
   only after the write responses of all earlier data writes of that port
   and of the received-FIS copy have returned. When software sees a command
