@@ -272,7 +272,6 @@ module link_ctrl (
   end
 
   assign prim_read_gray = read_gray_q;
-  assign prim_up_level  = prim_up;
 
   // TRANSMIT DECISIONS
   // A new dword is chosen at each slot boundary, when the upper word of the
@@ -727,7 +726,24 @@ module link_ctrl (
   assign frame_done_status = frame_done_status_q;
   assign cominit_seen      = cominit_seen_q;
   assign dev_present_level = dev_present_q;
-  assign link_up_level     = ~oob_state & (state_q != S_D102) & (state_q != S_ALIGN);
+
+  // Each level for the core leaves from its own flop, so that its
+  // synchronizer sees a single source and no decode glitch.
+  logic link_up_q;
+  logic prim_up_q;
+
+  always_ff @(posedge phy_txclk or negedge txclk_rst_sync_n) begin
+    if (!txclk_rst_sync_n) begin
+      link_up_q <= 1'b0;
+      prim_up_q <= 1'b0;
+    end else begin
+      link_up_q <= ~oob_state & (state_q != S_D102) & (state_q != S_ALIGN);
+      prim_up_q <= prim_up;
+    end
+  end
+
+  assign link_up_level     = link_up_q;
+  assign prim_up_level     = prim_up_q;
   assign link_idle         = ~frame_state & ~discard_q;
 
   // POINTER CHECK

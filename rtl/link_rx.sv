@@ -345,7 +345,18 @@ module link_rx (
     end
   end
 
-  assign primitive_run_level = (run_q == 2'd3);
+  // The level leaves from its own flop for the link control synchronizer.
+  logic run_level_q;
+
+  always_ff @(posedge rxclk or negedge rxclk_rst_sync_n) begin
+    if (!rxclk_rst_sync_n) begin
+      run_level_q <= 1'b0;
+    end else begin
+      run_level_q <= (run_q == 2'd3);
+    end
+  end
+
+  assign primitive_run_level = run_level_q;
 
   // PRIMITIVE FIFO, WRITE HALF
   logic       prim_clear;
