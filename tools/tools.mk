@@ -8,8 +8,14 @@ synth_summary = grep -E 'FLOW-040|OUT-012|SDC-002' $(1)/synth.log || true
 
 # PLACE AND ROUTE
 PNR_EXE = /usr/local/bin/laypnr
+# The tree builder bounds its own skew and builds with buffers alone, so that
+# the SRAM branches can be taken from any level of the tree.
+CLOCK_TREE_TOOL_ARGS = -max_skew 0.2 -no_inverters
+CLOCK_TRUNK_ROUTING_TCL = $(CURDIR)/tools/clock_trunk_layers.tcl
+CTS_HOOKS = tools/clock_trunk_layers.tcl
 # $(call orfs,TARGETS)
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+orfs = CLOCK_TREE_TOOL_ARGS="$(CLOCK_TREE_TOOL_ARGS)" CLOCK_TRUNK_ROUTING_TCL=$(CLOCK_TRUNK_ROUTING_TCL) \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) $(1)
 # $(call pnr_script,SCRIPT,LOG)
@@ -30,3 +36,12 @@ eq_liberty = $(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(SLOW_LIBS
 equivalence = sed -e 's|@TOP@|$(TOP)|' -e 's|@THREADS@|$(THREADS)|' -e "s|@LIBERTY@|$(eq_liberty)|" \
 	tools/eqcheck_$(2).yaml > $(1)/$(2).yaml && \
 	cd $(1) && eqcheck --config $(2).yaml > $(2).log 2>&1; status=$$?; grep -m1 'Verdict' $(1)/$(2).log | cut -c1-240; exit $$status
+
+# SIMULATION
+# Netlists run on the kit's cell models without their timing paths and checks,
+# and the RTL runs the same way, since its wrappers hold kit cells too.
+SIM_THREADS = 4
+SIM_TIMEOUT = 1800
+# $(call simulate,RUN_DIR,FILE_LIST,TOP,PLUSARGS,LOG), which leaves the status to the caller
+simulate = (cd $(1) && timeout $(SIM_TIMEOUT) poppy sim -f $(2) -nospecify --top $(3) \
+	--threads $(SIM_THREADS) --seed 1 $(4) > $(5) 2>&1)
