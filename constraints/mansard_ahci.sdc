@@ -62,12 +62,15 @@ foreach port {0 1} {
 foreach port {0 1} {
     set tx_outputs [get_ports "p${port}_tx_data\[*\] p${port}_tx_charisk\[*\] p${port}_tx_cominit p${port}_tx_comwake p${port}_tx_elecidle"]
     if {$mode eq "func"} {
-        set tx_reference [list -clock p${port}_txclk_fwd]
+        set_output_delay -clock p${port}_txclk_fwd -min -1.0 $tx_outputs
+        set_output_delay -clock p${port}_txclk_fwd -max 1.5 $tx_outputs
     } else {
+        # In shift mode the tester strobes the TX pins after the launch edge
+        # of phy_txclk, so they hold like the other outputs, from 0 ns.
         set tx_reference [at_mean_arrival phy_txclk]
+        set_output_delay {*}$tx_reference -min 0.0 $tx_outputs
+        set_output_delay {*}$tx_reference -max 1.5 $tx_outputs
     }
-    set_output_delay {*}$tx_reference -min -1.0 $tx_outputs
-    set_output_delay {*}$tx_reference -max 1.5 $tx_outputs
 }
 
 # NORTH INTERFACES, against the mean core_clk arrival
@@ -87,17 +90,18 @@ set_input_delay {*}$outside -max 3.5 $reg_inputs
 set_output_delay {*}$outside -min 0.0 $reg_outputs
 set_output_delay {*}$outside -max 3.5 $reg_outputs
 
-# SCAN PORTS
+# SCAN PORTS, against the mean arrival of each chain's clock
 # Chains 0 to 7 shift on core_clk, 8 and 9 on phy_txclk, 10 on p0_rxclk and
 # 11 on p1_rxclk. The tester budget is a fifth of the period.
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk phy_txclk phy_txclk p0_rxclk p1_rxclk}
 for {set chain 0} {$chain < 12} {incr chain} {
     set clock [lindex $chain_clocks $chain]
     set budget [expr {[get_property [get_clocks $clock] period] / 5.0}]
-    set_input_delay -clock $clock -min 0.0 [get_ports "scan_in\[$chain\]"]
-    set_input_delay -clock $clock -max $budget [get_ports "scan_in\[$chain\]"]
-    set_output_delay -clock $clock -min 0.0 [get_ports "scan_out\[$chain\]"]
-    set_output_delay -clock $clock -max $budget [get_ports "scan_out\[$chain\]"]
+    set tester [at_mean_arrival $clock]
+    set_input_delay {*}$tester -min 0.0 [get_ports "scan_in\[$chain\]"]
+    set_input_delay {*}$tester -max $budget [get_ports "scan_in\[$chain\]"]
+    set_output_delay {*}$tester -min 0.0 [get_ports "scan_out\[$chain\]"]
+    set_output_delay {*}$tester -max $budget [get_ports "scan_out\[$chain\]"]
 }
 
 # RESETS

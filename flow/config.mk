@@ -38,6 +38,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export POST_MACRO_PLACE_TCL = $(PROJECT_DIR)/flow/regions.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -48,3 +49,6 @@ export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
+
+# CLOCK TREE, ROUTING AND FINISH
+include $(PROJECT_DIR)/flow/backend.mk

@@ -20,7 +20,7 @@ proc port_names {patterns} {
 # Each port's PHY pins sit at a fixed pitch on Metal2, centred on the inner end
 # of its buffer column. RX pins lie on the outer side, and each clock sits in
 # the middle of its data.
-set pitch 5.04
+set pitch 4.80
 set die_bottom [expr {double([[$block getDieArea] yMin]) / $dbu}]
 foreach port {0 1} {
     set rx [port_names [list p${port}_rx_*]]
@@ -34,13 +34,13 @@ foreach port {0 1} {
         set inner [expr {$core_right - $sram_width}]
         set pins [concat [lreverse $tx_group] [lreverse $rx_group]]
     }
-    set x [expr {round(($inner - $pitch * ([llength $pins] - 1) / 2) / 0.42) * 0.42}]
+    set x [expr {round(($inner - $pitch * ([llength $pins] - 1) / 2) / 0.48) * 0.48}]
     foreach pin $pins {
         place_pin -pin_name $pin -layer Metal2 -location [list $x $die_bottom] -force_to_die_boundary
         set x [expr {$x + $pitch}]
     }
 }
-place_pin -pin_name phy_txclk -layer Metal2 -location [list [expr {round($centre / 0.42) * 0.42}] $die_bottom] -force_to_die_boundary
+place_pin -pin_name phy_txclk -layer Metal2 -location [list [expr {round($centre / 0.48) * 0.48}] $die_bottom] -force_to_die_boundary
 
 # NORTH EDGE
 # AXI in the centre, the register port to the west, clocks, resets and test

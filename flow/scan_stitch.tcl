@@ -90,7 +90,9 @@ proc output_net {inst} {
     return $net
 }
 
-set buffer [$db findMaster sg13g2_buf_1]
+set scan_out_gate [$db findMaster sg13g2_and2_1]
+set scan_out_buffer [$db findMaster sg13g2_buf_2]
+set scan_enable [[$block findBTerm scan_en] getNet]
 set band [expr {20 * $dbu}]
 dict for {domain chains} $chain_plan {
     if {![dict exists $domains $domain]} { utl::error FLW 906 "no flops found on clock $domain" }
@@ -121,7 +123,10 @@ dict for {domain chains} $chain_plan {
             set net [output_net $flop]
         }
 
-        # The RTL ties each scan output low; a buffer from the last flop replaces the tie.
+        # The RTL ties each scan output low. The last flop replaces the tie
+        # through an AND with scan_en, so that the output stays low in
+        # functional mode as the interface specification requires, and a
+        # buffer drives the port.
         set scan_out [$block findBTerm "scan_out\[$chain\]"]
         set out_net [$scan_out getNet]
         if {$out_net eq "NULL"} {
@@ -135,12 +140,24 @@ dict for {domain chains} $chain_plan {
             }
             odb::dbInst_destroy $tie
         }
-        set out_buffer [odb::dbInst_create $block $buffer "scan_out_buffer_$chain"]
-        [$out_buffer findITerm A] connect $net
+        set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+        set out_gate [odb::dbInst_create $block $scan_out_gate "scan_out_gate_$chain"]
+        [$out_gate findITerm A] connect $net
+        [$out_gate findITerm B] connect $scan_enable
+        [$out_gate findITerm X] connect $gated_net
+        set out_buffer [odb::dbInst_create $block $scan_out_buffer "scan_out_buffer_$chain"]
+        [$out_buffer findITerm A] connect $gated_net
         [$out_buffer findITerm X] connect $out_net
         lassign [location [lindex $flops end]] x y
-        $out_buffer setLocation $x $y
-        $out_buffer setPlacementStatus PLACED
+        foreach cell [list $out_gate $out_buffer] {
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+        }
+        # Repair takes out buffers it did not place, and the port must keep one.
+        $out_buffer setDoNotTouch 1
         puts "Scan chain $chain on $domain: [llength $flops] flops"
     }
 }
+
+# The scan output cells are new, so they join the supplies here.
+global_connect

@@ -17,10 +17,13 @@ PLACED_DEF = $(FLOW_BUILD)/placed.def
 
 FLOW_SDC = constraints/func.sdc constraints/shift.sdc constraints/mansard_ahci.sdc
 FLOORPLAN_SCRIPTS = flow/config.mk flow/scan_cells.tcl flow/floorplan.tcl flow/pins.tcl \
-	flow/scan_replace.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl
+	flow/scan_replace.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/tracks.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl
+CTS_SCRIPTS = flow/backend.mk flow/scan_enable_tree.tcl flow/clock_trunk.tcl flow/clock_finish.tcl flow/clock_figures.tcl $(CTS_HOOKS)
+GRT_SCRIPTS = flow/route_layers.tcl flow/global_route_finish.tcl
+FINAL = build/flow/final
 
-.PHONY: synth place eq early check-floorplan check-place-faults flow-stamps-force
+.PHONY: synth place cts grt route final picture slack eq early check-floorplan check-place-faults flow-stamps-force
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the checksums of its inputs change, so that
@@ -35,6 +38,8 @@ endef
 $(eval $(call content_stamp,$(STAMPS)/synth.sha,$(RTL_SOURCES) tools/synth.tcl $(FLOW_SDC)))
 $(eval $(call content_stamp,$(STAMPS)/floorplan.sha,$(FLOORPLAN_SCRIPTS) $(FLOW_SDC)))
 $(eval $(call content_stamp,$(STAMPS)/place.sha,$(PLACE_SCRIPTS)))
+$(eval $(call content_stamp,$(STAMPS)/cts.sha,$(CTS_SCRIPTS) $(FLOW_SDC)))
+$(eval $(call content_stamp,$(STAMPS)/grt.sha,$(GRT_SCRIPTS)))
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -65,6 +70,52 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb flow/check_place.tcl
 	LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(CURDIR)/constraints/func.sdc \
 	$(call pnr_script,flow/check_place.tcl,$(FLOW_BUILD)/check_place.log)
 	@grep -E '^(Placed:|worst slack|tns)' $(FLOW_BUILD)/check_place.log
+
+# CLOCK TREE
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha
+	$(call orfs,do-cts)
+
+# GLOBAL ROUTE
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/grt.sha
+	$(call orfs,do-5_1_grt)
+
+# DETAILED ROUTE AND FILL
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(call orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# FINAL LAYOUT
+# Sign-off reads the final DEF and GDS from their own folder.
+final: $(FINAL)/$(TOP).gds
+
+$(FINAL)/$(TOP).gds: $(RESULTS)/5_route.odb
+	$(call orfs,do-finish do-gds)
+	@mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.def $(FINAL)/$(TOP).def
+	cp $(RESULTS)/6_final.gds $(FINAL)/$(TOP).gds
+
+# LAYOUT PICTURE
+picture: runs/layout.png
+
+runs/layout.png: $(FINAL)/$(TOP).gds flow/layout_picture.tcl
+	LEF_FILES="$(LEF_FILES)" LAYOUT_DEF=$(FINAL)/$(TOP).def LAYOUT_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit flow/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+
+# SIGN-OFF
+# Slack and electrical checks between layouts, and the whole run with the
+# project's own scripts after it.
+slack: $(FINAL)/$(TOP).gds
+	signoff run $(CONFIG) --only slack,electrical --out build/signoff/slack -j $(JOBS)
+
+signoff: $(FINAL)/$(TOP).gds
+	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS); status=$$?; \
+	$(MAKE) --no-print-directory scan-sim xcheck check-clocks || status=1; \
+	exit $$status
 
 # FLOORPLAN CHECK
 # The placed design against the floorplan and scan targets, then each planted

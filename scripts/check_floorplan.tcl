@@ -220,8 +220,9 @@ foreach net [$block getNets] {
 
 # SCAN CHAINS
 # Chains 0 to 7 shift on core_clk, 8 and 9 on phy_txclk, 10 on p0_rxclk and 11
-# on p1_rxclk. Every scan flop is on one chain, and no chain ends on the first
-# stage of a synchronizer.
+# on p1_rxclk. Every scan flop is on one chain, no chain ends on the first
+# stage of a synchronizer, and each reaches its scan output through an AND
+# with scan_en.
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk core_clk core_clk phy_txclk phy_txclk p0_rxclk p1_rxclk}
 proc clock_source {net} {
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
@@ -241,8 +242,8 @@ proc clock_source {net} {
     }
     return ""
 }
-# The nets that carry a net's value through buffers and pairs of inverters,
-# which port buffering and repair put on scan paths.
+# The nets that carry a net's value through buffers, delay cells and pairs of
+# inverters, which port buffering and repair put on scan paths.
 proc buffered_nets {net} {
     set queue [list $net 0]
     set seen [dict create $net 0]
@@ -252,7 +253,7 @@ proc buffered_nets {net} {
             if {[[$iterm getMTerm] getName] ne "A"} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[string match sg13g2_buf_* $master]} {
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
                 set output [[$inst findITerm X] getNet]
                 set parity $inverted
             } elseif {[string match sg13g2_inv_* $master]} {
@@ -280,6 +281,21 @@ proc scan_load {net} {
     }
     return NULL
 }
+# The nets behind an AND of a net with scan_en, which holds a scan output low
+# in functional mode.
+proc gated_nets {net} {
+    set gated {}
+    foreach reached [buffered_nets $net] {
+        foreach iterm [$reached getITerms] {
+            set inst [$iterm getInst]
+            if {![string match sg13g2_and2_* [[$inst getMaster] getName]]} continue
+            set other [expr {[[$iterm getMTerm] getName] eq "A" ? "B" : "A"}]
+            if {[[$inst findITerm $other] getNet] ni $::scan_enable} continue
+            lappend gated {*}[buffered_nets [[$inst findITerm X] getNet]]
+        }
+    }
+    return $gated
+}
 set scan_flops {}
 foreach inst [$block getInsts] {
     if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} { dict set scan_flops [$inst getName] 0 }
@@ -304,7 +320,11 @@ for {set chain 0} {$chain < 12} {incr chain} {
         set net [[$next findITerm Q] getNet]
     }
     set out_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    if {$out_net ni [buffered_nets $net]} { fail "chain $chain does not reach scan_out\[$chain\]" }
+    if {$out_net in [buffered_nets $net]} {
+        fail "scan_out\[$chain\] is not held low by scan_en"
+    } elseif {$out_net ni [gated_nets $net]} {
+        fail "chain $chain does not reach scan_out\[$chain\]"
+    }
     if {[string match *stage1_q* $last]} { fail "chain $chain ends on the synchronizer stage $last" }
     puts "chain $chain on $clock: $length flops, ends on $last"
 }

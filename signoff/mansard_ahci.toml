@@ -62,10 +62,12 @@ name = ["p0_rx_*", "p1_rx_*"]
 modes = ["shift"]
 input_ns = [1.4, 38.2]
 
+# In shift mode the tester strobes the TX pins after phy_txclk's launch
+# edge, so their hold bound is 0 ns, as for the north outputs.
 [[timing.port]]
 name = ["p0_tx_*", "p1_tx_*"]
 modes = ["shift"]
-output_ns = [-1.0, 1.5]
+output_ns = [0.0, 1.5]
 
 [[timing.port]]
 name = ["axi_*"]
@@ -130,3 +132,8 @@ scheme = "qualified"
 from = ["u_port*.u_link.u_rx_buffer.frame_entry_q", "u_port*.u_link.u_tx_buffer.frame_entry_q",
         "u_port*.u_link.u_link_rx.prim_entry_q", "u_port*.u_link.u_tx_buffer.done_status_q"]
 reason = "FIFO words and the FIS status, read only behind the synchronized Gray pointer or done toggle of their structure"
+
+# DECKS
+# Over 10,000 cells the kit's extra rules are left out, as at a release.
+[decks]
+extra_rules = false

@@ -1,0 +1,33 @@
+# CLOCK TREE
+# The trunk script builds the phy_txclk trunk and the port roots, and names
+# the nets that the tree builder works on. The finish script hangs the SRAMs
+# on early branches and repairs timing against the constraints as they stand
+# with the tree built.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_trunk.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_finish.tcl
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export SRAM_CLOCK_LEAD = 0.3
+export PORT_BRANCH_LEAD = 0.25
+export PORT_BRANCH_LIMIT = 0.85
+export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+
+# TIMING REPAIR
+# SRAM inputs hold for up to 1.03 ns at the slow corner, so hold is repaired
+# with 0.15 ns in hand, which also covers the routed wires of the scan inputs.
+export HOLD_SLACK_MARGIN = 0.15
+# Sign-off extracts with 12% more capacitance than the flow's estimate, which
+# cost the tag-context SRAM reads about 0.1 ns, so setup is repaired with that
+# much in hand.
+export SETUP_SLACK_MARGIN = 0.1
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_finish.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# DETAILED ROUTE AND FILL
+# Decap cells break the Metal1 spacing rule next to routed wires, so the rows
+# are filled with plain fill cells.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

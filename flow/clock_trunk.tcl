@@ -1,0 +1,170 @@
+source $::env(FLOW_DIR)/scan_cells.tcl
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc new_net {name} {
+    set net [odb::dbNet_create [ord::get_db_block] $name]
+    $net setSigType CLOCK
+    return $net
+}
+
+proc new_buffer {name master input output x y} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $output
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc centre_of {insts} {
+    set xs [lmap inst $insts { [$inst getBBox] xCenter }]
+    set ys [lmap inst $insts { [$inst getBBox] yCenter }]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}] \
+        [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+}
+
+proc is_flop {inst} {
+    set master [[$inst getMaster] getName]
+    expr {$master in [dict values $::scan_twin]}
+}
+
+proc port_of {inst} {
+    if {[regexp {^u_port([01])\.} [$inst getName] -> port]} { return $port }
+    set centre [[[ord::get_db_block] getCoreArea] xCenter]
+    expr {[[$inst getBBox] xCenter] < $centre ? 0 : 1}
+}
+
+# SRAM CLOCK PINS
+# The macros are taken off the clock nets here and hung on early branches once
+# the trees stand, so that the tree builder does not balance them with the
+# registers.
+set ::sram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {$pin ni {A_CLK B_CLK}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend ::sram_clock_pins [list [$inst getName] $pin [$net getName]]
+        $iterm disconnect
+    }
+}
+puts "Clock: [llength $::sram_clock_pins] SRAM clock pins held for early branches"
+
+# PHY_TXCLK TRUNK
+# A chain of strong buffers runs from the centre pin along the south band to a
+# tap at each port's TX launch registers. The tap feeds two roots: one for the
+# launch registers and the forwarded-clock inverter, one for the rest of the
+# port's phy_txclk logic.
+set trunk_step 260.0                                 ;# um between trunk buffers at most
+set trunk_y [expr {double([$core yMin]) / $dbu + 20.0}]
+set source_net [[$block findBTerm phy_txclk] getNet]
+set port_sinks {0 {} 1 {}}
+set link_sinks {0 {} 1 {}}
+foreach iterm [$source_net getITerms] {
+    set inst [$iterm getInst]
+    set port [port_of $inst]
+    set name [$inst getName]
+    if {[string match *.u_fwd_clk.u_cell $name] || ([string match *tx_launch_* $name] && [is_flop $inst])} {
+        dict lappend port_sinks $port $iterm
+    } else {
+        dict lappend link_sinks $port $iterm
+    }
+}
+foreach iterm [$source_net getITerms] { $iterm disconnect }
+
+lassign [[$block findBTerm phy_txclk] getFirstPinLocation] found pin_x pin_y
+set pin_x [expr {double($pin_x) / $dbu}]
+set trunk_net [new_net phy_txclk_trunk]
+set trunk_cells [list [new_buffer phy_txclk_trunk_root sg13g2_buf_16 $source_net $trunk_net $pin_x $trunk_y]]
+set trunk_nets [list $trunk_net]
+set clock_roots {}
+foreach port {0 1} {
+    set sinks [dict get $port_sinks $port]
+    if {[llength $sinks] != 22} { utl::warn FLW 910 "port $port TX branch has [llength $sinks] sinks, not 22" }
+    lassign [centre_of [lmap iterm $sinks { $iterm getInst }]] tap_x tap_y
+    set span [expr {abs($tap_x - $pin_x)}]
+    set stages [expr {max(1, int(ceil($span / $trunk_step)))}]
+    set net $trunk_net
+    for {set stage 1} {$stage <= $stages} {incr stage} {
+        set x [expr {$pin_x + ($tap_x - $pin_x) * $stage / $stages}]
+        set next [new_net p${port}_txclk_trunk_$stage]
+        lappend trunk_cells [new_buffer p${port}_txclk_trunk_buffer_$stage sg13g2_buf_16 $net $next $x $trunk_y]
+        lappend trunk_nets $next
+        if {$stage == max(0, $stages - 2)} { set link_source $next }
+        set net $next
+    }
+    if {$stages <= 2} { set link_source $trunk_net }
+
+    set port_net [new_net p${port}_txclk_port]
+    new_buffer p${port}_txclk_port_root sg13g2_buf_8 $net $port_net $tap_x [expr {$trunk_y + 8.0}]
+    foreach iterm $sinks { $iterm connect $port_net }
+
+    # The rest of the port's logic spreads over the band and the column, so
+    # its deeper tree leaves the trunk two stages before the tap to stay within
+    # the domain's skew of the launch registers.
+    set link_net [new_net p${port}_txclk_link]
+    lassign [centre_of [lmap iterm [dict get $link_sinks $port] { $iterm getInst }]] root_x root_y
+    new_buffer p${port}_txclk_link_root sg13g2_buf_8 $link_source $link_net $root_x [expr {$trunk_y + 8.0}]
+    foreach iterm [dict get $link_sinks $port] { $iterm connect $link_net }
+    lappend clock_roots $port_net $link_net
+    puts [format "Clock: phy_txclk trunk to port %d, %.0f um in %d stages, %d port sinks, %d others" \
+        $port $span $stages [llength $sinks] [llength [dict get $link_sinks $port]]]
+}
+set ::clock_trunk_cells [lmap inst $trunk_cells { $inst getName }]
+set ::clock_trunk_nets [lmap net $trunk_nets { $net getName }]
+
+# RXCLK ROOTS
+# Each rxclk pin feeds two roots at the port's pin group: one for the 21 RX
+# capture registers and one for the rest of the domain.
+foreach port {0 1} {
+    set source_net [[$block findBTerm p${port}_rxclk] getNet]
+    set capture {}
+    set others {}
+    foreach iterm [$source_net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match *rx_capture_* [$inst getName]] && [is_flop $inst]} {
+            lappend capture $iterm
+        } else {
+            lappend others $iterm
+        }
+    }
+    if {[llength $capture] != 21} { utl::warn FLW 911 "port $port RX branch has [llength $capture] sinks, not 21" }
+    foreach iterm [$source_net getITerms] { $iterm disconnect }
+    lassign [centre_of [lmap iterm $capture { $iterm getInst }]] x y
+    set port_net [new_net p${port}_rxclk_port]
+    new_buffer p${port}_rxclk_port_root sg13g2_buf_8 $source_net $port_net $x $y
+    foreach iterm $capture { $iterm connect $port_net }
+    set link_net [new_net p${port}_rxclk_link]
+    new_buffer p${port}_rxclk_link_root sg13g2_buf_8 $source_net $link_net $x [expr {$y + 8.0}]
+    foreach iterm $others { $iterm connect $link_net }
+    lappend clock_roots $port_net $link_net
+    puts "Clock: p${port}_rxclk, [llength $capture] capture registers, [llength $others] others"
+}
+
+# TREES
+# The nets behind the clock gates are built first, so that the trees above
+# them are balanced with the delay of each gate and its own tree. The trunk
+# itself is left as built.
+set gated_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::clock_gate_master} { lappend gated_nets [[[$inst findITerm GCLK] getNet] getName] }
+}
+lappend clock_roots [[$block findBTerm core_clk] getNet]
+global_connect
+foreach name $::clock_trunk_cells { set_dont_touch [get_cells $name] }
+foreach name $::clock_trunk_nets { set_dont_touch [get_nets $name] }
+if {[info exists ::env(CLOCK_TRUNK_ROUTING_TCL)]} { source $::env(CLOCK_TRUNK_ROUTING_TCL) }
+
+set tree_args [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
+if {[info exists ::env(CLOCK_TREE_TOOL_ARGS)]} { lappend tree_args {*}$::env(CLOCK_TREE_TOOL_ARGS) }
+clock_tree_synthesis -clk_nets $gated_nets {*}$tree_args
+set ::env(CTS_ARGS) [concat [list -clk_nets [lmap net $clock_roots { $net getName }]] $tree_args]
+puts "Clock: trees on [llength $gated_nets] gated nets, then on [llength $clock_roots] roots"

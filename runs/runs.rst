@@ -1,0 +1,61 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is the sign-off figure in
+func mode at the slow corner for setup and the worst over modes and corners
+for hold. Overflow is global routing's, after the layer adjustments, and DRC
+is the router's own count unless the row says otherwise. Area is the
+standard-cell area on the routed design, without fill, and its utilization
+of the core with the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area
+   * - `First synthesis and placement <first_synthesis.rst>`_
+     - placed
+     - +0.159 ns (estimate)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 52.4% placed
+   * - `First routed layout <layout_first.rst>`_
+     - GDS, slack and electrical checks
+     - +0.238 ns
+     - 0
+     - -0.994 ns (shift TX outputs), -0.010 ns (func scan input)
+     - 0, 687 edges over adjusted capacity
+     - 0
+     - not kept
+   * - `First full sign-off <signoff_first.rst>`_
+     - GDS, full sign-off
+     - met (+0.299 ns by the flow)
+     - 0
+     - -1.031 ns (shift TX outputs)
+     - 0, 687 edges over adjusted capacity
+     - 0 (router), deck stopped before its end
+     - 1,295,121 um2, 53.7%
+   * - `Balanced gated trees <layout_balanced.rst>`_
+     - GDS, whole sign-off with drc unfinished
+     - +0.319 ns
+     - 0
+     - -0.996 ns (shift TX outputs)
+     - 0, 635 edges over adjusted capacity
+     - 0
+     - 1,290,536 um2, 53.6%
+   * - `Scan outputs held low <layout_scan_outputs.rst>`_
+     - GDS, slack and electrical checks
+     - +0.025 ns
+     - 0
+     - -0.986 ns (shift TX outputs)
+     - 0, 1,248 edges over adjusted capacity
+     - 0
+     - 1,299,973 um2, 53.5%
