@@ -26,6 +26,7 @@ module rx_buffer (
   output logic [11:0] rx_pair_dwords,
   output logic        rx_pair_good,
   output logic [8:0]  rx_pairs_visible,
+  output logic        rx_fis_complete,
   output logic [2:0]  serr_event,
   input  logic        flush_req,
   output logic        flush_done,
@@ -368,6 +369,7 @@ module rx_buffer (
   logic        out_eof_q;
   logic [63:0] out_data_q;
   logic [8:0]  visible_q;
+  logic        complete_q;                    // every pair of the FIS being read is visible
 
   logic [31:0] bank0_read_data;
   logic [31:0] bank1_read_data;
@@ -439,6 +441,7 @@ module rx_buffer (
       macro_valid_q         <= 1'b0;
       out_valid_q           <= 1'b0;
       visible_q             <= '0;
+      complete_q            <= 1'b0;
     end else begin
       write_visible_q       <= from_gray9(write_gray_seen);
       frame_write_visible_q <= from_gray4(frame_write_gray_seen);
@@ -459,6 +462,7 @@ module rx_buffer (
         macro_valid_q <= 1'b0;
         out_valid_q   <= 1'b0;
         visible_q     <= '0;
+        complete_q    <= 1'b0;
       end else if (flush_req) begin
         // Drain one pair and one mark per cycle, so each pointer that
         // crosses still moves by a single Gray step.
@@ -469,6 +473,7 @@ module rx_buffer (
         macro_valid_q <= 1'b0;
         out_valid_q   <= 1'b0;
         visible_q     <= '0;
+        complete_q    <= 1'b0;
         if (pop_ptr_q != write_visible_q) begin
           pop_ptr_q   <= pop_ptr_q + 9'd1;
           issue_ptr_q <= pop_ptr_q + 9'd1;
@@ -503,8 +508,10 @@ module rx_buffer (
         if (pop && out_eof_q) begin
           end_issued_q <= 1'b0;
           visible_q    <= '0;
+          complete_q   <= 1'b0;
         end else begin
           visible_q <= visible_pairs - {8'd0, pop};
+          complete_q <= end_issued_q | (head_valid_q & (written_pairs >= head_pairs));
         end
       end
     end
@@ -559,6 +566,7 @@ module rx_buffer (
   assign rx_pair_dwords   = end_dwords_q;
   assign rx_pair_good     = end_good_q;
   assign rx_pairs_visible = visible_q;
+  assign rx_fis_complete  = complete_q;
   assign serr_event       = serr_event_q;
   assign flush_done       = core_up & flush_req & flush_ack_seen
                           & (pop_ptr_q == write_visible_q) & (frame_read_q == frame_write_visible_q);

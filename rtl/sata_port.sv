@@ -128,6 +128,7 @@ module sata_port #(
   logic [11:0] rx_pair_dwords;
   logic        rx_pair_good;
   logic [8:0]  rx_pairs_visible;
+  logic        rx_fis_complete;
   logic        tx_pair_valid;
   logic        tx_pair_ready;
   logic [63:0] tx_pair_data;
@@ -235,6 +236,7 @@ module sata_port #(
     .rx_pair_dwords   (rx_pair_dwords),
     .rx_pair_good     (rx_pair_good),
     .rx_pairs_visible (rx_pairs_visible),
+    .rx_fis_complete  (rx_fis_complete),
     .tx_pair_valid    (tx_pair_valid),
     .tx_pair_ready    (tx_pair_ready),
     .tx_pair_data     (tx_pair_data),
@@ -265,6 +267,7 @@ module sata_port #(
     .rx_pair_dwords      (rx_pair_dwords),
     .rx_pair_good        (rx_pair_good),
     .rx_pairs_visible    (rx_pairs_visible),
+    .rx_fis_complete     (rx_fis_complete),
     .tx_pair_valid       (tx_pair_valid),
     .tx_pair_ready       (tx_pair_ready),
     .tx_pair_data        (tx_pair_data),

@@ -12,6 +12,7 @@ module transport (
   input  logic [11:0]   rx_pair_dwords,
   input  logic          rx_pair_good,
   input  logic [8:0]    rx_pairs_visible,
+  input  logic          rx_fis_complete,
 
   // PORT LINK, TRANSMIT
   output logic          tx_pair_valid,
@@ -346,7 +347,7 @@ module transport (
                                     (rx_state == RX_PAD));
   assign copy_issue = !fis_req_valid && (copies_open != COPIES_MAX) && !dma_copy_pending &&
                       (({5'd0, copy_beats} <= rx_pairs_visible) || (rx_pair_valid && rx_pair_eof) ||
-                       (settle_count == SETTLE_CYCLES));
+                       rx_fis_complete || (settle_count == SETTLE_CYCLES));
   assign beats_after = beats_loaded + 4'd1;
   assign finish_ok = (rx_state == RX_FINISH) && !fis_crc_bad && !fis_length_bad;
 
