@@ -13,8 +13,8 @@ write_verilog $::env(NETLIST)
 # CHAIN WALK
 # Follow each chain from its scan input through SCD and Q pins. Placement
 # repair puts buffers and inverters on some scan nets, so these are passed
-# through and the chain's inversion is counted. A fork, a dead end or a loop
-# stops the walk.
+# through and the chain's inversion is counted, as is the AND with scan_en
+# in front of each scan output. A fork, a dead end or a loop stops the walk.
 proc scan_loads {net} {
     set loads {}
     set pending [list [list $net 0]]
@@ -32,7 +32,12 @@ proc scan_loads {net} {
                 lappend loads [list flop $inst $inverted]
                 continue
             }
-            if {![regexp {^sg13g2_(buf|dlygate|inv)} $master -> kind]} continue
+            # The stitch gates each scan output with scan_en, which is 1 in shift.
+            if {[string match scan_out_gate_* [$inst getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                set kind buf
+            } elseif {![regexp {^sg13g2_(buf|dlygate|inv)} $master -> kind]} {
+                continue
+            }
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
                     lappend pending [list [$output getNet] [expr {$kind eq "inv" ? !$inverted : $inverted}]]
