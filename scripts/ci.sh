@@ -5,8 +5,8 @@ cd "$(dirname "$0")/.."
 mkdir -p build
 jobs=8
 
-# LOCK, DESIGN RULES AND TESTBENCH
-signoff run signoff/mansard_ahci.toml --only lock,design,bench --out build/signoff/ci -j "$jobs"
+# LOCK, DESIGN RULES, TESTBENCH, COVERAGE AND MUTANTS
+signoff run signoff/mansard_ahci.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j "$jobs"
 
 # FLOW THROUGH PLACEMENT
 make synth
