@@ -59,3 +59,11 @@ of the core with the macros.
      - 0, 1,248 edges over adjusted capacity
      - 0
      - 1,299,973 um2, 53.5%
+   * - `Sign-off of the frozen RTL <signoff_final.rst>`_
+     - GDS, whole sign-off (28 checks pass)
+     - -0.020 ns (1 endpoint)
+     - -0.020 ns
+     - -0.009 ns (shift TX outputs, fast)
+     - 0
+     - 0 (router and deck)
+     - 1,303,124 um2, 53.6%
