@@ -64,6 +64,6 @@ of the core with the macros.
      - -0.020 ns (1 endpoint)
      - -0.020 ns
      - -0.009 ns (shift TX outputs, fast)
-     - 0
+     - 0, 507 edges over adjusted capacity
      - 0 (router and deck)
      - 1,303,124 um2, 53.6%
