@@ -109,12 +109,16 @@ runs/layout.png: $(FINAL)/$(TOP).gds flow/layout_picture.tcl
 # SIGN-OFF
 # Slack and electrical checks between layouts, and the whole run with the
 # project's own scripts after it.
-slack: $(FINAL)/$(TOP).gds
+slack: $(ECO_BUILD)/$(TOP).gds
 	signoff run $(CONFIG) --only slack,electrical --out build/signoff/slack -j $(JOBS)
 
-signoff: $(FINAL)/$(TOP).gds
-	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS); status=$$?; \
-	$(MAKE) --no-print-directory scan-sim xcheck check-clocks || status=1; \
+# The sign-off layout is the ECO's, written beside the frozen one; the
+# project's checks read the same database.
+signoff: $(ECO_BUILD)/$(TOP).gds
+	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS) $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) --no-print-directory scan-sim xcheck check-clocks interface-sheets \
+		STITCHED_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb CLOCK_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb \
+		SHEET_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb || status=1; \
 	exit $$status
 
 # FLOORPLAN CHECK
@@ -181,3 +185,37 @@ check-place-faults: $(PLACED_DEF)
 # Constraints, exceptions and taps on the placed design.
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+# ECO
+# Timing repair on the routed database, written beside the frozen layout.
+ECO_BUILD = build/flow/eco
+FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/backend.mk)
+ECO_LEFS = $(FLOW_BUILD)/objects/ihp-sg13g2/$(TOP)/base/klayout_tech.lef $(wordlist 2,4,$(LEF_FILES))
+ECO_GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
+	$(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
+ECO_GDS_EMPTY = $(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(PLATFORM_DIR)/config.mk)
+
+.PHONY: eco
+eco: $(ECO_BUILD)/$(TOP).gds
+
+$(ECO_BUILD)/$(TOP).def: $(FINAL)/$(TOP).gds flow/eco.tcl flow/route_layers.tcl $(FLOW_SDC)
+	@mkdir -p $(ECO_BUILD)
+	ECO_INPUT_DB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_DIR=$(CURDIR)/$(ECO_BUILD) \
+	ECO_OUTPUT_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb ECO_DEF=$(CURDIR)/$@ \
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" SIGNOFF_DIR=$(SIGNOFF_DIR) \
+	FUNC_SDC=$(CURDIR)/constraints/func.sdc SHIFT_SDC=$(CURDIR)/constraints/shift.sdc FILL_CELLS="$(ECO_FILL_CELLS)" \
+	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	$(call pnr_script,flow/eco.tcl,$(ECO_BUILD)/eco.log)
+	@grep -E '^TX hold: [0-9]+|^\[(ERROR|INFO DRT-0199)' $(ECO_BUILD)/eco.log || true
+
+# The layout technology names its LEFs relative to the DEF, so the merge gets
+# a copy that names them in full.
+$(ECO_BUILD)/$(TOP).gds: $(ECO_BUILD)/$(TOP).def
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(ECO_LEFS),<lef-files>$(lef)</lef-files>)|' \
+		$(FLOW_BUILD)/objects/ihp-sg13g2/$(TOP)/base/klayout.lyt > $(ECO_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(ECO_GDS_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(CURDIR)/$< -rd in_files="$(ECO_GDS_CELLS)" \
+		-rd seal_file="" -rd out_file=$(CURDIR)/$@ -rd tech_file=$(CURDIR)/$(ECO_BUILD)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }

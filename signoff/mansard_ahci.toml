@@ -4,8 +4,8 @@ patience = 4
 
 [files]
 synth = "build/synth/mansard_ahci.v"
-def = "build/flow/final/mansard_ahci.def"
-gds = "build/flow/final/mansard_ahci.gds"
+def = "build/flow/eco/mansard_ahci.def"
+gds = "build/flow/eco/mansard_ahci.gds"
 
 # MODES
 [[mode]]
