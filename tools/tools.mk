@@ -45,3 +45,9 @@ SIM_TIMEOUT = 1800
 # $(call simulate,RUN_DIR,FILE_LIST,TOP,PLUSARGS,LOG), which leaves the status to the caller
 simulate = (cd $(1) && timeout $(SIM_TIMEOUT) poppy sim -f $(2) -nospecify --top $(3) \
 	--threads $(SIM_THREADS) --seed 1 $(4) > $(5) 2>&1)
+
+# HAND-OFF VIEWS
+# Each view is written by a session of its own on one thread, so that several
+# run side by side.
+# $(call pnr_view,SCRIPT,LOG)
+pnr_view = $(PNR_EXE) -threads 1 -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
