@@ -219,3 +219,58 @@ $(ECO_BUILD)/$(TOP).gds: $(ECO_BUILD)/$(TOP).def
 	GDS_ALLOW_EMPTY='$(ECO_GDS_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(CURDIR)/$< -rd in_files="$(ECO_GDS_CELLS)" \
 		-rd seal_file="" -rd out_file=$(CURDIR)/$@ -rd tech_file=$(CURDIR)/$(ECO_BUILD)/klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# The views are those of the ECO layout that sign-off reads.
+# Timing views are written from a copy of the constraints without the input
+# driving cells, because write_timing_model would count that cell of the
+# slow library into every arc. One session writes each corner of each mode,
+# since a view written with several corners loaded takes the slow corner's
+# clock-to-output.
+VIEWS = build/views
+VIEW_MODES = func shift
+VIEW_CORNERS = slow typ fast
+VIEW_LIBS_slow = $(SLOW_LIBS)
+VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
+VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
+	$(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
+VIEW_FILES = $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef $(VIEW_MODES:%=_%.sdc)) \
+	$(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_$(mode)_%.lib))
+VIEW_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/backend.mk)
+VIEW_ENV = VIEW_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb VIEW_DIR=$(VIEWS) VIEW_TOP=$(TOP) SIGNOFF_DIR=$(SIGNOFF_DIR)
+
+.PHONY: views
+views: $(VIEW_FILES)
+	@grep -c '^  PIN ' $(VIEWS)/$(TOP).lef | sed 's/^/LEF pins: /'
+	@for lib in $(filter %.lib,$(VIEW_FILES)); do \
+		echo "$$(basename $$lib): $$(grep -c 'pin *(' $$lib) pins, $$(grep -c 'timing *(' $$lib) arcs"; \
+	done
+
+$(VIEWS)/$(TOP).gds: $(ECO_BUILD)/$(TOP).gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/$(TOP).spef: $(ECO_BUILD)/$(TOP).gds
+	@mkdir -p $(VIEWS)
+	cp $(CURDIR)/$(ECO_BUILD)/$(TOP).spef $@
+
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v &: $(ECO_BUILD)/$(TOP).gds flow/views.tcl
+	@mkdir -p $(VIEWS)/work
+	$(VIEW_ENV) VIEW_KIND=layout VIEW_LIBS="$(SLOW_LIBS)" FILL_CELLS="$(VIEW_FILL_CELLS)" \
+	$(call pnr_view,flow/views.tcl,$(VIEWS)/work/layout.log)
+
+$(VIEWS)/work/constraints/%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	sed '/^ *set_driving_cell/d' $< > $@
+
+$(VIEWS)/$(TOP)_%.lib: $(ECO_BUILD)/$(TOP).gds flow/views.tcl $(FLOW_SDC:constraints/%=$(VIEWS)/work/constraints/%)
+	$(VIEW_ENV) VIEW_KIND=timing VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
+	VIEW_LIBS="$(VIEW_LIBS_$(word 2,$(subst _, ,$*)))" VIEW_SPEF=$(CURDIR)/$(ECO_BUILD)/$(TOP).spef \
+	VIEW_SDC=$(VIEWS)/work/constraints/$(word 1,$(subst _, ,$*)).sdc \
+	$(call pnr_view,flow/views.tcl,$(VIEWS)/work/$*.log)
+
+$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP)_%_slow.lib
+	cp $(VIEWS)/work/$(TOP)_$*_slow.sdc $@
