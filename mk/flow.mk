@@ -22,6 +22,7 @@ PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_SCRIPTS = flow/backend.mk flow/scan_enable_tree.tcl flow/clock_trunk.tcl flow/clock_finish.tcl flow/clock_figures.tcl $(CTS_HOOKS)
 GRT_SCRIPTS = flow/route_layers.tcl flow/global_route_finish.tcl
 FINAL = build/flow/final
+ECO_BUILD = build/flow/eco
 
 .PHONY: synth place cts grt route final picture slack eq early check-floorplan check-place-faults flow-stamps-force
 
@@ -188,7 +189,6 @@ early: $(PLACED_DEF)
 
 # ECO
 # Timing repair on the routed database, written beside the frozen layout.
-ECO_BUILD = build/flow/eco
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
