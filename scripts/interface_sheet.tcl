@@ -10,6 +10,7 @@ switch -glob $slow::stage {
     4_cts*   { set stage "the clock-tree database ($slow::stage), before routing" }
     5_*      { set stage "the routed database ($slow::stage)" }
     6_*      { set stage "the final routed database ($slow::stage)" }
+    mansard_ahci.odb { set stage "the sign-off layout after the ECO stage ($slow::stage)" }
     default  { error "unknown stage $slow::stage" }
 }
 set parasitics [expr {$slow::parasitics eq "extracted" ? "extracted parasitics" : "parasitics estimated from placement"}]
