@@ -103,8 +103,8 @@ $(FINAL)/$(TOP).gds: $(RESULTS)/5_route.odb
 # LAYOUT PICTURE
 picture: runs/layout.png
 
-runs/layout.png: $(FINAL)/$(TOP).gds flow/layout_picture.tcl
-	LEF_FILES="$(LEF_FILES)" LAYOUT_DEF=$(FINAL)/$(TOP).def LAYOUT_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+runs/layout.png: $(ECO_BUILD)/$(TOP).gds flow/layout_picture.tcl
+	LEF_FILES="$(LEF_FILES)" LAYOUT_DEF=$(ECO_BUILD)/$(TOP).def LAYOUT_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
 	openroad -no_splash -exit flow/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
 
 # SIGN-OFF

@@ -67,3 +67,11 @@ of the core with the macros.
      - 0, 507 edges over adjusted capacity
      - 0 (router and deck)
      - 1,303,124 um2, 53.6%
+   * - `ECO and sign-off pass <eco_signoff.rst>`_
+     - GDS after ECO, whole sign-off: SIGNOFF PASS
+     - +0.178 ns
+     - 0
+     - +0.072 ns (shift TX outputs, fast)
+     - 0, 507 edges over adjusted capacity (before the ECO)
+     - 0 (router and deck)
+     - 1,303,739 um2, 53.6%
