@@ -57,3 +57,9 @@ over 10,000 cells) and the stricter antenna deck. The layout tool's own
 slack report in the ECO log disagrees with sign-off on the setup path
 (+0.43 ns against -0.020 ns before the fix), so only sign-off's figures are
 used here.
+
+A second run, ``make signoff`` on commit 326dafb from the rebuilt layout
+without ``--record``, gave SIGNOFF PASS with 30 checks passed, the record
+check among them (19 of 19 figures within 2% of runs/signoff.csv), and
+the project's scan shift, reset-X, clock and interface-sheet checks all
+passed in the same run.

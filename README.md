@@ -10,17 +10,21 @@ the AHCI registers through a request/acknowledge register port.
 
 ![layout](runs/layout.png)
 
-**Status: signed off at the block level.** The whole sign-off of the ECO
-layout of the frozen RTL gives SIGNOFF PASS (29 checks passed; frozen,
-rebuilt, levels, faults and record not applicable in that run), and the
-project's own checks pass on the same layout. The kit's extra DRC rules
-were left out, as the sign-off command does at a release of a design of
-over 10,000 cells. Open items and known weaknesses are listed at the end.
+**Status: signed off at the block level.** `make signoff` on commit
+326dafb rebuilt the layout from the frozen RTL, ECO included, and the
+sign-off command gave SIGNOFF PASS (30 checks passed; frozen, rebuilt,
+levels and faults not applicable). The project's own checks passed in the
+same run: scan shift on all 12 chains, no unknown control output after
+reset, the clock targets at both corners, and both interface sheets. The
+kit's extra DRC rules were left out, as the sign-off command does at a
+release of a design of over 10,000 cells. Open items and known weaknesses
+are listed at the end.
 
 ## Targets and results
 
-Figures are from the whole sign-off run of the ECO layout ("ECO and
-sign-off pass" in runs/), unless the row names another run. The clock
+Figures are from the whole sign-off of the ECO layout ("ECO and sign-off
+pass" in runs/, repeated by the `make signoff` run named above with the
+same figures), unless the row names another run. The clock
 figures come from the project's clock check, the interface margins from the
 two port interface sheets, and the utilization from the floorplan check,
 each run on the same layout. Figures of the SRAMs rest on the kit's Liberty
