@@ -23,8 +23,8 @@ are listed at the end.
 ## Targets and results
 
 Figures are from the whole sign-off of the ECO layout ("ECO and sign-off
-pass" in runs/, repeated by the `make signoff` run named above with the
-same figures), unless the row names another run. The clock
+pass" in runs/, repeated by the `make signoff` run named above within 2%
+of the same figures), unless the row names another run. The clock
 figures come from the project's clock check, the interface margins from the
 two port interface sheets, and the utilization from the floorplan check,
 each run on the same layout. Figures of the SRAMs rest on the kit's Liberty
