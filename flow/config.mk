@@ -9,7 +9,7 @@ export PLATFORM = ihp-sg13g2
 
 # NETLIST AND CONSTRAINTS
 export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/synth/mansard_ahci.v
-export SDC_FILE = $(PROJECT_DIR)/constraints/func.sdc
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_2P).lef $(SRAM_DIR)/lef/$(SRAM_1P).lef
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_1P)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM_2P)_fast_1p32V_m55C.lib $(SRAM_DIR)/lib/$(SRAM_1P)_fast_1p32V_m55C.lib
@@ -18,13 +18,14 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_2P).gds $(SRAM_DIR)/gds/$(SRAM_1P
 export CORNERS = slow fast
 
 # FLOORPLAN
-# The die is sized in the floorplan hook from the scan-replaced netlist, so
-# that cells and macros fill 52% of the core after placement. Port buffers and
-# placement repair add cell area, measured on the last placed run.
+# The outline is fixed at RTL freeze, from the layout of commit 326dafb, where
+# cells and macros filled 52% of the core after placement (3:1, 30 um
+# margins), so that later netlist changes keep the LEF that integration
+# receives. The floorplan hook reports the utilization that the netlist gives.
+export DIE_AREA = 0 0 3612.96 1205.34
+export CORE_AREA = 30.24 30.24 3582.72 1175.58
 export CORE_UTILIZATION_TARGET = 0.52
 export PLACEMENT_GROWTH = 1.05
-export DIE_ASPECT = 3.0
-export DIE_MARGIN = 30
 export LINK_BAND_HEIGHT = 190
 export CHANNEL_HEIGHT = 100
 export MACRO_GAP = 10

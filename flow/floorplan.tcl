@@ -20,39 +20,21 @@ foreach inst [$block getInsts] {
     }
 }
 
-# DIE
-# Solve (3h - 2m)(h - 2m) = core area for the die height h at the given margin.
-set margin $::env(DIE_MARGIN)
-set aspect $::env(DIE_ASPECT)
-set core_area [expr {($cell_area * $::env(PLACEMENT_GROWTH) + $macro_area) / $::env(CORE_UTILIZATION_TARGET)}]
-set b [expr {-2.0 * $margin * ($aspect + 1)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-
-foreach lib [$db getLibs] {
-    set site [$lib findSite $::env(PLACE_SITE)]
-    if {$site ne "NULL"} break
-}
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set rows [expr {round(($die_height - 2 * $margin) / $row_height)}]
-set sites [expr {round(($aspect * $die_height - 2 * $margin) / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
-
-# The macro columns need the link band, four macros, two channels and the gap.
+# OUTLINE
+# The die and core boxes are fixed in the settings. The macro column must
+# still fit: the link band, four macros, two channels and the gap.
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 set sram [$db findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
 set sram_height [expr {double([$sram getHeight]) / $dbu}]
 set column_height [expr {$::env(LINK_BAND_HEIGHT) + 4 * $sram_height + 2 * $::env(CHANNEL_HEIGHT) + $::env(MACRO_GAP)}]
 if {$core_height < $column_height} {
     utl::error FLW 901 "core height $core_height um is below the macro column's $column_height um"
 }
-
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-set ::env(DIE_AREA) "0 0 $die_width $die_height"
-set ::env(CORE_AREA) "$margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]"
 unset -nocomplain ::env(CORE_UTILIZATION)
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um, utilization %.3f" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height \
-    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.3f, with placement growth %.3f" \
+    $cell_area $macro_area $core_width $core_height [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] \
+    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] \
+    [expr {($cell_area * $::env(PLACEMENT_GROWTH) + $macro_area) / ($core_width * $core_height)}]]

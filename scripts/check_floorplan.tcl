@@ -28,8 +28,17 @@ set core [$block getCoreArea]
 proc um {value} { expr {double($value) / $::dbu} }
 
 # OUTLINE AND UTILIZATION
-# The target is 52% of the core, judged before the clock tree, within two
-# points, since repair and port buffers move it by about that much.
+# The die and core are the fixed boxes of the settings, to the database unit.
+# Utilization is judged before the clock tree against the 52% that sized the
+# outline, within two points, since repair and port buffers move it.
+proc box_of {rect} { lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] { um $value } }
+foreach {name rect} [list DIE_AREA $die CORE_AREA $core] {
+    set expected [lmap value [setting $name] { expr {double($value)} }]
+    set found [box_of $rect]
+    set off 0
+    foreach a $expected b $found { if {abs($a - $b) > 0.0005} { set off 1 } }
+    if {$off} { fail "[string tolower [string map {_ { }} $name]] is $found um, not $expected" } else { pass "[string tolower [string map {_ { }} $name]] $found um" }
+}
 set aspect [expr {double([$die dx]) / [$die dy]}]
 if {abs($aspect - 3.0) > 0.03} { fail [format "die aspect %.3f, not 3:1" $aspect] } else { pass [format "die aspect %.3f" $aspect] }
 set area 0.0
@@ -42,7 +51,7 @@ set target [setting CORE_UTILIZATION_TARGET]
 if {abs($utilization - $target) > 0.02} {
     fail [format "utilization %.3f, target %.2f" $utilization $target]
 } else {
-    pass [format "utilization %.3f" $utilization]
+    pass [format "utilization %.3f, target %.2f" $utilization $target]
 }
 
 # MACROS
