@@ -1,5 +1,5 @@
 # CLOCKS
-if {$mode eq "func"} {
+if {$mode in {func flow}} {
     set core_period 6.666
     set tx_period 6.666
     set rx_period 6.664
@@ -27,12 +27,14 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # TEST CONTROLS
+# The flow leaves scan_en and test_mode free, so that its repair sees the
+# scan paths and reset bypasses of shift mode beside the functional paths.
 if {$mode eq "func"} {
     # Functional mode runs with the scan muxes off and every clock gate on its enable.
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode keeps every reset behind its synchronizer.
     set_case_analysis 0 [get_ports test_mode]
-} else {
+} elseif {$mode eq "shift"} {
     # Shift mode selects the scan path of every flop and opens every clock gate.
     set_case_analysis 1 [get_ports scan_en]
     # Shift mode hands every flop's reset straight to its reset pin.
@@ -43,33 +45,43 @@ if {$mode eq "func"} {
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# DESIGN RULES
+# The plan derives these from the period and the cells' tables. The
+# Liberty's own limits (2.5 ns, 0.3 pF for X1 cells) allow slopes that cost
+# a path several tenths of a nanosecond.
+set_max_transition 0.6 [current_design]
+set_max_capacitance 0.3 [current_design]
+
 # PHY RX, against each port's rxclk at the pin
 # In shift mode the PHY samples nothing, so its pins are timed like the
 # tester's, against the mean arrival of their clock.
 source /opt/signoff/sdc.tcl
 foreach port {0 1} {
     set rx_inputs [get_ports "p${port}_rx_data\[*\] p${port}_rx_charisk\[*\] p${port}_rx_cominit p${port}_rx_comwake p${port}_rx_decerr"]
-    if {$mode eq "func"} {
-        set rx_reference [list -clock p${port}_rxclk]
-    } else {
-        set rx_reference [at_mean_arrival p${port}_rxclk]
+    if {$mode in {func flow}} {
+        set_input_delay -clock p${port}_rxclk -min 1.4 $rx_inputs
+        set_input_delay -clock p${port}_rxclk -max [expr {$rx_period - 1.8}] $rx_inputs
     }
-    set_input_delay {*}$rx_reference -min 1.4 $rx_inputs
-    set_input_delay {*}$rx_reference -max [expr {$rx_period - 1.8}] $rx_inputs
+    if {$mode in {shift flow}} {
+        set rx_reference [at_mean_arrival p${port}_rxclk]
+        set_input_delay {*}$rx_reference -min 1.4 -add_delay $rx_inputs
+        set_input_delay {*}$rx_reference -max [expr {$rx_period - 1.8}] -add_delay $rx_inputs
+    }
 }
 
 # PHY TX, against the forwarded clock at the pin
 foreach port {0 1} {
     set tx_outputs [get_ports "p${port}_tx_data\[*\] p${port}_tx_charisk\[*\] p${port}_tx_cominit p${port}_tx_comwake p${port}_tx_elecidle"]
-    if {$mode eq "func"} {
+    if {$mode in {func flow}} {
         set_output_delay -clock p${port}_txclk_fwd -min -1.0 $tx_outputs
         set_output_delay -clock p${port}_txclk_fwd -max 1.5 $tx_outputs
-    } else {
+    }
+    if {$mode in {shift flow}} {
         # In shift mode the tester strobes the TX pins after the launch edge
         # of phy_txclk, so they hold like the other outputs, from 0 ns.
         set tx_reference [at_mean_arrival phy_txclk]
-        set_output_delay {*}$tx_reference -min 0.0 $tx_outputs
-        set_output_delay {*}$tx_reference -max 1.5 $tx_outputs
+        set_output_delay {*}$tx_reference -min 0.0 -add_delay $tx_outputs
+        set_output_delay {*}$tx_reference -max 1.5 -add_delay $tx_outputs
     }
 }
 

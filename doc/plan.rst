@@ -407,6 +407,32 @@ corner, with scan flops, clock gates, OCV and uncertainty in. Setup
 uncertainty is 200 ps and hold uncertainty 50 ps. Hold is checked at the
 slow and fast corners.
 
+Design rules
+~~~~~~~~~~~~
+
+The Liberty limits of the kit (2.5 ns of transition, 0.3 pF for X1 cells)
+are the edges of its tables, not useful design rules. A repair buffer left
+at those limits drove 149 fF with a 0.93 ns slope on a path that then
+missed setup. The constraints therefore set tighter limits, which the flow
+repairs to and sign-off checks in every mode and corner.
+
+- Transition, 0.6 ns on every net. This is under a tenth of the 6.666 ns
+  period. An X1 gate's output transition at the slow corner is about
+  0.03 ns + 6.2 ns/pF, so an X1 driver reaches 0.6 ns at 90 fF, an X2 at
+  180 fF and an X4 at 370 fF. The slope also slows the gate it drives. An
+  X1 inverter with 39 fF of load takes 0.29 ns at a 0.17 ns input slope,
+  0.50 ns at 0.64 ns and 0.68 ns at 1.26 ns, so the limit holds that cost
+  to about 0.2 ns a stage.
+- Capacitance, 0.3 pF on every net, the top of the X1 cells' tables. It
+  binds only X4 and wider drivers, and keeps every clock-tree net, whose
+  strong buffers meet the transition limit at larger loads, inside a range
+  where its wire delay stays small against the period.
+- Clock nets keep the tree builder's own slew target, and sign-off holds
+  the clock pins to 150 ps at the typical corner.
+
+The flow repairs 15% inside both limits (0.51 ns and 0.255 pF), because
+extraction after routing read a repaired 0.55 ns slope at 0.61 ns.
+
 Throughput and latency
 ----------------------
 

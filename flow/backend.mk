@@ -10,9 +10,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_LEAD = 0.3
 export PORT_BRANCH_LEAD = 0.25
 export PORT_BRANCH_LIMIT = 0.85
-export FUNC_SDC = $(PROJECT_DIR)/constraints/func.sdc
+export REPAIR_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 
 # TIMING REPAIR
+# Design rules are repaired 15% inside the constraints' limits, which leaves
+# room for extraction after routing (a repaired 0.55 ns slope read 0.61 ns
+# once extracted).
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 # SRAM inputs hold for up to 1.03 ns at the slow corner, so hold is repaired
 # with 0.15 ns in hand, which also covers the routed wires of the scan inputs.
 export HOLD_SLACK_MARGIN = 0.15
@@ -22,7 +27,7 @@ export HOLD_SLACK_MARGIN = 0.15
 export SETUP_SLACK_MARGIN = 0.1
 
 # GLOBAL ROUTE
-export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_start.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/global_route_finish.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

@@ -29,7 +29,13 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks} {
     rename $command {}
     rename ::check_place_$command $command
 }
-foreach query $empty_queries { fail "SDC query matches nothing: $query" }
+# The timer resolves [current_design] in set_max_transition and the like by
+# quiet queries of the design's own name, which are not the SDC's.
+set design [[ord::get_db_block] getName]
+foreach query $empty_queries {
+    if {[lrange $query 1 end] eq [list -quiet $design]} continue
+    fail "SDC query matches nothing: $query"
+}
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement

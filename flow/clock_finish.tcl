@@ -203,7 +203,7 @@ report_clock_figures
 # The constraints are read again with the tree in place, so that the port
 # budgets count from the registers' mean clock arrival.
 set ::clock_tree_built 1
-source $::env(FUNC_SDC)
+source $::env(REPAIR_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
