@@ -93,7 +93,8 @@
       "+test=errors",
       "+test=ordering",
       "+test=resets",
-      "+test=reset_offsets"
+      "+test=reset_offsets",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

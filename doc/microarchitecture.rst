@@ -122,6 +122,14 @@ Every Gray pointer has an assertion on the register that feeds its
 synchronizer: it moves by at most one Gray step per cycle of its own clock.
 The assertion is skipped in the cycle after a synchronous clear.
 
+In simulation a synchronizer can be given a random delay. ``make
+bench-jitter`` builds the testbench and the link unit testbench with a
+model of ``sync_2ff`` from ``tb/``, in which each change of ``d`` may miss
+the first stage for one edge when ``+sync_jitter`` is given. Each instance
+draws its own choices, seeded by ``+seed`` and its path, so the bits of one
+Gray pointer can arrive in different cycles. Synthesis, equivalence and
+sign-off read only the RTL synchronizer.
+
 Port link
 ---------
 
