@@ -81,7 +81,10 @@ every macro:
 - Every SRAM output goes straight into a register at the macro's pins, and
   every input comes from a register there.
 - The macro clock pins sit on an early branch, 0.2 to 0.4 ns ahead of their
-  domain's registers and within its 0.6 ns skew.
+  domain's registers and within its 0.6 ns skew. After extraction the
+  branches land 0.25 to 0.44 ns ahead of the mean (``make clock-figures``,
+  layout "Closure in the flow"). The two above 0.4 ns clock port 1's TX
+  banks on phy_txclk, whose mean the later link registers pull up.
 - One delay cell is budgeted on each of the 560 functional SRAM inputs
   (about 9,000 um2), because the early branch alone leaves input hold at
   -0.3 to -0.5 ns at the slow corner.
@@ -344,14 +347,23 @@ stacked in the middle and face a shared channel with the context logic.
 Each is 784 um wide, so 356 um is left on each side for north-south
 traffic.
 
-Port 0's pins lie just inside the inner end of its column, within about
-600 um of the phy_txclk pin at the centre, and port 1's mirror them. Each
-port's link logic lies under its column. Its port registers are fenced
-within about 60 um of their pins. The phy_txclk trunk is built by hand on
-Metal5 with strong buffers, from the centre pin to a tap at each port's TX
-register cluster. We budget the insertion to the TX launch registers as
-0.6 ns of trunk and 0.3 ns of branch, because a tree grown by the tool over
-1.1 mm would come to about 1.3 ns with OCV.
+Port 0's pins lie just inside the inner end of its column, and port 1's
+mirror them. Each port's link logic lies under its column. Its port
+registers are fenced within about 60 um of their pins. The phy_txclk trunk
+is built by hand on Metal5 with strong buffers, from the centre pin to a
+tap at each port's TX register cluster. We budget the insertion to the TX
+launch registers as 0.6 ns of trunk and 0.3 ns of branch, because a tree
+grown by the tool over 1.1 mm would come to about 1.3 ns with OCV.
+
+The plan put the port pins within about 600 um of the phy_txclk pin, on the
+3,083 um die of the estimate. The die grew to 3,613 um with the netlist, so
+each trunk now runs about 1,030 um (1,034 and 1,020 um in four stages in
+the layout recorded as "Closure in the flow" under runs/). The insertion
+budget still holds there: the trunk tap is reached at 0.64 ns and the TX
+launch registers at 0.89 ns at the slow corner, after extraction. Moving
+the pins toward the centre instead would lengthen every TX and RX wire
+between the pins and the port registers, whose spread the PHY interface
+bounds, so we keep the pins at the columns and the longer trunk.
 
 Pins
 ~~~~

@@ -91,5 +91,10 @@ proc report_clock_figures {} {
         lassign [split_macro_pins [clock_sinks_below [[[$block findBTerm $clock] getNet] getName]]] registers macros
         puts "Clock figures: [clock_spread_line "$clock registers" $registers]"
         puts "Clock figures: [clock_spread_line "$clock macros" $macros]"
+        set mean [mean_of [clock_arrivals $registers max]]
+        foreach pin $macros {
+            set arrival [get_property [get_pins $pin] arrival_max_rise]
+            puts [format "Clock figures: %-50s %.3f ns ahead of the mean of %s registers" $pin [expr {$mean - $arrival}] $clock]
+        }
     }
 }

@@ -15,12 +15,12 @@ RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(TOP)/base
 STAMPS = build/flow/stamps
 PLACED_DEF = $(FLOW_BUILD)/placed.def
 
-FLOW_SDC = constraints/func.sdc constraints/shift.sdc constraints/mansard_ahci.sdc
+FLOW_SDC = constraints/func.sdc constraints/shift.sdc constraints/flow.sdc constraints/mansard_ahci.sdc
 FLOORPLAN_SCRIPTS = flow/config.mk flow/scan_cells.tcl flow/floorplan.tcl flow/pins.tcl \
 	flow/scan_replace.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/tracks.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_SCRIPTS = flow/backend.mk flow/scan_enable_tree.tcl flow/clock_trunk.tcl flow/clock_finish.tcl flow/clock_figures.tcl $(CTS_HOOKS)
-GRT_SCRIPTS = flow/route_layers.tcl flow/global_route_finish.tcl
+GRT_SCRIPTS = flow/global_route_start.tcl flow/route_layers.tcl flow/macro_diodes.tcl flow/global_route_finish.tcl
 FINAL = build/flow/final
 ECO_BUILD = build/flow/eco
 
@@ -57,7 +57,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 $(RESULTS)/2_floorplan.odb: $(SYNTH_NETLIST) $(STAMPS)/floorplan.sha
 	@mkdir -p $(RESULTS)
 	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
-	echo "source $(CURDIR)/constraints/func.sdc" > $(RESULTS)/1_2_yosys.sdc
+	echo "source $(CURDIR)/constraints/flow.sdc" > $(RESULTS)/1_2_yosys.sdc
 	$(call orfs,do-1_synth do-floorplan)
 
 # PLACEMENT
@@ -110,12 +110,12 @@ runs/layout.png: $(ECO_BUILD)/$(TOP).gds flow/layout_picture.tcl
 # SIGN-OFF
 # Slack and electrical checks between layouts, and the whole run with the
 # project's own scripts after it.
-slack: $(ECO_BUILD)/$(TOP).gds
+slack: eco
 	signoff run $(CONFIG) --only slack,electrical --out build/signoff/slack -j $(JOBS)
 
 # The sign-off layout is the ECO's, written beside the frozen one; the
 # project's checks read the same database.
-signoff: $(ECO_BUILD)/$(TOP).gds
+signoff: eco
 	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS) $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) --no-print-directory scan-sim xcheck check-clocks interface-sheets \
 		STITCHED_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb CLOCK_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb \
@@ -187,6 +187,50 @@ check-place-faults: $(PLACED_DEF)
 early: $(PLACED_DEF)
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
+# FINAL TIMING
+# Extraction of a routed database, then one session per mode and corner with
+# that corner's parasitics alone, as sign-off times it. The ECO reads the
+# frozen layout's tables; the ECO layout's are compared with sign-off's
+# endpoint slacks, where a whole sign-off run has left them.
+TIMING_MODES = func shift
+TIMING_CORNERS = slow fast
+TIMING_TABLES = $(foreach mode,$(TIMING_MODES),$(TIMING_CORNERS:%=$(mode)_%.tsv))
+ENDPOINT_COUNT = 20
+CORRELATION_LIMIT = 0.025
+SIGNOFF_TIMING = build/signoff/full/timing
+corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+signoff_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
+
+# The place-and-route tool's own extraction and timer read up to 0.11 ns of
+# slack apart from sign-off's on the same layout (its database holds other
+# cut resistances, and its timer takes a reference pin's late arrival for
+# hold). OpenROAD extracts and times the final layout from its DEF instead,
+# and agreed with sign-off within 5 ps on every listed endpoint.
+EXTRACT = openroad -threads $(THREADS) -no_splash -exit
+TIMER = openroad -threads 1 -no_splash -exit
+
+# $(call timing_rules,DIR,DB,SIGNOFF_TSV_DIR), the DEF lying beside DB
+define timing_rules
+$(1)/nominal.spef: $(2) flow/extract.tcl
+	@mkdir -p $(1)
+	EXTRACT_DEF=$(basename $(2)).def EXTRACT_DIR=$(1) RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules LEF_FILES="$(LEF_FILES)" \
+	$(EXTRACT) -log $(1)/extract.log flow/extract.tcl > /dev/null 2>&1 || { tail -20 $(1)/extract.log; exit 1; }
+
+$(1)/%.tsv: $(1)/nominal.spef flow/final_timing.tcl $(FLOW_SDC)
+	MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) TIMING_DEF=$(basename $(2)).def LEF_FILES="$(LEF_FILES)" \
+	TIMING_SPEF=$(1)/$$(word 2,$$(subst _, ,$$*)).spef SDC_FILE=$(CURDIR)/constraints/$$(word 1,$$(subst _, ,$$*)).sdc \
+	LIB_FILES="$$(call corner_libs,$$(word 2,$$(subst _, ,$$*)))" ENDPOINTS=$$@ ENDPOINT_COUNT=$(ENDPOINT_COUNT) \
+	$(if $(3),SIGNOFF_TSV=$(3)/$$(word 1,$$(subst _, ,$$*))/$$(call signoff_corner,$$(word 2,$$(subst _, ,$$*)))/sta.tsv \
+	CORRELATION=$(1)/$$*.correlation CORRELATION_LIMIT=$(CORRELATION_LIMIT)) \
+	$(TIMER) -log $(1)/$$*.log flow/final_timing.tcl > /dev/null 2>&1 || { tail -20 $(1)/$$*.log; exit 1; }
+	@grep -E '^(Timing|Design rules|Correlation)' $(1)/$$*.log
+
+$(1)/tables: $(1)/nominal.spef flow/final_timing.tcl $(FLOW_SDC)
+	$$(MAKE) --no-print-directory -j4 $(TIMING_TABLES:%=$(1)/%)
+	touch $$@
+endef
+ECO_TIMING = $(CURDIR)/$(ECO_BUILD)/timing
+
 # ECO
 # Timing repair on the routed database, written beside the frozen layout.
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
@@ -198,18 +242,37 @@ ECO_GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 	$(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
 ECO_GDS_EMPTY = $(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(PLATFORM_DIR)/config.mk)
 
-.PHONY: eco
-eco: $(ECO_BUILD)/$(TOP).gds
+ECO_INPUT_DB ?= $(RESULTS)/6_final.odb
+ECO_BEFORE = $(CURDIR)/$(ECO_BUILD)/before
+ECO_SETUP_MARGIN = 0.02
+ECO_REPAIR_MARGIN = $(shell sed -n 's/^export $(1) = //p' flow/backend.mk)
+SLEW_MARGIN = $(call ECO_REPAIR_MARGIN,SLEW_MARGIN)
+CAP_MARGIN = $(call ECO_REPAIR_MARGIN,CAP_MARGIN)
+ECO_HOLD_MARGIN = 0.02
 
-$(ECO_BUILD)/$(TOP).def: $(FINAL)/$(TOP).gds flow/eco.tcl flow/route_layers.tcl $(FLOW_SDC)
+.PHONY: eco
+eco: $(ECO_BUILD)/$(TOP).gds $(ECO_BUILD)/$(TOP).spef
+
+$(RESULTS)/6_final.odb: $(FINAL)/$(TOP).gds ;
+
+# The timing of the input layout selects what the ECO changes; with nothing
+# below the margins it writes the layout out unchanged.
+$(ECO_BUILD)/$(TOP).def: $(ECO_INPUT_DB) $(ECO_BEFORE)/tables flow/eco.tcl flow/route_layers.tcl $(FLOW_SDC)
 	@mkdir -p $(ECO_BUILD)
-	ECO_INPUT_DB=$(RESULTS)/6_final.odb ECO_SPEF=$(RESULTS)/6_final.spef ECO_DIR=$(CURDIR)/$(ECO_BUILD) \
+	ECO_INPUT_DB=$(ECO_INPUT_DB) ECO_SPEF_DIR=$(ECO_BEFORE) ECO_DIR=$(CURDIR)/$(ECO_BUILD) \
+	ECO_TABLES="$(TIMING_TABLES:%=$(ECO_BEFORE)/%)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	ECO_OUTPUT_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb ECO_DEF=$(CURDIR)/$@ \
 	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" SIGNOFF_DIR=$(SIGNOFF_DIR) \
 	FUNC_SDC=$(CURDIR)/constraints/func.sdc SHIFT_SDC=$(CURDIR)/constraints/shift.sdc FILL_CELLS="$(ECO_FILL_CELLS)" \
-	RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN) \
 	$(call pnr_script,flow/eco.tcl,$(ECO_BUILD)/eco.log)
-	@grep -E '^TX hold: [0-9]+|^\[(ERROR|INFO DRT-0199)' $(ECO_BUILD)/eco.log || true
+	@grep -E '^ECO: [^sch]|^\[(ERROR|INFO DRT-0199)' $(ECO_BUILD)/eco.log || true
+
+$(CURDIR)/$(ECO_BUILD)/$(TOP).odb: $(ECO_BUILD)/$(TOP).def ;
+
+# The project's own checks read the parasitics beside the database.
+$(ECO_BUILD)/$(TOP).spef: $(ECO_TIMING)/nominal.spef
+	cp $< $@
 
 # The layout technology names its LEFs relative to the DEF, so the merge gets
 # a copy that names them in full.
@@ -220,57 +283,70 @@ $(ECO_BUILD)/$(TOP).gds: $(ECO_BUILD)/$(TOP).def
 		-rd seal_file="" -rd out_file=$(CURDIR)/$@ -rd tech_file=$(CURDIR)/$(ECO_BUILD)/klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 
-# HAND-OFF VIEWS
-# The views are those of the ECO layout that sign-off reads.
-# Timing views are written from a copy of the constraints without the input
-# driving cells, because write_timing_model would count that cell of the
-# slow library into every arc. One session writes each corner of each mode,
-# since a view written with several corners loaded takes the slow corner's
-# clock-to-output.
-VIEWS = build/views
-VIEW_MODES = func shift
-VIEW_CORNERS = slow typ fast
-VIEW_LIBS_slow = $(SLOW_LIBS)
-VIEW_LIBS_typ = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	$(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
-	$(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_typ_1p20V_25C.lib
-VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-	$(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
-	$(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
-VIEW_FILES = $(addprefix $(VIEWS)/$(TOP),.gds .lef .v .spef $(VIEW_MODES:%=_%.sdc)) \
-	$(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_$(mode)_%.lib))
-VIEW_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/backend.mk)
-VIEW_ENV = VIEW_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb VIEW_DIR=$(VIEWS) VIEW_TOP=$(TOP) SIGNOFF_DIR=$(SIGNOFF_DIR)
+$(eval $(call timing_rules,$(ECO_BEFORE),$(ECO_INPUT_DB),))
+$(eval $(call timing_rules,$(ECO_TIMING),$(CURDIR)/$(ECO_BUILD)/$(TOP).odb,$(CORRELATE_WITH)))
 
-.PHONY: views
-views: $(VIEW_FILES)
-	@grep -c '^  PIN ' $(VIEWS)/$(TOP).lef | sed 's/^/LEF pins: /'
-	@for lib in $(filter %.lib,$(VIEW_FILES)); do \
-		echo "$$(basename $$lib): $$(grep -c 'pin *(' $$lib) pins, $$(grep -c 'timing *(' $$lib) arcs"; \
-	done
+# TIMING OF THE ECO LAYOUT
+# After a whole sign-off run of the ECO layout, both tools' slacks on the
+# worst endpoints of each mode and corner.
+.PHONY: eco-timing correlation
+eco-timing: $(ECO_TIMING)/tables
 
-$(VIEWS)/$(TOP).gds: $(ECO_BUILD)/$(TOP).gds
-	@mkdir -p $(VIEWS)
-	cp $< $@
+correlation:
+	@test -d $(SIGNOFF_TIMING) || { echo "correlation: no sign-off timing in $(SIGNOFF_TIMING)"; exit 1; }
+	rm -f $(ECO_TIMING)/tables $(TIMING_TABLES:%=$(ECO_TIMING)/%)
+	$(MAKE) --no-print-directory $(ECO_TIMING)/tables CORRELATE_WITH=$(CURDIR)/$(SIGNOFF_TIMING)
+	cat $(TIMING_TABLES:%.tsv=$(ECO_TIMING)/%.correlation) > $(ECO_TIMING)/correlation.tsv
+	@! grep -q '	\(apart\|unmatched\)$$' $(ECO_TIMING)/correlation.tsv || { echo "correlation: endpoints apart by over $(CORRELATION_LIMIT) ns"; \
+		grep '	\(apart\|unmatched\)$$' $(ECO_TIMING)/correlation.tsv | head -20; exit 1; }
 
-$(VIEWS)/$(TOP).spef: $(ECO_BUILD)/$(TOP).gds
-	@mkdir -p $(VIEWS)
-	cp $(CURDIR)/$(ECO_BUILD)/$(TOP).spef $@
+# CLOCK FIGURES
+# Trunk, port branches, domain spread and each SRAM's early branch of the ECO
+# layout at the slow corner.
+.PHONY: clock-figures
+clock-figures: $(ECO_TIMING)/nominal.spef
+	FLOW_DIR=$(CURDIR)/flow CLOCK_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb CLOCK_SPEF=$(ECO_TIMING)/slow.spef \
+	SDC_FILE=$(CURDIR)/constraints/func.sdc LIB_FILES="$(SLOW_LIBS)" \
+	$(call pnr_script,flow/clock_report.tcl,$(ECO_BUILD)/clock_figures.log)
+	@grep '^Clock figures' $(ECO_BUILD)/clock_figures.log
 
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v &: $(ECO_BUILD)/$(TOP).gds flow/views.tcl
-	@mkdir -p $(VIEWS)/work
-	$(VIEW_ENV) VIEW_KIND=layout VIEW_LIBS="$(SLOW_LIBS)" FILL_CELLS="$(VIEW_FILL_CELLS)" \
-	$(call pnr_view,flow/views.tcl,$(VIEWS)/work/layout.log)
+# FULL DECKS
+# The kit's extra DRC rules and a stricter antenna deck, run by hand on a
+# copy of the sign-off layout, since the extra rules take over an hour on
+# this die. The routine configuration keeps the extra rules out; this run
+# reads a copy of it with them in.
+DECKS = build/decks
+DECK_LAYOUT ?= $(DECKS)/layout
+DECK_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+.PHONY: decks-layout drc-extra antenna-strict
+decks-layout: eco
+	rm -rf $(DECK_LAYOUT) && mkdir -p $(DECK_LAYOUT)
+	cp $(ECO_BUILD)/$(TOP).def $(ECO_BUILD)/$(TOP).gds $(DECK_LAYOUT)/
+	git describe --always --dirty > $(DECK_LAYOUT)/commit
 
-$(VIEWS)/work/constraints/%.sdc: constraints/%.sdc
-	@mkdir -p $(dir $@)
-	sed '/^ *set_driving_cell/d' $< > $@
+drc-extra:
+	sed -e 's|^extra_rules = false|extra_rules = true|' -e 's|build/flow/eco/|$(DECK_LAYOUT)/|' \
+		$(CONFIG) > $(DECK_LAYOUT)/$(TOP)_extra_rules.toml
+	grep -q '^extra_rules = true' $(DECK_LAYOUT)/$(TOP)_extra_rules.toml
+	signoff run $(DECK_LAYOUT)/$(TOP)_extra_rules.toml --only drc --out build/signoff/drc_extra_$(notdir $(DECK_LAYOUT)) -j $(JOBS)
 
-$(VIEWS)/$(TOP)_%.lib: $(ECO_BUILD)/$(TOP).gds flow/views.tcl $(FLOW_SDC:constraints/%=$(VIEWS)/work/constraints/%)
-	$(VIEW_ENV) VIEW_KIND=timing VIEW_MODE=$(word 1,$(subst _, ,$*)) VIEW_CORNER=$(word 2,$(subst _, ,$*)) \
-	VIEW_LIBS="$(VIEW_LIBS_$(word 2,$(subst _, ,$*)))" VIEW_SPEF=$(CURDIR)/$(ECO_BUILD)/$(TOP).spef \
-	VIEW_SDC=$(VIEWS)/work/constraints/$(word 1,$(subst _, ,$*)).sdc \
-	$(call pnr_view,flow/views.tcl,$(VIEWS)/work/$*.log)
+# The kit's antenna deck counts a gate as protected by any driver that a
+# higher metal joins; this copy counts only a diode, so that antennas on
+# macro-edge nets, which the router's check cannot see, show.
+antenna-strict:
+	scripts/antenna_strict.sh $(DECK_DIR) $(DECK_LAYOUT)/$(TOP).gds $(TOP) $(DECK_LAYOUT)/antenna
 
-$(VIEWS)/$(TOP)_%.sdc: $(VIEWS)/$(TOP)_%_slow.lib
-	cp $(VIEWS)/work/$(TOP)_$*_slow.sdc $@
+# ECO CASE
+# The ECO on a routed database with one driver downsized, in a folder of its
+# own: it must find the miss by analysis and repair it.
+ECO_CASE = build/flow/eco_case
+.PHONY: eco-case
+eco-case: $(ECO_BEFORE)/nominal.spef
+	@mkdir -p $(ECO_CASE)
+	INPUT_DB=$(ECO_INPUT_DB) INPUT_SPEF=$(ECO_BEFORE)/slow.spef OUTPUT_DB=$(CURDIR)/$(ECO_CASE)/planted.odb \
+	LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(CURDIR)/constraints/func.sdc FAULT=$(CURDIR)/tests/cases/eco_downsized_driver.tcl FLOW_DIR=$(CURDIR)/flow \
+	$(call pnr_script,scripts/plant_eco_fault.tcl,$(ECO_CASE)/plant.log)
+	@grep '^Planted' $(ECO_CASE)/plant.log
+	$(MAKE) --no-print-directory $(ECO_CASE)/eco/$(TOP).def ECO_INPUT_DB=$(CURDIR)/$(ECO_CASE)/planted.odb ECO_BUILD=$(ECO_CASE)/eco
+	@grep -q '^ECO: [1-9][0-9]* cells new or resized' $(ECO_CASE)/eco/eco.log || { echo "eco-case: the ECO changed nothing"; exit 1; }
+	$(MAKE) --no-print-directory $(CURDIR)/$(ECO_CASE)/eco/timing/tables ECO_INPUT_DB=$(CURDIR)/$(ECO_CASE)/planted.odb ECO_BUILD=$(ECO_CASE)/eco
