@@ -14,6 +14,8 @@ all: place
 -include tools/tools.mk
 -include mk/flow.mk
 -include mk/checks.mk
+-include mk/views.mk
+-include mk/pictures.mk
 -include models/model.mk
 -include tb/Makefile.inc
 

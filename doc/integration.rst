@@ -7,101 +7,125 @@ at the north edge. These notes give what the SoC must provide and what it
 receives. The ports and registers are specified in the interface
 specification, and the floorplan and budgets in the plan.
 
+Pins
+----
+
+The block is 3,612.96 x 1,205.34 um. Its 538 signal pins sit on Metal2 at
+the die edge, on the south edge for the PHYs and on the north edge for
+everything else. The exact positions are in the abstract
+(views/mansard_ahci.lef).
+
+=======  ==============================================  ====  =========================================================
+edge     group                                           pins  place, west to east
+=======  ==============================================  ====  =========================================================
+south    port 0: RX, ``p0_rxclk``, TX, ``p0_txclk_fwd``  44    centred on the inner end of the west buffer column
+south    ``phy_txclk``                                   1     die centre
+south    port 1: TX, ``p1_txclk_fwd``, RX, ``p1_rxclk``  44    centred on the inner end of the east buffer column
+north    register port and ``irq``                       80    20 to 320 um west of the AXI group
+north    AXI4 master                                     338   within 480 um of the die centre
+north    ``core_clk``, resets, scan and ``test_mode``    31    20 to 220 um east of the AXI group
+=======  ==============================================  ====  =========================================================
+
+Each port group has a pitch of 4.80 um. Its 21 RX pins are split around the
+rxclk pin and its 21 TX pins around the forwarded clock, and the RX pins lie
+on the outer side, so port 1 mirrors port 0.
+
 Clocks
 ------
 
 The four clock inputs are mutually asynchronous, and the block needs no
 relation between them.
 
-=================  ===============================================  ==========
-clock              source in the SoC                                edge
-=================  ===============================================  ==========
-``core_clk``       SoC clock generator, 150 MHz                     north
-``phy_txclk``      TX PLL of the PHY, 150 MHz with 0.5%             south
-                   down-spread SSC, one clock for both ports        centre
-``p0_rxclk``       CDR of the port 0 PHY                            south
-``p1_rxclk``       CDR of the port 1 PHY                            south
-``p0_txclk_fwd``   output, phy_txclk inverted, to the port 0 PHY    south
-``p1_txclk_fwd``   output, phy_txclk inverted, to the port 1 PHY    south
-=================  ===============================================  ==========
+=================  ===============================================  ==============
+clock              source in the SoC                                pin
+=================  ===============================================  ==============
+``core_clk``       SoC clock generator, 150 MHz                     north, east
+``phy_txclk``      TX PLL of the PHY, 150 MHz with 0.5%             south centre
+                   down-spread SSC, one clock for both ports
+``p0_rxclk``       CDR of the port 0 PHY                            south, port 0
+``p1_rxclk``       CDR of the port 1 PHY                            south, port 1
+``p0_txclk_fwd``   output, phy_txclk inverted, to the port 0 PHY    south, port 0
+``p1_txclk_fwd``   output, phy_txclk inverted, to the port 1 PHY    south, port 1
+=================  ===============================================  ==============
 
 In shift mode the SoC must drive all four clock inputs at 25 MHz. The
 periods of both modes are given in the plan, section "Clocking".
 
 Inside the block, phy_txclk runs from its pin at the south centre along a
-hand-built trunk on Metal5 to a tap at each port's TX launch registers,
-about 1,030 um a side. The tap feeds one short branch for the 21 launch
-registers and the forwarded-clock inverter, and one for the rest of the
+hand-built trunk on Metal5 to a tap at each port's TX launch registers. The
+tap feeds one short branch for the 21 launch registers and the
+forwarded-clock inverter (``u_fwd_clk``), and one for the rest of the
 port's phy_txclk logic. Each rxclk pin feeds one short branch for its 21
 capture registers and one for the rest of its domain. The SRAM clock pins
 hang on early branches.
 
+Forwarded clock and TX data
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+TX data is launched on the rising edge of phy_txclk. The forwarded clock is
+phy_txclk inverted at the port, so it rises on the falling phy_txclk edge
+and the PHY captures half a period after the launch. Because the launch
+registers and the inverter share one branch, the insertion cancels at the
+pins, and the relation of the two is set by the launch registers'
+clock-to-output against the inverter's delay and by their spread. The PHY
+asks for data valid from 1.5 ns before to 1.0 ns after each rising edge of
+pN_txclk_fwd at the pins. The measured margins of that window, and the
+spread between the launch registers and the inverter, are in the interface
+sheets.
+
+AXI and register port budgets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
 The AXI and register port budgets (3.0 ns and 3.5 ns) are taken against the
 mean core_clk arrival at the block's registers. The SoC clock tree must
-therefore reach the interconnect's registers with the same latency. On the
-routed design the core_clk registers see 1.439 to 1.669 ns of insertion at
-the slow corner and 0.589 to 0.670 ns at the fast corner (run record
-"Balanced gated trees and the scan-enable tree").
+therefore reach the interconnect's registers with the same latency as the
+block's registers. The SDC views give the insertion from the core_clk pin to
+the register nearest that mean at each corner, and the timing views give the
+insertion to every register as the clock pin's tree path.
 
 Resets
 ------
 
-The four resets (``core_rst_n``, ``txclk_rst_n``, ``p0_rxclk_rst_n`` and
-``p1_rxclk_rst_n``) are active low and may be asserted at any time without
-a clock. Each is released inside the block on its own clock, so the SoC
-need not synchronize the release. Each reset must be held for the minimum
-length given in the interface specification, section "Clocks and resets",
-with its own clock running. The other clocks may be stopped meanwhile. The
-port then stays unavailable until they run again.
+The four resets are active low and may be asserted at any time without a
+clock. Each is released inside the block on its own clock, so the SoC need
+not synchronize the release. Each reset must be held for 16 cycles of its
+own clock with that clock running. The other clocks may be stopped
+meanwhile, and the port then stays unavailable until they run again.
+
+==================  ============  ====================================
+reset               clock         minimum assertion in func mode
+==================  ============  ====================================
+``core_rst_n``      core_clk      16 cycles, 107 ns
+``txclk_rst_n``     phy_txclk     16 cycles, 107 ns
+``p0_rxclk_rst_n``  p0_rxclk      16 cycles, 107 ns
+``p1_rxclk_rst_n``  p1_rxclk      16 cycles, 107 ns
+==================  ============  ====================================
+
+The assertion of each reset must reach its synchronizer within one period
+of its own clock. The constraints bound that path without clock latency, as
+an asynchronous input. In shift mode the resets go straight to every flop
+(``test_mode`` at 1), and the tester holds them.
 
 The AXI interconnect belongs to the core_clk reset domain. Transactions
 outstanding when ``core_rst_n`` is asserted are not finished by the block,
 so the SoC must reset the interconnect path with it. A reset of a PHY-side
 domain alone completes the port's owed AXI beats itself.
 
-Pins
-----
-
-==============================  =======  ======================================
-group                           edge     place
-==============================  =======  ======================================
-port 0 RX and TX, ``p0_*``      south    inner end of the west buffer column
-``phy_txclk``                   south    centre
-port 1 RX and TX, ``p1_*``      south    inner end of the east buffer column
-AXI4 master, ``core_clk``       north    centre
-register port, ``irq``          north    west of the AXI group
-resets, test                    north    east
-==============================  =======  ======================================
-
-RX pins are sampled on the rising edge of pN_rxclk. TX pins are launched on
-the rising edge of phy_txclk and must be captured by the PHY on the rising
-edge of pN_txclk_fwd, half a period later. The PHY-side windows and the
-pin counts are in the plan, sections "Clocking" and "Floorplan", and the
-pin positions in the routed DEF.
-
-Interface sheets
-----------------
-
-Each port has an interface sheet ("Port 0 PHY interface sheet" and "Port 1
-PHY interface sheet"), generated by ``make interface-sheets`` from the
-sign-off layout with extracted parasitics, the functional-mode
-constraints, 5% OCV and the clock uncertainty of the constraints. Each
-gives the RX and TX setup and hold margins at the slow and fast corners
-and the measured insertion and spread at the port registers. ``make
-signoff`` regenerates both on the layout that it signs off, so the sheets
-always describe the layout that is handed off.
-
 Power
 -----
 
-The block's supply pins are vertical TopMetal1 straps for VDD and VSS,
-whose positions are in the routed DEF. TopMetal2 is left free for the SoC, which
-connects its own straps to the TopMetal1 pins.
+The block's supply pins are vertical TopMetal1 straps, 47 for VDD and 47
+for VSS, 2.2 um wide, each net every 75.6 um and the two nets 37.8 um apart.
+They run the core height, from about 30 um to 1,172 um. TopMetal2 is left
+free for the SoC, which connects its own straps to the TopMetal1 pins. The
+abstract obstructs Metal1 to TopMetal1 over the whole block, so the SoC
+routes over it on TopMetal2 only.
 
-The block's static IR-drop limit is 3% on each rail, measured from its TopMetal1 pins. This is the block's share of the chip's
-budget. The drop in the SoC grid up to those pins adds to it and must be
-budgeted separately. The drop measured at sign-off is in the README's table
-of targets.
+The block's static IR-drop limit is 3% on each rail (36 mV at the nominal
+1.2 V), measured from its TopMetal1 pins. This is the block's share of the
+chip's budget. The drop in the SoC grid up to those pins adds to it and must
+be budgeted separately. The drop measured at sign-off is in the README's
+table of targets.
 
 Scan
 ----
@@ -118,36 +142,123 @@ the tester's other strobes, against the mean phy_txclk arrival from 0 ns
 before to 1.5 ns after it. A delay cell ahead of each TX output buffer,
 placed by the ECO stage, holds that window at the fast corner.
 
-The SRAM macros are not in the chains, and their BIST inputs are tied off
-inside the block. The registers at their pins are scanned, but the arrays
-themselves are not tested by scan.
+Some scan inputs run a long way inside the block before their first cell
+(``scan_in[8]`` reaches port 0's TX launch registers from the north edge).
+The views give such a pin its whole wire as pin capacitance, so an SoC
+driver looks slower there than in flat timing. ``make check-views`` lists
+these pins with the difference.
+
+SRAM test pins
+--------------
+
+The ten SRAM macros have BIST ports, which the block does not bring out.
+They are tied off in the SRAM wrappers, and the arrays are not covered by
+scan. The registers at their pins are scanned.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro pins
+     - tied to
+     - reason
+   * - ``A_BIST_EN``, ``B_BIST_EN``
+     - 0
+     - the functional ports are always selected
+   * - the other ``*_BIST_*`` pins
+     - 0
+     - unused while BIST is off
+   * - ``A_DLY``, ``B_DLY``
+     - 1
+     - as the macro's datasheet asks
+   * - ``A_BM``, ``B_BM``
+     - all ones
+     - every write is full width
+   * - ``A_REN``, ``B_REN``
+     - the inverse of the write enable
+     - a write does not disturb the read data
+
+Interface sheets
+----------------
+
+Each port has an interface sheet ("Port 0 PHY interface sheet" and "Port 1
+PHY interface sheet"), generated by ``make interface-sheets`` with the
+functional-mode constraints, 5% OCV and the clock uncertainty of the
+constraints. Each gives the RX and TX setup and hold margins at the slow and
+fast corners with the worst pin, the insertion and spread at the port
+registers and the forwarded-clock cell with the pins at both ends, and the
+layout, run and commit that the figures come from. Made from the sign-off
+layout, the sheets use the corner parasitics of the hand-off views, which
+are those of sign-off. ``make signoff`` regenerates both on the layout that
+it signs off.
 
 Hand-off views
 --------------
 
-``make views`` writes every view into build/views/ from the sign-off
-layout, which is the ECO stage's output beside the frozen layout.
+``make views`` writes every view into build/views/ from the sign-off layout,
+which is the ECO stage's output beside the frozen layout. The abstract, the
+SDC of each mode and the slow and fast timing views are committed in views/
+(``make views-commit`` copies them there), and sign-off checks that they
+equal the ones just built. The GDS, netlist and SPEF are built only.
 
-==============  ==========================================================
-view            content
-==============  ==========================================================
-GDS             the merged layout of the block with the SRAM macros
-LEF             the abstract, with 538 signal pins and the VDD and VSS
-                straps
-Liberty         one timing view for each corner (slow 1.08 V 125 C,
-                typical, fast 1.32 V -40 C) of each mode, each written in
-                a session of its own with one corner loaded
-netlist         the routed Verilog netlist, without fill cells
-SPEF            the extracted parasitics of the routed design (one set,
-                since the kit's extraction rules hold a single model)
-SDC             the constraints of each mode as the timing views were
-                written from them, with the budget reference pins resolved
-                and without input driving cells
-==============  ==========================================================
+==================================  ===================================================================
+view                                content
+==================================  ===================================================================
+mansard_ahci.gds                    the merged layout of the block with the SRAM macros
+views/mansard_ahci.lef              the abstract: the signal pins on Metal2, the VDD and VSS straps on
+                                    TopMetal1, and obstructions over the block on Metal1 to TopMetal1
+views/mansard_ahci_MODE_CORNER.lib  one timing view for each mode (func, shift) and corner (slow
+                                    1.08 V 125 C, fast 1.32 V -40 C; typical is built only)
+views/mansard_ahci_MODE.sdc         the constraints of each mode at the block's pins
+mansard_ahci.v                      the routed Verilog netlist, without fill cells
+mansard_ahci_CORNER.spef            the parasitics of each corner, as sign-off extracts them
+==================================  ===================================================================
 
-The timing views leave out path exceptions with ``-through`` or ``-to``,
-so they can be tighter than sign-off. They were not compared with the
-sign-off timing.
+The views are read as follows:
+
+- A timing view holds one cell, ``mansard_ahci``. Inputs have setup and
+  hold arcs to their clock pin, outputs have clock-to-output arcs, and each
+  forwarded clock is a combinational, inverting arc from phy_txclk. Each
+  clock pin carries its insertion to the registers as minimum and maximum
+  clock tree paths. Every arc counts from the block's clock pin, so the
+  insertion inside the block is part of it.
+- Each view is written in a session with one corner loaded, on that corner's
+  parasitics. Its delays are nominal, without OCV. Each delay arc appears
+  twice: the timing group with an ``sdf_cond`` holds the early (shortest
+  path) delays and the other one the late delays, so a timer that takes the
+  worse of two parallel arcs uses the right one on each side. The SDC's 5%
+  derates must apply to the block as to any cell.
+- A pin's capacitance includes its wire inside the block.
+- The SDC of a mode must be read with ``view_corner`` set to ``slow``,
+  ``typ`` or ``fast``. It holds the clocks, the port budgets, the
+  exceptions, the case analysis of the mode, the loads and the derates,
+  without driving cells. A port budget counts from the mean clock arrival
+  at the block's registers. In the SDC it counts from the block's clock pin
+  plus the insertion to the register nearest that mean at the chosen
+  corner, which a table at the top of the file gives.
+- The SPEF of each corner is a nominal extraction with the kit's OpenRCX
+  rules and its cut resistances, with the capacitance scaled by 1.12 at the
+  slow corner and 0.88 at the fast one.
+
+``make check-views`` times each slow and fast view under its SDC and
+compares every port with flat timing of the layout at the same corner and
+mode: the setup time and earliest arrival at each input, the latest and
+earliest arrival at each output, the latency of the forwarded clocks, and
+the setup and hold slack. They agree within 10 ps or 1%, except for the
+following differences, which the check lists with their size:
+
+- Flat timing credits the clock path that launch and capture share. A view
+  cannot, so its TX slacks are lower by the credit of the phy_txclk trunk,
+  and the slacks of outputs with a budget against the mean arrival by that
+  of the path shared with the reference register.
+- The reset inputs are bounded without clock latency. The view's recovery
+  arcs hold the clock insertion of the reset synchronizers, so the view
+  allows a reset that much later than flat timing.
+- At a long input wire the view lumps the wire into the pin capacitance,
+  as described under "Scan".
+
+The views leave out path exceptions with ``-through`` or ``-to``. These are
+the crossing exceptions between clocks, and the check shows that none of
+them reaches a port.
 
 Status
 ------

@@ -108,6 +108,7 @@ SHEETS_BUILD = $(CHECKS_BUILD)/sheets
 SHEET_DB ?= $(call latest_db,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)
 
 SHEET_FIGURES = $(SHEETS_BUILD)/slow.tcl $(SHEETS_BUILD)/fast.tcl
+SHEET_RUN ?= make interface-sheets
 
 $(SHEET_FIGURES): $(SHEETS_BUILD)/%.tcl: $(SHEET_DB) scripts/interface_figures.tcl $(FLOW_SDC)
 	@test -n "$(SHEET_DB)" || { echo "interface-sheets: no placed database in $(RESULTS)"; exit 1; }
@@ -117,14 +118,14 @@ $(SHEET_FIGURES): $(SHEETS_BUILD)/%.tcl: $(SHEET_DB) scripts/interface_figures.t
 	$(call pnr_script,scripts/interface_figures.tcl,$(SHEETS_BUILD)/$*.log)
 
 interface-sheets: $(SHEET_FIGURES)
-	tclsh scripts/interface_sheet.tcl $(SHEET_FIGURES) doc $(SPREAD_LIMIT)
+	tclsh scripts/interface_sheet.tcl $(SHEET_FIGURES) doc $(SPREAD_LIMIT) "$(SHEET_RUN)"
 
 # The sheet of a port with a negative margin is written, and the run fails.
 interface-sheets-case: $(SHEET_FIGURES)
 	@mkdir -p $(SHEETS_BUILD)/case
 	cat $(SHEETS_BUILD)/slow.tcl tests/cases/sheet_negative_margin.tcl > $(SHEETS_BUILD)/case/slow.tcl
 	-tclsh scripts/interface_sheet.tcl $(SHEETS_BUILD)/case/slow.tcl $(SHEETS_BUILD)/fast.tcl $(SHEETS_BUILD)/case \
-		$(SPREAD_LIMIT) > $(SHEETS_BUILD)/case/sheet.log 2>&1
+		$(SPREAD_LIMIT) "$(SHEET_RUN)" > $(SHEETS_BUILD)/case/sheet.log 2>&1
 	@grep -q 'RX hold margin at the slow corner is -0.020 ns' $(SHEETS_BUILD)/case/interface_sheet_p0.rst \
 		|| { echo "interface-sheets-case: the sheet does not show the miss"; exit 1; }
 	@$(call caught,$(SHEETS_BUILD)/case/sheet.log,^FAIL: port 0 RX hold)

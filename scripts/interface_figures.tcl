@@ -7,14 +7,20 @@ read_db $::env(SHEET_DB)
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# The corner's copy of the sign-off extraction where make names one, else the
+# extraction beside the database, else estimates from placement.
 set spef [file rootname $::env(SHEET_DB)].spef
+if {[info exists ::env(SHEET_SPEF)] && $::env(SHEET_SPEF) ne ""} {
+    set spef $::env(SHEET_SPEF)
+    if {![file exists $spef]} { error "no parasitics in $spef" }
+}
 if {[file exists $spef]} {
     read_spef $spef
-    set parasitics extracted
+    set parasitics [list extracted [file tail $spef]]
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
-    set parasitics estimated
+    set parasitics [list estimated]
 }
 
 set figures [open $::env(FIGURES) w]
@@ -60,29 +66,38 @@ foreach port {0 1} {
 
 # ARRIVAL AT THE PORT REGISTERS
 # Late arrivals at the slow corner and early ones at the fast corner, as the
-# clock check takes them.
+# clock check takes them. The forwarded-clock cell counts with the TX launch
+# registers, since the PHY sees the spread between them.
 set edge [expr {$corner eq "slow" ? "max" : "min"}]
 set block [ord::get_db_block]
 foreach port {0 1} {
-    foreach group {rx_capture tx_launch} {
-        set pins {}
-        foreach inst [$block getInsts] {
-            set name [$inst getName]
-            if {[string match "u_port${port}.*${group}*" $name] && [$inst findITerm CLK] ne "NULL"} {
-                lappend pins "$name/CLK"
-            } elseif {$group eq "tx_launch" && [string match "u_port${port}.u_link.u_link_ctrl.u_fwd_clk.u_cell*" $name]} {
-                lappend pins "$name/A"
-            }
+    set pins {rx_capture {} tx_launch {} forwarded_clock {}}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match "u_port${port}.*rx_capture*" $name] && [$inst findITerm CLK] ne "NULL"} {
+            dict lappend pins rx_capture "$name/CLK"
+        } elseif {[string match "u_port${port}.*tx_launch*" $name] && [$inst findITerm CLK] ne "NULL"} {
+            dict lappend pins tx_launch "$name/CLK"
+        } elseif {[string match "u_port${port}.u_link.u_link_ctrl.u_fwd_clk.u_cell*" $name]} {
+            dict lappend pins forwarded_clock "$name/A"
         }
-        set times [lmap pin $pins { get_property [get_pins $pin] arrival_${edge}_rise }]
-        foreach time $times {
-            if {![string is double -strict $time] || abs($time) > 1e3} { error "no clock arrival among the $group pins of port $port" }
+    }
+    dict set pins tx_launch_forwarded [concat [dict get $pins tx_launch] [dict get $pins forwarded_clock]]
+    dict for {group group_pins} $pins {
+        if {![llength $group_pins]} { error "no $group pins of port $port" }
+        set times {}
+        foreach pin $group_pins {
+            set time [get_property [get_pins $pin] arrival_${edge}_rise]
+            if {![string is double -strict $time] || abs($time) > 1e3} { error "no clock arrival at $pin" }
+            lappend times $time
         }
-        set low [tcl::mathfunc::min {*}$times]
-        set high [tcl::mathfunc::max {*}$times]
-        puts $figures [list set pins(p$port,$group) [llength $pins]]
-        puts $figures [list set insertion(p$port,$group) [format %.3f $high]]
-        puts $figures [list set spread(p$port,$group) [format %.3f [expr {$high - $low}]]]
+        set latest [lsearch -real -exact $times [tcl::mathfunc::max {*}$times]]
+        set earliest [lsearch -real -exact $times [tcl::mathfunc::min {*}$times]]
+        puts $figures [list set pins(p$port,$group) [llength $group_pins]]
+        puts $figures [list set insertion(p$port,$group) [format %.3f [lindex $times $latest]]]
+        puts $figures [list set latest_pin(p$port,$group) [lindex $group_pins $latest]]
+        puts $figures [list set spread(p$port,$group) [format %.3f [expr {[lindex $times $latest] - [lindex $times $earliest]}]]]
+        puts $figures [list set earliest_pin(p$port,$group) [lindex $group_pins $earliest]]
     }
 }
 close $figures

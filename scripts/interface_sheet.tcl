@@ -1,8 +1,9 @@
-lassign $argv slow_figures fast_figures sheet_dir spread_limit
+lassign $argv slow_figures fast_figures sheet_dir spread_limit run
 foreach corner {slow fast} {
     namespace eval $corner [list source [set ${corner}_figures]]
 }
 if {$slow::stage ne $fast::stage} { error "the corners come from $slow::stage and $fast::stage" }
+if {$run eq ""} { error "no run name given" }
 
 # STAGE
 switch -glob $slow::stage {
@@ -13,7 +14,17 @@ switch -glob $slow::stage {
     mansard_ahci.odb { set stage "the sign-off layout after the ECO stage ($slow::stage)" }
     default  { error "unknown stage $slow::stage" }
 }
-set parasitics [expr {$slow::parasitics eq "extracted" ? "extracted parasitics" : "parasitics estimated from placement"}]
+if {[lindex $slow::parasitics 0] eq "extracted" && [lindex $fast::parasitics 0] eq "extracted"} {
+    set parasitics "extracted, [lindex $slow::parasitics 1] (slow) and [lindex $fast::parasitics 1] (fast)"
+} else {
+    set parasitics "estimated from placement"
+}
+
+# RUN AND COMMIT
+set commit [exec git rev-parse --short HEAD]
+if {[exec git status --porcelain --untracked-files=no] ne ""} {
+    append commit " with uncommitted changes"
+}
 
 proc table {rows} {
     set widths {}
@@ -40,6 +51,7 @@ proc table {rows} {
 }
 
 proc ns {value} { format "%.3f ns" $value }
+proc literal {text} { return "``[string map {\\ {}} $text]``" }
 
 set failed 0
 foreach port {0 1} {
@@ -48,7 +60,7 @@ foreach port {0 1} {
     set misses {}
 
     # MARGINS
-    set rows [list {interface check "budget at the pin" "slow corner" "fast corner" "worst pin (slow)"}]
+    set rows [list {interface check "budget at the pin" "slow corner" "worst pin (slow)" "fast corner" "worst pin (fast)"}]
     foreach {label side_key direction reference} [list RX rx input ${p}_rxclk TX tx output ${p}_txclk_fwd] {
         foreach {check bound} {setup max hold min} {
             set slow_margin $slow::margin($p,$side_key,$check)
@@ -57,27 +69,50 @@ foreach port {0 1} {
                 if {$margin <= 0} { lappend misses "$label $check margin at the $corner corner is [ns $margin]" }
             }
             lappend rows [list $label $check "$direction $bound [ns $slow::budget($p,$side_key,$check)]" \
-                [ns $slow_margin] [ns $fast_margin] "``$slow::worst_pin($p,$side_key,$check)``"]
+                [ns $slow_margin] [literal $slow::worst_pin($p,$side_key,$check)] \
+                [ns $fast_margin] [literal $fast::worst_pin($p,$side_key,$check)]]
         }
     }
     set margin_table [table $rows]
 
     # ARRIVAL
+    set groups {
+        rx_capture "RX capture registers" 1
+        tx_launch "TX launch registers" 0
+        forwarded_clock "forwarded-clock cell" 0
+        tx_launch_forwarded "TX launch registers and forwarded-clock cell" 1
+    }
     set rows [list {group pins "slow insertion" "slow spread" "fast insertion" "fast spread"}]
-    foreach {label group} {"RX capture registers" rx_capture "TX launch registers and forwarded-clock cell" tx_launch} {
-        foreach corner {slow fast} {
-            set spread [set ${corner}::spread($p,$group)]
-            if {$spread > $spread_limit} { lappend misses "$label spread at the $corner corner is [ns $spread]" }
+    set pin_rows [list {group corner "latest pin" "earliest pin"}]
+    foreach {group label judged} $groups {
+        if {$judged} {
+            foreach corner {slow fast} {
+                set spread [set ${corner}::spread($p,$group)]
+                if {$spread > $spread_limit} { lappend misses "$label spread at the $corner corner is [ns $spread]" }
+            }
         }
-        lappend rows [list $label $slow::pins($p,$group) [ns $slow::insertion($p,$group)] [ns $slow::spread($p,$group)] \
-            [ns $fast::insertion($p,$group)] [ns $fast::spread($p,$group)]]
+        set spreads [lmap corner {slow fast} {
+            expr {$slow::pins($p,$group) > 1 ? [ns [set ${corner}::spread($p,$group)]] : ""}
+        }]
+        lappend rows [list $label $slow::pins($p,$group) [ns $slow::insertion($p,$group)] [lindex $spreads 0] \
+            [ns $fast::insertion($p,$group)] [lindex $spreads 1]]
+        if {$slow::pins($p,$group) > 1} {
+            foreach corner {slow fast} {
+                lappend pin_rows [list $label $corner [literal [set ${corner}::latest_pin($p,$group)]] \
+                    [literal [set ${corner}::earliest_pin($p,$group)]]]
+            }
+        } else {
+            lappend pin_rows [list $label "both" [literal $slow::latest_pin($p,$group)] ""]
+        }
     }
     set arrival_table [table $rows]
+    set pin_table [table $pin_rows]
 
     if {[llength $misses]} {
         set verdict "The sheet does not yet meet the hand-off conditions:\n\n[join [lmap miss $misses { string cat "- " $miss }] \n]"
     } else {
-        set verdict "Every margin is positive, and both spreads are within the [expr {round($spread_limit * 1000)}] ps of the specification."
+        set verdict "Every margin is positive, and both spreads are within the [expr {round($spread_limit * 1000)}] ps of\
+            the specification."
     }
 
     set title "Port $port PHY interface sheet"
@@ -92,8 +127,12 @@ the phy_txclk pin. Its 21 RX pins are captured on ${p}_rxclk. Its 21 TX pins
 are launched on phy_txclk and leave with ${p}_txclk_fwd, which is phy_txclk
 inverted at the port.
 
-The figures come from $stage,
-with $parasitics, the functional-mode constraints, 5% OCV and the
+:Layout: $stage
+:Run: $run
+:Commit: $commit
+:Parasitics: $parasitics
+
+The figures are timed with the functional-mode constraints, 5% OCV and the
 clock uncertainty of the constraints. The slow corner is 1.08 V and 125 C.
 The fast corner is 1.32 V and -40 C, with the SRAM views at -55 C.
 
@@ -111,9 +150,15 @@ Clock arrival at the port registers
 
 Insertion is the latest arrival from the clock pin of the block, and spread
 is the latest minus the earliest arrival in the group. Late arrivals are taken
-at the slow corner and early ones at the fast corner.
+at the slow corner and early ones at the fast corner. The spread that the PHY
+sees on its TX pins is that of the launch registers and the forwarded-clock
+cell together.
 
 $arrival_table
+
+The pins at the ends of each spread are:
+
+$pin_table
 
 $verdict
 

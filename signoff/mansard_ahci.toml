@@ -137,3 +137,112 @@ reason = "FIFO words and the FIS status, read only behind the synchronized Gray 
 # Over 10,000 cells the kit's extra rules are left out, as at a release.
 [decks]
 extra_rules = false
+
+# VIEWS
+# The committed hand-off views equal the ones that make views builds from the
+# sign-off layout.
+[[rebuilt]]
+committed = "views/mansard_ahci.lef"
+built = "build/views/mansard_ahci.lef"
+
+[[rebuilt]]
+committed = "views/mansard_ahci_func.sdc"
+built = "build/views/mansard_ahci_func.sdc"
+
+[[rebuilt]]
+committed = "views/mansard_ahci_shift.sdc"
+built = "build/views/mansard_ahci_shift.sdc"
+
+[[rebuilt]]
+committed = "views/mansard_ahci_func_slow.lib"
+built = "build/views/mansard_ahci_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/mansard_ahci_func_fast.lib"
+built = "build/views/mansard_ahci_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/mansard_ahci_shift_slow.lib"
+built = "build/views/mansard_ahci_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/mansard_ahci_shift_fast.lib"
+built = "build/views/mansard_ahci_shift_fast.lib"
+
+# FAULTS
+# Each check of the project runs as make signoff runs it, on a copy with one
+# bad input.
+[[fault]]
+name = "scan_open_chain"
+build = '''
+printf '%s\n' 'read_db build/flow/eco/mansard_ahci.odb' 'source tests/cases/scan_open_chain.tcl' \
+    'write_db build/flow/eco/mansard_ahci.odb' > build/flow/eco/scan_open_chain.tcl
+make --no-print-directory --eval 'plant: ; $(call pnr_script,build/flow/eco/scan_open_chain.tcl,build/flow/eco/scan_open_chain.log)' plant THREADS=1
+'''
+command = "make scan-sim STITCHED_DB=build/flow/eco/mansard_ahci.odb THREADS=1 SIM_THREADS=1"
+says = "FAIL: chain"
+needs = ["build/flow/eco/mansard_ahci.odb"]
+
+[[fault]]
+name = "xcheck_awvalid_no_reset"
+build = "patch -s -p1 < tests/cases/xcheck_awvalid_no_reset.patch"
+command = "make xcheck SIM_THREADS=1"
+says = "FAIL: axi_awvalid"
+
+# The clock check reads the extracted parasitics, so the fault goes into the
+# SPEF: the wire to one RX capture register of port 0 gets 100,000 times its
+# resistance, about 200 kOhm.
+[[fault]]
+name = "clocks_slow_capture_branch"
+build = '''
+awk '/^\*/ { resistors = /^\*RES/ }
+    !pin && index($2, "u_port0") == 1 && index($2, "rx_capture_data") && index($2, "_DFF") { pin = $1 ":CLK" }
+    resistors && pin && ($2 == pin || $3 == pin) { $4 = $4 * 100000 }
+    { print }' build/flow/eco/mansard_ahci.spef > build/flow/eco/planted.spef
+cmp -s build/flow/eco/mansard_ahci.spef build/flow/eco/planted.spef && { echo "no capture register clock pin in the SPEF"; exit 1; }
+mv build/flow/eco/planted.spef build/flow/eco/mansard_ahci.spef
+'''
+command = "make check-clocks CLOCK_DB=build/flow/eco/mansard_ahci.odb THREADS=1"
+says = "FAIL: p0 rx_capture spread"
+needs = ["build/flow/eco/mansard_ahci.odb", "build/flow/eco/mansard_ahci.spef"]
+
+# The figures are brought up to date first, so that the sheet step reads the
+# planted margin instead of measuring it again.
+[[fault]]
+name = "sheet_negative_margin"
+build = '''
+make --no-print-directory "$(pwd -P)/build/checks/sheets/slow.tcl" "$(pwd -P)/build/checks/sheets/fast.tcl" \
+    SHEET_DB=build/flow/eco/mansard_ahci.odb THREADS=1
+cat tests/cases/sheet_negative_margin.tcl >> build/checks/sheets/slow.tcl
+'''
+command = "make interface-sheets SHEET_DB=build/flow/eco/mansard_ahci.odb THREADS=1"
+says = "FAIL: port 0 RX hold"
+needs = ["build/flow/eco/mansard_ahci.odb", "build/flow/eco/mansard_ahci.spef"]
+
+# Port 0's RX bank 0 turned to R0 in the placed DEF, which is first written
+# again if it is older than the placed database. The database is taken as it
+# stands (-o), so that the copy never reruns placement.
+[[fault]]
+name = "floorplan_turned_macro"
+build = '''
+make --no-print-directory "$(pwd -P)/build/flow/placed.def" THREADS=1 \
+    -o "$(pwd -P)/build/flow/results/ihp-sg13g2/mansard_ahci/base/3_place.odb"
+sed -i '/ u_port0\.u_link\.u_rx_buffer\.u_bank0\.u_macro RM_/s/ FS ;$/ N ;/' build/flow/placed.def
+grep -q ' u_port0\.u_link\.u_rx_buffer\.u_bank0\.u_macro RM_.* N ;$' build/flow/placed.def
+'''
+command = 'make check-floorplan THREADS=1 -o "$(pwd -P)/build/flow/results/ihp-sg13g2/mansard_ahci/base/3_place.odb"'
+says = "Floorplan check failed"
+needs = ["build/flow/results/ihp-sg13g2/mansard_ahci/base/3_place.odb", "build/flow/placed.def"]
+
+# The slow functional view is replaced by the fast one once every view and
+# flat figure is up to date, and the view check must fail on it. The layout
+# is taken as it stands (-o), so that the copy never reruns the flow.
+[[fault]]
+name = "views_wrong_corner"
+build = '''
+make --no-print-directory check-views -o build/flow/eco/mansard_ahci.gds
+cp build/views/mansard_ahci_func_fast.lib build/views/mansard_ahci_func_slow.lib
+'''
+command = "make check-views -o build/flow/eco/mansard_ahci.gds"
+says = "View check failed for func at the slow corner"
+needs = ["build/flow/eco/mansard_ahci.odb", "build/flow/eco/mansard_ahci.def"]
