@@ -113,7 +113,7 @@ if {$step eq "flat"} {
     # for a clock path that launch and capture share, the driving cell's
     # delay into the real input wire, and for an input bounded by
     # set_max_delay -ignore_clock_latency the clock insertion of its
-    # register, which the view's check arc holds.
+    # registers, which the view's check arcs hold.
     foreach port [concat [all_inputs] [all_outputs]] {
         set name [get_full_name $port]
         if {![dict exists $figures $name]} continue
@@ -126,12 +126,35 @@ if {$step eq "flat"} {
             dict set figures $name credit_$check [expr {abs($credit)}]
             if {$option eq "-to"} continue
             dict set figures $name drive_$check [drive_delay $report $name]
-            if {[regexp -line {^\s*-?[0-9.]+\s+-?[0-9.]+\s+max_delay$} $report]} {
-                set path [lindex [find_timing_paths -from $port -path_delay $side -group_path_count 1] 0]
-                set latency [get_property [get_property $path endpoint_clock_pin] arrival_min_rise]
-                if {![finite $latency]} { error "no clock arrival at the register behind $name" }
-                dict set figures $name ignored_$check [list [get_full_name [get_property $path endpoint_clock]] $latency]
+            if {$check ne "setup" || ![regexp -line {^\s*-?[0-9.]+\s+-?[0-9.]+\s+max_delay$} $report]} continue
+
+            # The view's arc is the largest figure less clock insertion over
+            # all registers behind the input, which can be another register
+            # than the worst flat one. In shift mode a reset reaches its whole
+            # domain, with the TX launch registers on short clock branches, so
+            # every register is searched.
+            set flat_worst {}
+            set arc_worst {}
+            foreach edge {rise fall} {
+                set arrival [get_property $port arrival_max_$edge]
+                if {![finite $arrival]} continue
+                set paths [find_timing_paths -${edge}_from $port -path_delay max -group_path_count 1000000 -endpoint_path_count 1]
+                foreach path $paths {
+                    # The reset bypass mux input that case analysis blocks ends a path without a clock.
+                    set clock [get_property $path endpoint_clock]
+                    if {$clock eq ""} continue
+                    set clock_pin [get_property $path endpoint_clock_pin]
+                    set latency [get_property $clock_pin arrival_min_rise]
+                    if {![finite $latency]} { error "no clock arrival at [get_full_name $clock_pin] behind $name" }
+                    set figure [expr {[get_property $clock period] - $arrival - [get_property $path slack]}]
+                    set found [list [get_full_name $clock] $latency [get_full_name [get_property $path endpoint]] $figure]
+                    if {$flat_worst eq "" || $figure > [lindex $flat_worst 3]} { set flat_worst $found }
+                    if {$arc_worst eq "" || $figure - $latency > [lindex $arc_worst 3] - [lindex $arc_worst 1]} { set arc_worst $found }
+                }
             }
+            if {$arc_worst eq ""} { error "no register behind $name" }
+            dict set figures $name ignored_setup $arc_worst
+            dict set figures $name worst_setup $flat_worst
         }
     }
 
@@ -308,12 +331,18 @@ dict for {name flat} $flat_figures {
             }
         }
         if {[dict exists $flat ignored_$check]} {
-            lassign [dict get $flat ignored_$check] clock latency
+            lassign [dict get $flat ignored_$check] clock latency endpoint figure
             set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
             set offset [expr {$latency - [get_property [get_pins u_view/$source] arrival_min_rise]}]
             set cause "clock insertion under set_max_delay -ignore_clock_latency"
-            dict lappend expected $check [expr {$check eq "setup" ? -$offset : $offset}] $cause
+            dict lappend expected $check [expr {-$offset}] $cause
             dict lappend expected ${check}_slack $offset $cause
+            set shorter [expr {[dict get $flat $check] - $figure}]
+            if {$shorter > 0.001} {
+                set cause "shorter path to the register of the view's arc"
+                dict lappend expected $check [expr {-$shorter}] $cause
+                dict lappend expected ${check}_slack $shorter $cause
+            }
         }
     }
 
@@ -381,6 +410,13 @@ foreach group [lsort [dict keys $largest]] {
 foreach exception $left_out {
     lassign $exception label reached
     puts $out "  left out of the view, reaching $reached ports: $label"
+}
+dict for {name flat} $flat_figures {
+    if {![dict exists $flat ignored_setup]} continue
+    lassign [dict get $flat worst_setup] clock latency endpoint figure
+    lassign [dict get $flat ignored_setup] clock arc_latency arc_endpoint arc_figure
+    puts $out [format "  %s: worst flat path to %s (%.4f, insertion %.4f), view's arc to %s (%.4f, insertion %.4f)" \
+        $name $endpoint $figure $latency $arc_endpoint $arc_figure $arc_latency]
 }
 foreach text $listed { puts $out "  listed: $text" }
 set untimed {}
