@@ -46,11 +46,10 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # DESIGN RULES
-# The plan derives these from the period and the cells' tables. The
-# Liberty's own limits (2.5 ns, 0.3 pF for X1 cells) allow slopes that cost
-# a path several tenths of a nanosecond.
+# The plan derives the transition limit from the period and the cells'
+# tables. The Liberty's own 2.5 ns allows slopes that cost a path several
+# tenths of a nanosecond. Capacitance keeps each cell's Liberty limit.
 set_max_transition 0.6 [current_design]
-set_max_capacitance 0.3 [current_design]
 
 # PHY RX, against each port's rxclk at the pin
 # In shift mode the PHY samples nothing, so its pins are timed like the

@@ -435,14 +435,17 @@ repairs to and sign-off checks in every mode and corner.
   X1 inverter with 39 fF of load takes 0.29 ns at a 0.17 ns input slope,
   0.50 ns at 0.64 ns and 0.68 ns at 1.26 ns, so the limit holds that cost
   to about 0.2 ns a stage.
-- Capacitance, 0.3 pF on every net, the top of the X1 cells' tables. It
-  binds only X4 and wider drivers, and keeps every clock-tree net, whose
-  strong buffers meet the transition limit at larger loads, inside a range
-  where its wire delay stays small against the period.
+- Capacitance, each cell's own Liberty limit, which is the top of its own
+  tables (0.3 pF for X1, 0.6 pF for X2, 1.2 pF for X4), so that no delay is
+  read outside the characterized range. The transition limit binds every
+  data net well before that. A single limit of 0.3 pF over the design was
+  tried first. It bound only the core_clk tree, whose sg13g2_buf_16 nets
+  between levels reach 0.33 pF at a 0.14 ns slope, with no effect on the
+  data nets, so it was dropped.
 - Clock nets keep the tree builder's own slew target, and sign-off holds
   the clock pins to 150 ps at the typical corner.
 
-The flow repairs 15% inside both limits (0.51 ns and 0.255 pF), because
+The flow repairs 15% inside these limits (0.51 ns for transition), because
 extraction after routing read a repaired 0.55 ns slope at 0.61 ns.
 
 Throughput and latency

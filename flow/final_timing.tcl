@@ -48,8 +48,14 @@ puts [format "Timing %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns, TNS %
 
 # DESIGN RULES
 # Liberty's limits and the constraints' transition and capacitance.
+# The reports go to files, since OpenROAD's reports bypass Tcl's output.
+set stem [file rootname $::env(ENDPOINTS)]
 foreach {kind option} {slew -max_slew capacitance -max_capacitance fanout -max_fanout} {
-    with_output_to_variable text($kind) { report_check_types $option -violators }
+    report_check_types $option -violators -max_count 10000000 -no_line_splits > $stem.$kind
+    set in [open $stem.$kind]
+    set text($kind) [read $in]
+    close $in
+    file delete $stem.$kind
     set violations($kind) [regexp -all {VIOLATED} $text($kind)]
 }
 set slews $violations(slew)
