@@ -311,6 +311,7 @@ module port_link_tb;
   bit          dev_silent = 0;                  // device does not answer OOB
   bit          dev_force_rerr = 0;              // device answers R_ERR to good frames
   int          dev_abort_receive = -1;          // SYNC after this many received dwords
+  int          dev_wtrm_after_result = 0;       // WTRM dwords sent on after the host's result
 
   // Expected received frames, as the core should see them.
   class expected_frame_t;
@@ -431,6 +432,9 @@ module port_link_tb;
         if (host_prim == P_SYNC) begin
           dev_state = DEV_IDLE;
           device_send(P_SYNC, 1);
+        end else if ((host_prim == P_ROK || host_prim == P_RERR) && dev_wtrm_after_result > 0) begin
+          dev_wtrm_after_result--;
+          device_send(P_WTRM, 1);
         end else if (host_prim == P_ROK || host_prim == P_RERR) begin
           if (host_prim == P_ROK) dev_results_ok++;
           else dev_results_err++;
@@ -743,6 +747,70 @@ module port_link_tb;
     if (tx_reset_cycles > 6 && (tx_pair_ready || link_ready)) fail("TX buffer ready during the txclk reset");
   end
 
+  // RESULTS OF HOST FIS
+  // Each tx_done reports a host FIS, so none comes while no FIS is outstanding. A FIS counts from its first pair,
+  // because a long one can fail on the link before the core has written its end. A flush or a link-side reset
+  // reports every outstanding FIS with one pulse, so the count is only an upper bound until the flush ends.
+  int tx_outstanding = 0;
+  bit tx_fis_open = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      tx_outstanding = 0;
+      tx_fis_open = 0;
+    end else begin
+      if (tx_done && tx_outstanding == 0)
+        fail($sformatf("tx_done with status %0d and no host FIS outstanding", tx_done_status));
+      if (tx_done && tx_outstanding > 0) tx_outstanding--;
+      if (tx_pair_valid && tx_pair_ready) begin
+        if (!tx_fis_open) tx_outstanding++;
+        tx_fis_open = !tx_pair_eof;
+      end
+    end
+  end
+
+  always @(negedge flush_req) begin
+    tx_outstanding = 0;
+    tx_fis_open = 0;
+  end
+
+  // TX BANK ENABLES
+  // The core side writes both banks in the cycle after it accepts a pair, and leaves them disabled otherwise.
+  bit tx_pair_taken = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_sync_n && !tx_pair_taken) begin
+      if (dut.u_tx_buffer.u_bank0.u_macro.B_MEN !== 1'b0) fail("TX bank 0 enabled on the core side with no pair accepted");
+      if (dut.u_tx_buffer.u_bank1.u_macro.B_MEN !== 1'b0) fail("TX bank 1 enabled on the core side with no pair accepted");
+    end
+    tx_pair_taken = tx_pair_valid && tx_pair_ready;
+  end
+
+  // CLOCK GATES
+  // With scan_en low, a gated clock rises only after its enable was high while the clock was low, as the latch of
+  // the gating cell holds it.
+  logic prim_gate_open = 1'b0;
+  logic rx_frame_gate_open = 1'b0;
+  logic tx_frame_gate_open = 1'b0;
+
+  always @(rxclk or dut.u_link_rx.u_prim_gate.enable)
+    if (!rxclk) prim_gate_open = dut.u_link_rx.u_prim_gate.enable;
+
+  always @(rxclk or dut.u_rx_buffer.u_frame_gate.enable)
+    if (!rxclk) rx_frame_gate_open = dut.u_rx_buffer.u_frame_gate.enable;
+
+  always @(core_clk or dut.u_tx_buffer.u_frame_gate.enable)
+    if (!core_clk) tx_frame_gate_open = dut.u_tx_buffer.u_frame_gate.enable;
+
+  always @(posedge dut.u_link_rx.u_prim_gate.gated_clk)
+    if (!prim_gate_open) fail("primitive FIFO clock rose with its gate enable low");
+
+  always @(posedge dut.u_rx_buffer.u_frame_gate.gated_clk)
+    if (!rx_frame_gate_open) fail("RX frame mark clock rose with its gate enable low");
+
+  always @(posedge dut.u_tx_buffer.u_frame_gate.gated_clk)
+    if (!tx_frame_gate_open) fail("TX frame mark clock rose with its gate enable low");
+
   // HELPERS
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge core_clk);
@@ -1036,6 +1104,30 @@ module port_link_tb;
     tx_expected.delete();
     tx_written.delete();
     dev_queue.delete();
+    wait_link_up(400000);
+    wait_core(100);
+    rx_check = 1;
+    traffic(4, 200);
+    wait_idle(200000);
+
+    // Receive reset while the host sends R_OK for a device FIS and has no FIS of its own. The device keeps sending
+    // WTRM, so the link still waits for its SYNC when the reset arrives, and tx_done must stay low.
+    rx_check = 0;
+    dev_wtrm_after_result = 60;
+    device_queue_frame(20, 0, 0, -1, -1, 0);
+    wait (dev_state == DEV_TX_WTRM && host_prim == P_ROK);
+    rxclk_rst_n = 1'b0;
+    repeat (16) @(posedge rxclk);
+    #0.3 rxclk_rst_n = 1'b1;
+    wait_core(40);
+    flush_req = 1'b1;
+    wait (flush_ack);
+    wait_core(50);
+    flush_req = 1'b0;
+    dev_wtrm_after_result = 0;
+    rx_expected.delete();
+    rx_got.delete();
+    rx_pair_index = 0;
     wait_link_up(400000);
     wait_core(100);
     rx_check = 1;
