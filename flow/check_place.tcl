@@ -37,7 +37,7 @@ foreach query $empty_queries {
     fail "SDC query matches nothing: $query"
 }
 
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] layer_rc.tcl]
 estimate_parasitics -placement
 
 # The forwarded clock ports are sources of generated clocks and carry no data

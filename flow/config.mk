@@ -32,6 +32,7 @@ export MACRO_GAP = 10
 export MACRO_HALO = 10
 export PORT_FENCE_REACH = 60
 export LOAD_ADDITIONAL_FILES = 0
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
 export FLOW_DIR = $(PROJECT_DIR)/flow
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/pins.tcl

@@ -16,7 +16,7 @@ STAMPS = build/flow/stamps
 PLACED_DEF = $(FLOW_BUILD)/placed.def
 
 FLOW_SDC = constraints/func.sdc constraints/shift.sdc constraints/flow.sdc constraints/mansard_ahci.sdc
-FLOORPLAN_SCRIPTS = flow/config.mk flow/scan_cells.tcl flow/floorplan.tcl flow/pins.tcl \
+FLOORPLAN_SCRIPTS = flow/config.mk flow/layer_rc.tcl flow/scan_cells.tcl flow/floorplan.tcl flow/pins.tcl \
 	flow/scan_replace.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/tracks.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl
 CTS_SCRIPTS = flow/backend.mk flow/scan_enable_tree.tcl flow/clock_trunk.tcl flow/clock_finish.tcl flow/clock_figures.tcl $(CTS_HOOKS)
@@ -318,7 +318,7 @@ clock-figures: $(ECO_TIMING)/nominal.spef
 DECKS = build/decks
 DECK_LAYOUT ?= $(DECKS)/layout
 DECK_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-.PHONY: decks-layout drc-extra antenna-strict
+.PHONY: decks-layout drc-extra antenna-strict antenna-strict-case
 decks-layout: eco
 	rm -rf $(DECK_LAYOUT) && mkdir -p $(DECK_LAYOUT)
 	cp $(ECO_BUILD)/$(TOP).def $(ECO_BUILD)/$(TOP).gds $(DECK_LAYOUT)/
@@ -350,3 +350,11 @@ eco-case: $(ECO_BEFORE)/nominal.spef
 	$(MAKE) --no-print-directory $(ECO_CASE)/eco/$(TOP).def ECO_INPUT_DB=$(CURDIR)/$(ECO_CASE)/planted.odb ECO_BUILD=$(ECO_CASE)/eco
 	@grep -q '^ECO: [1-9][0-9]* cells new or resized' $(ECO_CASE)/eco/eco.log || { echo "eco-case: the ECO changed nothing"; exit 1; }
 	$(MAKE) --no-print-directory $(CURDIR)/$(ECO_CASE)/eco/timing/tables ECO_INPUT_DB=$(CURDIR)/$(ECO_CASE)/planted.odb ECO_BUILD=$(ECO_CASE)/eco
+
+# A GDS with a long wire on one inverter's input must give markers.
+antenna-strict-case:
+	@mkdir -p $(DECKS)/antenna_case
+	CELL_GDS=$(PLATFORM_DIR)/gds/sg13g2_stdcell.gds CASE_GDS=$(DECKS)/antenna_case/case.gds \
+		$(PYTHON_EXE) tests/cases/antenna_long_wire.py
+	-scripts/antenna_strict.sh $(DECK_DIR) $(DECKS)/antenna_case/case.gds antenna_case $(DECKS)/antenna_case > $(DECKS)/antenna_case/case.log 2>&1
+	@$(call caught,$(DECKS)/antenna_case/case.log,^antenna_strict: [1-9][0-9]* markers in total)
