@@ -73,7 +73,7 @@ INSERTION_LIMIT ?= 3.0
 SKEW_LIMIT ?= 0.6
 CLOCKS_BUILD = $(CHECKS_BUILD)/clocks
 # $(call check_clocks,CORNER,LOG,FAULT), CORNER being slow or fast
-check_clocks = CLOCK_DB=$(CLOCK_DB) CORNER=$(1) LIB_FILES="$$(if [ $(1) = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)" \
+check_clocks = CLOCK_DB=$(CLOCK_DB) CORNER=$(1) CLOCK_SPEF=$(if $(CLOCK_SPEF_DIR),$(CLOCK_SPEF_DIR)/$(1).spef) LIB_FILES="$$(if [ $(1) = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)" \
 	SDC_FILE=$(CURDIR)/constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) FAULT=$(3) \
 	PORT_INSERTION_LIMIT=$(PORT_INSERTION_LIMIT) SPREAD_LIMIT=$(SPREAD_LIMIT) \
 	INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) \
@@ -113,7 +113,7 @@ SHEET_RUN ?= make interface-sheets
 $(SHEET_FIGURES): $(SHEETS_BUILD)/%.tcl: $(SHEET_DB) scripts/interface_figures.tcl $(FLOW_SDC)
 	@test -n "$(SHEET_DB)" || { echo "interface-sheets: no placed database in $(RESULTS)"; exit 1; }
 	@mkdir -p $(SHEETS_BUILD)
-	SHEET_DB=$(SHEET_DB) CORNER=$* LIB_FILES="$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" \
+	SHEET_DB=$(SHEET_DB) CORNER=$* SHEET_SPEF=$(if $(SHEET_SPEF_DIR),$(SHEET_SPEF_DIR)/$*.spef) LIB_FILES="$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" \
 	SDC_FILE=$(CURDIR)/constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) FIGURES=$@ \
 	$(call pnr_script,scripts/interface_figures.tcl,$(SHEETS_BUILD)/$*.log)
 

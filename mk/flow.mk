@@ -117,9 +117,10 @@ slack: eco
 # project's checks read the same database.
 signoff: eco
 	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS) $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory scan-sim xcheck check-clocks interface-sheets \
+	$(MAKE) --no-print-directory scan-sim xcheck check-clocks interface-sheets check-views correlation \
 		STITCHED_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb CLOCK_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb \
-		SHEET_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb || status=1; \
+		SHEET_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb CLOCK_SPEF_DIR=$(ECO_TIMING) SHEET_SPEF_DIR=$(ECO_TIMING) \
+		SHEET_RUN="make signoff" || status=1; \
 	exit $$status
 
 # FLOORPLAN CHECK

@@ -158,11 +158,3 @@ check-views-case: $(VIEW_CHECK)/flat_func_slow.tcl $(VIEWS)/$(TOP)_func_fast.lib
 	-@$(call view_check,func,slow,$(VIEW_CHECK)/case_wrong_corner,$(CURDIR)/tests/cases/views_wrong_corner.tcl)
 	@$(call caught,$(VIEW_CHECK)/case_wrong_corner.log,^FAIL: .* differs by)
 
-# INTERFACE SHEETS OF THE SIGN-OFF LAYOUT
-# Sheets made from the sign-off layout are timed on the corner copies of the
-# views' extraction, which is sign-off's, while those are newer than the
-# layout. Any other database keeps the extraction beside it.
-ifeq ($(abspath $(SHEET_DB)),$(abspath $(ECO_BUILD)/$(TOP).odb))
-$(foreach corner,slow fast,$(eval $(SHEETS_BUILD)/$(corner).tcl: export SHEET_SPEF = \
-	$(shell test $(VIEWS)/$(TOP)_$(corner).spef -nt $(ECO_BUILD)/$(TOP).odb && echo $(CURDIR)/$(VIEWS)/$(TOP)_$(corner).spef)))
-endif

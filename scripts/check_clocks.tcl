@@ -24,6 +24,10 @@ set_propagated_clock [all_clocks]
 # A planted fault moves cells, which the extracted parasitics would not see,
 # so it is judged on estimates, as is the intact design it is compared with.
 set spef [file rootname $::env(CLOCK_DB)].spef
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+    set spef $::env(CLOCK_SPEF)
+    if {![file exists $spef]} { error "no parasitics in $spef" }
+}
 set estimate [expr {$fault ne "" || ([info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "estimated")}]
 if {[file exists $spef] && !$estimate} {
     read_spef $spef

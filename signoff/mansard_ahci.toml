@@ -189,22 +189,25 @@ build = "patch -s -p1 < tests/cases/xcheck_awvalid_no_reset.patch"
 command = "make xcheck SIM_THREADS=1"
 says = "FAIL: axi_awvalid"
 
-# The clock check reads the extracted parasitics, so the fault goes into the
-# SPEF: the wire to one RX capture register of port 0 gets 100,000 times its
-# resistance, about 200 kOhm.
+# The clock check reads each corner's extracted parasitics, so the fault goes
+# into both SPEFs: the wire to one RX capture register of port 0 gets
+# 100,000 times its resistance, about 200 kOhm.
 [[fault]]
 name = "clocks_slow_capture_branch"
 build = '''
-awk '/^\*/ { resistors = /^\*RES/ }
-    !pin && index($2, "u_port0") == 1 && index($2, "rx_capture_data") && index($2, "_DFF") { pin = $1 ":CLK" }
-    resistors && pin && ($2 == pin || $3 == pin) { $4 = $4 * 100000 }
-    { print }' build/flow/eco/mansard_ahci.spef > build/flow/eco/planted.spef
-cmp -s build/flow/eco/mansard_ahci.spef build/flow/eco/planted.spef && { echo "no capture register clock pin in the SPEF"; exit 1; }
-mv build/flow/eco/planted.spef build/flow/eco/mansard_ahci.spef
+for corner in slow fast; do
+    spef=build/flow/eco/timing/$corner.spef
+    awk '/^\*/ { resistors = /^\*RES/ }
+        !pin && index($2, "u_port0") == 1 && index($2, "rx_capture_data") && index($2, "_DFF") { pin = $1 ":CLK" }
+        resistors && pin && ($2 == pin || $3 == pin) { $4 = $4 * 100000 }
+        { print }' $spef > $spef.planted
+    cmp -s $spef $spef.planted && { echo "no capture register clock pin in $spef"; exit 1; }
+    mv $spef.planted $spef
+done
 '''
-command = "make check-clocks CLOCK_DB=build/flow/eco/mansard_ahci.odb THREADS=1"
+command = "make check-clocks CLOCK_DB=build/flow/eco/mansard_ahci.odb CLOCK_SPEF_DIR=build/flow/eco/timing THREADS=1"
 says = "FAIL: p0 rx_capture spread"
-needs = ["build/flow/eco/mansard_ahci.odb", "build/flow/eco/mansard_ahci.spef"]
+needs = ["build/flow/eco/mansard_ahci.odb", "build/flow/eco/timing/slow.spef", "build/flow/eco/timing/fast.spef"]
 
 # The figures are brought up to date first, so that the sheet step reads the
 # planted margin instead of measuring it again.

@@ -11,14 +11,14 @@ if {![info exists ::view_corner] || $::view_corner ni {slow typ fast}} {
     error "set view_corner to one of slow typ fast before reading the shift constraints of mansard_ahci"
 }
 array set early_insertion [dict get {
-    slow {core_clk 1.4598 p0_rxclk 0.9367 p1_rxclk 0.8853 phy_txclk 1.2197}
-    typ {core_clk 0.9354 p0_rxclk 0.6112 p1_rxclk 0.5613 phy_txclk 0.7891}
-    fast {core_clk 0.6365 p0_rxclk 0.4189 p1_rxclk 0.3799 phy_txclk 0.5485}
+    slow {core_clk 1.6807 p0_rxclk 0.9030 p1_rxclk 0.8730 phy_txclk 1.2456}
+    typ {core_clk 1.0971 p0_rxclk 0.5691 p1_rxclk 0.5530 phy_txclk 0.7929}
+    fast {core_clk 0.7605 p0_rxclk 0.3813 p1_rxclk 0.3713 phy_txclk 0.5410}
 } $::view_corner]
 array set late_insertion [dict get {
-    slow {core_clk 1.6134 p0_rxclk 1.0353 p1_rxclk 0.9785 phy_txclk 1.3481}
-    typ {core_clk 1.0338 p0_rxclk 0.6756 p1_rxclk 0.6203 phy_txclk 0.8721}
-    fast {core_clk 0.7035 p0_rxclk 0.4630 p1_rxclk 0.4199 phy_txclk 0.6062}
+    slow {core_clk 1.8576 p0_rxclk 0.9980 p1_rxclk 0.9648 phy_txclk 1.3768}
+    typ {core_clk 1.2125 p0_rxclk 0.6290 p1_rxclk 0.6112 phy_txclk 0.8763}
+    fast {core_clk 0.8406 p0_rxclk 0.4215 p1_rxclk 0.4104 phy_txclk 0.5980}
 } $::view_corner]
 current_design mansard_ahci
 
@@ -1514,4 +1514,3 @@ set_timing_derate -late 1.0500
 
 # DESIGN RULES
 set_max_transition 0.6000 [current_design]
-set_max_capacitance 0.3000 [current_design]
