@@ -82,9 +82,8 @@ every macro:
   every input comes from a register there.
 - The macro clock pins sit on an early branch, 0.2 to 0.4 ns ahead of their
   domain's registers and within its 0.6 ns skew. After extraction the
-  branches land 0.25 to 0.44 ns ahead of the mean (``make clock-figures``,
-  layout "Closure in the flow"). The two above 0.4 ns clock port 1's TX
-  banks on phy_txclk, whose mean the later link registers pull up.
+  branches land 0.21 to 0.41 ns ahead of the mean (``make clock-figures``,
+  layout "Closure in the flow").
 - One delay cell is budgeted on each of the 560 functional SRAM inputs
   (about 9,000 um2), because the early branch alone leaves input hold at
   -0.3 to -0.5 ns at the slow corner.

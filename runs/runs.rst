@@ -75,3 +75,43 @@ of the core with the macros.
      - 0, 507 edges over adjusted capacity (before the ECO)
      - 0 (router and deck)
      - 1,303,739 um2, 53.6%
+   * - `Closure in the flow <closure_flow.rst>`_ (first run, 17430e9)
+     - GDS; flow timing, then slack and electrical checks
+     - +0.203 ns (flow's final timing, before the ECO)
+     - 0
+     - +0.096 ns (both modes, fast)
+     - 0, 447 edges over adjusted capacity
+     - 0
+     - not kept; three clock nets over the 0.3 pF limit then dropped
+   * - `Closure in the flow <closure_flow.rst>`_ (5cdf17b)
+     - GDS after the ECO by analysis
+     - -0.114 ns routed, +0.040 ns after the ECO
+     - -0.706 ns routed, 0 after the ECO
+     - +0.074 ns (func and shift, fast)
+     - 0, 858 edges over adjusted capacity
+     - 0
+     - 1,379,280 um2, 55.3%
+   * - `Timing correlation with sign-off <timing_correlation.rst>`_
+     - timing only, layouts of 326dafb and 879811d
+     - within 0.1 ps of sign-off on 160 endpoints
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `Full decks <full_decks.rst>`_
+     - extra-rule DRC and strict antenna deck
+     - 
+     - 
+     - 
+     - 
+     - 0 (extra rules on 326dafb, antenna on both)
+     - 
+   * - `Sign-off of release 1.0 <signoff_release.rst>`_ (879811d)
+     - clean checkout to GDS, whole sign-off: SIGNOFF PASS
+     - +0.040 ns
+     - 0
+     - +0.074 ns (func, fast)
+     - 0, 858 edges over adjusted capacity
+     - 0 (router and deck)
+     - 1,379,280 um2, 55.3%
