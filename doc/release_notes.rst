@@ -4,7 +4,9 @@ Release 1.0
 Release 1.0 is the flat Mansard-AHCI block in IHP SG13G2 at 150 MHz, built
 from the RTL frozen at commit 00eee8f. Its layout comes from commit 879811d
 (flow settings of 5cdf17b), and ``make signoff`` on a clean clone of that
-commit gave SIGNOFF PASS with every project check passing.
+commit gave SIGNOFF PASS with every project check passing. ``signoff run
+signoff/mansard_ahci.toml --release`` on the same clone and layout gave
+SIGNOFF PASS with 32 checks passed, the record check among them.
 
 Delivered
 ---------

@@ -48,5 +48,11 @@ DRC markers, LVS                0, clean                0, clean
 
 The sheets say "with uncommitted changes" because the run had written
 runs/signoff.csv before it drew them; nothing else in the clone differed
-from the commit. ``signoff run --release`` on the same clone and layout is
-recorded in the README.
+from the commit.
+
+``signoff run signoff/mansard_ahci.toml --release`` then ran on the same
+clone and layout::
+
+    PASS  faults       6 of 6 items passed, 359 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mansard_ahci: 32 passed; not applicable: frozen, levels

@@ -17,7 +17,11 @@ frozen and levels not applicable). The project's own checks passed in the
 same run: scan shift on all 12 chains, no unknown control output after
 reset, the clock targets at both corners, both interface sheets, the
 comparison of the hand-off views with flat timing, and the correlation of
-the flow's timing with sign-off's. Release notes are in doc/release_notes.rst;
+the flow's timing with sign-off's. `signoff run signoff/mansard_ahci.toml
+--release` on the same clone and layout then gave SIGNOFF PASS (32 checks
+passed, the record check among them, 19 of 19 figures within 2%; frozen
+and levels not applicable). CI (`.ci/run` with an empty HOME) passed on a
+clean clone of commit dae98bf in about 6 minutes. Release notes are in doc/release_notes.rst;
 the release is tagged `v1.0`. Open items and known weaknesses are listed at
 the end.
 
