@@ -265,12 +265,12 @@ through the buffers, to the AXI pins at the north.
 
    north   reg, irq          AXI (338), core_clk              resets, scan
    +-------------+----------------------------------------+-------------+
-   | p0 TX bank1 |  realigner, AXI master                 | p1 TX bank1 |
+   | p0 TX bank1 |  AXI master                            | p1 TX bank1 |
    |==== C2 =====|  hba_regs, cmd_engine                  |==== C2 =====|
    | p0 TX bank0 |  PRD walkers         [tag ctx p0]      | p1 TX bank0 |
    | p0 RX bank1 |  transports          == ctx channel == | p1 RX bank1 |
    |==== C1 =====|                      [tag ctx p1]      |==== C1 =====|
-   | p0 RX bank0 |                                        | p1 RX bank0 |
+   | p0 RX bank0 |  realigner (placed)                    | p1 RX bank0 |
    |   port 0 link logic   |   phy_txclk trunk   |   port 1 link logic  |
    +--------------------------------------------------------------------+
    south              p0 pins      phy_txclk      p1 pins
@@ -339,9 +339,10 @@ north edge.
 Middle and south band
 ~~~~~~~~~~~~~~~~~~~~~
 
-The middle is 3,023 - 2 x (703 + 60) = 1,497 um wide. The realigner and AXI
-master sit under the AXI pins, the register file by its pins, and each
-transport leans toward its port's column. The two tag-context SRAMs are
+The middle is 3,023 - 2 x (703 + 60) = 1,497 um wide. The AXI master sits
+under the AXI pins, the register file by its pins, and each transport leans
+toward its port's column. The realigner is left to the placer, which puts
+it in the south of the middle (below). The two tag-context SRAMs are
 stacked in the middle and face a shared channel with the context logic.
 Each is 784 um wide, so 356 um is left on each side for north-south
 traffic.
@@ -364,6 +365,45 @@ the pins toward the centre instead would lengthen every TX and RX wire
 between the pins and the port registers, whose spread the PHY interface
 bounds, so we keep the pins at the columns and the longer trunk.
 
+The first plan put the realigner under the AXI pins with the AXI master.
+No region holds it there, and the placer put it along the south of the
+middle, below the tag-context macros. The 1,307 cells named
+``u_realigner`` (1,140 scan flops and 167 tie cells) stand as follows on
+the DEF of the release layout ("Sign-off of release 1.0" under runs/) and
+the same on its placed database, in um from the die's south-west corner.
+The box covers the cells' outlines, and the centroid and shares take their
+centres.
+
+====================================  ======================
+figure                                placed
+====================================  ======================
+bounding box, x                       904.3 to 2,795.5
+bounding box, y                       34.0 to 1,126.4
+centroid                              (1,739.1, 348.0)
+share in the south third (y < 401.8)  75.1%
+share in the north third (y > 803.6)  16.5%
+====================================  ======================
+
+The realigner has no pins of its own. Counting unnamed logic with the unit
+whose registers it feeds, as the placement picture does, 86% of its 6,679
+signal nets at placement stay inside it. Of the rest, 321 go to the AXI
+master and 193 to the two PRD walkers, which stand in the north third (81%
+of the AXI master, 78% and 56% of the walkers), 130 go to the command
+engine around the tag-context macros, and 280 go south to the two
+transports, whose payload streams it takes and gives. The transports lean
+toward the RX banks and link logic of their ports, with centroids at
+y = 472 and 370 um.
+
+The wires alone would pull the realigner north, but the placer also holds
+the cells to an even density, and the realigner is a block of 116,000 um2,
+about the size of the AXI master, that is tied mostly to itself. Without
+it, the south third of the middle (x = 793 to 2,820 um) held 231,000 um2
+of cells at placement and the north third 361,000 um2, so the spreading
+put the block in the south beside the transports, and its AXI nets run
+north past the tag-context macros. The release layout signs off with it
+there (setup WNS +0.040 ns, on a tag-context SRAM read), so we leave it
+where the placer put it.
+
 Pins
 ~~~~
 
@@ -377,13 +417,13 @@ port 0 RX and TX, clocks    south    44       inner end of the west column
 ``phy_txclk``               south    1        centre
 port 1 RX and TX, clocks    south    44       inner end of the east column
 register port, ``irq``      north    80       west of the AXI group
-AXI4 master, ``core_clk``   north    339      centre, over the realigner
+AXI4 master, ``core_clk``   north    339      centre, over the AXI master
 resets                      north    4        east
 test                        north    26       east
 ==========================  =======  =======  ==============================
 
 At four tracks the AXI group takes 339 x 1.92 = 651 um and each port group
-84 um, which fit over the realigner and within the port fences.
+84 um, which fit over the AXI master and within the port fences.
 
 Power grid
 ----------

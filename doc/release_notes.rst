@@ -1,10 +1,11 @@
 Release 1.0
 ===========
 
-Release 1.0 is the flat Mansard-AHCI block in IHP SG13G2 at 150 MHz, built
-from the RTL frozen at commit 00eee8f. Its layout comes from commit 879811d
-(flow settings of 5cdf17b), and ``make signoff`` on a clean clone of that
-commit gave SIGNOFF PASS with every project check passing. ``signoff run
+Release 1.0 is commit 879811d of the flat Mansard-AHCI block in IHP SG13G2
+at 150 MHz. It is built from the RTL frozen at commit 00eee8f with the flow
+settings of commit 5cdf17b. The commits after it, up to b72e698, add only
+run records and documents. ``make signoff`` on a clean clone of 879811d
+gave SIGNOFF PASS with every project check passing. ``signoff run
 signoff/mansard_ahci.toml --release`` on the same clone and layout gave
 SIGNOFF PASS with 32 checks passed, the record check among them.
 
@@ -23,22 +24,29 @@ Delivered
 Figures
 -------
 
-From ``make signoff`` on 879811d ("Sign-off of release 1.0" under runs/):
+The figures come from ``make signoff`` on 879811d ("Sign-off of release
+1.0" under runs/), and the port margins from the two interface sheets that
+it wrote. The full decks ran by hand on the layout of commit 5cdf17b, which
+is identical ("Full decks" under runs/).
 
 ===========================  ==========================================
 figure                       value
 ===========================  ==========================================
 setup WNS, func slow         +0.040 ns
 hold WNS                     +0.074 ns (func and shift, fast)
-worst port margins           RX setup 1.78 ns, RX hold 0.87 ns,
-                             TX setup 0.43 ns, TX hold 2.63 ns
+worst port margins           RX setup 1.694 ns (port 1, fast,
+                             ``p1_rx_data[5]``), RX hold 0.872 ns
+                             (port 0, slow, ``p0_rx_data[4]``),
+                             TX setup 0.431 ns (port 0, slow,
+                             ``p0_tx_data[12]``), TX hold 2.633 ns
+                             (port 1, fast, ``p1_tx_data[14]``)
 die                          3,612.96 x 1,205.34 um (4,354,845 um2)
 cells                        59,159 synthesized
 power on the workload        113.5 mW
 IR drop                      0.13% (VSS)
 DRC, LVS                     0 markers, clean
-extra DRC rules              0 markers (run by hand, 2,925 s)
-strict antenna deck          0 markers
+extra DRC rules              0 markers in 2,925 s ("Full decks")
+strict antenna deck          0 markers ("Full decks")
 data_mbps                    296.3
 coverage                     98.1% lines, 97.6% branches
 mutants                      28 of 30, 19 of 20 in control

@@ -115,4 +115,6 @@ Not done
 - The flow alone does not close setup after routing on this layout, as
   said above; the ECO does, by analysis.
 - The placement picture shows the realigner along the south middle of the
-  die, where the plan puts it under the AXI pins at the north edge.
+  die, where the plan then put it under the AXI pins at the north edge. No
+  region holds it, and the layout was left as placed. The plan now gives
+  its placed position and the reason (section "Middle and south band").

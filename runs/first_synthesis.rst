@@ -16,14 +16,14 @@ was not raised: it stays at 8, the floor that full rate needs with 512-byte
 entries, and the plan's size was corrected instead. The count stays under
 the ceiling of 62,000 planned cells.
 
-======================  ==========  ===========
-figure                  planned     measured
-======================  ==========  ===========
-cells                   31,000      58,338
-registers               not given   11,922
-standard-cell area      650,000     1,174,633 um2 with scan
-die                     3.09 x 1.03 3.60 x 1.20 mm
-======================  ==========  ===========
+======================  ==============  =======================
+figure                  planned         measured
+======================  ==============  =======================
+cells                   31,000          58,338
+registers               not given       11,922
+standard-cell area      650,000 um2     1,174,633 um2 with scan
+die                     3.09 x 1.03 mm  3.60 x 1.20 mm
+======================  ==============  =======================
 
 Placement
 ---------

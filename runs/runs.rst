@@ -90,7 +90,7 @@ of the core with the macros.
      - +0.074 ns (func and shift, fast)
      - 0, 858 edges over adjusted capacity
      - 0
-     - 1,379,280 um2, 55.3%
+     - 1,379,281 um2, 55.3%
    * - `Timing correlation with sign-off <timing_correlation.rst>`_
      - timing only, layouts of 326dafb and 879811d
      - within 0.1 ps of sign-off on 160 endpoints
@@ -114,4 +114,4 @@ of the core with the macros.
      - +0.074 ns (func, fast)
      - 0, 858 edges over adjusted capacity
      - 0 (router and deck)
-     - 1,379,280 um2, 55.3%
+     - 1,379,281 um2, 55.3%

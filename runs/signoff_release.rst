@@ -36,8 +36,8 @@ figure                          commit 326dafb          release (879811d)
 setup WNS, func slow            +0.178 ns               +0.040 ns
 hold WNS, worst                 +0.072 ns (shift fast)  +0.074 ns (func fast)
 synthesized cells               58,944                  59,159
-cell area                       1,303,739 um2           1,379,280 um2
-wire length                     4,601,711 um            4,796,090 um
+cell area                       1,303,739 um2           1,379,281 um2
+wire length                     4,601,711 um            4,796,087 um
 power on the workload           112.8 mW                113.5 mW
 IR drop, worst rail             0.14%                   0.13% (VSS)
 lines, branches                 98.1%, 97.5%            98.1%, 97.6%

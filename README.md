@@ -10,43 +10,46 @@ the AHCI registers through a request/acknowledge register port.
 
 ![layout](runs/layout.png)
 
-**Status: release 1.0, signed off at the block level.** `make signoff`
-on a clean clone of commit 879811d rebuilt the layout from the frozen RTL,
-ECO included, and the sign-off command gave SIGNOFF PASS (31 checks passed;
-frozen and levels not applicable). The project's own checks passed in the
+**Status: release 1.0, signed off at the block level.** Release 1.0 is
+commit 879811d. The commits after it, up to b72e698, add only run records
+and documents. `make signoff` on a clean clone of commit 879811d rebuilt
+the layout from the frozen RTL, ECO included, and the sign-off command gave
+SIGNOFF PASS (31 checks passed; frozen, levels and record not applicable,
+since this run wrote the record). The project's own checks passed in the
 same run: scan shift on all 12 chains, no unknown control output after
 reset, the clock targets at both corners, both interface sheets, the
 comparison of the hand-off views with flat timing, and the correlation of
 the flow's timing with sign-off's. `signoff run signoff/mansard_ahci.toml
 --release` on the same clone and layout then gave SIGNOFF PASS (32 checks
-passed, the record check among them, 19 of 19 figures within 2%; frozen
-and levels not applicable). CI (`.ci/run` with an empty HOME) passed on a
-clean clone of commit dae98bf in about 6 minutes. Release notes are in doc/release_notes.rst;
-the release is tagged `v1.0`. Open items and known weaknesses are listed at
-the end.
+passed, the record check among them with all 17 recorded figures within
+its 2% tolerance; frozen and levels not applicable). CI (`.ci/run` with an
+empty HOME) passed on a clean clone of commit dae98bf in about 6 minutes.
+The release notes are in doc/. Open items and known weaknesses are listed
+at the end.
 
 ![placement](runs/placement.png)
 
 ## Targets and results
 
 Figures are from that run ("Sign-off of release 1.0" in runs/) unless the
-row names another. The clock figures come from the project's clock check,
-the interface margins from the two port interface sheets, and the
-utilization from the floorplan check, each run on the same layout. Figures
-of the SRAMs rest on the kit's Liberty views.
+row names another. The clock figures come from the project's clock check
+and the interface margins from the two port interface sheets, both run by
+`make signoff` in that run. The utilization comes from the floorplan check
+of "Closure in the flow", whose placement the release rebuilt unchanged.
+Figures of the SRAMs rest on the kit's Liberty views.
 
 | target | limit | measured | status |
 |---|---|---|---|
 | func setup at the slow corner | WNS >= 0 at 6.666 ns | +0.040 ns | met |
 | hold, every mode and corner | >= 0 | +0.074 ns (func and shift, fast) | met |
 | placed setup of the trial netlist | within 5% of the period (-0.333 ns) | +0.159 ns ("First synthesis and placement") | met |
-| RX and TX port budgets | positive margin at both corners | worst over ports and corners: RX setup 1.69 ns, RX hold 0.87 ns, TX setup 0.43 ns, TX hold 2.63 ns | met |
+| RX and TX port budgets | positive margin at both corners | worst over ports and corners: RX setup 1.694 ns (port 1, fast, `p1_rx_data[5]`), RX hold 0.872 ns (port 0, slow, `p0_rx_data[4]`), TX setup 0.431 ns (port 0, slow, `p0_tx_data[12]`), TX hold 2.633 ns (port 1, fast, `p1_tx_data[14]`) | met |
 | arrival spread at each port's RX and TX registers | 150 ps | 5 ps | met |
 | insertion to the port registers | 1.0 ns | 0.93 ns TX, 0.82 ns RX, slow | met |
 | insertion to all other flops and macros | 3.0 ns | 2.07 ns (core_clk, slow) | met |
 | skew within each domain | 0.6 ns | 0.584 ns core_clk, 0.52 ns phy_txclk, 0.42 ns rxclk, slow | met |
 | outline | 3:1, at most 4,355,000 um2 | 3,612.96 x 1,205.34 um (4,354,845 um2), fixed in the settings | met |
-| starting utilization, placed before the tree | 52% | 53.2% | met |
+| starting utilization, placed before the tree | 52% | 53.2% ("Closure in the flow") | met |
 | static IR drop per rail | 3% | VDD 0.12%, VSS 0.13% | met |
 | signal layers | Metal1 to Metal5 | Metal2 to Metal5 | met |
 | size | about 31,000 cells (estimate), ceiling 62,000 planned | 59,159 synthesized, `PRD_DEPTH` 8 | ceiling met, plan corrected |
@@ -142,8 +145,38 @@ OpenROAD-flow-scripts from `$FLOW_HOME` and the IHP SG13G2 kit from
   set by the SRAM early branches that the plan asks for.
 - The phy_txclk trunk runs about 1,030 um, not the 600 um of the first plan,
   because the die grew with the netlist; the plan now states it as built.
-- The realigner is placed along the south middle, where the plan puts it
-  under the AXI pins (placement picture).
+- The realigner is placed along the south middle, below the tag-context
+  macros, and not under the AXI pins at the north edge, where the first plan
+  had it. On the DEF of the release run its 1,307 cells named `u_realigner`
+  (1,140 scan flops and 167 tie cells) span x = 904 to 2,796 um and y = 34
+  to 1,126 um from the die's south-west corner, with their centroid at
+  (1,739, 348) um. 75% of them stand in the south third of the die and 16.5%
+  in the north third. No region holds the realigner, and the placer put it
+  beside the two transports, where the middle had the most room, while the
+  AXI master, the PRD walkers and the register units fill the north of the
+  middle. The plan now gives this placement and its reason (section "Middle
+  and south band"). The layout is not changed for release 1.0, which signs
+  off with it.
+- Synthesis keeps registers whose next state is constant. The netlist of the
+  release run has 94 registers whose D is driven by a tie-low cell and which
+  reset clears, so they hold 0 in every cycle. In the placed database they
+  are scan flops (93 `sg13g2_sdfrbpq_1` of 63.50 um2 and one
+  `sg13g2_sdfrbpq_2` of 65.32 um2, 5,971 um2 in all). They serve no
+  function, and no pattern can test a stuck-at-0 fault at their data input.
+  In each port they are the unused PxIS bits (20: bits 7 to 21, 23 to 25, 28
+  and 31), the unused PxSERR bits (22: bits 0 to 7, 12 to 15, 17, 18, 20,
+  23, 24 and 27 to 31), the transport's `txd_space[11:10]`, the PRD walker's
+  `avail_last_q[11]` and the link's `tx_launch_charisk[1]`, and in the AXI
+  master `hold_valid_q[4:3]`. A further 125 registers hold 0 through the
+  logic in front of them rather than a tie (219 in all, 13,916 um2): the 20
+  unused PxIE bits of each port, which a write mask holds at 0, 45 bits of
+  the command engine's write data, address and length, 38 bits of the
+  walkers and transports, and two of the AXI master.
+  `scripts/constant_flops.py` lists both sets from the synthesized netlist.
+  Five registers with D tied high (the first stage of each of the four reset
+  synchronizers and the AXI master's `bus_on_q`) are not among them, because
+  reset clears them and they load 1 afterwards. Removing the constant
+  registers is a job for a later release.
 - Known test weaknesses: three mutants survive at the pins (an idle TX-bank
   enable, a clock gate's test enable and a frame-result branch in link
   control); the link unit testbench checks each but sign-off does not run
