@@ -18,6 +18,10 @@ all: place
 -include mk/pictures.mk
 -include models/model.mk
 -include tb/Makefile.inc
+-include mk/ofs.mk
+-include mk/ofs_bench.mk
+-include mk/ofs_checks.mk
+-include mk/ofs_views.mk
 
 # KIT MODELS
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -9,6 +9,11 @@ faults of the plan that the build itself exposed, each of which changed the
 architecture or the interface specification. Each fix is now part of the
 plan, the interface specification or the microarchitecture note.
 
+Release 1.1 adds overflow status as a functional ECO on the signed-off
+release 1.0. Row 1.1 states the change with its failing case on release
+1.0, and the E rows are faults that the review of the release 1.1 plan
+found.
+
 The last column names the check that covers the row. Testbench runs are
 named by their ``+test`` value. The unit testbenches are those of the port
 link, the transport, the walker with realigner and AXI master, and the
@@ -283,3 +288,74 @@ Murphi models.
      - The strobe check of the testbench memory in every run, the
        ST-clear ordering case of the registers run, and the unknown FIS
        case of the errors run.
+   * - 1.1
+     - Release 1.0 reports more data from the device than the PRD table
+       holds only as PxIS.IFS, and its PxIS bit 24 reads 0, where AHCI 1.3
+       (section 3.3.5, Port x Interrupt Status) defines OFS. Built around
+       the release 1.0 RTL, the overflow run stops at its first receive
+       overflow, with P0IS reading 08000000h against 09000000h.
+     - functional change
+     - PxIS.OFS (bit 24, RW1C) is set with IFS on a receive overflow and
+       enabled by PxIE.OFE (bit 24). The RTL change is a patch on a copy
+       of the release sources, which stay as they are.
+     - The overflow run, and ``make bench-ofs-release``, which passes only
+       when the overflow run fails on the release 1.0 RTL with the message
+       of its receive-overflow case.
+   * - E1
+     - Port 0 overflows, so OFS and IFS are set, and p0_rxclk_rst_n is then
+       asserted. A test that expects OFS cleared "as the other PxIS bits"
+       fails, because only the core_clk reset and GHC.HR clear the stored
+       PxIS bits.
+     - minor
+     - OFS is cleared by core_rst_n and GHC.HR and kept through a link or
+       rxclk reset and a COMRESET, like IFS. The interface specification
+       states this for every RW1C bit of PxIS.
+     - The receive-overflow case of the overflow run on each port. OFS must
+       still be set after the port's rxclk reset, after txclk_rst_n and
+       after a COMRESET, and must clear on a write of 1 and on GHC.HR.
+   * - E2
+     - A host-to-device command for which the device asks for more data
+       than the PRD table holds raises the same overflow event, though
+       nothing was received. OFS is defined for received bytes only.
+     - serious
+     - OFS is set only for a device-to-host transfer (``prd_overflow_rx``
+       in the PRD walker). The transmit case sets IFS alone, as the
+       interface specification states.
+     - The transmit-overflow case of the overflow run on each port (IFS
+       set, OFS clear, and IS.IPS clear with only PxIE.OFE set).
+   * - E3
+     - Synthesis keeps every register, so release 1.0 already holds
+       is_q[24] and ie_q[24] of both ports as scan flops on their chains,
+       with a constant next state. An ECO that adds and stitches new flops
+       for the bit collides with these names and forks the chains.
+     - serious
+     - The ECO copies the next-state cones of the four existing registers
+       from the patched netlist, where the register names match, and adds
+       no flop for the change. The two gates that computed the old
+       constant next state of ie_q[24] are swept. The constant registers
+       of the release are an open item for a later release.
+     - Sign-off of the ECO configuration: frozen (clock tree kept, with
+       only the spare flops excepted), equiv with the patched netlist and
+       rtl with the patched RTL. The scan shift check on the ECO layout.
+   * - E4
+     - Spare scan flops left off the chains fail the scan shift check, and
+       plain flops would give the next change a register without scan.
+     - serious
+     - Each spare group has one scan flop, stitched into the nearest
+       core_clk chain ahead of the nearest register, clocked from an
+       ungated core_clk leaf with room under the fanout limit, reset by the
+       core reset tree and not don't-touch. Spare gates and their ties are
+       don't-touch.
+     - The scan shift check on the ECO layout (29 spare flops on the
+       chains), and the clock checks of sign-off and of the project.
+   * - E5
+     - The router moves neighbours and clock wires when it reroutes a
+       routed database, while core_clk skew has 16 ps of margin and setup
+       +0.040 ns, so "no PHY path is touched" would not hold by itself.
+     - serious
+     - The ECO reroutes only the touched nets, records every other net whose
+       wiring changed, runs the release's repair by analysis after it,
+       keeps the spares away from the PHY port fences and macros, and
+       reports the clock figures before and after.
+     - The sheet comparison of release 1.1 against release 1.0 (every
+       margin within 5 ps) and the clock check on the ECO layout.

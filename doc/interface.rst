@@ -10,6 +10,11 @@ an external SATA PHY over a 16-bit parallel interface. This note specifies
 what is seen at the ports and in the registers, fully enough to verify the
 block from outside. Where it is silent, AHCI 1.3 and SATA 2.6 apply.
 
+The note covers releases 1.0 and 1.1. Release 1.1 adds overflow status
+(PxIS.OFS and PxIE.OFE), and the rows and paragraphs that concern it are
+marked. In release 1.0, bit 24 of PxIS and of PxIE reads 0 and ignores
+writes.
+
 Ports
 -----
 
@@ -93,7 +98,9 @@ A reset of one domain alone behaves as follows:
   progress on the port fails (PxIS.IFS and PxTFD.STS.ERR), any write burst
   of the port that owes data is completed with WSTRB zero, and its read data
   is dropped, so that the other port is never held. After the reset ends
-  the link restarts out of band initialization by itself (COMRESET).
+  the link restarts out of band initialization by itself (COMRESET). The
+  RW1C bits of PxIS keep their values through these resets and through a
+  COMRESET. Only core_rst_n and GHC.HR clear them.
 - core_rst_n clears everything that software sees. The AXI interconnect
   belongs to the core_clk reset domain and is reset with core_rst_n: the
   block does not finish AXI transactions that were outstanding when
@@ -157,6 +164,7 @@ offset  register  bits    access     meaning
                   29      RW1C       HBFS, AXI error response
                   27      RW1C       IFS, interface fatal error
                   26      RW1C       INFS, interface non-fatal error
+                  24      RW1C       OFS, overflow status (release 1.1)
                   22      RO         PRCS, follows PxSERR.DIAG.N
                   6       RO         PCS, follows PxSERR.DIAG.X
                   5       RW1C       DPS, PRD entry with I bit done
@@ -166,6 +174,7 @@ offset  register  bits    access     meaning
                   1       RW1C       PSS, PIO Setup FIS with I
                   0       RW1C       DHRS, Register D2H FIS with I
 14h     PxIE      as IS   RW         interrupt enables, same positions
+                  24      RW         OFE, enables OFS (release 1.1)
 18h     PxCMD     15      RO         CR, command list running
                   14      RO         FR, FIS receive running
                   12:8    RO         CCS, slot last issued
@@ -302,13 +311,28 @@ with STS.ERR, or a last E_Status with ERR
 host FIS answered with R_ERR                    DIAG.H          IFS     command fails
 host FIS ended by the device's SYNC before its                  IFS     command fails
 result, unless the port is already aborting
-more data than the PRD table holds                              IFS     command fails
+device-to-host data beyond the end of the                       IFS,    command fails
+PRD table (release 1.1)                                         OFS
+device-to-host data beyond the end of the                       IFS     command fails
+PRD table (release 1.0)
+host-to-device data that the device asks for                    IFS     command fails
+beyond the end of the PRD table
 AXI error response                              ERR.E           HBFS    command fails
 loss of the link                                DIAG.N, ERR.C   IFS     command fails, IFS only
                                                                         with a command outstanding
 ==============================================  ==============  ======  ==========================
 
 A host Data FIS that fails sets ERR.T and INFS as well.
+
+Overflow status (release 1.1). OFS is set in the same cycle as IFS when a
+device-to-host data transfer brings more data than the command's PRD table
+holds, whether the table is already used up at a DMA Setup FIS or runs out
+inside a Data FIS. The command fails and recovery is the same as for any
+IFS. When the device asks for more host-to-device data than the PRD table
+holds, nothing has been received, so IFS is set alone and OFS stays clear.
+OFS reaches IS.IPS and irq through PxIE.OFE like every other bit, is
+cleared by writing 1 to it, by core_rst_n and by GHC.HR, and is kept
+through a link or rxclk reset and a COMRESET.
 
 AXI4 master
 -----------
@@ -437,6 +461,9 @@ case                                       outcome
 =========================================  =======================================
 software writes 1 to a RW1C bit in the     the bit stays set (set wins)
 cycle that hardware sets it
+a receive overflow in the cycle that       OFS stays set (set wins), and IFS
+software writes 1 to PxIS.OFS (release     is set with it
+1.1)
 hardware clears a PxCI or PxSACT bit in    the bit ends set (the write is applied
 the cycle that software sets it            after the clear)
 software writes PxCI while ST is clear     ignored
