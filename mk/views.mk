@@ -1,10 +1,13 @@
 # HAND-OFF VIEWS
-# The views are those of the ECO layout that sign-off reads.
+# The views are those of the layout in VIEW_LAYOUT, by default the ECO layout
+# that sign-off reads. Another release sets VIEW_LAYOUT, VIEWS and
+# VIEW_COMMIT_DIR on a make of its own (mk/ofs_views.mk).
 # Timing views are written from a copy of the constraints without the input
 # driving cells, because write_timing_model would count that cell of the
 # slow library into every arc. One session writes each corner of each mode,
 # since a view written with several corners loaded takes the slow corner's
 # clock-to-output.
+VIEW_LAYOUT = $(ECO_BUILD)
 VIEWS = build/views
 VIEW_WORK = $(VIEWS)/work
 VIEW_MODES = func shift
@@ -20,7 +23,7 @@ VIEW_LIBRARIES = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_$
 VIEW_FILES = $(addprefix $(VIEWS)/$(TOP),.gds .lef .v $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc)) $(VIEW_LIBRARIES)
 VIEW_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/backend.mk)
 VIEW_CONSTRAINTS = $(FLOW_SDC:constraints/%=$(VIEW_WORK)/constraints/%) $(VIEW_WORK)/constraints/drivers.sdc
-VIEW_ENV = VIEW_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb VIEW_DIR=$(VIEWS) VIEW_TOP=$(TOP) SIGNOFF_DIR=$(SIGNOFF_DIR)
+VIEW_ENV = VIEW_DB=$(CURDIR)/$(VIEW_LAYOUT)/$(TOP).odb VIEW_DIR=$(VIEWS) VIEW_TOP=$(TOP) SIGNOFF_DIR=$(SIGNOFF_DIR)
 
 # The committed views, which sign-off compares with the ones built here.
 COMMITTED_VIEWS = $(TOP).lef $(TOP)_func.sdc $(TOP)_shift.sdc \
@@ -42,7 +45,7 @@ views: $(VIEW_FILES)
 		echo "$$(basename $$lib): $$(grep -c 'pin *(' $$lib) pins, $$(grep -c 'timing *(' $$lib) arcs"; \
 	done
 
-$(VIEWS)/$(TOP).gds: $(ECO_BUILD)/$(TOP).gds
+$(VIEWS)/$(TOP).gds: $(VIEW_LAYOUT)/$(TOP).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -56,9 +59,9 @@ CAPACITANCE_SCALE_typ = 1
 CAPACITANCE_SCALE_fast = 0.88
 VIEW_RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-$(VIEW_WORK)/$(TOP)_nominal.spef: $(ECO_BUILD)/$(TOP).gds flow/view_parasitics.tcl
+$(VIEW_WORK)/$(TOP)_nominal.spef: $(VIEW_LAYOUT)/$(TOP).gds flow/view_parasitics.tcl
 	@mkdir -p $(VIEW_WORK)
-	LEF_FILES="$(LEF_FILES)" VIEW_DEF=$(ECO_BUILD)/$(TOP).def RCX_RULES=$(VIEW_RCX_RULES) VIEW_SPEF=$@.new \
+	LEF_FILES="$(LEF_FILES)" VIEW_DEF=$(VIEW_LAYOUT)/$(TOP).def RCX_RULES=$(VIEW_RCX_RULES) VIEW_SPEF=$@.new \
 	openroad -no_splash -no_init -threads 1 -exit flow/view_parasitics.tcl > $(VIEW_WORK)/parasitics.log 2>&1 \
 		|| { tail -20 $(VIEW_WORK)/parasitics.log; exit 1; }
 	mv $@.new $@
@@ -69,7 +72,7 @@ $(VIEWS)/$(TOP)_%.spef: $(VIEW_WORK)/$(TOP)_nominal.spef
 	mv $@.new $@
 
 # ABSTRACT AND NETLIST
-$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v &: $(ECO_BUILD)/$(TOP).gds flow/views.tcl
+$(VIEWS)/$(TOP).lef $(VIEWS)/$(TOP).v &: $(VIEW_LAYOUT)/$(TOP).gds flow/views.tcl
 	@mkdir -p $(VIEW_WORK)
 	$(VIEW_ENV) VIEW_KIND=layout VIEW_LIBS="$(SLOW_LIBS)" FILL_CELLS="$(VIEW_FILL_CELLS)" \
 	$(call pnr_view,flow/views.tcl,$(VIEW_WORK)/layout.log)
@@ -86,7 +89,7 @@ $(VIEW_WORK)/constraints/drivers.sdc: $(FLOW_SDC)
 # $(call timing_view,MODE,CORNER)
 define timing_view
 $(VIEWS)/$(TOP)_$(1)_$(2).lib $(VIEW_WORK)/$(TOP)_$(1)_$(2).sdc $(VIEW_WORK)/$(TOP)_$(1)_$(2).arrival &: \
-		$(ECO_BUILD)/$(TOP).gds $(VIEWS)/$(TOP)_$(2).spef flow/views.tcl $(VIEW_CONSTRAINTS)
+		$(VIEW_LAYOUT)/$(TOP).gds $(VIEWS)/$(TOP)_$(2).spef flow/views.tcl $(VIEW_CONSTRAINTS)
 	$(VIEW_ENV) VIEW_KIND=timing VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(VIEW_LIBS_$(2))" \
 	VIEW_SPEF=$(CURDIR)/$(VIEWS)/$(TOP)_$(2).spef VIEW_SDC=$(VIEW_WORK)/constraints/$(1).sdc \
 	VIEW_DRIVERS=$(VIEW_WORK)/constraints/drivers.sdc \
@@ -104,12 +107,14 @@ $(VIEWS)/$(TOP)_%.sdc: flow/view_sdc.tcl \
 # COMMITTED VIEWS
 # The abstract, the SDC of each mode and the slow and fast timing views are
 # committed under views/ for the SoC team; this copies the built ones there.
+VIEW_COMMIT_DIR = views
+
 views-commit: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
-	@mkdir -p views
-	cp $^ views/
+	@mkdir -p $(VIEW_COMMIT_DIR)
+	cp $^ $(VIEW_COMMIT_DIR)/
 
 # Sign-off compares the committed views with these, so it needs them built.
-signoff: $(VIEW_FILES)
+signoff-1.0: $(VIEW_FILES)
 
 # VIEWS AGAINST FLAT TIMING
 # Each slow and fast view is timed in a wrapper under its mode's SDC and
@@ -129,9 +134,9 @@ view_check = rm -f $(3).txt; CHECK_STEP=view MODE=$(1) CORNER=$(2) VIEW_LIB=$(VI
 
 # $(call view_comparison,MODE,CORNER)
 define view_comparison
-$(VIEW_CHECK)/flat_$(1)_$(2).tcl: $(ECO_BUILD)/$(TOP).gds $(VIEWS)/$(TOP)_$(2).spef scripts/check_views.tcl $(FLOW_SDC)
+$(VIEW_CHECK)/flat_$(1)_$(2).tcl: $(VIEW_LAYOUT)/$(TOP).gds $(VIEWS)/$(TOP)_$(2).spef scripts/check_views.tcl $(FLOW_SDC)
 	@mkdir -p $(VIEW_CHECK)
-	CHECK_STEP=flat MODE=$(1) CORNER=$(2) LIB_FILES="$(VIEW_LIBS_$(2))" CHECK_DB=$(ECO_BUILD)/$(TOP).odb \
+	CHECK_STEP=flat MODE=$(1) CORNER=$(2) LIB_FILES="$(VIEW_LIBS_$(2))" CHECK_DB=$(VIEW_LAYOUT)/$(TOP).odb \
 	CHECK_SPEF=$(VIEWS)/$(TOP)_$(2).spef CHECK_SDC=constraints/$(1).sdc SIGNOFF_DIR=$(SIGNOFF_DIR) FIGURES=$$@ \
 	$$(call pnr_view,scripts/check_views.tcl,$(VIEW_CHECK)/flat_$(1)_$(2).log)
 

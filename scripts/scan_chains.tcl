@@ -48,8 +48,17 @@ proc scan_loads {net} {
     return $loads
 }
 
+# SPARE FLOPS
+# An ECO may add spare scan flops by name, which are counted on each chain
+# and must sit only on the chains given.
+set spare_pattern ""
+if {[info exists ::env(SPARE_FLOPS)]} { set spare_pattern $::env(SPARE_FLOPS) }
+set spare_chains {}
+if {[info exists ::env(SPARE_CHAINS)]} { set spare_chains $::env(SPARE_CHAINS) }
+
 set failures 0
 set walked 0
+set spares_walked 0
 set lengths [open $::env(CHAIN_LENGTHS) w]
 set flop_limit [llength [$block getInsts]]
 for {set chain 0} {$chain < 12} {incr chain} {
@@ -61,6 +70,7 @@ for {set chain 0} {$chain < 12} {incr chain} {
     }
     set net [$scan_in getNet]
     set flops 0
+    set spares 0
     set inversions 0
     set end ""
     while {$flops <= $flop_limit} {
@@ -76,6 +86,7 @@ for {set chain 0} {$chain < 12} {incr chain} {
             break
         }
         incr flops
+        if {$spare_pattern ne "" && [string match $spare_pattern [$target getName]]} { incr spares }
         set net [[$target findITerm Q] getNet]
         if {$net eq "NULL"} {
             set end "flop [$target getName] has no Q net"
@@ -89,9 +100,15 @@ for {set chain 0} {$chain < 12} {incr chain} {
         continue
     }
     set inverting [expr {$inversions % 2}]
-    puts "Chain $chain: $flops flops[expr {$inverting ? ", inverting" : ""}]"
+    set spare_note [expr {$spare_pattern ne "" ? ", $spares spare" : ""}]
+    puts "Chain $chain: $flops flops$spare_note[expr {$inverting ? ", inverting" : ""}]"
     puts $lengths "$chain $flops $inverting"
     incr walked $flops
+    incr spares_walked $spares
+    if {$spares && [llength $spare_chains] && $chain ni $spare_chains} {
+        puts "FAIL: chain $chain holds $spares spare flops, which belong on chains [join $spare_chains {, }]"
+        incr failures
+    }
 }
 close $lengths
 
@@ -104,6 +121,21 @@ puts "$walked of $scan_flops scan flops on the chains"
 if {$walked != $scan_flops} {
     puts "FAIL: [expr {$scan_flops - $walked}] scan flops are on no chain"
     incr failures
+}
+if {$spare_pattern ne ""} {
+    set spare_flops 0
+    foreach inst [$block getInsts] {
+        if {[string match $spare_pattern [$inst getName]] && [$inst findITerm SCD] ne "NULL"} { incr spare_flops }
+    }
+    puts "$spares_walked of $spare_flops spare flops on the chains"
+    if {[info exists ::env(SPARE_COUNT)] && $::env(SPARE_COUNT) ne "" && $spare_flops != $::env(SPARE_COUNT)} {
+        puts "FAIL: the layout holds $spare_flops spare flops, the ECO placed $::env(SPARE_COUNT)"
+        incr failures
+    }
+    if {$spares_walked != $spare_flops} {
+        puts "FAIL: [expr {$spare_flops - $spares_walked}] spare flops are on no chain"
+        incr failures
+    }
 }
 if {$failures} {
     puts "Scan chain walk failed"
