@@ -113,14 +113,24 @@ runs/layout.png: $(ECO_BUILD)/$(TOP).gds flow/layout_picture.tcl
 slack: eco
 	signoff run $(CONFIG) --only slack,electrical --out build/signoff/slack -j $(JOBS)
 
+# Release 1.0 is rebuilt and signed off first, then the ECO of release 1.1
+# on its layout. Each release's own checks run ahead of its sign-off, so that
+# the sheets are drawn before a recording run rewrites runs/signoff.csv.
+.PHONY: signoff-1.0 signoff-1.1
+signoff:
+	$(MAKE) --no-print-directory signoff-1.0; status=$$?; \
+	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	exit $$status
+
 # The sign-off layout is the ECO's, written beside the frozen one; the
 # project's checks read the same database.
-signoff: eco
-	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS) $(SIGNOFF_ARGS); status=$$?; \
-	$(MAKE) --no-print-directory scan-sim xcheck check-clocks interface-sheets check-views correlation \
+signoff-1.0: eco
+	$(MAKE) --no-print-directory scan-sim xcheck check-clocks interface-sheets check-views \
 		STITCHED_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb CLOCK_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb \
 		SHEET_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb CLOCK_SPEF_DIR=$(ECO_TIMING) SHEET_SPEF_DIR=$(ECO_TIMING) \
-		SHEET_RUN="make signoff" || status=1; \
+		SHEET_RUN="make signoff" ; status=$$?; \
+	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory correlation || status=1; \
 	exit $$status
 
 # FLOORPLAN CHECK

@@ -25,7 +25,11 @@ $(OFS_RTL_FILES): $(OFS_SRC)/applied ;
 # SYNTHESIS OF THE PATCHED RTL
 ofs-synth: $(OFS_NETLIST)
 
-$(OFS_NETLIST): $(OFS_SRC)/applied tools/synth.tcl $(FLOW_SDC)
+# Each step below reruns when the content of its inputs changes.
+$(eval $(call content_stamp,$(OFS)/rtl.sha,$(OFS_RTL_FILES) tools/synth.tcl $(FLOW_SDC)))
+$(OFS)/rtl.sha: $(OFS_SRC)/applied
+
+$(OFS_NETLIST): $(OFS)/rtl.sha
 	@mkdir -p $(OFS_SYNTH)
 	$(call synthesize,$(OFS_SYNTH),constraints/func.sdc,$(OFS_RTL_FILES))
 	@$(call synth_summary,$(OFS_SYNTH))
@@ -35,7 +39,10 @@ $(OFS_NETLIST): $(OFS_SRC)/applied tools/synth.tcl $(FLOW_SDC)
 # of the ECO netlist with the patched netlist shows that no other changed.
 OFS_CONE = $(OFS)/cone.tcl
 
-$(OFS_CONE): $(OFS_NETLIST) flow/ofs_cone.tcl eco/ofs_registers.txt
+$(eval $(call content_stamp,$(OFS)/cone.sha,$(OFS_NETLIST) flow/ofs_cone.tcl eco/ofs_registers.txt))
+$(OFS)/cone.sha: $(OFS_NETLIST)
+
+$(OFS_CONE): $(OFS)/cone.sha
 	LEF_FILES="$(LEF_FILES)" LIB_FILES="$(SLOW_LIBS)" PATCHED_NETLIST=$(CURDIR)/$(OFS_NETLIST) TOP=$(TOP) \
 	ECO_REGISTERS=eco/ofs_registers.txt CONE_FILE=$(CURDIR)/$@ \
 	$(call pnr_script,flow/ofs_cone.tcl,$(OFS)/cone.log)
@@ -55,7 +62,11 @@ SPARE_SETTINGS = SPARE_GATES="$(SPARE_GATES)" SPARE_FLOP=$(SPARE_FLOP) SPARE_PIT
 	SPARE_REACH=150 SPARE_MIN_REGISTERS=20 SPARE_FENCE_MARGIN=40 SPARE_MACRO_MARGIN=20 SPARE_TIE_FANOUT=8
 
 .PHONY: eco-ofs
-$(OFS_PATCHED)/$(TOP).def: $(OFS_RELEASE_DB) $(OFS_CONE) flow/ofs_eco.tcl flow/ofs_spares.tcl flow/route_layers.tcl
+$(eval $(call content_stamp,$(OFS)/eco.sha,$(OFS_RELEASE_DB) $(OFS_CONE) flow/ofs_eco.tcl flow/ofs_spares.tcl \
+	flow/route_layers.tcl flow/layer_rc.tcl mk/ofs.mk))
+$(OFS)/eco.sha: $(OFS_RELEASE_DB) $(OFS_CONE)
+
+$(OFS_PATCHED)/$(TOP).def: $(OFS)/eco.sha
 	@mkdir -p $(OFS_PATCHED)
 	ECO_INPUT_DB=$(OFS_RELEASE_DB) CONE_FILE=$(CURDIR)/$(OFS_CONE) LIB_FILES="$(SLOW_LIBS)" SDC_FILE=$(CURDIR)/constraints/func.sdc \
 	PLATFORM_DIR=$(PLATFORM_DIR) FANOUT_LIMIT=8 SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN) FLOW_DIR=$(CURDIR)/flow SPARE_SCRIPT=$(CURDIR)/flow/ofs_spares.tcl $(SPARE_SETTINGS) FILL_CELLS="$(ECO_FILL_CELLS)" \
@@ -82,7 +93,7 @@ $(OFS_DESIGN): design.json scripts/patched_design.py $(OFS_SRC)/applied
 OFS_CONFIG = signoff/$(TOP)_ofs.toml
 
 signoff-1.1: eco-ofs $(OFS_DESIGN)
-	$(MAKE) --no-print-directory checks-ofs check-views-ofs compare-sheets; status=$$?; \
+	$(MAKE) --no-print-directory checks-ofs views-ofs check-views-ofs OFS_SHEET_RUN="make signoff"; status=$$?; \
 	signoff run $(OFS_CONFIG) --out build/signoff/ofs -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
 	exit $$status
 
