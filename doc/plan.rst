@@ -700,3 +700,84 @@ Targets
 The ceiling of 62,000 planned cells is twice the estimate, because synthesis
 settings alone can move the count by half. It stops a runaway synthesis and
 does not relax the 31,000-cell estimate.
+
+Release 1.1: overflow status ECO
+--------------------------------
+
+Release 1.1 adds PxIS.OFS and PxIE.OFE (interface specification, port
+registers) as a functional ECO on the routed database of release 1.0. The
+release's RTL, constraints, flow and layout stay as they are, and ``make``
+rebuilds them. The RTL and bench changes are patches in ``eco/``, applied to
+a copy of the sources.
+
+Change
+~~~~~~
+
+The PRD walker already raises ``prd_overflow`` for one cycle when the device
+brings or asks for more data than the PRD table holds, and it holds the
+command's direction in ``dir_q``. The patch adds ``prd_overflow_rx``, the AND
+of the two, as an output, and the port registers set PxIS bit 24 from it.
+Bit 24 joins the stored PxIS bits and the PxIE write mask, so it is cleared
+like the other stored bits and reaches IS.IPS and ``irq`` through the
+existing read and interrupt logic. No register is added. Synthesis of
+release 1.0 kept ``is_q[24]`` and ``ie_q[24]`` of both ports with a constant
+next state, on their chains and read by the read multiplexer and the
+interrupt logic, so only the next-state logic of these four registers
+changes.
+
+ECO steps
+~~~~~~~~~
+
+- The patched RTL is synthesized with the release's script.
+- The next-state cone of each changed register is read from that netlist,
+  down to registers, macros and ports, whose names match the database. The
+  patched netlist holds 74 cells in these cones, 27 of them buffers for its
+  own fanout, which are left out. Each register gets a copy of its own, so
+  that it can stand beside that register, and a leaf signal is taken from
+  the copy of its buffer tree nearest to that register with room under the
+  fanout limit of 8.
+- Gates that drive nothing after the rewiring are swept.
+- Slew, capacitance and fanout are repaired on the touched nets alone, with
+  every cell of the release and every other net don't-touch meanwhile.
+- The new cells are legalized with every other cell locked, and fill is put
+  back where it was except under new cells.
+- Only the touched nets lose their wires and are routed again. The router
+  may still move a neighbour's wire to reach a new pin, so every other net
+  whose wiring changed is listed by comparing both DEFs.
+- The release's repair by analysis then runs on the result, then antenna
+  repair and fill.
+
+Spare cells
+~~~~~~~~~~~
+
+A later change that may touch metal only needs cells already placed near
+the logic it changes. The cones of this change give the mix of the control
+logic that such changes touch: inverters, two-input NAND and NOR gates,
+AND-OR-invert gates and a register. One spare group is therefore:
+
+=====================  =====  =============
+cell                   count  area (um2)
+=====================  =====  =============
+sg13g2_inv_1           2      10.89
+sg13g2_nand2_1         2      14.52
+sg13g2_nor2_1          2      14.52
+sg13g2_a21oi_1         1      9.07
+sg13g2_o21ai_1         1      9.07
+sg13g2_mux2_1          1      18.14
+sg13g2_buf_2           1      9.07
+sg13g2_sdfrbpq_1       1      63.50
+sg13g2_tielo           3      21.77
+=====================  =====  =============
+
+That is 14 cells and 170.6 um2 a group, of which the ties hold the 21 spare
+inputs at no more than eight loads each. Groups stand on a grid of 296 by
+286 um (a twelfth of the core's width and a quarter of its height), so that
+no core_clk register is more than about 300 um from a group, at each grid
+point with at least 20 core_clk registers within 150 um, at least 20 um from
+a macro and 40 um from the port register fences. On the release layout that
+gives 29 groups, 406 cells and 4,946 um2, about 0.4% of the cell area.
+Spare gates and ties are don't-touch. The spare flop is a scan flop beside an
+ungated core_clk leaf buffer with room under the fanout limit, reset by the
+core reset tree, stitched into the chain ahead of the nearest core_clk
+register, and not don't-touch, so that the tree and repair steps of a later
+run can treat it as any register.
