@@ -49,21 +49,15 @@ $(OFS_CONE): $(OFS)/cone.sha
 	@grep '^Cone:' $(OFS)/cone.log
 
 # LAYOUT ECO
-# It starts from the sign-off database of release 1.0. Spare groups stand on
-# a grid of 296 by 286 um, a twelfth of the core's width and a quarter of its
-# height, wherever 20 core_clk registers lie within 150 um.
+# It starts from the sign-off database of release 1.0.
 OFS_RELEASE_DB = build/flow/eco/$(TOP).odb
 OFS_PATCHED = $(OFS)/patched
 OFS_ECO = $(OFS)/eco
-SPARE_GATES = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
-	sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_buf_2
-SPARE_FLOP = sg13g2_sdfrbpq_1
-SPARE_SETTINGS = SPARE_GATES="$(SPARE_GATES)" SPARE_FLOP=$(SPARE_FLOP) SPARE_PITCH_X=296.04 SPARE_PITCH_Y=286.335 \
-	SPARE_REACH=150 SPARE_MIN_REGISTERS=20 SPARE_FENCE_MARGIN=40 SPARE_MACRO_MARGIN=20 SPARE_TIE_FANOUT=8
+include flow/ofs_settings.mk
 
 .PHONY: eco-ofs
 $(eval $(call content_stamp,$(OFS)/eco.sha,$(OFS_RELEASE_DB) $(OFS_CONE) flow/ofs_eco.tcl flow/ofs_spares.tcl \
-	flow/route_layers.tcl flow/layer_rc.tcl mk/ofs.mk))
+	flow/route_layers.tcl flow/layer_rc.tcl flow/ofs_settings.mk))
 $(OFS)/eco.sha: $(OFS_RELEASE_DB) $(OFS_CONE)
 
 $(OFS_PATCHED)/$(TOP).def: $(OFS)/eco.sha
@@ -101,7 +95,7 @@ signoff-1.1: eco-ofs $(OFS_DESIGN)
 # What the ECO changed against release 1.0, the worst paths through the new
 # logic, and a picture of the new cells.
 .PHONY: ofs-record
-ofs-record: $(OFS_ECO)/layout_changes.txt $(OFS_ECO)/timing/tables $(OFS_ECO)/paths_func_slow.log $(OFS_ECO)/paths_func_fast.log runs/eco_ofs.png
+ofs-record: $(OFS_ECO)/layout_changes.txt $(OFS_ECO)/timing/tables $(OFS_ECO)/paths_func_slow.log $(OFS_ECO)/paths_func_fast.log runs/eco_ofs.png runs/eco_ofs_moved_nets.txt
 
 $(OFS_ECO)/layout_changes.txt: $(OFS_ECO)/$(TOP).def scripts/compare_layouts.py
 	python3 scripts/compare_layouts.py build/flow/eco/$(TOP).def $< $(OFS_PATCHED)/touched_nets.txt $(OFS_ECO)
@@ -118,3 +112,9 @@ $(OFS_ECO)/paths_func_%.log: $(OFS_ECO)/timing/tables flow/ofs_paths.tcl
 runs/eco_ofs.png: $(OFS_ECO)/$(TOP).def scripts/eco_picture.py
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" BEFORE_DEF=build/flow/eco/$(TOP).def AFTER_DEF=$< PICTURE_PNG=$@ \
 	klayout -z -nc -rx -r scripts/eco_picture.py
+
+# Every net that the ECO did not route again but whose wiring changed, for
+# the run record.
+runs/eco_ofs_moved_nets.txt: $(OFS_ECO)/layout_changes.txt
+	{ echo "# Written by make $@ from scripts/compare_layouts.py: nets of release 1.1 whose wiring differs from release 1.0 although the ECO did not reroute them"; \
+	  awk -F'\t' '$$1 == "other net changed" { print $$2 }' $<; } > $@
