@@ -1,3 +1,56 @@
+Release 1.1
+===========
+
+Release 1.1 adds PxIS.OFS (bit 24, RW1C) and PxIE.OFE (bit 24) of AHCI 1.3
+to release 1.0 as a functional ECO on its routed database. OFS is set with
+IFS when a device-to-host transfer brings more data than the command's PRD
+table holds; a host-to-device command that asks for too much sets IFS
+alone, as before. The command still fails with the same error recovery.
+OFS reaches IS.IPS and ``irq`` through OFE, is cleared by the core_clk reset
+and GHC.HR, and is kept through a link reset and a COMRESET (interface
+specification, port registers).
+
+Changed
+-------
+
+- RTL and testbench: patches in eco/, applied by make to a copy of the
+  release sources, which stay as they are. The bench gains the overflow run
+  on each port, which fails on the release 1.0 RTL.
+- Layout: the next-state logic of ``is_q[24]`` and ``ie_q[24]`` of both
+  ports (47 cells and 24 buffers), two swept gates, and 29 spare groups of
+  14 cells (406 cells, 4,946 um2), with 29 spare scan flops on the core_clk
+  chains. No cell of release 1.0 moved or changed size.
+- Views: views/1.1 beside those of release 1.0, and the interface sheets of
+  release 1.1 in doc/.
+
+Figures
+-------
+
+The figures come from ``make signoff-1.1`` in the working tree of commit
+3a7061f ("Release 1.1: overflow status ECO" under runs/), which gave SIGNOFF
+PASS on ``signoff/mansard_ahci_ofs.toml``.
+
+===========================  ==========================================
+figure                       value
+===========================  ==========================================
+setup WNS, func slow         +0.041 ns
+hold WNS                     +0.074 ns (func and shift, fast)
+port margins and spreads     all 28 equal to release 1.0
+core_clk skew, slow          0.595 ns (limit 0.6)
+cells added                  477 (goal: at most 554), 0 moved
+power on the workload        113.8 mW
+data_mbps                    296.3
+===========================  ==========================================
+
+Known weaknesses
+----------------
+
+- The router moved the wiring of 172 nets that the ECO did not reroute,
+  listed in runs/; no PHY-domain net is among them.
+- The core_clk skew has 5 ps of margin left.
+- The same-cycle meeting of an overflow with a write of 1 to OFS is
+  specified but not tested.
+
 Release 1.0
 ===========
 

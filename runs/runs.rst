@@ -115,3 +115,11 @@ of the core with the macros.
      - 0, 858 edges over adjusted capacity
      - 0 (router and deck)
      - 1,379,281 um2, 55.3%
+   * - `Release 1.1: overflow status ECO <eco_ofs.rst>`_ (3a7061f)
+     - functional ECO on the release 1.0 layout, whole sign-off of its configuration: SIGNOFF PASS
+     - +0.041 ns
+     - 0
+     - +0.074 ns (func and shift, fast)
+     - incremental, 306 nets
+     - 0 (router and deck)
+     - 1,384,820 um2 (477 cells added)

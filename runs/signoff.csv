@@ -16,3 +16,20 @@ mansard_ahci,setup_slack_ns,0.040247
 mansard_ahci,synth_cells,59159
 mansard_ahci,timed_endpoints,58480
 mansard_ahci,wire_length_um,4.79609e+06
+mansard_ahci_ofs,bench_cycles,114335
+mansard_ahci_ofs,bench_data_mbps,296.3
+mansard_ahci_ofs,bench_host_hold_dwords,0
+mansard_ahci_ofs,bench_tag_switch_cycles,2
+mansard_ahci_ofs,cell_area_um2,1.38482e+06
+mansard_ahci_ofs,core_area_um2,4.0688e+06
+mansard_ahci_ofs,die_area_um2,4.35485e+06
+mansard_ahci_ofs,excepted_endpoints,10060
+mansard_ahci_ofs,exceptions,12
+mansard_ahci_ofs,hold_slack_ns,0.074156
+mansard_ahci_ofs,max_delays_ns,53.33
+mansard_ahci_ofs,period_ns,6.666
+mansard_ahci_ofs,power_mw,113.756
+mansard_ahci_ofs,setup_slack_ns,0.040532
+mansard_ahci_ofs,synth_cells,59144
+mansard_ahci_ofs,timed_endpoints,58600
+mansard_ahci_ofs,wire_length_um,4.82541e+06

@@ -10,8 +10,9 @@ the AHCI registers through a request/acknowledge register port.
 
 ![layout](runs/layout.png)
 
-**Status: release 1.0, signed off at the block level.** Release 1.0 is
-commit 879811d. The commits after it, up to b72e698, add only run records
+**Status: release 1.1, an ECO on release 1.0, is signed off at the block
+level (section "Release 1.1"); release 1.0 stays buildable and signed off
+from the same checkout.** Release 1.0 is commit 879811d. The commits after it, up to b72e698, add only run records
 and documents. `make signoff` on a clean clone of commit 879811d rebuilt
 the layout from the frozen RTL, ECO included, and the sign-off command gave
 SIGNOFF PASS (31 checks passed; frozen, levels and record not applicable,
@@ -28,6 +29,40 @@ The release notes are in doc/. Open items and known weaknesses are listed
 at the end.
 
 ![placement](runs/placement.png)
+
+## Release 1.1
+
+Release 1.1 adds the overflow status bit of AHCI 1.3: PxIS.OFS (bit 24,
+RW1C), set with PxIS.IFS when the device sends more data than the PRD table
+holds, and its enable PxIE.OFE (interface specification, port registers).
+It is a functional ECO on the routed database of release 1.0, whose RTL,
+constraints, flow and layout stay as they are. The RTL and testbench changes
+are patches in eco/ that make applies to a copy of the sources, and
+`make eco-ofs` copies the new next-state logic of the four changed registers
+into the release layout, adds 29 groups of spare cells for a later
+metal-only change, and reroutes only the touched nets (plan, "Release 1.1:
+overflow status ECO"). Its sign-off configuration is
+`signoff/mansard_ahci_ofs.toml`, with the same locked limits, a frozen table
+that starts from the release 1.0 layout, and its own targets. Release notes
+for both releases are in doc/release_notes.rst.
+
+`make signoff-1.1 SIGNOFF_ARGS=--record` in the working tree of commit
+3a7061f ("Release 1.1: overflow status ECO" in runs/) gave SIGNOFF PASS on
+that configuration (32 checks; levels and record not applicable), and every
+project check on the ECO layout passed.
+
+| figure | release 1.0 | release 1.1 |
+|---|---|---|
+| setup WNS, func slow | +0.040 ns | +0.041 ns |
+| hold WNS, func and shift fast | +0.074 ns | +0.074 ns |
+| cells added, removed, resized, moved | | 477 (47 logic, 24 buffers, 406 spare), 2, 0, 0 (goal: at most 554 added, 0 moved) |
+| worst path through the new logic | | setup +3.241 ns (slow), hold +0.307 ns (fast) |
+| core_clk skew, slow | 0.584 ns | 0.595 ns (limit 0.6) |
+| interface sheet margins and spreads | | all 28 equal to release 1.0 (limit 5 ps apart) |
+| scan chains | 12, 12,004 flops | 12, 12,033 flops (29 spare flops on chains 3 to 5) |
+| power on the workload | 113.5 mW | 113.8 mW |
+| bench runs | 8 | 9 (the overflow run added; it fails on the release 1.0 RTL) |
+
 
 ## Targets and results
 
@@ -118,10 +153,15 @@ machine's tools.
 | `make check-floorplan` | the placed design against the outline, floorplan and scan targets |
 | `make eq` | equivalence of the placed netlist with the RTL |
 | `make early` | early sign-off of the placed design |
-| `make signoff` | everything from a clean checkout to GDS, the whole sign-off, and the project's own checks |
+| `make signoff` | both releases from a clean checkout to GDS: release 1.0, then the ECO of release 1.1, each with its project checks and its whole sign-off |
 | `make scan-sim`, `make xcheck`, `make check-clocks`, `make interface-sheets` | the project's own checks, one at a time; each has a `-case` target and a `[[fault]]` entry |
 | `make drc-extra`, `make antenna-strict` | the full decks, by hand, on a copy of the layout |
 | `make placement-picture`, `make picture` | the placement and routed pictures in runs/ |
+| `make eco-ofs` | the release 1.1 ECO on the release 1.0 layout, then the release's repair by analysis |
+| `make bench-ofs`, `make bench-ofs-release` | the nine runs on the patched sources, and the overflow run failing on the release 1.0 RTL |
+| `make checks-ofs`, `make views-ofs`, `make check-views-ofs` | the project's checks, the sheet comparison and the views of release 1.1 |
+| `make ofs-record` | what the ECO changed against release 1.0, its paths and its picture |
+| `make signoff-1.0`, `make signoff-1.1` | one release of `make signoff` |
 | `make model`, `make model-faults` | the Murphi models and their planted faults (outside CI; needs Debian's rumur) |
 
 ## Tools
@@ -184,3 +224,12 @@ OpenROAD-flow-scripts from `$FLOW_HOME` and the IHP SG13G2 kit from
   targets, and a surviving peer-request mutant of the reset handshake was
   not identified.
 - The kit's density rules were not run; the layout has no metal fill.
+- Release 1.1: the router moved the wiring of 172 nets that the ECO did not
+  reroute (12 core_clk leaves, one level-8 core_clk net and 8 scan_en nets
+  among them, no PHY-domain net), listed in runs/eco_ofs_moved_nets.txt;
+  the held-net method that would keep them was not tried. The spare flops
+  raised the core_clk skew to 0.595 ns, 5 ps inside its limit. The
+  same-cycle meeting of an overflow with a write of 1 to OFS is specified
+  but not tested. In release 1.1, 92 registers keep a tied-low D and 123
+  more a constant next state (is_q[24] and ie_q[24] of both ports now
+  serve).
