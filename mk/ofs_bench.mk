@@ -49,3 +49,38 @@ bench-ofs: $(OFS_BENCH_DIR)/V$(BENCH_TOP)
 bench-ofs-release: $(OFS_RELEASE_BENCH_DIR)/V$(BENCH_TOP)
 	-@$(call ofs_bench_run,$(OFS_RELEASE_BENCH_DIR),overflow)
 	@$(call caught,$(OFS_RELEASE_BENCH_DIR)/overflow.log,^BENCH FAIL P0IS reads .* after a receive overflow)
+
+# MUTANTS OF THE NEW LOGIC
+# The sign-off draw holds no mutant of the release 1.1 logic, so each listed
+# mutant of it is built into a bench of its own, and its overflow run must
+# fail. Four build side by side with make -j4.
+OFS_MUTANT_LIST ?= tests/cases/ofs_mutants.txt
+OFS_MUTANTS_DIR ?= $(OFS)/mutants
+OFS_MUTANT_NAMES = $(shell sed -n 's/^\([a-z0-9_]*\)\t.*/\1/p' $(OFS_MUTANT_LIST))
+OFS_MUTANT_RTL = $(subst $(OFS_SRC)/,,$(OFS_RTL_FILES))
+
+.PHONY: ofs-mutants ofs-mutants-case
+ofs-mutants: $(OFS_MUTANT_NAMES:%=$(OFS_MUTANTS_DIR)/%.verdict)
+	@cat $^
+	@! grep -q 'survived' $^
+
+$(OFS_MUTANTS_DIR)/names.txt: $(OFS_SRC)/applied $(OFS_MUTANT_LIST) scripts/ofs_mutants.py
+	python3 scripts/ofs_mutants.py $(OFS_SRC) $(OFS_MUTANT_LIST) $(OFS_MUTANTS_DIR)
+
+$(OFS_MUTANTS_DIR)/%.verdict: $(OFS_MUTANTS_DIR)/names.txt
+	@mkdir -p $(OFS_MUTANTS_DIR)/$*/obj
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module $(BENCH_TOP) -I$(OFS_MUTANTS_DIR)/$*/tb \
+	  --Mdir $(OFS_MUTANTS_DIR)/$*/obj $(CELL_MODELS) $(SRAM_MODELS) $(addprefix $(OFS_MUTANTS_DIR)/$*/,$(OFS_MUTANT_RTL) $(BENCH_FILES)) \
+	  > $(OFS_MUTANTS_DIR)/$*/build.log 2>&1 || { tail -20 $(OFS_MUTANTS_DIR)/$*/build.log; exit 1; }
+	-@$(call ofs_bench_run,$(OFS_MUTANTS_DIR)/$*/obj,overflow)
+	@if grep -q 'BENCH FAIL' $(OFS_MUTANTS_DIR)/$*/obj/overflow.log; then \
+	  echo "$*: caught, $$(grep -m1 -o 'BENCH FAIL.*' $(OFS_MUTANTS_DIR)/$*/obj/overflow.log | cut -c1-140)"; \
+	elif grep -q '^BENCH PASS' $(OFS_MUTANTS_DIR)/$*/obj/overflow.log; then echo "$*: survived"; \
+	else echo "$*: no verdict, see $(OFS_MUTANTS_DIR)/$*/obj/overflow.log"; exit 1; fi > $@
+
+# A mutant that changes nothing must survive, and the target must fail on it.
+ofs-mutants-case:
+	-$(MAKE) --no-print-directory ofs-mutants OFS_MUTANT_LIST=tests/cases/ofs_mutant_unchanged.txt \
+		OFS_MUTANTS_DIR=$(OFS)/mutants_case > $(OFS)/mutants_case.log 2>&1
+	@$(call caught,$(OFS)/mutants_case.log,^unchanged_ofs_set: survived)
+	@grep -q 'Error' $(OFS)/mutants_case.log || { echo "ofs-mutants-case: the target passed"; exit 1; }

@@ -62,6 +62,7 @@ project check on the ECO layout passed.
 | scan chains | 12, 12,004 flops | 12, 12,033 flops (29 spare flops on chains 3 to 5) |
 | power on the workload | 113.5 mW | 113.8 mW |
 | bench runs | 8 | 9 (the overflow run added; it fails on the release 1.0 RTL) |
+| mutants | 28 of 30, 19 of 20 in control | the same draw, which holds no mutant of the new logic; 14 of 14 listed mutants of it caught (`make ofs-mutants`) |
 
 
 ## Targets and results
@@ -159,6 +160,7 @@ machine's tools.
 | `make placement-picture`, `make picture` | the placement and routed pictures in runs/ |
 | `make eco-ofs` | the release 1.1 ECO on the release 1.0 layout, then the release's repair by analysis |
 | `make bench-ofs`, `make bench-ofs-release` | the nine runs on the patched sources, and the overflow run failing on the release 1.0 RTL |
+| `make -j4 ofs-mutants` | 14 listed mutants of the release 1.1 logic, each of which the overflow run must fail (the sign-off draw holds none there); `ofs-mutants-case` shows an unchanged mutant surviving |
 | `make checks-ofs`, `make views-ofs`, `make check-views-ofs` | the project's checks, the sheet comparison and the views of release 1.1 |
 | `make ofs-record` | what the ECO changed against release 1.0, its paths and its picture |
 | `make signoff-1.0`, `make signoff-1.1` | one release of `make signoff` |
