@@ -26,9 +26,12 @@ Changed
 Figures
 -------
 
-The figures come from ``make signoff-1.1`` in the working tree of commit
-3a7061f ("Release 1.1: overflow status ECO" under runs/), which gave SIGNOFF
-PASS on ``signoff/mansard_ahci_ofs.toml``.
+Release 1.1 is commit f667c38. ``make signoff`` on a clean clone of it gave
+SIGNOFF PASS for release 1.0 and for the ECO configuration
+``signoff/mansard_ahci_ofs.toml``, with every project check passing, and
+``--release`` on the ECO configuration gave SIGNOFF PASS ("Sign-off of
+release 1.1" under runs/). The figures come from that run and from "Release
+1.1: overflow status ECO", which gave the same layout.
 
 ===========================  ==========================================
 figure                       value

@@ -123,3 +123,11 @@ of the core with the macros.
      - incremental, 306 nets
      - 0 (router and deck)
      - 1,384,820 um2 (477 cells added)
+   * - `Sign-off of release 1.1 <signoff_release_1p1.rst>`_ (f667c38)
+     - clean checkout, both releases to GDS, whole sign-off of both and --release of 1.1: SIGNOFF PASS
+     - +0.041 ns (1.1)
+     - 0
+     - +0.074 ns (func and shift, fast)
+     - incremental, 306 nets
+     - 0 (router and deck)
+     - 1,384,820 um2

@@ -10,8 +10,8 @@ the AHCI registers through a request/acknowledge register port.
 
 ![layout](runs/layout.png)
 
-**Status: release 1.1, an ECO on release 1.0, is signed off at the block
-level (section "Release 1.1"); release 1.0 stays buildable and signed off
+**Status: release 1.1 (commit f667c38), an ECO on release 1.0, is signed
+off at the block level (section "Release 1.1"); release 1.0 stays buildable and signed off
 from the same checkout.** Release 1.0 is commit 879811d. The commits after it, up to b72e698, add only run records
 and documents. `make signoff` on a clean clone of commit 879811d rebuilt
 the layout from the frozen RTL, ECO included, and the sign-off command gave
@@ -24,7 +24,9 @@ the flow's timing with sign-off's. `signoff run signoff/mansard_ahci.toml
 --release` on the same clone and layout then gave SIGNOFF PASS (32 checks
 passed, the record check among them with all 17 recorded figures within
 its 2% tolerance; frozen and levels not applicable). CI (`.ci/run` with an
-empty HOME) passed on a clean clone of commit dae98bf in about 6 minutes.
+empty HOME) passed on a clean clone of commit dae98bf in about 6 minutes,
+and with the bench and lock checks of release 1.1 added, on a clean clone
+of commit 3a7061f in 8 minutes.
 The release notes are in doc/. Open items and known weaknesses are listed
 at the end.
 
@@ -46,10 +48,16 @@ overflow status ECO"). Its sign-off configuration is
 that starts from the release 1.0 layout, and its own targets. Release notes
 for both releases are in doc/release_notes.rst.
 
-`make signoff-1.1 SIGNOFF_ARGS=--record` in the working tree of commit
-3a7061f ("Release 1.1: overflow status ECO" in runs/) gave SIGNOFF PASS on
-that configuration (32 checks; levels and record not applicable), and every
-project check on the ECO layout passed.
+Release 1.1 is commit f667c38; the commits after it add only the mutant
+target of the new logic, run records and documents. `make signoff` on a
+clean clone of f667c38 rebuilt release 1.0 and then the ECO, and gave
+SIGNOFF PASS for both configurations (release 1.0: 32 checks; release 1.1:
+33 checks, the frozen and record checks among them), with every project
+check of both releases passing, in 64 minutes. `signoff run
+signoff/mansard_ahci_ofs.toml --release` on the same clone and layout then
+gave SIGNOFF PASS (33 checks). See "Sign-off of release 1.1" in runs/. The
+ECO's steps and the figures below are in "Release 1.1: overflow status ECO";
+that run gave the same layout and figures.
 
 | figure | release 1.0 | release 1.1 |
 |---|---|---|
