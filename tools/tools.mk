@@ -29,6 +29,8 @@ pnr_run = $(PNR_EXE) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/
 # $(call reference,OUT_FILE,SOURCES)
 reference = gatesyn ref --top $(TOP) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
 	--findings $(1).findings -o $(1) $(2) > $(1).log 2>&1 || { tail -20 $(1).log; exit 1; }
+# The line of a log that a failed proof leaves
+equivalence_failed = Verdict: NOT.EQUIVALENT
 # $(call equivalence,WORK_DIR,JOB), JOB being rtl or layout
 comma := ,
 space := $(subst x, ,x)
