@@ -22,6 +22,10 @@ all: place
 -include mk/ofs_bench.mk
 -include mk/ofs_checks.mk
 -include mk/ofs_views.mk
+-include mk/sclo.mk
+-include mk/sclo_bench.mk
+-include mk/sclo_release.mk
+-include mk/sclo_checks.mk
 
 # KIT MODELS
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref

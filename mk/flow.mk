@@ -287,12 +287,16 @@ $(ECO_BUILD)/$(TOP).spef: $(ECO_TIMING)/nominal.spef
 
 # The layout technology names its LEFs relative to the DEF, so the merge gets
 # a copy that names them in full.
-$(ECO_BUILD)/$(TOP).gds: $(ECO_BUILD)/$(TOP).def
+# $(call gds_rule,DIR), for the DEF in DIR
+define gds_rule
+$(1)/$(TOP).gds: $(1)/$(TOP).def
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(ECO_LEFS),<lef-files>$(lef)</lef-files>)|' \
-		$(FLOW_BUILD)/objects/ihp-sg13g2/$(TOP)/base/klayout.lyt > $(ECO_BUILD)/klayout.lyt
-	GDS_ALLOW_EMPTY='$(ECO_GDS_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(CURDIR)/$< -rd in_files="$(ECO_GDS_CELLS)" \
-		-rd seal_file="" -rd out_file=$(CURDIR)/$@ -rd tech_file=$(CURDIR)/$(ECO_BUILD)/klayout.lyt \
-		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
+		$(FLOW_BUILD)/objects/ihp-sg13g2/$(TOP)/base/klayout.lyt > $(1)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(ECO_GDS_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(CURDIR)/$$< -rd in_files="$(ECO_GDS_CELLS)" \
+		-rd seal_file="" -rd out_file=$(CURDIR)/$$@ -rd tech_file=$(CURDIR)/$(1)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
+endef
+$(eval $(call gds_rule,$(ECO_BUILD)))
 
 $(eval $(call timing_rules,$(ECO_BEFORE),$(ECO_INPUT_DB),))
 $(eval $(call timing_rules,$(ECO_TIMING),$(CURDIR)/$(ECO_BUILD)/$(TOP).odb,$(CORRELATE_WITH)))
