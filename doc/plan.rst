@@ -781,3 +781,78 @@ ungated core_clk leaf buffer with room under the fanout limit, reset by the
 core reset tree, stitched into the chain ahead of the nearest core_clk
 register, and not don't-touch, so that the tree and repair steps of a later
 run can treat it as any register.
+
+The groups stand only among core_clk logic. The grid leaves out the port
+register fences and the strips of link logic on the PHY clocks, so a later
+change to a link layer finds no spare cell of its own clock domain nearby,
+and would need new cells or long wires across the domain boundary. This is
+an open item of the spare plan.
+
+Release 1.2: CAP.SCLO as a metal-only ECO
+-----------------------------------------
+
+Release 1.2 sets CAP.SCLO, so that CAP reads C124_1F01h, as a change of wires
+and vias only on the routed database of release 1.1. No cell is added,
+removed, moved or resized and fill stays. The change uses spare cells that
+release 1.1 placed. The RTL, bench and model changes are patches in
+``eco/`` with the prefix ``sclo_``, applied after those of release 1.1 to a
+copy of their own.
+
+Exact next state
+~~~~~~~~~~~~~~~~
+
+The HBA register unit's reply register loads on a global access (decode,
+neither port selected) or on a port reply, and holds otherwise. The global
+value is gated by ``global_q`` and not ``we_q``. Every value that the global
+read can put on bit 24 is 0 in release 1.1, so the new next state of
+``reply_data_q[24]`` is the old one OR the CAP term, where the CAP term is
+the global load AND ``global_q`` AND NOT ``we_q`` AND ``addr_q[7:2]`` equal
+to 0. The layout of release 1.1 already holds that term, since CAP bit 30 is
+read from it, in two copies: the output of an AND gate and of a repair
+buffer behind it.
+
+ECO steps
+~~~~~~~~~
+
+- The script finds the register by name, and the CAP term by function: every
+  net behind the eleven registers that the term reads is evaluated over all
+  2048 states of those registers, and the nets equal to the term are its
+  copies. A copy that gains a load must stay under the fanout limit of 8.
+- A spare gate is free while all its inputs are on a tie net and its output
+  drives nothing. Its roles are read from its Liberty function with the
+  inputs that it keeps on the low tie: a two-input NOR, or an inverter. The
+  new next state is the old one NOR the term, inverted into the register.
+- Pairs are ranked by estimated wire, and only spares whose tie nets are
+  wired on Metal3 or below are taken, so that the wiring they leave does not
+  reach Metal4.
+- The netlist of the edit is proved equal to the synthesized netlist of the
+  patched RTL before routing, and must fail against that of release 1.1.
+- In a scratch session, every other net holds its wiring as special wiring,
+  and only the touched nets are routed, on Metal2 and Metal3. If the router
+  cannot reach a spare pin among the held wires, the next pair is tried. A
+  routing violation that names a touched net stops the try. The touched
+  nets' wiring is then spliced into the edited DEF, whose other nets keep
+  their text.
+- Antennas on the new wires would be fixed by a layer jump, since a diode is
+  a cell. A setup, hold, slew or capacitance miss would be fixed by
+  rerouting or a spare buffer.
+
+Budget
+~~~~~~
+
+The change needs two gates of one group: the NOR gate and an AND-OR-invert
+gate used as an inverter (its two AND inputs stay tied low). The budget is
+those two gates of the group nearest the register, of the ten gates that a
+group holds. It touches five nets: the old next state, the term copy that gains
+an input, the tie net that the used inputs leave, and the two new nets.
+
+Masks
+~~~~~
+
+The new wires reach the cells' pins on Metal1 through Via1, and run on
+Metal2 and Metal3 through Via2. These five layers change. The tie net that
+the spare inputs leave is rerouted as well, and was wired on Metal3 or below
+in release 1.1, so its old wiring changes no higher layer. Via3, Metal4,
+Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 must not change, and
+sign-off holds them.
+
