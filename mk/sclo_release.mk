@@ -92,6 +92,6 @@ $(SCLO_ECO)/paths_func_%.log: $(SCLO_TIMING)/tables flow/sclo_paths.tcl
 	$(TIMER) -log $@ flow/sclo_paths.tcl > /dev/null 2>&1 || { tail -20 $@; exit 1; }
 	@grep -E '^(FAIL|Paths|Startpoint|Endpoint)|slack' $@
 
-runs/eco_sclo.png: $(SCLO_ECO)/$(TOP).def scripts/eco_picture.py
+runs/eco_sclo.png: $(SCLO_ECO)/$(TOP).def scripts/sclo_picture.py
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES)" BEFORE_DEF=$(SCLO_RELEASE_DEF) AFTER_DEF=$< PICTURE_PNG=$@ \
-	klayout -z -nc -rx -r scripts/eco_picture.py
+	TOUCHED_NETS=$(SCLO_ECO)/touched_nets.txt GATES_FILE=$(SCLO_ECO)/gates.txt klayout -z -nc -rx -r scripts/sclo_picture.py
