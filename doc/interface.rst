@@ -10,10 +10,11 @@ an external SATA PHY over a 16-bit parallel interface. This note specifies
 what is seen at the ports and in the registers, fully enough to verify the
 block from outside. Where it is silent, AHCI 1.3 and SATA 2.6 apply.
 
-The note covers releases 1.0 and 1.1. Release 1.1 adds overflow status
-(PxIS.OFS and PxIE.OFE), and the rows and paragraphs that concern it are
-marked. In release 1.0, bit 24 of PxIS and of PxIE reads 0 and ignores
-writes.
+The note covers releases 1.0 to 1.2. Release 1.1 adds overflow status
+(PxIS.OFS and PxIE.OFE), and release 1.2 sets CAP.SCLO. The rows and
+paragraphs that concern them are marked. In release 1.0, bit 24 of PxIS and
+of PxIE reads 0 and ignores writes. In releases 1.0 and 1.1, CAP reads
+C024_1F01h.
 
 Ports
 -----
@@ -127,7 +128,8 @@ four stable until reg_ack is high for one cycle, which ends the access; for
 a read, reg_rdata is valid in that cycle. The master drops reg_req in the
 cycle after reg_ack and may raise it again one cycle later. An access takes
 at least three cycles from reg_req to reg_ack. Every address is
-acknowledged; one with no register reads 0 and ignores writes.
+acknowledged; one with no register reads 0 and ignores writes. Outside the
+reg_ack cycle of a read, reg_rdata is 0, also with the reg_ack of a write.
 
 Registers
 ---------
@@ -137,8 +139,9 @@ Generic host control, at 000h:
 ======  ========  ====  =========  ================================================
 offset  register  bits  access     meaning
 ======  ========  ====  =========  ================================================
-00h     CAP       31:0  RO         C024_1F01h: S64A, SNCQ, ISS = 2 (3 Gb/s), SAM,
-                                   NCS = 31 (32 slots), NP = 1 (2 ports)
+00h     CAP       31:0  RO         C124_1F01h: S64A, SNCQ, SCLO (release 1.2),
+                                   ISS = 2 (3 Gb/s), SAM, NCS = 31 (32 slots),
+                                   NP = 1 (2 ports)
 04h     GHC       31    RO 1       AE
                   1     RW         IE, enables irq
                   0     RW1, self  HR: resets the ports and their registers (PxCLB,
@@ -278,6 +281,18 @@ Command flow
   only after the write responses of all earlier data writes of that port
   and of the received-FIS copy have returned. When software sees a command
   complete, its data and its FIS are in memory.
+
+Command list override. A write of PxCMD with CLO set clears BSY and DRQ of
+PxTFD.STS in the cycle that the write takes effect, and leaves the other
+status bits and PxTFD.ERR as they are. It does so whether ST is set or
+clear, although AHCI 1.3 defines CLO only with ST clear. With ST set, the
+port may then issue a command from PxCI at once, even while the device is
+still busy. The write sets ST and FRE to its bits 0 and 4 as any PxCMD
+write does, and CLO always reads 0. Release 1.2 reports the function in
+CAP.SCLO. The logic is the same in every release, and so are the outcomes
+under "Ordering where requests meet". While a COMRESET is requested
+(PxSCTL.DET = 1) or GHC.HR is in progress, PxTFD.STS is held at 7Fh and CLO
+has no effect.
 
 Errors
 ------
@@ -484,6 +499,16 @@ link or rxclk reset during a write burst   burst completed with WSTRB zero,
                                            command failed
 irq and a register write in one cycle      irq follows the new value one cycle
                                            later
+PxCMD.CLO takes effect in the cycle that   PxTFD.STS takes the new status with
+a Register D2H FIS, a PIO Setup FIS or     BSY and DRQ clear (CLO wins), and
+the end of PIO data-in (E_Status) updates  PxTFD.ERR is updated as without CLO
+PxTFD, whatever its BSY and DRQ
+PxCMD.CLO in the cycle of a Set Device     both apply, since the FIS never
+Bits FIS                                   changes BSY or DRQ
+PxCMD.CLO in the cycle that COMINIT is     BSY set (COMINIT wins), DRQ clear
+received
+PxCMD.CLO in the cycle that a command is   BSY set (the issue wins), DRQ clear
+issued
 =========================================  =======================================
 
 Throughput and measured figures
