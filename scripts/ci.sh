@@ -14,6 +14,12 @@ make build/ofs/design.json
 signoff run signoff/mansard_ahci_ofs.toml --only lock,design,bench --out build/signoff/ci_ofs -j "$jobs"
 make bench-ofs-release
 
+# RELEASE 1.2: LOCK, DESIGN RULES AND TESTBENCH ON THE PATCHED SOURCES
+# The SCLO run must fail at its CAP read on the release 1.1 RTL.
+make build/sclo/design.json
+signoff run signoff/mansard_ahci_sclo.toml --only lock,design,bench --out build/signoff/ci_sclo -j "$jobs"
+make bench-sclo-release
+
 # FLOW THROUGH PLACEMENT
 make synth
 make place
