@@ -114,12 +114,14 @@ slack: eco
 	signoff run $(CONFIG) --only slack,electrical --out build/signoff/slack -j $(JOBS)
 
 # Release 1.0 is rebuilt and signed off first, then the ECO of release 1.1
-# on its layout. Each release's own checks run ahead of its sign-off, so that
-# the sheets are drawn before a recording run rewrites runs/signoff.csv.
+# on its layout, then the metal-only ECO of release 1.2 on that. Each
+# release's own checks run ahead of its sign-off, so that the sheets are
+# drawn before a recording run rewrites runs/signoff.csv.
 .PHONY: signoff-1.0 signoff-1.1
 signoff:
 	$(MAKE) --no-print-directory signoff-1.0; status=$$?; \
 	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
+	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
 	exit $$status
 
 # The sign-off layout is the ECO's, written beside the frozen one; the

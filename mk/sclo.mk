@@ -45,6 +45,13 @@ SCLO_ECO = $(SCLO)/eco
 include flow/sclo_settings.mk
 
 .PHONY: eco-sclo
+# The layout of release 1.1 comes from its own ECO, which a make of release
+# 1.2 alone starts first.
+ifneq ($(ECO_BUILD),$(OFS_ECO))
+$(SCLO_RELEASE_DB) $(SCLO_RELEASE_DEF):
+	$(MAKE) --no-print-directory eco-ofs
+endif
+
 $(eval $(call content_stamp,$(SCLO)/eco.sha,$(SCLO_RELEASE_DB) $(SCLO_RELEASE_DEF) flow/sclo_edit.tcl flow/sclo_route.tcl \
 	flow/sclo_finish.tcl flow/route_layers.tcl scripts/splice_nets.py scripts/touched_violations.tcl flow/sclo_settings.mk))
 $(SCLO)/eco.sha: $(SCLO_RELEASE_DB)

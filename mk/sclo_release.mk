@@ -38,6 +38,7 @@ clocks-sclo:
 	$(MAKE) --no-print-directory check-clocks $(SCLO_CHECK_VARS)
 
 clocks-sclo-compare:
+	test -s $(OFS_CHECKS_DIR)/clocks/slow.log || $(MAKE) --no-print-directory clocks-ofs
 	tclsh scripts/compare_clocks.tcl $(OFS_CHECKS_DIR)/clocks 1.1 $(SCLO_CHECKS_DIR)/clocks 1.2
 
 # INTERFACE SHEETS

@@ -42,3 +42,58 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 5
+
+# VIEWS
+# The committed hand-off views of release 1.2 equal the ones that make
+# views-sclo builds from its layout.
+[[rebuilt]]
+committed = "views/1.2/mansard_ahci.lef"
+built = "build/sclo/views/mansard_ahci.lef"
+
+[[rebuilt]]
+committed = "views/1.2/mansard_ahci_func.sdc"
+built = "build/sclo/views/mansard_ahci_func.sdc"
+
+[[rebuilt]]
+committed = "views/1.2/mansard_ahci_shift.sdc"
+built = "build/sclo/views/mansard_ahci_shift.sdc"
+
+[[rebuilt]]
+committed = "views/1.2/mansard_ahci_func_slow.lib"
+built = "build/sclo/views/mansard_ahci_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/1.2/mansard_ahci_func_fast.lib"
+built = "build/sclo/views/mansard_ahci_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/1.2/mansard_ahci_shift_slow.lib"
+built = "build/sclo/views/mansard_ahci_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/1.2/mansard_ahci_shift_fast.lib"
+built = "build/sclo/views/mansard_ahci_shift_fast.lib"
+
+# FAULTS
+# The patched RTL with the CAP value of release 1.1: the bench must fail on
+# it at the CAP reads.
+[[fault]]
+name = "sclo_old_cap"
+build = '''
+make --no-print-directory sclo-sources
+sed -i "s/CAP_VALUE = 32'hC124_1F01;/CAP_VALUE = 32'hC024_1F01;/" build/sclo/src/rtl/hba_regs.sv
+grep -q "CAP_VALUE = 32'hC024_1F01;" build/sclo/src/rtl/hba_regs.sv
+'''
+fails = "bench"
+
+# The layout of release 1.2 with one segment of the core_clk root net moved
+# by one track: the held-wiring check must fail on that net.
+[[fault]]
+name = "held_clock_moved"
+build = '''
+mkdir -p build/sclo/fault
+python3 tests/cases/held_wiring_moved_clock.py build/sclo/eco/mansard_ahci.def clknet_0_core_clk build/sclo/fault/moved.def
+'''
+command = "make held-wiring HELD_AFTER_DEF=build/sclo/fault/moved.def THREADS=1"
+says = "FAIL: clock net clknet_0_core_clk wiring differs"
+needs = ["build/sclo/eco/mansard_ahci.def", "build/ofs/eco/mansard_ahci.def", "build/ofs/eco/mansard_ahci.odb"]
