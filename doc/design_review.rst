@@ -12,7 +12,9 @@ plan, the interface specification or the microarchitecture note.
 Release 1.1 adds overflow status as a functional ECO on the signed-off
 release 1.0. Row 1.1 states the change with its failing case on release
 1.0, and the E rows are faults that the review of the release 1.1 plan
-found.
+found. Release 1.2 sets CAP.SCLO as a metal-only ECO on release 1.1. Row
+1.2 states that change with its failing case on release 1.1, and the F rows
+are faults found in the plan of release 1.2.
 
 The last column names the check that covers the row. Testbench runs are
 named by their ``+test`` value. The unit testbenches are those of the port
@@ -359,3 +361,85 @@ Murphi models.
        reports the clock figures before and after.
      - The sheet comparison of release 1.1 against release 1.0 (every
        margin within 5 ps) and the clock check on the ECO layout.
+   * - 1.2
+     - Release 1.1 implements PxCMD.CLO but reads CAP as C024_1F01h, so
+       CAP.SCLO (bit 24, AHCI 1.3 section 3.1.1, HBA Capabilities) reads 0
+       and a driver that checks SCLO never uses CLO. Built around the
+       release 1.1 RTL, the sclo run stops at its first CAP read with
+       "CAP reads c0241f01, expected c1241f01 with SCLO".
+     - functional change
+     - CAP reads C124_1F01h. The change is a metal-only ECO on the routed
+       database of release 1.1: two spare gates of release 1.1 give the
+       reply register's bit 24 the CAP term. The RTL, bench and model
+       changes are patches applied after those of release 1.1.
+     - The sclo run, and ``make bench-sclo-release``, which passes only when
+       the sclo run fails at the CAP read on the release 1.1 RTL.
+   * - F1
+     - The reply register loads only on a global access or a port reply and
+       holds otherwise. A term of ``global_q``, not ``we_q`` and the CAP
+       decode alone sets bit 24 in the cycle between the start of a CAP read
+       and its decode, while the register should hold. The pins cannot
+       tell, since the reply data is read a cycle later, but the register
+       no longer equals the patched netlist's, so the proof and sign-off's
+       equivalence check fail.
+     - serious
+     - The term also holds the global load (decode and neither port
+       selected). The edit finds it by function over all states of the
+       eleven registers it reads, and the release 1.1 layout already has
+       two copies of it, from which CAP bit 30 is read.
+     - ``make sclo-edit-proof`` before routing (and its case against the
+       release 1.1 netlist, which must fail), and sign-off's equiv and rtl
+       checks of release 1.2.
+   * - F2
+     - An incremental reroute of the touched nets moves neighbours: the ECO
+       of release 1.1 changed the wiring of 172 untouched nets, core_clk
+       leaves and scan_en nets among them, and core_clk skew has 5 ps of
+       margin. A metal-only change that does the same changes clock wiring
+       and more masks than it needs.
+     - serious
+     - Every untouched net is held as special wiring in a scratch session,
+       only the touched nets are routed, and their wiring is spliced into
+       the DEF, so no other net changes. Spares are taken only where the
+       held route reaches their pins.
+     - The held-wiring check on both DEFs (17,720 clock, scan_en, reset
+       and PHY nets; it fails on a planted one-track move of a core_clk
+       segment), the clock check and its comparison with release 1.1, and
+       sign-off's frozen clock_tree and layers.
+   * - F3
+     - Changing CAP in the RTL patch alone leaves C024_1F01h in the model
+       and in two literals of the bench (the first read after each reset
+       and after GHC.HR), so the registers, resets and test_mode runs fail
+       on a correct design. A 1.2 patch made against the release sources
+       also misses the 1.1 changes.
+     - serious
+     - The model's CAP reads C124_1F01h and every bench expectation of CAP
+       takes the model's value. The patches of release 1.2 apply after
+       those of release 1.1, to a copy of their own.
+     - ``make bench-sclo`` (all 11 runs pass), and the fault entry that
+       plants C024_1F01h in the patched copy, on which the bench must fail.
+   * - F4
+     - Once CAP advertises SCLO, drivers use CLO, but the interface
+       specification gave only "clears BSY and DRQ". Its outcome with ST
+       set and against a Register D2H FIS, COMINIT or a command issue in the
+       same cycle was not stated.
+     - serious
+     - The interface specification states the outcome in every case as the
+       logic gives it: CLO clears BSY and DRQ whatever ST, beats a task-file
+       update by a FIS, and loses to COMINIT, a command issue, COMRESET and
+       GHC.HR.
+     - The sclo run on each port: a busy device recovered by CLO with ST
+       clear, CLO with ST set, and CLO meeting a Register D2H FIS, COMINIT
+       and a command issue in one cycle.
+   * - F5
+     - The tie net that spare inputs leave must be rerouted. In release 1.1,
+       31 of the 87 spare tie nets are wired on Metal4, so the nearest NOR
+       and inverter of group 8 would change Metal4 and Via3 as well, and the
+       router could not reach that inverter's output among the held wires.
+     - minor
+     - A spare's roles are read from its Liberty function with its other
+       inputs on the low tie (an AND-OR-invert gate serves as an inverter),
+       only spares whose tie nets stay on Metal3 or below are taken, the
+       route stays on Metal2 and Metal3, and the next pair is tried when
+       the route fails.
+     - Sign-off's frozen check holding Via3 and every layer above, and the
+       per-layer GDS comparison of both releases (4 layers changed).
