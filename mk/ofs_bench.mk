@@ -24,11 +24,11 @@ $(OFS_RELEASE_BENCH_DIR)/V$(BENCH_TOP): $(OFS_SRC)/applied $(RTL_FILES)
 
 # Every run must pass, and the workload must meet the throughput and tag
 # switch goals of the specification.
-bench-ofs: $(OFS_BENCH_DIR)/V$(BENCH_TOP)
-	@status=0; \
-	for run in $(BENCH_RUNS) $(OFS_BENCH_RUNS); do \
-	  log=$(OFS_BENCH_DIR)/$$run.log; \
-	  $(call ofs_bench_run,$(OFS_BENCH_DIR),$$run); \
+# $(call bench_goals,DIR,RUNS,RUN_MACRO): every run and the workload goals
+bench_goals = status=0; \
+	for run in $(2); do \
+	  log=$(1)/$$run.log; \
+	  $(call $(3),$(1),$$run); \
 	  grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log || status=1; \
 	  figures=$$(awk '$$1 == "FIGURE" {printf ", %s %s", $$2, $$3}' $$log); \
 	  echo "$$run: $$(grep -m1 -E 'BENCH (PASS|FAIL)' $$log || echo no verdict)$$figures"; \
@@ -40,9 +40,12 @@ bench-ofs: $(OFS_BENCH_DIR)/V$(BENCH_TOP)
 	    END { \
 	      if (!found) {print "FAIL: workload prints no FIGURE " name; exit 1} \
 	      if (bound == ">=" ? value < limit : value > limit) {print "FAIL: " name " " value ", goal " bound " " limit; exit 1} \
-	    }' $(OFS_BENCH_DIR)/workload.log || status=1; \
+	    }' $(1)/workload.log || status=1; \
 	done; \
 	exit $$status
+
+bench-ofs: $(OFS_BENCH_DIR)/V$(BENCH_TOP)
+	@$(call bench_goals,$(OFS_BENCH_DIR),$(BENCH_RUNS) $(OFS_BENCH_RUNS),ofs_bench_run)
 
 # The release RTL never sets PxIS.OFS, so the overflow run must fail there at
 # its first receive overflow.

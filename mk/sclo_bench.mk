@@ -29,24 +29,7 @@ $(SCLO_BENCH_DIR)/V$(BENCH_TOP): $(SCLO_SRC)/applied $(SCLO_RTL_FILES) $(SCLO_BE
 # Every run must pass, and the workload must meet the throughput and tag
 # switch goals of the specification.
 bench-sclo: $(SCLO_BENCH_DIR)/V$(BENCH_TOP)
-	@status=0; \
-	for run in $(BENCH_RUNS) $(SCLO_BENCH_RUNS); do \
-	  log=$(SCLO_BENCH_DIR)/$$run.log; \
-	  $(call sclo_bench_run,$(SCLO_BENCH_DIR),$$run); \
-	  grep -q '^BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log || status=1; \
-	  figures=$$(awk '$$1 == "FIGURE" {printf ", %s %s", $$2, $$3}' $$log); \
-	  echo "$$run: $$(grep -m1 -E 'BENCH (PASS|FAIL)' $$log || echo no verdict)$$figures"; \
-	done; \
-	for goal in 'data_mbps >= 290' 'host_hold_dwords <= 0' 'tag_switch_cycles <= 8'; do \
-	  set -- $$goal; \
-	  awk -v name=$$1 -v bound=$$2 -v limit=$$3 ' \
-	    $$1 == "FIGURE" && $$2 == name {found = 1; value = $$3} \
-	    END { \
-	      if (!found) {print "FAIL: workload prints no FIGURE " name; exit 1} \
-	      if (bound == ">=" ? value < limit : value > limit) {print "FAIL: " name " " value ", goal " bound " " limit; exit 1} \
-	    }' $(SCLO_BENCH_DIR)/workload.log || status=1; \
-	done; \
-	exit $$status
+	@$(call bench_goals,$(SCLO_BENCH_DIR),$(BENCH_RUNS) $(SCLO_BENCH_RUNS),sclo_bench_run)
 
 # RELEASE 1.1 RTL UNDER THE NEW BENCH
 # The sources of release 1.1 are patched into a folder of their own, so that

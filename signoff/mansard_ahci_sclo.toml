@@ -91,9 +91,9 @@ fails = "bench"
 [[fault]]
 name = "held_clock_moved"
 build = '''
-mkdir -p build/sclo/fault
-python3 tests/cases/held_wiring_moved_clock.py build/sclo/eco/mansard_ahci.def clknet_0_core_clk build/sclo/fault/moved.def
+python3 tests/cases/held_wiring_moved_clock.py build/sclo/eco/mansard_ahci.def clknet_0_core_clk build/sclo/eco/moved.def
+mv build/sclo/eco/moved.def build/sclo/eco/mansard_ahci.def
 '''
-command = "make held-wiring HELD_AFTER_DEF=build/sclo/fault/moved.def THREADS=1"
+command = "make held-wiring THREADS=1"
 says = "FAIL: clock net clknet_0_core_clk wiring differs"
 needs = ["build/sclo/eco/mansard_ahci.def", "build/ofs/eco/mansard_ahci.def", "build/ofs/eco/mansard_ahci.odb"]
