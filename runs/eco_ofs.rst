@@ -54,6 +54,16 @@ them are 12 core_clk leaf nets and one level-8 core_clk net
 phy_txclk, p0_rxclk or p1_rxclk, and no PHY port net, is among them. The
 held-net method, which would keep these wires, was not tried.
 
+The held-wiring check written for release 1.2 (``make held-wiring
+HELD_BEFORE_DEF=build/flow/eco/mansard_ahci.def
+HELD_AFTER_DEF=build/ofs/eco/mansard_ahci.def``, run on both layouts of
+that session) classes nets more widely than the count above. Among the
+nets whose wiring alone moved, it finds 13 clock nets, 10 scan_en nets (two
+of them with generic names, ``net33045`` and ``net35145``), 6 reset-tree nets
+and 17 PHY-domain data nets, that is nets with a pin on PHY-clocked logic,
+such as ``u_port1.u_link.u_link_ctrl.kind_q[1]`` and two synchronizer first
+stages. The statement above holds for the nets of the PHY clocks alone.
+
 Timing before and after
 -----------------------
 

@@ -131,3 +131,11 @@ of the core with the macros.
      - incremental, 306 nets
      - 0 (router and deck)
      - 1,384,820 um2
+   * - `Release 1.2: CAP.SCLO as a metal-only ECO <eco_sclo.rst>`_ (020ee0f)
+     - metal-only ECO on the release 1.1 layout, whole sign-off of its configuration: 31 passed, faults failed on its own entry, then passed alone
+     - +0.041 ns
+     - 0
+     - +0.074 ns (func and shift, fast)
+     - held route, 5 nets
+     - 0 on touched nets (router), 0 (deck)
+     - 1,384,823 um2 (0 cells added)

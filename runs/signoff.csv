@@ -33,3 +33,20 @@ mansard_ahci_ofs,setup_slack_ns,0.040532
 mansard_ahci_ofs,synth_cells,59144
 mansard_ahci_ofs,timed_endpoints,58600
 mansard_ahci_ofs,wire_length_um,4.82541e+06
+mansard_ahci_sclo,bench_cycles,114335
+mansard_ahci_sclo,bench_data_mbps,296.3
+mansard_ahci_sclo,bench_host_hold_dwords,0
+mansard_ahci_sclo,bench_tag_switch_cycles,2
+mansard_ahci_sclo,cell_area_um2,1.38482e+06
+mansard_ahci_sclo,core_area_um2,4.0688e+06
+mansard_ahci_sclo,die_area_um2,4.35485e+06
+mansard_ahci_sclo,excepted_endpoints,10060
+mansard_ahci_sclo,exceptions,12
+mansard_ahci_sclo,hold_slack_ns,0.074156
+mansard_ahci_sclo,max_delays_ns,53.33
+mansard_ahci_sclo,period_ns,6.666
+mansard_ahci_sclo,power_mw,113.756
+mansard_ahci_sclo,setup_slack_ns,0.040532
+mansard_ahci_sclo,synth_cells,59010
+mansard_ahci_sclo,timed_endpoints,58600
+mansard_ahci_sclo,wire_length_um,4.82549e+06
