@@ -1,3 +1,60 @@
+Release 1.2
+===========
+
+Release 1.2 sets CAP.SCLO (bit 24, supports command list override), so that
+CAP reads C124_1F01h. PxCMD.CLO works as in every earlier release: a write
+of CLO clears PxTFD.STS.BSY and DRQ, whether ST is set or clear. Drivers
+that check SCLO before they use CLO now use it, for example to recover a
+port whose device is left busy after a COMRESET. The outcome of CLO against
+a FIS, COMINIT, a command issue, COMRESET and GHC.HR in the same cycle is
+stated in the interface specification. Nothing else that software sees
+changes.
+
+Changed
+-------
+
+- RTL, testbench and model: patches in eco/ with the prefix ``sclo_``,
+  applied after those of release 1.1 to a copy of the sources, which stay as
+  they are. The bench gains the sclo run, which fails on the release 1.1
+  RTL at its CAP read, and the ofs_same_cycle run, which passes on both.
+- Layout: a metal-only ECO on the routed database of release 1.1. Two spare
+  gates of group 8 (a NOR gate and an AND-OR-invert gate used as an
+  inverter) are wired in. No cell is added, removed, moved or resized, fill
+  stays, and five nets are routed again. No other net changes its wiring.
+- Masks: the geometry of Via1, Metal2, Via2 and Metal3 changes. Every other
+  layer of the GDS, Metal1 and the front-end layers among them, is the same
+  as in release 1.1.
+- Views: views/1.2 beside those of the earlier releases, and the interface
+  sheets of release 1.2 in doc/.
+
+Figures
+-------
+
+The figures come from "Release 1.2: CAP.SCLO as a metal-only ECO" under
+runs/.
+
+===========================  ==========================================
+figure                       value
+===========================  ==========================================
+setup WNS, func slow         +0.041 ns
+hold WNS                     +0.074 ns (func and shift, fast)
+port margins and spreads     all 28 equal to release 1.1
+core_clk skew, slow          0.595 ns (limit 0.6)
+cells added or changed       0
+nets rerouted                5, no other net changed
+data_mbps                    296.3
+===========================  ==========================================
+
+Known weaknesses
+----------------
+
+- Some same-cycle outcomes of CLO are specified from the RTL and not tested
+  (a PIO Setup FIS, the end of PIO data-in, a Set Device Bits FIS, COMRESET
+  and GHC.HR).
+- Spare groups stand only among core_clk logic; a change in a link layer
+  finds no spare cell of its own clock domain nearby.
+- The core_clk skew still has 5 ps of margin left.
+
 Release 1.1
 ===========
 
@@ -49,10 +106,14 @@ Known weaknesses
 ----------------
 
 - The router moved the wiring of 172 nets that the ECO did not reroute,
-  listed in runs/; no PHY-domain net is among them.
+  listed in runs/. No net of a PHY clock is among them, but the held-wiring
+  check of release 1.2 finds 17 PHY-domain data nets and 6 reset-tree nets
+  among them.
 - The core_clk skew has 5 ps of margin left.
-- The same-cycle meeting of an overflow with a write of 1 to OFS is
-  specified but not tested.
+- The same-cycle meeting of an overflow with a write of 1 to OFS was
+  specified but not tested in this release. The ofs_same_cycle run of
+  release 1.2 has since run it on the release 1.1 RTL: the set wins, as
+  specified.
 
 Release 1.0
 ===========

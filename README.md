@@ -73,6 +73,48 @@ that run gave the same layout and figures.
 | mutants | 28 of 30, 19 of 20 in control | the same draw, which holds no mutant of the new logic; 14 of 14 listed mutants of it caught (`make ofs-mutants`) |
 
 
+## Release 1.2
+
+Release 1.2 sets CAP.SCLO, so that CAP reads C124_1F01h. Software now sees
+that PxCMD.CLO is implemented: a write of CLO clears PxTFD.STS.BSY and DRQ,
+as it did in every release, and its outcome against other events is in the
+interface specification (command flow and "Ordering where requests meet").
+Nothing else that software sees changes. The change is a metal-only ECO on
+the routed database of release 1.1: no cell is added, removed, moved or
+resized, fill stays, and only wires and vias change. Two spare gates that
+release 1.1 placed give the reply register's bit 24 the CAP term (plan,
+"Release 1.2: CAP.SCLO as a metal-only ECO"). `make eco-sclo` finds the
+register, the term and the spares by query, proves the edited netlist equal
+to the synthesized patched RTL, routes only the five touched nets while
+every other net holds its wiring, and splices their wiring into the DEF.
+Its sign-off configuration is `signoff/mansard_ahci_sclo.toml`, with the
+same locked limits, a frozen table that starts from the release 1.1 layout
+and holds every layer from Via3 up, and goals of no cell added, removed,
+resized or moved and at most five nets rerouted. The RTL, bench and model
+changes are patches in eco/ with the prefix `sclo_`, applied after those of
+release 1.1. Releases 1.0 and 1.1 stay as they are, and `make signoff`
+rebuilds and signs off all three.
+
+The ECO's steps and figures are in "Release 1.2: CAP.SCLO as a metal-only
+ECO" in runs/, from `make signoff-1.2 SIGNOFF_ARGS=--record` on the
+layouts of releases 1.0 and 1.1 that `make signoff` rebuilt in the same
+session, where releases 1.0 and 1.1 gave SIGNOFF PASS again (32 and 33
+checks).
+
+| figure | release 1.1 | release 1.2 |
+|---|---|---|
+| setup WNS, func slow | +0.041 ns | +0.041 ns |
+| hold WNS, func and shift fast | +0.074 ns | +0.074 ns |
+| cells added, removed, resized, moved | | 0, 0, 0, 0 (goal: 0 each) |
+| nets rerouted, other nets changed | | 5 (goal: at most 5), 0 |
+| clock, scan_en, reset and PHY nets whose wiring changed | | 0 of 17,720 (held-wiring check) |
+| masks changed (per-layer GDS comparison) | | Via1, Metal2, Via2, Metal3 |
+| worst path through the new term | | setup +3.632 ns (slow), hold +0.367 ns (fast) |
+| core_clk skew, slow | 0.595 ns | 0.595 ns (limit 0.6) |
+| interface sheet margins and spreads | | all 28 equal to release 1.1 (limit 5 ps apart) |
+| bench runs | 9 | 11 (sclo and ofs_same_cycle added; sclo fails at the CAP read on the 1.1 RTL) |
+| mutants of the new logic | 14 of 14 listed | 10 of 10 listed (`make sclo-mutants`) |
+
 ## Targets and results
 
 Figures are from that run ("Sign-off of release 1.0" in runs/) unless the
@@ -162,7 +204,7 @@ machine's tools.
 | `make check-floorplan` | the placed design against the outline, floorplan and scan targets |
 | `make eq` | equivalence of the placed netlist with the RTL |
 | `make early` | early sign-off of the placed design |
-| `make signoff` | both releases from a clean checkout to GDS: release 1.0, then the ECO of release 1.1, each with its project checks and its whole sign-off |
+| `make signoff` | all three releases from a clean checkout to GDS: release 1.0, then the ECO of release 1.1, then the metal-only ECO of release 1.2, each with its project checks and its whole sign-off |
 | `make scan-sim`, `make xcheck`, `make check-clocks`, `make interface-sheets` | the project's own checks, one at a time; each has a `-case` target and a `[[fault]]` entry |
 | `make drc-extra`, `make antenna-strict` | the full decks, by hand, on a copy of the layout |
 | `make placement-picture`, `make picture` | the placement and routed pictures in runs/ |
@@ -171,7 +213,16 @@ machine's tools.
 | `make -j4 ofs-mutants` | 14 listed mutants of the release 1.1 logic, each of which the overflow run must fail (the sign-off draw holds none there); `ofs-mutants-case` shows an unchanged mutant surviving |
 | `make checks-ofs`, `make views-ofs`, `make check-views-ofs` | the project's checks, the sheet comparison and the views of release 1.1 |
 | `make ofs-record` | what the ECO changed against release 1.0, its paths and its picture |
-| `make signoff-1.0`, `make signoff-1.1` | one release of `make signoff` |
+| `make eco-sclo` | the release 1.2 metal-only ECO on the release 1.1 layout: edit by query, proof, held route, splice |
+| `make sclo-edit-proof`, `make sclo-edit-proof-case` | the edited netlist against the synthesized patched RTL, and against release 1.1, where it must fail |
+| `make touched-violations-case` | a planted short on a touched net, which must stop a try of the held route |
+| `make bench-sclo`, `make bench-sclo-release` | the 11 runs on the patched sources, and on the release 1.1 RTL the sclo run failing at its CAP read and the ofs_same_cycle verdict |
+| `make -j2 sclo-mutants` | 10 listed mutants of the release 1.2 logic, each caught by the sclo or registers run; `sclo-mutants-case` shows an unchanged mutant surviving |
+| `make held-wiring`, `make held-wiring-case` | every clock, scan_en, reset and PHY net of release 1.1 compared between two DEFs, and a planted one-track move of a clock segment |
+| `make mask-layers`, `make mask-layers-case` | the GDS layers whose geometry differs between releases 1.1 and 1.2, and a planted Metal3 box |
+| `make checks-sclo`, `make views-sclo`, `make check-views-sclo` | the project's checks, the sheet and clock comparisons with release 1.1, and the views of release 1.2 |
+| `make sclo-record` | timing tables, paths through the new term and the picture of release 1.2 |
+| `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2` | one release of `make signoff` |
 | `make model`, `make model-faults` | the Murphi models and their planted faults (outside CI; needs Debian's rumur) |
 
 ## Tools
@@ -235,11 +286,34 @@ OpenROAD-flow-scripts from `$FLOW_HOME` and the IHP SG13G2 kit from
   not identified.
 - The kit's density rules were not run; the layout has no metal fill.
 - Release 1.1: the router moved the wiring of 172 nets that the ECO did not
-  reroute (12 core_clk leaves, one level-8 core_clk net and 8 scan_en nets
-  among them, no PHY-domain net), listed in runs/eco_ofs_moved_nets.txt;
-  the held-net method that would keep them was not tried. The spare flops
-  raised the core_clk skew to 0.595 ns, 5 ps inside its limit. The
-  same-cycle meeting of an overflow with a write of 1 to OFS is specified
-  but not tested. In release 1.1, 92 registers keep a tied-low D and 123
-  more a constant next state (is_q[24] and ie_q[24] of both ports now
-  serve).
+  reroute, listed in runs/eco_ofs_moved_nets.txt, and the held-net method
+  that would keep them was not used in that release. Its record counted 12
+  core_clk leaves, one level-8 core_clk net and 8 scan_en nets among them,
+  and no net of a PHY clock. The held-wiring check of release 1.2, which
+  classes nets more widely, finds among them 13 clock nets, 10 scan_en nets
+  (two more with generic names), 6 reset-tree nets and 17 PHY-domain data
+  nets (nets with a pin on PHY-clocked logic, such as link control
+  registers of port 1 and two synchronizer first stages). No timing or
+  sheet figure moved by more than 5 ps. The spare flops raised the core_clk
+  skew to 0.595 ns, 5 ps inside its limit. In release 1.1, 92 registers
+  keep a tied-low D and 123 more a constant next state (is_q[24] and
+  ie_q[24] of both ports now serve).
+- The same-cycle meeting of an overflow with a write of 1 to OFS is now
+  tested (the ofs_same_cycle run of release 1.2): on the RTL of release 1.1
+  and of release 1.2, on both ports, the set wins and OFS reads 1, as
+  specified. So release 1.1 has no miss there.
+- Spare groups stand only among core_clk logic, none in the PHY strips or
+  the port register fences, so a later change to a link layer has no spare
+  cell of its own clock domain nearby (plan, "Spare cells"). Release 1.2
+  used two gates of group 8; 288 of the 290 spare gates and all 29 spare
+  flops are left.
+- Release 1.2: the outcomes of CLO against a PIO Setup FIS, the end of PIO
+  data-in, a Set Device Bits FIS, a COMRESET and GHC.HR in the same cycle
+  are specified from the RTL and not tested; the sclo run tests CLO against
+  a Register D2H FIS, COMINIT and a command issue. Its COMINIT case needs
+  up to 12 trials to meet the cycle, and fails when none does. The bench
+  runs of release 1.2 take about 40 s together, at the budget that the
+  sign-off command asks for. Two listed mutants of the new logic
+  (`cap_sclo_stuck0` and `cap_release_1p1`) behave alike. The per-layer GDS
+  comparison reports the changed layers and does not judge them; sign-off's
+  frozen check holds the layers from Via3 up.
