@@ -30,8 +30,12 @@ Changed
 Figures
 -------
 
-The figures come from "Release 1.2: CAP.SCLO as a metal-only ECO" under
-runs/.
+Release 1.2 is commit 2b6a1dc. ``make signoff`` on a clean clone of it gave
+SIGNOFF PASS for releases 1.0, 1.1 and 1.2 with every project check
+passing, and ``--release`` on ``signoff/mansard_ahci_sclo.toml`` gave
+SIGNOFF PASS ("Sign-off of release 1.2" under runs/). The figures come from
+that run and from "Release 1.2: CAP.SCLO as a metal-only ECO", which gave
+the same layout.
 
 ===========================  ==========================================
 figure                       value

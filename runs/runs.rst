@@ -139,3 +139,11 @@ of the core with the macros.
      - held route, 5 nets
      - 0 on touched nets (router), 0 (deck)
      - 1,384,823 um2 (0 cells added)
+   * - `Sign-off of release 1.2 <signoff_release_1p2.rst>`_ (2b6a1dc)
+     - clean checkout, three releases to GDS, whole sign-off of each and --release of 1.2: SIGNOFF PASS
+     - +0.041 ns (1.2)
+     - 0
+     - +0.074 ns (func and shift, fast)
+     - held route, 5 nets
+     - 0 (router and deck)
+     - 1,384,823 um2

@@ -10,9 +10,9 @@ the AHCI registers through a request/acknowledge register port.
 
 ![layout](runs/layout.png)
 
-**Status: release 1.1 (commit f667c38), an ECO on release 1.0, is signed
-off at the block level (section "Release 1.1"); release 1.0 stays buildable and signed off
-from the same checkout.** Release 1.0 is commit 879811d. The commits after it, up to b72e698, add only run records
+**Status: release 1.2 (commit 2b6a1dc), a metal-only ECO on release 1.1, is
+signed off at the block level (section "Release 1.2"); releases 1.0 and 1.1
+stay buildable and signed off from the same checkout.** Release 1.0 is commit 879811d. The commits after it, up to b72e698, add only run records
 and documents. `make signoff` on a clean clone of commit 879811d rebuilt
 the layout from the frozen RTL, ECO included, and the sign-off command gave
 SIGNOFF PASS (31 checks passed; frozen, levels and record not applicable,
@@ -95,8 +95,16 @@ changes are patches in eco/ with the prefix `sclo_`, applied after those of
 release 1.1. Releases 1.0 and 1.1 stay as they are, and `make signoff`
 rebuilds and signs off all three.
 
-The ECO's steps and figures are in "Release 1.2: CAP.SCLO as a metal-only
-ECO" in runs/, from `make signoff-1.2 SIGNOFF_ARGS=--record` on the
+Release 1.2 is commit 2b6a1dc; the commits after it add only run records
+and documents. `make signoff` on a clean clone of 2b6a1dc rebuilt releases
+1.0, 1.1 and 1.2 and gave SIGNOFF PASS for all three configurations
+(release 1.0: 32 checks; 1.1: 33; 1.2: 33, the frozen, goals, faults and
+record checks among them), with every project check of each release
+passing, in 93 minutes. `signoff run signoff/mansard_ahci_sclo.toml
+--release` on the same clone and layout then gave SIGNOFF PASS (33 checks),
+and CI passed on another clean clone of 2b6a1dc in 734 s. See "Sign-off of
+release 1.2" in runs/. The ECO's steps and figures are in "Release 1.2:
+CAP.SCLO as a metal-only ECO" in runs/, from `make signoff-1.2 SIGNOFF_ARGS=--record` on the
 layouts of releases 1.0 and 1.1 that `make signoff` rebuilt in the same
 session, where releases 1.0 and 1.1 gave SIGNOFF PASS again (32 and 33
 checks).
