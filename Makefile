@@ -26,6 +26,7 @@ all: place
 -include mk/sclo_bench.mk
 -include mk/sclo_release.mk
 -include mk/sclo_checks.mk
+-include mk/releases.mk
 
 # KIT MODELS
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -94,7 +94,10 @@
       "+test=ordering",
       "+test=resets",
       "+test=reset_offsets",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=overflow",
+      "+test=sclo",
+      "+test=ofs_same_cycle"
     ]
   },
   "spec": "doc/interface.rst",

@@ -62,6 +62,7 @@ module port_regs (
   input  logic [5:0]  data_writes_open,
   input  logic        dps_event,
   input  logic        prd_overflow,
+  input  logic        prd_overflow_rx,
   input  logic        axi_err_event,
 
   // PORT LINK
@@ -107,12 +108,13 @@ module port_regs (
   localparam int IS_DPS  = 5;
   localparam int IS_PCS  = 6;
   localparam int IS_PRCS = 22;
+  localparam int IS_OFS  = 24;
   localparam int IS_INFS = 26;
   localparam int IS_IFS  = 27;
   localparam int IS_HBFS = 29;
   localparam int IS_TFES = 30;
-  localparam logic [31:0] IS_STORED = 32'h6C00_002F;
-  localparam logic [31:0] IE_MASK   = 32'h6C40_007F;
+  localparam logic [31:0] IS_STORED = 32'h6D00_002F;
+  localparam logic [31:0] IE_MASK   = 32'h6D40_007F;
 
   // PxSERR BITS
   localparam int ERR_T  = 8;
@@ -479,6 +481,7 @@ module port_regs (
     is_set[IS_DSS] = ev_dma & ev_dma_irq;
     is_set[IS_SDBS] = ev_sdb & ev_sdb_irq;
     is_set[IS_DPS] = dps_event;
+    is_set[IS_OFS] = prd_overflow_rx;
     is_set[IS_INFS] = ev_error[1];
     is_set[IS_IFS] = interface_fatal;
     is_set[IS_HBFS] = host_error;

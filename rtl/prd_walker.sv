@@ -22,6 +22,7 @@ module prd_walker #(
   output logic        pos_idle,
   output logic        dps_event,
   output logic        prd_overflow,
+  output logic        prd_overflow_rx,
 
   // PAYLOAD LEVELS AND STREAM TAPS
   input  logic [11:0] rxd_avail,
@@ -90,6 +91,7 @@ module prd_walker #(
 
   assign accept = ctx_valid && ctx_ready && !port_abort;
   assign commit_go = loaded_q && (ctx_commit || commit_early_q) && !port_abort;
+  assign prd_overflow_rx = prd_overflow && dir_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

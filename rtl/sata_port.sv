@@ -187,6 +187,7 @@ module sata_port #(
   logic        pos_idle;
   logic        dps_event;
   logic        prd_overflow;
+  logic        prd_overflow_rx;
   logic [11:0] rxd_avail;
   logic [11:0] txd_space;
   logic [11:0] txd_need;
@@ -409,6 +410,7 @@ module sata_port #(
     .pos_idle       (pos_idle),
     .dps_event      (dps_event),
     .prd_overflow   (prd_overflow),
+    .prd_overflow_rx (prd_overflow_rx),
     .rxd_avail      (rxd_avail),
     .rxd_valid      (rxd_valid),
     .rxd_ready      (rxd_ready),
@@ -494,6 +496,7 @@ module sata_port #(
     .data_writes_open (data_writes_open),
     .dps_event       (dps_event),
     .prd_overflow    (prd_overflow),
+    .prd_overflow_rx (prd_overflow_rx),
     .axi_err_event   (axi_err_event),
     .link_up         (link_up),
     .dev_present     (dev_present),
