@@ -18,14 +18,7 @@ all: place
 -include mk/pictures.mk
 -include models/model.mk
 -include tb/Makefile.inc
--include mk/ofs.mk
--include mk/ofs_bench.mk
--include mk/ofs_checks.mk
--include mk/ofs_views.mk
--include mk/sclo.mk
--include mk/sclo_bench.mk
--include mk/sclo_release.mk
--include mk/sclo_checks.mk
+-include mk/mutants.mk
 -include mk/releases.mk
 
 # KIT MODELS

@@ -113,20 +113,15 @@ runs/layout.png: $(ECO_BUILD)/$(TOP).gds flow/layout_picture.tcl
 slack: eco
 	signoff run $(CONFIG) --only slack,electrical --out build/signoff/slack -j $(JOBS)
 
-# Release 1.0 is rebuilt and signed off first, then the ECO of release 1.1
-# on its layout, then the metal-only ECO of release 1.2 on that. Each
-# release's own checks run ahead of its sign-off, so that the sheets are
-# drawn before a recording run rewrites runs/signoff.csv.
-.PHONY: signoff-1.0 signoff-1.1
-signoff:
-	$(MAKE) --no-print-directory signoff-1.0; status=$$?; \
-	$(MAKE) --no-print-directory signoff-1.1 || status=1; \
-	$(MAKE) --no-print-directory signoff-1.2 || status=1; \
-	exit $$status
+# The project's own checks run ahead of the sign-off run, so that the sheets
+# are drawn before a recording run rewrites runs/signoff.csv. Earlier releases
+# are rebuilt from their own commits (mk/releases.mk).
+signoff: signoff-2.0
 
 # The sign-off layout is the ECO's, written beside the frozen one; the
 # project's checks read the same database.
-signoff-1.0: eco
+.PHONY: signoff-2.0
+signoff-2.0: eco
 	$(MAKE) --no-print-directory scan-sim xcheck check-clocks interface-sheets check-views \
 		STITCHED_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb CLOCK_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb \
 		SHEET_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb CLOCK_SPEF_DIR=$(ECO_TIMING) SHEET_SPEF_DIR=$(ECO_TIMING) \
@@ -289,16 +284,12 @@ $(ECO_BUILD)/$(TOP).spef: $(ECO_TIMING)/nominal.spef
 
 # The layout technology names its LEFs relative to the DEF, so the merge gets
 # a copy that names them in full.
-# $(call gds_rule,DIR), for the DEF in DIR
-define gds_rule
-$(1)/$(TOP).gds: $(1)/$(TOP).def
+$(ECO_BUILD)/$(TOP).gds: $(ECO_BUILD)/$(TOP).def
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(ECO_LEFS),<lef-files>$(lef)</lef-files>)|' \
-		$(FLOW_BUILD)/objects/ihp-sg13g2/$(TOP)/base/klayout.lyt > $(1)/klayout.lyt
-	GDS_ALLOW_EMPTY='$(ECO_GDS_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(CURDIR)/$$< -rd in_files="$(ECO_GDS_CELLS)" \
-		-rd seal_file="" -rd out_file=$(CURDIR)/$$@ -rd tech_file=$(CURDIR)/$(1)/klayout.lyt \
-		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(1)/gds.log 2>&1 || { tail -20 $(1)/gds.log; exit 1; }
-endef
-$(eval $(call gds_rule,$(ECO_BUILD)))
+		$(FLOW_BUILD)/objects/ihp-sg13g2/$(TOP)/base/klayout.lyt > $(ECO_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='$(ECO_GDS_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(CURDIR)/$< -rd in_files="$(ECO_GDS_CELLS)" \
+		-rd seal_file="" -rd out_file=$(CURDIR)/$@ -rd tech_file=$(CURDIR)/$(ECO_BUILD)/klayout.lyt \
+		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 
 $(eval $(call timing_rules,$(ECO_BEFORE),$(ECO_INPUT_DB),))
 $(eval $(call timing_rules,$(ECO_TIMING),$(CURDIR)/$(ECO_BUILD)/$(TOP).odb,$(CORRELATE_WITH)))

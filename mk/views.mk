@@ -1,7 +1,6 @@
 # HAND-OFF VIEWS
 # The views are those of the layout in VIEW_LAYOUT, by default the ECO layout
-# that sign-off reads. Another release sets VIEW_LAYOUT, VIEWS and
-# VIEW_COMMIT_DIR on a make of its own (mk/ofs_views.mk).
+# that sign-off reads.
 # Timing views are written from a copy of the constraints without the input
 # driving cells, because write_timing_model would count that cell of the
 # slow library into every arc. One session writes each corner of each mode,

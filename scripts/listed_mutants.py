@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Writes one copy of the patched sources for each mutant of the release 1.1
-logic listed in tests/cases/ofs_mutants.txt: SOURCE_DIR MUTANTS_FILE OUT_DIR."""
+"""Writes one copy of the sources for each listed mutant, with its text
+replaced: SOURCE_DIR MUTANTS_FILE OUT_DIR."""
 import shutil
 import sys
 from pathlib import Path
