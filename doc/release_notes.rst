@@ -52,6 +52,13 @@ data_mbps                    296.3
 Known weaknesses
 ----------------
 
+- Clock gating covers six register groups only: per port, the link's RX
+  primitive storage and the frame FIFO words of the RX and TX buffers, 576
+  of the 12,004 registers (4.8%) in the synthesized netlist of release 1.2.
+  Every other register with an enable loads through a feedback multiplexer
+  and sees every clock edge, against the requirement that clock gating
+  applies throughout. The synthesis keeps every register, which also keeps
+  its own gating off. Release 2.0 gates the enable groups in the RTL.
 - Some same-cycle outcomes of CLO are specified from the RTL and not tested
   (a PIO Setup FIS, the end of PIO data-in, a Set Device Bits FIS, COMRESET
   and GHC.HR).
@@ -109,6 +116,13 @@ data_mbps                    296.3
 Known weaknesses
 ----------------
 
+- Clock gating covers six register groups only: per port, the link's RX
+  primitive storage and the frame FIFO words of the RX and TX buffers, 576
+  of the 12,004 registers (4.8%) in the synthesized netlist of release 1.2.
+  Every other register with an enable loads through a feedback multiplexer
+  and sees every clock edge, against the requirement that clock gating
+  applies throughout. The synthesis keeps every register, which also keeps
+  its own gating off. Release 2.0 gates the enable groups in the RTL.
 - The router moved the wiring of 172 nets that the ECO did not reroute,
   listed in runs/. No net of a PHY clock is among them, but the held-wiring
   check of release 1.2 finds 17 PHY-domain data nets and 6 reset-tree nets
@@ -183,6 +197,13 @@ Not run
 Known weaknesses
 ----------------
 
+- Clock gating covers six register groups only: per port, the link's RX
+  primitive storage and the frame FIFO words of the RX and TX buffers, 576
+  of the 12,004 registers (4.8%) in the synthesized netlist of release 1.2.
+  Every other register with an enable loads through a feedback multiplexer
+  and sees every clock edge, against the requirement that clock gating
+  applies throughout. The synthesis keeps every register, which also keeps
+  its own gating off. Release 2.0 gates the enable groups in the RTL.
 - The flow alone leaves 17 tag-context SRAM read endpoints (-0.114 ns) and
   25 nets over the transition limit after routing; the ECO stage repairs
   them by analysis.

@@ -10,25 +10,27 @@ the AHCI registers through a request/acknowledge register port.
 
 ![layout](runs/layout.png)
 
-**Status: release 1.2 (commit 2b6a1dc), a metal-only ECO on release 1.1, is
-signed off at the block level (section "Release 1.2"); releases 1.0 and 1.1
-stay buildable and signed off from the same checkout.** Release 1.0 is commit 879811d. The commits after it, up to b72e698, add only run records
-and documents. `make signoff` on a clean clone of commit 879811d rebuilt
-the layout from the frozen RTL, ECO included, and the sign-off command gave
-SIGNOFF PASS (31 checks passed; frozen, levels and record not applicable,
-since this run wrote the record). The project's own checks passed in the
-same run: scan shift on all 12 chains, no unknown control output after
-reset, the clock targets at both corners, both interface sheets, the
-comparison of the hand-off views with flat timing, and the correlation of
-the flow's timing with sign-off's. `signoff run signoff/mansard_ahci.toml
---release` on the same clone and layout then gave SIGNOFF PASS (32 checks
-passed, the record check among them with all 17 recorded figures within
-its 2% tolerance; frozen and levels not applicable). CI (`.ci/run` with an
-empty HOME) passed on a clean clone of commit dae98bf in about 6 minutes,
-and with the bench and lock checks of release 1.1 added, on a clean clone
-of commit 3a7061f in 8 minutes.
-The release notes are in doc/. Open items and known weaknesses are listed
-at the end.
+**Status: main is release 2.0 in progress.** It holds one design with the
+function of release 1.2, the last signed-off release. Release 2.0 gates the
+clocks of the register groups throughout the RTL, removes the constant
+registers and is laid out anew (plan, "Release 2.0"). The releases are
+listed below with their commits; each is rebuilt from its own commit.
+
+## Releases
+
+| release | commit | what it changed | rebuilt by |
+|---|---|---|---|
+| 1.0 | 879811d | first signed-off layout | `make release-1.0` |
+| 1.1 | f667c38 | PxIS.OFS and PxIE.OFE, a functional ECO on the 1.0 layout | `make release-1.1` |
+| 1.2 | 2b6a1dc | CAP.SCLO, a metal-only ECO on the 1.1 layout | `make release-1.2` |
+
+`make release-N` clones this repository into build/release/N, checks out
+the release's commit there and runs that commit's `make signoff`, which
+rebuilds the release and every release it was built on, with its project
+checks and its sign-off. No locked files lie beside such a checkout, so the
+sign-off command finds its lock check not applicable there; the lock check
+applies to main only. The sections on releases 1.0 to 1.2 below describe
+them as they were signed off.
 
 ![placement](runs/placement.png)
 
@@ -201,7 +203,7 @@ machine's tools.
 | target | what it does |
 |---|---|
 | `make lint` | Verilator lint of the whole RTL |
-| `make bench` | the eight testbench runs, outside the sign-off command; `make bench-jitter` with random synchronizer delay |
+| `make bench` | the eleven testbench runs, outside the sign-off command, with the workload goals; `make bench-jitter` with random synchronizer delay |
 | `make synth`, `make place` | synthesis, and the flow through placement |
 | `make final` | the flow on to the routed, filled layout and its GDS |
 | `make eco` | final timing of the routed layout, then the ECO by analysis (a no-op when nothing violates), which sign-off reads |
@@ -212,25 +214,12 @@ machine's tools.
 | `make check-floorplan` | the placed design against the outline, floorplan and scan targets |
 | `make eq` | equivalence of the placed netlist with the RTL |
 | `make early` | early sign-off of the placed design |
-| `make signoff` | all three releases from a clean checkout to GDS: release 1.0, then the ECO of release 1.1, then the metal-only ECO of release 1.2, each with its project checks and its whole sign-off |
+| `make signoff` | release 2.0 from a clean checkout to GDS, with its views, the project checks and the whole sign-off |
+| `make release-1.0`, `make release-1.1`, `make release-1.2` | an earlier release rebuilt and signed off from its own commit, in build/release/ |
+| `make -j2 ofs-mutants`, `make -j2 sclo-mutants` | the listed mutants of the OFS and SCLO logic, each of which the overflow run, or the sclo or registers run, must fail; the `-case` targets show an unchanged mutant surviving |
 | `make scan-sim`, `make xcheck`, `make check-clocks`, `make interface-sheets` | the project's own checks, one at a time; each has a `-case` target and a `[[fault]]` entry |
 | `make drc-extra`, `make antenna-strict` | the full decks, by hand, on a copy of the layout |
 | `make placement-picture`, `make picture` | the placement and routed pictures in runs/ |
-| `make eco-ofs` | the release 1.1 ECO on the release 1.0 layout, then the release's repair by analysis |
-| `make bench-ofs`, `make bench-ofs-release` | the nine runs on the patched sources, and the overflow run failing on the release 1.0 RTL |
-| `make -j4 ofs-mutants` | 14 listed mutants of the release 1.1 logic, each of which the overflow run must fail (the sign-off draw holds none there); `ofs-mutants-case` shows an unchanged mutant surviving |
-| `make checks-ofs`, `make views-ofs`, `make check-views-ofs` | the project's checks, the sheet comparison and the views of release 1.1 |
-| `make ofs-record` | what the ECO changed against release 1.0, its paths and its picture |
-| `make eco-sclo` | the release 1.2 metal-only ECO on the release 1.1 layout: edit by query, proof, held route, splice |
-| `make sclo-edit-proof`, `make sclo-edit-proof-case` | the edited netlist against the synthesized patched RTL, and against release 1.1, where it must fail |
-| `make touched-violations-case` | a planted short on a touched net, which must stop a try of the held route |
-| `make bench-sclo`, `make bench-sclo-release` | the 11 runs on the patched sources, and on the release 1.1 RTL the sclo run failing at its CAP read and the ofs_same_cycle verdict |
-| `make -j2 sclo-mutants` | 10 listed mutants of the release 1.2 logic, each caught by the sclo or registers run; `sclo-mutants-case` shows an unchanged mutant surviving |
-| `make held-wiring`, `make held-wiring-case` | every clock, scan_en, reset and PHY net of release 1.1 compared between two DEFs, and a planted one-track move of a clock segment |
-| `make mask-layers`, `make mask-layers-case` | the GDS layers whose geometry differs between releases 1.1 and 1.2, and a planted Metal3 box |
-| `make checks-sclo`, `make views-sclo`, `make check-views-sclo` | the project's checks, the sheet and clock comparisons with release 1.1, and the views of release 1.2 |
-| `make sclo-record` | timing tables, paths through the new term and the picture of release 1.2 |
-| `make signoff-1.0`, `make signoff-1.1`, `make signoff-1.2` | one release of `make signoff` |
 | `make model`, `make model-faults` | the Murphi models and their planted faults (outside CI; needs Debian's rumur) |
 
 ## Tools
@@ -245,6 +234,13 @@ OpenROAD-flow-scripts from `$FLOW_HOME` and the IHP SG13G2 kit from
 
 ## Open items
 
+- Releases 1.0 to 1.2 gate the clocks of six register groups only (per
+  port, the link's RX primitive storage and the frame FIFO words of the RX
+  and TX buffers): 576 of the 12,004 registers (4.8%) of the synthesized
+  netlist of release 1.2. Every other register with an enable loads
+  through a feedback multiplexer, against the requirement that clock gating
+  applies throughout, and the synthesis, which keeps every register, adds no
+  gate of its own. Release 2.0 fixes this in the RTL.
 - The planned size was 31,000 cells; the design synthesizes to 59,159, and
   the plan was corrected to the measured size, under the ceiling of 62,000.
 - The flow alone leaves 17 tag-context SRAM read endpoints (-0.114 ns) and
