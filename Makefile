@@ -18,6 +18,7 @@ all: place
 -include mk/pictures.mk
 -include models/model.mk
 -include tb/Makefile.inc
+-include mk/gating.mk
 -include mk/mutants.mk
 -include mk/releases.mk
 

@@ -1,13 +1,40 @@
 #!/usr/bin/env python3
-"""Writes the registers of a synthesized netlist whose state is 0 in every
-cycle after reset, one a line ("tied" when a tie-low cell drives D, "held"
-when the logic in front of D gives 0 whenever those registers are 0), and a
-count. Usage: constant_flops.py NETLIST LIBERTY."""
+import argparse
 import itertools
 import re
 import sys
 
-netlist_path, liberty_path = sys.argv[1:3]
+# Registers whose state is constant after reset, one a line: "tied" when a
+# tie-low cell drives D, "held" when the logic in front of D gives 0
+# whenever those registers are 0, and "tied high" when D is tied high.
+parser = argparse.ArgumentParser()
+parser.add_argument("netlist", help="synthesized netlist")
+parser.add_argument("liberty", help="Liberty file of the standard cells")
+parser.add_argument("--reasons", help="list of PATTERN<tab>REASON lines that every constant register must match")
+options = parser.parse_args()
+netlist_path, liberty_path = options.netlist, options.liberty
+
+
+# REASONS
+# Only * and ? are wild in a pattern, so that bit indices are written as
+# they appear in the netlist.
+def read_reasons(path):
+    entries = []
+    for number, line in enumerate(open(path).read().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 2 or not fields[0].strip() or not fields[1].strip():
+            sys.exit(f"FAIL: {path}:{number} is not PATTERN<tab>REASON: {line[:100]}")
+        regex = "".join(".*" if c == "*" else "." if c == "?" else re.escape(c) for c in fields[0].strip())
+        entries.append((fields[0].strip(), re.compile(regex + r"\Z")))
+    return entries
+
+
+try:
+    reasons = read_reasons(options.reasons) if options.reasons else None
+except OSError as error:
+    sys.exit(f"FAIL: cannot read {options.reasons}: {error.strerror}")
 
 # LIBERTY FUNCTIONS
 functions = {}
@@ -88,11 +115,29 @@ while True:
 
 tied = sorted(name for name in assumed if driver.get(flops[name]["D"]) == ("constant", 0))
 held = sorted(assumed - set(tied))
-tied_high = [name for name, pins in flops.items() if driver.get(pins["D"]) == ("constant", 1)]
-for name in tied:
-    print(f"tied {name}")
-for name in held:
-    print(f"held {name}")
-print(f"{len(tied)} tied low, {len(held)} held at 0, of {len(flops)} registers; "
-      f"{len(tied_high)} tied high, which load 1 after reset, left out; "
+tied_high = sorted(name for name, pins in flops.items()
+                   if driver.get(pins["D"]) == ("constant", 1) or re.fullmatch(r"1'[bh]1", pins["D"]))
+constant = [("tied", name) for name in tied] + [("held", name) for name in held] + [("tied high", name) for name in tied_high]
+for kind, name in constant:
+    print(f"{kind} {name}")
+print(f"{len(tied)} tied low, {len(held)} held at 0 and {len(tied_high)} tied high, of {len(flops)} registers; "
       f"cells without a Liberty function: {', '.join(sorted(unknown_cells)) or 'none'}")
+
+# CHECK AGAINST THE REASONS
+if reasons is not None:
+    unlisted = []
+    used = set()
+    for kind, name in constant:
+        pattern = next((pattern for pattern, regex in reasons if regex.match(name)), None)
+        if pattern is None:
+            unlisted.append(f"FAIL: {kind} {name} has no reason in {options.reasons}")
+        used.add(pattern)
+    stale = [f"FAIL: {pattern} in {options.reasons} matches no constant register"
+             for pattern, _ in reasons if pattern not in used]
+    for line in unlisted + stale:
+        print(line)
+    if unlisted or stale:
+        print(f"FAIL: constant registers, {len(unlisted)} of {len(constant)} without a reason, "
+              f"{len(stale)} of {len(reasons)} entries matching none")
+        sys.exit(1)
+    print(f"PASS: constant registers, all {len(constant)} have a reason in {options.reasons} ({len(reasons)} entries)")
