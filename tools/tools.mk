@@ -18,6 +18,11 @@ orfs = CLOCK_TREE_TOOL_ARGS="$(CLOCK_TREE_TOOL_ARGS)" CLOCK_TRUNK_ROUTING_TCL=$(
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) $(1)
+# $(call orfs_with,CONFIG,WORK_HOME,TARGETS): the flow with other settings, in another folder
+orfs_with = CLOCK_TREE_TOOL_ARGS="$(CLOCK_TREE_TOOL_ARGS)" CLOCK_TRUNK_ROUTING_TCL=$(CLOCK_TRUNK_ROUTING_TCL) \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) \
+	WORK_HOME=$(2) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
+	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) $(3)
 # $(call pnr_script,SCRIPT,LOG)
 pnr_script = $(PNR_EXE) -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null 2>&1 || { tail -30 $(2); exit 1; }
 # $(call pnr_run,SCRIPT,LOG), which leaves the status to the caller
