@@ -52,5 +52,26 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
+# SPARE CELLS
+# Groups of spare gates, ties and a scan flop go in with the scan chains. The
+# grid clock's groups stand on a grid of a twelfth of the core's width and a
+# quarter of its height. Every other clock gets groups among its own registers
+# on each side of the core.
+export SPARE_GATES = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
+	sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_buf_2
+export SPARE_FLOP = sg13g2_sdfrbpq_1
+export SPARE_GRID_CLOCK = core_clk
+export SPARE_PITCH_X = 296.04
+export SPARE_PITCH_Y = 286.335
+export SPARE_REACH = 150
+export SPARE_MIN_REGISTERS = 20
+export SPARE_LINK_REGISTERS = 150
+export SPARE_LINK_MIN_GROUPS = 2
+export SPARE_LINK_COVER = 0.9
+export SPARE_MACRO_MARGIN = 20
+export SPARE_FENCE_MARGIN = 40
+export SPARE_BOX = 20
+export SPARE_FANOUT_LIMIT = 8
+
 # CLOCK TREE, ROUTING AND FINISH
 include $(PROJECT_DIR)/flow/backend.mk

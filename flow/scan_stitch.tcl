@@ -40,6 +40,10 @@ proc clock_source {net} {
     return {}
 }
 
+# Spare groups go in before the flops are collected, so that their flops are
+# stitched into chains of their own clocks like any other.
+source $::env(FLOW_DIR)/spares.tcl
+
 set domains {}
 set untraced {}
 foreach inst [$block getInsts] {

@@ -18,7 +18,7 @@ PLACED_DEF = $(FLOW_BUILD)/placed.def
 FLOW_SDC = constraints/func.sdc constraints/shift.sdc constraints/flow.sdc constraints/mansard_ahci.sdc
 FLOORPLAN_SCRIPTS = flow/config.mk flow/layer_rc.tcl flow/scan_cells.tcl flow/floorplan.tcl flow/pins.tcl \
 	flow/scan_replace.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/tracks.tcl
-PLACE_SCRIPTS = flow/scan_stitch.tcl flow/place_repair.tcl
+PLACE_SCRIPTS = flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl
 CTS_SCRIPTS = flow/backend.mk flow/scan_enable_tree.tcl flow/clock_trunk.tcl flow/clock_finish.tcl flow/clock_figures.tcl $(CTS_HOOKS)
 GRT_SCRIPTS = flow/global_route_start.tcl flow/route_layers.tcl flow/macro_diodes.tcl flow/global_route_finish.tcl
 FINAL = build/flow/final
@@ -189,6 +189,19 @@ check-place-faults: $(PLACED_DEF)
 			echo "$$fault: not caught"; exit 1; \
 		fi; \
 	done
+
+# SPARE GROUPS CASE
+# Settings that leave a port's link registers without a spare group must stop
+# the first placement.
+SPARE_CASE = $(FLOW_BUILD)/cases/spares
+
+.PHONY: spares-case
+spares-case: $(RESULTS)/3_place.odb
+	rm -rf $(SPARE_CASE) && mkdir -p $(SPARE_CASE)/results/ihp-sg13g2/$(TOP)/base
+	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(SPARE_CASE)/results/ihp-sg13g2/$(TOP)/base/
+	-$(call orfs_with,$(CURDIR)/tests/cases/spares_wide_macro_margin.mk,$(CURDIR)/$(SPARE_CASE),do-3_1_place_gp_skip_io) \
+		> $(SPARE_CASE)/case.log 2>&1
+	@$(call caught,$(SPARE_CASE)/case.log,FLW-0933)
 
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps on the placed design.

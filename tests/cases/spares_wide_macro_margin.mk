@@ -1,0 +1,4 @@
+# Deliberate fault: a spare margin of 200 um around the macros, which leaves
+# no point among the link registers of either port. Placement must stop.
+include $(dir $(lastword $(MAKEFILE_LIST)))../../flow/config.mk
+export SPARE_MACRO_MARGIN = 200
