@@ -14,7 +14,10 @@ release 1.0. Row 1.1 states the change with its failing case on release
 1.0, and the E rows are faults that the review of the release 1.1 plan
 found. Release 1.2 sets CAP.SCLO as a metal-only ECO on release 1.1. Row
 1.2 states that change with its failing case on release 1.1, and the F rows
-are faults found in the plan of release 1.2.
+are faults found in the plan of release 1.2. Release 2.0 gates the clocks
+throughout the RTL and is laid out anew. Row 2.0 states that change with its
+failing case on release 1.2, the G rows are faults that the review of the
+release 2.0 plan found, and H rows were found while it was built.
 
 The last column names the check that covers the row. Testbench runs are
 named by their ``+test`` value. The unit testbenches are those of the port
@@ -443,3 +446,87 @@ Murphi models.
        the route fails.
      - Sign-off's frozen check holding Via3 and every layer above, and the
        per-layer GDS comparison of both releases (4 layers changed).
+   * - 2.0
+     - Releases 1.0 to 1.2 gate six register groups, 576 of 12,222 register
+       bits (4.7%), against clock gating throughout. Every other register
+       with an enable sees every clock edge through a feedback multiplexer,
+       and the synthesis, which keeps every register, adds no gate. On
+       release 1.2 the gating report finds 242 ungated enable groups of four
+       bits or more, and the constant-register check 213 constant registers
+       without a reason.
+     - serious
+     - Gates in the RTL through ``clock_gate``, one per enable group of
+       four bits or more, at most 64 registers a gate, exceptions listed
+       with reasons; constant registers removed (plan, "Release 2.0").
+     - ``make gating-report`` and ``make constant-registers``, which fail on
+       release 1.2 and pass on release 2.0, each with a planted case; all 11
+       locked bench runs; sign-off's equivalence and rtl checks.
+   * - G1
+     - A registered enable writes one cycle after the count or state that
+       announces it. The walker's FIFO entry would load after ``count_q``
+       moved, which can overrun a buffer by 7.5 KB at a tag switch, and a
+       context write-back could slip past its bypass.
+     - serious
+     - Every gate's enable is the combinational load condition of release
+       1.2, in the same cycle, never a registered copy.
+     - The locked workload and ordering runs, and sign-off's equivalence of
+       the netlist with the RTL.
+   * - G2
+     - A gate balanced by its own delay alone leaves out the buffer level
+       behind it, which puts core_clk skew at about 0.83 ns. Padding the
+       ungated leaves instead costs the SRAM reads about 0.03 ns of OCV.
+     - serious
+     - The gated trees are built first and each gate's pin is balanced with
+       its whole insertion, buffer level included; the SRAM early branches
+       move with the padded leaves and the read budget counts their OCV.
+     - Gated against ungated arrivals per domain and the SRAM read slack at
+       the tree stage, the clock check on the routed layout, and sign-off.
+   * - G3
+     - The constant registers cannot all go. ``tx_launch_charisk[1]`` must
+       stay, since a tied TX pin fails the structure check and leaves the
+       launch registers, and two AXI master registers that the logic holds
+       at 0 (``ar_above_q[0]``, ``aw_above_q[0]``) were missing from a list
+       made by hand.
+     - serious
+     - The list of reasons names exactly the flops that stay, and the check
+       fails on any other constant register.
+     - The constant-register check and its planted case, and sign-off's
+       structure check.
+   * - G4
+     - The shrink is about 2.3%, not 8%, and the 52% rule applied to the
+       placed area of release 1.2 (2,164,600 um2) gives about 4,453,800 um2
+       of die, over the specification's 4,355,000 um2.
+     - serious
+     - The outline is derived from the first placement of release 2.0,
+       which must bring at least 49,000 um2 less placed area than release
+       1.2.
+     - The floorplan check on the first placement of release 2.0, and the
+       die-area goal of sign-off.
+   * - G5
+     - The six gated crossing FIFO word groups could be taken for
+       registers that load every cycle and lose their gates, which costs
+       about 2.2 mW and 512 multiplexers.
+     - minor
+     - They stay gated; the RX and TX frame marks get one gate per entry,
+       since one gate over 176 or 80 flops exceeds the 64 that a gate may
+       drive.
+     - The crossings check on the release 2.0 netlist and the per-unit
+       gating list.
+   * - H1
+     - The list of flops that stay names six places, but
+       ``tx_launch_charisk[1]`` stands in each port's link, so seven flops
+       stay.
+     - minor
+     - The list of reasons names all seven.
+     - The constant-register check, which fails on a list without one of
+       them (planted case: the list without ``bus_on_q``).
+   * - H2
+     - Gating the AXI master's request hold registers takes away the hold
+       path of the direction bits. The walkers only read and the FIS copies
+       only write, so four of those bits then load a constant on every
+       enable (two tied high), and the constant-register check fails on
+       them.
+     - minor
+     - Only the command engine's direction is held; the others take the
+       requester's fixed direction.
+     - The constant-register check on the release 2.0 netlist.

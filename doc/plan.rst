@@ -704,6 +704,10 @@ does not relax the 31,000-cell estimate.
 Release 1.1: overflow status ECO
 --------------------------------
 
+This section and the next describe the two ECOs as they were made. Their
+patches and scripts stand at the commits of releases 1.1 and 1.2, and main
+holds the sources with both changes folded in.
+
 Release 1.1 adds PxIS.OFS and PxIE.OFE (interface specification, port
 registers) as a functional ECO on the routed database of release 1.0. The
 release's RTL, constraints, flow and layout stay as they are, and ``make``
@@ -856,3 +860,335 @@ in release 1.1, so its old wiring changes no higher layer. Via3, Metal4,
 Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2 must not change, and
 sign-off holds them.
 
+
+Release 2.0: clock gating throughout
+------------------------------------
+
+The requirements ask for clock gating throughout. Releases 1.0 to 1.2 gate
+six register groups, 576 of 12,222 register bits (4.7%), and every other
+register with an enable loads through a feedback multiplexer on every clock
+edge. Release 2.0 gates the enable groups in the RTL, removes the registers
+whose next state is constant, and is laid out anew with the function of
+release 1.2. It is not an ECO: the outline, pins and LEF change.
+
+Power of release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command measures power on the locked workload run of the
+final netlist at the signed-off period (6.666 ns on core_clk), with
+extracted parasitics, at the typical corner. On the layout of release 1.2
+(``make release-1.2``, "Power of release 1.2" under runs/) it gives:
+
+==========================  ==========  =======
+figure                      mW          share
+==========================  ==========  =======
+total (``power_mw``)        113.76      100%
+clock network               28.96       25.5%
+sequential cells            70.77       62.2%
+combinational cells         5.04        4.4%
+SRAM macros                 8.98        7.9%
+leakage                     0.02        0.0%
+==========================  ==========  =======
+
+The registers dominate. ``scripts/power_breakdown.py`` sums the per-instance
+table by unit (cells of the clock tree, repair and the port buffers by their
+kind). The registers' own power, at the clock pin and inside the cell, is
+paid on every edge whether they load or hold, and the clock tree drives
+12,004 clock pins on every edge.
+
+=========================  =======  ========
+unit                       cells    mW
+=========================  =======  ========
+clock tree                 1,992    28.81
+SRAM macros                10       8.98
+PRD walkers (two)          2,451    13.93
+transports (two)           2,454    13.43
+realigner                  1,307    6.57
+AXI master                 1,136    6.22
+command engine             816      4.68
+RX buffers (two)           3,272    4.38
+TX buffers (two)           3,018    4.22
+port registers (two)       912      5.70
+tag contexts (two)         1,584    4.27
+link RX (two)              598      3.52
+link control (two)         386      2.65
+HBA registers              162      1.04
+repair, hold, port buffers 15,307   3.11
+logic without a unit name  41,841   1.95
+=========================  =======  ========
+
+The flat synthesis names only registers and instances, so the combinational
+cells in between carry no unit. Their whole power is 1.95 mW.
+
+Clock gating by unit
+~~~~~~~~~~~~~~~~~~~~
+
+A gate is a ``clock_gate`` instance (sg13g2_slgcp_1) in the RTL, with its
+test enable on ``scan_en``. One gate serves each group of registers of one
+clock domain that load under one condition. The synthesis keeps every
+register and adds no gate of its own.
+
+The minimum group follows from the cells. A gate is 30.84 um2 and puts
+4.61 fF on the free tree. Each gated bit saves its feedback multiplexer
+(sg13g2_mux2_1, 18.14 um2) and takes its 2.75 fF clock pin off the free
+tree. Two bits already pay in area and load, but a gate also adds a leaf
+net to balance and a stage of delay ahead of its registers. We gate groups
+of four bits and more (72.6 um2 of multiplexers and 11.0 fF of pins against
+one gate), and a group of one to three bits keeps its multiplexer.
+
+A gate drives at most 64 registers: eight buffers at the fanout limit of 8,
+each with eight registers. A wider group takes several gates on the same
+enable. The 128-bit tag-context pending words, the 64-bit AXI addresses with
+their burst fields and the 73-bit write data and strobe registers are
+split this way. The frame-mark storage of the RX and TX buffers (176 and 80
+bits behind one gate in release 1.2) gets one gate per entry, whose enable
+is the write enable and the entry's select, so that no entry keeps a hold
+path either.
+
+These stay ungated, with their reasons in ``flow/gating_exceptions.txt``:
+
+- synchronizer stages, and the reset handshake registers of the crossings;
+- Gray pointers and the toggles of the crossings, which must change on the
+  edge where their binary source does;
+- the RX capture and TX launch registers at the port pins, which hang on
+  short clock branches of their own;
+- registers that load every cycle, and the SRAM clock pins.
+
+The crossing FIFO words stay gated, as in release 1.2, and keep their
+qualified crossing scheme.
+
+The gating report (``make gating-report``) elaborates the RTL, traces every
+register bit to its clock port, groups the bits by enable and fails on an
+ungated group of four bits or more that the exception list does not name.
+On the RTL of release 1.2 it found 242 such groups ("Release 2.0: clock
+gating" under runs/, with the per-unit table).
+
+Enable timing
+~~~~~~~~~~~~~
+
+The gate samples its enable in its latch while the clock is low, and its
+clock pin is earlier than its registers' by the gate and the tree behind
+it, about 0.3 ns at the slow corner, so an enable has that much less of the
+period than the data of its registers. Gates stand beside their registers
+and drive them directly or through one buffer level.
+
+The gate's enable is exactly the condition under which its registers load
+in release 1.2, in the same cycle. It is never a registered copy, since a
+registered enable writes one cycle late (G1 of the review). So gating
+changes no register's next state, and the sign-off equivalence and the
+locked bench hold the function to release 1.2. A group whose enable misses
+the flow's gating check keeps its multiplexer and is listed. Every enable is
+built from registers that reset clears or from inputs defined in reset, so
+it is known while its domain is in reset (the four-state reset check reads
+the enables too).
+
+Constant registers
+~~~~~~~~~~~~~~~~~~
+
+The constant-register check (``make constant-registers``) lists every
+register of the synthesized netlist whose state is constant after reset:
+D on a tie cell, or logic that holds D at 0 while those registers are 0. It
+fails on any register that ``flow/constant_registers.txt`` gives no reason
+for. On release 1.2 it found 220: 92 with D tied low, 123 held at 0 by the
+logic before them and 5 with D tied high. Release 2.0 removes them from the
+RTL: the unused PxIS, PxIE and PxSERR bits read 0 without a register, and
+the command engine, walkers, transports and AXI master drop the bits that
+alignment and the fixed burst form hold at 0. Seven flops stay, at six
+places in the RTL:
+
+- the first stage of each of the four reset synchronizers, and the AXI
+  master's ``bus_on_q``: reset clears them and they load 1 after it;
+- ``tx_launch_charisk[1]`` of each port's link: the TX pin must come from a
+  launch register on the port branch, and a tied pin would fail the
+  structure check (G3).
+
+Power target and measures
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The target is ``power_mw`` at most 102.38, 10% below release 1.2, on the
+same workload and period. Gating cuts the two largest items of the table:
+the clock pins of registers that hold, and the clock tree below each gate.
+A gated register costs its share of the sequential power only in the cycles
+in which it loads. The workload streams at full rate, so the datapath
+registers of the buffers, the realigner and the AXI master load often, but
+the command, context and register state loads in a few cycles of each
+command. With about half of the sequential power behind gates that open in
+one cycle of four, the sequential power falls by about 25 mW, more than
+twice the 11.4 mW that the target needs. The constant registers add about
+1 mW of clock pin power. The SRAMs take 9 mW on the workload, nearly all
+while they are accessed, so we leave their enables as they are.
+
+Outline
+~~~~~~~
+
+The outline is derived again from the netlist of release 2.0 by the rule
+of the first release: 3:1, and 52% utilization of cells and macros in the
+core on the placed database before the tree, with a 30 um margin round the
+core. The same rule on release 1.2's placed area (2,164,600 um2 of cells
+and macros) would give about 4,453,800 um2 of die, over the specification's
+4,355,000 um2. Release 2.0 therefore enters layout only with at least
+49,000 um2 less placed area than release 1.2, checked at its first
+placement (G4). With 100,000 um2 less, the die is about 2.3% smaller. The
+columns, channels, port fences, pin groups and the phy_txclk trunk follow
+from the new outline through the floorplan scripts, which find every object
+by query.
+
+Floorplan
+~~~~~~~~~
+
+- The realigner gets a placement region between the transports and the AXI
+  master. Its nets to the north units (321 to the AXI master and 193 to the
+  walkers) outnumber those to the transports (280), so the region stands in
+  the middle band, north of the tag-context channel's centre, with room for
+  the block at the placement density.
+- The tag-context macros keep their stack around the shared channel, pins
+  facing it. Their read endpoints must close in the flow, before the
+  post-route ECO stage, and are judged at the tree stage.
+- Spare groups are designed in from placement in every clock domain (below).
+
+
+Spare cells in every domain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A later change that may touch metal only needs spare cells of the right
+clock domain near the logic that it changes. Every clock domain therefore
+gets spare groups, and they go in during placement: after the first global
+placement, which gives the register locations, and before the scan chains
+are stitched. One group holds the mix of control logic that such changes
+touch:
+
+=====================  =====  =============
+cell                   count  area (um2)
+=====================  =====  =============
+sg13g2_inv_1           2      10.89
+sg13g2_nand2_1         2      14.52
+sg13g2_nor2_1          2      14.52
+sg13g2_a21oi_1         1      9.07
+sg13g2_o21ai_1         1      9.07
+sg13g2_mux2_1          1      18.14
+sg13g2_buf_2           1      9.07
+sg13g2_sdfrbpq_1       1      63.50
+sg13g2_tielo           3      21.77
+=====================  =====  =============
+
+That is 14 cells and 170.6 um2 a group. The three tie-low cells hold the 21
+spare inputs (20 gate inputs and the flop's D) at no more than eight loads
+each. A cell is named after its domain, group, kind and number within the
+group, such as ``spare_core_clk_12_nand2_0``.
+
+**Group points.**
+
+The domain of each register is found as the stitching finds it, by tracing
+its clock back to the port through buffers, inverters and clock gates.
+Every group point must meet three rules:
+
+- It lies at least 20 um from a macro.
+- It lies at least 40 um from a port register fence.
+- It has at least 20 registers of its own domain within 150 um.
+
+The core_clk groups stand on a grid of 296.04 by 286.335 um (a twelfth of
+the core's width and a quarter of its height), at every grid point that
+meets the rules.
+
+The link strips hold phy_txclk and rxclk logic more thinly than the middle
+holds core_clk logic, and the register clusters there are smaller than the
+grid pitch, so a grid point would often miss them. The registers of
+phy_txclk and of each rxclk are therefore taken on each side of the core
+centre, that is port by port, and get groups of their own:
+
+- The count starts at one group per 150 registers, and at least two.
+- The registers are split into that many clusters by k-means, started from
+  equal slices along x. Each cluster centre moves to the nearest register
+  location that meets the rules and stands at least 40 um in x or y from
+  every other group.
+- While fewer than 90% of the registers lie within 150 um of a group, one
+  more group is added, unless it reaches no further register.
+
+Settings that leave a domain without a group, or a port's phy_txclk or
+rxclk with fewer than two, stop placement with an error.
+
+**Connections.**
+
+- The flop's clock pin joins its domain's clock net at the port, ahead of
+  the tree, so the clock tree step builds its branch as for any register.
+- Its reset comes from the reset tree that most registers of its domain
+  use, from the copy of the same polarity nearest to the group with fewer
+  than eight loads.
+- SCE goes to ``scan_en`` and D to a tie-low cell. The stitching then puts
+  the flop on a chain of its own domain by its location.
+- Every gate input goes to a tie-low cell of the group, and gate outputs
+  are left open.
+- Gates and ties are don't-touch, so that buffer removal, repair and the
+  removal of unloaded cells leave them. The flop is not, so that the tree
+  and repair steps treat it as any register.
+
+The global placement that follows starts every cell from the core centre,
+and the spare gates connect to nothing but their own ties, so they would
+drift to wherever the density is lowest. Each group is therefore laid on
+the row sites of a 20 um box around its point and held in that box by a
+region of its own. Its cells are only placed, not fixed, and detailed
+placement legalizes them inside the box. A box of 20 um around a point 20
+um from a macro stays clear of the 10 um macro halo.
+
+**Results.** On the netlist of release 1.2, at the first placement. The
+share within reach is that of the domain's registers within 150 um of one
+of its groups, at the first placement.
+
+=========  =========  ==============  =====  ==========  =============
+domain     registers  groups          cells  area (um2)  within reach
+=========  =========  ==============  =====  ==========  =============
+core_clk   10,068     28              392    4,775.5     79.0%
+phy_txclk  750        9 (4 p0, 5 p1)  126    1,535.0     93.9%
+p0_rxclk   593        4               56     682.2       99.7%
+p1_rxclk   593        4               56     682.2       99.5%
+total      12,004     45              630    7,674.9
+=========  =========  ==============  =====  ==========  =============
+
+- Every spare cell is on the placed database with its don't-touch flag as
+  set, inside its box and at most 11.9 um from its point (5.9 um on
+  average). No other cell stands in a box.
+- On the placed database every group still has at least 34 registers of
+  its own domain within 150 um.
+- The 45 spare flops are on chains of their own domains: 28 on chains 0 to
+  7 (7, 0, 4, 3, 3, 4, 4 and 3), 4 on chain 8, 5 on chain 9, and 4 each on
+  chains 10 and 11. The scan shift passes through all twelve chains.
+- The spare cells take 0.19% of the core. The utilization of the placed
+  database moved from 53.2% to 53.5%, and the rest of the change is repair
+  buffering of the larger netlist.
+- The placed netlist is still proven equal to the RTL with ``scan_en`` at 0.
+
+The clock tree, routing and sign-off have not yet been run with the spare
+groups.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees behind the gates are built first, each in the call that builds
+the gated nets, and the trees above them then take each gate's clock pin as
+a sink whose insertion is the gate's delay plus that of its own tree,
+buffer level included (G2). The insertion that this adds to the ungated
+leaves moves the SRAM early branches with it, and the SRAM read budget
+counts the OCV of the longer branches. The budget, judged at the tree stage
+and again on the routed, extracted layout:
+
+====================================  ==========================
+figure                                limit
+====================================  ==========================
+core_clk skew                         0.55 ns
+skew of every other domain            0.6 ns
+insertion, port registers             1.0 ns
+insertion, all other sinks            3.0 ns
+arrival spread at the port registers  150 ps
+====================================  ==========================
+
+The core_clk skew keeps 50 ps below the specification's 0.6 ns for later
+ECO changes to the tree; the spare flops of release 1.1 alone cost 11 ps.
+
+Review
+~~~~~~
+
+The plan's review found five faults, which the review table keeps with
+their cases, fixes and covering runs (G1 to G5 there): a registered enable
+that writes one cycle late, a gate balanced without its buffer level, the
+constant registers that must stay, the size of the shrink against the
+ceiling, and the crossing FIFO words that must stay gated.
