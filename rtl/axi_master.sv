@@ -3,6 +3,7 @@ module axi_master (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_pin_n,  // reset pin, for the checks only
+  input  logic        scan_en,
 
   // COMMAND ENGINE, ID 0
   input  logic        ce_req_valid,
@@ -151,6 +152,9 @@ module axi_master (
   // Requester index equals its AXI ID.
   localparam int REQUESTERS = 7;
   localparam logic [6:0] OUTSIDE = 7'b1100111;  // in other placement regions
+  // A PRD read asks for whole entries of two beats, so its beat count less
+  // one is always odd.
+  localparam logic [6:0] ODD_LENGTH = 7'b0000110;
   localparam logic [6:0] WRITERS = 7'b1111001;
   localparam logic [6:0] PORT0 = 7'b0101010;
   localparam logic [6:0] PORT1 = 7'b1010100;
@@ -163,8 +167,9 @@ module axi_master (
     return pool & (~pool + 7'd1);
   endfunction
 
-  function automatic logic [6:0] above_of(input logic [6:0] grant);
-    return ~(grant | (grant - 7'd1));
+  // Bits 6:1 of ~(grant | (grant - 1)), since no requester is above bit 0.
+  function automatic logic [6:1] above_of(input logic [6:0] grant);
+    return ~(grant[6:1] | (grant[6:1] - {5'd0, ~grant[0]}));
   endfunction
 
   function automatic logic [2:0] index_of(input logic [6:0] onehot);
@@ -228,9 +233,13 @@ module axi_master (
   // goes straight to arbitration and is kept here only when it loses.
   logic [6:0]  req_ready_q;
   logic [6:0]  hold_valid_q;
-  logic [6:0]  hold_write_q;
+  // Each requester's hold registers load on a gated clock of their own.
+  logic        hold_write_q;                    // command engine only
+  // verilator lint_off MULTIDRIVEN
   logic [63:0] hold_addr_q [REQUESTERS];
-  logic [7:0]  hold_len_q [REQUESTERS];
+  logic [7:1]  hold_len_q [REQUESTERS];
+  logic        hold_len_low_q [REQUESTERS];      // requesters 0, 5 and 6
+  // verilator lint_on MULTIDRIVEN
   logic [6:0]  offer_valid;
   logic [6:0]  offer_write;
   logic [63:0] offer_addr [REQUESTERS];
@@ -240,15 +249,20 @@ module axi_master (
     for (int i = 0; i < REQUESTERS; i++) begin
       if (OUTSIDE[i]) begin
         offer_valid[i] = hold_valid_q[i] | (in_valid[i] & req_ready_q[i]);
-        offer_write[i] = hold_valid_q[i] ? hold_write_q[i] : in_write[i];
+        offer_write[i] = in_write[i];
         offer_addr[i] = hold_valid_q[i] ? hold_addr_q[i] : in_addr[i];
-        offer_len[i] = hold_valid_q[i] ? hold_len_q[i] : in_len[i];
+        offer_len[i] = hold_valid_q[i] ? {hold_len_q[i], ODD_LENGTH[i] | hold_len_low_q[i]} : in_len[i];
       end else begin
         offer_valid[i] = in_valid[i];
         offer_write[i] = in_write[i];
         offer_addr[i] = in_addr[i];
         offer_len[i] = in_len[i];
       end
+    end
+    // The PRD walkers always read and the FIS copies always write, so only
+    // the command engine's direction is held.
+    if (hold_valid_q[0]) begin
+      offer_write[0] = hold_write_q;
     end
   end
 
@@ -261,9 +275,17 @@ module axi_master (
   assign ar_block = (PORT0 & {7{&rd_count_q[0]}}) | (PORT1 & {7{&rd_count_q[1]}});
   assign aw_block = (PORT0 & {7{&wr_count_q[0]}}) | (PORT1 & {7{&wr_count_q[1]}});
 
+  // CLOCK GATES
+  // A gate of flops with a reset also opens while the reset is asserted. A
+  // two-state simulation that starts with the reset already low has no reset
+  // edge, and those flops would keep their start state.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   // ARBITRATION
-  logic [6:0] ar_above_q;
-  logic [6:0] aw_above_q;
+  logic [6:1] ar_above_q;
+  logic [6:1] aw_above_q;
   logic [6:0] ar_grant;
   logic [6:0] aw_grant;
   logic [6:0] granted;
@@ -281,10 +303,10 @@ module axi_master (
     ar_grant = '0;
     aw_grant = '0;
     if (!axi_arvalid) begin
-      ar_grant = pick(offer_valid & ~offer_write & ~req_abort & ~ar_block, ar_above_q);
+      ar_grant = pick(offer_valid & ~offer_write & ~req_abort & ~ar_block, {ar_above_q, 1'b0});
     end
     if (!axi_awvalid && order_count_q != 4'(ORDER_DEPTH)) begin
-      aw_grant = pick(offer_valid & offer_write & ~req_abort & ~aw_block, aw_above_q);
+      aw_grant = pick(offer_valid & offer_write & ~req_abort & ~aw_block, {aw_above_q, 1'b0});
     end
   end
 
@@ -307,31 +329,99 @@ module axi_master (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic ar_above_gclk;
+  logic aw_above_gclk;
+
+  clock_gate u_ar_above_gate (
+    .clk         (clk),
+    .enable      (in_reset || ar_push),
+    .test_enable (scan_en),
+    .gated_clk   (ar_above_gclk)
+  );
+
+  always_ff @(posedge ar_above_gclk or negedge rst_n) begin
     if (!rst_n) begin
       ar_above_q <= '0;
+    end else begin
+      ar_above_q <= above_of(ar_grant);
+    end
+  end
+
+  clock_gate u_aw_above_gate (
+    .clk         (clk),
+    .enable      (in_reset || aw_push),
+    .test_enable (scan_en),
+    .gated_clk   (aw_above_gclk)
+  );
+
+  always_ff @(posedge aw_above_gclk or negedge rst_n) begin
+    if (!rst_n) begin
       aw_above_q <= '0;
-      hold_valid_q <= '0;
+    end else begin
+      aw_above_q <= above_of(aw_grant);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       req_ready_q <= '0;
     end else begin
-      if (ar_push) begin
-        ar_above_q <= above_of(ar_grant);
-      end
-      if (aw_push) begin
-        aw_above_q <= above_of(aw_grant);
-      end
-      hold_valid_q <= OUTSIDE & offer_valid & ~granted & ~req_abort;
       req_ready_q <= OUTSIDE & ~(offer_valid & ~granted & ~req_abort) & ~abort_next;
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < REQUESTERS; i++) begin
-      if (OUTSIDE[i] && !hold_valid_q[i] && in_valid[i]) begin
-        hold_write_q[i] <= in_write[i];
-        hold_addr_q[i] <= in_addr[i];
-        hold_len_q[i] <= in_len[i];
+  for (genvar i = 0; i < REQUESTERS; i++) begin : g_hold
+    if (OUTSIDE[i]) begin : g_outside
+      logic hold_load;
+      logic hold_address_gclk;
+      logic hold_length_gclk;
+
+      assign hold_load = !hold_valid_q[i] && in_valid[i];
+
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          hold_valid_q[i] <= 1'b0;
+        end else begin
+          hold_valid_q[i] <= offer_valid[i] & ~granted[i] & ~req_abort[i];
+        end
       end
+
+      clock_gate u_hold_address_gate (
+        .clk         (clk),
+        .enable      (hold_load),
+        .test_enable (scan_en),
+        .gated_clk   (hold_address_gclk)
+      );
+
+      always_ff @(posedge hold_address_gclk) begin
+        hold_addr_q[i] <= in_addr[i];
+      end
+
+      // write flag and length
+      clock_gate u_hold_length_gate (
+        .clk         (clk),
+        .enable      (hold_load),
+        .test_enable (scan_en),
+        .gated_clk   (hold_length_gclk)
+      );
+
+      always_ff @(posedge hold_length_gclk) begin
+        hold_len_q[i] <= in_len[i][7:1];
+      end
+
+      if (!ODD_LENGTH[i]) begin : g_length_low
+        always_ff @(posedge hold_length_gclk) begin
+          hold_len_low_q[i] <= in_len[i][0];
+        end
+      end
+
+      if (i == 0) begin : g_direction
+        always_ff @(posedge hold_length_gclk) begin
+          hold_write_q <= in_write[0];
+        end
+      end
+    end else begin : g_inside
+      assign hold_valid_q[i] = 1'b0;
     end
   end
 
@@ -365,17 +455,55 @@ module axi_master (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ar_push) begin
-      axi_arid <= {1'b0, ar_index};
-      axi_araddr <= ar_addr_in;
-      axi_arlen <= ar_len_in;
-    end
-    if (aw_push) begin
-      axi_awid <= {1'b0, aw_index};
-      axi_awaddr <= aw_addr_in;
-      axi_awlen <= aw_len_in;
-    end
+  logic ar_address_gclk;
+  logic ar_burst_gclk;
+  logic aw_address_gclk;
+  logic aw_burst_gclk;
+
+  clock_gate u_ar_address_gate (
+    .clk         (clk),
+    .enable      (ar_push),
+    .test_enable (scan_en),
+    .gated_clk   (ar_address_gclk)
+  );
+
+  always_ff @(posedge ar_address_gclk) begin
+    axi_araddr <= ar_addr_in;
+  end
+
+  clock_gate u_ar_burst_gate (
+    .clk         (clk),
+    .enable      (ar_push),
+    .test_enable (scan_en),
+    .gated_clk   (ar_burst_gclk)
+  );
+
+  always_ff @(posedge ar_burst_gclk) begin
+    axi_arid <= {1'b0, ar_index};
+    axi_arlen <= ar_len_in;
+  end
+
+  clock_gate u_aw_address_gate (
+    .clk         (clk),
+    .enable      (aw_push),
+    .test_enable (scan_en),
+    .gated_clk   (aw_address_gclk)
+  );
+
+  always_ff @(posedge aw_address_gclk) begin
+    axi_awaddr <= aw_addr_in;
+  end
+
+  clock_gate u_aw_burst_gate (
+    .clk         (clk),
+    .enable      (aw_push),
+    .test_enable (scan_en),
+    .gated_clk   (aw_burst_gclk)
+  );
+
+  always_ff @(posedge aw_burst_gclk) begin
+    axi_awid <= {1'b0, aw_index};
+    axi_awlen <= aw_len_in;
   end
 
   // Fixed attributes: 8-byte INCR bursts, normal non-cacheable bufferable.
@@ -392,9 +520,11 @@ module axi_master (
 
   // WRITE ORDER
   // Every granted write leaves its requester and length here, so W beats
-  // follow AW order.
+  // follow AW order. Each entry loads on a gated clock of its own.
+  // verilator lint_off MULTIDRIVEN
   logic [2:0] order_src_q [ORDER_DEPTH];
   logic [7:0] order_len_q [ORDER_DEPTH];
+  // verilator lint_on MULTIDRIVEN
   logic [2:0] order_wr_ptr_q;
   logic [2:0] order_rd_ptr_q;
   logic [7:0] w_beat_q;
@@ -422,25 +552,48 @@ module axi_master (
       order_wr_ptr_q <= '0;
       order_rd_ptr_q <= '0;
       order_count_q <= '0;
-      w_beat_q <= '0;
     end else begin
       if (aw_push) begin
         order_wr_ptr_q <= order_wr_ptr_q + 3'd1;
       end
       order_rd_ptr_q <= rd_ptr_next;
       order_count_q <= order_count_next;
-      if (order_pop) begin
-        w_beat_q <= '0;
-      end else if (w_push) begin
-        w_beat_q <= w_beat_q + 8'd1;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (aw_push) begin
-      order_src_q[order_wr_ptr_q] <= aw_index;
-      order_len_q[order_wr_ptr_q] <= aw_len_in;
+  // A beat is pushed in every cycle that clears the count.
+  logic write_beat_gclk;
+
+  clock_gate u_write_beat_gate (
+    .clk         (clk),
+    .enable      (in_reset || w_push),
+    .test_enable (scan_en),
+    .gated_clk   (write_beat_gclk)
+  );
+
+  always_ff @(posedge write_beat_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_beat_q <= '0;
+    end else if (order_pop) begin
+      w_beat_q <= '0;
+    end else begin
+      w_beat_q <= w_beat_q + 8'd1;
+    end
+  end
+
+  for (genvar j = 0; j < ORDER_DEPTH; j++) begin : g_order
+    logic order_entry_gclk;
+
+    clock_gate u_order_entry_gate (
+      .clk         (clk),
+      .enable      (aw_push && order_wr_ptr_q == 3'(j)),
+      .test_enable (scan_en),
+      .gated_clk   (order_entry_gclk)
+    );
+
+    always_ff @(posedge order_entry_gclk) begin
+      order_src_q[j] <= aw_index;
+      order_len_q[j] <= aw_len_in;
     end
   end
 
@@ -456,7 +609,10 @@ module axi_master (
   logic [63:0] w_data_sel;
   logic [7:0]  w_strb_sel;
   logic [72:0] w_in;
+  // The data and strobe halves load on gated clocks of their own.
+  // verilator lint_off MULTIDRIVEN
   logic [72:0] w_skid_q;
+  // verilator lint_on MULTIDRIVEN
   logic        w_skid_valid_q;
   logic        w_skid_valid_next;
   logic        w_out_free;
@@ -523,13 +679,59 @@ module axi_master (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (w_out_free && (w_skid_valid_q || w_push)) begin
-      {axi_wdata, axi_wstrb, axi_wlast} <= w_skid_valid_q ? w_skid_q : w_in;
-    end
-    if (w_push && !w_out_free) begin
-      w_skid_q <= w_in;
-    end
+  // W output and skid registers
+  logic w_load;
+  logic skid_load;
+  logic write_data_gclk;
+  logic write_strobe_gclk;
+  logic skid_data_gclk;
+  logic skid_strobe_gclk;
+
+  assign w_load = w_out_free && (w_skid_valid_q || w_push);
+  assign skid_load = w_push && !w_out_free;
+
+  clock_gate u_write_data_gate (
+    .clk         (clk),
+    .enable      (w_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_gclk)
+  );
+
+  always_ff @(posedge write_data_gclk) begin
+    axi_wdata <= w_skid_valid_q ? w_skid_q[72:9] : w_in[72:9];
+  end
+
+  clock_gate u_write_strobe_gate (
+    .clk         (clk),
+    .enable      (w_load),
+    .test_enable (scan_en),
+    .gated_clk   (write_strobe_gclk)
+  );
+
+  always_ff @(posedge write_strobe_gclk) begin
+    {axi_wstrb, axi_wlast} <= w_skid_valid_q ? w_skid_q[8:0] : w_in[8:0];
+  end
+
+  clock_gate u_skid_data_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_data_gclk)
+  );
+
+  always_ff @(posedge skid_data_gclk) begin
+    w_skid_q[72:9] <= w_in[72:9];
+  end
+
+  clock_gate u_skid_strobe_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_strobe_gclk)
+  );
+
+  always_ff @(posedge skid_strobe_gclk) begin
+    w_skid_q[8:0] <= w_in[8:0];
   end
 
   assign ce_wd_ready = wd_ready_q[0];
@@ -615,10 +817,17 @@ module axi_master (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (r_valid_q) begin
-      rd_data_q <= r_data_q;
-    end
+  logic read_data_gclk;
+
+  clock_gate u_read_data_gate (
+    .clk         (clk),
+    .enable      (r_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_gclk)
+  );
+
+  always_ff @(posedge read_data_gclk) begin
+    rd_data_q <= r_data_q;
   end
 
   assign ce_rd_valid = rd_valid_q[0];

@@ -2,6 +2,7 @@
 module cmd_engine (
   input  logic         core_clk,
   input  logic         core_rst_sync_n,
+  input  logic         scan_en,
   output logic         engine_idle,
 
   // AXI REQUESTER
@@ -92,11 +93,12 @@ module cmd_engine (
   logic        port_stop [2];
   logic        complete_req [2];
   logic [4:0]  complete_slot [2];
-  logic [31:0] prdbc [2];
+  logic [31:2] prdbc [2];
   logic        cfis_ready [2];
   logic        cfis_sent [2];
   logic        cfis_sent_ok [2];
   logic        unused_clb_low;
+  logic        unused_prdbc_low;
 
   assign ci[0] = p0_ci;
   assign ci[1] = p1_ci;
@@ -114,8 +116,8 @@ module cmd_engine (
   assign complete_req[1] = p1_complete_req;
   assign complete_slot[0] = p0_complete_slot;
   assign complete_slot[1] = p1_complete_slot;
-  assign prdbc[0] = p0_prdbc;
-  assign prdbc[1] = p1_prdbc;
+  assign prdbc[0] = p0_prdbc[31:2];
+  assign prdbc[1] = p1_prdbc[31:2];
   assign cfis_ready[0] = p0_cfis_ready;
   assign cfis_ready[1] = p1_cfis_ready;
   assign cfis_sent[0] = p0_cfis_sent;
@@ -123,6 +125,7 @@ module cmd_engine (
   assign cfis_sent_ok[0] = p0_cfis_sent_ok;
   assign cfis_sent_ok[1] = p1_cfis_sent_ok;
   assign unused_clb_low = ^{p0_clb[9:0], p1_clb[9:0]};
+  assign unused_prdbc_low = ^{p0_prdbc[1:0], p1_prdbc[1:0]};  // byte count of whole dwords
 
   // ENGINE STATE
   typedef enum logic [3:0] {
@@ -146,14 +149,16 @@ module cmd_engine (
   logic        stop_seen_q;
   logic        req_valid_q;
   logic        req_write_q;
-  logic [63:0] req_addr_q;
-  logic [7:0]  req_len_q;
+  logic [63:5] req_addr_q;              // headers and tables are 32-byte aligned
+  logic [1:0]  req_len_q;               // at most three beats
   logic        wd_valid_q;
-  logic [63:0] wd_data_q;
+  logic [63:34] wd_data_q;              // PRDBC in the upper dword
   logic        idle_q;
 
   // PER-PORT STATE
   logic         cfis_valid_q [2];
+  // Each port's fields load on gated clocks of their own.
+  // verilator lint_off MULTIDRIVEN
   logic [159:0] cfis_data_q [2];
   logic [4:0]   cfis_slot_q [2];
   logic         cfis_ncq_q [2];
@@ -161,8 +166,9 @@ module cmd_engine (
   logic         cfis_clear_busy_q [2];   // header C bit
   logic [15:0]  cfis_prdtl_q [2];
   logic [56:0]  cfis_ctba_q [2];      // CTBA[63:7]
-  logic         issued_q [2];
   logic [4:0]   issued_slot_q [2];
+  // verilator lint_on MULTIDRIVEN
+  logic         issued_q [2];
   logic         release_armed_q [2];
   logic [1:0]   settle_q [2];
   logic         issue_q [2];
@@ -232,22 +238,43 @@ module cmd_engine (
 
   assign slot_still_set = ci[port_q][slot_q];
 
+  // CLOCK GATES
+  // A gate of flops with a reset also opens while the reset is asserted. A
+  // two-state simulation that starts with the reset already low has no reset
+  // edge, and those flops would keep their start state.
+  logic in_reset;
+
+  assign in_reset = !core_rst_sync_n;
+
   // ENGINE
+  logic operation_start;
+  logic table_request;
+  logic state_load;
+
+  assign operation_start = (state_q == IDLE) && (start_complete || start_fetch);
+  assign table_request = (state_q == HEADER_DATA) && ce_rd_valid && ce_rd_last && !fetch_error_q && !ce_rd_err;
+
+  always_comb begin
+    case (state_q)
+      IDLE:           state_load = start_complete || start_fetch;
+      HEADER_REQUEST: state_load = ce_req_ready;
+      HEADER_DATA:    state_load = ce_rd_valid && ce_rd_last;
+      TABLE_REQUEST:  state_load = ce_req_ready;
+      TABLE_DATA:     state_load = ce_rd_valid && ce_rd_last;
+      WRITE_REQUEST:  state_load = ce_req_ready;
+      WRITE_DATA:     state_load = ce_wd_ready;
+      WRITE_RESPONSE: state_load = ce_b_valid;
+      default:        state_load = 1'b1;
+    endcase
+  end
+
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      state_q <= IDLE;
-      port_q <= 1'b0;
-      turn_q <= 1'b0;
-      slot_q <= '0;
       beat_q <= '0;
       fetch_error_q <= 1'b0;
       stop_seen_q <= 1'b0;
       req_valid_q <= 1'b0;
-      req_write_q <= 1'b0;
-      req_addr_q <= '0;
-      req_len_q <= '0;
       wd_valid_q <= 1'b0;
-      wd_data_q <= '0;
     end else begin
       if (state_q != IDLE && port_stop[port_q]) begin
         stop_seen_q <= 1'b1;
@@ -257,32 +284,14 @@ module cmd_engine (
           beat_q <= '0;
           fetch_error_q <= 1'b0;
           stop_seen_q <= 1'b0;
-          if (start_complete) begin
-            port_q <= complete_port;
-            turn_q <= ~complete_port;
-            slot_q <= complete_slot[complete_port];
+          if (start_complete || start_fetch) begin
             req_valid_q <= 1'b1;
-            req_write_q <= 1'b1;
-            req_addr_q <= {clb[complete_port], complete_slot[complete_port], 5'd0};
-            req_len_q <= 8'd0;
-            wd_data_q <= {prdbc[complete_port], 32'd0};
-            state_q <= WRITE_REQUEST;
-          end else if (start_fetch) begin
-            port_q <= fetch_port;
-            turn_q <= ~fetch_port;
-            slot_q <= found_slot_q[fetch_port];
-            req_valid_q <= 1'b1;
-            req_write_q <= 1'b0;
-            req_addr_q <= {clb[fetch_port], found_slot_q[fetch_port], 5'd0};
-            req_len_q <= 8'd1;
-            state_q <= HEADER_REQUEST;
           end
         end
 
         HEADER_REQUEST: begin
           if (ce_req_ready) begin
             req_valid_q <= 1'b0;
-            state_q <= HEADER_DATA;
           end
         end
 
@@ -294,13 +303,8 @@ module cmd_engine (
             end
             if (ce_rd_last) begin
               beat_q <= '0;
-              if (fetch_error_q || ce_rd_err) begin
-                state_q <= FETCH_END;
-              end else begin
+              if (!fetch_error_q && !ce_rd_err) begin
                 req_valid_q <= 1'b1;
-                req_addr_q <= {ce_rd_data[63:7], 7'd0};
-                req_len_q <= 8'd2;
-                state_q <= TABLE_REQUEST;
               end
             end
           end
@@ -309,7 +313,6 @@ module cmd_engine (
         TABLE_REQUEST: begin
           if (ce_req_ready) begin
             req_valid_q <= 1'b0;
-            state_q <= TABLE_DATA;
           end
         end
 
@@ -319,41 +322,125 @@ module cmd_engine (
             if (ce_rd_err) begin
               fetch_error_q <= 1'b1;
             end
-            if (ce_rd_last) begin
-              state_q <= FETCH_END;
-            end
           end
-        end
-
-        FETCH_END: begin
-          state_q <= IDLE;
         end
 
         WRITE_REQUEST: begin
           if (ce_req_ready) begin
             req_valid_q <= 1'b0;
             wd_valid_q <= 1'b1;
-            state_q <= WRITE_DATA;
           end
         end
 
         WRITE_DATA: begin
           if (ce_wd_ready) begin
             wd_valid_q <= 1'b0;
-            state_q <= WRITE_RESPONSE;
-          end
-        end
-
-        WRITE_RESPONSE: begin
-          if (ce_b_valid) begin
-            state_q <= IDLE;
           end
         end
 
         default: begin
-          state_q <= IDLE;
         end
       endcase
+    end
+  end
+
+  // State register
+  logic state_gclk;
+
+  clock_gate u_state_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || state_load),
+    .test_enable (scan_en),
+    .gated_clk   (state_gclk)
+  );
+
+  always_ff @(posedge state_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      state_q <= IDLE;
+    end else begin
+      case (state_q)
+        IDLE:           state_q <= start_complete ? WRITE_REQUEST : HEADER_REQUEST;
+        HEADER_REQUEST: state_q <= HEADER_DATA;
+        HEADER_DATA:    state_q <= (fetch_error_q || ce_rd_err) ? FETCH_END : TABLE_REQUEST;
+        TABLE_REQUEST:  state_q <= TABLE_DATA;
+        TABLE_DATA:     state_q <= FETCH_END;
+        WRITE_REQUEST:  state_q <= WRITE_DATA;
+        WRITE_DATA:     state_q <= WRITE_RESPONSE;
+        default:        state_q <= IDLE;
+      endcase
+    end
+  end
+
+  // Operation port and slot
+  logic operation_gclk;
+
+  clock_gate u_operation_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || operation_start),
+    .test_enable (scan_en),
+    .gated_clk   (operation_gclk)
+  );
+
+  always_ff @(posedge operation_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      port_q <= 1'b0;
+      turn_q <= 1'b0;
+      slot_q <= '0;
+      req_write_q <= 1'b0;
+    end else if (start_complete) begin
+      port_q <= complete_port;
+      turn_q <= ~complete_port;
+      slot_q <= complete_slot[complete_port];
+      req_write_q <= 1'b1;
+    end else begin
+      port_q <= fetch_port;
+      turn_q <= ~fetch_port;
+      slot_q <= found_slot_q[fetch_port];
+      req_write_q <= 1'b0;
+    end
+  end
+
+  // Request address and length
+  logic request_gclk;
+
+  clock_gate u_request_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || operation_start || table_request),
+    .test_enable (scan_en),
+    .gated_clk   (request_gclk)
+  );
+
+  always_ff @(posedge request_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      req_addr_q <= '0;
+      req_len_q <= '0;
+    end else if (state_q != IDLE) begin
+      req_addr_q <= {ce_rd_data[63:7], 2'd0};
+      req_len_q <= 2'd2;
+    end else if (start_complete) begin
+      req_addr_q <= {clb[complete_port], complete_slot[complete_port]};
+      req_len_q <= 2'd0;
+    end else begin
+      req_addr_q <= {clb[fetch_port], found_slot_q[fetch_port]};
+      req_len_q <= 2'd1;
+    end
+  end
+
+  // PRDBC write data
+  logic prdbc_gclk;
+
+  clock_gate u_prdbc_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || state_q == IDLE && start_complete),
+    .test_enable (scan_en),
+    .gated_clk   (prdbc_gclk)
+  );
+
+  always_ff @(posedge prdbc_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      wd_data_q <= '0;
+    end else begin
+      wd_data_q <= prdbc[complete_port];
     end
   end
 
@@ -385,34 +472,82 @@ module cmd_engine (
     assign fetch_failed = (state_q == FETCH_END) & here & fetch_error_q;
     assign handover = cfis_valid_q[p] & cfis_ready[p];
 
-    // fetched fields, written only while cfis_valid is low
-    always_ff @(posedge core_clk) begin
-      if (here && ce_rd_valid && state_q == HEADER_DATA && beat_q == 2'd0) begin
-        cfis_write_q[p] <= ce_rd_data[6];
-        cfis_clear_busy_q[p] <= ce_rd_data[10];
-        cfis_prdtl_q[p] <= ce_rd_data[31:16];
-      end
-      if (here && ce_rd_valid && state_q == HEADER_DATA && beat_q == 2'd1) begin
-        cfis_ctba_q[p] <= ce_rd_data[63:7];
-      end
-      if (here && ce_rd_valid && state_q == TABLE_DATA && beat_q == 2'd0) begin
-        cfis_data_q[p][63:0] <= ce_rd_data;
-      end
-      if (here && ce_rd_valid && state_q == TABLE_DATA && beat_q == 2'd1) begin
-        cfis_data_q[p][127:64] <= ce_rd_data;
-      end
-      if (here && ce_rd_valid && state_q == TABLE_DATA && beat_q == 2'd2) begin
-        cfis_data_q[p][159:128] <= ce_rd_data[31:0];
-      end
+    // FETCHED FIELDS
+    // Written only while cfis_valid is low, one gated group per beat.
+    logic header_beat;
+    logic table_beat;
+    logic header_gclk;
+    logic table_base_gclk;
+    logic fis_first_gclk;
+    logic fis_second_gclk;
+    logic fis_third_gclk;
+
+    assign header_beat = here && ce_rd_valid && state_q == HEADER_DATA;
+    assign table_beat = here && ce_rd_valid && state_q == TABLE_DATA;
+
+    clock_gate u_header_gate (
+      .clk         (core_clk),
+      .enable      (header_beat && beat_q == 2'd0),
+      .test_enable (scan_en),
+      .gated_clk   (header_gclk)
+    );
+
+    always_ff @(posedge header_gclk) begin
+      cfis_write_q[p] <= ce_rd_data[6];
+      cfis_clear_busy_q[p] <= ce_rd_data[10];
+      cfis_prdtl_q[p] <= ce_rd_data[31:16];
     end
+
+    clock_gate u_table_base_gate (
+      .clk         (core_clk),
+      .enable      (header_beat && beat_q == 2'd1),
+      .test_enable (scan_en),
+      .gated_clk   (table_base_gclk)
+    );
+
+    always_ff @(posedge table_base_gclk) begin
+      cfis_ctba_q[p] <= ce_rd_data[63:7];
+    end
+
+    clock_gate u_fis_first_gate (
+      .clk         (core_clk),
+      .enable      (table_beat && beat_q == 2'd0),
+      .test_enable (scan_en),
+      .gated_clk   (fis_first_gclk)
+    );
+
+    always_ff @(posedge fis_first_gclk) begin
+      cfis_data_q[p][63:0] <= ce_rd_data;
+    end
+
+    clock_gate u_fis_second_gate (
+      .clk         (core_clk),
+      .enable      (table_beat && beat_q == 2'd1),
+      .test_enable (scan_en),
+      .gated_clk   (fis_second_gclk)
+    );
+
+    always_ff @(posedge fis_second_gclk) begin
+      cfis_data_q[p][127:64] <= ce_rd_data;
+    end
+
+    clock_gate u_fis_third_gate (
+      .clk         (core_clk),
+      .enable      (table_beat && beat_q == 2'd2),
+      .test_enable (scan_en),
+      .gated_clk   (fis_third_gclk)
+    );
+
+    always_ff @(posedge fis_third_gclk) begin
+      cfis_data_q[p][159:128] <= ce_rd_data[31:0];
+    end
+
+    // HAND-OVER STATE
 
     always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
       if (!core_rst_sync_n) begin
         cfis_valid_q[p] <= 1'b0;
-        cfis_slot_q[p] <= '0;
-        cfis_ncq_q[p] <= 1'b0;
         issued_q[p] <= 1'b0;
-        issued_slot_q[p] <= '0;
         release_armed_q[p] <= 1'b0;
         settle_q[p] <= '0;
         issue_q[p] <= 1'b0;
@@ -436,13 +571,10 @@ module cmd_engine (
           cfis_valid_q[p] <= 1'b0;
         end else if (fetch_good) begin
           cfis_valid_q[p] <= 1'b1;
-          cfis_slot_q[p] <= slot_q;
-          cfis_ncq_q[p] <= sact[p][slot_q];
         end
 
         if (handover) begin
           issued_q[p] <= 1'b1;
-          issued_slot_q[p] <= cfis_slot_q[p];
         end else if (!ci[p][issued_slot_q[p]]) begin
           issued_q[p] <= 1'b0;
         end
@@ -454,6 +586,41 @@ module cmd_engine (
         end
       end
     end
+
+    logic fetched_slot_gclk;
+    logic issued_slot_gclk;
+
+    clock_gate u_fetched_slot_gate (
+      .clk         (core_clk),
+      .enable      (in_reset || !handover && !port_stop[p] && fetch_good),
+      .test_enable (scan_en),
+      .gated_clk   (fetched_slot_gclk)
+    );
+
+    always_ff @(posedge fetched_slot_gclk or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        cfis_slot_q[p] <= '0;
+        cfis_ncq_q[p] <= 1'b0;
+      end else begin
+        cfis_slot_q[p] <= slot_q;
+        cfis_ncq_q[p] <= sact[p][slot_q];
+      end
+    end
+
+    clock_gate u_issued_slot_gate (
+      .clk         (core_clk),
+      .enable      (in_reset || handover),
+      .test_enable (scan_en),
+      .gated_clk   (issued_slot_gclk)
+    );
+
+    always_ff @(posedge issued_slot_gclk or negedge core_rst_sync_n) begin
+      if (!core_rst_sync_n) begin
+        issued_slot_q[p] <= '0;
+      end else begin
+        issued_slot_q[p] <= cfis_slot_q[p];
+      end
+    end
   end
 
   // OUTPUTS
@@ -462,10 +629,10 @@ module cmd_engine (
   assign p1_engine_busy = busy_q[1];
   assign ce_req_valid = req_valid_q;
   assign ce_req_write = req_write_q;
-  assign ce_req_addr = req_addr_q;
-  assign ce_req_len = req_len_q;
+  assign ce_req_addr = {req_addr_q, 5'd0};
+  assign ce_req_len = {6'd0, req_len_q};
   assign ce_wd_valid = wd_valid_q;
-  assign ce_wd_data = wd_data_q;
+  assign ce_wd_data = {wd_data_q, 34'd0};
   assign ce_wd_strb = 8'hF0;
   assign ce_wd_last = 1'b1;
 

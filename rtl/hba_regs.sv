@@ -2,6 +2,7 @@
 module hba_regs (
   input  logic        core_clk,
   input  logic        core_rst_sync_n,
+  input  logic        scan_en,
 
   // REGISTER PORT
   input  logic        reg_req,
@@ -52,6 +53,14 @@ module hba_regs (
   logic        ack_q;
   logic [31:0] rdata_q;
 
+  // CLOCK GATES
+  // A gate of flops with a reset also opens while the reset is asserted. A
+  // two-state simulation that starts with the reset already low has no reset
+  // edge, and those flops would keep their start state.
+  logic in_reset;
+
+  assign in_reset = !core_rst_sync_n;
+
   // PIN REGISTERS
   // reg_req is held until the cycle after reg_ack, so an access starts only
   // once the registered request has been seen low after the last one.
@@ -62,42 +71,68 @@ module hba_regs (
   assign start = req_q & ~access_q & ~done_q;
   assign unused_byte_address = ^reg_addr[1:0];
 
+  logic request_gclk;
+
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       req_q <= 1'b0;
+    end else begin
+      req_q <= reg_req;
+    end
+  end
+
+  clock_gate u_request_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || !access_q && !start),
+    .test_enable (scan_en),
+    .gated_clk   (request_gclk)
+  );
+
+  always_ff @(posedge request_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
       we_q <= 1'b0;
       addr_q <= '0;
       wdata_q <= '0;
     end else begin
-      req_q <= reg_req;
-      if (!access_q && !start) begin
-        we_q <= reg_we;
-        addr_q <= reg_addr[11:2];
-        wdata_q <= reg_wdata;
-      end
+      we_q <= reg_we;
+      addr_q <= reg_addr[11:2];
+      wdata_q <= reg_wdata;
     end
   end
 
   // ACCESS SEQUENCE
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+  logic access_gclk;
+
+  clock_gate u_access_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || start || ack_q),
+    .test_enable (scan_en),
+    .gated_clk   (access_gclk)
+  );
+
+  always_ff @(posedge access_gclk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       access_q <= 1'b0;
-      done_q <= 1'b0;
       global_q <= 1'b0;
       port0_q <= 1'b0;
       port1_q <= 1'b0;
+    end else if (start) begin
+      access_q <= 1'b1;
+      global_q <= (addr_q[11:8] == 4'h0);
+      port0_q <= (addr_q[11:7] == 5'b00010);
+      port1_q <= (addr_q[11:7] == 5'b00011);
     end else begin
-      if (start) begin
-        access_q <= 1'b1;
-        global_q <= (addr_q[11:8] == 4'h0);
-        port0_q <= (addr_q[11:7] == 5'b00010);
-        port1_q <= (addr_q[11:7] == 5'b00011);
-      end else if (ack_q) begin
-        access_q <= 1'b0;
-        global_q <= 1'b0;
-        port0_q <= 1'b0;
-        port1_q <= 1'b0;
-      end
+      access_q <= 1'b0;
+      global_q <= 1'b0;
+      port0_q <= 1'b0;
+      port1_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      done_q <= 1'b0;
+    end else begin
       if (ack_q) begin
         done_q <= 1'b1;
       end else if (!req_q) begin
@@ -166,11 +201,10 @@ module hba_regs (
   logic        p0_preg_req_q;
   logic        p1_preg_req_q;
 
+  logic forward_gclk;
+
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      preg_we_q <= 1'b0;
-      preg_addr_q <= '0;
-      preg_wdata_q <= '0;
       p0_preg_req_q <= 1'b0;
       p1_preg_req_q <= 1'b0;
       port_wait_q <= 1'b0;
@@ -178,9 +212,6 @@ module hba_regs (
       p0_preg_req_q <= decode_q & port0_q;
       p1_preg_req_q <= decode_q & port1_q;
       if (decode_q && (port0_q || port1_q)) begin
-        preg_we_q <= we_q;
-        preg_addr_q <= {addr_q[6:2], 2'b00};
-        preg_wdata_q <= wdata_q;
         port_wait_q <= 1'b1;
       end else if (p0_preg_ack || p1_preg_ack) begin
         port_wait_q <= 1'b0;
@@ -188,24 +219,59 @@ module hba_regs (
     end
   end
 
+  clock_gate u_forward_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || decode_q && (port0_q || port1_q)),
+    .test_enable (scan_en),
+    .gated_clk   (forward_gclk)
+  );
+
+  always_ff @(posedge forward_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      preg_we_q <= 1'b0;
+      preg_addr_q <= '0;
+      preg_wdata_q <= '0;
+    end else begin
+      preg_we_q <= we_q;
+      preg_addr_q <= {addr_q[6:2], 2'b00};
+      preg_wdata_q <= wdata_q;
+    end
+  end
+
   // REPLY
+  logic global_reply;
+  logic port_reply;
+  logic reply_gclk;
+
+  assign global_reply = decode_q && !port0_q && !port1_q;
+  assign port_reply = port_wait_q && (p0_preg_ack || p1_preg_ack);
+
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       reply_q <= 1'b0;
-      reply_data_q <= '0;
       ack_q <= 1'b0;
       rdata_q <= '0;
     end else begin
-      reply_q <= 1'b0;
-      if (decode_q && !port0_q && !port1_q) begin
-        reply_q <= 1'b1;
-        reply_data_q <= (global_q && !we_q) ? global_value : '0;
-      end else if (port_wait_q && (p0_preg_ack || p1_preg_ack)) begin
-        reply_q <= 1'b1;
-        reply_data_q <= p0_preg_ack ? p0_preg_rdata : p1_preg_rdata;
-      end
+      reply_q <= global_reply || port_reply;
       ack_q <= reply_q;
       rdata_q <= reply_q ? reply_data_q : '0;
+    end
+  end
+
+  clock_gate u_reply_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || global_reply || port_reply),
+    .test_enable (scan_en),
+    .gated_clk   (reply_gclk)
+  );
+
+  always_ff @(posedge reply_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      reply_data_q <= '0;
+    end else if (global_reply) begin
+      reply_data_q <= (global_q && !we_q) ? global_value : '0;
+    end else begin
+      reply_data_q <= p0_preg_ack ? p0_preg_rdata : p1_preg_rdata;
     end
   end
 

@@ -3,6 +3,7 @@ module link_ctrl (
   input  logic        phy_txclk,
   input  logic        txclk_rst_sync_n,
   input  logic        txclk_rst_n,  // reset pin, for the checks only
+  input  logic        scan_en,
   output logic [15:0] tx_data,
   output logic [1:0]  tx_charisk,
   output logic        tx_cominit,
@@ -169,6 +170,14 @@ module link_ctrl (
     .q     (comreset_sync)
   );
 
+  // CLOCK GATES
+  // A gate of flops with a reset also opens while the reset is asserted. A
+  // two-state simulation that starts with the reset already low has no reset
+  // edge, and those flops would keep their start state.
+  logic in_reset;
+
+  assign in_reset = !txclk_rst_sync_n;
+
   // PRIMITIVE FIFO, READ HALF
   logic       prim_clear;
   logic       prim_up;
@@ -235,9 +244,7 @@ module link_ctrl (
   always_ff @(posedge phy_txclk or negedge txclk_rst_sync_n) begin
     if (!txclk_rst_sync_n) begin
       write_visible_q <= '0;
-      read_ptr_q      <= '0;
       read_gray_q     <= '0;
-      rx_code_q       <= CODE_DATA;
       align_seen_q    <= 1'b0;
       result_valid_q  <= 1'b0;
       result_good_q   <= 1'b0;
@@ -245,8 +252,6 @@ module link_ctrl (
       write_visible_q <= write_gray_seen ^ (write_gray_seen >> 1) ^ (write_gray_seen >> 2) ^ (write_gray_seen >> 3);
       read_gray_q     <= prim_clear ? 4'd0 : (read_ptr_q ^ (read_ptr_q >> 1));
       if (prim_clear) begin
-        read_ptr_q     <= '0;
-        rx_code_q      <= CODE_DATA;
         align_seen_q   <= 1'b0;
         result_valid_q <= 1'b0;
       end else begin
@@ -256,18 +261,58 @@ module link_ctrl (
         if (state_q == S_RX_RRDY || state_q == S_IDLE) begin
           result_valid_q <= 1'b0;
         end
-        if (entry_ready) begin
-          read_ptr_q <= read_ptr_q + 4'd1;
-          case (entry_code)
-            CODE_ALIGN: align_seen_q <= 1'b1;
-            CODE_GOOD, CODE_BAD: begin
-              result_valid_q <= 1'b1;
-              result_good_q  <= (entry_code == CODE_GOOD);
-            end
-            default: rx_code_q <= entry_code;
-          endcase
+        if (entry_ready && entry_code == CODE_ALIGN) begin
+          align_seen_q <= 1'b1;
+        end
+        if (entry_ready && (entry_code == CODE_GOOD || entry_code == CODE_BAD)) begin
+          result_valid_q <= 1'b1;
+          result_good_q  <= (entry_code == CODE_GOOD);
         end
       end
+    end
+  end
+
+  // Binary read pointer
+  logic read_pointer_gclk;
+
+  clock_gate u_read_pointer_gate (
+    .clk         (phy_txclk),
+    .enable      (in_reset || prim_clear | entry_ready),
+    .test_enable (scan_en),
+    .gated_clk   (read_pointer_gclk)
+  );
+
+  always_ff @(posedge read_pointer_gclk or negedge txclk_rst_sync_n) begin
+    if (!txclk_rst_sync_n) begin
+      read_ptr_q <= '0;
+    end else if (prim_clear) begin
+      read_ptr_q <= '0;
+    end else begin
+      read_ptr_q <= read_ptr_q + 4'd1;
+    end
+  end
+
+  // Received primitive
+  logic rx_code_load;
+  logic rx_code_gclk;
+
+  assign rx_code_load = prim_clear
+                      | (entry_ready & (entry_code != CODE_ALIGN) & (entry_code != CODE_GOOD) & (entry_code != CODE_BAD));
+
+  clock_gate u_rx_code_gate (
+    .clk         (phy_txclk),
+    .enable      (in_reset || rx_code_load),
+    .test_enable (scan_en),
+    .gated_clk   (rx_code_gclk)
+  );
+
+  always_ff @(posedge rx_code_gclk or negedge txclk_rst_sync_n) begin
+    if (!txclk_rst_sync_n) begin
+      rx_code_q <= CODE_DATA;
+    end else if (prim_clear) begin
+      rx_code_q <= CODE_DATA;
+    end else begin
+      rx_code_q <= entry_code;
     end
   end
 
@@ -511,11 +556,15 @@ module link_ctrl (
   // A slot taken by an ALIGN freezes the state machine for that slot.
   logic        slot_free;
   logic        act;
+  logic        cominit_unsolicited;
+  logic        frame_starting;
   logic        scrambler_advance;
   logic [15:0] launch_word;
 
-  assign slot_free = boundary & ~align_due;
-  assign act       = oob_state ? 1'b1 : slot_free;
+  assign slot_free           = boundary & ~align_due;
+  assign act                 = oob_state ? 1'b1 : slot_free;
+  assign cominit_unsolicited = cominit_fall & (state_q != S_WAIT_COMINIT) & (state_q != S_COMRESET);
+  assign frame_starting      = ~restart & ~cominit_unsolicited & act & start_frame;
 
   assign pair_ready = (act & take_dword & (dword_select_q | feed_last))
                     | (discard_q & pair_valid);
@@ -537,15 +586,9 @@ module link_ctrl (
 
   always_ff @(posedge phy_txclk or negedge txclk_rst_sync_n) begin
     if (!txclk_rst_sync_n) begin
-      state_q             <= S_COMRESET;
       kind_q              <= KIND_PRIMITIVE;
-      cur_q               <= PRIM_SYNC;
       phase_q             <= 1'b0;
-      timer_q             <= '0;
       level_seen_q        <= 1'b0;
-      scrambler_q         <= 16'hFFFF;
-      crc_q               <= CRC_INIT;
-      align_count_q       <= '0;
       align_second_q      <= 1'b0;
       dword_select_q      <= 1'b0;
       fis_read_q          <= 1'b0;
@@ -560,36 +603,19 @@ module link_ctrl (
       cominit_seen_q <= 1'b0;
       frame_done_q   <= 1'b0;
 
-      if (scrambler_advance) begin
-        scrambler_q <= scrambler_next(scrambler_q);
-      end
-      if (kind_q == KIND_DATA) begin
-        crc_q <= crc_step;
-      end
-
       // The buffer's own flush removes what is left of an abandoned FIS.
       if (flush || (discard_q && pair_valid && pair_eof)) begin
         discard_q <= 1'b0;
       end
 
       if (restart) begin
-        // The count restarts while the receive side comes out of its own
-        // reset, so the burst lasts 64 cycles from the last link release.
-        state_q        <= S_COMRESET;
         kind_q         <= KIND_PRIMITIVE;
-        cur_q          <= PRIM_SYNC;
-        if (state_q != S_COMRESET || comreset_sync || prim_ack) begin
-          timer_q <= '0;
-        end else begin
-          timer_q <= timer_q + 17'd1;
-        end
         level_seen_q   <= 1'b0;
         dev_present_q  <= 1'b0;
         cominit_high_q <= 1'b0;
         dword_select_q <= 1'b0;
         discard_q      <= discard_q | (state_q == S_TX_DATA & ~fis_read_q);
         align_second_q <= 1'b0;
-        align_count_q  <= '0;
         if (frame_state && state_q != S_TX_XRDY && state_q != S_RX_RRDY
             && state_q != S_RX_DATA && state_q != S_RX_STATUS) begin
           frame_done_q        <= 1'b1;
@@ -615,11 +641,8 @@ module link_ctrl (
           level_seen_q <= 1'b1;
         end
 
-        if (cominit_fall && state_q != S_WAIT_COMINIT && state_q != S_COMRESET) begin
-          // Unsolicited COMINIT: answer with COMWAKE again.
-          state_q        <= S_COMWAKE;
+        if (cominit_unsolicited) begin
           kind_q         <= KIND_PRIMITIVE;
-          timer_q        <= '0;
           level_seen_q   <= 1'b0;
           dword_select_q <= 1'b0;
           discard_q      <= discard_q | (state_q == S_TX_DATA & ~fis_read_q);
@@ -629,29 +652,15 @@ module link_ctrl (
             frame_done_status_q <= 2'd2;
           end
         end else if (act) begin
-          state_q <= next_state;
-          if (reset_timer) begin
-            timer_q <= '0;
-          end else if (timer_q != 17'h1FFFF) begin
-            timer_q <= timer_q + 17'd1;
-          end
           if (next_state != state_q) begin
             level_seen_q <= 1'b0;
           end
 
           if (boundary) begin
             kind_q <= next_kind;
-            cur_q  <= next_dword;
-            if (state_q == S_D102 || state_q == S_ALIGN) begin
-              align_count_q <= (next_state == S_ALIGN || state_q == S_ALIGN) ? align_count_q + 8'd1 : '0;
-            end else begin
-              align_count_q <= align_count_q + 8'd1;
-            end
           end
 
           if (start_frame) begin
-            scrambler_q    <= 16'hFFFF;
-            crc_q          <= CRC_INIT;
             fis_read_q     <= 1'b0;
             dword_select_q <= 1'b0;
           end
@@ -672,19 +681,133 @@ module link_ctrl (
             frame_done_q        <= 1'b1;
             frame_done_status_q <= done_status;
           end
-        end else begin
-          if (timer_q != 17'h1FFFF) begin
-            timer_q <= timer_q + 17'd1;
-          end
-          if (boundary) begin
-            // ALIGN pair inside the link's normal traffic
-            kind_q         <= KIND_PRIMITIVE;
-            cur_q          <= PRIM_ALIGN;
-            align_second_q <= ~align_second_q;
-            align_count_q  <= '0;
-          end
+        end else if (boundary) begin
+          // ALIGN pair inside the link's normal traffic
+          kind_q         <= KIND_PRIMITIVE;
+          align_second_q <= ~align_second_q;
         end
       end
+    end
+  end
+
+  // Link state
+  logic state_gclk;
+
+  clock_gate u_state_gate (
+    .clk         (phy_txclk),
+    .enable      (in_reset || restart | cominit_unsolicited | act),
+    .test_enable (scan_en),
+    .gated_clk   (state_gclk)
+  );
+
+  always_ff @(posedge state_gclk or negedge txclk_rst_sync_n) begin
+    if (!txclk_rst_sync_n) begin
+      state_q <= S_COMRESET;
+    end else if (restart) begin
+      state_q <= S_COMRESET;
+    end else if (cominit_unsolicited) begin
+      // Unsolicited COMINIT: answer with COMWAKE again.
+      state_q <= S_COMWAKE;
+    end else begin
+      state_q <= next_state;
+    end
+  end
+
+  // State timer
+  logic timer_gclk;
+
+  clock_gate u_timer_gate (
+    .clk         (phy_txclk),
+    .enable      (in_reset || restart | cominit_unsolicited | (act & reset_timer) | (timer_q != 17'h1FFFF)),
+    .test_enable (scan_en),
+    .gated_clk   (timer_gclk)
+  );
+
+  always_ff @(posedge timer_gclk or negedge txclk_rst_sync_n) begin
+    if (!txclk_rst_sync_n) begin
+      timer_q <= '0;
+    end else if (restart) begin
+      // The count restarts while the receive side comes out of its own
+      // reset, so the burst lasts 64 cycles from the last link release.
+      if (state_q != S_COMRESET || comreset_sync || prim_ack) begin
+        timer_q <= '0;
+      end else begin
+        timer_q <= timer_q + 17'd1;
+      end
+    end else if (cominit_unsolicited || (act && reset_timer)) begin
+      timer_q <= '0;
+    end else begin
+      timer_q <= timer_q + 17'd1;
+    end
+  end
+
+  // Slot dword and ALIGN spacing
+  logic slot_gclk;
+
+  clock_gate u_slot_gate (
+    .clk         (phy_txclk),
+    .enable      (in_reset || restart | (boundary & ~cominit_unsolicited)),
+    .test_enable (scan_en),
+    .gated_clk   (slot_gclk)
+  );
+
+  always_ff @(posedge slot_gclk or negedge txclk_rst_sync_n) begin
+    if (!txclk_rst_sync_n) begin
+      cur_q         <= PRIM_SYNC;
+      align_count_q <= '0;
+    end else if (restart) begin
+      cur_q         <= PRIM_SYNC;
+      align_count_q <= '0;
+    end else if (act) begin
+      cur_q <= next_dword;
+      if (state_q == S_D102 || state_q == S_ALIGN) begin
+        align_count_q <= (next_state == S_ALIGN || state_q == S_ALIGN) ? align_count_q + 8'd1 : '0;
+      end else begin
+        align_count_q <= align_count_q + 8'd1;
+      end
+    end else begin
+      cur_q         <= PRIM_ALIGN;
+      align_count_q <= '0;
+    end
+  end
+
+  // Scrambler
+  logic scrambler_gclk;
+
+  clock_gate u_scrambler_gate (
+    .clk         (phy_txclk),
+    .enable      (in_reset || scrambler_advance | frame_starting),
+    .test_enable (scan_en),
+    .gated_clk   (scrambler_gclk)
+  );
+
+  always_ff @(posedge scrambler_gclk or negedge txclk_rst_sync_n) begin
+    if (!txclk_rst_sync_n) begin
+      scrambler_q <= 16'hFFFF;
+    end else if (frame_starting) begin
+      scrambler_q <= 16'hFFFF;
+    end else begin
+      scrambler_q <= scrambler_next(scrambler_q);
+    end
+  end
+
+  // Frame CRC
+  logic crc_gclk;
+
+  clock_gate u_crc_gate (
+    .clk         (phy_txclk),
+    .enable      (in_reset || (kind_q == KIND_DATA) | frame_starting),
+    .test_enable (scan_en),
+    .gated_clk   (crc_gclk)
+  );
+
+  always_ff @(posedge crc_gclk or negedge txclk_rst_sync_n) begin
+    if (!txclk_rst_sync_n) begin
+      crc_q <= CRC_INIT;
+    end else if (frame_starting) begin
+      crc_q <= CRC_INIT;
+    end else begin
+      crc_q <= crc_step;
     end
   end
 

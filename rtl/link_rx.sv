@@ -105,6 +105,14 @@ module link_rx (
   assign cominit_level = rx_capture_cominit;
   assign comwake_level = rx_capture_comwake;
 
+  // CLOCK GATES
+  // A gate of flops with a reset also opens while the reset is asserted. A
+  // two-state simulation that starts with the reset already low has no reset
+  // edge, and those flops would keep their start state.
+  logic in_reset;
+
+  assign in_reset = !rxclk_rst_sync_n;
+
   // WORD ALIGNMENT AND DESCRAMBLING
   logic        second_word_q;                   // next word is the upper half
   logic [15:0] low_raw_q;
@@ -159,24 +167,10 @@ module link_rx (
   always_ff @(posedge rxclk or negedge rxclk_rst_sync_n) begin
     if (!rxclk_rst_sync_n) begin
       second_word_q <= 1'b0;
-      low_charisk_q <= '0;
-      low_decerr_q  <= 1'b0;
-      scrambler_q   <= 16'hFFFF;
       in_frame_q    <= 1'b0;
       cont_q        <= 1'b0;
     end else begin
       second_word_q <= is_first_word;
-
-      if (is_first_word) begin
-        low_charisk_q <= rx_capture_charisk;
-        low_decerr_q  <= rx_capture_decerr;
-      end
-
-      if (is_second_word && dword_primitive && dword_code == CODE_SOF && !in_frame_q) begin
-        scrambler_q <= 16'hFFFF;
-      end else if (scramble_word) begin
-        scrambler_q <= scrambler_next(scrambler_q);
-      end
 
       if (is_second_word && dword_primitive && !dword_bad_k && dword_code != CODE_ALIGN) begin
         cont_q <= dword_cont;
@@ -189,10 +183,51 @@ module link_rx (
     end
   end
 
-  always_ff @(posedge rxclk) begin
-    if (is_first_word) begin
-      low_raw_q   <= rx_capture_data;
-      low_plain_q <= plain_word;
+  // Lower word
+  logic low_word_gclk;
+
+  clock_gate u_low_word_gate (
+    .clk         (rxclk),
+    .enable      (in_reset || is_first_word),
+    .test_enable (scan_en),
+    .gated_clk   (low_word_gclk)
+  );
+
+  always_ff @(posedge low_word_gclk or negedge rxclk_rst_sync_n) begin
+    if (!rxclk_rst_sync_n) begin
+      low_charisk_q <= '0;
+      low_decerr_q  <= 1'b0;
+    end else begin
+      low_charisk_q <= rx_capture_charisk;
+      low_decerr_q  <= rx_capture_decerr;
+    end
+  end
+
+  always_ff @(posedge low_word_gclk) begin
+    low_raw_q   <= rx_capture_data;
+    low_plain_q <= plain_word;
+  end
+
+  // Descrambler state
+  logic scrambler_restart;
+  logic scrambler_gclk;
+
+  assign scrambler_restart = is_second_word & dword_primitive & (dword_code == CODE_SOF) & ~in_frame_q;
+
+  clock_gate u_scrambler_gate (
+    .clk         (rxclk),
+    .enable      (in_reset || scrambler_restart | scramble_word),
+    .test_enable (scan_en),
+    .gated_clk   (scrambler_gclk)
+  );
+
+  always_ff @(posedge scrambler_gclk or negedge rxclk_rst_sync_n) begin
+    if (!rxclk_rst_sync_n) begin
+      scrambler_q <= 16'hFFFF;
+    end else if (scrambler_restart) begin
+      scrambler_q <= 16'hFFFF;
+    end else begin
+      scrambler_q <= scrambler_next(scrambler_q);
     end
   end
 
@@ -226,10 +261,17 @@ module link_rx (
     end
   end
 
-  always_ff @(posedge rxclk) begin
-    if (is_second_word) begin
-      dword_plain_q <= {plain_word, low_plain_q};
-    end
+  logic dword_gclk;
+
+  clock_gate u_dword_gate (
+    .clk         (rxclk),
+    .enable      (is_second_word),
+    .test_enable (scan_en),
+    .gated_clk   (dword_gclk)
+  );
+
+  always_ff @(posedge dword_gclk) begin
+    dword_plain_q <= {plain_word, low_plain_q};
   end
 
   logic dword_sof;
@@ -264,22 +306,12 @@ module link_rx (
 
   always_ff @(posedge rxclk or negedge rxclk_rst_sync_n) begin
     if (!rxclk_rst_sync_n) begin
-      crc_q             <= CRC_INIT;
       crc_low_pending_q <= 1'b0;
       held_valid_q      <= 1'b0;
-      count_q           <= '0;
       too_long_q        <= 1'b0;
       decerr_seen_q     <= 1'b0;
     end else begin
-      crc_low_pending_q <= 1'b0;
-      if (dword_sof) begin
-        crc_q <= CRC_INIT;
-      end else if (dword_valid_q && dword_frame_data_q) begin
-        crc_q             <= crc_step;
-        crc_low_pending_q <= 1'b1;
-      end else if (crc_low_pending_q) begin
-        crc_q <= crc_step;
-      end
+      crc_low_pending_q <= dword_valid_q & dword_frame_data_q & ~dword_sof;
 
       if (dword_sof || dword_eof || dword_abort) begin
         held_valid_q <= 1'b0;
@@ -288,14 +320,9 @@ module link_rx (
       end
 
       if (dword_sof) begin
-        count_q    <= '0;
         too_long_q <= 1'b0;
-      end else if (dword_valid_q && dword_frame_data_q && held_valid_q) begin
-        if (count_q == 12'hFFF) begin
-          too_long_q <= 1'b1;
-        end else begin
-          count_q <= count_q + 12'd1;
-        end
+      end else if (dword_valid_q && dword_frame_data_q && held_valid_q && count_q == 12'hFFF) begin
+        too_long_q <= 1'b1;
       end
 
       if (dword_sof) begin
@@ -306,11 +333,59 @@ module link_rx (
     end
   end
 
-  always_ff @(posedge rxclk) begin
-    if (dword_valid_q && dword_frame_data_q) begin
-      crc_low_q <= dword_plain_q[15:0];
-      held_q    <= dword_plain_q;
+  // Frame CRC
+  logic crc_gclk;
+
+  clock_gate u_crc_gate (
+    .clk         (rxclk),
+    .enable      (in_reset || dword_sof | (dword_valid_q & dword_frame_data_q) | crc_low_pending_q),
+    .test_enable (scan_en),
+    .gated_clk   (crc_gclk)
+  );
+
+  always_ff @(posedge crc_gclk or negedge rxclk_rst_sync_n) begin
+    if (!rxclk_rst_sync_n) begin
+      crc_q <= CRC_INIT;
+    end else if (dword_sof) begin
+      crc_q <= CRC_INIT;
+    end else begin
+      crc_q <= crc_step;
     end
+  end
+
+  // Payload dword count
+  logic count_gclk;
+
+  clock_gate u_count_gate (
+    .clk         (rxclk),
+    .enable      (in_reset || dword_sof | (dword_valid_q & dword_frame_data_q & held_valid_q & (count_q != 12'hFFF))),
+    .test_enable (scan_en),
+    .gated_clk   (count_gclk)
+  );
+
+  always_ff @(posedge count_gclk or negedge rxclk_rst_sync_n) begin
+    if (!rxclk_rst_sync_n) begin
+      count_q <= '0;
+    end else if (dword_sof) begin
+      count_q <= '0;
+    end else begin
+      count_q <= count_q + 12'd1;
+    end
+  end
+
+  // Held payload dword
+  logic held_gclk;
+
+  clock_gate u_held_gate (
+    .clk         (rxclk),
+    .enable      (dword_valid_q & dword_frame_data_q),
+    .test_enable (scan_en),
+    .gated_clk   (held_gclk)
+  );
+
+  always_ff @(posedge held_gclk) begin
+    crc_low_q <= dword_plain_q[15:0];
+    held_q    <= dword_plain_q;
   end
 
   // RX BUFFER WRITES
@@ -416,32 +491,65 @@ module link_rx (
 
   always_ff @(posedge rxclk or negedge rxclk_rst_sync_n) begin
     if (!rxclk_rst_sync_n) begin
-      write_bin_q  <= '0;
       write_gray_q <= '0;
-      last_code_q  <= CODE_EOF;
       align_last_q <= 1'b0;
     end else if (prim_clear) begin
-      write_bin_q  <= '0;
       write_gray_q <= '0;
-      last_code_q  <= CODE_EOF;
       align_last_q <= 1'b0;
     end else begin
       if (push && !fifo_full) begin
-        write_bin_q  <= write_bin_q + 4'd1;
         write_gray_q <= (write_bin_q + 4'd1) ^ ((write_bin_q + 4'd1) >> 1);
       end
       if (dword_valid_q) begin
         align_last_q <= dword_primitive_q & (dword_code_q == CODE_ALIGN);
       end
-      if (dword_valid_q) begin
-        if (dword_eof) begin
-          last_code_q <= CODE_EOF;
-        end else if (dword_primitive_q && !dword_cont_seen && dword_code_q != CODE_ALIGN) begin
-          last_code_q <= dword_code_q;
-        end else if (dword_frame_data_q) begin
-          last_code_q <= CODE_DATA;
-        end
-      end
+    end
+  end
+
+  // Binary write pointer
+  logic write_pointer_gclk;
+
+  clock_gate u_write_pointer_gate (
+    .clk         (rxclk),
+    .enable      (in_reset || prim_clear | (push & ~fifo_full)),
+    .test_enable (scan_en),
+    .gated_clk   (write_pointer_gclk)
+  );
+
+  always_ff @(posedge write_pointer_gclk or negedge rxclk_rst_sync_n) begin
+    if (!rxclk_rst_sync_n) begin
+      write_bin_q <= '0;
+    end else if (prim_clear) begin
+      write_bin_q <= '0;
+    end else begin
+      write_bin_q <= write_bin_q + 4'd1;
+    end
+  end
+
+  // Last primitive pushed
+  logic last_code_load;
+  logic last_code_gclk;
+
+  assign last_code_load = prim_clear
+                        | (dword_valid_q & (dword_eof | dword_frame_data_q
+                           | (dword_primitive_q & ~dword_cont_seen & (dword_code_q != CODE_ALIGN))));
+
+  clock_gate u_last_code_gate (
+    .clk         (rxclk),
+    .enable      (in_reset || last_code_load),
+    .test_enable (scan_en),
+    .gated_clk   (last_code_gclk)
+  );
+
+  always_ff @(posedge last_code_gclk or negedge rxclk_rst_sync_n) begin
+    if (!rxclk_rst_sync_n) begin
+      last_code_q <= CODE_EOF;
+    end else if (prim_clear || dword_eof) begin
+      last_code_q <= CODE_EOF;
+    end else if (dword_primitive_q && !dword_cont_seen && dword_code_q != CODE_ALIGN) begin
+      last_code_q <= dword_code_q;
+    end else begin
+      last_code_q <= CODE_DATA;
     end
   end
 

@@ -555,6 +555,7 @@ module mansard_ahci (
   hba_regs u_hba_regs (
     .core_clk        (core_clk),
     .core_rst_sync_n (core_rst_sync_n),
+    .scan_en         (scan_en),
     .reg_req         (reg_req),
     .reg_we          (reg_we),
     .reg_addr        (reg_addr),
@@ -583,6 +584,7 @@ module mansard_ahci (
   cmd_engine u_cmd_engine (
     .core_clk         (core_clk),
     .core_rst_sync_n  (core_rst_sync_n),
+    .scan_en          (scan_en),
     .engine_idle      (engine_idle),
     .ce_req_valid     (ce_req_valid),
     .ce_req_ready     (ce_req_ready),
@@ -659,6 +661,7 @@ module mansard_ahci (
     .clk               (core_clk),
     .rst_n             (core_rst_sync_n),
     .rst_pin_n         (core_rst_n),
+    .scan_en           (scan_en),
     .port_abort        (port_abort),
     .p0_burst_valid    (p0_burst_valid),
     .p0_burst_ready    (p0_burst_ready),
@@ -725,6 +728,7 @@ module mansard_ahci (
     .clk              (core_clk),
     .rst_n            (core_rst_sync_n),
     .rst_pin_n        (core_rst_n),
+    .scan_en          (scan_en),
     .ce_req_valid     (ce_req_valid),
     .ce_req_ready     (ce_req_ready),
     .ce_req_write     (ce_req_write),

@@ -134,6 +134,7 @@ module port_link (
     .phy_txclk           (phy_txclk),
     .txclk_rst_sync_n    (txclk_rst_sync_n),
     .txclk_rst_n         (txclk_rst_n),
+    .scan_en             (scan_en),
     .tx_data             (tx_data),
     .tx_charisk          (tx_charisk),
     .tx_cominit          (tx_cominit),

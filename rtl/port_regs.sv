@@ -2,6 +2,7 @@
 module port_regs (
   input  logic        core_clk,
   input  logic        core_rst_sync_n,
+  input  logic        scan_en,
 
   // REGISTER ACCESS
   input  logic        preg_req,
@@ -130,8 +131,14 @@ module port_regs (
   localparam logic [31:0] SERR_MASK = 32'h0669_0F00;
 
   // STATE
+  // The halves of the base addresses and the task file status bits load on
+  // clocks of their own. Only the bits of IS_STORED, IE_MASK and SERR_MASK
+  // are flops.
+  // verilator lint_off MULTIDRIVEN
   logic [53:0] clb_q;                   // PxCLBU, PxCLB[31:10]
   logic [55:0] fb_q;                    // PxFBU, PxFB[31:8]
+  logic [7:0]  tfd_status_q;
+  // verilator lint_on MULTIDRIVEN
   logic [31:0] is_q;
   logic [31:0] ie_q;
   logic [31:0] serr_q;
@@ -139,7 +146,6 @@ module port_regs (
   logic [31:0] ci_q;
   logic [31:0] sig_q;
   logic [11:0] sctl_q;
-  logic [7:0]  tfd_status_q;
   logic [7:0]  tfd_error_q;
   logic        st_q;
   logic        fre_q;
@@ -238,94 +244,219 @@ module port_regs (
   logic unused_fields;
   assign unused_fields = ^{ev_d2h_device, ev_sdb_status[7], ev_sdb_status[3], preg_addr[1:0]};
 
+  // CLOCK GATES
+  // A gate of flops with a reset also opens while the reset is asserted. A
+  // two-state simulation that starts with the reset already low has no reset
+  // edge, and those flops would keep their start state.
+  logic in_reset;
+
+  assign in_reset = !core_rst_sync_n;
+
   // BASE ADDRESSES
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+  logic clb_gclk;
+  logic clbu_gclk;
+  logic fb_gclk;
+  logic fbu_gclk;
+
+  clock_gate u_clb_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || write_clb),
+    .test_enable (scan_en),
+    .gated_clk   (clb_gclk)
+  );
+
+  always_ff @(posedge clb_gclk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      clb_q <= '0;
-      fb_q <= '0;
+      clb_q[21:0] <= '0;
     end else begin
-      if (write_clb) begin
-        clb_q[21:0] <= preg_wdata[31:10];
-      end
-      if (write_clbu) begin
-        clb_q[53:22] <= preg_wdata;
-      end
-      if (write_fb) begin
-        fb_q[23:0] <= preg_wdata[31:8];
-      end
-      if (write_fbu) begin
-        fb_q[55:24] <= preg_wdata;
-      end
+      clb_q[21:0] <= preg_wdata[31:10];
+    end
+  end
+
+  clock_gate u_clbu_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || write_clbu),
+    .test_enable (scan_en),
+    .gated_clk   (clbu_gclk)
+  );
+
+  always_ff @(posedge clbu_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      clb_q[53:22] <= '0;
+    end else begin
+      clb_q[53:22] <= preg_wdata;
+    end
+  end
+
+  clock_gate u_fb_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || write_fb),
+    .test_enable (scan_en),
+    .gated_clk   (fb_gclk)
+  );
+
+  always_ff @(posedge fb_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      fb_q[23:0] <= '0;
+    end else begin
+      fb_q[23:0] <= preg_wdata[31:8];
+    end
+  end
+
+  clock_gate u_fbu_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || write_fbu),
+    .test_enable (scan_en),
+    .gated_clk   (fbu_gclk)
+  );
+
+  always_ff @(posedge fbu_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      fb_q[55:24] <= '0;
+    end else begin
+      fb_q[55:24] <= preg_wdata;
     end
   end
 
   // COMMAND AND CONTROL
+  logic ccs_gclk;
+  logic sctl_gclk;
+  logic ie_gclk;
+
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       st_q <= 1'b0;
       fre_q <= 1'b0;
       fr_q <= 1'b0;
-      ccs_q <= '0;
-      sctl_q <= '0;
-      ie_q <= '0;
     end else begin
       fr_q <= fre_q | (fr_q & stopping_q);
       if (hba_reset) begin
         st_q <= 1'b0;
         fre_q <= 1'b0;
-        ccs_q <= '0;
-        sctl_q <= '0;
-        ie_q <= '0;
-      end else begin
-        if (write_cmd) begin
-          st_q <= preg_wdata[0];
-          fre_q <= preg_wdata[4];
-        end
-        if (!st_q) begin
-          ccs_q <= '0;
-        end else if (issue_taken) begin
-          ccs_q <= issue_slot;
-        end
-        if (write_sctl) begin
-          sctl_q <= preg_wdata[11:0];
-        end
-        if (write_ie) begin
-          ie_q <= preg_wdata & IE_MASK;
-        end
+      end else if (write_cmd) begin
+        st_q <= preg_wdata[0];
+        fre_q <= preg_wdata[4];
       end
     end
   end
 
+  clock_gate u_ccs_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || hba_reset || !st_q || issue_taken),
+    .test_enable (scan_en),
+    .gated_clk   (ccs_gclk)
+  );
+
+  always_ff @(posedge ccs_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      ccs_q <= '0;
+    end else if (hba_reset || !st_q) begin
+      ccs_q <= '0;
+    end else begin
+      ccs_q <= issue_slot;
+    end
+  end
+
+  clock_gate u_sctl_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || hba_reset || write_sctl),
+    .test_enable (scan_en),
+    .gated_clk   (sctl_gclk)
+  );
+
+  always_ff @(posedge sctl_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      sctl_q <= '0;
+    end else if (hba_reset) begin
+      sctl_q <= '0;
+    end else begin
+      sctl_q <= preg_wdata[11:0];
+    end
+  end
+
+  clock_gate u_ie_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || hba_reset || write_ie),
+    .test_enable (scan_en),
+    .gated_clk   (ie_gclk)
+  );
+
+  for (genvar i = 0; i < 32; i++) begin : g_ie
+    if (IE_MASK[i]) begin : g_kept
+      always_ff @(posedge ie_gclk or negedge core_rst_sync_n) begin
+        if (!core_rst_sync_n) begin
+          ie_q[i] <= 1'b0;
+        end else if (hba_reset) begin
+          ie_q[i] <= 1'b0;
+        end else begin
+          ie_q[i] <= preg_wdata[i];
+        end
+      end
+    end else begin : g_unused
+      assign ie_q[i] = 1'b0;
+    end
+  end
+
   // ISSUED COMMAND
+  logic issued_gclk;
+
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       issued_q <= 1'b0;
-      issued_slot_q <= '0;
-      issued_ncq_q <= 1'b0;
     end else if (hba_reset || !st_q) begin
       issued_q <= 1'b0;
     end else if (issue_taken) begin
       issued_q <= 1'b1;
-      issued_slot_q <= issue_slot;
-      issued_ncq_q <= issue_ncq;
     end else if (ncq_clear || release_clear || complete_taken) begin
       issued_q <= 1'b0;
+    end
+  end
+
+  clock_gate u_issued_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || (!hba_reset && issue_taken)),
+    .test_enable (scan_en),
+    .gated_clk   (issued_gclk)
+  );
+
+  always_ff @(posedge issued_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      issued_slot_q <= '0;
+      issued_ncq_q <= 1'b0;
+    end else begin
+      issued_slot_q <= issue_slot;
+      issued_ncq_q <= issue_ncq;
     end
   end
 
   // NON-QUEUED COMPLETION
   // The interrupt of the ending FIS waits for complete_ack, so that software
   // never sees it before PRDBC is in memory and the PxCI bit is clear.
+  logic complete_gclk;
+
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       complete_req_q <= 1'b0;
-      complete_slot_q <= '0;
-      complete_dhrs_q <= 1'b0;
-      complete_pss_q <= 1'b0;
     end else if (hba_reset || !st_q || complete_taken) begin
       complete_req_q <= 1'b0;
     end else if (complete_start) begin
       complete_req_q <= 1'b1;
+    end
+  end
+
+  clock_gate u_complete_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || (!(hba_reset || !st_q || complete_taken) && complete_start)),
+    .test_enable (scan_en),
+    .gated_clk   (complete_gclk)
+  );
+
+  always_ff @(posedge complete_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      complete_slot_q <= '0;
+      complete_dhrs_q <= 1'b0;
+      complete_pss_q <= 1'b0;
+    end else begin
       complete_slot_q <= issued_slot_q;
       complete_dhrs_q <= d2h_ends & ev_d2h_irq;
       complete_pss_q <= pio_ends & pio_irq_q;
@@ -406,15 +537,53 @@ module port_regs (
     end
   end
 
+  // BSY, DRQ and ERR change on more events than the other status bits.
+  logic tfd_status_gclk;
+  logic tfd_error_gclk;
+
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      tfd_status_q <= 8'h7F;
-      tfd_error_q <= 8'h00;
+      tfd_status_q[7] <= 1'b0;
+      tfd_status_q[3] <= 1'b1;
+      tfd_status_q[0] <= 1'b1;
       tfd_busy_q <= 1'b1;
     end else begin
-      tfd_status_q <= tfd_status_next;
-      tfd_error_q <= tfd_error_next;
+      tfd_status_q[7] <= tfd_status_next[7];
+      tfd_status_q[3] <= tfd_status_next[3];
+      tfd_status_q[0] <= tfd_status_next[0];
       tfd_busy_q <= tfd_status_next[7] | tfd_status_next[3];
+    end
+  end
+
+  clock_gate u_tfd_status_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || ev_d2h || ev_sdb || ev_pio || pio_done || comreset_q || hba_reset),
+    .test_enable (scan_en),
+    .gated_clk   (tfd_status_gclk)
+  );
+
+  always_ff @(posedge tfd_status_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      tfd_status_q[6:4] <= 3'b111;
+      tfd_status_q[2:1] <= 2'b11;
+    end else begin
+      tfd_status_q[6:4] <= tfd_status_next[6:4];
+      tfd_status_q[2:1] <= tfd_status_next[2:1];
+    end
+  end
+
+  clock_gate u_tfd_error_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || ev_d2h || ev_sdb || ev_pio || comreset_q || hba_reset),
+    .test_enable (scan_en),
+    .gated_clk   (tfd_error_gclk)
+  );
+
+  always_ff @(posedge tfd_error_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      tfd_error_q <= 8'h00;
+    end else begin
+      tfd_error_q <= tfd_error_next;
     end
   end
 
@@ -423,55 +592,96 @@ module port_regs (
   // as PRDBC reaching the sum of the counts announced since issue, and the
   // walker has the write responses of that data. The sum is kept instead of
   // PRDBC plus the count because the event can arrive after its data moved.
+  logic pio_target_gclk;
+  logic pio_gclk;
+
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       pio_wait_q <= 1'b0;
       pio_reached_q <= 1'b0;
-      pio_irq_q <= 1'b0;
-      pio_in_q <= 1'b0;
-      pio_e_status_q <= '0;
-      pio_target_q <= '0;
     end else begin
       // PIO data-in ends only once every data write of the port has its response.
       pio_reached_q <= pio_wait_q & ~ev_pio & pos_idle & (data_writes_open == 6'd0) & (prdbc >= pio_target_q);
-      if (issue_taken) begin
-        pio_target_q <= '0;
-      end else if (ev_pio) begin
-        pio_target_q <= pio_target_q + {16'd0, ev_pio_count};
-      end
       if (hba_reset || !st_q || abort_q) begin
         pio_wait_q <= 1'b0;
       end else if (ev_pio) begin
         pio_wait_q <= 1'b1;
-        pio_irq_q <= ev_pio_irq;
-        pio_in_q <= ev_pio_dir;
-        pio_e_status_q <= ev_pio_e_status;
       end else if (pio_done) begin
         pio_wait_q <= 1'b0;
       end
     end
   end
 
+  clock_gate u_pio_target_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || issue_taken || ev_pio),
+    .test_enable (scan_en),
+    .gated_clk   (pio_target_gclk)
+  );
+
+  always_ff @(posedge pio_target_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      pio_target_q <= '0;
+    end else if (issue_taken) begin
+      pio_target_q <= '0;
+    end else begin
+      pio_target_q <= pio_target_q + {16'd0, ev_pio_count};
+    end
+  end
+
+  clock_gate u_pio_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || (!(hba_reset || !st_q || abort_q) && ev_pio)),
+    .test_enable (scan_en),
+    .gated_clk   (pio_gclk)
+  );
+
+  always_ff @(posedge pio_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      pio_irq_q <= 1'b0;
+      pio_in_q <= 1'b0;
+      pio_e_status_q <= '0;
+    end else begin
+      pio_irq_q <= ev_pio_irq;
+      pio_in_q <= ev_pio_dir;
+      pio_e_status_q <= ev_pio_e_status;
+    end
+  end
+
   // SIGNATURE
+  logic sig_gclk;
+
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      sig_q <= 32'hFFFF_FFFF;
       sig_pending_q <= 1'b1;
-    end else if (hba_reset) begin
-      sig_q <= 32'hFFFF_FFFF;
-      sig_pending_q <= 1'b1;
-    end else if (!link_up || comreset_q) begin
+    end else if (hba_reset || !link_up || comreset_q) begin
       sig_pending_q <= 1'b1;
     end else if (ev_d2h) begin
       sig_pending_q <= 1'b0;
-      if (sig_pending_q) begin
-        sig_q <= ev_d2h_sig;
-      end
+    end
+  end
+
+  clock_gate u_sig_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || hba_reset || (link_up && !comreset_q && ev_d2h && sig_pending_q)),
+    .test_enable (scan_en),
+    .gated_clk   (sig_gclk)
+  );
+
+  always_ff @(posedge sig_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      sig_q <= 32'hFFFF_FFFF;
+    end else if (hba_reset) begin
+      sig_q <= 32'hFFFF_FFFF;
+    end else begin
+      sig_q <= ev_d2h_sig;
     end
   end
 
   // INTERRUPT STATUS
-  logic [31:0] is_set;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0] is_set;                  // read only where IS_STORED is set
+  // verilator lint_on UNUSEDSIGNAL
   logic [31:0] is_read;
 
   always_comb begin
@@ -488,13 +698,19 @@ module port_regs (
     is_set[IS_TFES] = task_error;
   end
 
-  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
-    if (!core_rst_sync_n) begin
-      is_q <= '0;
-    end else if (hba_reset) begin
-      is_q <= '0;
-    end else begin
-      is_q <= ((is_q & ~(write_is ? preg_wdata : '0)) | is_set) & IS_STORED;
+  for (genvar i = 0; i < 32; i++) begin : g_is
+    if (IS_STORED[i]) begin : g_stored
+      always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+        if (!core_rst_sync_n) begin
+          is_q[i] <= 1'b0;
+        end else if (hba_reset) begin
+          is_q[i] <= 1'b0;
+        end else begin
+          is_q[i] <= (is_q[i] & ~(write_is & preg_wdata[i])) | is_set[i];
+        end
+      end
+    end else begin : g_unused
+      assign is_q[i] = 1'b0;
     end
   end
 
@@ -506,7 +722,9 @@ module port_regs (
   end
 
   // SATA ERROR
-  logic [31:0] serr_set;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0] serr_set;                // read only where SERR_MASK is set
+  // verilator lint_on UNUSEDSIGNAL
 
   always_comb begin
     serr_set = '0;
@@ -524,15 +742,25 @@ module port_regs (
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      serr_q <= '0;
       link_up_q <= 1'b0;
     end else begin
       link_up_q <= link_up;
-      if (hba_reset) begin
-        serr_q <= '0;
-      end else begin
-        serr_q <= ((serr_q & ~(write_serr ? preg_wdata : '0)) | serr_set) & SERR_MASK;
+    end
+  end
+
+  for (genvar i = 0; i < 32; i++) begin : g_serr
+    if (SERR_MASK[i]) begin : g_kept
+      always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+        if (!core_rst_sync_n) begin
+          serr_q[i] <= 1'b0;
+        end else if (hba_reset) begin
+          serr_q[i] <= 1'b0;
+        end else begin
+          serr_q[i] <= (serr_q[i] & ~(write_serr & preg_wdata[i])) | serr_set[i];
+        end
       end
+    end else begin : g_unused
+      assign serr_q[i] = 1'b0;
     end
   end
 
@@ -588,21 +816,34 @@ module port_regs (
   end
 
   // HBA RESET AND COMRESET
+  logic hr_count_gclk;
+
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       hr_active_q <= 1'b0;
-      hr_count_q <= '0;
       reset_done_q <= 1'b0;
       comreset_q <= 1'b0;
     end else begin
       hr_active_q <= hba_reset;
-      if (hba_reset && !hr_active_q) begin
-        hr_count_q <= COMRESET_CYCLES;
-      end else if (hr_count_q != 8'd0) begin
-        hr_count_q <= hr_count_q - 8'd1;
-      end
       reset_done_q <= hba_reset & hr_active_q & (hr_count_q == 8'd0) & idle_seen;
       comreset_q <= (sctl_q[3:0] == 4'd1) | hba_reset;
+    end
+  end
+
+  clock_gate u_hr_count_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || (hba_reset && !hr_active_q) || (hr_count_q != 8'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (hr_count_gclk)
+  );
+
+  always_ff @(posedge hr_count_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      hr_count_q <= '0;
+    end else if (hba_reset && !hr_active_q) begin
+      hr_count_q <= COMRESET_CYCLES;
+    end else begin
+      hr_count_q <= hr_count_q - 8'd1;
     end
   end
 

@@ -5,6 +5,7 @@ module prd_walker #(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_pin_n,  // reset pin, for the checks only
+  input  logic        scan_en,
   input  logic        port_abort,
 
   // CONTEXT
@@ -62,6 +63,7 @@ module prd_walker #(
   localparam int HALF = PRD_DEPTH / 2;
   localparam int PTR_W = $clog2(PRD_DEPTH);
   localparam int COUNT_W = $clog2(PRD_DEPTH + 1);
+  localparam int REQUEST_W = $clog2(HALF + 1);
   localparam int STALE_W = COUNT_W + 3;
   localparam int STALE_ROOM = (1 << STALE_W) - 2 * PRD_DEPTH;
 
@@ -76,6 +78,14 @@ module prd_walker #(
     E_ISSUE
   } engine_t;
 
+  // CLOCK GATES
+  // A gate of flops with a reset also opens while the reset is asserted. A
+  // two-state simulation that starts with the reset already low has no reset
+  // edge, and those flops would keep their start state.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   // CONTEXT STATE
   logic        accept;
   logic        commit_go;
@@ -89,6 +99,8 @@ module prd_walker #(
   logic        quiet;
   logic        idle_now;
 
+  logic        context_gclk;
+
   assign accept = ctx_valid && ctx_ready && !port_abort;
   assign commit_go = loaded_q && (ctx_commit || commit_early_q) && !port_abort;
   assign prd_overflow_rx = prd_overflow && dir_q;
@@ -98,8 +110,6 @@ module prd_walker #(
       loaded_q <= 1'b0;
       commit_early_q <= 1'b0;
       active_q <= 1'b0;
-      dir_q <= 1'b0;
-      offset_q <= '0;
     end else if (port_abort) begin
       loaded_q <= 1'b0;
       commit_early_q <= 1'b0;
@@ -108,8 +118,6 @@ module prd_walker #(
       loaded_q <= 1'b1;
       commit_early_q <= ctx_commit;
       active_q <= 1'b0;
-      dir_q <= ctx_dir;
-      offset_q <= ctx_offset;
     end else if (commit_go) begin
       loaded_q <= 1'b0;
       commit_early_q <= 1'b0;
@@ -117,6 +125,23 @@ module prd_walker #(
     end else if (loaded_q && ctx_cancel) begin
       loaded_q <= 1'b0;
       commit_early_q <= 1'b0;
+    end
+  end
+
+  clock_gate u_context_gate (
+    .clk         (clk),
+    .enable      (in_reset || accept),
+    .test_enable (scan_en),
+    .gated_clk   (context_gclk)
+  );
+
+  always_ff @(posedge context_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      dir_q <= 1'b0;
+      offset_q <= '0;
+    end else begin
+      dir_q <= ctx_dir;
+      offset_q <= ctx_offset;
     end
   end
 
@@ -138,7 +163,13 @@ module prd_walker #(
   logic [STALE_W-1:0] stale_added;
   logic               fetch_now;
   logic [8:0]         fetch_entries;
-  logic [8:0]         request_entries_q;
+  logic [REQUEST_W-1:0] request_entries_q;
+  logic [6:0]         request_beats_q;
+  logic               fetch_step;      // the PRD read is taken
+  logic               fetch_entry_gclk;
+  logic               fetch_boundary_gclk;
+  logic               fetch_left_gclk;
+  logic               request_gclk;
   logic [COUNT_W-1:0] count_q;
   logic [7:0]         first_low;
 
@@ -180,37 +211,25 @@ module prd_walker #(
                      && (COUNT_W + 1)'(count_q) + (COUNT_W + 1)'(pending_q) <= (COUNT_W + 1)'(PRD_DEPTH - HALF)
                      && !port_abort && !accept;
 
+  assign fetch_step = prd_req_valid && prd_req_ready && !port_abort && !accept;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      fetch_entry_q <= '0;
-      fetch_left_q <= '0;
-      fetch_to4k_q <= '0;
       pending_q <= '0;
       prd_beat_q <= 1'b0;
       prd_req_valid <= 1'b0;
-      prd_req_len <= '0;
-      request_entries_q <= '0;
     end else if (port_abort) begin
-      fetch_left_q <= '0;
       pending_q <= '0;
       prd_beat_q <= 1'b0;
       prd_req_valid <= 1'b0;
     end else if (accept) begin
-      fetch_entry_q <= ctx_ctba[63:4] + {44'd0, ctx_index} + 60'd8;
-      fetch_left_q <= (ctx_prdtl > ctx_index) ? {1'b0, ctx_prdtl} - {1'b0, ctx_index} : '0;
-      fetch_to4k_q <= 9'd256 - {1'b0, first_low};
       pending_q <= '0;
       prd_beat_q <= 1'b0;
     end else begin
       if (fetch_now) begin
         prd_req_valid <= 1'b1;
-        prd_req_len <= {fetch_entries[6:0], 1'b0} - 8'd1;
-        request_entries_q <= fetch_entries;
       end else if (prd_req_valid && prd_req_ready) begin
         prd_req_valid <= 1'b0;
-        fetch_entry_q <= fetch_entry_q + {51'd0, request_entries_q};
-        fetch_left_q <= fetch_left_q - {8'd0, request_entries_q};
-        fetch_to4k_q <= (fetch_to4k_q == request_entries_q) ? 9'd256 : fetch_to4k_q - request_entries_q;
       end
       pending_q <= pending_q + (fetch_now ? COUNT_W'(fetch_entries) : '0) - COUNT_W'(fifo_push);
       if (prd_beat) begin
@@ -219,10 +238,89 @@ module prd_walker #(
     end
   end
 
+  // Fetch pointer
+  // The entry address and the 4 KB count load together, 69 flops on two gates.
+  clock_gate u_fetch_entry_gate (
+    .clk         (clk),
+    .enable      (in_reset || accept || fetch_step),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_entry_gclk)
+  );
+
+  always_ff @(posedge fetch_entry_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_entry_q <= '0;
+    end else if (accept) begin
+      fetch_entry_q <= ctx_ctba[63:4] + {44'd0, ctx_index} + 60'd8;
+    end else begin
+      fetch_entry_q <= fetch_entry_q + 60'(request_entries_q);
+    end
+  end
+
+  clock_gate u_fetch_boundary_gate (
+    .clk         (clk),
+    .enable      (in_reset || accept || fetch_step),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_boundary_gclk)
+  );
+
+  always_ff @(posedge fetch_boundary_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_to4k_q <= '0;
+    end else if (accept) begin
+      fetch_to4k_q <= 9'd256 - {1'b0, first_low};
+    end else begin
+      fetch_to4k_q <= (fetch_to4k_q == 9'(request_entries_q)) ? 9'd256 : fetch_to4k_q - 9'(request_entries_q);
+    end
+  end
+
+  clock_gate u_fetch_left_gate (
+    .clk         (clk),
+    .enable      (in_reset || port_abort || accept || fetch_step),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_left_gclk)
+  );
+
+  always_ff @(posedge fetch_left_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_left_q <= '0;
+    end else if (port_abort) begin
+      fetch_left_q <= '0;
+    end else if (accept) begin
+      fetch_left_q <= (ctx_prdtl > ctx_index) ? {1'b0, ctx_prdtl} - {1'b0, ctx_index} : '0;
+    end else begin
+      fetch_left_q <= fetch_left_q - 17'(request_entries_q);
+    end
+  end
+
+  // A read asks for HALF entries at most, so the request count is narrow.
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (in_reset || fetch_now),
+    .test_enable (scan_en),
+    .gated_clk   (request_gclk)
+  );
+
+  always_ff @(posedge request_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_beats_q <= '0;
+      request_entries_q <= '0;
+    end else begin
+      request_beats_q <= fetch_entries[6:0] - 7'd1;
+      request_entries_q <= fetch_entries[REQUEST_W-1:0];
+    end
+  end
+
+  // Two beats an entry, so the beat count minus one is always odd.
+  assign prd_req_len = {request_beats_q, 1'b1};
+
   // PRD FIFO
+  // Every entry loads on its own gated clock.
+  // verilator lint_off MULTIDRIVEN
   logic [61:0]      fifo_dba_q [PRD_DEPTH];     // byte address bits 63:2
   logic [20:0]      fifo_dwords_q [PRD_DEPTH];
   logic             fifo_irq_q [PRD_DEPTH];
+  // verilator lint_on MULTIDRIVEN
   logic [PTR_W-1:0] wr_ptr_q;
   logic [PTR_W-1:0] rd_ptr_q;
 
@@ -250,13 +348,31 @@ module prd_walker #(
 
   // Dword 3 holds the I bit and the byte count minus one, whose two low bits
   // are ignored because the count is a multiple of four.
-  always_ff @(posedge clk) begin
-    if (prd_beat && !prd_beat_q) begin
-      fifo_dba_q[wr_ptr_q] <= prd_rd_data[63:2];
+  for (genvar i = 0; i < PRD_DEPTH; i++) begin : g_entry
+    logic fifo_dba_gclk;
+    logic fifo_dwords_gclk;
+
+    clock_gate u_fifo_dba_gate (
+      .clk         (clk),
+      .enable      (prd_beat && !prd_beat_q && (wr_ptr_q == PTR_W'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_dba_gclk)
+    );
+
+    always_ff @(posedge fifo_dba_gclk) begin
+      fifo_dba_q[i] <= prd_rd_data[63:2];
     end
-    if (fifo_push) begin
-      fifo_dwords_q[wr_ptr_q] <= {1'b0, prd_rd_data[53:34]} + 21'd1;
-      fifo_irq_q[wr_ptr_q] <= prd_rd_data[63];
+
+    clock_gate u_fifo_dwords_gate (
+      .clk         (clk),
+      .enable      (fifo_push && (wr_ptr_q == PTR_W'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_dwords_gclk)
+    );
+
+    always_ff @(posedge fifo_dwords_gclk) begin
+      fifo_dwords_q[i] <= {1'b0, prd_rd_data[53:34]} + 21'd1;
+      fifo_irq_q[i] <= prd_rd_data[63];
     end
   end
 
@@ -268,10 +384,14 @@ module prd_walker #(
   logic [1:0]         tap_q;
   logic signed [13:0] demand_q;
   logic signed [13:0] space_q;
-  logic [11:0]        avail_last_q;
+  logic [10:0]        avail_last_q;    // rxd_avail never reaches 2,048
+  logic               avail_changed;
   logic [3:0]         quiet_q;
+  logic               quiet_gclk;
   logic [5:0]         issue_dwords_q;
   logic               issue;
+
+  assign avail_changed = rxd_avail[10:0] != avail_last_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -280,7 +400,6 @@ module prd_walker #(
       demand_q <= '0;
       space_q <= '0;
       avail_last_q <= '0;
-      quiet_q <= '0;
     end else begin
       if (dir_q) begin
         tap_q <= (rxd_valid && rxd_ready) ? rxd_count : 2'd0;
@@ -294,12 +413,24 @@ module prd_walker #(
       end
       demand_q <= (dir_q ? 14'(rxd_avail) : 14'(txd_need)) - outstanding_q;
       space_q <= 14'(txd_space) - outstanding_q;
-      avail_last_q <= rxd_avail;
-      if (rxd_avail != avail_last_q) begin
-        quiet_q <= '0;
-      end else if (quiet_q != 4'(QUIET_CYCLES)) begin
-        quiet_q <= quiet_q + 4'd1;
-      end
+      avail_last_q <= rxd_avail[10:0];
+    end
+  end
+
+  clock_gate u_quiet_gate (
+    .clk         (clk),
+    .enable      (in_reset || avail_changed || (quiet_q != 4'(QUIET_CYCLES))),
+    .test_enable (scan_en),
+    .gated_clk   (quiet_gclk)
+  );
+
+  always_ff @(posedge quiet_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_q <= '0;
+    end else if (avail_changed) begin
+      quiet_q <= '0;
+    end else begin
+      quiet_q <= quiet_q + 4'd1;
     end
   end
 
@@ -307,7 +438,7 @@ module prd_walker #(
   // One burst takes three cycles: size it, check the demand, then issue.
   engine_t     state_q;
   logic        head_valid_q;
-  logic [63:0] entry_addr_q;
+  logic [63:2] entry_addr_q;    // dword aligned
   logic [20:0] entry_left_q;
   logic        entry_irq_q;
   logic [5:0]  natural_q;
@@ -320,12 +451,24 @@ module prd_walker #(
   logic        load_wait_q;
   logic        entries_gone;
   logic signed [21:0] adjusted_left;
+  logic        adjust_step;
+  logic        size_step;
+  logic        decide_issue;
+  logic        entry_address_gclk;
+  logic        entry_left_gclk;
+  logic        natural_gclk;
+  logic        issue_gclk;
+  logic        pos_index_gclk;
+  logic        pos_offset_gclk;
 
   assign fifo_pop = state_q == E_LOAD && !head_valid_q && count_q != '0 && active_q && !failed_q
                     && !port_abort && !accept;
   assign issue = state_q == E_ISSUE && !port_abort && !accept;
   assign entries_gone = count_q == '0 && !prd_busy && !prd_req_valid && fetch_left_q == '0;
   assign adjusted_left = 22'(entry_left_q) - 22'(offset_q[21:2]);
+  assign adjust_step = state_q == E_ADJUST && !port_abort && !accept;
+  assign size_step = state_q == E_SIZE && !port_abort && !accept;
+  assign decide_issue = state_q == E_DECIDE && decide_ok && active_q && !failed_q && !port_abort && !accept;
 
   // Sixteen beats at most, and never across 4 KB.
   always_comb begin
@@ -368,14 +511,7 @@ module prd_walker #(
       head_valid_q <= 1'b0;
       first_q <= 1'b0;
       load_wait_q <= 1'b0;
-      entry_addr_q <= '0;
-      entry_left_q <= '0;
       entry_irq_q <= 1'b0;
-      natural_q <= '0;
-      issue_dwords_q <= '0;
-      issue_end_q <= 1'b0;
-      pos_index <= '0;
-      pos_offset <= '0;
       failed_q <= 1'b0;
       prd_overflow <= 1'b0;
     end else begin
@@ -391,8 +527,6 @@ module prd_walker #(
         first_q <= 1'b1;
         failed_q <= 1'b0;
         load_wait_q <= 1'b0;
-        pos_index <= ctx_index;
-        pos_offset <= ctx_offset;
       end else begin
         if (prd_beat && prd_rd_err) begin
           failed_q <= 1'b1;
@@ -402,8 +536,6 @@ module prd_walker #(
             load_wait_q <= active_q && !head_valid_q && !fifo_pop;
             if (fifo_pop) begin
               head_valid_q <= 1'b1;
-              entry_addr_q <= {fifo_dba_q[rd_ptr_q], 2'b00};
-              entry_left_q <= fifo_dwords_q[rd_ptr_q];
               entry_irq_q <= fifo_irq_q[rd_ptr_q];
               first_q <= 1'b0;
               state_q <= (first_q && offset_q != '0) ? E_ADJUST : E_SIZE;
@@ -416,39 +548,27 @@ module prd_walker #(
           end
           E_ADJUST: begin
             if (adjusted_left > 22'sd0) begin
-              entry_addr_q <= entry_addr_q + {42'd0, offset_q[21:2], 2'b00};
-              entry_left_q <= adjusted_left[20:0];
               state_q <= E_SIZE;
             end else begin
               head_valid_q <= 1'b0;
-              pos_index <= pos_index + 16'd1;
-              pos_offset <= '0;
               state_q <= E_LOAD;
             end
           end
           E_SIZE: begin
-            natural_q <= (entry_left_q < 21'(max_dwords)) ? entry_left_q[5:0] : max_dwords;
             state_q <= E_DECIDE;
           end
           E_DECIDE: begin
             if (decide_ok && active_q && !failed_q) begin
-              issue_dwords_q <= decide_dwords;
-              issue_end_q <= entry_left_q == 21'(decide_dwords);
               state_q <= E_ISSUE;
             end else begin
               state_q <= E_SIZE;
             end
           end
           E_ISSUE: begin
-            entry_addr_q <= entry_addr_q + {56'd0, issue_dwords_q, 2'b00};
-            entry_left_q <= entry_left_q - 21'(issue_dwords_q);
             if (issue_end_q) begin
               head_valid_q <= 1'b0;
-              pos_index <= pos_index + 16'd1;
-              pos_offset <= '0;
               state_q <= E_LOAD;
             end else begin
-              pos_offset <= pos_offset + {14'd0, issue_dwords_q, 2'b00};
               state_q <= E_SIZE;
             end
           end
@@ -460,16 +580,124 @@ module prd_walker #(
     end
   end
 
+  // Current entry
+  // The address and the dwords left load together, 83 flops on two gates.
+  clock_gate u_entry_address_gate (
+    .clk         (clk),
+    .enable      (in_reset || fifo_pop || (adjust_step && adjusted_left > 22'sd0) || issue),
+    .test_enable (scan_en),
+    .gated_clk   (entry_address_gclk)
+  );
+
+  always_ff @(posedge entry_address_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_addr_q <= '0;
+    end else begin
+      case (state_q)
+        E_LOAD: entry_addr_q <= fifo_dba_q[rd_ptr_q];
+        E_ADJUST: entry_addr_q <= entry_addr_q + 62'(offset_q[21:2]);
+        default: entry_addr_q <= entry_addr_q + 62'(issue_dwords_q);
+      endcase
+    end
+  end
+
+  clock_gate u_entry_left_gate (
+    .clk         (clk),
+    .enable      (in_reset || fifo_pop || (adjust_step && adjusted_left > 22'sd0) || issue),
+    .test_enable (scan_en),
+    .gated_clk   (entry_left_gclk)
+  );
+
+  always_ff @(posedge entry_left_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_left_q <= '0;
+    end else begin
+      case (state_q)
+        E_LOAD: entry_left_q <= fifo_dwords_q[rd_ptr_q];
+        E_ADJUST: entry_left_q <= adjusted_left[20:0];
+        default: entry_left_q <= entry_left_q - 21'(issue_dwords_q);
+      endcase
+    end
+  end
+
+  // Burst size and issue
+  clock_gate u_natural_gate (
+    .clk         (clk),
+    .enable      (in_reset || size_step),
+    .test_enable (scan_en),
+    .gated_clk   (natural_gclk)
+  );
+
+  always_ff @(posedge natural_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      natural_q <= '0;
+    end else begin
+      natural_q <= (entry_left_q < 21'(max_dwords)) ? entry_left_q[5:0] : max_dwords;
+    end
+  end
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (in_reset || decide_issue),
+    .test_enable (scan_en),
+    .gated_clk   (issue_gclk)
+  );
+
+  always_ff @(posedge issue_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      issue_dwords_q <= '0;
+      issue_end_q <= 1'b0;
+    end else begin
+      issue_dwords_q <= decide_dwords;
+      issue_end_q <= entry_left_q == 21'(decide_dwords);
+    end
+  end
+
+  // Position after the last burst
+  clock_gate u_pos_index_gate (
+    .clk         (clk),
+    .enable      (in_reset || accept || (adjust_step && !(adjusted_left > 22'sd0)) || (issue && issue_end_q)),
+    .test_enable (scan_en),
+    .gated_clk   (pos_index_gclk)
+  );
+
+  always_ff @(posedge pos_index_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pos_index <= '0;
+    end else if (accept) begin
+      pos_index <= ctx_index;
+    end else begin
+      pos_index <= pos_index + 16'd1;
+    end
+  end
+
+  clock_gate u_pos_offset_gate (
+    .clk         (clk),
+    .enable      (in_reset || accept || (adjust_step && !(adjusted_left > 22'sd0)) || issue),
+    .test_enable (scan_en),
+    .gated_clk   (pos_offset_gclk)
+  );
+
+  always_ff @(posedge pos_offset_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      pos_offset <= '0;
+    end else if (accept) begin
+      pos_offset <= ctx_offset;
+    end else if (state_q == E_ISSUE && !issue_end_q) begin
+      pos_offset <= pos_offset + {14'd0, issue_dwords_q, 2'b00};
+    end else begin
+      pos_offset <= '0;
+    end
+  end
+
   // BURST OUTPUT
   logic [5:0] inflight_q;
+  logic       burst_gclk;
+  logic       burst_address_gclk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       burst_valid <= 1'b0;
-      burst_write <= 1'b0;
-      burst_dps <= 1'b0;
-      burst_len <= '0;
-      burst_dwords <= '0;
       inflight_q <= '0;
       dps_event <= 1'b0;
     end else begin
@@ -480,10 +708,6 @@ module prd_walker #(
       end else begin
         if (issue) begin
           burst_valid <= 1'b1;
-          burst_write <= dir_q;
-          burst_len <= 8'((7'(issue_dwords_q) + 7'(entry_addr_q[2]) - 7'd1) >> 1);
-          burst_dwords <= issue_dwords_q;
-          burst_dps <= entry_irq_q && issue_end_q;
         end else if (burst_ready) begin
           burst_valid <= 1'b0;
         end
@@ -492,10 +716,40 @@ module prd_walker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      burst_addr <= entry_addr_q;
+  // The burst fields load on issue, 79 flops on two gates. A burst has 32
+  // dwords at most, so the top bit of its length is always clear.
+  clock_gate u_burst_gate (
+    .clk         (clk),
+    .enable      (in_reset || issue),
+    .test_enable (scan_en),
+    .gated_clk   (burst_gclk)
+  );
+
+  always_ff @(posedge burst_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      burst_write <= 1'b0;
+      burst_dps <= 1'b0;
+      burst_len[6:0] <= '0;
+      burst_dwords <= '0;
+    end else begin
+      burst_write <= dir_q;
+      burst_len[6:0] <= 7'((8'(issue_dwords_q) + 8'(entry_addr_q[2]) - 8'd1) >> 1);
+      burst_dwords <= issue_dwords_q;
+      burst_dps <= entry_irq_q && issue_end_q;
     end
+  end
+
+  assign burst_len[7] = 1'b0;
+
+  clock_gate u_burst_address_gate (
+    .clk         (clk),
+    .enable      (issue),
+    .test_enable (scan_en),
+    .gated_clk   (burst_address_gclk)
+  );
+
+  always_ff @(posedge burst_address_gclk) begin
+    burst_addr <= {entry_addr_q, 2'b00};
   end
 
   // IDLE AND READY

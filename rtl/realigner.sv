@@ -3,6 +3,7 @@ module realigner (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        rst_pin_n,  // reset pin, for the checks only
+  input  logic        scan_en,
   input  logic [1:0]  port_abort,
 
   // PORT 0 BURSTS FROM THE WALKER
@@ -172,6 +173,14 @@ module realigner (
   assign p1_dat_wd_strb = beat_strb_out[1];
   assign p1_dat_wd_last = beat_last_out[1];
 
+  // CLOCK GATES
+  // A gate of flops with a reset also opens while the reset is asserted. A
+  // two-state simulation that starts with the reset already low has no reset
+  // edge, and those flops would keep their start state.
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
   for (genvar p = 0; p < 2; p++) begin : g_port
 
     // REGISTERED OUTPUTS
@@ -243,53 +252,109 @@ module realigner (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (burst_take) begin
-        issue_write_q <= burst_write[p];
-        issue_addr_q <= burst_addr[p];
-        issue_len_q <= burst_len[p];
-        issue_odd_q <= burst_addr[p][2];
-        issue_dwords_q <= burst_dwords[p];
-        issue_dps_q <= burst_dps[p];
-      end
+    logic issue_address_gclk;
+    logic issue_control_gclk;
+
+    clock_gate u_issue_address_gate (
+      .clk         (clk),
+      .enable      (burst_take),
+      .test_enable (scan_en),
+      .gated_clk   (issue_address_gclk)
+    );
+
+    always_ff @(posedge issue_address_gclk) begin
+      issue_addr_q <= burst_addr[p];
+    end
+
+    clock_gate u_issue_control_gate (
+      .clk         (clk),
+      .enable      (burst_take),
+      .test_enable (scan_en),
+      .gated_clk   (issue_control_gclk)
+    );
+
+    always_ff @(posedge issue_control_gclk) begin
+      issue_write_q <= burst_write[p];
+      issue_len_q <= burst_len[p];
+      issue_odd_q <= burst_addr[p][2];
+      issue_dwords_q <= burst_dwords[p];
+      issue_dps_q <= burst_dps[p];
     end
 
     // GRANTED BURSTS
     // Each port's bursts finish in request order, data moving for the oldest.
+    // Each entry loads on a gated clock of its own.
+    // verilator lint_off MULTIDRIVEN
     logic       pending_write_q [PENDING_DEPTH];
     logic       pending_odd_q [PENDING_DEPTH];
     logic [5:0] pending_dwords_q [PENDING_DEPTH];
     logic       pending_dps_q [PENDING_DEPTH];
+    // verilator lint_on MULTIDRIVEN
     logic [3:0] pending_wr_ptr_q;
     logic [3:0] pending_rd_ptr_q;
     logic       pending_pop;
+    logic       pending_write_pointer_gclk;
+    logic       pending_read_pointer_gclk;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        pending_wr_ptr_q <= '0;
-        pending_rd_ptr_q <= '0;
         pending_count_q <= '0;
       end else if (abort_q) begin
-        pending_wr_ptr_q <= '0;
-        pending_rd_ptr_q <= '0;
         pending_count_q <= '0;
       end else begin
-        if (grant) begin
-          pending_wr_ptr_q <= pending_wr_ptr_q + 4'd1;
-        end
-        if (pending_pop) begin
-          pending_rd_ptr_q <= pending_rd_ptr_q + 4'd1;
-        end
         pending_count_q <= pending_count_q + {4'd0, grant} - {4'd0, pending_pop};
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (grant) begin
-        pending_write_q[pending_wr_ptr_q] <= issue_write_q;
-        pending_odd_q[pending_wr_ptr_q] <= issue_odd_q;
-        pending_dwords_q[pending_wr_ptr_q] <= issue_dwords_q;
-        pending_dps_q[pending_wr_ptr_q] <= issue_dps_q;
+    clock_gate u_pending_write_pointer_gate (
+      .clk         (clk),
+      .enable      (in_reset || abort_q || grant),
+      .test_enable (scan_en),
+      .gated_clk   (pending_write_pointer_gclk)
+    );
+
+    always_ff @(posedge pending_write_pointer_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        pending_wr_ptr_q <= '0;
+      end else if (abort_q) begin
+        pending_wr_ptr_q <= '0;
+      end else begin
+        pending_wr_ptr_q <= pending_wr_ptr_q + 4'd1;
+      end
+    end
+
+    clock_gate u_pending_read_pointer_gate (
+      .clk         (clk),
+      .enable      (in_reset || abort_q || pending_pop),
+      .test_enable (scan_en),
+      .gated_clk   (pending_read_pointer_gclk)
+    );
+
+    always_ff @(posedge pending_read_pointer_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        pending_rd_ptr_q <= '0;
+      end else if (abort_q) begin
+        pending_rd_ptr_q <= '0;
+      end else begin
+        pending_rd_ptr_q <= pending_rd_ptr_q + 4'd1;
+      end
+    end
+
+    for (genvar j = 0; j < PENDING_DEPTH; j++) begin : g_pending
+      logic pending_entry_gclk;
+
+      clock_gate u_pending_entry_gate (
+        .clk         (clk),
+        .enable      (grant && pending_wr_ptr_q == 4'(j)),
+        .test_enable (scan_en),
+        .gated_clk   (pending_entry_gclk)
+      );
+
+      always_ff @(posedge pending_entry_gclk) begin
+        pending_write_q[j] <= issue_write_q;
+        pending_odd_q[j] <= issue_odd_q;
+        pending_dwords_q[j] <= issue_dwords_q;
+        pending_dps_q[j] <= issue_dps_q;
       end
     end
 
@@ -315,19 +380,35 @@ module realigner (
       if (!rst_n) begin
         active_valid_q <= 1'b0;
         active_write_q <= 1'b0;
-        active_upper_q <= 1'b0;
-        active_left_q <= '0;
         active_dps_q <= 1'b0;
       end else if (abort_q) begin
         active_valid_q <= 1'b0;
       end else if (pending_pop) begin
         active_valid_q <= 1'b1;
         active_write_q <= pending_write_q[pending_rd_ptr_q];
-        active_upper_q <= pending_odd_q[pending_rd_ptr_q];
-        active_left_q <= pending_dwords_q[pending_rd_ptr_q];
         active_dps_q <= pending_dps_q[pending_rd_ptr_q];
       end else if (active_step) begin
         active_valid_q <= !active_end;
+      end
+    end
+
+    logic active_left_gclk;
+
+    clock_gate u_active_left_gate (
+      .clk         (clk),
+      .enable      (in_reset || !abort_q && (pending_pop || active_step)),
+      .test_enable (scan_en),
+      .gated_clk   (active_left_gclk)
+    );
+
+    always_ff @(posedge active_left_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        active_upper_q <= 1'b0;
+        active_left_q <= '0;
+      end else if (pending_pop) begin
+        active_upper_q <= pending_odd_q[pending_rd_ptr_q];
+        active_left_q <= pending_dwords_q[pending_rd_ptr_q];
+      end else begin
         active_upper_q <= 1'b0;
         active_left_q <= active_left_q - {4'd0, active_take};
       end
@@ -348,18 +429,28 @@ module realigner (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (read_step) begin
-        txd_data_q[31:0] <= active_upper_q ? dat_rd_data[p][63:32] : dat_rd_data[p][31:0];
-        txd_data_q[63:32] <= dat_rd_data[p][63:32];
-      end
+    logic read_beat_gclk;
+
+    clock_gate u_read_beat_gate (
+      .clk         (clk),
+      .enable      (read_step),
+      .test_enable (scan_en),
+      .gated_clk   (read_beat_gclk)
+    );
+
+    always_ff @(posedge read_beat_gclk) begin
+      txd_data_q[31:0] <= active_upper_q ? dat_rd_data[p][63:32] : dat_rd_data[p][31:0];
+      txd_data_q[63:32] <= dat_rd_data[p][63:32];
     end
 
     // RECEIVED DWORDS
     // Dwords are popped only for granted write bursts, except that a pair may
     // bring one dword more than they need. That dword waits here for the next
     // burst, since the payload stream runs on across burst boundaries.
+    // Up to two dwords share a gated clock.
+    // verilator lint_off MULTIDRIVEN
     logic [31:0] buf_q [5];
+    // verilator lint_on MULTIDRIVEN
     logic [2:0]  buf_count_q;
     logic [2:0]  buf_remain;
     logic [2:0]  buf_count_next;
@@ -418,12 +509,46 @@ module realigner (
       end
     end
 
-    always_ff @(posedge clk) begin
-      for (int i = 0; i < 5; i++) begin
-        if (write_step || rxd_take) begin
-          buf_q[i] <= buf_next[i];
-        end
-      end
+    logic buffer_load;
+    logic buffer_head_gclk;
+    logic buffer_middle_gclk;
+    logic buffer_tail_gclk;
+
+    assign buffer_load = write_step || rxd_take;
+
+    clock_gate u_buffer_head_gate (
+      .clk         (clk),
+      .enable      (buffer_load),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_head_gclk)
+    );
+
+    always_ff @(posedge buffer_head_gclk) begin
+      buf_q[0] <= buf_next[0];
+      buf_q[1] <= buf_next[1];
+    end
+
+    clock_gate u_buffer_middle_gate (
+      .clk         (clk),
+      .enable      (buffer_load),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_middle_gclk)
+    );
+
+    always_ff @(posedge buffer_middle_gclk) begin
+      buf_q[2] <= buf_next[2];
+      buf_q[3] <= buf_next[3];
+    end
+
+    clock_gate u_buffer_tail_gate (
+      .clk         (clk),
+      .enable      (buffer_load),
+      .test_enable (scan_en),
+      .gated_clk   (buffer_tail_gclk)
+    );
+
+    always_ff @(posedge buffer_tail_gclk) begin
+      buf_q[4] <= buf_next[4];
     end
 
     // WRITE BEATS TO THE MASTER
@@ -443,18 +568,40 @@ module realigner (
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (write_step) begin
-        if (active_upper_q) begin
-          beat_data_q <= {buf_q[0], 32'd0};
-          beat_strb_q <= 8'hF0;
-        end else if (active_single) begin
-          beat_data_q <= {32'd0, buf_q[0]};
-          beat_strb_q <= 8'h0F;
-        end else begin
-          beat_data_q <= {buf_q[1], buf_q[0]};
-          beat_strb_q <= 8'hFF;
-        end
+    logic write_beat_gclk;
+    logic write_strobe_gclk;
+
+    clock_gate u_write_beat_gate (
+      .clk         (clk),
+      .enable      (write_step),
+      .test_enable (scan_en),
+      .gated_clk   (write_beat_gclk)
+    );
+
+    always_ff @(posedge write_beat_gclk) begin
+      if (active_upper_q) begin
+        beat_data_q <= {buf_q[0], 32'd0};
+      end else if (active_single) begin
+        beat_data_q <= {32'd0, buf_q[0]};
+      end else begin
+        beat_data_q <= {buf_q[1], buf_q[0]};
+      end
+    end
+
+    clock_gate u_write_strobe_gate (
+      .clk         (clk),
+      .enable      (write_step),
+      .test_enable (scan_en),
+      .gated_clk   (write_strobe_gclk)
+    );
+
+    always_ff @(posedge write_strobe_gclk) begin
+      if (active_upper_q) begin
+        beat_strb_q <= 8'hF0;
+      end else if (active_single) begin
+        beat_strb_q <= 8'h0F;
+      end else begin
+        beat_strb_q <= 8'hFF;
       end
     end
 

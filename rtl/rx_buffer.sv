@@ -91,7 +91,9 @@ module rx_buffer (
   logic [3:0]  frame_write_gray_q;              // rxclk
   logic        flush_ack_q;                     // rxclk
   logic [2:0]  event_toggle_q;                  // rxclk
-  logic [21:0] frame_entry_q [8];               // rxclk, gated
+  // verilator lint_off MULTIDRIVEN
+  logic [21:0] frame_entry_q [8];               // rxclk, a gate an entry
+  // verilator lint_on MULTIDRIVEN
   logic [8:0]  read_gray_q;                     // core_clk
   logic [3:0]  frame_read_gray_q;               // core_clk
 
@@ -125,6 +127,16 @@ module rx_buffer (
     .q     (flush_seen)
   );
 
+  // CLOCK GATES
+  // A gate of flops with a reset also opens while the reset is asserted. A
+  // two-state simulation that starts with the reset already low has no reset
+  // edge, and those flops would keep their start state.
+  logic rxclk_in_reset;
+  logic core_in_reset;
+
+  assign rxclk_in_reset = !rxclk_rst_sync_n;
+  assign core_in_reset  = !core_rst_sync_n;
+
   // LINK SIDE WRITES
   logic [8:0]  read_visible_q;
   logic [3:0]  frame_read_visible_q;
@@ -151,7 +163,6 @@ module rx_buffer (
   logic        pad;
   logic [8:0]  end_ptr;
   logic [21:0] new_entry;
-  logic        frame_gated_clk;
 
   assign used_pairs   = fill_ptr_q - read_visible_q;
   assign used_frames  = frame_fill_q - frame_read_visible_q;
@@ -168,9 +179,7 @@ module rx_buffer (
     if (!rxclk_rst_sync_n) begin
       read_visible_q       <= '0;
       frame_read_visible_q <= '0;
-      fill_ptr_q           <= '0;
       write_gray_q         <= '0;
-      frame_fill_q         <= '0;
       frame_write_gray_q   <= '0;
       fis_open_q           <= 1'b0;
       fis_dropped_q        <= 1'b0;
@@ -189,9 +198,7 @@ module rx_buffer (
       bank1_write_q        <= 1'b0;
 
       if (link_clear) begin
-        fill_ptr_q         <= '0;
         write_gray_q       <= '0;
-        frame_fill_q       <= '0;
         frame_write_gray_q <= '0;
         fis_open_q         <= 1'b0;
         fis_dropped_q      <= 1'b0;
@@ -215,9 +222,7 @@ module rx_buffer (
           fis_open_q <= 1'b0;
           odd_q      <= 1'b0;
           if (accept_end) begin
-            fill_ptr_q         <= end_ptr;
             write_gray_q       <= to_gray9(end_ptr);
-            frame_fill_q       <= frame_fill_q + 4'd1;
             frame_write_gray_q <= to_gray4(frame_fill_q + 4'd1);
           end
         end else if (stop && fis_open_q) begin
@@ -235,7 +240,6 @@ module rx_buffer (
           end else begin
             bank1_write_q <= 1'b1;
             odd_q         <= 1'b0;
-            fill_ptr_q    <= fill_ptr_q + 9'd1;
             write_gray_q  <= to_gray9(fill_ptr_q + 9'd1);
           end
         end
@@ -243,26 +247,84 @@ module rx_buffer (
     end
   end
 
-  always_ff @(posedge rxclk) begin
-    if (accept_dword) begin
-      write_address_q <= fill_ptr_q[7:0];
-      write_data_q    <= dword_data;
+  // Fill pointers
+  logic fill_end;
+  logic fill_pair;
+  logic fill_gclk;
+  logic frame_fill_gclk;
+
+  assign fill_end  = ~frame_start & accept_end;
+  assign fill_pair = ~frame_start & ~frame_end & accept_dword & odd_q;
+
+  clock_gate u_fill_gate (
+    .clk         (rxclk),
+    .enable      (rxclk_in_reset || link_clear | fill_end | fill_pair),
+    .test_enable (scan_en),
+    .gated_clk   (fill_gclk)
+  );
+
+  always_ff @(posedge fill_gclk or negedge rxclk_rst_sync_n) begin
+    if (!rxclk_rst_sync_n) begin
+      fill_ptr_q <= '0;
+    end else if (link_clear) begin
+      fill_ptr_q <= '0;
+    end else if (fill_end) begin
+      fill_ptr_q <= end_ptr;
+    end else begin
+      fill_ptr_q <= fill_ptr_q + 9'd1;
     end
+  end
+
+  clock_gate u_frame_fill_gate (
+    .clk         (rxclk),
+    .enable      (rxclk_in_reset || link_clear | fill_end),
+    .test_enable (scan_en),
+    .gated_clk   (frame_fill_gclk)
+  );
+
+  always_ff @(posedge frame_fill_gclk or negedge rxclk_rst_sync_n) begin
+    if (!rxclk_rst_sync_n) begin
+      frame_fill_q <= '0;
+    end else if (link_clear) begin
+      frame_fill_q <= '0;
+    end else begin
+      frame_fill_q <= frame_fill_q + 4'd1;
+    end
+  end
+
+  // Bank write address and data
+  logic write_gclk;
+
+  clock_gate u_write_gate (
+    .clk         (rxclk),
+    .enable      (accept_dword),
+    .test_enable (scan_en),
+    .gated_clk   (write_gclk)
+  );
+
+  always_ff @(posedge write_gclk) begin
+    write_address_q <= fill_ptr_q[7:0];
+    write_data_q    <= dword_data;
   end
 
   assign almost_full = almost_full_q;
 
   // FRAME MARKS
-  // The mark storage loads once per FIS, so it sits behind a clock gate.
-  clock_gate u_frame_gate (
-    .clk         (rxclk),
-    .enable      (accept_end),
-    .test_enable (scan_en),
-    .gated_clk   (frame_gated_clk)
-  );
+  // The mark storage loads once per FIS. Each entry sits behind a gate of its
+  // own, so that no entry needs a hold path.
+  for (genvar i = 0; i < 8; i++) begin : g_frame_entry
+    logic entry_gclk;
 
-  always_ff @(posedge frame_gated_clk) begin
-    frame_entry_q[frame_fill_q[2:0]] <= new_entry;
+    clock_gate u_frame_gate (
+      .clk         (rxclk),
+      .enable      (accept_end && frame_fill_q[2:0] == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      frame_entry_q[i] <= new_entry;
+    end
   end
 
   // ERROR EVENTS
@@ -429,13 +491,9 @@ module rx_buffer (
       event_delay_q         <= '0;
       event_last_q          <= '0;
       serr_event_q          <= '0;
-      issue_ptr_q           <= '0;
-      pop_ptr_q             <= '0;
-      frame_read_q          <= '0;
       read_gray_q           <= '0;
       frame_read_gray_q     <= '0;
       head_valid_q          <= 1'b0;
-      sof_next_q            <= 1'b1;
       end_issued_q          <= 1'b0;
       read_enable_q         <= 1'b0;
       macro_valid_q         <= 1'b0;
@@ -451,58 +509,24 @@ module rx_buffer (
       read_gray_q           <= core_clear ? 9'd0 : to_gray9(pop_ptr_q);
       frame_read_gray_q     <= core_clear ? 4'd0 : to_gray4(frame_read_q);
 
-      if (core_clear) begin
-        issue_ptr_q   <= '0;
-        pop_ptr_q     <= '0;
-        frame_read_q  <= '0;
+      if (core_clear || flush_req) begin
         head_valid_q  <= 1'b0;
-        sof_next_q    <= 1'b1;
         end_issued_q  <= 1'b0;
         read_enable_q <= 1'b0;
         macro_valid_q <= 1'b0;
         out_valid_q   <= 1'b0;
         visible_q     <= '0;
         complete_q    <= 1'b0;
-      end else if (flush_req) begin
-        // Drain one pair and one mark per cycle, so each pointer that
-        // crosses still moves by a single Gray step.
-        head_valid_q  <= 1'b0;
-        sof_next_q    <= 1'b1;
-        end_issued_q  <= 1'b0;
-        read_enable_q <= 1'b0;
-        macro_valid_q <= 1'b0;
-        out_valid_q   <= 1'b0;
-        visible_q     <= '0;
-        complete_q    <= 1'b0;
-        if (pop_ptr_q != write_visible_q) begin
-          pop_ptr_q   <= pop_ptr_q + 9'd1;
-          issue_ptr_q <= pop_ptr_q + 9'd1;
-        end else begin
-          issue_ptr_q <= pop_ptr_q;
-        end
-        if (frame_read_q != frame_write_visible_q) begin
-          frame_read_q <= frame_read_q + 4'd1;
-        end
       end else begin
         read_enable_q <= issue;
         macro_valid_q <= macro_next;
         out_valid_q   <= out_next;
 
-        if (issue) begin
-          issue_ptr_q <= issue_next_ptr;
-          sof_next_q  <= issue_eof;
-        end
-
         if (issue && issue_eof) begin
           head_valid_q <= 1'b0;
           end_issued_q <= 1'b1;
-          frame_read_q <= frame_read_q + 4'd1;
         end else if (head_load) begin
           head_valid_q <= 1'b1;
-        end
-
-        if (pop) begin
-          pop_ptr_q <= pop_ptr_q + 9'd1;
         end
 
         if (pop && out_eof_q) begin
@@ -517,20 +541,82 @@ module rx_buffer (
     end
   end
 
+  // Read pointers
+  // A flush drains one pair and one mark per cycle, so each pointer that
+  // crosses still moves by a single Gray step.
+  logic issue_gclk;
+  logic pop_gclk;
+  logic frame_read_gclk;
+
+  clock_gate u_issue_gate (
+    .clk         (core_clk),
+    .enable      (core_in_reset || core_clear | flush_req | issue),
+    .test_enable (scan_en),
+    .gated_clk   (issue_gclk)
+  );
+
+  always_ff @(posedge issue_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      issue_ptr_q <= '0;
+      sof_next_q  <= 1'b1;
+    end else if (core_clear) begin
+      issue_ptr_q <= '0;
+      sof_next_q  <= 1'b1;
+    end else if (flush_req) begin
+      sof_next_q <= 1'b1;
+      if (pop_ptr_q != write_visible_q) begin
+        issue_ptr_q <= pop_ptr_q + 9'd1;
+      end else begin
+        issue_ptr_q <= pop_ptr_q;
+      end
+    end else begin
+      issue_ptr_q <= issue_next_ptr;
+      sof_next_q  <= issue_eof;
+    end
+  end
+
+  clock_gate u_pop_gate (
+    .clk         (core_clk),
+    .enable      (core_in_reset || core_clear | (flush_req & (pop_ptr_q != write_visible_q)) | (~flush_req & pop)),
+    .test_enable (scan_en),
+    .gated_clk   (pop_gclk)
+  );
+
+  always_ff @(posedge pop_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      pop_ptr_q <= '0;
+    end else if (core_clear) begin
+      pop_ptr_q <= '0;
+    end else begin
+      pop_ptr_q <= pop_ptr_q + 9'd1;
+    end
+  end
+
+  clock_gate u_frame_read_gate (
+    .clk         (core_clk),
+    .enable      (core_in_reset || core_clear | (flush_req & (frame_read_q != frame_write_visible_q)) | (issue & issue_eof)),
+    .test_enable (scan_en),
+    .gated_clk   (frame_read_gclk)
+  );
+
+  always_ff @(posedge frame_read_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      frame_read_q <= '0;
+    end else if (core_clear) begin
+      frame_read_q <= '0;
+    end else begin
+      frame_read_q <= frame_read_q + 4'd1;
+    end
+  end
+
   // Tags follow each pair through the macro and the output register.
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      read_sof_q  <= 1'b0;
-      read_eof_q  <= 1'b0;
       macro_sof_q <= 1'b0;
       macro_eof_q <= 1'b0;
       out_sof_q   <= 1'b0;
       out_eof_q   <= 1'b0;
     end else begin
-      if (issue) begin
-        read_sof_q <= sof_next_q;
-        read_eof_q <= issue_eof;
-      end
       if (read_enable_q) begin
         macro_sof_q <= read_sof_q;
         macro_eof_q <= read_eof_q;
@@ -542,21 +628,70 @@ module rx_buffer (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (issue) begin
-      read_address_q <= issue_ptr_q[7:0];
+  // Macro read address
+  logic read_gclk;
+
+  clock_gate u_read_gate (
+    .clk         (core_clk),
+    .enable      (core_in_reset || issue),
+    .test_enable (scan_en),
+    .gated_clk   (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      read_sof_q <= 1'b0;
+      read_eof_q <= 1'b0;
+    end else begin
+      read_sof_q <= sof_next_q;
+      read_eof_q <= issue_eof;
     end
-    if (head_load) begin
-      head_q <= frame_entry_q[frame_read_q[2:0]];
-    end
-    if (issue && issue_eof) begin
-      end_ptr_q    <= issue_next_ptr;
-      end_dwords_q <= head_q[12:1];
-      end_good_q   <= head_q[0];
-    end
-    if (out_load) begin
-      out_data_q <= {bank1_read_data, bank0_read_data};
-    end
+  end
+
+  always_ff @(posedge read_gclk) begin
+    read_address_q <= issue_ptr_q[7:0];
+  end
+
+  // Frame mark at the head
+  logic head_gclk;
+  logic end_mark_gclk;
+
+  clock_gate u_head_gate (
+    .clk         (core_clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_gclk)
+  );
+
+  always_ff @(posedge head_gclk) begin
+    head_q <= frame_entry_q[frame_read_q[2:0]];
+  end
+
+  clock_gate u_end_mark_gate (
+    .clk         (core_clk),
+    .enable      (issue & issue_eof),
+    .test_enable (scan_en),
+    .gated_clk   (end_mark_gclk)
+  );
+
+  always_ff @(posedge end_mark_gclk) begin
+    end_ptr_q    <= issue_next_ptr;
+    end_dwords_q <= head_q[12:1];
+    end_good_q   <= head_q[0];
+  end
+
+  // Output pair
+  logic out_data_gclk;
+
+  clock_gate u_out_data_gate (
+    .clk         (core_clk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_data_gclk)
+  );
+
+  always_ff @(posedge out_data_gclk) begin
+    out_data_q <= {bank1_read_data, bank0_read_data};
   end
 
   assign rx_pair_valid    = out_valid_q;

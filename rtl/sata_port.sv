@@ -260,6 +260,7 @@ module sata_port #(
   transport u_transport (
     .core_clk            (core_clk),
     .core_rst_sync_n     (core_rst_sync_n),
+    .scan_en             (scan_en),
     .rx_pair_valid       (rx_pair_valid),
     .rx_pair_ready       (rx_pair_ready),
     .rx_pair_data        (rx_pair_data),
@@ -373,6 +374,7 @@ module sata_port #(
   tag_ctx u_tag_ctx (
     .core_clk        (core_clk),
     .core_rst_sync_n (core_rst_sync_n),
+    .scan_en         (scan_en),
     .read_valid      (context_read_valid),
     .read_ready      (context_read_ready),
     .read_tag        (context_read_tag),
@@ -395,6 +397,7 @@ module sata_port #(
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
     .rst_pin_n      (core_rst_n),
+    .scan_en        (scan_en),
     .port_abort     (port_abort),
     .ctx_valid      (ctx_valid),
     .ctx_ready      (ctx_ready),
@@ -444,6 +447,7 @@ module sata_port #(
   port_regs u_port_regs (
     .core_clk        (core_clk),
     .core_rst_sync_n (core_rst_sync_n),
+    .scan_en         (scan_en),
     .preg_req        (preg_req),
     .preg_we         (preg_we),
     .preg_addr       (preg_addr),

@@ -2,6 +2,7 @@
 module transport (
   input  logic          core_clk,
   input  logic          core_rst_sync_n,
+  input  logic          scan_en,
 
   // PORT LINK, RECEIVE
   input  logic          rx_pair_valid,
@@ -252,7 +253,7 @@ module transport (
   logic [4:0]  settle_count;
   logic [8:0]  visible_seen;
   logic [3:0]  copies_open;      // copy requests without a write response
-  logic [7:0]  copy_offset;
+  logic [6:3]  copy_offset;      // FIS area offsets are 8-byte multiples below 128
 
   logic        slot_pending;     // D2H, SDB, PIO or unknown event held
   kind_t       slot_kind;
@@ -277,7 +278,10 @@ module transport (
   logic        dma_event_pending;
   logic        dma_event_irq;
   logic [2:0]  dma_flags;        // A, I, D
+  // Every pair loads on its own gated clock.
+  // verilator lint_off MULTIDRIVEN
   logic [63:0] dma_pair [4];     // whole DMA Setup FIS for its copy
+  // verilator lint_on MULTIDRIVEN
   logic        dma_copy_pending;
   logic        dma_copy_requested;
   logic [1:0]  dma_copy_beat;
@@ -429,31 +433,31 @@ module transport (
 
   assign rx_pop = rx_pair_valid && rx_pair_ready;
 
+  // CLOCK GATES
+  // A gate of flops with a reset also opens while the reset is asserted. A
+  // two-state simulation that starts with the reset already low has no reset
+  // edge, and those flops would keep their start state.
+  logic in_reset;
+
+  assign in_reset = !core_rst_sync_n;
+
   // RECEIVE STATE
+  logic fis_gclk;
+  logic beats_gclk;
+  logic pair_index_gclk;
+  logic settle_gclk;
+  logic visible_gclk;
+
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       rx_state <= RX_IDLE;
-      fis_kind <= KIND_BAD;
-      fis_copy <= 1'b0;
-      fis_fre <= 1'b0;
-      copy_beats <= 4'd0;
-      beats_loaded <= 4'd0;
-      pair_index <= 4'd0;
       fis_crc_bad <= 1'b0;
       fis_length_bad <= 1'b0;
-      settle_count <= 5'd0;
-      visible_seen <= 9'd0;
     end else if (port_abort) begin
       rx_state <= RX_IDLE;
-      beats_loaded <= 4'd0;
-      pair_index <= 4'd0;
     end else begin
       case (rx_state)
         RX_IDLE: begin
-          beats_loaded <= 4'd0;
-          pair_index <= 4'd0;
-          settle_count <= 5'd0;
-          visible_seen <= rx_pairs_visible;
           if (rx_pair_valid && !rx_pair_sof) begin
             rx_state <= RX_DROP;
           end else if (rx_pair_valid && (offered_kind == KIND_BAD)) begin
@@ -465,33 +469,17 @@ module transport (
               rx_state <= RX_DROP;
             end
           end else if (fis_start) begin
-            fis_kind <= offered_kind;
-            fis_fre <= fre;
-            fis_copy <= stream_copy;
-            copy_beats <= kind_beats(offered_kind);
             rx_state <= stream_copy ? RX_REQUEST : RX_FIS;
           end
         end
 
         RX_REQUEST: begin
-          if (rx_pairs_visible != visible_seen) begin
-            settle_count <= 5'd0;
-          end else if (settle_count != SETTLE_CYCLES) begin
-            settle_count <= settle_count + 5'd1;
-          end
-          visible_seen <= rx_pairs_visible;
           if (fis_req_valid && fis_req_ready) begin
             rx_state <= RX_FIS;
           end
         end
 
         RX_FIS: begin
-          if (wd_load) begin
-            beats_loaded <= beats_after;
-          end
-          if (rx_pop && (pair_index != 4'd15)) begin
-            pair_index <= pair_index + 4'd1;
-          end
           if (fis_eof_pop) begin
             fis_crc_bad <= !rx_pair_good;
             fis_length_bad <= !kind_length_ok(fis_kind, rx_pair_dwords);
@@ -504,11 +492,8 @@ module transport (
         end
 
         RX_PAD: begin
-          if (wd_load) begin
-            beats_loaded <= beats_after;
-            if (beats_after == copy_beats) begin
-              rx_state <= RX_FINISH;
-            end
+          if (wd_load && (beats_after == copy_beats)) begin
+            rx_state <= RX_FINISH;
           end
         end
 
@@ -535,28 +520,159 @@ module transport (
     end
   end
 
+  // FIS kind and copy
+  clock_gate u_fis_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || fis_start),
+    .test_enable (scan_en),
+    .gated_clk   (fis_gclk)
+  );
+
+  always_ff @(posedge fis_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      fis_kind <= KIND_BAD;
+      fis_copy <= 1'b0;
+      fis_fre <= 1'b0;
+      copy_beats <= 4'd0;
+    end else begin
+      fis_kind <= offered_kind;
+      fis_fre <= fre;
+      fis_copy <= stream_copy;
+      copy_beats <= kind_beats(offered_kind);
+    end
+  end
+
+  // Copy beats and pair index
+  clock_gate u_beats_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || port_abort || (rx_state == RX_IDLE) ||
+                  (((rx_state == RX_FIS) || (rx_state == RX_PAD)) && wd_load)),
+    .test_enable (scan_en),
+    .gated_clk   (beats_gclk)
+  );
+
+  always_ff @(posedge beats_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      beats_loaded <= 4'd0;
+    end else if (port_abort || (rx_state == RX_IDLE)) begin
+      beats_loaded <= 4'd0;
+    end else begin
+      beats_loaded <= beats_after;
+    end
+  end
+
+  clock_gate u_pair_index_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || port_abort || (rx_state == RX_IDLE) ||
+                  ((rx_state == RX_FIS) && rx_pop && (pair_index != 4'd15))),
+    .test_enable (scan_en),
+    .gated_clk   (pair_index_gclk)
+  );
+
+  always_ff @(posedge pair_index_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      pair_index <= 4'd0;
+    end else if (port_abort || (rx_state == RX_IDLE)) begin
+      pair_index <= 4'd0;
+    end else begin
+      pair_index <= pair_index + 4'd1;
+    end
+  end
+
+  // Copy request timer
+  clock_gate u_settle_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || (!port_abort && ((rx_state == RX_IDLE) || ((rx_state == RX_REQUEST) &&
+                   ((rx_pairs_visible != visible_seen) || (settle_count != SETTLE_CYCLES)))))),
+    .test_enable (scan_en),
+    .gated_clk   (settle_gclk)
+  );
+
+  always_ff @(posedge settle_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      settle_count <= 5'd0;
+    end else if ((rx_state == RX_IDLE) || (rx_pairs_visible != visible_seen)) begin
+      settle_count <= 5'd0;
+    end else begin
+      settle_count <= settle_count + 5'd1;
+    end
+  end
+
+  clock_gate u_visible_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || (!port_abort && ((rx_state == RX_IDLE) || (rx_state == RX_REQUEST)))),
+    .test_enable (scan_en),
+    .gated_clk   (visible_gclk)
+  );
+
+  always_ff @(posedge visible_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      visible_seen <= 9'd0;
+    end else begin
+      visible_seen <= rx_pairs_visible;
+    end
+  end
+
   // FIELD CAPTURE
   logic capture_slot;
+  logic capture_dma;
+  logic parse_pair0_gclk;
+  logic parse_dword3_gclk;
+  logic parse_dword4_gclk;
 
   assign capture_slot = rx_pop && (rx_state == RX_FIS) &&
                         ((fis_kind == KIND_D2H) || (fis_kind == KIND_SDB) || (fis_kind == KIND_PIO));
+  assign capture_dma = rx_pop && (rx_state == RX_FIS) && (fis_kind == KIND_DMA_SETUP);
 
-  always_ff @(posedge core_clk) begin
-    if (capture_slot && (pair_index == 4'd0)) begin
-      parse_status <= rx_pair_data[23:16];
-      parse_error <= rx_pair_data[31:24];
-      parse_irq <= rx_pair_data[14];
-      parse_dir <= rx_pair_data[13];
-      parse_dword1 <= rx_pair_data[63:32];
-    end
-    if (capture_slot && (pair_index == 4'd1)) begin
-      parse_dword3 <= {rx_pair_data[63:56], rx_pair_data[39:32]};
-    end
-    if (capture_slot && (pair_index == 4'd2)) begin
-      parse_dword4 <= rx_pair_data[15:0];
-    end
-    if (rx_pop && (rx_state == RX_FIS) && (fis_kind == KIND_DMA_SETUP) && (pair_index < 4'd4)) begin
-      dma_pair[pair_index[1:0]] <= rx_pair_data;
+  clock_gate u_parse_pair0_gate (
+    .clk         (core_clk),
+    .enable      (capture_slot && (pair_index == 4'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (parse_pair0_gclk)
+  );
+
+  always_ff @(posedge parse_pair0_gclk) begin
+    parse_status <= rx_pair_data[23:16];
+    parse_error <= rx_pair_data[31:24];
+    parse_irq <= rx_pair_data[14];
+    parse_dir <= rx_pair_data[13];
+    parse_dword1 <= rx_pair_data[63:32];
+  end
+
+  clock_gate u_parse_dword3_gate (
+    .clk         (core_clk),
+    .enable      (capture_slot && (pair_index == 4'd1)),
+    .test_enable (scan_en),
+    .gated_clk   (parse_dword3_gclk)
+  );
+
+  always_ff @(posedge parse_dword3_gclk) begin
+    parse_dword3 <= {rx_pair_data[63:56], rx_pair_data[39:32]};
+  end
+
+  clock_gate u_parse_dword4_gate (
+    .clk         (core_clk),
+    .enable      (capture_slot && (pair_index == 4'd2)),
+    .test_enable (scan_en),
+    .gated_clk   (parse_dword4_gclk)
+  );
+
+  always_ff @(posedge parse_dword4_gclk) begin
+    parse_dword4 <= rx_pair_data[15:0];
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_dma_pair
+    logic dma_pair_gclk;
+
+    clock_gate u_dma_pair_gate (
+      .clk         (core_clk),
+      .enable      (capture_dma && (pair_index == 4'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (dma_pair_gclk)
+    );
+
+    always_ff @(posedge dma_pair_gclk) begin
+      dma_pair[i] <= rx_pair_data;
     end
   end
 
@@ -571,6 +687,10 @@ module transport (
   // COPY REQUEST AND WRITE DATA
   logic dma_copy_start;
   logic dma_wd_load;
+  logic copy_request_gclk;
+  logic copy_strobe_gclk;
+  logic copy_data_gclk;
+  logic copies_gclk;
 
   assign dma_copy_start = dma_copy_pending && !dma_copy_requested && !fis_req_valid && !stream_busy &&
                           (copies_open != COPIES_MAX);
@@ -579,36 +699,21 @@ module transport (
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       fis_req_valid <= 1'b0;
-      copy_offset <= 8'd0;
-      fis_req_len <= 8'd0;
       fis_wd_valid <= 1'b0;
-      fis_wd_last <= 1'b0;
-      fis_wd_strb <= 8'd0;
-      copies_open <= 4'd0;
-      request_is_dma <= 1'b0;
       dma_copy_pending <= 1'b0;
       dma_copy_requested <= 1'b0;
       dma_copy_beat <= 2'd0;
     end else if (port_abort) begin
       fis_req_valid <= 1'b0;
       fis_wd_valid <= 1'b0;
-      copies_open <= 4'd0;
       dma_copy_pending <= 1'b0;
       dma_copy_requested <= 1'b0;
       dma_copy_beat <= 2'd0;
     end else begin
       if (fis_req_valid && fis_req_ready) begin
         fis_req_valid <= 1'b0;
-      end else if (dma_copy_start) begin
+      end else if (dma_copy_start || ((rx_state == RX_REQUEST) && copy_issue)) begin
         fis_req_valid <= 1'b1;
-        copy_offset <= kind_offset(KIND_DMA_SETUP);
-        fis_req_len <= 8'd3;
-        request_is_dma <= 1'b1;
-      end else if ((rx_state == RX_REQUEST) && copy_issue) begin
-        fis_req_valid <= 1'b1;
-        copy_offset <= kind_offset(fis_kind);
-        fis_req_len <= {4'd0, copy_beats - 4'd1};
-        request_is_dma <= 1'b0;
       end
 
       if (finish_ok && (fis_kind == KIND_DMA_SETUP) && fis_fre) begin
@@ -627,39 +732,102 @@ module transport (
         dma_copy_beat <= dma_copy_beat + 2'd1;
       end
 
-      if (dma_wd_load) begin
+      if (dma_wd_load || wd_load) begin
         fis_wd_valid <= 1'b1;
-        fis_wd_strb <= (dma_copy_beat == 2'd3) ? 8'h0F : 8'hFF;
-        fis_wd_last <= (dma_copy_beat == 2'd3);
-      end else if (wd_load) begin
-        fis_wd_valid <= 1'b1;
-        fis_wd_strb <= wd_load_strb;
-        fis_wd_last <= (beats_after == copy_beats);
       end else if (fis_wd_ready) begin
         fis_wd_valid <= 1'b0;
       end
-
-      case ({fis_req_valid && fis_req_ready, fis_b_valid})
-        2'b10: copies_open <= copies_open + 4'd1;
-        2'b01: copies_open <= copies_open - 4'd1;
-        default: begin
-        end
-      endcase
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Copy request fields
+  // The length of a copy is 8 beats at most, so its top four bits are clear.
+  clock_gate u_copy_request_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || (!port_abort && !(fis_req_valid && fis_req_ready) &&
+                   (dma_copy_start || ((rx_state == RX_REQUEST) && copy_issue)))),
+    .test_enable (scan_en),
+    .gated_clk   (copy_request_gclk)
+  );
+
+  always_ff @(posedge copy_request_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      copy_offset <= 4'd0;
+      fis_req_len[3:0] <= 4'd0;
+      request_is_dma <= 1'b0;
+    end else if (dma_copy_start) begin
+      copy_offset <= 4'(kind_offset(KIND_DMA_SETUP) >> 3);
+      fis_req_len[3:0] <= 4'd3;
+      request_is_dma <= 1'b1;
+    end else begin
+      copy_offset <= 4'(kind_offset(fis_kind) >> 3);
+      fis_req_len[3:0] <= copy_beats - 4'd1;
+      request_is_dma <= 1'b0;
+    end
+  end
+
+  assign fis_req_len[7:4] = 4'd0;
+
+  // Copy write beats
+  clock_gate u_copy_strobe_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || (!port_abort && (dma_wd_load || wd_load))),
+    .test_enable (scan_en),
+    .gated_clk   (copy_strobe_gclk)
+  );
+
+  always_ff @(posedge copy_strobe_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      fis_wd_last <= 1'b0;
+      fis_wd_strb <= 8'd0;
+    end else if (dma_wd_load) begin
+      fis_wd_strb <= (dma_copy_beat == 2'd3) ? 8'h0F : 8'hFF;
+      fis_wd_last <= (dma_copy_beat == 2'd3);
+    end else begin
+      fis_wd_strb <= wd_load_strb;
+      fis_wd_last <= (beats_after == copy_beats);
+    end
+  end
+
+  clock_gate u_copy_data_gate (
+    .clk         (core_clk),
+    .enable      (dma_wd_load || wd_load),
+    .test_enable (scan_en),
+    .gated_clk   (copy_data_gclk)
+  );
+
+  always_ff @(posedge copy_data_gclk) begin
     if (dma_wd_load) begin
       fis_wd_data <= dma_pair[dma_copy_beat];
-    end else if (wd_load) begin
+    end else begin
       fis_wd_data <= wd_load_data;
+    end
+  end
+
+  // Copies without a write response
+  clock_gate u_copies_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || port_abort || ((fis_req_valid && fis_req_ready) != fis_b_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (copies_gclk)
+  );
+
+  always_ff @(posedge copies_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      copies_open <= 4'd0;
+    end else if (port_abort) begin
+      copies_open <= 4'd0;
+    end else if (fis_req_valid && fis_req_ready) begin
+      copies_open <= copies_open + 4'd1;
+    end else begin
+      copies_open <= copies_open - 4'd1;
     end
   end
 
   // PxFB may change only while FIS receive is off, so the request address
   // takes its upper bits straight from the port register.
   assign fis_req_write = 1'b1;
-  assign fis_req_addr = {fb[63:8], copy_offset};
+  assign fis_req_addr = {fb[63:8], 1'b0, copy_offset, 3'd0};
 
   // EVENTS
   logic       copies_clear;
@@ -677,6 +845,11 @@ module transport (
   logic [5:0] slot_writes_owed;
   logic       dma_counted;
   logic [5:0] dma_writes_owed;
+  logic       parse_owed_gclk;
+  logic       slot_owed_gclk;
+  logic       dma_owed_gclk;
+  logic       slot_dwords_gclk;
+  logic       slot_status_gclk;
 
   // A parsed FIS waits in its own registers while the slot holds the event
   // before it, so that the FIS behind it, often a DMA Setup, is not held up
@@ -703,11 +876,8 @@ module transport (
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       parse_counted <= 1'b0;
-      parse_writes_owed <= 6'd0;
       slot_counted <= 1'b0;
-      slot_writes_owed <= 6'd0;
       dma_counted <= 1'b0;
-      dma_writes_owed <= 6'd0;
     end else if (port_abort) begin
       parse_counted <= 1'b0;
       slot_counted <= 1'b0;
@@ -715,27 +885,72 @@ module transport (
     end else begin
       if (parse_done || (parse_pending && !parse_counted)) begin
         parse_counted <= payload_drained;
-        parse_writes_owed <= data_writes_open;
-      end else begin
-        parse_writes_owed <= parse_owed_next;
       end
 
       if (slot_load && parse_pending && parse_counted) begin
         slot_counted <= 1'b1;
-        slot_writes_owed <= parse_owed_next;
       end else if (slot_load || (slot_pending && !slot_counted)) begin
         slot_counted <= payload_drained;
-        slot_writes_owed <= data_writes_open;
-      end else if (data_write_done && (slot_writes_owed != 6'd0)) begin
-        slot_writes_owed <= slot_writes_owed - 6'd1;
       end
 
       if (dma_load || (dma_event_pending && !dma_counted)) begin
         dma_counted <= payload_drained;
-        dma_writes_owed <= data_writes_open;
-      end else if (data_write_done && (dma_writes_owed != 6'd0)) begin
-        dma_writes_owed <= dma_writes_owed - 6'd1;
       end
+    end
+  end
+
+  clock_gate u_parse_owed_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || !port_abort),
+    .test_enable (scan_en),
+    .gated_clk   (parse_owed_gclk)
+  );
+
+  always_ff @(posedge parse_owed_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      parse_writes_owed <= 6'd0;
+    end else if (parse_done || (parse_pending && !parse_counted)) begin
+      parse_writes_owed <= data_writes_open;
+    end else begin
+      parse_writes_owed <= parse_owed_next;
+    end
+  end
+
+  clock_gate u_slot_owed_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || (!port_abort && (slot_load || (slot_pending && !slot_counted) ||
+                                   (data_write_done && (slot_writes_owed != 6'd0))))),
+    .test_enable (scan_en),
+    .gated_clk   (slot_owed_gclk)
+  );
+
+  always_ff @(posedge slot_owed_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      slot_writes_owed <= 6'd0;
+    end else if (slot_load && parse_pending && parse_counted) begin
+      slot_writes_owed <= parse_owed_next;
+    end else if (slot_load || (slot_pending && !slot_counted)) begin
+      slot_writes_owed <= data_writes_open;
+    end else begin
+      slot_writes_owed <= slot_writes_owed - 6'd1;
+    end
+  end
+
+  clock_gate u_dma_owed_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || (!port_abort && (dma_load || (dma_event_pending && !dma_counted) ||
+                                   (data_write_done && (dma_writes_owed != 6'd0))))),
+    .test_enable (scan_en),
+    .gated_clk   (dma_owed_gclk)
+  );
+
+  always_ff @(posedge dma_owed_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      dma_writes_owed <= 6'd0;
+    end else if (dma_load || (dma_event_pending && !dma_counted)) begin
+      dma_writes_owed <= data_writes_open;
+    end else begin
+      dma_writes_owed <= dma_writes_owed - 6'd1;
     end
   end
 
@@ -757,16 +972,33 @@ module transport (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (slot_load) begin
-      slot_status <= parse_status;
-      slot_error <= parse_error;
-      slot_irq <= parse_irq;
-      slot_dir <= parse_dir;
-      slot_dword1 <= parse_dword1;
-      slot_dword3 <= parse_dword3;
-      slot_dword4 <= parse_dword4;
-    end
+  // Event slot fields
+  // The 82 flops that load with the slot take two gates.
+  clock_gate u_slot_dwords_gate (
+    .clk         (core_clk),
+    .enable      (slot_load),
+    .test_enable (scan_en),
+    .gated_clk   (slot_dwords_gclk)
+  );
+
+  always_ff @(posedge slot_dwords_gclk) begin
+    slot_dword1 <= parse_dword1;
+    slot_dword3 <= parse_dword3;
+    slot_dword4 <= parse_dword4;
+  end
+
+  clock_gate u_slot_status_gate (
+    .clk         (core_clk),
+    .enable      (slot_load),
+    .test_enable (scan_en),
+    .gated_clk   (slot_status_gclk)
+  );
+
+  always_ff @(posedge slot_status_gclk) begin
+    slot_status <= parse_status;
+    slot_error <= parse_error;
+    slot_irq <= parse_irq;
+    slot_dir <= parse_dir;
   end
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
@@ -847,6 +1079,13 @@ module transport (
   logic        commit_now;
   logic        cancel_now;
   logic        taken_now;
+  logic        context_from_command;
+  logic        context_progress;
+  logic        ctx_tag_gclk;
+  logic        current_gclk;
+  logic        ctx_ctba_gclk;
+  logic        ctx_prdtl_gclk;
+  logic        ctx_position_gclk;
 
   assign command_accept = cfis_valid && cfis_ready;
   assign command_data = (cfis_prdtl != 16'd0);
@@ -872,15 +1111,11 @@ module transport (
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       ctx_state <= CTX_IDLE;
-      ctx_tag <= 5'd0;
-      ctx_dir <= 1'b0;
       ctx_commit <= 1'b0;
       ctx_cancel <= 1'b0;
       verdict_good <= 1'b0;
       verdict_bad <= 1'b0;
       context_current <= 1'b0;
-      current_tag <= 5'd0;
-      current_prdtl <= 16'd0;
     end else if (port_abort) begin
       ctx_state <= CTX_IDLE;
       ctx_commit <= 1'b0;
@@ -910,21 +1145,12 @@ module transport (
         context_current <= 1'b1;
       end
 
-      if (commit_now) begin
-        current_tag <= ctx_tag;
-        current_prdtl <= ctx_prdtl;
-      end
-
       case (ctx_state)
         CTX_IDLE: begin
           if (dma_start) begin
             ctx_state <= CTX_READ;
-            ctx_tag <= rx_pair_data[36:32];
-            ctx_dir <= rx_pair_data[13];
           end else if (command_accept && !cfis_ncq && command_data) begin
             ctx_state <= CTX_HOLD;
-            ctx_tag <= cfis_slot;
-            ctx_dir <= !cfis_write;
           end
         end
 
@@ -966,18 +1192,95 @@ module transport (
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if ((ctx_state == CTX_IDLE) && !dma_start && command_accept && !cfis_ncq && command_data) begin
+  // Context tag and the committed context
+  clock_gate u_ctx_tag_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || (!port_abort && (ctx_state == CTX_IDLE) &&
+                               (dma_start || (command_accept && !cfis_ncq && command_data)))),
+    .test_enable (scan_en),
+    .gated_clk   (ctx_tag_gclk)
+  );
+
+  always_ff @(posedge ctx_tag_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      ctx_tag <= 5'd0;
+      ctx_dir <= 1'b0;
+    end else if (dma_start) begin
+      ctx_tag <= rx_pair_data[36:32];
+      ctx_dir <= rx_pair_data[13];
+    end else begin
+      ctx_tag <= cfis_slot;
+      ctx_dir <= !cfis_write;
+    end
+  end
+
+  clock_gate u_current_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || commit_now),
+    .test_enable (scan_en),
+    .gated_clk   (current_gclk)
+  );
+
+  always_ff @(posedge current_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      current_tag <= 5'd0;
+      current_prdtl <= 16'd0;
+    end else begin
+      current_tag <= ctx_tag;
+      current_prdtl <= ctx_prdtl;
+    end
+  end
+
+  // Offered context
+  // The table base and PRD count load together, 80 flops on two gates.
+  assign context_from_command = (ctx_state == CTX_IDLE) && !dma_start && command_accept && !cfis_ncq && command_data;
+  assign context_progress = (ctx_state == CTX_HOLD) && writeback_take && (current_tag == ctx_tag);
+
+  clock_gate u_ctx_ctba_gate (
+    .clk         (core_clk),
+    .enable      (context_from_command || context_load),
+    .test_enable (scan_en),
+    .gated_clk   (ctx_ctba_gclk)
+  );
+
+  always_ff @(posedge ctx_ctba_gclk) begin
+    if (context_from_command) begin
       ctx_ctba <= {cfis_ctba[63:7], 7'd0};
+    end else begin
+      ctx_ctba <= {context_read_word0[63:7], 7'd0};
+    end
+  end
+
+  clock_gate u_ctx_prdtl_gate (
+    .clk         (core_clk),
+    .enable      (context_from_command || context_load),
+    .test_enable (scan_en),
+    .gated_clk   (ctx_prdtl_gclk)
+  );
+
+  always_ff @(posedge ctx_prdtl_gclk) begin
+    if (context_from_command) begin
       ctx_prdtl <= cfis_prdtl;
+    end else begin
+      ctx_prdtl <= context_read_word1[63:48];
+    end
+  end
+
+  clock_gate u_ctx_position_gate (
+    .clk         (core_clk),
+    .enable      (context_from_command || context_load || context_progress),
+    .test_enable (scan_en),
+    .gated_clk   (ctx_position_gclk)
+  );
+
+  always_ff @(posedge ctx_position_gclk) begin
+    if (context_from_command) begin
       ctx_index <= 16'd0;
       ctx_offset <= 22'd0;
     end else if (context_load) begin
-      ctx_ctba <= {context_read_word0[63:7], 7'd0};
-      ctx_prdtl <= context_read_word1[63:48];
       ctx_index <= context_read_word1[47:32];
       ctx_offset <= context_read_word1[31:10];
-    end else if ((ctx_state == CTX_HOLD) && writeback_take && (current_tag == ctx_tag)) begin
+    end else begin
       ctx_index <= pos_index;
       ctx_offset <= pos_offset;
     end
@@ -1037,9 +1340,15 @@ module transport (
   // DEVICE-TO-HOST PAYLOAD
   logic        fifo_pop;
   logic [2:0]  fifo_dwords_next;
+  logic        spare_load;
+  logic        head_data_gclk;
+  logic        spare_gclk;
+  logic        spare_data_gclk;
 
   assign fifo_pop = rxd_valid && rxd_ready;
   assign payload_end_rx = fifo_pop && head_last;
+
+  assign spare_load = (fifo_entries == 2'd1) && fifo_push && !fifo_pop;
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
@@ -1047,8 +1356,6 @@ module transport (
       fifo_dwords <= 3'd0;
       head_count <= 2'd0;
       head_last <= 1'b0;
-      spare_count <= 2'd0;
-      spare_last <= 1'b0;
     end else if (port_abort) begin
       fifo_entries <= 2'd0;
       fifo_dwords <= 3'd0;
@@ -1064,24 +1371,52 @@ module transport (
         head_count <= spare_count;
         head_last <= spare_last;
       end
-      if ((fifo_entries == 2'd1) && fifo_push && !fifo_pop) begin
-        spare_count <= push_count;
-        spare_last <= rx_pair_eof;
-      end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if ((fifo_entries == 2'd0) || ((fifo_entries == 2'd1) && fifo_pop)) begin
-      if (fifo_push) begin
-        head_data <= push_data;
-      end
-    end else if ((fifo_entries == 2'd2) && fifo_pop) begin
+  clock_gate u_head_data_gate (
+    .clk         (core_clk),
+    .enable      ((((fifo_entries == 2'd0) || ((fifo_entries == 2'd1) && fifo_pop)) && fifo_push) ||
+                  ((fifo_entries == 2'd2) && fifo_pop)),
+    .test_enable (scan_en),
+    .gated_clk   (head_data_gclk)
+  );
+
+  always_ff @(posedge head_data_gclk) begin
+    if (fifo_entries == 2'd2) begin
       head_data <= spare_data;
+    end else begin
+      head_data <= push_data;
     end
-    if ((fifo_entries == 2'd1) && fifo_push && !fifo_pop) begin
-      spare_data <= push_data;
+  end
+
+  // The spare entry takes two gates, 67 flops in all.
+  clock_gate u_spare_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_gclk)
+  );
+
+  always_ff @(posedge spare_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      spare_count <= 2'd0;
+      spare_last <= 1'b0;
+    end else begin
+      spare_count <= push_count;
+      spare_last <= rx_pair_eof;
     end
+  end
+
+  clock_gate u_spare_data_gate (
+    .clk         (core_clk),
+    .enable      (spare_load),
+    .test_enable (scan_en),
+    .gated_clk   (spare_data_gclk)
+  );
+
+  always_ff @(posedge spare_data_gclk) begin
+    spare_data <= push_data;
   end
 
   always_comb begin
@@ -1133,6 +1468,12 @@ module transport (
   logic        pack_pair;
   logic        pack_single;
   logic        pack_last;
+  logic        tx_pair_fields_gclk;
+  logic        tx_left_gclk;
+  logic        tx_fis_dwords_gclk;
+  logic        txd_need_gclk;
+  logic        carry_gclk;
+  logic        tx_pair_data_gclk;
 
   assign pair_free = !tx_pair_valid || tx_pair_ready;
   assign in_count = (txd_valid && (tx_state == TX_DATA)) ? txd_count : 2'd0;
@@ -1162,12 +1503,7 @@ module transport (
       cfis_sent <= 1'b0;
       cfis_sent_ok <= 1'b0;
       tx_pair_valid <= 1'b0;
-      tx_pair_eof <= 1'b0;
-      tx_pair_dwords <= 12'd0;
       carry_valid <= 1'b0;
-      tx_left <= 12'd0;
-      tx_fis_dwords <= 12'd0;
-      txd_need <= 12'd0;
     end else if (port_abort) begin
       tx_state <= TX_IDLE;
       cfis_ready <= 1'b0;
@@ -1175,7 +1511,6 @@ module transport (
       cfis_sent_ok <= 1'b0;
       tx_pair_valid <= 1'b0;
       carry_valid <= 1'b0;
-      txd_need <= 12'd0;
     end else begin
       cfis_ready <= 1'b0;
       cfis_sent <= 1'b0;
@@ -1189,9 +1524,6 @@ module transport (
           if (data_start) begin
             tx_state <= TX_DATA;
             carry_valid <= 1'b1;
-            tx_left <= fis_payload + 12'd1;
-            tx_fis_dwords <= fis_payload + 12'd1;
-            txd_need <= fis_payload;
           end else if (command_start) begin
             tx_state <= TX_COMMAND;
           end
@@ -1200,8 +1532,6 @@ module transport (
         TX_COMMAND: begin
           if (pair_free) begin
             tx_pair_valid <= 1'b1;
-            tx_pair_eof <= (command_pair == 2'd2);
-            tx_pair_dwords <= 12'd5;
             command_pair <= command_pair + 2'd1;
             if (command_pair == 2'd2) begin
               cfis_ready <= 1'b1;
@@ -1223,12 +1553,8 @@ module transport (
         end
 
         TX_DATA: begin
-          txd_need <= txd_need - {10'd0, in_count};
           if (pack_pair || pack_single) begin
             tx_pair_valid <= 1'b1;
-            tx_pair_eof <= pack_last;
-            tx_pair_dwords <= tx_fis_dwords;
-            tx_left <= tx_left - (pack_pair ? 12'd2 : 12'd1);
             carry_valid <= pack_pair && (stream_count == 2'd3);
             if (pack_last) begin
               tx_state <= TX_DATA_WAIT;
@@ -1251,16 +1577,105 @@ module transport (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Pair mark and FIS length
+  clock_gate u_tx_pair_fields_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || (!port_abort && (((tx_state == TX_COMMAND) && pair_free) || pack_pair || pack_single))),
+    .test_enable (scan_en),
+    .gated_clk   (tx_pair_fields_gclk)
+  );
+
+  always_ff @(posedge tx_pair_fields_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      tx_pair_eof <= 1'b0;
+      tx_pair_dwords <= 12'd0;
+    end else if (tx_state == TX_COMMAND) begin
+      tx_pair_eof <= (command_pair == 2'd2);
+      tx_pair_dwords <= 12'd5;
+    end else begin
+      tx_pair_eof <= pack_last;
+      tx_pair_dwords <= tx_fis_dwords;
+    end
+  end
+
+  clock_gate u_tx_left_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || data_start || (!port_abort && (pack_pair || pack_single))),
+    .test_enable (scan_en),
+    .gated_clk   (tx_left_gclk)
+  );
+
+  always_ff @(posedge tx_left_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      tx_left <= 12'd0;
+    end else if (data_start) begin
+      tx_left <= fis_payload + 12'd1;
+    end else begin
+      tx_left <= tx_left - (pack_pair ? 12'd2 : 12'd1);
+    end
+  end
+
+  clock_gate u_tx_fis_dwords_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || data_start),
+    .test_enable (scan_en),
+    .gated_clk   (tx_fis_dwords_gclk)
+  );
+
+  always_ff @(posedge tx_fis_dwords_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      tx_fis_dwords <= 12'd0;
+    end else begin
+      tx_fis_dwords <= fis_payload + 12'd1;
+    end
+  end
+
+  clock_gate u_txd_need_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || port_abort || data_start || (tx_state == TX_DATA)),
+    .test_enable (scan_en),
+    .gated_clk   (txd_need_gclk)
+  );
+
+  always_ff @(posedge txd_need_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      txd_need <= 12'd0;
+    end else if (port_abort) begin
+      txd_need <= 12'd0;
+    end else if (data_start) begin
+      txd_need <= fis_payload;
+    end else begin
+      txd_need <= txd_need - {10'd0, in_count};
+    end
+  end
+
+  // Carry dword and pair data
+  clock_gate u_carry_gate (
+    .clk         (core_clk),
+    .enable      (data_start || pack_pair || ((tx_state == TX_DATA) && !pack_single && (stream_count == 2'd1))),
+    .test_enable (scan_en),
+    .gated_clk   (carry_gclk)
+  );
+
+  always_ff @(posedge carry_gclk) begin
     if (data_start) begin
       carry_dword <= {24'd0, TYPE_DATA};
     end else if (pack_pair) begin
       carry_dword <= stream2;
-    end else if ((tx_state == TX_DATA) && !pack_single && (stream_count == 2'd1)) begin
+    end else begin
       carry_dword <= stream0;
     end
+  end
 
-    if ((tx_state == TX_COMMAND) && pair_free) begin
+  clock_gate u_tx_pair_data_gate (
+    .clk         (core_clk),
+    .enable      (((tx_state == TX_COMMAND) && pair_free) || pack_pair || pack_single),
+    .test_enable (scan_en),
+    .gated_clk   (tx_pair_data_gclk)
+  );
+
+  always_ff @(posedge tx_pair_data_gclk) begin
+    if (tx_state == TX_COMMAND) begin
       case (command_pair)
         2'd0: tx_pair_data <= cfis_data[63:0];
         2'd1: tx_pair_data <= cfis_data[127:64];
@@ -1268,7 +1683,7 @@ module transport (
       endcase
     end else if (pack_pair) begin
       tx_pair_data <= {stream1, stream0};
-    end else if (pack_single) begin
+    end else begin
       tx_pair_data <= {32'd0, stream0};
     end
   end
@@ -1284,17 +1699,25 @@ module transport (
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
-      txd_space <= 12'd0;
+      txd_space[9:0] <= 10'd0;
     end else if ((tx_state == TX_DATA) && !port_abort && (space_free > space_held)) begin
-      txd_space <= {2'd0, space_free - space_held};
+      txd_space[9:0] <= space_free - space_held;
     end else begin
-      txd_space <= 12'd0;
+      txd_space[9:0] <= 10'd0;
     end
   end
+
+  assign txd_space[11:10] = 2'd0;
 
   // DATA REQUEST AND BYTE COUNTS
   logic [7:0]  command_opcode;
   logic [16:0] command_sectors;
+  logic        request_served;   // the data request has its answer
+  logic        pio_out_done;
+  logic        activate_done;
+  logic        command_write;
+  logic        bytes_left_gclk;
+  logic        prdbc_gclk;
 
   assign command_opcode = cfis_data[23:16];
 
@@ -1306,46 +1729,81 @@ module transport (
     end
   end
 
+  assign request_served = (tx_state == TX_IDLE) && data_request && context_current;
+  assign pio_out_done = finish_ok && (fis_kind == KIND_PIO) && !parse_dir;
+  assign activate_done = finish_ok && (fis_kind == KIND_ACTIVATE);
+  assign command_write = command_accept && !cfis_ncq && command_data && cfis_write;
+
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       data_request <= 1'b0;
-      bytes_left <= 32'd0;
       prdbc_enable <= 1'b0;
       prdbc_step <= 3'd0;
-      prdbc <= 32'd0;
     end else if (port_abort) begin
       data_request <= 1'b0;
-      bytes_left <= 32'd0;
     end else begin
-      if (data_start) begin
+      if (request_served) begin
         data_request <= 1'b0;
-        bytes_left <= bytes_left - fis_bytes;
-      end else if ((tx_state == TX_IDLE) && data_request && context_current) begin
-        data_request <= 1'b0;
-      end else if (finish_ok && (fis_kind == KIND_DMA_SETUP)) begin
-        bytes_left <= dma_pair[2][63:32];
+      end else if (dma_load) begin
         data_request <= !dma_flags[0] && dma_flags[2];
-      end else if (finish_ok && (fis_kind == KIND_PIO) && !parse_dir) begin
-        bytes_left <= {16'd0, parse_dword4};
+      end else if (pio_out_done || activate_done) begin
         data_request <= 1'b1;
-      end else if (finish_ok && (fis_kind == KIND_ACTIVATE)) begin
-        data_request <= 1'b1;
-      end else if (command_accept && !cfis_ncq && command_data && cfis_write) begin
-        bytes_left <= {6'd0, command_sectors, 9'd0};
       end
 
       if (command_accept) begin
         prdbc_enable <= !cfis_ncq;
         prdbc_step <= 3'd0;
-        if (!cfis_ncq) begin
-          prdbc <= 32'd0;
-        end
       end else if (prdbc_enable) begin
         prdbc_step <= {1'b0, (fifo_pop ? head_count : 2'd0)} + {1'b0, in_count};
-        prdbc <= prdbc + {27'd0, prdbc_step, 2'd0};
       end
     end
   end
+
+  // Bytes left to request
+  clock_gate u_bytes_left_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || port_abort || data_start ||
+                  (!request_served && (dma_load || pio_out_done || (command_write && !activate_done)))),
+    .test_enable (scan_en),
+    .gated_clk   (bytes_left_gclk)
+  );
+
+  always_ff @(posedge bytes_left_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      bytes_left <= 32'd0;
+    end else if (port_abort) begin
+      bytes_left <= 32'd0;
+    end else if (data_start) begin
+      bytes_left <= bytes_left - fis_bytes;
+    end else if (dma_load) begin
+      bytes_left <= dma_pair[2][63:32];
+    end else if (pio_out_done) begin
+      bytes_left <= {16'd0, parse_dword4};
+    end else begin
+      bytes_left <= {6'd0, command_sectors, 9'd0};
+    end
+  end
+
+  // PRD byte count
+  // The count moves in whole dwords, so its two low bits are clear.
+  clock_gate u_prdbc_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || (!port_abort && ((command_accept && !cfis_ncq) || (!command_accept && prdbc_enable)))),
+    .test_enable (scan_en),
+    .gated_clk   (prdbc_gclk)
+  );
+
+  always_ff @(posedge prdbc_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      prdbc[31:2] <= 30'd0;
+    end else if (command_accept) begin
+      prdbc[31:2] <= 30'd0;
+    end else begin
+      prdbc[31:2] <= prdbc[31:2] + 30'(prdbc_step);
+    end
+  end
+
+  assign prdbc[1:0] = 2'd0;
 
   // IDLE
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin

@@ -99,7 +99,9 @@ module tx_buffer (
   // CROSSING REGISTERS
   logic [8:0]  write_gray_q;                    // core_clk
   logic [3:0]  frame_write_gray_q;              // core_clk
-  logic [9:0]  frame_entry_q [8];               // core_clk, gated
+  // verilator lint_off MULTIDRIVEN
+  logic [9:0]  frame_entry_q [8];               // core_clk, a gate an entry
+  // verilator lint_on MULTIDRIVEN
   logic [8:0]  read_gray_q;                     // phy_txclk
   logic [3:0]  frame_read_gray_q;               // phy_txclk
   logic        done_toggle_q;                   // phy_txclk
@@ -177,6 +179,16 @@ module tx_buffer (
     .q     (prim_up_seen)
   );
 
+  // CLOCK GATES
+  // A gate of flops with a reset also opens while the reset is asserted. A
+  // two-state simulation that starts with the reset already low has no reset
+  // edge, and those flops would keep their start state.
+  logic core_in_reset;
+  logic txclk_in_reset;
+
+  assign core_in_reset  = !core_rst_sync_n;
+  assign txclk_in_reset = !txclk_rst_sync_n;
+
   // CORE SIDE WRITES
   logic [8:0]  read_visible_q;
   logic [3:0]  frame_read_visible_q;
@@ -205,7 +217,6 @@ module tx_buffer (
   logic        accept_eof;
   logic        link_done;
   logic        drained;
-  logic        frame_gated_clk;
 
   assign used_pairs  = fill_ptr_q - read_visible_q;
   assign used_frames = frame_fill_q - frame_read_visible_q;
@@ -218,8 +229,6 @@ module tx_buffer (
     if (!core_rst_sync_n) begin
       read_visible_q       <= '0;
       frame_read_visible_q <= '0;
-      fill_ptr_q           <= '0;
-      frame_fill_q         <= '0;
       write_gray_q         <= '0;
       frame_write_gray_q   <= '0;
       ready_q              <= 1'b0;
@@ -232,7 +241,6 @@ module tx_buffer (
       tx_done_q            <= 1'b0;
       tx_done_status_q     <= '0;
       cominit_event_q      <= 1'b0;
-      pending_fis_q        <= '0;
       link_up_q            <= 1'b0;
       dev_present_q        <= 1'b0;
       link_path_up_q       <= 1'b0;
@@ -250,14 +258,11 @@ module tx_buffer (
       cominit_event_q      <= 1'b0;
 
       if (core_clear) begin
-        fill_ptr_q         <= '0;
-        frame_fill_q       <= '0;
         write_gray_q       <= '0;
         frame_write_gray_q <= '0;
         ready_q            <= 1'b0;
         free_q             <= '0;
         write_enable_q     <= 1'b0;
-        pending_fis_q      <= '0;
         // A FIS lost with the link side's reset is reported as aborted.
         if (pending_fis_q != 4'd0) begin
           tx_done_q        <= 1'b1;
@@ -271,13 +276,6 @@ module tx_buffer (
         free_q             <= 9'd256 - used_pairs - {8'd0, accept};
         cominit_event_q    <= cominit_delay_q ^ cominit_last_q;
 
-        if (accept) begin
-          fill_ptr_q <= fill_ptr_q + 9'd1;
-        end
-        if (accept_eof) begin
-          frame_fill_q <= frame_fill_q + 4'd1;
-        end
-
         if (link_done) begin
           tx_done_q        <= 1'b1;
           tx_done_status_q <= done_status_q;
@@ -285,23 +283,98 @@ module tx_buffer (
           tx_done_q        <= 1'b1;
           tx_done_status_q <= 2'd2;
         end
-
-        if (flush_req && drained) begin
-          pending_fis_q <= '0;
-        end else if (accept_eof && !link_done) begin
-          pending_fis_q <= pending_fis_q + 4'd1;
-        end else if (!accept_eof && link_done && pending_fis_q != 4'd0) begin
-          pending_fis_q <= pending_fis_q - 4'd1;
-        end
       end
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (accept) begin
-      write_address_q <= fill_ptr_q[7:0];
-      write_data_q    <= tx_pair_data;
+  // Fill pointers
+  logic fill_gclk;
+  logic frame_fill_gclk;
+
+  clock_gate u_fill_gate (
+    .clk         (core_clk),
+    .enable      (core_in_reset || core_clear | accept),
+    .test_enable (scan_en),
+    .gated_clk   (fill_gclk)
+  );
+
+  always_ff @(posedge fill_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      fill_ptr_q <= '0;
+    end else if (core_clear) begin
+      fill_ptr_q <= '0;
+    end else begin
+      fill_ptr_q <= fill_ptr_q + 9'd1;
     end
+  end
+
+  clock_gate u_frame_fill_gate (
+    .clk         (core_clk),
+    .enable      (core_in_reset || core_clear | accept_eof),
+    .test_enable (scan_en),
+    .gated_clk   (frame_fill_gclk)
+  );
+
+  always_ff @(posedge frame_fill_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      frame_fill_q <= '0;
+    end else if (core_clear) begin
+      frame_fill_q <= '0;
+    end else begin
+      frame_fill_q <= frame_fill_q + 4'd1;
+    end
+  end
+
+  // FIS on their way to the link
+  logic pending_load;
+  logic pending_gclk;
+
+  assign pending_load = core_clear | (flush_req & drained) | (accept_eof & ~link_done)
+                      | (~accept_eof & link_done & (pending_fis_q != 4'd0));
+
+  clock_gate u_pending_gate (
+    .clk         (core_clk),
+    .enable      (core_in_reset || pending_load),
+    .test_enable (scan_en),
+    .gated_clk   (pending_gclk)
+  );
+
+  always_ff @(posedge pending_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      pending_fis_q <= '0;
+    end else if (core_clear || (flush_req && drained)) begin
+      pending_fis_q <= '0;
+    end else if (accept_eof && !link_done) begin
+      pending_fis_q <= pending_fis_q + 4'd1;
+    end else begin
+      pending_fis_q <= pending_fis_q - 4'd1;
+    end
+  end
+
+  // Bank write address and data
+  logic write_address_gclk;
+  logic write_data_gclk;
+
+  clock_gate u_write_address_gate (
+    .clk         (core_clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (write_address_gclk)
+  );
+
+  always_ff @(posedge write_address_gclk) begin
+    write_address_q <= fill_ptr_q[7:0];
+  end
+
+  clock_gate u_write_data_gate (
+    .clk         (core_clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_gclk)
+  );
+
+  always_ff @(posedge write_data_gclk) begin
+    write_data_q <= tx_pair_data;
   end
 
   assign tx_pair_ready  = ready_q;
@@ -315,16 +388,21 @@ module tx_buffer (
   assign flush_done     = core_up & flush_req & drained;
 
   // FRAME MARKS
-  // The mark storage loads once per FIS, so it sits behind a clock gate.
-  clock_gate u_frame_gate (
-    .clk         (core_clk),
-    .enable      (accept_eof),
-    .test_enable (scan_en),
-    .gated_clk   (frame_gated_clk)
-  );
+  // The mark storage loads once per FIS. Each entry sits behind a gate of its
+  // own, so that no entry needs a hold path.
+  for (genvar i = 0; i < 8; i++) begin : g_frame_entry
+    logic entry_gclk;
 
-  always_ff @(posedge frame_gated_clk) begin
-    frame_entry_q[frame_fill_q[2:0]] <= {fill_ptr_q + 9'd1, tx_pair_dwords[0]};
+    clock_gate u_frame_gate (
+      .clk         (core_clk),
+      .enable      (accept_eof && frame_fill_q[2:0] == 3'(i)),
+      .test_enable (scan_en),
+      .gated_clk   (entry_gclk)
+    );
+
+    always_ff @(posedge entry_gclk) begin
+      frame_entry_q[i] <= {fill_ptr_q + 9'd1, tx_pair_dwords[0]};
+    end
   end
 
   // LINK SIDE SYNCHRONIZERS
@@ -420,9 +498,6 @@ module tx_buffer (
     if (!txclk_rst_sync_n) begin
       write_visible_q       <= '0;
       frame_write_visible_q <= '0;
-      issue_ptr_q           <= '0;
-      pop_ptr_q             <= '0;
-      frame_read_q          <= '0;
       read_gray_q           <= '0;
       frame_read_gray_q     <= '0;
       head_valid_q          <= 1'b0;
@@ -443,9 +518,6 @@ module tx_buffer (
       frame_read_gray_q     <= link_clear ? 4'd0 : to_gray4(frame_read_q);
 
       if (link_clear) begin
-        issue_ptr_q      <= '0;
-        pop_ptr_q        <= '0;
-        frame_read_q     <= '0;
         head_valid_q     <= 1'b0;
         end_issued_q     <= 1'b0;
         read_enable_q    <= 1'b0;
@@ -471,44 +543,25 @@ module tx_buffer (
         end
 
         if (flush_seen) begin
-          // Drain one pair and one mark per cycle, so each pointer that
-          // crosses still moves by a single Gray step.
           head_valid_q  <= 1'b0;
           end_issued_q  <= 1'b0;
           read_enable_q <= 1'b0;
           macro_valid_q <= 1'b0;
           out_valid_q   <= 1'b0;
           frame_ready_q <= 1'b0;
-          if (pop_ptr_q != write_visible_q) begin
-            pop_ptr_q   <= pop_ptr_q + 9'd1;
-            issue_ptr_q <= pop_ptr_q + 9'd1;
-          end else begin
-            issue_ptr_q <= pop_ptr_q;
-          end
-          if (frame_read_q != frame_write_visible_q) begin
-            frame_read_q <= frame_read_q + 4'd1;
-          end
         end else begin
           read_enable_q <= issue;
           macro_valid_q <= macro_next;
           out_valid_q   <= out_next;
           frame_ready_q <= head_valid_q | end_issued_q | (written_pairs >= 9'(START_PAIRS));
 
-          if (issue) begin
-            issue_ptr_q <= issue_next_ptr;
-          end
-
           if (issue && issue_eof) begin
             head_valid_q <= 1'b0;
             end_issued_q <= 1'b1;
-            frame_read_q <= frame_read_q + 4'd1;
           end else if (head_load) begin
             head_valid_q <= 1'b1;
           end
 
-          if (pop) begin
-            pop_ptr_q <= pop_ptr_q + 9'd1;
-          end
           if (pop && out_eof_q) begin
             end_issued_q <= 1'b0;
           end
@@ -517,15 +570,75 @@ module tx_buffer (
     end
   end
 
+  // Read pointers
+  // A flush drains one pair and one mark per cycle, so each pointer that
+  // crosses still moves by a single Gray step.
+  logic issue_gclk;
+  logic pop_gclk;
+  logic frame_read_gclk;
+
+  clock_gate u_issue_gate (
+    .clk         (phy_txclk),
+    .enable      (txclk_in_reset || link_clear | flush_seen | issue),
+    .test_enable (scan_en),
+    .gated_clk   (issue_gclk)
+  );
+
+  always_ff @(posedge issue_gclk or negedge txclk_rst_sync_n) begin
+    if (!txclk_rst_sync_n) begin
+      issue_ptr_q <= '0;
+    end else if (link_clear) begin
+      issue_ptr_q <= '0;
+    end else if (flush_seen) begin
+      if (pop_ptr_q != write_visible_q) begin
+        issue_ptr_q <= pop_ptr_q + 9'd1;
+      end else begin
+        issue_ptr_q <= pop_ptr_q;
+      end
+    end else begin
+      issue_ptr_q <= issue_next_ptr;
+    end
+  end
+
+  clock_gate u_pop_gate (
+    .clk         (phy_txclk),
+    .enable      (txclk_in_reset || link_clear | (flush_seen & (pop_ptr_q != write_visible_q)) | (~flush_seen & pop)),
+    .test_enable (scan_en),
+    .gated_clk   (pop_gclk)
+  );
+
+  always_ff @(posedge pop_gclk or negedge txclk_rst_sync_n) begin
+    if (!txclk_rst_sync_n) begin
+      pop_ptr_q <= '0;
+    end else if (link_clear) begin
+      pop_ptr_q <= '0;
+    end else begin
+      pop_ptr_q <= pop_ptr_q + 9'd1;
+    end
+  end
+
+  clock_gate u_frame_read_gate (
+    .clk         (phy_txclk),
+    .enable      (txclk_in_reset || link_clear | (flush_seen & (frame_read_q != frame_write_visible_q)) | (issue & issue_eof)),
+    .test_enable (scan_en),
+    .gated_clk   (frame_read_gclk)
+  );
+
+  always_ff @(posedge frame_read_gclk or negedge txclk_rst_sync_n) begin
+    if (!txclk_rst_sync_n) begin
+      frame_read_q <= '0;
+    end else if (link_clear) begin
+      frame_read_q <= '0;
+    end else begin
+      frame_read_q <= frame_read_q + 4'd1;
+    end
+  end
+
   always_ff @(posedge phy_txclk or negedge txclk_rst_sync_n) begin
     if (!txclk_rst_sync_n) begin
-      read_eof_q  <= 1'b0;
       macro_eof_q <= 1'b0;
       out_eof_q   <= 1'b0;
     end else begin
-      if (issue) begin
-        read_eof_q <= issue_eof;
-      end
       if (read_enable_q) begin
         macro_eof_q <= read_eof_q;
       end
@@ -536,18 +649,59 @@ module tx_buffer (
   end
 
   always_ff @(posedge phy_txclk) begin
-    if (issue) begin
-      read_address_q <= issue_ptr_q[7:0];
-    end
-    if (head_load) begin
-      head_q <= frame_entry_q[frame_read_q[2:0]];
-    end
     if (issue && issue_eof) begin
       end_odd_q <= head_q[0];
     end
-    if (out_load) begin
-      out_data_q <= {bank1_read_data, bank0_read_data};
+  end
+
+  // Macro read address
+  logic read_gclk;
+
+  clock_gate u_read_gate (
+    .clk         (phy_txclk),
+    .enable      (txclk_in_reset || issue),
+    .test_enable (scan_en),
+    .gated_clk   (read_gclk)
+  );
+
+  always_ff @(posedge read_gclk or negedge txclk_rst_sync_n) begin
+    if (!txclk_rst_sync_n) begin
+      read_eof_q <= 1'b0;
+    end else begin
+      read_eof_q <= issue_eof;
     end
+  end
+
+  always_ff @(posedge read_gclk) begin
+    read_address_q <= issue_ptr_q[7:0];
+  end
+
+  // Frame mark at the head
+  logic head_gclk;
+
+  clock_gate u_head_gate (
+    .clk         (phy_txclk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_gclk)
+  );
+
+  always_ff @(posedge head_gclk) begin
+    head_q <= frame_entry_q[frame_read_q[2:0]];
+  end
+
+  // Output pair
+  logic out_data_gclk;
+
+  clock_gate u_out_data_gate (
+    .clk         (phy_txclk),
+    .enable      (out_load),
+    .test_enable (scan_en),
+    .gated_clk   (out_data_gclk)
+  );
+
+  always_ff @(posedge out_data_gclk) begin
+    out_data_q <= {bank1_read_data, bank0_read_data};
   end
 
   assign pair_valid  = out_valid_q;

@@ -790,28 +790,37 @@ module port_link_tb;
   // With scan_en low, a gated clock rises only after its enable was high while the clock was low, as the latch of
   // the gating cell holds it.
   logic prim_gate_open = 1'b0;
-  logic rx_frame_gate_open = 1'b0;
-  logic tx_frame_gate_open = 1'b0;
+  logic [7:0] rx_frame_gate_open = '0;
+  logic [7:0] tx_frame_gate_open = '0;
 
   always @(rxclk or dut.u_link_rx.u_prim_gate.enable)
     if (!rxclk) prim_gate_open = dut.u_link_rx.u_prim_gate.enable;
 
-  always @(rxclk or dut.u_rx_buffer.u_frame_gate.enable)
-    if (!rxclk) rx_frame_gate_open = dut.u_rx_buffer.u_frame_gate.enable;
-
-  always @(core_clk or dut.u_tx_buffer.u_frame_gate.enable)
-    if (!core_clk) tx_frame_gate_open = dut.u_tx_buffer.u_frame_gate.enable;
-
   always @(posedge dut.u_link_rx.u_prim_gate.gated_clk)
     if (!prim_gate_open) fail("primitive FIFO clock rose with its gate enable low");
 
-  always @(posedge dut.u_rx_buffer.u_frame_gate.gated_clk)
-    if (!rx_frame_gate_open) fail("RX frame mark clock rose with its gate enable low");
+  for (genvar i = 0; i < 8; i++) begin : g_frame_gates
+    always @(rxclk or dut.u_rx_buffer.g_frame_entry[i].u_frame_gate.enable)
+      if (!rxclk) rx_frame_gate_open[i] = dut.u_rx_buffer.g_frame_entry[i].u_frame_gate.enable;
 
-  always @(posedge dut.u_tx_buffer.u_frame_gate.gated_clk)
-    if (!tx_frame_gate_open) fail("TX frame mark clock rose with its gate enable low");
+    always @(core_clk or dut.u_tx_buffer.g_frame_entry[i].u_frame_gate.enable)
+      if (!core_clk) tx_frame_gate_open[i] = dut.u_tx_buffer.g_frame_entry[i].u_frame_gate.enable;
+
+    always @(posedge dut.u_rx_buffer.g_frame_entry[i].u_frame_gate.gated_clk)
+      if (!rx_frame_gate_open[i]) fail("RX frame mark clock rose with its gate enable low");
+
+    always @(posedge dut.u_tx_buffer.g_frame_entry[i].u_frame_gate.gated_clk)
+      if (!tx_frame_gate_open[i]) fail("TX frame mark clock rose with its gate enable low");
+  end
 
   // HELPERS
+  // The request changes just after a clock edge, as from a core register. Set on the edge itself, it would reach
+  // the flops in that cycle but not the gate latches, which hold their enable from before the edge.
+  task automatic set_flush(input logic value);
+    #0.1;
+    flush_req = value;
+  endtask
+
   task automatic wait_core(input int cycles);
     repeat (cycles) @(posedge core_clk);
   endtask
@@ -1057,7 +1066,7 @@ module port_link_tb;
       tx_pair_valid = 1'b0;
       // Whatever was in flight is lost; the port is flushed once the link is ready.
       wait_core(10);
-      flush_req = 1'b1;
+      set_flush(1'b1);
       fork
         begin
           wait (flush_ack);
@@ -1070,7 +1079,7 @@ module port_link_tb;
       disable fork;
       dev_queue.delete();
       wait_core(50);
-      flush_req = 1'b0;
+      set_flush(1'b0);
       rx_expected.delete();
       tx_expected.delete();
       tx_written.delete();
@@ -1097,9 +1106,9 @@ module port_link_tb;
     if (link_ready) fail("link ready with the receive clock stopped");
     rx_clock_run = 1'b1;
     wait_core(10);
-    flush_req = 1'b1;
+    set_flush(1'b1);
     wait (flush_ack);
-    flush_req = 1'b0;
+    set_flush(1'b0);
     rx_expected.delete();
     tx_expected.delete();
     tx_written.delete();
@@ -1120,10 +1129,10 @@ module port_link_tb;
     repeat (16) @(posedge rxclk);
     #0.3 rxclk_rst_n = 1'b1;
     wait_core(40);
-    flush_req = 1'b1;
+    set_flush(1'b1);
     wait (flush_ack);
     wait_core(50);
-    flush_req = 1'b0;
+    set_flush(1'b0);
     dev_wtrm_after_result = 0;
     rx_expected.delete();
     rx_got.delete();
@@ -1149,7 +1158,7 @@ module port_link_tb;
       end
       begin
         wait_core(300);
-        flush_req = 1'b1;
+        set_flush(1'b1);
       end
     join_any
     wait (flush_req);
@@ -1169,7 +1178,7 @@ module port_link_tb;
     if (tx_pair_ready) fail("TX buffer ready while flushing");
     dev_queue.delete();
     wait_core(20);
-    flush_req = 1'b0;
+    set_flush(1'b0);
     wait_core(20);
     if (flush_ack) fail("flush_ack stayed high after flush_req fell");
     rx_expected.delete();
@@ -1201,9 +1210,9 @@ module port_link_tb;
     if (dev_present) fail("device still present during COMRESET");
     events_before = cominit_count;
     comreset_hold = 1'b0;
-    flush_req = 1'b1;
+    set_flush(1'b1);
     wait (flush_ack);
-    flush_req = 1'b0;
+    set_flush(1'b0);
     wait_link_up(400000);
     if (cominit_count == events_before) fail("no cominit_event after COMRESET");
     if (!dev_present) fail("dev_present low after the device answered");
@@ -1233,9 +1242,9 @@ module port_link_tb;
     if (int'((rise[2] - rise[1]) / tx_period) != 65536) fail($sformatf("COMRESET repeats after %0.1f cycles", (rise[2] - rise[1]) / tx_period));
     if (dev_present || link_up) fail("device reported without COMINIT");
     dev_silent = 0;
-    flush_req = 1'b1;
+    set_flush(1'b1);
     wait (flush_ack);
-    flush_req = 1'b0;
+    set_flush(1'b0);
     wait_link_up(400000);
     wait_core(100);
     traffic(2, 50);

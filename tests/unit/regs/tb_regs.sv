@@ -148,6 +148,7 @@ module tb_regs;
     port_regs u_port_regs (
       .core_clk(clk),
       .core_rst_sync_n(rst_n),
+      .scan_en(1'b0),
       .preg_req(preg_req[p]),
       .preg_we(preg_we),
       .preg_addr(preg_addr),
@@ -744,19 +745,19 @@ module tb_regs;
     cycles(30);
 
     // GLOBAL REGISTERS
-    expect_register(12'h000, 32'hC024_1F01, "CAP");
+    expect_register(12'h000, 32'hC124_1F01, "CAP");
     expect_register(12'h004, 32'h8000_0000, "GHC");
     expect_register(12'h008, 32'h0000_0000, "IS");
     expect_register(12'h00C, 32'h0000_0003, "PI");
     expect_register(12'h010, 32'h0001_0300, "VS");
     expect_register(12'h024, 32'h0000_0000, "CAP2");
     write_register(12'h000, 32'h1234_5678);
-    expect_register(12'h000, 32'hC024_1F01, "CAP after a write");
+    expect_register(12'h000, 32'hC124_1F01, "CAP after a write");
     expect_register(12'h014, 32'h0000_0000, "hole at 014h");
     expect_register(12'h200, 32'h0000_0000, "hole at 200h");
     write_register(12'hFFC, 32'hFFFF_FFFF);
     expect_register(12'hFFC, 32'h0000_0000, "hole at FFCh");
-    expect_register(12'h003, 32'hC024_1F01, "byte address bits ignored");
+    expect_register(12'h003, 32'hC124_1F01, "byte address bits ignored");
 
     // A master that raises reg_req for one cycle only, and then changes the
     // address, is served with the address of that cycle.
@@ -785,7 +786,7 @@ module tb_regs;
       write_register(port_address(p, 7'h08), 32'hFFFF_FFFF);
       expect_register(port_address(p, 7'h08), 32'hFFFF_FF00, "FB alignment");
       write_register(port_address(p, 7'h14), 32'hFFFF_FFFF);
-      expect_register(port_address(p, 7'h14), 32'h6C40_007F, "IE implemented bits");
+      expect_register(port_address(p, 7'h14), 32'h6D40_007F, "IE implemented bits");
       write_register(port_address(p, 7'h2C), 32'hFFFF_FFF0);
       expect_register(port_address(p, 7'h2C), 32'h0000_0FF0, "SCTL bits");
       write_register(port_address(p, 7'h38), 32'h0000_00FF);
@@ -1156,7 +1157,7 @@ module tb_regs;
       @(negedge clk);
       waited++;
     end
-    check_value(reg_rdata, 32'hC024_1F01, "CAP read held through the reset");
+    check_value(reg_rdata, 32'hC124_1F01, "CAP read held through the reset");
     @(negedge clk);
     reg_req = 1'b0;
     cycles(200);

@@ -119,6 +119,7 @@ module tb_transport;
   transport u_transport (
     .core_clk            (clk),
     .core_rst_sync_n     (rst_n),
+    .scan_en             (1'b0),
     .rx_pair_valid       (rx_pair_valid),
     .rx_pair_ready       (rx_pair_ready),
     .rx_pair_data        (rx_pair_data),
@@ -230,6 +231,7 @@ module tb_transport;
   tag_ctx u_tag_ctx (
     .core_clk        (clk),
     .core_rst_sync_n (rst_n),
+    .scan_en         (1'b0),
     .read_valid      (context_read_valid),
     .read_ready      (context_read_ready),
     .read_tag        (context_read_tag),
@@ -263,6 +265,7 @@ module tb_transport;
   tag_ctx u_tag_ctx_direct (
     .core_clk        (clk),
     .core_rst_sync_n (rst_n),
+    .scan_en         (1'b0),
     .read_valid      (direct_read_valid),
     .read_ready      (direct_read_ready),
     .read_tag        (direct_read_tag),
@@ -546,6 +549,10 @@ module tb_transport;
   int          commits = 0;
   int          cancels = 0;
   bit          ready_random;
+  // walker_writes, read_inflight and the read queue change at the clock edge,
+  // so pos_idle takes them through a register. Otherwise a clock gate, whose
+  // latch closes at the edge, and the flops would see different values.
+  bit          walker_counts_idle = 1'b1;
   bit          expect_no_rxd = 1'b0;
 
   assign ctx_ready = !walker_holding && pos_idle && ready_random;
@@ -676,12 +683,12 @@ module tb_transport;
         txd_count <= 2'd2;
       end
     end
+    walker_counts_idle <= (walker_writes == 0) && (read_inflight == 0) && (read_data_queue.size() == 0);
   end
 
   bit hold_busy = 1'b0;
 
-  assign pos_idle = (burst_left <= 0) && (walker_writes == 0) && (read_inflight == 0) && (read_data_queue.size() == 0) &&
-                    !hold_busy;
+  assign pos_idle = (burst_left <= 0) && walker_counts_idle && !hold_busy;
 
   // EVENT CHECKS
   typedef struct {
