@@ -16,14 +16,21 @@ gating-report:
 	grep -q '^PASS: clock gating' $(GATING_BUILD)/report.txt || status=1; \
 	exit $$status
 
-# The patch adds an ungated 8-bit counter to a copy of the reset synchronizer.
+# $(call gating_case,NAME,PATCH): the report on a patched copy of the RTL
+gating_case = rm -rf $(GATING_BUILD)/$(1) && mkdir -p $(GATING_BUILD)/$(1) && \
+	cp --parents $(RTL_FILES) $(GATING_BUILD)/$(1)/ && \
+	patch -s -p1 -d $(GATING_BUILD)/$(1) < $(2) && \
+	{ timeout $(CHECK_TIMEOUT) python3 scripts/gating_report.py --root $(GATING_BUILD)/$(1) \
+		--work $(GATING_BUILD)/$(1)/work > $(GATING_BUILD)/$(1).log 2>&1; true; }
+
+# One patch adds an ungated 8-bit counter to the reset synchronizer, the
+# other an 8 by 8 array of the HBA registers written at a variable index on
+# the ungated core clock.
 gating-report-case:
-	rm -rf $(GATING_BUILD)/case && mkdir -p $(GATING_BUILD)/case
-	cp --parents $(RTL_FILES) $(GATING_BUILD)/case/
-	patch -s -p1 -d $(GATING_BUILD)/case < tests/cases/gating_release_counter.patch
-	-timeout $(CHECK_TIMEOUT) python3 scripts/gating_report.py --root $(GATING_BUILD)/case --work $(GATING_BUILD)/case/work \
-		> $(GATING_BUILD)/case.log 2>&1
-	@$(call caught,$(GATING_BUILD)/case.log,^FAIL: ungated enable group of 8 bits in top (core_clk).* u_core_rst.release_count_q\[7:0\])
+	$(call gating_case,counter_case,tests/cases/gating_release_counter.patch)
+	@$(call caught,$(GATING_BUILD)/counter_case.log,^FAIL: ungated enable group of 8 bits in top (core_clk).* u_core_rst.release_count_q\[7:0\])
+	$(call gating_case,array_case,tests/cases/gating_write_history.patch)
+	@$(call caught,$(GATING_BUILD)/array_case.log,^FAIL: ungated enable group of 8 bits in hba_regs (core_clk).* u_hba_regs.history_q\[7\]\[7:0\])
 
 # CONSTANT REGISTERS
 # Every register of the synthesized netlist whose state is constant after

@@ -8,10 +8,17 @@ jobs=8
 # LOCK, DESIGN RULES, TESTBENCH, COVERAGE AND MUTANTS
 signoff run signoff/mansard_ahci.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j "$jobs"
 
-# FLOW THROUGH PLACEMENT
+# CLOCK GATING AND CONSTANT REGISTERS, EACH WITH ITS PLANTED CASE
 make synth
+make gating-report
+make gating-report-case
+make constant-registers
+make constant-registers-case
+
+# FLOW THROUGH PLACEMENT
 make place
 make check-floorplan
+make spares-case
 
 # EQUIVALENCE OF THE PLACED NETLIST
 make eq

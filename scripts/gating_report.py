@@ -9,6 +9,7 @@ from collections import Counter, defaultdict
 
 FLOP_TYPES = ("$dff", "$dffe", "$adff", "$adffe", "$aldff", "$aldffe", "$dffsr", "$dffsre",
               "$sdff", "$sdffe", "$sdffce")
+OTHER_STATE = re.compile(r"\$(ff|dlatch|adlatch|dlatchsr|sr|_(ALDFFE?|DFFE?|DFFSRE?|SDFFC?E?|DLATCH|DLATCHSR|SR|FF)_\w*)$")
 GATE_CELL = re.compile(r"sg13g2_s?lgcp_\d+$")
 BUFFER_CELL = re.compile(r"sg13g2_(buf|dlygate\w*)_\d+$")
 INVERTER_CELL = re.compile(r"sg13g2_inv_\d+$")
@@ -110,6 +111,10 @@ def elaborate(design, root, work, libraries, timeout):
         if os.path.exists(stale):
             os.remove(stale)
     flop_selection = " ".join(f"t:{kind}" for kind in FLOP_TYPES)
+    # Arrays stay memory cells and are read word by word below, because
+    # memory_map refuses an array whose words load on clocks of their own and
+    # splits the others into enables of one bit. opt_mem is left out, as it
+    # drops constant lanes and with them the bit index of the rest.
     script = [f"read_liberty -lib {path}" for path in libraries] + [
         f"read_slang --top {top} {includes} {' '.join(files)}",
         f"hierarchy -top {top}",
@@ -117,8 +122,14 @@ def elaborate(design, root, work, libraries, timeout):
         "flatten",
         "chformal -remove",
         "opt_clean",
-        "memory -nomap -nordff -nowiden",
-        "memory_map",
+        "opt_mem_priority",
+        "opt_mem_feedback",
+        "memory_bmux2rom",
+        "opt_clean",
+        "memory_share -nowiden",
+        "opt_clean",
+        "memory_collect",
+        "memory_map -rom-only",
         "opt_clean",
         f"select -set flops {flop_selection}",
         "select @flops %co:+[Q] w:* %i @flops %u",
@@ -160,12 +171,9 @@ def register_labels(flops):
     wires = flops["netnames"]
     labels = {}
     for cell_name, cell in flops["cells"].items():
-        if cell_name.startswith("$driver$"):
-            declared = cell_name[len("$driver$"):]
-        elif cell_name.startswith("$memory\\"):
-            declared = re.sub(r"\$\d+$", "", cell_name[len("$memory\\"):])
-        else:
+        if not cell_name.startswith("$driver$"):
             continue
+        declared = cell_name[len("$driver$"):]
         match = re.fullmatch(r"(.*?)((?:\[\d+\])*)(\[\d+:\d+\])?", declared)
         wire, element = match.group(1), match.group(2)
         if wire not in wires:
@@ -191,6 +199,16 @@ def register_labels(flops):
 
 
 # REGISTER BITS OF THE RTL
+def number(value):
+    return int(value, 2) if isinstance(value, str) else int(value)
+
+
+def flag(value, index):
+    if isinstance(value, str):
+        return index < len(value) and value[-1 - index] == "1"
+    return bool((int(value) >> index) & 1)
+
+
 def rtl_registers(netlist, labels, top, instances, clocks):
     names = defaultdict(list)
     public = defaultdict(list)
@@ -218,6 +236,27 @@ def rtl_registers(netlist, labels, top, instances, clocks):
                 for bit in cell["connections"][pin]:
                     drivers[bit] = (name, cell, pin)
 
+    # The elaborator gives a write port one enable net per data bit, each a
+    # multiplexer of constants on the same condition, so these are followed
+    # back to the condition before words are grouped.
+    def enable_source(bit):
+        polarity = 1
+        for _ in range(16):
+            if not isinstance(bit, int) or bit not in drivers:
+                break
+            _, cell, pin = drivers[bit]
+            connections = cell["connections"]
+            position = connections[pin].index(bit)
+            if cell["type"] in ("$buf", "$pos", "$not"):
+                bit = connections["A"][position]
+                polarity ^= cell["type"] == "$not"
+            elif cell["type"] == "$mux" and {connections["A"][position], connections["B"][position]} == {"0", "1"}:
+                polarity ^= connections["A"][position] == "1"
+                bit = connections["S"][0]
+            else:
+                break
+        return bit, polarity
+
     def trace(bit):
         gated = False
         for _ in range(64):
@@ -240,9 +279,12 @@ def rtl_registers(netlist, labels, top, instances, clocks):
 
     registers = []
     untraced = []
+    problems = []
     aliases = 0
     clock_cache = {}
     for name, cell in netlist["cells"].items():
+        if OTHER_STATE.match(cell["type"]):
+            problems.append(f"register cell {name} of type {cell['type']} is not read")
         if cell["type"] not in FLOP_TYPES:
             continue
         clock_bit = cell["connections"]["CLK"][0]
@@ -267,12 +309,117 @@ def rtl_registers(netlist, labels, top, instances, clocks):
                 "gated": gated,
                 "enable": enable,
                 "unit": unit_of(register, top, instances),
+                "array": False,
             })
-    return registers, untraced, aliases, public
+
+    # ARRAYS
+    # Each word of a memory cell is a register of the memory's width. A bit
+    # takes its clock and enable from the write ports that reach it: a port
+    # with a constant address writes one word, and a variable address writes
+    # every word, qualified by the decode of that word.
+    clashes = defaultdict(list)
+    unwritten = []
+    arrays = 0
+    for name, cell in netlist["cells"].items():
+        kind = cell["type"]
+        if kind.startswith("$mem") and kind != "$mem_v2":
+            problems.append(f"memory cell {name} of type {kind} is not read")
+            continue
+        if kind != "$mem_v2":
+            continue
+        arrays += 1
+        parameters = cell["parameters"]
+        connections = cell["connections"]
+        memory = parameters["MEMID"].lstrip("\\")
+        width = number(parameters["WIDTH"])
+        address_width = number(parameters["ABITS"])
+        first = number(parameters["OFFSET"])
+        size = number(parameters["SIZE"])
+        writes = []
+        for port in range(number(parameters["WR_PORTS"])):
+            address = connections["WR_ADDR"][port * address_width:(port + 1) * address_width]
+            clocked = flag(parameters["WR_CLK_ENABLE"], port)
+            wide = flag(parameters["WR_WIDE_CONTINUATION"], port)
+            if not clocked or wide or any(bit in ("x", "z") for bit in address):
+                problems.append(f"write port {port} of {memory} is not read "
+                                f"({'a wide port' if wide else 'no clock' if not clocked else 'undefined address'})")
+                writes = None
+                break
+            clock = (connections["WR_CLK"][port], flag(parameters["WR_CLK_POLARITY"], port))
+            writes.append({
+                "address": address,
+                "variable": any(isinstance(bit, int) for bit in address),
+                "clock": clock,
+                "enable": connections["WR_EN"][port * width:(port + 1) * width],
+            })
+        if writes is None:
+            continue
+
+        for word in range(first, first + size):
+            reaching = [port for port in writes
+                        if all(isinstance(bit, int) or int(bit) == (word >> place) & 1
+                               for place, bit in enumerate(port["address"]))]
+            bits = []
+            for position in range(width):
+                writers = [port for port in reaching if port["enable"][position] != "0"]
+                register = f"{memory}[{word}][{position}]" if width > 1 else f"{memory}[{word}]"
+                if not writers:
+                    unwritten.append(register)
+                    continue
+                if any(port["enable"][position] in ("x", "z") for port in writers):
+                    problems.append(f"write enable of {register} is undefined")
+                    continue
+                bit_clocks = {port["clock"] for port in writers}
+                if len(bit_clocks) > 1:
+                    clashes[(memory, word)].append(register)
+                    continue
+                bits.append((register, position, writers))
+            for register, position, writers in bits:
+                clock_bit = writers[0]["clock"][0]
+                if not isinstance(clock_bit, int):
+                    problems.append(f"{register} is written on a constant clock")
+                    continue
+                if clock_bit not in clock_cache:
+                    clock_cache[clock_bit] = trace(clock_bit)
+                domain, gated = clock_cache[clock_bit]
+                loads = set()
+                for port in writers:
+                    enable = port["enable"][position]
+                    source = None if enable == "1" else enable_source(enable)
+                    if port["variable"]:
+                        loads.add((("word", source, tuple(map(str, port["address"])), word), 1))
+                    else:
+                        loads.add(source)
+                if None in loads:
+                    enable = None
+                elif len(loads) == 1:
+                    enable = loads.pop()
+                else:
+                    enable = (tuple(sorted(loads, key=str)), 1)
+                if domain is None or domain not in clocks:
+                    untraced.append((register, domain))
+                registers.append({
+                    "name": register,
+                    "domain": domain,
+                    "gated": gated,
+                    "enable": enable,
+                    "unit": unit_of(register, top, instances),
+                    "array": True,
+                })
+    for (memory, word), names in clashes.items():
+        problems.append(f"{len(names)} bits of word {word} of {memory} are written on more than one clock: "
+                        f"{' '.join(compact(names))}")
+    return registers, untraced, aliases, public, problems, unwritten, arrays
 
 
 def enable_name(enable, public):
     bit, polarity = enable
+    if isinstance(bit, tuple) and bit and bit[0] == "word":
+        _, source, _, word = bit
+        return (f"{enable_name(source, public)} and the address of word {word}" if source
+                else f"the address of word {word}")
+    if isinstance(bit, tuple):
+        return "several write ports"
     labels = sorted(public.get(bit, []), key=lambda label: (label.count("."), len(label), label))
     if not labels:
         return "derived" if polarity else "derived, active low"
@@ -378,7 +525,8 @@ def main():
         exceptions = read_reasons(options.exceptions)
         instances = read_instances([os.path.join(options.root, path) for path in design["files"]])
         netlist, labels = elaborate(design, options.root, options.work, libraries, options.timeout)
-        registers, untraced, aliases, public = rtl_registers(netlist, labels, top, instances, clocks)
+        registers, untraced, aliases, public, problems, unwritten, arrays = rtl_registers(
+            netlist, labels, top, instances, clocks)
         if not registers:
             raise Failure("no registers in the elaborated design")
     except (OSError, ValueError, KeyError) as error:
@@ -465,6 +613,8 @@ def main():
           f"{excepted} of them under {options.exceptions}, {len(open_groups)} to be gated")
 
     # FINDINGS
+    for problem in problems:
+        failures.append(f"FAIL: {problem}")
     ends = defaultdict(list)
     for register, root in untraced:
         ends[root].append(register)
@@ -483,6 +633,11 @@ def main():
             failures.append(f"FAIL: exception {pattern} in {options.exceptions} matches no register")
     if aliases:
         print(f"Note: {aliases} register bits are named by a net on their output, not by their declaration")
+    array_bits = sum(1 for register in registers if register["array"])
+    print(f"Note: {arrays} arrays are read as memories, with {array_bits} register bits in their words")
+    if unwritten:
+        print(f"Note: {len(unwritten)} bits of these arrays are never written and are not registers: "
+              f"{' '.join(compact(unwritten))}")
 
     # NETLIST
     if options.netlist:

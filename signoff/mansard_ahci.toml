@@ -91,6 +91,22 @@ command = "make interface-sheets SHEET_DB=build/flow/eco/mansard_ahci.odb THREAD
 says = "FAIL: port 0 RX hold"
 needs = ["build/flow/eco/mansard_ahci.odb", "build/flow/eco/mansard_ahci.spef"]
 
+# An ungated 8-bit counter in a copy of the reset synchronizer, which the
+# gating report must name.
+[[fault]]
+name = "gating_ungated_counter"
+build = "patch -s -p1 < tests/cases/gating_release_counter.patch"
+command = "make gating-report"
+says = "FAIL: ungated enable group of 8 bits"
+
+# The list of reasons without the AXI master's bus_on_q.
+[[fault]]
+name = "constant_register_unlisted"
+build = "cp tests/cases/constant_registers_no_bus_on.txt flow/constant_registers.txt"
+command = "make constant-registers"
+says = "FAIL: tied high u_axi_master.bus_on_q"
+needs = ["build/synth/mansard_ahci.v"]
+
 # Port 0's RX bank 0 turned to R0 in the placed DEF, which is first written
 # again if it is older than the placed database. The database is taken as it
 # stands (-o), so that the copy never reruns placement.
