@@ -10,6 +10,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_LEAD = 0.3
 export PORT_BRANCH_LEAD = 0.25
 export PORT_BRANCH_LIMIT = 0.85
+# The phy_txclk link trees leave the trunk two stages before the tap. Behind
+# the clock gates of release 2.0 they are about 0.45 ns deeper than in
+# release 1.2; taken from the trunk's root or first stage they came 0.12 ns
+# earlier, but the heavier trunk put the TX launch registers at 1.04 to
+# 1.09 ns, over their 1.0 ns insertion limit.
+export TX_LINK_TRUNK_STAGE = 2
 export REPAIR_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 
 # TIMING REPAIR

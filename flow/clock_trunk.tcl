@@ -98,18 +98,19 @@ foreach port {0 1} {
         set next [new_net p${port}_txclk_trunk_$stage]
         lappend trunk_cells [new_buffer p${port}_txclk_trunk_buffer_$stage sg13g2_buf_16 $net $next $x $trunk_y]
         lappend trunk_nets $next
-        if {$stage == max(0, $stages - 2)} { set link_source $next }
+        if {$stage == $::env(TX_LINK_TRUNK_STAGE)} { set link_source $next }
         set net $next
     }
-    if {$stages <= 2} { set link_source $trunk_net }
+    if {$::env(TX_LINK_TRUNK_STAGE) == 0 || $stages < $::env(TX_LINK_TRUNK_STAGE)} { set link_source $trunk_net }
 
     set port_net [new_net p${port}_txclk_port]
     new_buffer p${port}_txclk_port_root sg13g2_buf_8 $net $port_net $tap_x [expr {$trunk_y + 8.0}]
     foreach iterm $sinks { $iterm connect $port_net }
 
-    # The rest of the port's logic spreads over the band and the column, so
-    # its deeper tree leaves the trunk two stages before the tap to stay within
-    # the domain's skew of the launch registers.
+    # The rest of the port's logic spreads over the band and the column, and
+    # most of it sits behind clock gates, so its deeper tree leaves the trunk
+    # at the stage that TX_LINK_TRUNK_STAGE names, to stay within the domain's
+    # skew of the launch registers.
     set link_net [new_net p${port}_txclk_link]
     lassign [centre_of [lmap iterm [dict get $link_sinks $port] { $iterm getInst }]] root_x root_y
     new_buffer p${port}_txclk_link_root sg13g2_buf_8 $link_source $link_net $root_x [expr {$trunk_y + 8.0}]
@@ -148,6 +149,35 @@ foreach port {0 1} {
     lappend clock_roots $port_net $link_net
     puts "Clock: p${port}_rxclk, [llength $capture] capture registers, [llength $others] others"
 }
+
+# CLOCK GATES BESIDE THEIR REGISTERS
+# The placer puts a gate near its enable logic, and its registers can stand
+# hundreds of microns off, so the tree behind it grows long and late (up to
+# 0.86 ns against 0.2 ns for a compact group). Each gate moves to the median
+# of its registers before the trees are built.
+proc median {values} {
+    set values [lsort -real $values]
+    lindex $values [expr {[llength $values] / 2}]
+}
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::clock_gate_master} continue
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xCenter]
+        lappend ys [$box yCenter]
+    }
+    if {![llength $xs]} continue
+    set width [[$inst getMaster] getWidth]
+    $inst setLocation [expr {round([median $xs] - $width / 2)}] [expr {round([median $ys])}]
+    $inst setPlacementStatus PLACED
+    incr moved_gates
+}
+detailed_placement
+puts "Clock: $moved_gates clock gates moved to the median of their registers"
 
 # TREES
 # The nets behind the clock gates are built first, so that the trees above

@@ -18,12 +18,13 @@ export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_2P).gds $(SRAM_DIR)/gds/$(SRAM_1P
 export CORNERS = slow fast
 
 # FLOORPLAN
-# The outline is fixed at RTL freeze, from the layout of commit 326dafb, where
-# cells and macros filled 52% of the core after placement (3:1, 30 um
-# margins), so that later netlist changes keep the LEF that integration
-# receives. The floorplan hook reports the utilization that the netlist gives.
-export DIE_AREA = 0 0 3612.96 1205.34
-export CORE_AREA = 30.24 30.24 3582.72 1175.58
+# The outline is derived from the first placement of release 2.0, where
+# cells and macros took 1,992,886 um2: at 52% the core needs 3,832,473 um2,
+# which with a 3:1 die and 30.24 um margins gives 294 rows (1,111.32 um) by
+# 7,198 sites (3,455.04 um). The floorplan hook reports the utilization that
+# the netlist gives, and the floorplan check judges it on the placed design.
+export DIE_AREA = 0 0 3515.52 1171.80
+export CORE_AREA = 30.24 30.24 3485.28 1141.56
 export CORE_UTILIZATION_TARGET = 0.52
 export PLACEMENT_GROWTH = 1.05
 export LINK_BAND_HEIGHT = 190
@@ -31,6 +32,8 @@ export CHANNEL_HEIGHT = 100
 export MACRO_GAP = 10
 export MACRO_HALO = 10
 export PORT_FENCE_REACH = 60
+export REALIGNER_MARGIN = 160
+export REALIGNER_DENSITY = 0.55
 export LOAD_ADDITIONAL_FILES = 0
 export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
 export FLOW_DIR = $(PROJECT_DIR)/flow

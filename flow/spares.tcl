@@ -46,7 +46,9 @@ foreach inst [$block getInsts] {
     if {$source eq ""} continue
     set domain [lindex $source 0]
     set box [$inst getBBox]
-    dict lappend registers $domain [list [$box xCenter] [$box yCenter]]
+    set side [expr {[$box xCenter] < [$core xCenter] ? 0 : 1}]
+    regexp {^u_(?:port|p)([01])[._]} [$inst getName] -> side
+    dict lappend registers $domain [list [$box xCenter] [$box yCenter] $side]
     set reset [[$inst findITerm RESET_B] getNet]
     if {$reset eq "NULL"} continue
     lassign [reset_root $reset] root inverted
@@ -114,8 +116,10 @@ for {set x [expr {[$core xMin] + $pitch_x / 2}]} {$x < [$core xMax]} {incr x $pi
 if {![llength $points]} { utl::error FLW 933 "the spare settings leave $grid_clock with no group" }
 
 # LINK POINTS
-# Each other clock gets groups among its own registers on each side of the
-# core centre, that is in each port's link strip. The registers are split
+# Each other clock gets groups among its own registers in each port's link
+# strip. A register belongs to the port in its name, or else to the side of
+# the core centre where it stands. A side with fewer registers than a group
+# needs around it is no strip and gets none. The registers are split
 # into clusters, and each cluster centre moves to the nearest register
 # location that keeps the margins and has enough registers around it.
 proc cluster_centres {members count} {
@@ -177,15 +181,17 @@ proc covered {members points reach} {
 }
 
 set spacing [expr {2 * $box_side}]
-set core_centre [$core xCenter]
 foreach domain [lsort [dict keys $registers]] {
     if {$domain eq $grid_clock} continue
     foreach side {0 1} {
         set members {}
         foreach member [dict get $registers $domain] {
-            if {([lindex $member 0] < $core_centre) == ($side == 0)} { lappend members $member }
+            if {[lindex $member 2] == $side} { lappend members [lrange $member 0 1] }
         }
-        if {![llength $members]} continue
+        if {[llength $members] < $min_registers} {
+            if {[llength $members]} { puts "Spares: $domain side $side, [llength $members] registers, no strip" }
+            continue
+        }
         set candidates {}
         foreach member $members {
             lassign $member x y
