@@ -6,6 +6,9 @@
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_trunk.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_finish.tcl
 export CTS_CLUSTER_SIZE = 8
+# A clock gate whose registers spread over more than this (half the
+# perimeter of their box, in um) gets a copy for each cluster of them.
+export GATE_CLUSTER_SPAN = 250
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_LEAD = 0.3
 export PORT_BRANCH_LEAD = 0.25
@@ -14,7 +17,8 @@ export PORT_BRANCH_LIMIT = 0.85
 # the clock gates of release 2.0 they are about 0.45 ns deeper than in
 # release 1.2; taken from the trunk's root or first stage they came 0.12 ns
 # earlier, but the heavier trunk put the TX launch registers at 1.04 to
-# 1.09 ns, over their 1.0 ns insertion limit.
+# 1.09 ns, over their 1.0 ns insertion limit, and so did a link root at the
+# centre of its sinks (1.05 ns). The domain's skew stays over its limit here.
 export TX_LINK_TRUNK_STAGE = 2
 export REPAIR_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 

@@ -151,33 +151,105 @@ foreach port {0 1} {
 }
 
 # CLOCK GATES BESIDE THEIR REGISTERS
-# The placer puts a gate near its enable logic, and its registers can stand
-# hundreds of microns off, so the tree behind it grows long and late (up to
-# 0.86 ns against 0.2 ns for a compact group). Each gate moves to the median
-# of its registers before the trees are built.
+# The placer puts a gate near its enable logic, and the registers of one
+# group can spread over a millimetre, pulled apart by their data. The tree
+# behind such a gate grew to 0.7 to 0.86 ns, against 0.2 ns for a compact
+# group, and the trees above it could not make that up. Each gate therefore
+# moves to the median of its registers, and a group wider than
+# GATE_CLUSTER_SPAN (half the perimeter of its box) is cut into clusters by
+# location, each driven by its own copy of the gate on the same clock,
+# enable and test enable. A copy changes no register's clock or enable.
 proc median {values} {
     set values [lsort -real $values]
     lindex $values [expr {[llength $values] / 2}]
 }
-set moved_gates 0
+
+proc span_of {points} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}
+}
+
+# Splits points {x y iterm} into count clusters: slices along the wider
+# side, then a few rounds of nearest-centre assignment.
+proc clusters_of {points count} {
+    set xs [lmap point $points { lindex $point 0 }]
+    set ys [lmap point $points { lindex $point 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index $axis $points]
+    set total [llength $sorted]
+    set groups {}
+    for {set index 0} {$index < $count} {incr index} {
+        lappend groups [lrange $sorted [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
+    }
+    for {set round 0} {$round < 10} {incr round} {
+        set centres [lmap group $groups { list [median [lmap point $group { lindex $point 0 }]] [median [lmap point $group { lindex $point 1 }]] }]
+        set groups [lrepeat $count {}]
+        foreach point $points {
+            lassign $point x y
+            set best 0
+            set best_distance Inf
+            for {set index 0} {$index < $count} {incr index} {
+                lassign [lindex $centres $index] cx cy
+                set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+            }
+            lset groups $best [concat [lindex $groups $best] [list $point]]
+        }
+        set groups [lmap group $groups { if {![llength $group]} continue; set group }]
+        set count [llength $groups]
+    }
+    return $groups
+}
+
+set gate_span [expr {$::env(GATE_CLUSTER_SPAN) * $dbu}]
+set gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::clock_gate_master} continue
-    set xs {}
-    set ys {}
+    if {[[$inst getMaster] getName] eq $::clock_gate_master} { lappend gates $inst }
+}
+set moved_gates 0
+set gate_copies 0
+foreach inst $gates {
+    set points {}
     foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
         set box [[$iterm getInst] getBBox]
-        lappend xs [$box xCenter]
-        lappend ys [$box yCenter]
+        lappend points [list [$box xCenter] [$box yCenter] $iterm]
     }
-    if {![llength $xs]} continue
+    if {![llength $points]} continue
+    set count [expr {max(1, int(ceil([span_of $points] / $gate_span)))}]
+    set groups [expr {$count > 1 ? [clusters_of $points $count] : [list $points]}]
     set width [[$inst getMaster] getWidth]
-    $inst setLocation [expr {round([median $xs] - $width / 2)}] [expr {round([median $ys])}]
-    $inst setPlacementStatus PLACED
+    set copy 0
+    foreach group $groups {
+        if {$copy == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_copy_$copy"]
+            foreach pin {CLK GATE SCE} { [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+            set net [odb::dbNet_create $block "[[[$inst findITerm GCLK] getNet] getName]_copy_$copy"]
+            $net setSigType CLOCK
+            [$gate findITerm GCLK] connect $net
+            foreach point $group {
+                set iterm [lindex $point 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr gate_copies
+        }
+        $gate setLocation [expr {round([median [lmap point $group { lindex $point 0 }]] - $width / 2)}] \
+            [expr {round([median [lmap point $group { lindex $point 1 }]])}]
+        $gate setPlacementStatus PLACED
+        incr copy
+    }
     incr moved_gates
 }
+global_connect
 detailed_placement
-puts "Clock: $moved_gates clock gates moved to the median of their registers"
+puts "Clock: $moved_gates clock gates moved to the median of their registers, $gate_copies copies for wide groups"
 
 # TREES
 # The nets behind the clock gates are built first, so that the trees above

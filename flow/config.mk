@@ -29,6 +29,9 @@ export CORE_UTILIZATION_TARGET = 0.52
 export PLACEMENT_GROWTH = 1.05
 export LINK_BAND_HEIGHT = 190
 export CHANNEL_HEIGHT = 100
+# The tag-context channel holds the context logic and both SRAM read paths,
+# and at 100 um its east mouth overflowed at global route in release 2.0.
+export CONTEXT_CHANNEL_HEIGHT = 140
 export MACRO_GAP = 10
 export MACRO_HALO = 10
 export PORT_FENCE_REACH = 60

@@ -55,8 +55,8 @@ foreach port {0 1} {
 lassign [macro_size u_port0.u_tag_ctx.u_ram.u_macro] ctx_width ctx_height
 set x [expr {($core_left + $core_right - $ctx_width) / 2}]
 set middle [expr {($core_bottom + $::env(LINK_BAND_HEIGHT) + $core_top) / 2}]
-set ctx1_y [on_row [expr {$middle - $::env(CHANNEL_HEIGHT) / 2 - $ctx_height}]]
-set ctx0_y [on_row [expr {$ctx1_y + $ctx_height + $::env(CHANNEL_HEIGHT)}]]
+set ctx1_y [on_row [expr {$middle - $::env(CONTEXT_CHANNEL_HEIGHT) / 2 - $ctx_height}]]
+set ctx0_y [on_row [expr {$ctx1_y + $ctx_height + $::env(CONTEXT_CHANNEL_HEIGHT)}]]
 place_macro -macro_name [[find_instances u_port0.u_tag_ctx.u_ram.u_macro] getName] -location [list $x $ctx0_y] -orientation R0 -exact
 place_macro -macro_name [[find_instances u_port1.u_tag_ctx.u_ram.u_macro] getName] -location [list $x $ctx1_y] -orientation MX -exact
 

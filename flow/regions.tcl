@@ -57,10 +57,10 @@ foreach port {0 1} {
 # toward their link strips, and gives requests to the AXI master and the
 # walkers in the north. A region holds it in the middle between the two: the
 # band from the top of the link band to the foot of the tag-context stack, as
-# wide as the stack plus a margin on each side, and the two side strips
-# beside the stack up to its top. The stack and its channel stay out of it,
-# since the context logic needs the channel and a channel packed with
-# realigner registers left no room for their clock buffers. A strip only as
+# wide as the stack plus a margin on each side. The stack, its channel and
+# the passages beside it stay out of it: a channel packed with realigner
+# registers left no room for their clock buffers, and strips beside the
+# stack crowded the channel's mouths at global route. A strip only as
 # deep as the block needs, north of the stack, crowded the arbitration logic
 # between it and the AXI master (placed setup -1.25 ns, against +0.37 ns
 # without a region).
@@ -94,9 +94,7 @@ set x0 [expr {$context_left - $margin}]
 set x1 [expr {$context_right + $margin}]
 set y0 [expr {$rows_from + int(round($::env(LINK_BAND_HEIGHT) * $dbu) / $row_height) * $row_height}]
 set y1 [expr {$rows_from + int(($context_bottom - $clear - $rows_from) / $row_height) * $row_height}]
-set y2 [expr {$rows_from + int(($context_top + $clear - $rows_from) / $row_height) * $row_height}]
-set boxes [list [list $x0 $y0 $x1 $y1] [list $x0 $y1 [expr {$context_left - $clear}] $y2] \
-    [list [expr {$context_right + $clear}] $y1 $x1 $y2]]
+set boxes [list [list $x0 $y0 $x1 $y1]]
 set box_area 0.0
 foreach box $boxes {
     lassign $box bx0 by0 bx1 by1
@@ -111,6 +109,6 @@ $region setRegionType INCLUSIVE
 foreach box $boxes { odb::dbBox_create $region {*}$box }
 set group [odb::dbGroup_create $region realigner_cells]
 foreach inst $realigner { $group addInst $inst }
-puts [format "Region realigner_region: %d cells, %.0f um2, x %.1f to %.1f um, y %.1f to %.1f um round the stack, %.0f%% of it" \
+puts [format "Region realigner_region: %d cells, %.0f um2, x %.1f to %.1f um, y %.1f to %.1f um, %.0f%% of it" \
     [llength $realigner] [expr {$realigner_area / $dbu / $dbu}] [expr {double($x0) / $dbu}] [expr {double($x1) / $dbu}] \
-    [expr {double($y0) / $dbu}] [expr {double($y2) / $dbu}] [expr {100 * $density}]]
+    [expr {double($y0) / $dbu}] [expr {double($y1) / $dbu}] [expr {100 * $density}]]
