@@ -960,8 +960,35 @@ qualified crossing scheme.
 The gating report (``make gating-report``) elaborates the RTL, traces every
 register bit to its clock port, groups the bits by enable and fails on an
 ungated group of four bits or more that the exception list does not name.
-On the RTL of release 1.2 it found 242 such groups ("Release 2.0: clock
+On the RTL of release 1.2 it finds 327 such groups, 85 of them single
+words of register arrays ("Release 2.0: clock
 gating" under runs/, with the per-unit table).
+
+The RTL of release 2.0 holds 394 gates. The report on its RTL and on its
+synthesized netlist (11,767 registers) gives:
+
+=====================  =====  ============================  ===============
+unit                   gates  registers behind a gate       domain
+=====================  =====  ============================  ===============
+AXI master             30     827 of 995                    core_clk
+command engine         18     595 of 700                    core_clk
+HBA registers          4      117 of 162                    core_clk
+realigner              54     1,070 of 1,138                core_clk
+transport (each)       37     1,037 of 1,116                core_clk
+PRD walker (each)      30     1,006 of 1,106                core_clk
+port registers (each)  15     248 of 387                    core_clk
+tag context (each)     9      337 of 346                    core_clk
+RX buffer (each)       18     141 of 236, 229 of 315        core_clk, rxclk
+TX buffer (each)       19     169 of 262, 105 of 183        core_clk, phy_txclk
+link RX (each)         9      215 of 276                    rxclk
+link control (each)    7      117 of 191                    phy_txclk
+=====================  =====  ============================  ===============
+
+By domain, 85.5% of the core_clk registers of the netlist, 59.2% of the
+phy_txclk registers and 74.9% of each rxclk's stand behind a gate, 82.8% in
+all. What stays ungated is the port registers, the synchronizers, Gray
+pointers and toggles, the registers that load every cycle, and 243 groups of
+one to three bits.
 
 Enable timing
 ~~~~~~~~~~~~~
@@ -993,8 +1020,12 @@ for. On release 1.2 it found 220: 92 with D tied low, 123 held at 0 by the
 logic before them and 5 with D tied high. Release 2.0 removes them from the
 RTL: the unused PxIS, PxIE and PxSERR bits read 0 without a register, and
 the command engine, walkers, transports and AXI master drop the bits that
-alignment and the fixed burst form hold at 0. Seven flops stay, at six
-places in the RTL:
+alignment and the fixed burst form hold at 0. Gating takes away the hold
+path of some registers that loaded one value whenever they loaded, which
+makes them constant too: the PRD request length's low bit (a whole entry is
+two beats), the valid bit of the pending tag-context word, and the fixed
+directions and odd lengths that the AXI master held for the walkers and the
+FIS copies. These go as well. Seven flops stay, at six places in the RTL:
 
 - the first stage of each of the four reset synchronizers, and the AXI
   master's ``bus_on_q``: reset clears them and they load 1 after it;
@@ -1033,14 +1064,29 @@ columns, channels, port fences, pin groups and the phy_txclk trunk follow
 from the new outline through the floorplan scripts, which find every object
 by query.
 
+The first placement of release 2.0 took 1,992,886 um2 of cells and macros,
+171,700 um2 less than release 1.2. At 52% the core needs 3,832,473 um2. With
+the die at 3H by H and 30.24 um margins, (3H - 60.48)(H - 60.48) = 3,832,473
+gives H = 1,170.8 um; rounded to whole rows (3.78 um) and sites (0.48 um),
+the core is 294 rows by 7,198 sites, 3,455.04 x 1,111.32 um, and the die
+3,515.52 x 1,171.80 um (4,119,486 um2, 5.4% below release 1.2). The placed
+design measured 52.2% on it.
+
 Floorplan
 ~~~~~~~~~
 
 - The realigner gets a placement region between the transports and the AXI
   master. Its nets to the north units (321 to the AXI master and 193 to the
-  walkers) outnumber those to the transports (280), so the region stands in
-  the middle band, north of the tag-context channel's centre, with room for
-  the block at the placement density.
+  walkers) outnumber those to the transports (280), which pulls it north of
+  where the placer put it in release 1.2, but the tag-context stack and its
+  channel stand in the middle. The region is the band from the top of the
+  link band to the foot of the stack, as wide as the stack plus 160 um on
+  each side, with the side strips beside the stack up to its top; the stack
+  and its channel stay out of it, for the context logic. A strip only as
+  deep as the block needs, north of the stack, cost 1.5 ns of placed setup
+  on the AXI arbitration paths, and a box over the channel packed it with
+  realigner registers whose gated trees then found no room for their
+  buffers ("Release 2.0: layout" under runs/).
 - The tag-context macros keep their stack around the shared channel, pins
   facing it. Their read endpoints must close in the flow, before the
   post-route ECO stage, and are judged at the tree stage.
@@ -1183,6 +1229,28 @@ arrival spread at the port registers  150 ps
 
 The core_clk skew keeps 50 ps below the specification's 0.6 ns for later
 ECO changes to the tree; the spare flops of release 1.1 alone cost 11 ps.
+
+Two steps keep the gated trees short. Before the trees are built, each gate
+moves to the median of its registers, since the placer leaves it by its
+enable logic; and a group whose registers spread over more than 250 um
+(half the perimeter of their box) is cut into clusters by location, each
+driven by a copy of its gate on the same clock, enable and test enable. The
+scan enable tree is built after the copies, whose test enables it drives
+too. Without the copies, the trees behind far-flung groups took up to
+1.1 ns and core_clk spread 0.8 to 1.45 ns at the tree stage; with 97 copies
+it spread 0.45 ns.
+
+phy_txclk misses its budget. Its link logic is now mostly behind gates,
+which makes its trees about 0.45 ns deeper than in release 1.2, while the
+TX launch registers stay on their short branch at the trunk's tap (0.96 to
+0.98 ns of the 1.0 ns allowed). Taking the link trees from the trunk's
+root or first stage brought them 0.12 ns earlier but loaded the trunk, so
+the launch registers came to 1.04 to 1.09 ns, and a link root at the centre
+of its sinks gave 1.05 ns. With the launch registers held within their
+insertion limit, the domain spreads about 1.0 ns at the tree stage. The
+miss stands in the pending list; a remedy needs the link trees' gates
+nearer their root or the link logic nearer the trunk, which is work for a
+later release.
 
 Review
 ~~~~~~

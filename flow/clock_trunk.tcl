@@ -1,5 +1,4 @@
 source $::env(FLOW_DIR)/scan_cells.tcl
-source $::env(FLOW_DIR)/scan_enable_tree.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -250,6 +249,12 @@ foreach inst $gates {
 global_connect
 detailed_placement
 puts "Clock: $moved_gates clock gates moved to the median of their registers, $gate_copies copies for wide groups"
+
+# SCAN ENABLE TREE
+# Built once the gate copies stand, since each copy's test enable is one
+# more load of scan_en, and legalized before the clock trees look for room.
+source $::env(FLOW_DIR)/scan_enable_tree.tcl
+detailed_placement
 
 # TREES
 # The nets behind the clock gates are built first, so that the trees above
