@@ -1075,18 +1075,21 @@ design measured 52.2% on it.
 Floorplan
 ~~~~~~~~~
 
-- The realigner gets a placement region between the transports and the AXI
-  master. Its nets to the north units (321 to the AXI master and 193 to the
-  walkers) outnumber those to the transports (280), which pulls it north of
-  where the placer put it in release 1.2, but the tag-context stack and its
-  channel stand in the middle. The region is the band from the top of the
-  link band to the foot of the stack, as wide as the stack plus 160 um on
-  each side, with the side strips beside the stack up to its top; the stack
-  and its channel stay out of it, for the context logic. A strip only as
-  deep as the block needs, north of the stack, cost 1.5 ns of placed setup
-  on the AXI arbitration paths, and a box over the channel packed it with
-  realigner registers whose gated trees then found no room for their
-  buffers ("Release 2.0: layout" under runs/).
+- The plan was to hold the realigner by a placement region between the
+  transports and the AXI master. Its nets to the north units (321 to the
+  AXI master and 193 to the walkers) outnumber those to the transports
+  (280), but the tag-context stack and its channel stand in the middle
+  between them, and four regions failed ("Release 2.0: layout" under
+  runs/): a strip north of the stack cost 1.25 ns of placed setup on the
+  AXI arbitration paths; a box over the stack packed the channel with
+  realigner registers whose gated trees found no room for their buffers;
+  strips beside the stack overflowed the channel's east mouth at global
+  route; and a band below the stack piled the block against its north edge,
+  where the scan enable and the gated trees detoured (72 slew violations
+  and -0.16 ns after routing). Release 2.0 therefore leaves the realigner to
+  the placer, which puts it in the south of the middle beside the
+  transports, as in release 1.2, with +0.37 ns of placed setup. This item
+  of the plan is open.
 - The tag-context macros keep their stack around the shared channel, pins
   facing it. Their read endpoints must close in the flow, before the
   post-route ECO stage, and are judged at the tree stage.
