@@ -62,9 +62,35 @@ set_routing_layers -signal Metal2-Metal5
 source [file join [file dirname [info script]] route_layers.tcl]
 remove_fillers
 global_route -start_incremental
+# The scan output buffers are don't-touch so that placement repair keeps
+# them at their ports. Here they may be sized, never removed, since a long
+# route from a chain's end to its pin can miss the slew limit at the port.
+set port_buffers {}
+foreach inst [$block getInsts] {
+    if {[string match scan_out_buffer_* [$inst getName]] && [$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend port_buffers $inst
+    }
+}
+# A chain that ends far from its pin leaves its buffer driving the whole
+# route to the port, so such a buffer takes the strongest drive. Moved to
+# the pin instead, it left the same route to the gate in front of it, which
+# repair could not see on the extracted wires.
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {round($::env(SCAN_OUT_REACH) * $dbu)}]
+foreach inst $port_buffers {
+    set bterm [lindex [[[$inst findITerm X] getNet] getBTerms] 0]
+    lassign [$bterm getFirstPinLocation] found pin_x pin_y
+    set box [$inst getBBox]
+    if {abs([$box xCenter] - $pin_x) + abs([$box yCenter] - $pin_y) <= $reach} continue
+    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
+    set rule_violations [expr {max($rule_violations, 1)}]
+    puts "ECO: [$inst getName] sized up for its route to [$bterm getName]"
+}
 if {$rule_violations} {
     repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 }
+foreach inst $port_buffers { $inst setDoNotTouch 1 }
 if {[dict size $setup_ends]} {
     repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 }

@@ -276,6 +276,9 @@ eco: $(ECO_BUILD)/$(TOP).gds $(ECO_BUILD)/$(TOP).spef
 
 $(RESULTS)/6_final.odb: $(FINAL)/$(TOP).gds ;
 
+# A scan output buffer farther than this from its pin, in um, is sized up.
+SCAN_OUT_REACH = 300
+
 # The timing of the input layout selects what the ECO changes; with nothing
 # below the margins it writes the layout out unchanged.
 $(ECO_BUILD)/$(TOP).def: $(ECO_INPUT_DB) $(ECO_BEFORE)/tables flow/eco.tcl flow/route_layers.tcl $(FLOW_SDC)
@@ -285,7 +288,7 @@ $(ECO_BUILD)/$(TOP).def: $(ECO_INPUT_DB) $(ECO_BEFORE)/tables flow/eco.tcl flow/
 	ECO_OUTPUT_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb ECO_DEF=$(CURDIR)/$@ \
 	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" SIGNOFF_DIR=$(SIGNOFF_DIR) \
 	FUNC_SDC=$(CURDIR)/constraints/func.sdc SHIFT_SDC=$(CURDIR)/constraints/shift.sdc FILL_CELLS="$(ECO_FILL_CELLS)" \
-	SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN) \
+	SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN) SCAN_OUT_REACH=$(SCAN_OUT_REACH) \
 	$(call pnr_script,flow/eco.tcl,$(ECO_BUILD)/eco.log)
 	@grep -E '^ECO: [^sch]|^\[(ERROR|INFO DRT-0199)' $(ECO_BUILD)/eco.log || true
 
