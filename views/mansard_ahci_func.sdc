@@ -11,14 +11,14 @@ if {![info exists ::view_corner] || $::view_corner ni {slow typ fast}} {
     error "set view_corner to one of slow typ fast before reading the func constraints of mansard_ahci"
 }
 array set early_insertion [dict get {
-    slow {core_clk 1.6807 p0_rxclk 0.9030 p1_rxclk 0.8730 phy_txclk 1.2456}
-    typ {core_clk 1.0971 p0_rxclk 0.5691 p1_rxclk 0.5530 phy_txclk 0.7929}
-    fast {core_clk 0.7605 p0_rxclk 0.3813 p1_rxclk 0.3713 phy_txclk 0.5410}
+    slow {core_clk 1.6664 p0_rxclk 0.9755 p1_rxclk 1.0663 phy_txclk 1.4018}
+    typ {core_clk 1.0681 p0_rxclk 0.6177 p1_rxclk 0.6741 phy_txclk 0.8963}
+    fast {core_clk 0.7275 p0_rxclk 0.4127 p1_rxclk 0.4481 phy_txclk 0.6066}
 } $::view_corner]
 array set late_insertion [dict get {
-    slow {core_clk 1.8576 p0_rxclk 0.9980 p1_rxclk 0.9648 phy_txclk 1.3768}
-    typ {core_clk 1.2125 p0_rxclk 0.6290 p1_rxclk 0.6112 phy_txclk 0.8763}
-    fast {core_clk 0.8406 p0_rxclk 0.4215 p1_rxclk 0.4104 phy_txclk 0.5980}
+    slow {core_clk 1.8418 p0_rxclk 1.0782 p1_rxclk 1.1785 phy_txclk 1.5494}
+    typ {core_clk 1.1805 p0_rxclk 0.6827 p1_rxclk 0.7451 phy_txclk 0.9906}
+    fast {core_clk 0.8041 p0_rxclk 0.4561 p1_rxclk 0.4953 phy_txclk 0.6705}
 } $::view_corner]
 current_design mansard_ahci
 
