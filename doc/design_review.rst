@@ -451,7 +451,7 @@ Murphi models.
        bits (4.7%), against clock gating throughout. Every other register
        with an enable sees every clock edge through a feedback multiplexer,
        and the synthesis, which keeps every register, adds no gate. On
-       release 1.2 the gating report finds 242 ungated enable groups of four
+       release 1.2 the gating report finds 327 ungated enable groups of four
        bits or more, and the constant-register check 213 constant registers
        without a reason.
      - serious

@@ -113,7 +113,7 @@ views-commit: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
 	cp $^ $(VIEW_COMMIT_DIR)/
 
 # Sign-off compares the committed views with these, so it needs them built.
-signoff-1.0: $(VIEW_FILES)
+signoff-2.0: $(VIEW_FILES)
 
 # VIEWS AGAINST FLAT TIMING
 # Each slow and fast view is timed in a wrapper under its mode's SDC and
