@@ -199,7 +199,7 @@ SPARE_CASE = $(FLOW_BUILD)/cases/spares
 spares-case: $(RESULTS)/3_place.odb
 	rm -rf $(SPARE_CASE) && mkdir -p $(SPARE_CASE)/results/ihp-sg13g2/$(TOP)/base
 	cp $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc $(SPARE_CASE)/results/ihp-sg13g2/$(TOP)/base/
-	-$(call orfs_with,$(CURDIR)/tests/cases/spares_wide_macro_margin.mk,$(CURDIR)/$(SPARE_CASE),do-3_1_place_gp_skip_io) \
+	-$(call orfs_with,$(CURDIR)/tests/cases/spares_wide_macro_margin.mk,$(abspath $(SPARE_CASE)),do-3_1_place_gp_skip_io) \
 		> $(SPARE_CASE)/case.log 2>&1
 	@$(call caught,$(SPARE_CASE)/case.log,FLW-0933)
 
