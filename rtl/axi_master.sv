@@ -236,9 +236,9 @@ module axi_master (
   // Each requester's hold registers load on a gated clock of their own.
   logic        hold_write_q;                    // command engine only
   // verilator lint_off MULTIDRIVEN
-  logic [63:0] hold_addr_q [REQUESTERS];
-  logic [7:1]  hold_len_q [REQUESTERS];
-  logic        hold_len_low_q [REQUESTERS];      // requesters 0, 5 and 6
+  logic [REQUESTERS-1:0][63:0] hold_addr_q;
+  logic [REQUESTERS-1:0][7:1] hold_len_q;
+  logic [REQUESTERS-1:0] hold_len_low_q;      // requesters 0, 5 and 6
   // verilator lint_on MULTIDRIVEN
   logic [6:0]  offer_valid;
   logic [6:0]  offer_write;
@@ -413,6 +413,8 @@ module axi_master (
         always_ff @(posedge hold_length_gclk) begin
           hold_len_low_q[i] <= in_len[i][0];
         end
+      end else begin : g_length_odd
+        assign hold_len_low_q[i] = 1'b1;
       end
 
       if (i == 0) begin : g_direction
@@ -422,6 +424,9 @@ module axi_master (
       end
     end else begin : g_inside
       assign hold_valid_q[i] = 1'b0;
+      assign hold_addr_q[i] = '0;
+      assign hold_len_q[i] = '0;
+      assign hold_len_low_q[i] = 1'b0;
     end
   end
 
@@ -522,8 +527,8 @@ module axi_master (
   // Every granted write leaves its requester and length here, so W beats
   // follow AW order. Each entry loads on a gated clock of its own.
   // verilator lint_off MULTIDRIVEN
-  logic [2:0] order_src_q [ORDER_DEPTH];
-  logic [7:0] order_len_q [ORDER_DEPTH];
+  logic [ORDER_DEPTH-1:0][2:0] order_src_q;
+  logic [ORDER_DEPTH-1:0][7:0] order_len_q;
   // verilator lint_on MULTIDRIVEN
   logic [2:0] order_wr_ptr_q;
   logic [2:0] order_rd_ptr_q;

@@ -159,13 +159,13 @@ module cmd_engine (
   logic         cfis_valid_q [2];
   // Each port's fields load on gated clocks of their own.
   // verilator lint_off MULTIDRIVEN
-  logic [159:0] cfis_data_q [2];
+  logic [1:0][159:0] cfis_data_q;
   logic [4:0]   cfis_slot_q [2];
   logic         cfis_ncq_q [2];
-  logic         cfis_write_q [2];
-  logic         cfis_clear_busy_q [2];   // header C bit
-  logic [15:0]  cfis_prdtl_q [2];
-  logic [56:0]  cfis_ctba_q [2];      // CTBA[63:7]
+  logic [1:0] cfis_write_q;
+  logic [1:0] cfis_clear_busy_q;   // header C bit
+  logic [1:0][15:0] cfis_prdtl_q;
+  logic [1:0][56:0] cfis_ctba_q;      // CTBA[63:7]
   logic [4:0]   issued_slot_q [2];
   // verilator lint_on MULTIDRIVEN
   logic         issued_q [2];

@@ -317,9 +317,9 @@ module prd_walker #(
   // PRD FIFO
   // Every entry loads on its own gated clock.
   // verilator lint_off MULTIDRIVEN
-  logic [61:0]      fifo_dba_q [PRD_DEPTH];     // byte address bits 63:2
-  logic [20:0]      fifo_dwords_q [PRD_DEPTH];
-  logic             fifo_irq_q [PRD_DEPTH];
+  logic [PRD_DEPTH-1:0][61:0] fifo_dba_q;     // byte address bits 63:2
+  logic [PRD_DEPTH-1:0][20:0] fifo_dwords_q;
+  logic [PRD_DEPTH-1:0] fifo_irq_q;
   // verilator lint_on MULTIDRIVEN
   logic [PTR_W-1:0] wr_ptr_q;
   logic [PTR_W-1:0] rd_ptr_q;

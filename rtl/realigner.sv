@@ -285,10 +285,10 @@ module realigner (
     // Each port's bursts finish in request order, data moving for the oldest.
     // Each entry loads on a gated clock of its own.
     // verilator lint_off MULTIDRIVEN
-    logic       pending_write_q [PENDING_DEPTH];
-    logic       pending_odd_q [PENDING_DEPTH];
-    logic [5:0] pending_dwords_q [PENDING_DEPTH];
-    logic       pending_dps_q [PENDING_DEPTH];
+    logic [PENDING_DEPTH-1:0] pending_write_q;
+    logic [PENDING_DEPTH-1:0] pending_odd_q;
+    logic [PENDING_DEPTH-1:0][5:0] pending_dwords_q;
+    logic [PENDING_DEPTH-1:0] pending_dps_q;
     // verilator lint_on MULTIDRIVEN
     logic [3:0] pending_wr_ptr_q;
     logic [3:0] pending_rd_ptr_q;
@@ -449,7 +449,7 @@ module realigner (
     // burst, since the payload stream runs on across burst boundaries.
     // Up to two dwords share a gated clock.
     // verilator lint_off MULTIDRIVEN
-    logic [31:0] buf_q [5];
+    logic [4:0][31:0] buf_q;
     // verilator lint_on MULTIDRIVEN
     logic [2:0]  buf_count_q;
     logic [2:0]  buf_remain;

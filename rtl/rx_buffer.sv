@@ -92,7 +92,7 @@ module rx_buffer (
   logic        flush_ack_q;                     // rxclk
   logic [2:0]  event_toggle_q;                  // rxclk
   // verilator lint_off MULTIDRIVEN
-  logic [21:0] frame_entry_q [8];               // rxclk, a gate an entry
+  logic [7:0][21:0] frame_entry_q;               // rxclk, a gate an entry
   // verilator lint_on MULTIDRIVEN
   logic [8:0]  read_gray_q;                     // core_clk
   logic [3:0]  frame_read_gray_q;               // core_clk

@@ -280,7 +280,7 @@ module transport (
   logic [2:0]  dma_flags;        // A, I, D
   // Every pair loads on its own gated clock.
   // verilator lint_off MULTIDRIVEN
-  logic [63:0] dma_pair [4];     // whole DMA Setup FIS for its copy
+  logic [3:0][63:0] dma_pair;     // whole DMA Setup FIS for its copy
   // verilator lint_on MULTIDRIVEN
   logic        dma_copy_pending;
   logic        dma_copy_requested;

@@ -100,7 +100,7 @@ module tx_buffer (
   logic [8:0]  write_gray_q;                    // core_clk
   logic [3:0]  frame_write_gray_q;              // core_clk
   // verilator lint_off MULTIDRIVEN
-  logic [9:0]  frame_entry_q [8];               // core_clk, a gate an entry
+  logic [7:0][9:0] frame_entry_q;               // core_clk, a gate an entry
   // verilator lint_on MULTIDRIVEN
   logic [8:0]  read_gray_q;                     // phy_txclk
   logic [3:0]  frame_read_gray_q;               // phy_txclk
