@@ -11,14 +11,14 @@ if {![info exists ::view_corner] || $::view_corner ni {slow typ fast}} {
     error "set view_corner to one of slow typ fast before reading the shift constraints of mansard_ahci"
 }
 array set early_insertion [dict get {
-    slow {core_clk 1.6664 p0_rxclk 0.9755 p1_rxclk 1.0663 phy_txclk 1.4018}
-    typ {core_clk 1.0681 p0_rxclk 0.6177 p1_rxclk 0.6741 phy_txclk 0.8963}
-    fast {core_clk 0.7275 p0_rxclk 0.4127 p1_rxclk 0.4481 phy_txclk 0.6066}
+    slow {core_clk 1.7745 p0_rxclk 1.0103 p1_rxclk 0.9344 phy_txclk 1.3929}
+    typ {core_clk 1.1528 p0_rxclk 0.6354 p1_rxclk 0.5934 phy_txclk 0.8883}
+    fast {core_clk 0.7950 p0_rxclk 0.4209 p1_rxclk 0.3976 phy_txclk 0.6042}
 } $::view_corner]
 array set late_insertion [dict get {
-    slow {core_clk 1.8418 p0_rxclk 1.0782 p1_rxclk 1.1785 phy_txclk 1.5494}
-    typ {core_clk 1.1805 p0_rxclk 0.6827 p1_rxclk 0.7451 phy_txclk 0.9906}
-    fast {core_clk 0.8041 p0_rxclk 0.4561 p1_rxclk 0.4953 phy_txclk 0.6705}
+    slow {core_clk 1.9613 p0_rxclk 1.1166 p1_rxclk 1.0328 phy_txclk 1.5395}
+    typ {core_clk 1.2741 p0_rxclk 0.7023 p1_rxclk 0.6559 phy_txclk 0.9818}
+    fast {core_clk 0.8787 p0_rxclk 0.4652 p1_rxclk 0.4395 phy_txclk 0.6678}
 } $::view_corner]
 current_design mansard_ahci
 
