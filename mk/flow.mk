@@ -119,10 +119,12 @@ slack: eco
 signoff: signoff-2.0
 
 # The sign-off layout is the ECO's, written beside the frozen one; the
-# project's checks read the same database.
+# project's checks read the same database, and each runs even where another
+# fails.
 .PHONY: signoff-2.0
 signoff-2.0: eco
-	$(MAKE) --no-print-directory scan-sim xcheck check-clocks interface-sheets check-views \
+	$(MAKE) -k --no-print-directory scan-sim xcheck check-clocks interface-sheets check-views check-floorplan \
+		constant-registers gating-report NETLIST=$(RESULTS)/6_final.v \
 		STITCHED_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb CLOCK_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb \
 		SHEET_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb CLOCK_SPEF_DIR=$(ECO_TIMING) SHEET_SPEF_DIR=$(ECO_TIMING) \
 		SHEET_RUN="make signoff" ; status=$$?; \
