@@ -7,10 +7,21 @@ at the north edge. These notes give what the SoC must provide and what it
 receives. The ports and registers are specified in the interface
 specification, and the floorplan and budgets in the plan.
 
+Release 2.0
+-----------
+
+Release 2.0 keeps the ports, the function and the register map of release
+1.2, and replaces the layout. The SoC takes a new abstract, a new outline
+(3,515.52 x 1,171.80 um against 3,612.96 x 1,205.34 um), new pin positions
+along the same edges in the same order, new timing views and new interface
+sheets. The workload power on the sign-off layout fell from 113.76 mW to
+the figure in the README. Release 2.0 is not signed off: its open items are
+listed in the README.
+
 Pins
 ----
 
-The block is 3,612.96 x 1,205.34 um. Its 538 signal pins sit on Metal2 at
+The block is 3,515.52 x 1,171.80 um (release 2.0). Its 538 signal pins sit on Metal2 at
 the die edge, on the south edge for the PHYs and on the north edge for
 everything else. The exact positions are in the abstract
 (views/mansard_ahci.lef).
@@ -114,9 +125,9 @@ domain alone completes the port's owed AXI beats itself.
 Power
 -----
 
-The block's supply pins are vertical TopMetal1 straps, 47 for VDD and 47
+The block's supply pins are vertical TopMetal1 straps, 46 for VDD and 46
 for VSS, 2.2 um wide, each net every 75.6 um and the two nets 37.8 um apart.
-They run the core height, from about 30 um to 1,172 um. TopMetal2 is left
+They run the core height, from about 30 um to 1,142 um. TopMetal2 is left
 free for the SoC, which connects its own straps to the TopMetal1 pins. The
 abstract obstructs Metal1 to TopMetal1 over the whole block, so the SoC
 routes over it on TopMetal2 only.

@@ -48,9 +48,9 @@ u_port0, u_port1      ``sata_port``       everything per port
 .u_link               ``port_link``       link_rx, link_ctrl, rx_buffer, tx_buffer
 .u_link.u_link_rx     ``link_rx``         pN_rxclk, ``u_prim_gate``, ``u_prim_reset``
 .u_link.u_link_ctrl   ``link_ctrl``       phy_txclk, ``u_fwd_clk`` (clock_inv), ``u_prim_reset``
-.u_link.u_rx_buffer   ``rx_buffer``       ``u_bank0``, ``u_bank1``, ``u_frame_gate``,
+.u_link.u_rx_buffer   ``rx_buffer``       ``u_bank0``, ``u_bank1``, ``g_frame_entry``,
                                           ``u_link_reset``, ``u_core_reset``
-.u_link.u_tx_buffer   ``tx_buffer``       ``u_bank0``, ``u_bank1``, ``u_frame_gate``,
+.u_link.u_tx_buffer   ``tx_buffer``       ``u_bank0``, ``u_bank1``, ``g_frame_entry``,
                                           ``u_core_reset``, ``u_link_reset``
 .u_transport          ``transport``       FIS parse and build, FIS copies
 .u_tag_ctx            ``tag_ctx``         ``u_ram`` (sram_1p_64x64), pending-write bypass
@@ -78,8 +78,13 @@ wrapper             contents
 
 Each SRAM wrapper drives the read enable of a macro port as the inverse of
 its write enable, so the read data holds across cycles in which the port
-writes. There are six clock
-gates, three per port (``u_prim_gate`` and both ``u_frame_gate``).
+writes. Every group of four or
+more registers that loads under one condition sits behind its own
+``clock_gate`` (394 in all; the RX and TX frame marks have one per entry,
+``g_frame_entry[i].u_frame_gate``), whose enable is the group's load
+condition in that cycle and, for registers with a reset, also the
+assertion of that reset. Every module with gates has a ``scan_en`` input
+for their test enables.
 
 Resets and crossing structures
 ------------------------------

@@ -147,3 +147,35 @@ of the core with the macros.
      - held route, 5 nets
      - 0 (router and deck)
      - 1,384,823 um2
+   * - `Release 2.0: clock gating <gating_2p0.rst>`_
+     - synthesized
+     - +0.01 ns (estimate)
+     - 0
+     - not judged
+     - not routed
+     - not routed
+     - 1,706,821 um2 synthesized
+   * - `Release 2.0: layout <layout_2p0.rst>`_
+     - routed, ECO
+     - -0.007 ns (flow)
+     - -0.007 ns
+     - +0.071 ns
+     - cleared by detailed routing
+     - 0
+     - 52.0% placed
+   * - `Release 2.0: sign-off <signoff_2p0.rst>`_
+     - full sign-off, recording
+     - -0.007 ns
+     - -0.007 ns
+     - +0.071 ns
+     - 0
+     - 0
+     - 1,339,996 um2 cells, 57.6%
+   * - `Power of release 1.2 <power_1p2.rst>`_
+     - rebuild of release 1.2 from its commit
+     - +0.041 ns
+     - 0
+     - +0.074 ns
+     - 0
+     - 0
+     - as recorded

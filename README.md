@@ -10,11 +10,13 @@ the AHCI registers through a request/acknowledge register port.
 
 ![layout](runs/layout.png)
 
-**Status: main is release 2.0 in progress.** It holds one design with the
-function of release 1.2, the last signed-off release. Release 2.0 gates the
-clocks of the register groups throughout the RTL, removes the constant
-registers and is laid out anew (plan, "Release 2.0"). The releases are
-listed below with their commits; each is rebuilt from its own commit.
+**Status: release 2.0 (main from commit 0fe6034) is built and checked, and not
+signed off.** It gates the clocks of the register groups throughout the
+RTL, removes the constant registers and is laid out anew, with the
+function and register map of release 1.2. `make signoff` on its tree gave
+SIGNOFF FAIL: 27 checks passed; setup misses by 6.7 ps on one endpoint, mutants failed only on a pending row that the run showed to be no longer needed (removed since), and the clock port skew of phy_txclk and the clock check's fault case stand open (section "Release
+2.0", and "Release 2.0: sign-off" in runs/). Release 1.2 (commit 2b6a1dc)
+remains the last signed-off release and is rebuilt from its commit.
 
 ## Releases
 
@@ -23,18 +25,69 @@ listed below with their commits; each is rebuilt from its own commit.
 | 1.0 | 879811d | first signed-off layout | `make release-1.0` |
 | 1.1 | f667c38 | PxIS.OFS and PxIE.OFE, a functional ECO on the 1.0 layout | `make release-1.1` |
 | 1.2 | 2b6a1dc | CAP.SCLO, a metal-only ECO on the 1.1 layout | `make release-1.2` |
+| 2.0 | main (0fe6034) | clock gating throughout, constant registers removed, a new layout | `make signoff` on main |
 
 `make release-N` clones this repository into build/release/N, checks out
 the release's commit there and runs that commit's `make signoff`, which
 rebuilds the release and every release it was built on, with its project
 checks and its sign-off. No locked files lie beside such a checkout, so the
 sign-off command finds its lock check not applicable there; the lock check
-applies to main only. The sections on releases 1.0 to 1.2 below describe
-them as they were signed off.
+applies to main only. `make release-1.2` ran once in this form: releases
+1.0, 1.1 and 1.2 gave SIGNOFF PASS (31, 32 and 32 checks, lock not
+applicable), exit 0, about 125 minutes ("Power of release 1.2" in runs/).
+The release notes of every release are in doc/release_notes.rst.
 
-![placement](runs/placement.png)
+## Release 2.0
 
-## Release 1.1
+Releases 1.0 to 1.2 gated six register groups, 576 of 12,004 registers,
+against the requirement of clock gating throughout. Release 2.0 puts every
+enable group of four bits or more behind a `clock_gate` in the RTL (394
+gates, at most 64 registers each), removes the 213 constant registers of
+release 1.2 and those that gating uncovered, and keeps seven constant flops
+with their reasons (plan, "Release 2.0"). The layout is new: the outline is
+derived from the first placement of the gated netlist, spare groups stand
+in every clock domain, and wide gated groups get a copy of their gate per
+cluster of registers. For the SoC it brings a new outline (3,515.52 x
+1,171.80 um), new pin positions and a new LEF, with the same ports,
+function and register map as release 1.2 (integration notes, release notes).
+
+## Targets and results
+
+The release 2.0 column comes from `make signoff SIGNOFF_ARGS=--record` on
+the working tree of commit 67c357d ("Release 2.0: sign-off" in runs/), with
+the flow's figures from the same layout ("Release 2.0: layout") and the
+project checks of that run; the release 1.2 column from its recording run
+and the clean-clone run of 2b6a1dc ("Sign-off of release 1.2",
+"Power of release 1.2"). Figures of the SRAMs rest on the kit's Liberty
+views.
+
+| target | limit | release 1.2 | release 2.0 | status 2.0 |
+|---|---|---|---|---|
+| power on the workload | at most 102.38 mW (2.0 goal) | 113.76 mW | 52.18 mW | met |
+| clock, sequential power | recorded | 28.96, 70.77 mW | 18.32, 20.47 mW | |
+| registers behind a clock gate | gating throughout | 576 of 12,004 (4.8%) | 9,739 of 11,806 (82.5%), 394 gates and 97 copies | met (gating report) |
+| constant registers | only those with a reason | 220 (215 without one) | 7, each listed | met |
+| synthesized cells, registers | about 31,000 cells (estimate), ceiling 62,000 | 59,020, 12,004 | 38,607, 11,767 | ceiling met |
+| die area | at most 4,355,000 um2; 2.0 goal 4,119,487 | 4,354,845 um2 | 4,119,486 um2 (3,515.52 x 1,171.80 um) | met |
+| starting utilization, placed before the tree | 52% | 53.2% | 52.0% | met |
+| func setup at the slow corner | WNS >= 0 | +0.041 ns | -0.007 ns (one AXI master counter) | missed, pending |
+| hold, every mode and corner | >= 0 | +0.074 ns | +0.071 ns | met |
+| RX and TX port margins, both ports, both corners | positive | all positive | all positive; worst TX setup 0.154 ns (port 1, slow) | met |
+| arrival spread at the port registers | 150 ps | 5 ps | 3 ps | met |
+| insertion to the port registers, slow | 1.0 ns | 0.93 ns TX | 0.92 ns TX, 0.83 ns RX | met |
+| insertion to all other flops and macros | 3.0 ns | 2.07 ns | 2.41 ns | met |
+| skew within each domain, slow | 0.6 ns | 0.595 ns core_clk | core_clk 0.958, phy_txclk 0.773, rxclk 0.520 and 0.321 ns | core_clk and phy_txclk missed, pending |
+| port registers near their domain's mean (sign-off clocks) | 0.5 ns | met | phy_txclk 0.616 ns | missed, pending |
+| static IR drop per rail | 3% | 0.13% | 0.13% | met |
+| data_mbps, host_hold_dwords, tag_switch_cycles | >= 290, 0, <= 8 | 296.3, 0, 2 | 296.3, 0, 2 | met |
+| line and branch coverage | 90% | met | met | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 26 of 30 (86.7%), 17 of 20 | met |
+| DRC, LVS | no marker | clean | clean | met |
+
+runs/signoff.csv holds the main figures that the recording run wrote; its
+record check holds later runs to them.
+
+## Release 1.1 (as signed off)
 
 Release 1.1 adds the overflow status bit of AHCI 1.3: PxIS.OFS (bit 24,
 RW1C), set with PxIS.IFS when the device sends more data than the PRD table
@@ -75,7 +128,7 @@ that run gave the same layout and figures.
 | mutants | 28 of 30, 19 of 20 in control | the same draw, which holds no mutant of the new logic; 14 of 14 listed mutants of it caught (`make ofs-mutants`) |
 
 
-## Release 1.2
+## Release 1.2 (as signed off)
 
 Release 1.2 sets CAP.SCLO, so that CAP reads C124_1F01h. Software now sees
 that PxCMD.CLO is implemented: a write of CLO clears PxTFD.STS.BSY and DRQ,
@@ -125,42 +178,6 @@ checks).
 | bench runs | 9 | 11 (sclo and ofs_same_cycle added; sclo fails at the CAP read on the 1.1 RTL) |
 | mutants of the new logic | 14 of 14 listed | 10 of 10 listed (`make sclo-mutants`) |
 
-## Targets and results
-
-Figures are from that run ("Sign-off of release 1.0" in runs/) unless the
-row names another. The clock figures come from the project's clock check
-and the interface margins from the two port interface sheets, both run by
-`make signoff` in that run. The utilization comes from the floorplan check
-of "Closure in the flow", whose placement the release rebuilt unchanged.
-Figures of the SRAMs rest on the kit's Liberty views.
-
-| target | limit | measured | status |
-|---|---|---|---|
-| func setup at the slow corner | WNS >= 0 at 6.666 ns | +0.040 ns | met |
-| hold, every mode and corner | >= 0 | +0.074 ns (func and shift, fast) | met |
-| placed setup of the trial netlist | within 5% of the period (-0.333 ns) | +0.159 ns ("First synthesis and placement") | met |
-| RX and TX port budgets | positive margin at both corners | worst over ports and corners: RX setup 1.694 ns (port 1, fast, `p1_rx_data[5]`), RX hold 0.872 ns (port 0, slow, `p0_rx_data[4]`), TX setup 0.431 ns (port 0, slow, `p0_tx_data[12]`), TX hold 2.633 ns (port 1, fast, `p1_tx_data[14]`) | met |
-| arrival spread at each port's RX and TX registers | 150 ps | 5 ps | met |
-| insertion to the port registers | 1.0 ns | 0.93 ns TX, 0.82 ns RX, slow | met |
-| insertion to all other flops and macros | 3.0 ns | 2.07 ns (core_clk, slow) | met |
-| skew within each domain | 0.6 ns | 0.584 ns core_clk, 0.52 ns phy_txclk, 0.42 ns rxclk, slow | met |
-| outline | 3:1, at most 4,355,000 um2 | 3,612.96 x 1,205.34 um (4,354,845 um2), fixed in the settings | met |
-| starting utilization, placed before the tree | 52% | 53.2% ("Closure in the flow") | met |
-| static IR drop per rail | 3% | VDD 0.12%, VSS 0.13% | met |
-| signal layers | Metal1 to Metal5 | Metal2 to Metal5 | met |
-| size | about 31,000 cells (estimate), ceiling 62,000 planned | 59,159 synthesized, `PRD_DEPTH` 8 | ceiling met, plan corrected |
-| data_mbps | >= 290 | 296.3 | met |
-| host_hold_dwords | 0 | 0 | met |
-| tag_switch_cycles | <= 8 | 2 | met |
-| line and branch coverage | 90% | 98.1% lines, 97.6% branches | met |
-| mutants caught | 26 of 30, 14 of 20 in control | 28 of 30, 19 of 20 | met |
-| DRC, LVS | no marker | 0 markers, LVS clean | met |
-| flow and sign-off timing | within 25 ps on the worst 20 setup and hold endpoints | within 0.1 ps on all 160 ("Timing correlation with sign-off") | met |
-| power on the workload | recorded | 113.5 mW | recorded |
-
-runs/signoff.csv holds the main figures that the sign-off command wrote
-with `--record`; its record check holds later runs to them.
-
 ## Full decks
 
 The routine configuration keeps the kit's extra DRC rules out, as the
@@ -173,9 +190,11 @@ deck (`make antenna-strict`) ran on the same two layouts on the same day:
 
 ## RTL freeze
 
-The RTL is frozen at commit 00eee8f ("Issue an unknown FIS copy as soon as
-the whole FIS is visible"). After it, an RTL change needs a reason from a
-report, a review or a failing test, named in its commit message.
+The RTL of release 1.0 was frozen at commit 00eee8f. The RTL of release 2.0
+is frozen at commit d9a768c (packed register arrays, for sign-off's rtl
+check), the RTL of its first whole sign-off that found no RTL fault. After
+it, an RTL change needs a reason from a report, a review or a failing test,
+named in its commit message.
 
 ## Documents
 
@@ -214,7 +233,9 @@ machine's tools.
 | `make check-floorplan` | the placed design against the outline, floorplan and scan targets |
 | `make eq` | equivalence of the placed netlist with the RTL |
 | `make early` | early sign-off of the placed design |
-| `make signoff` | release 2.0 from a clean checkout to GDS, with its views, the project checks and the whole sign-off |
+| `make signoff` | release 2.0 from a clean checkout to GDS, with its views, all project checks and the whole sign-off |
+| `make gating-report`, `make constant-registers` | the share of registers behind a gate and the ungated enable groups; the constant registers against their reasons; each has a `-case` target |
+| `make spares-case` | a spare setting that leaves a port's strip without a group, which must stop placement |
 | `make release-1.0`, `make release-1.1`, `make release-1.2` | an earlier release rebuilt and signed off from its own commit, in build/release/ |
 | `make -j2 ofs-mutants`, `make -j2 sclo-mutants` | the listed mutants of the OFS and SCLO logic, each of which the overflow run, or the sclo or registers run, must fail; the `-case` targets show an unchanged mutant surviving |
 | `make scan-sim`, `make xcheck`, `make check-clocks`, `make interface-sheets` | the project's own checks, one at a time; each has a `-case` target and a `[[fault]]` entry |
@@ -234,54 +255,38 @@ OpenROAD-flow-scripts from `$FLOW_HOME` and the IHP SG13G2 kit from
 
 ## Open items
 
-- Releases 1.0 to 1.2 gate the clocks of six register groups only (per
-  port, the link's RX primitive storage and the frame FIFO words of the RX
-  and TX buffers): 576 of the 12,004 registers (4.8%) of the synthesized
-  netlist of release 1.2. Every other register with an enable loads
-  through a feedback multiplexer, against the requirement that clock gating
-  applies throughout, and the synthesis, which keeps every register, adds no
-  gate of its own. Release 2.0 fixes this in the RTL.
-- The planned size was 31,000 cells; the design synthesizes to 59,159, and
-  the plan was corrected to the measured size, under the ceiling of 62,000.
-- The flow alone leaves 17 tag-context SRAM read endpoints (-0.114 ns) and
-  25 nets over the transition limit after routing, from detours of the SRAM
-  output nets; the ECO stage repairs them by analysis (25 cells).
-- The core_clk domain skew is 0.584 ns at the slow corner against 0.6 ns,
-  set by the SRAM early branches that the plan asks for.
-- The phy_txclk trunk runs about 1,030 um, not the 600 um of the first plan,
-  because the die grew with the netlist; the plan now states it as built.
-- The realigner is placed along the south middle, below the tag-context
-  macros, and not under the AXI pins at the north edge, where the first plan
-  had it. On the DEF of the release run its 1,307 cells named `u_realigner`
-  (1,140 scan flops and 167 tie cells) span x = 904 to 2,796 um and y = 34
-  to 1,126 um from the die's south-west corner, with their centroid at
-  (1,739, 348) um. 75% of them stand in the south third of the die and 16.5%
-  in the north third. No region holds the realigner, and the placer put it
-  beside the two transports, where the middle had the most room, while the
-  AXI master, the PRD walkers and the register units fill the north of the
-  middle. The plan now gives this placement and its reason (section "Middle
-  and south band"). The layout is not changed for release 1.0, which signs
-  off with it.
-- Synthesis keeps registers whose next state is constant. The netlist of the
-  release run has 94 registers whose D is driven by a tie-low cell and which
-  reset clears, so they hold 0 in every cycle. In the placed database they
-  are scan flops (93 `sg13g2_sdfrbpq_1` of 63.50 um2 and one
-  `sg13g2_sdfrbpq_2` of 65.32 um2, 5,971 um2 in all). They serve no
-  function, and no pattern can test a stuck-at-0 fault at their data input.
-  In each port they are the unused PxIS bits (20: bits 7 to 21, 23 to 25, 28
-  and 31), the unused PxSERR bits (22: bits 0 to 7, 12 to 15, 17, 18, 20,
-  23, 24 and 27 to 31), the transport's `txd_space[11:10]`, the PRD walker's
-  `avail_last_q[11]` and the link's `tx_launch_charisk[1]`, and in the AXI
-  master `hold_valid_q[4:3]`. A further 125 registers hold 0 through the
-  logic in front of them rather than a tie (219 in all, 13,916 um2): the 20
-  unused PxIE bits of each port, which a write mask holds at 0, 45 bits of
-  the command engine's write data, address and length, 38 bits of the
-  walkers and transports, and two of the AXI master.
-  `scripts/constant_flops.py` lists both sets from the synthesized netlist.
-  Five registers with D tied high (the first stage of each of the four reset
-  synchronizers and the AXI master's `bus_on_q`) are not among them, because
-  reset clears them and they load 1 afterwards. Removing the constant
-  registers is a job for a later release.
+- Release 2.0 is not signed off. Its recording run failed setup by 6.7 ps
+  on one endpoint (`u_axi_master.wr_count_q[1][5]`, func, slow), which the
+  ECO's design-rule repair cost; and the mutant row of the pending list,
+  which the same run showed to be no longer needed (26 of 30 caught), has
+  been removed since, so a new run is needed to confirm the verdict.
+- Clock skew: core_clk 0.958 ns and phy_txclk 0.773 ns at the slow corner
+  on the routed layout, against 0.6 ns (the plan's tree budget was
+  0.55 ns for core_clk). The core_clk figure is set by the tag-context
+  SRAM's early branch against the latest gated registers; the registers
+  alone spread 0.23 to 0.29 ns at the tree stage. phy_txclk's gated link
+  trees run 0.45 ns deeper than in release 1.2, and sign-off's port skew
+  check finds the TX launch registers 0.606 ns before the domain's mean
+  (at most 0.5). Four trunk and root variants were tried (plan, "Clock
+  trees"). The clock check's fault case cannot pass while the check fails.
+- The realigner is not held by a region: four regions cost the layout
+  ("Release 2.0: layout" in runs/), and the plan leaves the item open.
+- The tag-context read endpoints were not closed by the flow before the ECO
+  in every run (-0.16 ns in one run with a realigner region); in the final
+  layout the worst setup endpoint before the ECO is an AXI counter.
+- The bench runs take 99 to 187 s together on the gated RTL, against the
+  40 s that sign-off asks for; about half goes to the kit's gating cell
+  model. Gate simulation and the mutant check are slowed (CI about 10 min).
+- Six mutants of the draw survive (four proved equivalent), among them an
+  SRAM write enable stuck at 1, a clock gate's test enable inverted and two
+  link-control branches; the bench is locked, so they stand.
+- Not run on release 2.0: the full decks (`make drc-extra`, `make
+  antenna-strict`), the kit's density rules, `--release`, and the rebuild
+  of 2.0 from a clean clone.
+- Spare groups: 42 groups in all four clock domains on the final layout.
+
+Earlier releases:
+
 - Known test weaknesses: three mutants survive at the pins (an idle TX-bank
   enable, a clock gate's test enable and a frame-result branch in link
   control); the link unit testbench checks each but sign-off does not run
@@ -306,11 +311,6 @@ OpenROAD-flow-scripts from `$FLOW_HOME` and the IHP SG13G2 kit from
   tested (the ofs_same_cycle run of release 1.2): on the RTL of release 1.1
   and of release 1.2, on both ports, the set wins and OFS reads 1, as
   specified. So release 1.1 has no miss there.
-- Spare groups stand only among core_clk logic, none in the PHY strips or
-  the port register fences, so a later change to a link layer has no spare
-  cell of its own clock domain nearby (plan, "Spare cells"). Release 1.2
-  used two gates of group 8; 288 of the 290 spare gates and all 29 spare
-  flops are left.
 - Release 1.2: the outcomes of CLO against a PIO Setup FIS, the end of PIO
   data-in, a Set Device Bits FIS, a COMRESET and GHC.HR in the same cycle
   are specified from the RTL and not tested; the sclo run tests CLO against
