@@ -1255,6 +1255,32 @@ miss stands in the pending list; a remedy needs the link trees' gates
 nearer their root or the link logic nearer the trunk, which is work for a
 later release.
 
+core_clk meets its budget at the tree stage and misses it once routed
+("Release 2.0: clock skew" in runs/ has the figures). On the flow's
+estimates its registers spread 0.28 ns (1.86 to 2.14 ns); on the extracted
+layout they spread 0.56 ns (1.75 to 2.32 ns), since routing moves whole
+branches by -0.13 to +0.18 ns against the estimate. The latest registers
+are those of the tag-context gate copies in the context channel, whose
+branch came 0.18 ns later. Many clock nets are long (138 over 400 um, 42
+over 800 um, up to 1.8 mm), and the estimate of such a net misses most.
+The domain's skew also counts the SRAM early branches, which lead the
+registers' mean by about 0.3 ns; one of them, the port 1 tag-context read
+clock, led by 0.64 ns, since no tree net near it arrived late enough. Two
+remedies were tried on the placement of the recording run and not taken
+into the release layout:
+
+- A tree with at most 200 um between its cells: core_clk insertion rose to
+  4.3 ns, over its 3.0 ns limit, and its skew stayed at 0.85 ns.
+- Buffers ahead of an SRAM early branch that stays ahead of its target
+  after the second pass, about 0.1 ns each: the tag-context read clock
+  came to its target and core_clk skew fell from 0.958 to 0.896 ns, the
+  late branches unchanged.
+
+What remains is a balancing step on the routed and extracted layout, ahead
+of the ECO's timing repair: the clock pins of the gates and leaf buffers
+that arrive late are taken from earlier nets of their tree, and each SRAM
+branch is set against the registers as extracted.
+
 Review
 ~~~~~~
 

@@ -171,6 +171,14 @@ of the core with the macros.
      - 0
      - 0
      - 1,339,996 um2 cells, 57.6%
+   * - `Release 2.0: clock skew <clock_skew_2p0.rst>`_
+     - routed, ECO, clock check (two trial layouts)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - as the recording run
    * - `Power of release 1.2 <power_1p2.rst>`_
      - rebuild of release 1.2 from its commit
      - +0.041 ns
