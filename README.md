@@ -13,9 +13,14 @@ the AHCI registers through a request/acknowledge register port.
 **Status: release 2.0 (main from commit 0fe6034) is built and checked, and not
 signed off.** It gates the clocks of the register groups throughout the
 RTL, removes the constant registers and is laid out anew, with the
-function and register map of release 1.2. `make signoff` on its tree gave
-SIGNOFF FAIL: 27 checks passed; setup misses by 6.7 ps on one endpoint, mutants failed only on a pending row that the run showed to be no longer needed (removed since), and the clock port skew of phy_txclk and the clock check's fault case stand open (section "Release
-2.0", and "Release 2.0: sign-off" in runs/). Release 1.2 (commit 2b6a1dc)
+function and register map of release 1.2. `make signoff SIGNOFF_ARGS=--record`
+on commit 5c55dd0 gave SIGNOFF OPEN: 28 checks passed, and three stand open
+on the pending list: setup misses by 6.7 ps on one endpoint, the clock port
+skew of phy_txclk is 0.606 ns (at most 0.5), and the clock check's fault
+case cannot pass while the project's clock check fails on the domain skew
+of core_clk (0.958 ns) and phy_txclk (0.773 ns), against 0.6 ns (section
+"Release 2.0"; "Release 2.0: sign-off" and "Release 2.0: clock skew" in
+runs/). Release 1.2 (commit 2b6a1dc)
 remains the last signed-off release and is rebuilt from its commit.
 
 ## Releases
@@ -54,7 +59,8 @@ function and register map as release 1.2 (integration notes, release notes).
 ## Targets and results
 
 The release 2.0 column comes from `make signoff SIGNOFF_ARGS=--record` on
-the working tree of commit 67c357d ("Release 2.0: sign-off" in runs/), with
+the working tree of commit 67c357d, and again on commit 5c55dd0 with the
+same figures ("Release 2.0: sign-off" in runs/), with
 the flow's figures from the same layout ("Release 2.0: layout") and the
 project checks of that run; the release 1.2 column from its recording run
 and the clean-clone run of 2b6a1dc ("Sign-off of release 1.2",
@@ -255,20 +261,27 @@ OpenROAD-flow-scripts from `$FLOW_HOME` and the IHP SG13G2 kit from
 
 ## Open items
 
-- Release 2.0 is not signed off. Its recording run failed setup by 6.7 ps
-  on one endpoint (`u_axi_master.wr_count_q[1][5]`, func, slow), which the
-  ECO's design-rule repair cost; and the mutant row of the pending list,
-  which the same run showed to be no longer needed (26 of 30 caught), has
-  been removed since, so a new run is needed to confirm the verdict.
+- Release 2.0 is not signed off. Its second recording run (commit
+  5c55dd0) gave SIGNOFF OPEN: setup misses by 6.7 ps on one endpoint
+  (`u_axi_master.wr_count_q[1][5]`, func, slow), which the ECO's
+  design-rule repair cost, and the clock items below stand open. The
+  mutant check passes (26 of 30, 17 of 20) now that its pending row is
+  removed.
 - Clock skew: core_clk 0.958 ns and phy_txclk 0.773 ns at the slow corner
   on the routed layout, against 0.6 ns (the plan's tree budget was
-  0.55 ns for core_clk). The core_clk figure is set by the tag-context
-  SRAM's early branch against the latest gated registers; the registers
-  alone spread 0.23 to 0.29 ns at the tree stage. phy_txclk's gated link
-  trees run 0.45 ns deeper than in release 1.2, and sign-off's port skew
-  check finds the TX launch registers 0.606 ns before the domain's mean
-  (at most 0.5). Four trunk and root variants were tried (plan, "Clock
-  trees"). The clock check's fault case cannot pass while the check fails.
+  0.55 ns for core_clk). At the tree stage the core_clk registers spread
+  0.28 ns; routing moves whole gated branches by -0.13 to +0.18 ns against
+  the flow's estimates, so the routed registers spread 0.56 ns, and the
+  SRAM early branches lead them by about 0.3 ns (one by 0.64 ns).
+  phy_txclk's gated link trees run 0.45 ns deeper than in release 1.2, and
+  sign-off's port skew check finds the TX launch registers 0.606 ns before
+  the domain's mean (at most 0.5). Tried: four trunk and root variants for
+  phy_txclk; a tree with at most 200 um between its cells (insertion
+  4.3 ns, rejected); delay buffers on an SRAM branch left early (core_clk
+  0.896 ns on a trial layout, not taken in). The next step is a balancing
+  step on the routed, extracted layout (plan, "Clock trees"; "Release 2.0:
+  clock skew" in runs/). The clock check's fault case cannot pass while
+  the check fails.
 - The realigner is not held by a region: four regions cost the layout
   ("Release 2.0: layout" in runs/), and the plan leaves the item open.
 - The tag-context read endpoints were not closed by the flow before the ECO
