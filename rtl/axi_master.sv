@@ -269,11 +269,18 @@ module axi_master (
   // OUTSTANDING BURSTS PER PORT
   logic [5:0] rd_count_q [2];
   logic [5:0] wr_count_q [2];
+  logic [1:0] aw_port_q;                        // write grants not yet counted
+  logic [1:0] wr_full;
   logic [6:0] ar_block;
   logic [6:0] aw_block;
 
+  // A write grant reaches its count a cycle late, which keeps the count's
+  // adder off the arbitration path. The block therefore also counts the
+  // grant still on its way, so that it comes in the same cycle as before.
+  assign wr_full[0] = &wr_count_q[0] || (wr_count_q[0] == 6'd62 && aw_port_q[0]);
+  assign wr_full[1] = &wr_count_q[1] || (wr_count_q[1] == 6'd62 && aw_port_q[1]);
   assign ar_block = (PORT0 & {7{&rd_count_q[0]}}) | (PORT1 & {7{&rd_count_q[1]}});
-  assign aw_block = (PORT0 & {7{&wr_count_q[0]}}) | (PORT1 & {7{&wr_count_q[1]}});
+  assign aw_block = (PORT0 & {7{wr_full[0]}}) | (PORT1 & {7{wr_full[1]}});
 
   // CLOCK GATES
   // A gate of flops with a reset also opens while the reset is asserted. A
@@ -891,15 +898,18 @@ module axi_master (
         wr_count_q[p] <= '0;
         data_open_q[p] <= '0;
       end
+      aw_port_q <= '0;
       data_write_done <= '0;
       abort_done <= '0;
     end else begin
+      aw_port_q <= aw_port;
       for (int p = 0; p < 2; p++) begin
         rd_count_q[p] <= rd_count_q[p] + {5'd0, ar_port[p]} - {5'd0, r_done_port[p]};
-        wr_count_q[p] <= wr_count_q[p] + {5'd0, aw_port[p]} - {5'd0, b_port[p]};
+        wr_count_q[p] <= wr_count_q[p] + {5'd0, aw_port_q[p]} - {5'd0, b_port[p]};
         data_open_q[p] <= data_open_q[p] + {5'd0, aw_grant[3 + p]} - {5'd0, b_hit[3 + p]};
         data_write_done[p] <= b_hit[3 + p];
-        abort_done[p] <= abort_q[p] && rd_count_q[p] == '0 && wr_count_q[p] == '0 && !hold_port[p];
+        abort_done[p] <= abort_q[p] && rd_count_q[p] == '0 && wr_count_q[p] == '0 && !aw_port_q[p]
+                          && !hold_port[p];
       end
     end
   end
