@@ -13,14 +13,15 @@ PNR_EXE = /usr/local/bin/laypnr
 CLOCK_TREE_TOOL_ARGS = -max_skew 0.2 -no_inverters
 CLOCK_TRUNK_ROUTING_TCL = $(CURDIR)/tools/clock_trunk_layers.tcl
 CTS_HOOKS = tools/clock_trunk_layers.tcl
-# $(call orfs,TARGETS)
+# $(call orfs,TARGETS), one stage at a time even under a parallel make,
+# since the stages of one call read each other's results
 orfs = CLOCK_TREE_TOOL_ARGS="$(CLOCK_TREE_TOOL_ARGS)" CLOCK_TRUNK_ROUTING_TCL=$(CLOCK_TRUNK_ROUTING_TCL) \
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_BUILD) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) $(1)
 # $(call orfs_with,CONFIG,WORK_HOME,TARGETS): the flow with other settings, in another folder
 orfs_with = CLOCK_TREE_TOOL_ARGS="$(CLOCK_TREE_TOOL_ARGS)" CLOCK_TRUNK_ROUTING_TCL=$(CLOCK_TRUNK_ROUTING_TCL) \
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) \
 	WORK_HOME=$(2) OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
 	SYNTH_NETLIST_FILES=$(SYNTH_NETLIST) $(3)
 # $(call pnr_script,SCRIPT,LOG)
