@@ -16,7 +16,7 @@ proc driver_pin_name {net} {
 }
 
 proc is_tree_buffer {inst} {
-    expr {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]}
+    expr {[regexp {^sg13g2_(buf_|dlygate)} [[$inst getMaster] getName]]}
 }
 
 # Register and macro clock pins below a net, through buffers and, unless

@@ -36,7 +36,7 @@ proc tree_nets_of {root} {
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} continue
             set inst [$iterm getInst]
-            if {[is_tree_buffer $inst] && ![string match *_early_buffer [$inst getName]]} {
+            if {[is_tree_buffer $inst] && ![string match *_early_buffer* [$inst getName]]} {
                 lappend queue [output_net_of $inst]
             }
         }
@@ -159,6 +159,40 @@ foreach record $::sram_clock_pins {
 global_connect
 detailed_placement
 correct_early
+
+# A branch that no tree net brings within 50 ps of its target takes delay
+# cells ahead of its buffer, up to four, so that it adds no more to its
+# domain's skew than the lead.
+proc delay_early {} {
+    set block [ord::get_db_block]
+    set added 0
+    foreach record $::early_pins {
+        lassign $record iterm buffer root target estimate
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        for {set count 1} {$count <= 4} {incr count} {
+            set lack [expr {$target - [get_property [get_pins $name] arrival_max_rise]}]
+            if {$lack < 0.05} break
+            set master [expr {$lack > 0.3 ? "sg13g2_dlygate4sd3_1" : ($lack > 0.15 ? "sg13g2_dlygate4sd1_1" : "sg13g2_buf_2")}]
+            set input [$buffer findITerm A]
+            set source [$input getNet]
+            set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] "[$buffer getName]_delay_$count"]
+            set net [odb::dbNet_create $block "[$buffer getName]_delay_net_$count"]
+            $net setSigType CLOCK
+            [$cell findITerm A] connect $source
+            [$cell findITerm X] connect $net
+            $input disconnect
+            $input connect $net
+            $cell setLocation {*}[$buffer getLocation]
+            $cell setPlacementStatus PLACED
+            incr added
+            global_connect
+            detailed_placement
+            estimate_parasitics -placement
+        }
+    }
+    puts "Clock: $added delay cells ahead of SRAM branches"
+}
+delay_early
 foreach record $hung {
     lassign $record name root
     set arrival [get_property [get_pins $name] arrival_max_rise]

@@ -265,7 +265,36 @@ ECO_GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 	$(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
 ECO_GDS_EMPTY = $(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(PLATFORM_DIR)/config.mk)
 
-ECO_INPUT_DB ?= $(RESULTS)/6_final.odb
+# CLOCK BALANCE
+# Clock pins move between nets of their trees on the routed, extracted layout,
+# until every clock's registers lie in a window of BALANCE_SKEW and its SRAM
+# clock pins at most BALANCE_MACRO_LEAD ahead of the window's end. The
+# window of a clock with port registers starts at their branch.
+BALANCE_BUILD = build/flow/balance
+BALANCE_BEFORE = $(CURDIR)/$(BALANCE_BUILD)/before
+BALANCE_DB = $(CURDIR)/$(BALANCE_BUILD)/$(TOP).odb
+BALANCE_SKEW = 0.45
+BALANCE_MACRO_LEAD = 0.5
+BALANCE_PASSES = 3
+BALANCE_CLOCKS = core_clk p0_rxclk p1_rxclk
+BALANCE_DELAY_CELL = sg13g2_dlygate4sd1_1
+BALANCE_REACH = 100
+
+$(BALANCE_BUILD)/$(TOP).def: $(RESULTS)/6_final.odb $(BALANCE_BEFORE)/nominal.spef flow/clock_balance.tcl flow/route_layers.tcl $(FLOW_SDC)
+	@mkdir -p $(BALANCE_BUILD)
+	BALANCE_INPUT_DB=$(RESULTS)/6_final.odb BALANCE_SPEF=$(BALANCE_BEFORE)/slow.spef BALANCE_DIR=$(CURDIR)/$(BALANCE_BUILD) \
+	BALANCE_OUTPUT_DB=$(BALANCE_DB) BALANCE_DEF=$(CURDIR)/$@ SLOW_LIBS="$(SLOW_LIBS)" FUNC_SDC=$(CURDIR)/constraints/func.sdc \
+	BALANCE_SKEW=$(BALANCE_SKEW) BALANCE_MACRO_LEAD=$(BALANCE_MACRO_LEAD) BALANCE_PASSES=$(BALANCE_PASSES) \
+	BALANCE_CLOCKS="$(BALANCE_CLOCKS)" BALANCE_DELAY_CELL=$(BALANCE_DELAY_CELL) BALANCE_REACH=$(BALANCE_REACH) FILL_CELLS="$(ECO_FILL_CELLS)" \
+	FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call pnr_script,flow/clock_balance.tcl,$(BALANCE_BUILD)/balance.log)
+	@grep -E '^Balance' $(BALANCE_BUILD)/balance.log
+
+$(BALANCE_DB): $(BALANCE_BUILD)/$(TOP).def ;
+
+$(eval $(call timing_rules,$(BALANCE_BEFORE),$(RESULTS)/6_final.odb,))
+
+ECO_INPUT_DB ?= $(BALANCE_DB)
 ECO_BEFORE = $(CURDIR)/$(ECO_BUILD)/before
 ECO_SETUP_MARGIN = 0.02
 ECO_REPAIR_MARGIN = $(shell sed -n 's/^export $(1) = //p' flow/backend.mk)
