@@ -188,6 +188,14 @@ Buffers
   three cycles, against the one in four that the link needs.
 - Once the EOF pair of a FIS has been read from the RX macro, nothing more is
   read until it is popped.
+- The core side of the TX buffer enables the write port of both TX banks
+  only in the cycle after it accepts a pair. The SRAM power of the plan
+  (section "Power target and measures") counts a macro port only while it
+  is accessed.
+- ``frame_ready`` is high only while the FIS at the head of the TX buffer is
+  written whole or has at least 128 pairs written. Link control starts a
+  frame on it, and a stale ``frame_ready`` would open a frame with no FIS
+  behind it.
 - The RX frame mark is the end pair pointer, the true length and the good
   bit. The TX frame mark is the end pair pointer and the length parity. A
   received FIS of more than 4,095 dwords is marked bad. A FIS of zero dwords
@@ -506,7 +514,8 @@ AXI requesters
 --------------
 
 ``axi_master`` arbitrates seven requesters in a round robin within each
-channel. Its address channels take one request every two cycles. Every
+channel, so a requester that waits is granted before any other requester is
+granted twice. Its address channels take one request every two cycles. Every
 requester uses this bundle, less the signals noted:
 
 ==============  ====  =====  ==============================================
