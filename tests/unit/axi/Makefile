@@ -1,12 +1,13 @@
 ROOT := $(abspath ../../..)
-BUILD := $(ROOT)/build/unit_axi
+BUILD ?= $(ROOT)/build/unit_axi
 PRD_DEPTH ?= 8
 ITERATIONS ?= 40
 SEED ?= 1
 
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 CELLS := $(KIT)/sg13g2_stdcell.v $(KIT)/sg13g2_udp.v
-RTL := $(ROOT)/rtl/prd_walker.sv $(ROOT)/rtl/realigner.sv $(ROOT)/rtl/axi_master.sv $(ROOT)/rtl/clock_gate.sv
+RTL_DIR ?= $(ROOT)/rtl
+RTL := $(RTL_DIR)/prd_walker.sv $(RTL_DIR)/realigner.sv $(RTL_DIR)/axi_master.sv $(RTL_DIR)/clock_gate.sv
 BENCH := tb_pkg.sv axi_slave_model.sv requester_model.sv tb_axi.sv
 MODEL := $(BUILD)/depth$(PRD_DEPTH)
 

@@ -446,6 +446,37 @@ module tb_axi;
     .axi_rready  (axi_rready)
   );
 
+  // ROUND ROBIN
+  // A requester that stays a candidate on a channel is granted before any
+  // other requester is granted twice there. The candidates are the requests
+  // that the master may grant in that cycle.
+  int passed [2][7][7];                         // channel, waiting, granted
+
+  function automatic void round_robin(input int channel, input logic [6:0] grant, input logic [6:0] candidates);
+    if (grant == '0) return;
+    for (int i = 0; i < 7; i++) begin
+      for (int j = 0; j < 7; j++) begin
+        if (grant[i] || !candidates[i]) begin
+          passed[channel][i][j] = 0;
+        end else if (grant[j]) begin
+          passed[channel][i][j]++;
+          if (passed[channel][i][j] == 2) begin
+            fail($sformatf("%s requester %0d granted twice while requester %0d waited", (channel == 1) ? "AW" : "AR", j, i));
+          end
+        end
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      round_robin(0, u_axi_master.ar_grant, u_axi_master.offer_valid & ~u_axi_master.offer_write
+                                            & ~u_axi_master.req_abort & ~u_axi_master.ar_block);
+      round_robin(1, u_axi_master.aw_grant, u_axi_master.offer_valid & u_axi_master.offer_write
+                                            & ~u_axi_master.req_abort & ~u_axi_master.aw_block);
+    end
+  end
+
   localparam logic [63:0] RQ_BASE [3] = '{64'h0000_0000_8000_0000, 64'h0000_0000_8000_1000,
                                           64'h0000_0000_8000_2000};
 

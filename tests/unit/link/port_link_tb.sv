@@ -199,6 +199,7 @@ module port_link_tb;
   int          device_hold_dwords = 0;          // dwords since device started HOLD
   bit          device_holding = 0;
   int          host_hold_sent = 0;
+  int          host_xrdy_sent = 0;
 
   always @(posedge txclk_fwd) begin
     host_words++;
@@ -230,6 +231,7 @@ module port_link_tb;
           host_prim = raw;
           if (raw == P_SYNC) host_sync_event = 1;
           if (raw == P_HOLD) host_hold_sent++;
+          if (raw == P_XRDY) host_xrdy_sent++;
           if (raw == P_SOF) begin
             // A frame starts only with the whole FIS or 256 dwords of it
             // in the TX buffer.
@@ -1222,6 +1224,36 @@ module port_link_tb;
     if (tx_free_pairs != 9'd256) fail($sformatf("%0d free pairs with an empty TX buffer", tx_free_pairs));
   endtask
 
+  // The device abandons a host frame with SYNC, and the core writes nothing
+  // more. Once the rest of the FIS is dropped, the host must not offer
+  // another frame until a new FIS is in the TX buffer.
+  task automatic test_abandon();
+    for (int round = 0; round < 4; round++) begin
+      logic [31:0] words[$];
+      int xrdy_before;
+      dev_abort_receive = 30 + 7 * round;
+      random_words(words, 300 + round);
+      fork
+        core_send(words);
+      join_none
+      wait (tx_done_count[2] == round + 1 || core_cycle > 400000);
+      void'(tx_expected.pop_front());
+      void'(tx_written.pop_front());
+      wait fork;
+      wait (dut.u_link_ctrl.link_idle);
+      xrdy_before = host_xrdy_sent;
+      wait_core(2000);
+      if (host_xrdy_sent != xrdy_before) begin
+        fail($sformatf("host sent X_RDY %0d times with an empty TX buffer, link state %0d", host_xrdy_sent - xrdy_before,
+                       dut.u_link_ctrl.state_q));
+      end
+      random_words(words, 21);
+      core_send(words);
+      wait_idle(100000);
+    end
+    if (tx_done_count[2] != 4) fail($sformatf("%0d aborted tx_done, expected 4", tx_done_count[2]));
+  endtask
+
   // Without an answer, COMRESET bursts of 64 cycles repeat every 2^16 cycles.
   task automatic test_oob();
     realtime rise[$];
@@ -1285,6 +1317,7 @@ module port_link_tb;
       "latency": test_latency();
       "comreset": test_comreset();
       "oob":      test_oob();
+      "abandon":  test_abandon();
       default:   fail({"unknown test ", test_name});
     endcase
 

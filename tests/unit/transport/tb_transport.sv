@@ -1106,6 +1106,29 @@ module tb_transport;
     wait_events_done();
     end_section();
 
+    // Each bit of the error field is set once and clear once, in a Register
+    // D2H and in a Set Device Bits FIS.
+    begin_section("error field of every bit");
+    make_d2h(8'h51, 8'hA5, 1'b0);
+    send_fis(fis, 1'b1);
+    expect_event(0);
+    wait_events_done();
+    make_d2h(8'h51, 8'h5A, 1'b0);
+    send_fis(fis, 1'b1);
+    expect_event(0);
+    wait_events_done();
+    make_sdb(32'h0000_0000, 1'b0);
+    fis[0][31:24] = 8'hA5;
+    send_fis(fis, 1'b1);
+    expect_event(1);
+    wait_events_done();
+    make_sdb(32'h0000_0000, 1'b0);
+    fis[0][31:24] = 8'h5A;
+    send_fis(fis, 1'b1);
+    expect_event(1);
+    wait_events_done();
+    end_section();
+
     begin_section("event waits for pending data writes");
     walker_write_latency = 20;
     write_done_at.push_back(cycle + 300);
