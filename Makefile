@@ -20,6 +20,7 @@ all: place
 -include tb/Makefile.inc
 -include mk/gating.mk
 -include mk/mutants.mk
+-include mk/unit.mk
 -include mk/releases.mk
 
 # KIT MODELS
