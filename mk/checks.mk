@@ -12,7 +12,7 @@ CLOCK_DB ?= $(call latest_db,4_cts.odb 5_route.odb 6_final.odb)
 caught = if grep -q '$(2)' $(1); then echo "caught: $$(grep -m1 '$(2)' $(1))"; \
 	else echo "not caught, see $(1)"; exit 1; fi
 
-.PHONY: scan-sim scan-sim-case xcheck xcheck-case check-clocks check-clocks-case interface-sheets interface-sheets-case check-cases
+.PHONY: scan-sim scan-sim-case scan-sim-mutant xcheck xcheck-case check-clocks check-clocks-case interface-sheets interface-sheets-case check-cases
 
 # SCAN SHIFT
 # The stitched netlist with its scan ports, and each chain's length from a walk
@@ -44,6 +44,16 @@ scan-sim-case: scan-sim
 	@sed 's|/stitched.v$$|/cut.v|' $(SCAN_BUILD)/files.f > $(SCAN_BUILD)/cut.f
 	-$(call simulate,$(SCAN_BUILD),cut.f,scan_shift_tb,+lengths=lengths.txt,cut.log)
 	@$(call caught,$(SCAN_BUILD)/cut.log,^FAIL: chain)
+
+# The test enable of one clock gate inverted in the stitched netlist: in shift
+# the gate then follows its functional enable, and the chain through its
+# registers must break.
+scan-sim-mutant: scan-sim
+	sed -f tests/cases/scan_gate_test_enable.sed $(SCAN_BUILD)/stitched.v > $(SCAN_BUILD)/gate_sce.v
+	@! cmp -s $(SCAN_BUILD)/stitched.v $(SCAN_BUILD)/gate_sce.v || { echo "scan-sim-mutant: no test enable was inverted"; exit 1; }
+	@sed 's|/stitched.v$$|/gate_sce.v|' $(SCAN_BUILD)/files.f > $(SCAN_BUILD)/gate_sce.f
+	-$(call simulate,$(SCAN_BUILD),gate_sce.f,scan_shift_tb,+lengths=lengths.txt,gate_sce.log)
+	@$(call caught,$(SCAN_BUILD)/gate_sce.log,^FAIL: chain)
 
 # UNKNOWN OUTPUTS AFTER RESET
 XCHECK_BUILD = $(CHECKS_BUILD)/xcheck
@@ -130,4 +140,4 @@ interface-sheets-case: $(SHEET_FIGURES)
 		|| { echo "interface-sheets-case: the sheet does not show the miss"; exit 1; }
 	@$(call caught,$(SHEETS_BUILD)/case/sheet.log,^FAIL: port 0 RX hold)
 
-check-cases: scan-sim-case xcheck-case check-clocks-case interface-sheets-case
+check-cases: scan-sim-case scan-sim-mutant xcheck-case check-clocks-case interface-sheets-case
