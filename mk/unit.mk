@@ -1,7 +1,7 @@
 # UNIT TESTBENCHES
 # Each bench builds in a folder of its own and fails when one of its tests
-# fails. The link bench also runs the abandoned-frame test, which its script
-# leaves out of the jitter runs.
+# fails. The link script's own list, which the jitter runs use, leaves out
+# the abandoned-frame test, and unit-link adds it.
 UNIT_BUILD = $(CURDIR)/build/unit
 UNIT_LINK_TESTS = basic hold errors flush resets comreset oob latency abandon
 
