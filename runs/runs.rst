@@ -187,3 +187,11 @@ of the core with the macros.
      - 0
      - 0
      - as recorded
+   * - `Release 2.0: tests for the mutant survivors <tests_2p0.rst>`_
+     - RTL unit benches, listed mutants, bench check
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

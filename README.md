@@ -245,6 +245,9 @@ machine's tools.
 | `make release-1.0`, `make release-1.1`, `make release-1.2` | an earlier release rebuilt and signed off from its own commit, in build/release/ |
 | `make -j2 ofs-mutants`, `make -j2 sclo-mutants` | the listed mutants of the OFS and SCLO logic, each of which the overflow run, or the sclo or registers run, must fail; the `-case` targets show an unchanged mutant surviving |
 | `make scan-sim`, `make xcheck`, `make check-clocks`, `make interface-sheets` | the project's own checks, one at a time; each has a `-case` target and a `[[fault]]` entry |
+| `make scan-sim-mutant` | the shift simulation of the stitched netlist with one clock gate's test enable inverted, which must break a chain |
+| `make unit` | the link, TX buffer, transport and AXI unit benches; `make unit-link`, `make unit-tx-buffer`, `make unit-transport` and `make unit-axi` run one each |
+| `make -j2 unit-mutants` | the survivors of the sign-off draw as listed mutants, each of which its unit bench must fail; `unit-mutants-case` shows an unchanged mutant surviving |
 | `make drc-extra`, `make antenna-strict` | the full decks, by hand, on a copy of the layout |
 | `make placement-picture`, `make picture` | the placement and routed pictures in runs/ |
 | `make model`, `make model-faults` | the Murphi models and their planted faults (outside CI; needs Debian's rumur) |
@@ -287,12 +290,24 @@ OpenROAD-flow-scripts from `$FLOW_HOME` and the IHP SG13G2 kit from
 - The tag-context read endpoints were not closed by the flow before the ECO
   in every run (-0.16 ns in one run with a realigner region); in the final
   layout the worst setup endpoint before the ECO is an AXI counter.
-- The bench runs take 99 to 187 s together on the gated RTL, against the
-  40 s that sign-off asks for; about half goes to the kit's gating cell
-  model. Gate simulation and the mutant check are slowed (CI about 10 min).
-- Six mutants of the draw survive (four proved equivalent), among them an
-  SRAM write enable stuck at 1, a clock gate's test enable inverted and two
-  link-control branches; the bench is locked, so they stand.
+- The bench runs take 103 s together in sign-off's bench check, against
+  the 40 s that it asks for. They simulate 3.4 times slower than those of
+  release 1.2, and about 60% of the time goes to Verilator's scheduling of
+  the 394 gated clocks. No change outside the locked bench that keeps the
+  RTL's behaviour brings them within budget ("Release 2.0: tests for the
+  mutant survivors" in runs/). Gate simulation and the mutant check are
+  slowed (CI about 10 min).
+- Seven mutants of the sign-off draw survive the locked bench. Each is
+  caught by a unit bench as a listed mutant (`make unit-mutants`), and the
+  inverted test enable of a clock gate also breaks a chain in the shift
+  simulation of the netlist (`make scan-sim-mutant`). Sign-off runs only the
+  locked bench, so its draw still counts them.
+- After the device ends a host frame with SYNC and the rest of the FIS is
+  dropped, `frame_ready` stays high for one phy_txclk cycle, and link
+  control can start a frame with an empty TX buffer. The `abandon` tests
+  of the link and TX buffer benches fail on it, so `make unit` fails. The
+  RTL is frozen and unchanged; the proposed fix clears `frame_ready_q` in
+  the cycle in which an EOF pair is popped (same record).
 - Not run on release 2.0: the full decks (`make drc-extra`, `make
   antenna-strict`), the kit's density rules, `--release`, and the rebuild
   of 2.0 from a clean clone.
