@@ -41,7 +41,7 @@ UNIT_MUTANT_LIST_axi ?= tests/cases/axi_mutants.txt
 
 # $(call unit_command_BENCH,MUTANT_DIR)
 unit_command_link = RTL_DIR=$(1)/rtl BUILD_DIR=$(1)/unit TESTS="errors resets" tests/unit/link/run.sh
-unit_command_tx_buffer = RTL_DIR=$(1)/rtl BUILD_DIR=$(1)/unit TESTS="flush resets" tests/unit/tx_buffer/run.sh
+unit_command_tx_buffer = RTL_DIR=$(1)/rtl BUILD_DIR=$(1)/unit TESTS="stream flush resets" tests/unit/tx_buffer/run.sh
 unit_command_transport = RTL_DIR=$(1)/rtl BUILD_DIR=$(1)/unit tests/unit/transport/run.sh
 unit_command_axi = $(MAKE) --no-print-directory -C tests/unit/axi run RTL_DIR=$(1)/rtl BUILD=$(1)/unit
 UNIT_FAIL_link = ^(ERROR|TEST FAIL)
@@ -57,7 +57,7 @@ unit_verdict = { $(3) > $(1) 2>&1; status=$$?; }; \
 	else echo "$(2): no verdict, see $(1)"; exit 1; fi
 
 define unit_mutant_rules
-$(UNIT_MUTANTS)/$(1)/names.txt: $$(RTL_FILES) $$(UNIT_MUTANT_LIST_$(1)) scripts/listed_mutants.py
+$(UNIT_MUTANTS)/$(1)/names.txt: $$(RTL_FILES) $$(UNIT_MUTANT_LIST_$(1)) $$(wildcard tests/unit/$(1)/*) scripts/listed_mutants.py
 	python3 scripts/listed_mutants.py . $$(UNIT_MUTANT_LIST_$(1)) $(UNIT_MUTANTS)/$(1)
 
 $(UNIT_MUTANTS)/$(1)/%.verdict: $(UNIT_MUTANTS)/$(1)/names.txt
