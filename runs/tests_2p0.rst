@@ -40,8 +40,11 @@ Mutants caught
 --------------
 
 Only tests that pass on the unchanged RTL are named for the mutants, so a
-failure can come only from the mutant. ``make -j2 unit-mutants`` took
-104 s:
+failure can come only from the mutant. The TX buffer list also holds one
+planted fault for each other check of its bench (length parity, free
+pairs, dword order, COMINIT events, levels and the frame start rule), so
+that each check is seen to fail once. ``make -j2 unit-mutants`` took
+144 s:
 
 ::
 
@@ -49,14 +52,22 @@ failure can come only from the mutant. ``make -j2 unit-mutants`` took
     fis_read_after_cominit: caught, ERROR 17542000: host frame of 654 dwords differs from the core's 21
     bank0_write_enable_stuck1: caught, ERROR 143000: bank 0 write port enabled with no pair accepted
     pending_link_done_inverted: caught, ERROR 1043000: 0 aborted tx_done for the flushed FIS, expected 1
+    pair_odd_inverted: caught, ERROR 286000: pair_odd 1 for a FIS of 2 dwords
+    free_pairs_overstated: caught, ERROR 223000: 256 free pairs with 1 held
+    pair_dwords_swapped: caught, ERROR 286000: pair 0 of 1 is fd8d9d77b722072d, expected b722072dfd8d9d77
+    cominit_event_lost: caught, ERROR 196684000: 0 cominit_event for 6 COMINIT
+    link_up_without_level: caught, ERROR 196790000: levels 100 eight cycles after 0
+    frame_ready_at_16_pairs: caught, ERROR 553000: frame_ready with 20 of 331 pairs written
     slot_error_bit1_stuck0: caught, ERROR [error field of every bit] cycle 295: D2H error
     tx_fis_dwords_test_enable_inverted: caught, ERROR [NCQ write longer than 8 KB] cycle 11868: data FIS of 953 dwords, expected 2049
     aw_above_grant0_stuck1: caught, ERROR cycle 1292: AW requester 4 granted twice while requester 5 waited
 
+The survivors of the draw:
+
 ==========  ==========================================  ==================================  =====================================
 draw        change                                      listed mutant                       caught by
 ==========  ==========================================  ==================================  =====================================
-13          TX bank 0 write enable stuck at 1           bank0_write_enable_stuck1           TX buffer bench, flush and resets
+13          TX bank 0 write enable stuck at 1           bank0_write_enable_stuck1           TX buffer bench, all three tests
 14          test enable of one transport gate inverted  tx_fis_dwords_test_enable_inverted  transport bench; shift of the netlist
 22          transport slot_error[1] stuck at 0          slot_error_bit1_stuck0              transport bench, error field
 32          aw_grant[0] stuck at 1 in aw_above_q        aw_above_grant0_stuck1              AXI bench, round robin
@@ -75,9 +86,10 @@ does, and not only the hold value under an unsolicited COMINIT.
 
 Mutant 14 gives ``tx_fis_dwords`` of port 1 a clock in every cycle, so the
 length that goes with the last pair of a data FIS is already that of the
-next FIS. The TX buffer keeps only its parity, and the locked bench sends
-only data FIS with an odd dword count, so it cannot see the change. In
-shift the same gate follows its functional enable, and one chain breaks.
+next FIS. In the transport bench each wrong length had the parity of the
+right one (953 for 2049, 1 for 129), and the TX buffer keeps only the
+parity, which is how the locked bench can miss it. In shift the same gate
+follows its functional enable, and one chain breaks.
 ``make scan-sim-mutant`` on a copy of the ECO database of main
 (11,807 flops) took 4 s after the clean shift:
 
@@ -160,16 +172,17 @@ gating cell, and the runs and the bench are locked. A faster model of our
 own, fewer gates or a behavioural gate in ``clock_gate`` would each change
 the RTL that is proved equal to the netlist, or its structure. We found no
 change outside the locked files that keeps the RTL's behaviour and brings
-the runs within 40 s, so the miss stays, with the cause above. The bench's
-RTL is the same before and after this work, and so is its time. The new
-targets add their own time outside sign-off:
+the runs within 40 s, so the miss stays, with the cause above. The check
+gave 103 s on commit e451be6 and 104 s on the last commit of this record,
+whose RTL and bench are the same. The new targets add their own time
+outside sign-off:
 
 ==========================  =====  =====================================================================
 target                      time   result
 ==========================  =====  =====================================================================
 ``make unit``               53 s   fails on ``abandon`` of the link and TX buffer benches; the rest pass
-``make -j2 unit-mutants``   104 s  7 of 7 caught
-``make unit-mutants-case``  7 s    the unchanged mutant survives, and the target fails as it must
+``make -j2 unit-mutants``   144 s  13 of 13 caught
+``make unit-mutants-case``  6 s    the unchanged mutant survives, and the target fails as it must
 ``make scan-sim-mutant``    4 s    chain 5 breaks, after the clean shift
 ==========================  =====  =====================================================================
 

@@ -247,7 +247,7 @@ machine's tools.
 | `make scan-sim`, `make xcheck`, `make check-clocks`, `make interface-sheets` | the project's own checks, one at a time; each has a `-case` target and a `[[fault]]` entry |
 | `make scan-sim-mutant` | the shift simulation of the stitched netlist with one clock gate's test enable inverted, which must break a chain |
 | `make unit` | the link, TX buffer, transport and AXI unit benches; `make unit-link`, `make unit-tx-buffer`, `make unit-transport` and `make unit-axi` run one each |
-| `make -j2 unit-mutants` | the survivors of the sign-off draw as listed mutants, each of which its unit bench must fail; `unit-mutants-case` shows an unchanged mutant surviving |
+| `make -j2 unit-mutants` | the survivors of the sign-off draw and a planted fault for each check of the TX buffer bench, as listed mutants that their unit bench must fail; `unit-mutants-case` shows an unchanged mutant surviving |
 | `make drc-extra`, `make antenna-strict` | the full decks, by hand, on a copy of the layout |
 | `make placement-picture`, `make picture` | the placement and routed pictures in runs/ |
 | `make model`, `make model-faults` | the Murphi models and their planted faults (outside CI; needs Debian's rumur) |
