@@ -117,7 +117,6 @@ module tb_tx_buffer;
 
   fis_t sent[$];                                // accepted, not yet seen whole on the link side
   int   accepted_pairs = 0;
-  int   accepted_ends = 0;
   int   gap_percent = 0;
 
   task automatic core_send(input int dwords);
@@ -316,10 +315,7 @@ module tb_tx_buffer;
       if (held > 256) fail($sformatf("%0d pairs held", held));
       if (int'(tx_free_pairs) > 256 - held) fail($sformatf("%0d free pairs with %0d held", tx_free_pairs, held));
     end
-    if (tx_pair_valid && tx_pair_ready) begin
-      accepted_pairs++;
-      if (tx_pair_eof) accepted_ends++;
-    end
+    if (tx_pair_valid && tx_pair_ready) accepted_pairs++;
   end
 
   // BANK WRITE ENABLES
@@ -511,8 +507,8 @@ module tb_tx_buffer;
   // Each reset alone, for its minimum of 16 cycles, with a whole FIS waiting.
   // A link-side reset loses it and reports it once with status 2, and a core
   // reset clears the core side, which reports nothing. The next FIS is
-  // offered during the reset, so its first pair goes in the first cycle in
-  // which the buffer is ready again.
+  // offered as soon as the reset pin rises, so its first pair goes in the
+  // first cycle in which the buffer is ready again.
   task automatic test_resets();
     for (int round = 0; round < 4; round++) begin
       bit link_side;
