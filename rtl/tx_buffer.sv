@@ -553,7 +553,10 @@ module tx_buffer (
           read_enable_q <= issue;
           macro_valid_q <= macro_next;
           out_valid_q   <= out_next;
-          frame_ready_q <= head_valid_q | end_issued_q | (written_pairs >= 9'(START_PAIRS));
+          // The last pair of a FIS leaves with its end mark in this cycle,
+          // so the frame is no longer ready behind it.
+          frame_ready_q <= head_valid_q | (end_issued_q & ~(pop & out_eof_q))
+                         | (written_pairs >= 9'(START_PAIRS));
 
           if (issue && issue_eof) begin
             head_valid_q <= 1'b0;
