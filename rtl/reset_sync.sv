@@ -15,7 +15,15 @@ module reset_sync (
     .q     (released)
   );
 
-  // Scan takes every reset straight from its pin.
-  assign rst_out_n = test_mode ? rst_in_n : released;
+  // Scan takes every reset straight from its pin. The choice is a kit cell
+  // so that synthesis cannot fold the pin into the released reset, which
+  // would leave a path from the pin around the synchronizer in functional
+  // mode.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (released),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
