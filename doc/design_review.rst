@@ -17,7 +17,9 @@ found. Release 1.2 sets CAP.SCLO as a metal-only ECO on release 1.1. Row
 are faults found in the plan of release 1.2. Release 2.0 gates the clocks
 throughout the RTL and is laid out anew. Row 2.0 states that change with its
 failing case on release 1.2, the G rows are faults that the review of the
-release 2.0 plan found, and H rows were found while it was built.
+release 2.0 plan found, and H rows were found while it was built. The J
+rows are faults that the review of the plan to close release 2.0's setup
+and clock skew found.
 
 The last column names the check that covers the row. Testbench runs are
 named by their ``+test`` value. The unit testbenches are those of the port
@@ -530,3 +532,45 @@ Murphi models.
      - Only the command engine's direction is held; the others take the
        requester's fixed direction.
      - The constant-register check on the release 2.0 netlist.
+   * - J1
+     - The clock check counts the SRAM clock pins, so a lead taken from the
+       register mean adds its whole length to the domain's skew (release
+       1.0: 0.584 ns, set by a TX bank write clock at 1.488 ns; release 2.0:
+       the port 0 tag-context read clock 0.94 ns ahead of the mean).
+     - major
+     - The tree stage delays an SRAM branch that no tree net serves, and the
+       balancing stage sets each SRAM clock pin on the extracted layout at
+       most 0.5 ns ahead of the end of its domain's register window.
+     - The project clock check on the closure layout (core_clk 0.415 ns,
+       "Release 2.0: closure of setup and core_clk skew").
+   * - J2
+     - The SRAM inputs hold for up to 1.03 ns at the slow corner and 0.34
+       to 0.41 ns at the fast one, so a lead chosen from fast hold leaves
+       about -0.08 ns at slow on each of the 560 inputs.
+     - major
+     - Hold is repaired at both corners in both modes after the leads are
+       set: at the tree stage after the delay cells go in, and by the ECO
+       from the extracted timing of the balanced layout.
+     - The flow's final timing and sign-off's hold slack at both corners.
+   * - J4
+     - The setup miss on the outstanding-write counter would move with every
+       clock change, and its two RTL fixes each break something: a register
+       ahead of the arbitration adds a cycle to every FIS copy's AWVALID,
+       and a registered count update blocks a cycle late, so two grants at
+       62 wrap the counter to 0.
+     - major
+     - Fixed first, in the RTL: the grant is counted a cycle late, and the
+       block and the abort also count the grant still on its way, so both
+       act in the same cycle as before.
+     - The eleven bench runs, sign-off's equivalence check and the setup
+       slack of the closure layout.
+   * - J5
+     - A balancing step that moves a leaf buffer behind a clock gate onto
+       another net of the tree would clock that gate's registers on every
+       cycle, since a gated register has no feedback multiplexer.
+     - major
+     - The balancing stage moves only the clock pins of gates and SRAM
+       branch buffers, each onto a net above the gates of its own clock;
+       no register or buffer below a gate changes its net.
+     - Sign-off's equivalence check of the balanced layout against the RTL
+       and the gating report.

@@ -1255,31 +1255,35 @@ miss stands in the pending list; a remedy needs the link trees' gates
 nearer their root or the link logic nearer the trunk, which is work for a
 later release.
 
-core_clk meets its budget at the tree stage and misses it once routed
-("Release 2.0: clock skew" in runs/ has the figures). On the flow's
-estimates its registers spread 0.28 ns (1.86 to 2.14 ns); on the extracted
-layout they spread 0.56 ns (1.75 to 2.32 ns), since routing moves whole
-branches by -0.13 to +0.18 ns against the estimate. The latest registers
-are those of the tag-context gate copies in the context channel, whose
-branch came 0.18 ns later. Many clock nets are long (138 over 400 um, 42
-over 800 um, up to 1.8 mm), and the estimate of such a net misses most.
-The domain's skew also counts the SRAM early branches, which lead the
-registers' mean by about 0.3 ns; one of them, the port 1 tag-context read
-clock, led by 0.64 ns, since no tree net near it arrived late enough. Two
-remedies were tried on the placement of the recording run and not taken
-into the release layout:
+core_clk meets its budget at the tree stage and loses it in routing. On
+the flow's estimates its registers spread about 0.22 ns; on the extracted
+layout they spread about 0.4 ns, since routing moves whole gated branches
+by -0.02 to +0.26 ns against the estimate. The domain's skew also counts
+the SRAM clock pins, so a branch that the tree stage leaves early adds its
+whole lead to the skew. Two steps hold the domain to its budget
+("Release 2.0: closure of setup and core_clk skew" in runs/ has the
+figures):
 
-- A tree with at most 200 um between its cells: core_clk insertion rose to
-  4.3 ns, over its 3.0 ns limit, and its skew stayed at 0.85 ns.
-- Buffers ahead of an SRAM early branch that stays ahead of its target
-  after the second pass, about 0.1 ns each: the tag-context read clock
-  came to its target and core_clk skew fell from 0.958 to 0.896 ns, the
-  late branches unchanged.
+- At the tree stage, an SRAM branch that no tree net brings within 50 ps
+  of its target (SRAM_CLOCK_LEAD ahead of the domain's mean) takes up to
+  four delay cells ahead of its buffer, and the hold repair that follows
+  sees the clock as it will stay.
+- Between the routed layout and the ECO, a balancing stage reads the
+  extracted layout clock by clock. It moves the clock pin of each gate
+  whose registers leave a 0.45 ns window onto a net of the tree above the
+  gates, judged by the measured arrival of a load of that net within
+  100 um, and sets each SRAM clock pin 0.5 ns ahead of the window's end,
+  the largest lead that the budget allows, by another net or a delay cell.
+  Only the touched nets are rerouted, and a clock's moves that widen any
+  skew are taken back. A gated register is never moved off its gate's
+  net, since it has no feedback multiplexer and would load on every
+  cycle.
 
-What remains is a balancing step on the routed and extracted layout, ahead
-of the ECO's timing repair: the clock pins of the gates and leaf buffers
-that arrive late are taken from earlier nets of their tree, and each SRAM
-branch is set against the registers as extracted.
+The SRAM leads therefore come out of the skew budget rather than out of
+each macro's own paths. On the layout of the closure run the SRAM pins lie
+from 0.14 ns ahead of to 0.07 ns behind the register mean, against 0.3 ns
+ahead at the tree stage, and the ECO repaired hold on nine SRAM inputs and
+setup on two tag-context reads.
 
 Review
 ~~~~~~
