@@ -20,6 +20,7 @@ export PORT_BRANCH_LIMIT = 0.85
 # 1.09 ns, over their 1.0 ns insertion limit, and so did a link root at the
 # centre of its sinks (1.05 ns). The domain's skew stays over its limit here.
 export TX_LINK_TRUNK_STAGE = 2
+export TX_LANE_STEP = 800
 export REPAIR_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 
 # TIMING REPAIR

@@ -84,6 +84,8 @@ set pin_x [expr {double($pin_x) / $dbu}]
 set trunk_net [new_net phy_txclk_trunk]
 set trunk_cells [list [new_buffer phy_txclk_trunk_root sg13g2_buf_16 $source_net $trunk_net $pin_x $trunk_y]]
 set trunk_nets [list $trunk_net]
+set branch_cells {}
+set branch_nets {}
 set clock_roots {}
 foreach port {0 1} {
     set sinks [dict get $port_sinks $port]
@@ -106,20 +108,35 @@ foreach port {0 1} {
     new_buffer p${port}_txclk_port_root sg13g2_buf_8 $net $port_net $tap_x [expr {$trunk_y + 8.0}]
     foreach iterm $sinks { $iterm connect $port_net }
 
-    # The rest of the port's logic spreads over the band and the column, and
-    # most of it sits behind clock gates, so its deeper tree leaves the trunk
-    # at the stage that TX_LINK_TRUNK_STAGE names, to stay within the domain's
-    # skew of the launch registers.
+    # The rest of the port's logic stands mostly in the lane and in channel C2,
+    # 550 to 1,000 um north of the trunk, and most of it sits behind clock
+    # gates. Its clock leaves the trunk at the stage that TX_LINK_TRUNK_STAGE
+    # names and runs up the lane on strong buffers, at most TX_LANE_STEP
+    # apart, to the mouth of C2, where the tree is built.
+    set bank0 [[$block findInst u_port${port}.u_link.u_tx_buffer.u_bank0.u_macro] getBBox]
+    set bank1 [[$block findInst u_port${port}.u_link.u_tx_buffer.u_bank1.u_macro] getBBox]
+    set lane_x [expr {$port == 0 ? [$bank0 xMax] / double($dbu) + 30.0 : [$bank0 xMin] / double($dbu) - 30.0}]
+    set mouth_y [expr {([$bank0 yMax] + [$bank1 yMin]) / 2.0 / $dbu}]
+    set lane_stages [expr {max(1, int(ceil(($mouth_y - $trunk_y) / $::env(TX_LANE_STEP))))}]
+    set net $link_source
+    for {set stage 0} {$stage < $lane_stages} {incr stage} {
+        set y [expr {$trunk_y + 8.0 + ($mouth_y - $trunk_y - 8.0) * $stage / $lane_stages}]
+        set next [new_net p${port}_txclk_lane_$stage]
+        lappend branch_cells [new_buffer p${port}_txclk_lane_buffer_$stage sg13g2_buf_16 $net $next $lane_x $y]
+        lappend branch_nets $next
+        set net $next
+    }
     set link_net [new_net p${port}_txclk_link]
-    lassign [centre_of [lmap iterm [dict get $link_sinks $port] { $iterm getInst }]] root_x root_y
-    new_buffer p${port}_txclk_link_root sg13g2_buf_8 $link_source $link_net $root_x [expr {$trunk_y + 8.0}]
+    lappend branch_cells [new_buffer p${port}_txclk_link_root sg13g2_buf_16 $net $link_net $lane_x $mouth_y]
     foreach iterm [dict get $link_sinks $port] { $iterm connect $link_net }
     lappend clock_roots $port_net $link_net
-    puts [format "Clock: phy_txclk trunk to port %d, %.0f um in %d stages, %d port sinks, %d others" \
-        $port $span $stages [llength $sinks] [llength [dict get $link_sinks $port]]]
+    puts [format "Clock: phy_txclk trunk to port %d, %.0f um in %d stages, %d port sinks, %d others up the lane in %d stages" \
+        $port $span $stages [llength $sinks] [llength [dict get $link_sinks $port]] [expr {$lane_stages + 1}]]
 }
 set ::clock_trunk_cells [lmap inst $trunk_cells { $inst getName }]
 set ::clock_trunk_nets [lmap net $trunk_nets { $net getName }]
+set ::clock_branch_cells [lmap inst $branch_cells { $inst getName }]
+set ::clock_branch_nets [lmap net $branch_nets { $net getName }]
 
 # RXCLK ROOTS
 # Each rxclk pin feeds two roots at the port's pin group: one for the 21 RX
@@ -266,8 +283,11 @@ foreach inst [$block getInsts] {
 }
 lappend clock_roots [[$block findBTerm core_clk] getNet]
 global_connect
-foreach name $::clock_trunk_cells { set_dont_touch [get_cells $name] }
-foreach name $::clock_trunk_nets { set_dont_touch [get_nets $name] }
+foreach name [concat $::clock_trunk_cells $::clock_branch_cells] { set_dont_touch [get_cells $name] }
+foreach name [concat $::clock_trunk_nets $::clock_branch_nets] { set_dont_touch [get_nets $name] }
+# The pin's own net is kept to the trunk root. An SRAM early branch once took
+# its clock there, and its 1.9 mm of wire delayed the whole trunk by 0.3 ns.
+set_dont_touch [get_nets [[[$block findBTerm phy_txclk] getNet] getName]]
 if {[info exists ::env(CLOCK_TRUNK_ROUTING_TCL)]} { source $::env(CLOCK_TRUNK_ROUTING_TCL) }
 
 set tree_args [list -sink_clustering_size $::env(CTS_CLUSTER_SIZE)]
