@@ -9,16 +9,17 @@ export CTS_CLUSTER_SIZE = 8
 # A clock gate whose registers spread over more than this (half the
 # perimeter of their box, in um) gets a copy for each cluster of them.
 export GATE_CLUSTER_SPAN = 250
+# Registers behind one phy_txclk gate or copy at most
+export TX_GATE_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export SRAM_CLOCK_LEAD = 0.3
 export PORT_BRANCH_LEAD = 0.25
 export PORT_BRANCH_LIMIT = 0.85
-# The phy_txclk link trees leave the trunk two stages before the tap. Behind
-# the clock gates of release 2.0 they are about 0.45 ns deeper than in
-# release 1.2; taken from the trunk's root or first stage they came 0.12 ns
-# earlier, but the heavier trunk put the TX launch registers at 1.04 to
-# 1.09 ns, over their 1.0 ns insertion limit, and so did a link root at the
-# centre of its sinks (1.05 ns). The domain's skew stays over its limit here.
+# The phy_txclk link branch leaves the trunk two stages before the tap.
+# Taken from the trunk's root or first stage it came 0.12 ns earlier, but the
+# heavier trunk put the TX launch registers at 1.04 to 1.09 ns, over their
+# 1.0 ns insertion limit. Its buffers up the lane stand at most
+# TX_LANE_STEP apart (um), which gives one hop of about 730 um.
 export TX_LINK_TRUNK_STAGE = 2
 export TX_LANE_STEP = 800
 export REPAIR_SDC = $(PROJECT_DIR)/constraints/flow.sdc

@@ -66,6 +66,7 @@ set trunk_step 260.0                                 ;# um between trunk buffers
 set trunk_y [expr {double([$core yMin]) / $dbu + 20.0}]
 set source_net [[$block findBTerm phy_txclk] getNet]
 set port_sinks {0 {} 1 {}}
+set gate_sinks {0 {} 1 {}}
 set link_sinks {0 {} 1 {}}
 foreach iterm [$source_net getITerms] {
     set inst [$iterm getInst]
@@ -73,6 +74,8 @@ foreach iterm [$source_net getITerms] {
     set name [$inst getName]
     if {[string match *.u_fwd_clk.u_cell $name] || ([string match *tx_launch_* $name] && [is_flop $inst])} {
         dict lappend port_sinks $port $iterm
+    } elseif {[[$inst getMaster] getName] eq $::clock_gate_master} {
+        dict lappend gate_sinks $port $iterm
     } else {
         dict lappend link_sinks $port $iterm
     }
@@ -112,7 +115,10 @@ foreach port {0 1} {
     # 550 to 1,000 um north of the trunk, and most of it sits behind clock
     # gates. Its clock leaves the trunk at the stage that TX_LINK_TRUNK_STAGE
     # names and runs up the lane on strong buffers, at most TX_LANE_STEP
-    # apart, to the mouth of C2, where the tree is built.
+    # apart, to the mouth of C2. There the clock gates hang on roots of their
+    # own (GATE ROOTS below), and the ungated registers on a root whose tree
+    # the tree builder grows, so that the gates, whose trees are the deepest,
+    # are not levels below the registers' tree.
     set bank0 [[$block findInst u_port${port}.u_link.u_tx_buffer.u_bank0.u_macro] getBBox]
     set bank1 [[$block findInst u_port${port}.u_link.u_tx_buffer.u_bank1.u_macro] getBBox]
     set lane_x [expr {$port == 0 ? [$bank0 xMax] / double($dbu) + 30.0 : [$bank0 xMin] / double($dbu) - 30.0}]
@@ -126,12 +132,15 @@ foreach port {0 1} {
         lappend branch_nets $next
         set net $next
     }
+    set gate_net [new_net p${port}_txclk_gates]
+    new_buffer p${port}_txclk_gate_root sg13g2_buf_16 $net $gate_net $lane_x [expr {$mouth_y + 4.0}]
+    foreach iterm [dict get $gate_sinks $port] { $iterm connect $gate_net }
     set link_net [new_net p${port}_txclk_link]
-    lappend branch_cells [new_buffer p${port}_txclk_link_root sg13g2_buf_16 $net $link_net $lane_x $mouth_y]
+    new_buffer p${port}_txclk_link_root sg13g2_buf_16 $net $link_net $lane_x $mouth_y
     foreach iterm [dict get $link_sinks $port] { $iterm connect $link_net }
     lappend clock_roots $port_net $link_net
-    puts [format "Clock: phy_txclk trunk to port %d, %.0f um in %d stages, %d port sinks, %d others up the lane in %d stages" \
-        $port $span $stages [llength $sinks] [llength [dict get $link_sinks $port]] [expr {$lane_stages + 1}]]
+    puts [format "Clock: phy_txclk trunk to port %d, %.0f um in %d stages, %d port sinks, %d gates and %d others up the lane in %d stages" \
+        $port $span $stages [llength $sinks] [llength [dict get $gate_sinks $port]] [llength [dict get $link_sinks $port]] [expr {$lane_stages + 1}]]
 }
 set ::clock_trunk_cells [lmap inst $trunk_cells { $inst getName }]
 set ::clock_trunk_nets [lmap net $trunk_nets { $net getName }]
@@ -188,7 +197,7 @@ proc span_of {points} {
 
 # Splits points {x y iterm} into count clusters: slices along the wider
 # side, then a few rounds of nearest-centre assignment.
-proc clusters_of {points count} {
+proc clusters_of {points count {rounds 10}} {
     set xs [lmap point $points { lindex $point 0 }]
     set ys [lmap point $points { lindex $point 1 }]
     set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
@@ -198,7 +207,7 @@ proc clusters_of {points count} {
     for {set index 0} {$index < $count} {incr index} {
         lappend groups [lrange $sorted [expr {$index * $total / $count}] [expr {($index + 1) * $total / $count - 1}]]
     }
-    for {set round 0} {$round < 10} {incr round} {
+    for {set round 0} {$round < $rounds} {incr round} {
         set centres [lmap group $groups { list [median [lmap point $group { lindex $point 0 }]] [median [lmap point $group { lindex $point 1 }]] }]
         set groups [lrepeat $count {}]
         foreach point $points {
@@ -271,6 +280,107 @@ puts "Clock: $moved_gates clock gates moved to the median of their registers, $g
 # Built once the gate copies stand, since each copy's test enable is one
 # more load of scan_en, and legalized before the clock trees look for room.
 source $::env(FLOW_DIR)/scan_enable_tree.tcl
+detailed_placement
+
+# PHY_TXCLK GATE SLICES
+# The gated trees of phy_txclk set its latest arrival. Behind a gate with up
+# to eight registers the tree builder puts one buffer level, behind one with
+# 32 it put two (0.4 against 0.55 ns), so each phy_txclk gate is cut into
+# slices of at most TX_GATE_CLUSTER_SIZE registers along its wider side, one
+# more copy of the gate for each. These copies are made after the scan enable
+# tree, whose groups of eight run through all its loads in order: made
+# before it, they moved every group behind them, and the placement and the
+# core_clk tree changed with them (core_clk registers spread 0.36 to 0.79 ns
+# at the tree stage against 0.22 ns). Their test enable comes through a
+# buffer that takes the gate's place on its scan enable net.
+set tx_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::clock_gate_master} continue
+    if {[string match p?_txclk_gates [[[$inst findITerm CLK] getNet] getName]]} { lappend tx_gates $inst }
+}
+set slice_copies 0
+foreach gate $tx_gates {
+    set points {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend points [list [$box xCenter] [$box yCenter] $iterm]
+    }
+    set count [expr {int(ceil([llength $points] / double($::env(TX_GATE_CLUSTER_SIZE))))}]
+    if {$count < 2} continue
+    set groups [clusters_of $points $count 0]
+    set enable_net [odb::dbNet_create $block "[$gate getName]_test_enable"]
+    set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "[$gate getName]_test_enable_buffer"]
+    [$enable_buffer findITerm A] connect [[$gate findITerm SCE] getNet]
+    [$enable_buffer findITerm X] connect $enable_net
+    [$gate findITerm SCE] disconnect
+    [$gate findITerm SCE] connect $enable_net
+    lassign [$gate getLocation] gate_x gate_y
+    $enable_buffer setLocation $gate_x $gate_y
+    $enable_buffer setPlacementStatus PLACED
+    set width [[$gate getMaster] getWidth]
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        set group [lindex $groups $index]
+        if {$index == 0} {
+            set slice $gate
+        } else {
+            set slice [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_slice_$index"]
+            foreach pin {CLK GATE} { [$slice findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            [$slice findITerm SCE] connect $enable_net
+            set net [odb::dbNet_create $block "[[[$gate findITerm GCLK] getNet] getName]_slice_$index"]
+            $net setSigType CLOCK
+            [$slice findITerm GCLK] connect $net
+            foreach point $group {
+                set iterm [lindex $point 2]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr slice_copies
+        }
+        $slice setLocation [expr {round([median [lmap point $group { lindex $point 0 }]] - $width / 2)}] \
+            [expr {round([median [lmap point $group { lindex $point 1 }]])}]
+        $slice setPlacementStatus PLACED
+    }
+}
+global_connect
+detailed_placement
+puts "Clock: $slice_copies more copies of phy_txclk gates, at most $::env(TX_GATE_CLUSTER_SIZE) registers each"
+
+# GATE ROOTS
+# The phy_txclk gates of each port, copies included, are cut into slices
+# along the channel of at most CTS_CLUSTER_SIZE gates, and each slice gets a
+# root beside the first one at the mouth of C2. The tree builder would put
+# two levels between the mouth and the gates, about 0.5 ns at the slow
+# corner.
+foreach port {0 1} {
+    set first [$block findInst p${port}_txclk_gate_root]
+    set source [[$first findITerm A] getNet]
+    lassign [$first getLocation] root_x root_y
+    set points {}
+    foreach iterm [[$block findNet p${port}_txclk_gates] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend points [list [$box xCenter] [$box yCenter] $iterm]
+    }
+    set count [expr {int(ceil([llength $points] / double($::env(CTS_CLUSTER_SIZE))))}]
+    set groups [expr {$count > 1 ? [clusters_of $points $count 0] : [list $points]}]
+    lappend ::clock_branch_cells [$first getName]
+    lappend ::clock_branch_nets p${port}_txclk_gates
+    for {set index 1} {$index < [llength $groups]} {incr index} {
+        set net [new_net p${port}_txclk_gates_$index]
+        set root [new_buffer p${port}_txclk_gate_root_$index sg13g2_buf_16 $source $net \
+            [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu + 4.0 * $index}]]
+        foreach point [lindex $groups $index] {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend ::clock_branch_cells [$root getName]
+        lappend ::clock_branch_nets [$net getName]
+    }
+    puts "Clock: [llength $points] phy_txclk gates of port $port on [llength $groups] roots"
+}
+global_connect
 detailed_placement
 
 # TREES
