@@ -380,6 +380,36 @@ foreach port {0 1} {
     }
     puts "Clock: [llength $points] phy_txclk gates of port $port on [llength $groups] roots"
 }
+
+# The ungated registers of a port, about 136, took three tree levels below
+# one root and came last, 0.05 ns behind the gated ones once extracted. They
+# are cut the same way into slices of at most 64, which two levels reach.
+foreach port {0 1} {
+    set first [$block findInst p${port}_txclk_link_root]
+    set source [[$first findITerm A] getNet]
+    lassign [$first getLocation] root_x root_y
+    set points {}
+    foreach iterm [[$block findNet p${port}_txclk_link] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend points [list [$box xCenter] [$box yCenter] $iterm]
+    }
+    set size [expr {$::env(CTS_CLUSTER_SIZE) * $::env(CTS_CLUSTER_SIZE)}]
+    set count [expr {int(ceil([llength $points] / double($size)))}]
+    set groups [expr {$count > 1 ? [clusters_of $points $count 0] : [list $points]}]
+    for {set index 1} {$index < [llength $groups]} {incr index} {
+        set net [new_net p${port}_txclk_link_$index]
+        new_buffer p${port}_txclk_link_root_$index sg13g2_buf_16 $source $net \
+            [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu - 4.0 * $index}]
+        foreach point [lindex $groups $index] {
+            set iterm [lindex $point 2]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lappend clock_roots $net
+    }
+    puts "Clock: [llength $points] other phy_txclk sinks of port $port on [llength $groups] roots"
+}
 global_connect
 detailed_placement
 
