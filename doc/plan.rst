@@ -1243,17 +1243,30 @@ too. Without the copies, the trees behind far-flung groups took up to
 1.1 ns and core_clk spread 0.8 to 1.45 ns at the tree stage; with 97 copies
 it spread 0.45 ns.
 
-phy_txclk misses its budget. Its link logic is now mostly behind gates,
-which makes its trees about 0.45 ns deeper than in release 1.2, while the
-TX launch registers stay on their short branch at the trunk's tap (0.96 to
-0.98 ns of the 1.0 ns allowed). Taking the link trees from the trunk's
-root or first stage brought them 0.12 ns earlier but loaded the trunk, so
-the launch registers came to 1.04 to 1.09 ns, and a link root at the centre
-of its sinks gave 1.05 ns. With the launch registers held within their
-insertion limit, the domain spreads about 1.0 ns at the tree stage. The
-miss stands in the pending list; a remedy needs the link trees' gates
-nearer their root or the link logic nearer the trunk, which is work for a
-later release.
+phy_txclk meets its budget on the routed, extracted layout ("Release 2.0:
+phy_txclk clock tree" in runs/). Its link logic stands mostly in the lane
+and in channel C2, 550 to 1,000 um north of the trunk, and most of it is
+gated, so its tree is built to keep the gated branches shallow:
+
+- The link clock leaves trunk stage 2 on a strong buffer at the foot of the
+  lane, which drives one hop of about 730 um to the mouth of C2. The pin's
+  own net carries the trunk root alone.
+- At the mouth the phy_txclk gates hang on roots of their own, at most eight
+  gates to a root, with no tree level between the lane and the gates. The
+  ungated registers are cut into slices of at most 64 on roots beside them,
+  which the tree builder reaches in two levels.
+- Each phy_txclk gate drives at most eight registers, through one buffer
+  level instead of two. These copies are made after the scan enable tree,
+  whose groups of eight run through all its loads in order: made before it,
+  they moved every group and, through the placement, the core_clk tree.
+  Their test enable comes through a buffer in the gate's place.
+
+The TX launch registers stay on their short branch at the trunk's tap, at
+0.92 to 0.93 ns once extracted, and every other phy_txclk sink follows
+within 0.36 ns of them (0.6 ns allowed). They lie 0.23 ns from the domain's
+mean arrival, where sign-off's port rule allows 0.5 ns, so the launch
+branch is not raised toward its 1.0 ns limit. Sign-off has not yet been run
+on this layout.
 
 core_clk meets its budget at the tree stage and misses it once routed
 ("Release 2.0: clock skew" in runs/ has the figures). On the flow's

@@ -187,3 +187,75 @@ of the core with the macros.
      - 0
      - 0
      - as recorded
+   * - `phy_txclk tree: before (e451be6) <clock_txclk_2p0.rst>`_
+     - routed, ECO, clock check
+     - +0.180 ns (flow, before the ECO)
+     - 0
+     - +0.082 ns (fast)
+     - not recorded
+     - 0 (router)
+     - 1,319,508 um2 cells, 57.1%
+   * - `phy_txclk tree: lane branch, first run <clock_txclk_2p0.rst>`_
+     - tree stage (trunk tap 1.150 ns)
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not judged
+   * - `phy_txclk tree: lane branch (db2945a) <clock_txclk_2p0.rst>`_
+     - routed, ECO, clock check
+     - +0.396 ns (flow, before the ECO)
+     - 0
+     - +0.079 ns (fast)
+     - not recorded
+     - 0 (router), 2 fanout violations
+     - 1,318,888 um2 cells, 57.0%
+   * - `phy_txclk tree: trial 2a <clock_txclk_2p0.rst>`_
+     - tree stage
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not judged
+   * - `phy_txclk tree: trial 2b <clock_txclk_2p0.rst>`_
+     - tree stage
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not judged
+   * - `phy_txclk tree: trial 2c <clock_txclk_2p0.rst>`_
+     - tree stage
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not judged
+   * - `phy_txclk tree: trial 2d <clock_txclk_2p0.rst>`_
+     - tree stage
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not routed
+     - not judged
+   * - `phy_txclk tree: gate slices, 2e (9688727) <clock_txclk_2p0.rst>`_
+     - routed, ECO, clock check
+     - +0.406 ns (flow, before the ECO)
+     - 0
+     - +0.076 ns (fast)
+     - not recorded
+     - 0 (router)
+     - 1,323,128 um2 cells, 57.1%
+   * - `phy_txclk tree: kept, 2f (0875f51) <clock_txclk_2p0.rst>`_
+     - routed, ECO, clock check
+     - +0.402 ns (flow, before the ECO)
+     - 0
+     - +0.041 ns (fast)
+     - not recorded
+     - 0 (router)
+     - 1,318,761 um2 cells, 57.0%
