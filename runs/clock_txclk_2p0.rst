@@ -120,8 +120,8 @@ and corner::
     Design rules func fast: 0 slew, 0 capacitance, 2 fanout violations
 
 Freeing the root from its hold left the same 13 loads, so attempt 1 is not
-a layout that can be signed off. We kept the branch, the
-held pin net and a free root, and built attempt 2 on them.
+a layout that can be signed off. We kept the branch, the held pin net and a
+free root, and built attempt 2 on them.
 
 Attempt 2: shallower gated trees
 --------------------------------
@@ -153,8 +153,9 @@ eight at the mouth
   register was cut. The scan enable tree is built after the gate copies and
   cuts all its 12,315 loads into groups of eight in a serpentine order, so
   each added test enable shifted every group behind it. About 13,000 cells
-  then stood elsewhere after placement, and the core_clk tree came out with
-  other levels and sizes (a buffer of size 2 driving 0.4 ns of wire).
+  stood elsewhere after the tree stage, and the core_clk tree came out with
+  other levels and sizes (on one path a buffer of size 2 took 0.4 ns to
+  drive its net).
   Building the phy_txclk gated trees in a call of their own (2c) changed
   nothing, which rules the tree builder's grouping of calls out.
 
