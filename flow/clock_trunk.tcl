@@ -116,9 +116,9 @@ foreach port {0 1} {
     # gates. Its clock leaves the trunk at the stage that TX_LINK_TRUNK_STAGE
     # names and runs up the lane on strong buffers, at most TX_LANE_STEP
     # apart, to the mouth of C2. There the clock gates hang on roots of their
-    # own (GATE ROOTS below), and the ungated registers on a root whose tree
-    # the tree builder grows, so that the gates, whose trees are the deepest,
-    # are not levels below the registers' tree.
+    # own, and the ungated registers on roots whose trees the tree builder
+    # grows (ROOTS AT THE MOUTH below), so that the gates, whose trees are the
+    # deepest, are not levels below the registers' tree.
     set bank0 [[$block findInst u_port${port}.u_link.u_tx_buffer.u_bank0.u_macro] getBBox]
     set bank1 [[$block findInst u_port${port}.u_link.u_tx_buffer.u_bank1.u_macro] getBBox]
     set lane_x [expr {$port == 0 ? [$bank0 xMax] / double($dbu) + 30.0 : [$bank0 xMin] / double($dbu) - 30.0}]
@@ -346,7 +346,7 @@ global_connect
 detailed_placement
 puts "Clock: $slice_copies more copies of phy_txclk gates, at most $::env(TX_GATE_CLUSTER_SIZE) registers each"
 
-# GATE ROOTS
+# ROOTS AT THE MOUTH
 # The phy_txclk gates of each port, copies included, are cut into slices
 # along the channel of at most CTS_CLUSTER_SIZE gates, and each slice gets a
 # root beside the first one at the mouth of C2. The tree builder would put
