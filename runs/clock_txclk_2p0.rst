@@ -55,7 +55,9 @@ estimates.
 Results
 -------
 
-All values are in ns. "Kept" is attempt 2 in its last form, at 0875f51.
+All values are in ns. "Kept" is attempt 2 in its last form, at 0875f51. A
+second run of the branch's head, whose later changes are to comments only,
+gave the same extracted figures to the last digit.
 
 ==========================  =============  =============  =============  =============  =============  =============
 figure                      before,        before,        attempt 1,     attempt 1,     kept,          kept,
