@@ -896,26 +896,26 @@ kind). The registers' own power, at the clock pin and inside the cell, is
 paid on every edge whether they load or hold, and the clock tree drives
 12,004 clock pins on every edge.
 
-=========================  =======  ========
-unit                       cells    mW
-=========================  =======  ========
-clock tree                 1,992    28.81
-SRAM macros                10       8.98
-PRD walkers (two)          2,451    13.93
-transports (two)           2,454    13.43
-realigner                  1,307    6.57
-AXI master                 1,136    6.22
-command engine             816      4.68
-RX buffers (two)           3,272    4.38
-TX buffers (two)           3,018    4.22
-port registers (two)       912      5.70
-tag contexts (two)         1,584    4.27
-link RX (two)              598      3.52
-link control (two)         386      2.65
-HBA registers              162      1.04
-repair, hold, port buffers 15,307   3.11
-logic without a unit name  41,841   1.95
-=========================  =======  ========
+==========================  =======  ========
+unit                        cells    mW
+==========================  =======  ========
+clock tree                  1,992    28.81
+SRAM macros                 10       8.98
+PRD walkers (two)           2,451    13.93
+transports (two)            2,454    13.43
+realigner                   1,307    6.57
+AXI master                  1,136    6.22
+command engine              816      4.68
+RX buffers (two)            3,272    4.38
+TX buffers (two)            3,018    4.22
+port registers (two)        912      5.70
+tag contexts (two)          1,584    4.27
+link RX (two)               598      3.52
+link control (two)          386      2.65
+HBA registers               162      1.04
+repair, hold, port buffers  15,307   3.11
+logic without a unit name   41,841   1.95
+==========================  =======  ========
 
 The flat synthesis names only registers and instances, so the combinational
 cells in between carry no unit. Their whole power is 1.95 mW.
