@@ -11,14 +11,14 @@ if {![info exists ::view_corner] || $::view_corner ni {slow typ fast}} {
     error "set view_corner to one of slow typ fast before reading the shift constraints of mansard_ahci"
 }
 array set early_insertion [dict get {
-    slow {core_clk 1.7745 p0_rxclk 1.0103 p1_rxclk 0.9344 phy_txclk 1.3929}
-    typ {core_clk 1.1528 p0_rxclk 0.6354 p1_rxclk 0.5934 phy_txclk 0.8883}
-    fast {core_clk 0.7950 p0_rxclk 0.4209 p1_rxclk 0.3976 phy_txclk 0.6042}
+    slow {core_clk 1.9034 p0_rxclk 1.0162 p1_rxclk 1.0889 phy_txclk 1.0581}
+    typ {core_clk 1.2144 p0_rxclk 0.6408 p1_rxclk 0.6870 phy_txclk 0.6984}
+    fast {core_clk 0.8191 p0_rxclk 0.4239 p1_rxclk 0.4566 phy_txclk 0.5034}
 } $::view_corner]
 array set late_insertion [dict get {
-    slow {core_clk 1.9613 p0_rxclk 1.1166 p1_rxclk 1.0328 phy_txclk 1.5395}
-    typ {core_clk 1.2741 p0_rxclk 0.7023 p1_rxclk 0.6559 phy_txclk 0.9818}
-    fast {core_clk 0.8787 p0_rxclk 0.4652 p1_rxclk 0.4395 phy_txclk 0.6678}
+    slow {core_clk 2.1037 p0_rxclk 1.1231 p1_rxclk 1.2036 phy_txclk 1.1694}
+    typ {core_clk 1.3422 p0_rxclk 0.7082 p1_rxclk 0.7594 phy_txclk 0.7720}
+    fast {core_clk 0.9053 p0_rxclk 0.4686 p1_rxclk 0.5046 phy_txclk 0.5564}
 } $::view_corner]
 current_design mansard_ahci
 
