@@ -54,10 +54,15 @@ set_propagated_clock [all_clocks]
 
 # REPAIR
 set block [ord::get_db_block]
-set masters_before {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE_SPACER"} { dict set masters_before [$inst getName] [[$inst getMaster] getName] }
+proc cell_masters {} {
+    set masters {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "CORE_SPACER"} { dict set masters [$inst getName] [[$inst getMaster] getName] }
+    }
+    return $masters
 }
+
+set masters_before [cell_masters]
 set_routing_layers -signal Metal2-Metal5
 source [file join [file dirname [info script]] route_layers.tcl]
 remove_fillers
@@ -98,59 +103,61 @@ if {[dict size $hold_ends]} {
     repair_timing -hold -hold_margin $hold_margin
 }
 
-# LEGALIZE THE CHANGED CELLS
-# Every other cell is locked, so that only new and resized cells move and
-# the rest of the wiring stays valid.
-set changed {}
-set locked {}
-set kept 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $masters_before $name]} { incr kept }
-    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
-        lappend changed $inst
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+# LEGALIZE AND REROUTE
+# Every cell but the new and resized ones is locked, so that only those move
+# and the rest of the wiring stays valid; then the nets on their pins are
+# routed again.
+proc legalize_and_route {masters_before round} {
+    set block [ord::get_db_block]
+    set changed {}
+    set locked {}
+    set kept 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $masters_before $name]} { incr kept }
+        if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+            lappend changed $inst
+        } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-}
-set removed [expr {[dict size $masters_before] - $kept}]
-puts "ECO: [llength $changed] cells new or resized, $removed removed"
-foreach inst $changed { puts "ECO: changed [$inst getName] [[$inst getMaster] getName]" }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement
-global_connect
+    set removed [expr {[dict size $masters_before] - $kept}]
+    puts "ECO: round $round, [llength $changed] cells new or resized, $removed removed"
+    foreach inst $changed { puts "ECO: changed [$inst getName] [[$inst getMaster] getName]" }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+    check_placement
+    global_connect
 
-# REROUTE THE TOUCHED NETS
-set touched {}
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    set touched {}
+    foreach inst $changed {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+        }
     }
-}
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-puts "ECO: [dict size $touched] nets rerouted"
-global_route -end_incremental
-detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
-    -output_drc $::env(ECO_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
-
-# ANTENNAS
-if {[check_antennas] > 0} {
-    repair_antennas
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "ECO: round $round, [dict size $touched] nets rerouted"
+    global_route -end_incremental
     detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
         -output_drc $::env(ECO_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
-}
-check_antennas -report_file $::env(ECO_DIR)/antennas.rpt
 
-# FILL
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+    if {[check_antennas] > 0} {
+        repair_antennas
+        detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+            -output_drc $::env(ECO_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+    }
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement
+}
+
+legalize_and_route $masters_before $::env(ECO_ROUND)
+check_antennas -report_file $::env(ECO_DIR)/antennas.rpt
 
 write_db $::env(ECO_OUTPUT_DB)
 write_def $::env(ECO_DEF)

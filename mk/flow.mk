@@ -311,17 +311,31 @@ $(RESULTS)/6_final.odb: $(FINAL)/$(TOP).gds ;
 SCAN_OUT_REACH = 300
 
 # The timing of the input layout selects what the ECO changes; with nothing
-# below the margins it writes the layout out unchanged.
-$(ECO_BUILD)/$(TOP).def: $(ECO_INPUT_DB) $(ECO_BEFORE)/tables flow/eco.tcl flow/route_layers.tcl $(FLOW_SDC)
-	@mkdir -p $(ECO_BUILD)
-	ECO_INPUT_DB=$(ECO_INPUT_DB) ECO_SPEF_DIR=$(ECO_BEFORE) ECO_DIR=$(CURDIR)/$(ECO_BUILD) \
-	ECO_TABLES="$(TIMING_TABLES:%=$(ECO_BEFORE)/%)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	ECO_OUTPUT_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb ECO_DEF=$(CURDIR)/$@ \
+# below the margins it writes the layout out unchanged. The ECO runs in two
+# rounds, each in a session of its own. The second reads the routed and
+# extracted result of the first, since a repaired net can route far around
+# a macro, where only Metal5 crosses, and break a limit that its estimate
+# met (round 1 of commit 0b2b266 left four such slew violations).
+ECO_ROUND1 = $(CURDIR)/$(ECO_BUILD)/round1
+define eco_round
+	@mkdir -p $(3)
+	ECO_INPUT_DB=$(1) ECO_SPEF_DIR=$(2) ECO_DIR=$(3) ECO_ROUND=$(4) \
+	ECO_TABLES="$(TIMING_TABLES:%=$(2)/%)" ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_OUTPUT_DB=$(3)/$(TOP).odb ECO_DEF=$(3)/$(TOP).def \
 	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" SIGNOFF_DIR=$(SIGNOFF_DIR) \
 	FUNC_SDC=$(CURDIR)/constraints/func.sdc SHIFT_SDC=$(CURDIR)/constraints/shift.sdc FILL_CELLS="$(ECO_FILL_CELLS)" \
 	SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN) SCAN_OUT_REACH=$(SCAN_OUT_REACH) \
-	$(call pnr_script,flow/eco.tcl,$(ECO_BUILD)/eco.log)
-	@grep -E '^ECO: [^sch]|^\[(ERROR|INFO DRT-0199)' $(ECO_BUILD)/eco.log || true
+	$(call pnr_script,flow/eco.tcl,$(3)/eco.log)
+	@grep -E '^ECO: [^sch]|^\[(ERROR|INFO DRT-0199)' $(3)/eco.log || true
+endef
+
+$(ECO_ROUND1)/$(TOP).def: $(ECO_INPUT_DB) $(ECO_BEFORE)/tables flow/eco.tcl flow/route_layers.tcl $(FLOW_SDC)
+	$(call eco_round,$(ECO_INPUT_DB),$(ECO_BEFORE),$(ECO_ROUND1),1)
+
+$(ECO_ROUND1)/$(TOP).odb: $(ECO_ROUND1)/$(TOP).def ;
+
+$(ECO_BUILD)/$(TOP).def: $(ECO_ROUND1)/$(TOP).odb $(ECO_ROUND1)/timing/tables flow/eco.tcl flow/route_layers.tcl $(FLOW_SDC)
+	$(call eco_round,$(ECO_ROUND1)/$(TOP).odb,$(ECO_ROUND1)/timing,$(CURDIR)/$(ECO_BUILD),2)
 
 $(CURDIR)/$(ECO_BUILD)/$(TOP).odb: $(ECO_BUILD)/$(TOP).def ;
 
@@ -339,6 +353,7 @@ $(ECO_BUILD)/$(TOP).gds: $(ECO_BUILD)/$(TOP).def
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/gds.log 2>&1 || { tail -20 $(ECO_BUILD)/gds.log; exit 1; }
 
 $(eval $(call timing_rules,$(ECO_BEFORE),$(ECO_INPUT_DB),))
+$(eval $(call timing_rules,$(ECO_ROUND1)/timing,$(ECO_ROUND1)/$(TOP).odb,))
 $(eval $(call timing_rules,$(ECO_TIMING),$(CURDIR)/$(ECO_BUILD)/$(TOP).odb,$(CORRELATE_WITH)))
 
 # TIMING OF THE ECO LAYOUT
@@ -403,7 +418,7 @@ eco-case: $(ECO_BEFORE)/nominal.spef
 	$(call pnr_script,scripts/plant_eco_fault.tcl,$(ECO_CASE)/plant.log)
 	@grep '^Planted' $(ECO_CASE)/plant.log
 	$(MAKE) --no-print-directory $(ECO_CASE)/eco/$(TOP).def ECO_INPUT_DB=$(CURDIR)/$(ECO_CASE)/planted.odb ECO_BUILD=$(ECO_CASE)/eco
-	@grep -q '^ECO: [1-9][0-9]* cells new or resized' $(ECO_CASE)/eco/eco.log || { echo "eco-case: the ECO changed nothing"; exit 1; }
+	@grep -q '^ECO: round 1, [1-9][0-9]* cells new or resized' $(ECO_CASE)/eco/round1/eco.log || { echo "eco-case: the ECO changed nothing"; exit 1; }
 	$(MAKE) --no-print-directory $(CURDIR)/$(ECO_CASE)/eco/timing/tables ECO_INPUT_DB=$(CURDIR)/$(ECO_CASE)/planted.odb ECO_BUILD=$(ECO_CASE)/eco
 
 # A GDS with a long wire on one inverter's input must give markers.
