@@ -16,7 +16,7 @@ array set early_insertion [dict get {
     fast {core_clk 0.8191 p0_rxclk 0.4239 p1_rxclk 0.4566 phy_txclk 0.5034}
 } $::view_corner]
 array set late_insertion [dict get {
-    slow {core_clk 2.1037 p0_rxclk 1.1231 p1_rxclk 1.2036 phy_txclk 1.1694}
+    slow {core_clk 2.1038 p0_rxclk 1.1231 p1_rxclk 1.2036 phy_txclk 1.1694}
     typ {core_clk 1.3422 p0_rxclk 0.7082 p1_rxclk 0.7594 phy_txclk 0.7720}
     fast {core_clk 0.9053 p0_rxclk 0.4686 p1_rxclk 0.5046 phy_txclk 0.5564}
 } $::view_corner]
