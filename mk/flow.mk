@@ -394,10 +394,14 @@ decks-layout: eco
 	cp $(ECO_BUILD)/$(TOP).def $(ECO_BUILD)/$(TOP).gds $(DECK_LAYOUT)/
 	git describe --always --dirty > $(DECK_LAYOUT)/commit
 
+# The deck setting stands in the design part of the configuration, which the
+# copy includes in its own changed copy.
 drc-extra:
-	sed -e 's|^extra_rules = false|extra_rules = true|' -e 's|build/flow/eco/|$(DECK_LAYOUT)/|' \
+	sed -e 's|^extra_rules = false|extra_rules = true|' signoff/$(TOP)_design.toml > $(DECK_LAYOUT)/$(TOP)_design_extra_rules.toml
+	grep -q '^extra_rules = true' $(DECK_LAYOUT)/$(TOP)_design_extra_rules.toml
+	sed -e 's|signoff/$(TOP)_design.toml|$(DECK_LAYOUT)/$(TOP)_design_extra_rules.toml|' -e 's|build/flow/eco/|$(DECK_LAYOUT)/|' \
 		$(CONFIG) > $(DECK_LAYOUT)/$(TOP)_extra_rules.toml
-	grep -q '^extra_rules = true' $(DECK_LAYOUT)/$(TOP)_extra_rules.toml
+	grep -q '$(DECK_LAYOUT)/$(TOP)_design_extra_rules.toml' $(DECK_LAYOUT)/$(TOP)_extra_rules.toml
 	signoff run $(DECK_LAYOUT)/$(TOP)_extra_rules.toml --only drc --out build/signoff/drc_extra_$(notdir $(DECK_LAYOUT)) -j $(JOBS)
 
 # The kit's antenna deck counts a gate as protected by any driver that a
