@@ -552,6 +552,27 @@ Murphi models.
        set: at the tree stage after the delay cells go in, and by the ECO
        from the extracted timing of the balanced layout.
      - The flow's final timing and sign-off's hold slack at both corners.
+   * - J3
+     - A phy_txclk budget taken from the register mean hides where the
+       domain's time goes: the TX bank read registers sit at the macro
+       pins in channel C2, 711 to 811 um north of the trunk and reached
+       through a 60 um lane, and each port's 13 gates with their copies and
+       about 130 ungated registers are far over the fanout of 8 of one net,
+       so a buffer level stays ahead of most gates.
+     - major
+     - The domain is budgeted from the launch registers: every other sink
+       at most 0.55 ns after the earliest launch register, and the launch
+       registers within their 1.0 ns of insertion. A branch of two strong
+       buffers runs up the lane to the mouth of C2; the gates hang on roots
+       of eight there, each gate copy drives at most eight registers, and
+       the ungated registers stand on roots of at most 64. The launch
+       registers stay at 0.92 to 0.93 ns, below the 0.95 ns that the plan's
+       first budget named, since the rest of the domain ends within
+       0.36 ns of them.
+     - The project clock check (phy_txclk skew and launch insertion) and
+       sign-off's clock port rule on the closure layout ("Release 2.0:
+       phy_txclk clock tree", "Release 2.0: closure of setup and core_clk
+       skew").
    * - J4
      - The setup miss on the outstanding-write counter would move with every
        clock change, and its two RTL fixes each break something: a register

@@ -65,10 +65,15 @@ periods of both modes are given in the plan, section "Clocking".
 Inside the block, phy_txclk runs from its pin at the south centre along a
 hand-built trunk on Metal5 to a tap at each port's TX launch registers. The
 tap feeds one short branch for the 21 launch registers and the
-forwarded-clock inverter (``u_fwd_clk``), and one for the rest of the
-port's phy_txclk logic. Each rxclk pin feeds one short branch for its 21
-capture registers and one for the rest of its domain. The SRAM clock pins
-hang on early branches.
+forwarded-clock inverter (``u_fwd_clk``). The rest of the port's phy_txclk
+logic takes its clock from the trunk's second stage through a branch of two
+strong buffers up the port's lane to the mouth of its SRAM channel, where
+the clock gates hang on roots of eight, each gate copy drives at most eight
+registers, and the ungated registers stand on roots of at most 64. Each
+rxclk pin feeds one short branch for its 21 capture registers and one for
+the rest of its domain. The SRAM clock pins hang on early branches; on
+core_clk, a balancing stage on the routed layout sets each one at most
+0.5 ns ahead of the end of its domain's register window.
 
 Forwarded clock and TX data
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -150,8 +155,43 @@ in the interface specification, section "Test mode".
 
 In shift mode the PHY samples nothing, so the TX outputs are timed like
 the tester's other strobes, against the mean phy_txclk arrival from 0 ns
-before to 1.5 ns after it. A delay cell ahead of each TX output buffer,
-placed by the ECO stage, holds that window at the fast corner.
+before to 1.5 ns after it. Hold repair puts delay cells between each TX
+launch register and its output buffer to hold that window at the fast
+corner.
+
+TX setup margin by release
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst TX setup margin of the interface sheets was 0.43 ns in release
+1.2, 0.154 ns on the first sign-off layout of release 2.0 (commit 5c55dd0,
+``p1_tx_data[7]``) and is 0.389 ns on the closure layout of release 2.0
+(``p1_tx_data[15]``, sheet of the recording sign-off run named in the
+README). The cause is the shift-mode window above. The forwarded clock
+leaves from the same branch as the launch registers, so in functional mode
+every picosecond on the path from a launch register to its pin is a
+picosecond of TX setup margin. The shift-mode hold, however, counts from the
+mean phy_txclk arrival over the whole domain. Release 2.0 put the port's
+phy_txclk logic behind clock gates with deeper trees, which moved that mean
+later: on the first layout of release 2.0 the domain's mean sat at about
+1.48 ns at the slow corner against launch registers at 0.92 ns ("Release
+2.0: phy_txclk clock tree" in runs/), so hold repair gave each TX output
+more delay, and the functional TX setup margin lost that delay. The
+shallower gated trees of the closure layout brought the mean to about
+1.11 ns, and the margin back to 0.389 ns. On that layout the path to
+``p1_tx_data[15]`` at the slow corner reads (timer session on the ECO
+layout, func mode)::
+
+    u_port1.u_link.u_link_ctrl.tx_launch_data[15]/CLK   0.925
+    .../Q (sg13g2_sdfrbpq_1)                            1.289
+    output11648/X (sg13g2_buf_1)                        1.433
+    hold29159/X (sg13g2_dlygate4sd3_1)                  2.060
+    hold29160/X (sg13g2_dlygate4sd1_1)                  2.414
+    p1_tx_data[15]                                      2.417   slack +0.389
+
+Two delay cells give 0.98 ns of its 1.49 ns from the clock pin. The same
+pin has +0.328 ns of shift-mode hold at the fast corner, so the window has
+room on both sides. The margins of release 1.2 and of commit 5c55dd0 come
+from their sheets; their layouts were not rebuilt for this comparison.
 
 Some scan inputs run a long way inside the block before their first cell
 (``scan_in[8]`` reaches port 0's TX launch registers from the north edge).
