@@ -1,11 +1,11 @@
 Release 2.0
 ===========
 
-Release 2.0 has the function and register map of release 1.2 and a new
-layout. It gates the clocks of every register group that loads under one
-condition, as the requirements ask (releases 1.0 to 1.2 gated six groups),
-and removes the registers whose next state is constant. It is not signed
-off; its open items are listed below and in the README.
+Release 2.0 is commit b4abc96. It has the function and register map of
+release 1.2 and a new layout. It gates the clocks of every register group
+that loads under one condition, as the requirements ask (releases 1.0 to
+1.2 gated six groups), and removes the registers whose next state is
+constant. The recording sign-off on commit c09b42e gave SIGNOFF PASS.
 
 Changed
 -------
@@ -15,33 +15,43 @@ Changed
   reset registers also open while their reset is asserted. 82.8% of the
   registers of the synthesized netlist stand behind a gate (release 1.2:
   4.8%). The constant registers are removed but seven flops with a reason
-  each. Synthesis: 38,607 cells and 11,767 registers (release 1.2: 59,020
+  each. Synthesis: 38,760 cells and 11,769 registers (release 1.2: 59,020
   and 12,004).
+- RTL after the freeze, each with its reason in the README ("RTL freeze"):
+  the AXI master counts a write grant a cycle after the grant (the setup
+  miss of the first layout), the TX buffer drops ``frame_ready`` when the
+  last pair of a FIS leaves (failing unit tests), and each reset
+  synchronizer's scan bypass is a kit multiplexer cell (sign-off's
+  crossings check). No change is visible at the ports or registers.
 - Sources: main holds one design; the patches and ECO scripts of releases
   1.1 and 1.2 stay at their commits, and ``make release-1.1`` and ``make
   release-1.2`` rebuild those releases.
 - Layout: a new outline of 3,515.52 x 1,171.80 um (4,119,486 um2, 5.4% below
   release 1.2), new pin positions on the same edges and in the same order,
-  spare groups in every clock domain, a wider tag-context channel, and
-  copies of a clock gate for wide groups.
+  spare groups in every clock domain, a wider tag-context channel, copies of
+  a clock gate for wide groups, a buffered phy_txclk branch up each port's
+  lane with shallower gated trees, and a balancing stage of the core_clk and
+  rxclk trees on the routed layout.
 - Views: a new abstract, timing views and interface sheets. The ports are
   those of release 1.2.
 
 Figures
 -------
 
-Figures come from ``make signoff SIGNOFF_ARGS=--record`` on the working
-tree of commit 67c357d ("Release 2.0: sign-off" under runs/).
+Figures come from ``make signoff SIGNOFF_ARGS=--record`` on commit c09b42e
+("Release 2.0: sign-off" under runs/) and, for the clock check, from the
+project checks of the same run.
 
 ===========================  ==========================================
 figure                       release 2.0 (release 1.2)
 ===========================  ==========================================
-power on the workload        52.18 mW (113.76 mW)
-setup WNS, func slow         -0.007 ns on one endpoint (+0.041 ns)
-hold WNS, fast               +0.071 ns (+0.074 ns)
-core_clk skew, slow          0.958 ns (0.595 ns), limit 0.6 ns
-phy_txclk skew, slow         0.773 ns, limit 0.6 ns
-port margins, both ports     all positive, worst TX setup 0.154 ns
+power on the workload        51.85 mW (113.76 mW)
+setup WNS, func slow         +0.086 ns (+0.041 ns)
+hold WNS, fast               +0.067 ns (+0.074 ns)
+core_clk skew, slow          0.453 ns (0.595 ns), limit 0.6 ns
+phy_txclk skew, slow         0.360 ns, limit 0.6 ns
+port skew (sign-off), slow   at most 0.362 ns, limit 0.5 ns
+port margins, both ports     all positive, worst TX setup 0.389 ns
 die                          3,515.52 x 1,171.80 um (3,612.96 x 1,205.34)
 data_mbps                    296.3 (296.3)
 mutants                      26 of 30, 17 of 20 in control
@@ -50,11 +60,15 @@ mutants                      26 of 30, 17 of 20 in control
 Known weaknesses
 ----------------
 
-- Not signed off: setup misses by 6.7 ps on one AXI master counter, and
-  the core_clk and phy_txclk domain skews and the phy_txclk port skew of
-  sign-off miss their limits.
+- The worst TX setup margin is 0.389 ns against 0.43 ns in release 1.2:
+  the TX outputs carry delay cells for the shift-mode window, which counts
+  from the mean phy_txclk arrival (integration notes, "TX setup margin by
+  release").
 - The realigner is left to the placer; the planned region cost the layout.
-- The bench runs take well over the 40 s that sign-off asks for.
+- The bench runs take well over the 40 s that sign-off asks for (127 s in
+  the recording run).
+- Seven mutants of the sign-off draw survive the locked bench; each is
+  caught by a unit bench outside it.
 
 Release 1.2
 ===========

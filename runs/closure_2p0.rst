@@ -127,6 +127,74 @@ with 418 cells added or resized. A third attempt (clock nets on named layers
 with their resistance in the estimate, as the plan lists) was not run, since
 the target was met.
 
-What was not checked here: the fast corner's figures beside the check's own
-pass (core_clk 0.235 ns there), and the sign-off command's own clock rule,
-which the whole sign-off run below reads.
+Closure layout
+--------------
+
+The layout that release 2.0 signs off (commit 7182f2b) is attempt 2 above,
+with its ECO run in two rounds. The recording sign-off of commit 0b2b266
+failed electrical on four slew violations that the ECO's first round made:
+a repaired net (``load_slew35737`` to ``load_slew35740``, pins 225 um
+apart) routed 1.8 mm round a macro, 370 fF, and gave 1.5 ns of slew. A
+second round in a session of its own now reads the routed and extracted
+result of the first, with the same selection by the flow's timing tables.
+A first try that re-read the new parasitics into the ECO's own session
+under the same names left the scenes on the old ones and counted no
+violation, so it was dropped. Both rounds, at eight threads from the
+balanced layout (``make eco``):
+
+==========================  ===============  ===============
+figure                      round 1          round 2
+==========================  ===============  ===============
+input: setup below 20 ps    7 endpoints      0
+input: hold below 20 ps     18 endpoints     0
+input: design rules         72 violations    10 violations
+cells new or resized        236              7
+nets rerouted               396              13
+==========================  ===============  ===============
+
+The flow's final timing of the result: setup +0.086 ns (func slow), hold
++0.067 ns (fast), no slew, capacitance or fanout violation at any mode and
+corner. The clock check (``make check-clocks`` on the ECO layout) passes at
+both corners:
+
+==========  ==========  ==========  =================================
+domain      slow skew   fast skew   sign-off port skew, slow (max 0.5)
+==========  ==========  ==========  =================================
+core_clk    0.453 ns    0.213 ns    0.087 ns
+phy_txclk   0.360 ns    0.177 ns    0.241 ns
+p0_rxclk    0.471 ns    0.151 ns    0.287 ns
+p1_rxclk    0.473 ns    0.175 ns    0.362 ns
+==========  ==========  ==========  =================================
+
+At the slow corner the core_clk window runs from 1.951 ns (port 0 TX bank
+write clock ``B_CLK``) to 2.404 ns (``u_port0.u_prd_walker.head_valid_q``),
+and the launch registers of phy_txclk sit at 0.914 to 0.925 ns. The port
+skew column is from the recording sign-off of commit c09b42e ("Release
+2.0: sign-off"), which passed every check on this layout.
+
+Attempts by target
+------------------
+
+=====================================  ===============================  ===========
+attempt                                what it changed                  result, slow
+=====================================  ===============================  ===========
+core_clk, baseline (e451be6 RTL)       none                             1.231 ns
+core_clk, attempt 1                    SRAM delay cells at the tree     0.647 ns
+core_clk, attempt 2                    balancing on the routed layout   0.415 ns
+core_clk, closure layout               attempt 2, two-round ECO         0.453 ns
+phy_txclk, before                      first tree of release 2.0        0.728 ns
+phy_txclk, attempt 1                   a branch up the lane             0.520 ns (fanout violations)
+phy_txclk, attempt 2                   shallower gated trees            0.356 ns
+phy_txclk, closure layout              attempt 2 with the above         0.360 ns
+=====================================  ===============================  ===========
+
+The third attempt of each target (clock nets on named layers with their
+resistance in the tree's estimate for core_clk; a new stack order or macro
+orientation for phy_txclk) was not run, since both targets were met by
+their second. The phy_txclk figures up to attempt 2 are from "Release 2.0:
+phy_txclk clock tree".
+
+What was not checked: the estimate error per gated branch was measured on
+the baseline only (above); it was not measured again on the closure layout.
+The balancing stage corrects the arrivals that routing gives and does not
+remove the error.

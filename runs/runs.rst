@@ -267,3 +267,27 @@ of the core with the macros.
      - not recorded
      - 0 (router)
      - 1,318,761 um2 cells, 57.0%
+   * - `Release 2.0: closure, core_clk attempt 2 (balancing, 623ff61) <closure_2p0.rst>`_
+     - routed, balanced, ECO, clock check
+     - +0.023 ns (flow)
+     - 0
+     - +0.069 ns (fast)
+     - not recorded
+     - 0 (router)
+     - not recorded
+   * - `Release 2.0: closure layout, two-round ECO (7182f2b) <closure_2p0.rst>`_
+     - routed, balanced, ECO, clock check
+     - +0.086 ns (flow)
+     - 0
+     - +0.067 ns (fast)
+     - not recorded
+     - 0 (router)
+     - 1,328,197 um2 cells, 57.3%
+   * - `Release 2.0: recording sign-off on the closure layout (c09b42e) <signoff_2p0.rst>`_
+     - full sign-off, recording: SIGNOFF PASS
+     - +0.086 ns
+     - 0
+     - +0.067 ns
+     - not recorded
+     - 0
+     - 1,328,197 um2 cells, 57.3%

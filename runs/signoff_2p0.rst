@@ -1,6 +1,51 @@
 Release 2.0: sign-off
 =====================
 
+Recording run on the closure layout
+-----------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` on commit c09b42e with a clean tree,
+eight jobs, on the layout of the two-round ECO (commit 7182f2b; "Release
+2.0: closure of setup and core_clk skew"), about 36 minutes. It wrote
+runs/signoff.csv (commit b4abc96) and ended::
+
+    SIGNOFF PASS mansard_ahci: 31 passed; not applicable: frozen, levels, record
+
+Figures from its report:
+
+- slack: setup func slow +0.086 ns (tag-context read,
+  ``u_port1.u_tag_ctx.u_ram.u_macro/A_DOUT[40]`` to ``word0_held[40]``),
+  hold +0.067 ns (func and shift, fast, tag-context write data), TX output
+  setup +0.389 ns (``p1_tx_data[15]``, slow).
+- clocks: port skew at the slow corner core_clk 0.087, phy_txclk 0.241,
+  p0_rxclk 0.287 and p1_rxclk 0.362 ns (at most 0.5); clock slew 61 ps.
+- electrical: no pin over its slew limit at any corner (worst 0.525 ns at
+  slow, limit 0.6).
+- power 51.85 mW on the workload (clock 18.01, sequential 20.51,
+  combinational 4.36, SRAM 8.98 mW); IR drop 0.14% (VDD) and 0.10% (VSS).
+- mutants: ``all`` 26 of 30 (86.7%), control 17 of 20 (85%); the seven
+  survivors are those of the earlier runs ("Release 2.0: tests for the
+  mutant survivors").
+- bench: passed, 127 s of simulation in all, against the 40 s that the
+  check asks for (a note, not a failure).
+- faults: 8 of 8, after the gating case's patch was brought to the
+  bypass cell of the reset synchronizer (commit 6769dfc). The run before it
+  on commit 2d985ec's layout ended SIGNOFF FAIL on that case alone: its
+  patch no longer applied, and a build that fails is no catch.
+- cells 38,760 synthesized, 65,975 placed; cell area 1,328,197 um2
+  (57.3% of the core with the macros); router violations 0.
+
+Its project checks all passed: scan shift on 12 chains (11,808 flops), no
+unknown control output in 1,600 samples after reset, the clock check at
+both corners (slow: core_clk 0.453, phy_txclk 0.360, p0_rxclk 0.471,
+p1_rxclk 0.473 ns; fast: 0.213, 0.177, 0.151, 0.175 ns), both interface
+sheets (worst TX setup 0.389 ns on port 1 and 0.421 ns on port 0; spreads
+1 to 7 ps), the four view checks, the floorplan check, the constant
+registers (7, each listed) and the gating report (82.5% of the layout's
+flops behind a gate). The correlation of the flow's final timing with
+sign-off's found no endpoint apart by over 0.025 ns, and the make target
+exited 0.
+
 Second recording run
 --------------------
 
