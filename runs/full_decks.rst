@@ -52,5 +52,31 @@ input. The layout of commit 326dafb had no marker even without the macro
 diodes, so the diodes are a precaution that this deck cannot show to be
 needed here.
 
+Release 2.0
+-----------
+
+Both decks ran on a copy of the ECO layout of commit 2d985ec (``make
+decks-layout``, whose commit stamp read ``2d985ec-dirty``, the tree
+holding document edits only). That DEF and GDS are the ones that the
+recording sign-off of commit c09b42e read: the layout did not change
+between the two commits.
+
+================================  ===========================  ========  =============
+deck                              result                       markers   time
+================================  ===========================  ========  =============
+extra DRC rules                   PASS, 3 of 3 items           0         8,227 s
+strict antenna deck               0 markers                    0         about 15 min
+================================  ===========================  ========  =============
+
+The extra-rule run started at the same time as the recording sign-off and
+the antenna deck, on two jobs, and later ran beside two more whole sign-off
+runs, so its time is not that of an idle machine. Its extra-rule part ran
+on one core for about two hours. The report files of all four of its parts
+(front end, wells, back end, extra rules) hold no marker::
+
+    PASS  drc          3 of 3 items passed, 8227 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
 Not run: the kit's density rules (sign-off's ``density`` key stays off, and
 the layout has no metal fill).

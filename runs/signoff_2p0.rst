@@ -1,6 +1,33 @@
 Release 2.0: sign-off
 =====================
 
+Release run and clean-clone rebuild
+-----------------------------------
+
+Both started at commit b4abc96, the recording run's commit with its
+runs/signoff.csv, and ran side by side (eight and six jobs), with the
+extra-rule DRC of "Full decks" also running.
+
+- ``signoff run signoff/mansard_ahci.toml --release --out
+  build/signoff/release -j 6`` in the working tree of the recording run, on
+  its layout: ``SIGNOFF PASS mansard_ahci: 32 passed; not applicable:
+  frozen, levels``, about 64 minutes. The record check passed 19 of 19:
+  every figure of runs/signoff.csv measured again within its bound, and
+  equal to the recorded value at the digits written. The bench runs took
+  141 s there.
+- ``make signoff`` in a clean clone of b4abc96, with the locked files
+  beside it and an empty build folder: synthesis, the flow at eight
+  threads, the balancing stage, both ECO rounds, the views, the project
+  checks and the whole sign-off, exit 0 in 52 minutes, ``SIGNOFF PASS``
+  with 32 checks and the record check passing 19 of 19. Its figures line
+  equals the recording run's, its DEF has the same SHA-256 (``7a2fa035...``)
+  as the recording run's, its views equal the committed ones byte for byte,
+  and its interface sheets differ only in the commit line. The GDS bytes
+  differ; the two GDS files were not compared layer by layer.
+- ``.ci/run`` in a clean clone of commit e35f828 (documents only after
+  b4abc96), with an empty HOME, the tool paths alone in the environment
+  and the locked files beside it: exit 0 in about 14 minutes.
+
 Recording run on the closure layout
 -----------------------------------
 

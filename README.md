@@ -10,18 +10,13 @@ the AHCI registers through a request/acknowledge register port.
 
 ![layout](runs/layout.png)
 
-**Status: release 2.0 (main from commit 0fe6034) is built and checked, and not
-signed off.** It gates the clocks of the register groups throughout the
-RTL, removes the constant registers and is laid out anew, with the
-function and register map of release 1.2. `make signoff SIGNOFF_ARGS=--record`
-on commit 5c55dd0 gave SIGNOFF OPEN: 28 checks passed, and three stand open
-on the pending list: setup misses by 6.7 ps on one endpoint, the clock port
-skew of phy_txclk is 0.606 ns (at most 0.5), and the clock check's fault
-case cannot pass while the project's clock check fails on the domain skew
-of core_clk (0.958 ns) and phy_txclk (0.773 ns), against 0.6 ns (section
-"Release 2.0"; "Release 2.0: sign-off" and "Release 2.0: clock skew" in
-runs/). Release 1.2 (commit 2b6a1dc)
-remains the last signed-off release and is rebuilt from its commit.
+**Status: release 2.0 (commit b4abc96) is signed off.** `make signoff
+SIGNOFF_ARGS=--record` on commit c09b42e gave SIGNOFF PASS with 31 checks
+and every project check passing ("Release 2.0: sign-off" in runs/), and
+wrote runs/signoff.csv in commit b4abc96. See "Release 2.0 sign-off" below
+for the `--release` run and the rebuild from a clean clone. Release 1.2
+(commit 2b6a1dc) is the previous signed-off release and is rebuilt from its
+commit.
 
 ## Releases
 
@@ -30,7 +25,7 @@ remains the last signed-off release and is rebuilt from its commit.
 | 1.0 | 879811d | first signed-off layout | `make release-1.0` |
 | 1.1 | f667c38 | PxIS.OFS and PxIE.OFE, a functional ECO on the 1.0 layout | `make release-1.1` |
 | 1.2 | 2b6a1dc | CAP.SCLO, a metal-only ECO on the 1.1 layout | `make release-1.2` |
-| 2.0 | main (0fe6034) | clock gating throughout, constant registers removed, a new layout | `make signoff` on main |
+| 2.0 | b4abc96 | clock gating throughout, constant registers removed, a new layout, balanced clock trees | `make signoff` on main |
 
 `make release-N` clones this repository into build/release/N, checks out
 the release's commit there and runs that commit's `make signoff`, which
@@ -56,39 +51,69 @@ cluster of registers. For the SoC it brings a new outline (3,515.52 x
 1,171.80 um), new pin positions and a new LEF, with the same ports,
 function and register map as release 1.2 (integration notes, release notes).
 
+Its closure (records "Release 2.0: closure of setup and core_clk skew" and
+"Release 2.0: phy_txclk clock tree" in runs/) fixed the setup miss of the first layout in the RTL, at the AXI
+master's outstanding-write counter, and the clock skew by two changes each
+for core_clk and phy_txclk: delay cells on early SRAM branches at the tree
+stage and a scripted balancing stage on the routed, extracted layout
+(`flow/clock_balance.tcl`) for core_clk; a buffered branch up each port's
+lane and shallower gated trees (gate copies of at most eight registers,
+gates and ungated registers on their own roots) for phy_txclk. The ECO
+after the balancing stage runs in two rounds, the second on the extracted
+result of the first.
+
+### Release 2.0 sign-off
+
+- Recording run, `make signoff SIGNOFF_ARGS=--record` on commit c09b42e
+  (clean tree, eight jobs, about 36 minutes): SIGNOFF PASS, 31 checks,
+  frozen, levels and record not applicable; every project check passed.
+- `signoff run signoff/mansard_ahci.toml --release` in the same working
+  tree and layout, started at commit b4abc96: SIGNOFF PASS, 32 checks, the
+  record check among them (19 of 19 figures within their bounds of
+  runs/signoff.csv); frozen and levels not applicable.
+- `make signoff` on a clean clone of commit b4abc96, with the locked files
+  beside it, from synthesis to GDS, views, project checks and sign-off: exit
+  0, SIGNOFF PASS, 32 checks with the record check, in 52 minutes. Every
+  figure equals the recording run's, the DEF and views are the same bytes,
+  and the interface sheets differ only in their commit line; the GDS
+  differs in its bytes (not compared further).
+- CI (`.ci/run` with an empty HOME and only the tool paths set) on a
+  clean clone of commit e35f828, with the locked files beside it: exit 0
+  in about 14 minutes.
+
 ## Targets and results
 
 The release 2.0 column comes from `make signoff SIGNOFF_ARGS=--record` on
-the working tree of commit 67c357d, and again on commit 5c55dd0 with the
-same figures ("Release 2.0: sign-off" in runs/), with
-the flow's figures from the same layout ("Release 2.0: layout") and the
-project checks of that run; the release 1.2 column from its recording run
-and the clean-clone run of 2b6a1dc ("Sign-off of release 1.2",
-"Power of release 1.2"). Figures of the SRAMs rest on the kit's Liberty
-views.
+commit c09b42e ("Release 2.0: sign-off" in runs/), with the flow's figures
+and the project checks of that run and the clock figures of "Release 2.0:
+closure of setup and core_clk skew"; the release 1.2 column from its
+recording run and the clean-clone run of 2b6a1dc ("Sign-off of release
+1.2", "Power of release 1.2"). Figures of the SRAMs rest on the kit's
+Liberty views.
 
 | target | limit | release 1.2 | release 2.0 | status 2.0 |
 |---|---|---|---|---|
-| power on the workload | at most 102.38 mW (2.0 goal) | 113.76 mW | 52.18 mW | met |
-| clock, sequential power | recorded | 28.96, 70.77 mW | 18.32, 20.47 mW | |
-| registers behind a clock gate | gating throughout | 576 of 12,004 (4.8%) | 9,739 of 11,806 (82.5%), 394 gates and 97 copies | met (gating report) |
+| power on the workload | at most 102.38 mW (2.0 goal) | 113.76 mW | 51.85 mW | met |
+| clock, sequential power | recorded | 28.96, 70.77 mW | 18.01, 20.51 mW | |
+| registers behind a clock gate | gating throughout | 576 of 12,004 (4.8%) | 9,739 of 11,808 flops (82.5%), 394 gates and 138 copies | met (gating report) |
 | constant registers | only those with a reason | 220 (215 without one) | 7, each listed | met |
-| synthesized cells, registers | about 31,000 cells (estimate), ceiling 62,000 | 59,020, 12,004 | 38,607, 11,767 | ceiling met |
+| synthesized cells, registers | about 31,000 cells (estimate), ceiling 62,000 | 59,020, 12,004 | 38,760, 11,769 | ceiling met |
 | die area | at most 4,355,000 um2; 2.0 goal 4,119,487 | 4,354,845 um2 | 4,119,486 um2 (3,515.52 x 1,171.80 um) | met |
 | starting utilization, placed before the tree | 52% | 53.2% | 52.0% | met |
-| func setup at the slow corner | WNS >= 0 | +0.041 ns | -0.007 ns (one AXI master counter) | missed, pending |
-| hold, every mode and corner | >= 0 | +0.074 ns | +0.071 ns | met |
-| RX and TX port margins, both ports, both corners | positive | all positive | all positive; worst TX setup 0.154 ns (port 1, slow) | met |
-| arrival spread at the port registers | 150 ps | 5 ps | 3 ps | met |
-| insertion to the port registers, slow | 1.0 ns | 0.93 ns TX | 0.92 ns TX, 0.83 ns RX | met |
-| insertion to all other flops and macros | 3.0 ns | 2.07 ns | 2.41 ns | met |
-| skew within each domain, slow | 0.6 ns | 0.595 ns core_clk | core_clk 0.958, phy_txclk 0.773, rxclk 0.520 and 0.321 ns | core_clk and phy_txclk missed, pending |
-| port registers near their domain's mean (sign-off clocks) | 0.5 ns | met | phy_txclk 0.616 ns | missed, pending |
-| static IR drop per rail | 3% | 0.13% | 0.13% | met |
+| func setup at the slow corner | WNS >= 0 | +0.041 ns | +0.086 ns | met |
+| hold, every mode and corner | >= 0 | +0.074 ns | +0.067 ns | met |
+| RX and TX port margins, both ports, both corners | positive | all positive | all positive; worst TX setup 0.389 ns (port 1, slow) | met |
+| arrival spread at the port registers | 150 ps | 5 ps | 7 ps | met |
+| insertion to the port registers, slow | 1.0 ns | 0.93 ns TX | 0.925 ns TX, 0.826 ns RX | met |
+| insertion to all other flops and macros | 3.0 ns | 2.07 ns | 2.40 ns | met |
+| skew within each domain, slow | 0.6 ns | 0.595 ns core_clk | core_clk 0.453, phy_txclk 0.360, rxclk 0.471 and 0.473 ns | met |
+| port registers near their domain's mean (sign-off clocks) | 0.5 ns | met | worst 0.362 ns (p1_rxclk); phy_txclk 0.241 ns | met |
+| static IR drop per rail | 3% | 0.13% | 0.14% | met |
 | data_mbps, host_hold_dwords, tag_switch_cycles | >= 290, 0, <= 8 | 296.3, 0, 2 | 296.3, 0, 2 | met |
-| line and branch coverage | 90% | met | met | met |
+| line and branch coverage | 90% | met | 98.5%, 98.0% | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 26 of 30 (86.7%), 17 of 20 | met |
 | DRC, LVS | no marker | clean | clean | met |
+| bench time in sign-off | 40 s (the sign-off command's budget) | about 40 s | 127 s | missed, listed |
 
 runs/signoff.csv holds the main figures that the recording run wrote; its
 record check holds later runs to them.
@@ -188,11 +213,14 @@ checks).
 
 The routine configuration keeps the kit's extra DRC rules out, as the
 sign-off command does at a release of a design of over 10,000 cells. They
-were run by hand (`make drc-extra`) on the release layout of commit 5cdf17b,
-identical to that of 879811d, on 2026-12-23: 0 markers in 2,925 s, and
-before that on the layout of commit 326dafb: 0 markers. The stricter antenna
-deck (`make antenna-strict`) ran on the same two layouts on the same day:
-0 markers on each, and 12 on its planted case. See "Full decks" in runs/.
+are run by hand (`make decks-layout drc-extra antenna-strict`) on a copy of
+the layout. On the release 2.0 layout (ECO layout of commit 2d985ec, the
+same DEF and GDS as the signed-off one): the extra rules 0 markers (sign-off's drc check alone with
+`extra_rules = true`, PASS, 8,227 s beside other runs),
+and the stricter antenna deck 0 markers in about 15 minutes. On release
+1.0 (the layouts of commits 5cdf17b and 326dafb, 2026-12-23): 0 markers on
+each deck, and 12 on the antenna deck's planted case. See "Full decks" in
+runs/. The kit's density rules were not run; the layout has no metal fill.
 
 ## RTL freeze
 
@@ -200,7 +228,13 @@ The RTL of release 1.0 was frozen at commit 00eee8f. The RTL of release 2.0
 is frozen at commit d9a768c (packed register arrays, for sign-off's rtl
 check), the RTL of its first whole sign-off that found no RTL fault. After
 it, an RTL change needs a reason from a report, a review or a failing test,
-named in its commit message.
+named in its commit message. Three changes came after the freeze:
+
+| commit | change | reason |
+|---|---|---|
+| e451be6 | the AXI master counts a write grant a cycle after the grant, and its block at 63 and the abort count the grant on its way | the setup miss of -6.7 ps at `wr_count_q[1][5]` in the recording sign-off of commit 5c55dd0 (review row J4) |
+| ca14582 | the TX buffer drops `frame_ready` in the cycle that the last pair of a FIS leaves it | the failing `abandon` tests of the link and TX buffer unit benches |
+| c5fb754 | the reset bypass of each reset synchronizer is a kit multiplexer cell | the crossings check of a trial sign-off, which found `core_rst_n` reaching clock gates around the synchronizer |
 
 ## Documents
 
@@ -231,7 +265,7 @@ machine's tools.
 | `make bench` | the eleven testbench runs, outside the sign-off command, with the workload goals; `make bench-jitter` with random synchronizer delay |
 | `make synth`, `make place` | synthesis, and the flow through placement |
 | `make final` | the flow on to the routed, filled layout and its GDS |
-| `make eco` | final timing of the routed layout, then the ECO by analysis (a no-op when nothing violates), which sign-off reads |
+| `make eco` | final timing of the balanced, routed layout, then the ECO by analysis in two rounds, the second on the extracted result of the first (each a no-op when nothing violates), which sign-off reads |
 | `make eco-case` | the ECO on a copy with a planted downsized driver |
 | `make views`, `make check-views` | the hand-off views, and their comparison with flat timing |
 | `make correlation` | the flow's final timing against the last whole sign-off run, endpoint by endpoint |
@@ -264,53 +298,42 @@ OpenROAD-flow-scripts from `$FLOW_HOME` and the IHP SG13G2 kit from
 
 ## Open items
 
-- Release 2.0 is not signed off. Its second recording run (commit
-  5c55dd0) gave SIGNOFF OPEN: setup misses by 6.7 ps on one endpoint
-  (`u_axi_master.wr_count_q[1][5]`, func, slow), which the ECO's
-  design-rule repair cost, and the clock items below stand open. The
-  mutant check passes (26 of 30, 17 of 20) now that its pending row is
-  removed.
-- Clock skew: core_clk 0.958 ns and phy_txclk 0.773 ns at the slow corner
-  on the routed layout, against 0.6 ns (the plan's tree budget was
-  0.55 ns for core_clk). At the tree stage the core_clk registers spread
-  0.28 ns; routing moves whole gated branches by -0.13 to +0.18 ns against
-  the flow's estimates, so the routed registers spread 0.56 ns, and the
-  SRAM early branches lead them by about 0.3 ns (one by 0.64 ns).
-  phy_txclk's gated link trees run 0.45 ns deeper than in release 1.2, and
-  sign-off's port skew check finds the TX launch registers 0.606 ns before
-  the domain's mean (at most 0.5). Tried: four trunk and root variants for
-  phy_txclk; a tree with at most 200 um between its cells (insertion
-  4.3 ns, rejected); delay buffers on an SRAM branch left early (core_clk
-  0.896 ns on a trial layout, not taken in). The next step is a balancing
-  step on the routed, extracted layout (plan, "Clock trees"; "Release 2.0:
-  clock skew" in runs/). The clock check's fault case cannot pass while
-  the check fails.
+- Clock trees: the third attempt of each clock target was not run, since
+  both were met by their second (core_clk: clock nets on named layers with
+  their resistance in the tree's estimate; phy_txclk: a new stack order or
+  macro orientation). The estimate error of the tree stage was measured on
+  the baseline layout only (-0.019 to +0.260 ns per gated branch); the
+  balancing stage corrects the routed arrivals and does not remove it. The
+  phy_txclk launch registers stay at 0.92 ns, below the 0.95 to 1.0 ns of
+  the plan's first budget, since the rest of the domain ends within
+  0.36 ns of them ("Release 2.0: closure of setup and core_clk skew").
+- `make check-clocks` without arguments reads the flow's routed layout
+  before the balancing stage and the ECO, which fails on core_clk
+  (0.648 ns); sign-off and `make signoff` run it on the ECO layout, as the
+  configuration names it.
 - The realigner is not held by a region: four regions cost the layout
   ("Release 2.0: layout" in runs/), and the plan leaves the item open.
-- The tag-context read endpoints were not closed by the flow before the ECO
-  in every run (-0.16 ns in one run with a realigner region); in the final
-  layout the worst setup endpoint before the ECO is an AXI counter.
-- The bench runs take 103 s together in sign-off's bench check, against
-  the 40 s that it asks for. They simulate 3.4 times slower than those of
-  release 1.2, and about 60% of the time goes to Verilator's scheduling of
-  the 394 gated clocks. No change outside the locked bench that keeps the
-  RTL's behaviour brings them within budget ("Release 2.0: tests for the
-  mutant survivors" in runs/). Gate simulation and the mutant check are
-  slowed (CI about 10 min).
-- Seven mutants of the sign-off draw survive the locked bench. Each is
+- The bench runs took 127 s together in sign-off's bench check of the
+  recording run, with the extra-rule DRC running beside it (103 s in an
+  earlier run), against the 40 s that it asks for. They simulate 3.4 times
+  slower than those of release 1.2, and about 60% of the time goes to
+  Verilator's scheduling of the 394 gated clocks. No change outside the
+  locked bench that keeps the RTL's behaviour brings them within budget
+  ("Release 2.0: tests for the mutant survivors" in runs/). Gate
+  simulation and the mutant check are slowed (CI about 10 min).
+- Seven mutants of the sign-off draw survive the locked bench (13, 14, 22
+  and 32 of the whole draw, 96, 101 and 102 of the control draw). Each is
   caught by a unit bench as a listed mutant (`make unit-mutants`), and the
   inverted test enable of a clock gate also breaks a chain in the shift
-  simulation of the netlist (`make scan-sim-mutant`). Sign-off runs only the
-  locked bench, so its draw still counts them.
-- After the device ends a host frame with SYNC and the rest of the FIS is
-  dropped, `frame_ready` stays high for one phy_txclk cycle, and link
-  control can start a frame with an empty TX buffer. The `abandon` tests
-  of the link and TX buffer benches fail on it, so `make unit` fails. The
-  RTL is frozen and unchanged; the proposed fix clears `frame_ready_q` in
-  the cycle in which an EOF pair is popped (same record).
-- Not run on release 2.0: the full decks (`make drc-extra`, `make
-  antenna-strict`), the kit's density rules, `--release`, and the rebuild
-  of 2.0 from a clean clone.
+  simulation of the netlist (`make scan-sim-mutant`). Sign-off runs only
+  the locked bench, so its draw still counts them.
+- The TX outputs carry about 1 ns of delay cells at the slow corner, sized
+  by hold repair for the shift-mode window against the domain's mean
+  arrival, and shift-mode hold keeps +0.33 ns of it at the fast corner; the
+  functional TX setup margin (0.389 ns) could grow by resizing them, which
+  was not tried (integration notes, "Scan").
+- Not run on release 2.0: the kit's density rules (the layout has no metal
+  fill).
 - Spare groups: 42 groups in all four clock domains on the final layout.
 
 Earlier releases:
