@@ -1291,6 +1291,10 @@ figures):
   skew are taken back. A gated register is never moved off its gate's
   net, since it has no feedback multiplexer and would load on every
   cycle.
+- The ECO after the balancing stage repairs in two rounds, each in a
+  session of its own: the second reads the routed and extracted result of
+  the first, since a repaired net can route far round a macro and break a
+  limit that its estimate met.
 
 The SRAM leads therefore come out of the skew budget rather than out of
 each macro's own paths. On the layout of the closure run the SRAM pins lie
