@@ -69,19 +69,14 @@ foreach port {0 1} {
 }
 
 # PHY TX, against the forwarded clock at the pin
+# The PHY is the only receiver of the TX pins, and it captures them on the
+# forwarded clock in every mode. In shift mode they toggle with the chains at
+# 25 MHz while the SoC holds its PHY, so the functional window holds them
+# there too.
 foreach port {0 1} {
     set tx_outputs [get_ports "p${port}_tx_data\[*\] p${port}_tx_charisk\[*\] p${port}_tx_cominit p${port}_tx_comwake p${port}_tx_elecidle"]
-    if {$mode in {func flow}} {
-        set_output_delay -clock p${port}_txclk_fwd -min -1.0 $tx_outputs
-        set_output_delay -clock p${port}_txclk_fwd -max 1.5 $tx_outputs
-    }
-    if {$mode in {shift flow}} {
-        # In shift mode the tester strobes the TX pins after the launch edge
-        # of phy_txclk, so they hold like the other outputs, from 0 ns.
-        set tx_reference [at_mean_arrival phy_txclk]
-        set_output_delay {*}$tx_reference -min 0.0 -add_delay $tx_outputs
-        set_output_delay {*}$tx_reference -max 1.5 -add_delay $tx_outputs
-    }
+    set_output_delay -clock p${port}_txclk_fwd -min -1.0 $tx_outputs
+    set_output_delay -clock p${port}_txclk_fwd -max 1.5 $tx_outputs
 }
 
 # NORTH INTERFACES, against the mean core_clk arrival

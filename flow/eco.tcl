@@ -37,7 +37,9 @@ if {![dict size $setup_ends] && ![dict size $hold_ends] && !$rule_violations} {
 
 # LIBRARIES AND SCENES
 # Both modes and corners repair together, since a hold fix in shift mode
-# costs setup on the same pins in functional mode.
+# costs setup on the same pins in functional mode. The TX pins keep their
+# functional window against the forwarded clock in shift mode, which leaves
+# them about 20 ns of hold there, so no repair adds delay to them.
 foreach library [concat $::env(SLOW_LIBS) $::env(FAST_LIBS)] {
     read_liberty $library
 }

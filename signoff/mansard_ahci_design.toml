@@ -53,12 +53,14 @@ name = ["p0_rx_*", "p1_rx_*"]
 modes = ["shift"]
 input_ns = [1.4, 38.2]
 
-# In shift mode the tester strobes the TX pins after phy_txclk's launch
-# edge, so their hold bound is 0 ns, as for the north outputs.
+# The PHY captures the TX pins on each port's forwarded clock in every mode,
+# so in shift mode they keep the functional window at the pins, where the
+# chain data must not upset the PHY's capture registers.
 [[timing.port]]
 name = ["p0_tx_*", "p1_tx_*"]
 modes = ["shift"]
-output_ns = [0.0, 1.5]
+output_ns = [-1.0, 1.5]
+against = "pin"
 
 [[timing.port]]
 name = ["axi_*"]
