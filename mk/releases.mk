@@ -5,9 +5,19 @@
 RELEASE_COMMIT_1.0 := 879811d
 RELEASE_COMMIT_1.1 := f667c38
 RELEASE_COMMIT_1.2 := 2b6a1dc
+RELEASE_COMMIT_2.0 := b4abc96
 RELEASE_BUILD := $(BUILD)/release
 
-.PHONY: release-1.0 release-1.1 release-1.2
+# Release 2.0 was built and signed off at eight threads and eight jobs. Its
+# layout repeats exactly only at that count, so the count is pinned here.
+RELEASE_THREADS_2.0 := 8
+RELEASE_JOBS_2.0 := 8
+RELEASE_DEF_2.0 := $(RELEASE_BUILD)/2.0/build/flow/eco/$(TOP).def
+RELEASE_GDS_2.0 := $(RELEASE_BUILD)/2.0/build/flow/eco/$(TOP).gds
+RELEASE_ODB_2.0 := $(RELEASE_BUILD)/2.0/build/flow/eco/$(TOP).odb
+RELEASE_2.0_KEY = $(RELEASE_COMMIT_2.0) threads $(RELEASE_THREADS_2.0) jobs $(RELEASE_JOBS_2.0)
+
+.PHONY: release-1.0 release-1.1 release-1.2 release-2.0 release-2.0-hash
 
 release-1.0 release-1.1 release-1.2: release-%:
 	rm -rf $(RELEASE_BUILD)/$*
@@ -16,3 +26,22 @@ release-1.0 release-1.1 release-1.2: release-%:
 	git -C $(RELEASE_BUILD)/$* checkout -q $(RELEASE_COMMIT_$*)
 	$(MAKE) -C $(RELEASE_BUILD)/$* signoff JOBS=$(JOBS) THREADS=$(THREADS) 2>&1 | tee $(RELEASE_BUILD)/$*.log; \
 	status=$${PIPESTATUS[0]}; echo "release $* (commit $(RELEASE_COMMIT_$*)): make signoff exit $$status"; exit $$status
+
+# The signed-off DEF of release 2.0 must come back byte for byte. A finished
+# build leaves its key beside its folder.
+release-2.0:
+	rm -rf $(RELEASE_BUILD)/2.0 $(RELEASE_BUILD)/2.0.done
+	mkdir -p $(RELEASE_BUILD)
+	git clone -q --no-checkout $(CURDIR) $(RELEASE_BUILD)/2.0
+	git -C $(RELEASE_BUILD)/2.0 checkout -q $(RELEASE_COMMIT_2.0)
+	$(MAKE) -C $(RELEASE_BUILD)/2.0 signoff JOBS=$(RELEASE_JOBS_2.0) THREADS=$(RELEASE_THREADS_2.0) 2>&1 | tee $(RELEASE_BUILD)/2.0.log; \
+	status=$${PIPESTATUS[0]}; echo "release 2.0 (commit $(RELEASE_COMMIT_2.0)): make signoff exit $$status"; exit $$status
+	$(MAKE) --no-print-directory release-2.0-hash
+	echo "$(RELEASE_2.0_KEY)" > $(RELEASE_BUILD)/2.0.done
+
+release-2.0-hash:
+	@test -f $(RELEASE_DEF_2.0) || { echo "release 2.0: no DEF at $(RELEASE_DEF_2.0)"; exit 1; }
+	@expected=$$(awk '{print $$1}' runs/release_2p0_def.sha256); \
+	measured=$$(sha256sum $(RELEASE_DEF_2.0) | awk '{print $$1}'); \
+	echo "release 2.0 DEF SHA-256 $$measured (recorded $$expected)"; \
+	test -n "$$expected" && test "$$measured" = "$$expected"
