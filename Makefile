@@ -22,6 +22,8 @@ all: place
 -include mk/mutants.mk
 -include mk/unit.mk
 -include mk/releases.mk
+-include mk/tx_eco.mk
+-include mk/gds_xor.mk
 
 # KIT MODELS
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref

@@ -3,10 +3,12 @@ FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
 
-# The latest database of the flow among the stages given, routed once it exists.
-latest_db = $(lastword $(wildcard $(addprefix $(RESULTS)/,$(1))))
-STITCHED_DB ?= $(call latest_db,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)
-CLOCK_DB ?= $(call latest_db,4_cts.odb 5_route.odb 6_final.odb)
+# The checks read the sign-off layout, release 2.1's, and its parasitics.
+SIGNOFF_DB = $(CURDIR)/$(TX_ECO)/$(TOP).odb
+SIGNOFF_SPEF_DIR = $(TX_TIMING)
+STITCHED_DB ?= $(SIGNOFF_DB)
+CLOCK_DB ?= $(SIGNOFF_DB)
+CLOCK_SPEF_DIR ?= $(SIGNOFF_SPEF_DIR)
 
 # $(call caught,LOG,PATTERN): a planted fault must end in a failure that names it
 caught = if grep -q '$(2)' $(1); then echo "caught: $$(grep -m1 '$(2)' $(1))"; \
@@ -20,7 +22,7 @@ caught = if grep -q '$(2)' $(1); then echo "caught: $$(grep -m1 '$(2)' $(1))"; \
 SCAN_BUILD = $(CHECKS_BUILD)/scan
 
 scan-sim:
-	@test -n "$(STITCHED_DB)" || { echo "scan-sim: no placed database in $(RESULTS)"; exit 1; }
+	@test -f "$(STITCHED_DB)" || { echo "scan-sim: no layout $(STITCHED_DB)"; exit 1; }
 	@mkdir -p $(SCAN_BUILD)
 	@echo "Scan shift on $(notdir $(STITCHED_DB))"
 	STITCHED_DB=$(STITCHED_DB) NETLIST=$(SCAN_BUILD)/stitched.v CHAIN_LENGTHS=$(SCAN_BUILD)/lengths.txt \
@@ -90,7 +92,7 @@ check_clocks = CLOCK_DB=$(CLOCK_DB) CORNER=$(1) CLOCK_SPEF=$(if $(CLOCK_SPEF_DIR
 	$(call pnr_run,scripts/check_clocks.tcl,$(2))
 
 check-clocks:
-	@test -n "$(CLOCK_DB)" || { echo "check-clocks: no clock tree in $(RESULTS)"; exit 1; }
+	@test -f "$(CLOCK_DB)" || { echo "check-clocks: no layout $(CLOCK_DB)"; exit 1; }
 	@mkdir -p $(CLOCKS_BUILD)
 	@status=0; \
 	for corner in slow fast; do \
@@ -102,8 +104,11 @@ check-clocks:
 	exit $$status
 
 # The moved register must raise a miss that the intact design does not have.
+# Its wires are estimated from placement, since the extraction would not see
+# the move.
+check-clocks-case: CLOCK_SPEF_DIR =
 check-clocks-case:
-	@test -n "$(CLOCK_DB)" || { echo "check-clocks-case: no clock tree in $(RESULTS)"; exit 1; }
+	@test -f "$(CLOCK_DB)" || { echo "check-clocks-case: no layout $(CLOCK_DB)"; exit 1; }
 	@mkdir -p $(CLOCKS_BUILD)
 	-@PARASITICS=estimated $(call check_clocks,slow,$(CLOCKS_BUILD)/case_intact.log,)
 	@grep -q '^Clock check' $(CLOCKS_BUILD)/case_intact.log || { tail -20 $(CLOCKS_BUILD)/case_intact.log; exit 1; }
@@ -115,13 +120,14 @@ check-clocks-case:
 # INTERFACE SHEETS
 # Port margins and register arrival of each corner, then one sheet per port.
 SHEETS_BUILD = $(CHECKS_BUILD)/sheets
-SHEET_DB ?= $(call latest_db,3_place.odb 4_cts.odb 5_route.odb 6_final.odb)
+SHEET_DB ?= $(SIGNOFF_DB)
+SHEET_SPEF_DIR ?= $(SIGNOFF_SPEF_DIR)
 
 SHEET_FIGURES = $(SHEETS_BUILD)/slow.tcl $(SHEETS_BUILD)/fast.tcl
 SHEET_RUN ?= make interface-sheets
 
 $(SHEET_FIGURES): $(SHEETS_BUILD)/%.tcl: $(SHEET_DB) scripts/interface_figures.tcl $(FLOW_SDC)
-	@test -n "$(SHEET_DB)" || { echo "interface-sheets: no placed database in $(RESULTS)"; exit 1; }
+	@test -f "$(SHEET_DB)" || { echo "interface-sheets: no layout $(SHEET_DB)"; exit 1; }
 	@mkdir -p $(SHEETS_BUILD)
 	SHEET_DB=$(SHEET_DB) CORNER=$* SHEET_SPEF=$(if $(SHEET_SPEF_DIR),$(SHEET_SPEF_DIR)/$*.spef) LIB_FILES="$(if $(filter slow,$*),$(SLOW_LIBS),$(FAST_LIBS))" \
 	SDC_FILE=$(CURDIR)/constraints/func.sdc PLATFORM_DIR=$(PLATFORM_DIR) FIGURES=$@ \

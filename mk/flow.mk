@@ -23,6 +23,11 @@ CTS_SCRIPTS = flow/backend.mk flow/scan_enable_tree.tcl flow/clock_trunk.tcl flo
 GRT_SCRIPTS = flow/global_route_start.tcl flow/route_layers.tcl flow/macro_diodes.tcl flow/global_route_finish.tcl
 FINAL = build/flow/final
 ECO_BUILD = build/flow/eco
+# Release 2.1, the ECO on the layout of release 2.0, is the sign-off layout
+# (mk/tx_eco.mk).
+TX = build/tx
+TX_ECO = $(TX)/eco
+TX_TIMING = $(CURDIR)/$(TX_ECO)/timing
 
 .PHONY: synth place cts grt route final picture slack eq early check-floorplan check-place-faults flow-stamps-force
 
@@ -113,24 +118,9 @@ runs/layout.png: $(ECO_BUILD)/$(TOP).gds flow/layout_picture.tcl
 slack: eco
 	signoff run $(CONFIG) --only slack,electrical --out build/signoff/slack -j $(JOBS)
 
-# The project's own checks run ahead of the sign-off run, so that the sheets
-# are drawn before a recording run rewrites runs/signoff.csv. Earlier releases
-# are rebuilt from their own commits (mk/releases.mk).
-signoff: signoff-2.0
-
-# The sign-off layout is the ECO's, written beside the frozen one; the
-# project's checks read the same database, and each runs even where another
-# fails.
-.PHONY: signoff-2.0
-signoff-2.0: eco
-	$(MAKE) -k --no-print-directory scan-sim xcheck check-clocks interface-sheets check-views check-floorplan \
-		constant-registers gating-report NETLIST=$(RESULTS)/6_final.v \
-		STITCHED_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb CLOCK_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb \
-		SHEET_DB=$(CURDIR)/$(ECO_BUILD)/$(TOP).odb CLOCK_SPEF_DIR=$(ECO_TIMING) SHEET_SPEF_DIR=$(ECO_TIMING) \
-		SHEET_RUN="make signoff" ; status=$$?; \
-	signoff run $(CONFIG) --out build/signoff/full -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory correlation || status=1; \
-	exit $$status
+# The sign-off of release 2.1 and its project checks are in mk/tx_eco.mk.
+# Earlier releases are rebuilt from their own commits (mk/releases.mk).
+signoff: signoff-2.1
 
 # FLOORPLAN CHECK
 # The placed design against the floorplan and scan targets, then each planted

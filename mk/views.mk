@@ -1,12 +1,12 @@
 # HAND-OFF VIEWS
-# The views are those of the layout in VIEW_LAYOUT, by default the ECO layout
-# that sign-off reads.
+# The views are those of the layout in VIEW_LAYOUT, by default the layout of
+# release 2.1 that sign-off reads.
 # Timing views are written from a copy of the constraints without the input
 # driving cells, because write_timing_model would count that cell of the
 # slow library into every arc. One session writes each corner of each mode,
 # since a view written with several corners loaded takes the slow corner's
 # clock-to-output.
-VIEW_LAYOUT = $(ECO_BUILD)
+VIEW_LAYOUT = $(TX_ECO)
 VIEWS = build/views
 VIEW_WORK = $(VIEWS)/work
 VIEW_MODES = func shift
@@ -111,9 +111,6 @@ VIEW_COMMIT_DIR = views
 views-commit: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
 	@mkdir -p $(VIEW_COMMIT_DIR)
 	cp $^ $(VIEW_COMMIT_DIR)/
-
-# Sign-off compares the committed views with these, so it needs them built.
-signoff-2.0: $(VIEW_FILES)
 
 # VIEWS AGAINST FLAT TIMING
 # Each slow and fast view is timed in a wrapper under its mode's SDC and

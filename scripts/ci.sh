@@ -8,6 +8,9 @@ jobs=8
 # LOCK, DESIGN RULES, TESTBENCH, COVERAGE AND MUTANTS
 signoff run signoff/mansard_ahci.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j "$jobs"
 
+# CONFIGURATION OF RELEASE 2.1, READ WITHOUT A RUN
+signoff validate signoff/mansard_ahci_tx.toml
+
 # CLOCK GATING AND CONSTANT REGISTERS, EACH WITH ITS PLANTED CASE
 make synth
 make gating-report

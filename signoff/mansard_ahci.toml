@@ -7,10 +7,10 @@ synth = "build/synth/mansard_ahci.v"
 def = "build/flow/eco/mansard_ahci.def"
 gds = "build/flow/eco/mansard_ahci.gds"
 
-# GOALS OF RELEASE 2.0
-# Power 10% below release 1.2's 113.76 mW on the same workload and period,
-# and the outline derived from the first placement of release 2.0 (3,515.52 x
-# 1,171.80 um), under the specification's ceiling.
+# LAYOUT GOALS
+# Power 10% below the 113.76 mW of the ungated layout on the same workload
+# and period, and the outline derived from the first placement of the gated
+# netlist (3,515.52 x 1,171.80 um), under the specification's ceiling.
 [[goal]]
 figure = "power_mw"
 max = 102.38
