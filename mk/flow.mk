@@ -108,9 +108,20 @@ $(FINAL)/$(TOP).gds: $(RESULTS)/5_route.odb
 # LAYOUT PICTURE
 picture: runs/layout.png
 
-runs/layout.png: $(ECO_BUILD)/$(TOP).gds flow/layout_picture.tcl
-	LEF_FILES="$(LEF_FILES)" LAYOUT_DEF=$(ECO_BUILD)/$(TOP).def LAYOUT_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
-	openroad -no_splash -exit flow/layout_picture.tcl > $(FLOW_BUILD)/picture.log 2>&1 || { tail -20 $(FLOW_BUILD)/picture.log; exit 1; }
+runs/layout.png: $(TX_ECO)/$(TOP).gds flow/layout_picture.tcl
+	LEF_FILES="$(LEF_FILES)" LAYOUT_DEF=$(TX_ECO)/$(TOP).def LAYOUT_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit flow/layout_picture.tcl > $(TX_ECO)/picture.log 2>&1 || { tail -20 $(TX_ECO)/picture.log; exit 1; }
+
+# The TX pins of port 1 and their cells, on the layouts of releases 2.0 and
+# 2.1, one picture each
+TX_PICTURE_AREA = 2620 25 2760 100
+.PHONY: tx-pictures
+tx-pictures: runs/tx_eco_2p0.png runs/tx_eco_2p1.png
+
+runs/tx_eco_2p0.png runs/tx_eco_2p1.png: runs/tx_eco_%.png: flow/layout_picture.tcl $(TX_ECO)/$(TOP).def
+	LEF_FILES="$(LEF_FILES)" LAYOUT_DEF=$(if $(filter 2p0,$*),$(TX_INPUT_DEF),$(TX_ECO)/$(TOP).def) LAYOUT_PNG=$(CURDIR)/$@ \
+	LAYOUT_AREA="$(TX_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit flow/layout_picture.tcl > $(TX_ECO)/picture_$*.log 2>&1 || { tail -20 $(TX_ECO)/picture_$*.log; exit 1; }
 
 # SIGN-OFF
 # Slack and electrical checks between layouts, and the whole run with the
