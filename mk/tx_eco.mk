@@ -117,6 +117,16 @@ tx-paths: $(TX_ECO)/$(TOP).def $(TX_TIMING)/nominal.spef
 	-@$(MAKE) --no-print-directory check-tx TX_CHECK=$(CURDIR)/$(TX_PATH_TIMING)/release_2.1 > $(TX_PATH_TIMING)/release_2.1.log 2>&1
 	@for run in release_2.0 edit release_2.1; do echo "$$run:"; \
 		grep -h -E '^(p[01] TX setup|TX check|FAIL: p[01] TX)' $(TX_PATH_TIMING)/$$run.log; done
+	@{ echo "# Written by make tx-paths: every TX pin's setup and hold margin in ns, func mode, on the layout of"; \
+	  echo "# release 2.0 with its cells, the edited layout before routing (placement estimates) and release 2.1"; \
+	  printf '%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\n' pin 2.0_setup_slow 2.0_hold_fast edit_setup_slow edit_hold_fast \
+		2.1_setup_slow 2.1_hold_slow 2.1_hold_fast cells_in_2.0; \
+	  paste $(TX_PATH_TIMING)/release_2.0/slow.tsv $(TX_PATH_TIMING)/release_2.0/fast.tsv $(TX_PATH_TIMING)/edit/slow.tsv \
+		$(TX_PATH_TIMING)/edit/fast.tsv $(TX_PATH_TIMING)/release_2.1/slow.tsv $(TX_PATH_TIMING)/release_2.1/fast.tsv \
+	  | awk -F'\t' '{ if ($$2 != $$7 || $$2 != $$22) { print "FAIL: pins out of order"; exit 1 } \
+		printf "%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s\n", $$2, $$3, $$9, $$13, $$19, $$23, $$24, $$29, $$5 }'; \
+	} > runs/tx_pins.tsv
+	@! grep -q '^FAIL' runs/tx_pins.tsv
 
 # FIGURES OUTSIDE THE TX PATHS
 # The clock check, the interface figures and the final timing of release 2.1
