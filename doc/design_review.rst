@@ -19,7 +19,9 @@ throughout the RTL and is laid out anew. Row 2.0 states that change with its
 failing case on release 1.2, the G rows are faults that the review of the
 release 2.0 plan found, and H rows were found while it was built. The J
 rows are faults that the review of the plan to close release 2.0's setup
-and clock skew found.
+and clock skew found. Release 2.1 corrects the shift-mode TX window and
+removes the TX delay cells as an ECO on release 2.0, and the K rows are
+faults that the review of its plan found.
 
 The last column names the check that covers the row. Testbench runs are
 named by their ``+test`` value. The unit testbenches are those of the port
@@ -595,3 +597,62 @@ Murphi models.
        no register or buffer below a gate changes its net.
      - Sign-off's equivalence check of the balanced layout against the RTL
        and the gating report.
+   * - K1
+     - The design part of the sign-off configuration timed the TX pins in
+       shift mode at 0 to 1.5 ns against the mean phy_txclk arrival, with a
+       comment that a tester strobes them. A change of the SDC alone leaves
+       the early sign-off run in CI green, and the first whole run then
+       fails the shift-mode port budget.
+     - major
+     - The SDC (every mode, the flow's too), the configuration's shift-mode
+       TX entry (the functional window, against the pin) and the comment of
+       the ECO script that explains the two-mode repair changed in one
+       commit.
+     - The recording sign-off run of release 2.1 ("Release 2.1: sign-off"
+       in runs/).
+   * - K2
+     - Nothing established who samples the TX pins in shift mode: the
+       constraints named a tester and the integration notes said the PHY
+       samples nothing, a line that belongs to the RX pins. The hand-off
+       SDC of shift mode carried that tester window.
+     - major
+     - The window counts from the forwarded clock at its pin with the
+       functional budget, since the PHY is the only receiver wired to the
+       pins. The interface specification ("Test mode") and the integration
+       notes ("Scan") state that the TX pins carry chain data in shift mode
+       and that the SoC must keep its PHY from acting on them.
+     - Sign-off's shift-mode output hold and port budgets on the release
+       2.1 layout, and the interface specification's "Test mode".
+   * - K3
+     - A change of the constraints changes the flow's content stamps from
+       synthesis on, so a new layout would rerun repair, balancing and both
+       ECO rounds against thin figures of release 2.0 (core_clk skew 0.453
+       of 0.6 ns, port skew 0.362 of 0.5 ns, setup +0.086 ns).
+     - major
+     - Release 2.1 is a scripted ECO on the routed database of release
+       2.0: 83 cells removed, only the 42 nets whose pins changed
+       rerouted with every other net held, a frozen table from the 2.0
+       layout and every figure outside the TX paths within 5 ps.
+     - The frozen and goals checks of the release 2.1 configuration and
+       ``make compare-2.0``.
+   * - K4
+     - The 1.2 ns goal for TX setup was not derived, exceeded the plan's own
+       1.12 ns for the allowed spread, and rested on one pin of port 1.
+     - major
+     - "Forwarded clock" in the plan is derived again with the cells of the
+       layout (launch flop and output buffer against the inverter and its
+       output buffer), per port: 1.010 ns on port 0 and 1.088 ns on port 1
+       at 150 ps of spread. Every TX pin of both ports was timed before the
+       ECO with and without the cells.
+     - ``make check-tx`` with its planted case (the release 2.0 layout),
+       and the interface sheets of release 2.1.
+   * - K5
+     - The release 2.0 DEF hash was recorded by its first eight digits only,
+       and the 2.0 DEF and GDS lay in a build folder that the next run
+       overwrites.
+     - major
+     - The full SHA-256 is in runs/, ``make release-2.0`` rebuilds release
+       2.0 from its commit at the pinned eight threads and must reproduce
+       it, and the GDS files are compared layer by layer.
+     - ``make release-2.0`` and the GDS comparison record ("Release 2.1:
+       sign-off" in runs/).

@@ -542,3 +542,14 @@ core_clk, 8 and 9 on phy_txclk, 10 on p0_rxclk and 11 on p1_rxclk. With
 test_mode at 1 every flop's reset comes straight from its reset pin. In
 functional mode scan_en and test_mode are 0 and scan_out is 0. The SRAM
 macros are not in the chains.
+
+The TX pins of both ports are not held in shift mode. ``pN_tx_data``,
+``pN_tx_charisk``, ``pN_tx_cominit``, ``pN_tx_comwake`` and
+``pN_tx_elecidle`` follow their launch registers, which are in chains 8 and
+9, so they toggle with the chain data at 25 MHz, and ``pN_txclk_fwd`` runs
+with phy_txclk. The SoC must hold each PHY during shift so that it does not
+act on these pins, in particular on ``tx_cominit``, ``tx_comwake`` and
+``tx_elecidle``. The pins keep the functional window in shift mode: data
+valid from 1.5 ns before to 1.0 ns after each rising edge of
+``pN_txclk_fwd`` at the pins, so a PHY that captures them captures clean
+values.

@@ -133,28 +133,43 @@ PHY asks for data valid from 1.5 ns before to 1.0 ns after each rising edge
 of pN_txclk_fwd at the pins, which is an output delay of max 1.5 ns and
 min -1.0 ns against the forwarded clock. Because the launch registers and
 the inverter share one branch, the insertion cancels and only the spread
-``s`` between them remains. With ``t_cq`` the launch flop's clock-to-output
-and ``t_inv`` the inverter's delay to the rising pin edge:
+``s`` between them remains. Each TX pin is driven from its launch register
+through one output buffer, and the forwarded clock from the inverter
+through one output buffer too. With ``t_cq + t_out`` the launch register
+and output buffer to the TX pin, and ``t_fwd`` the inverter and its output
+buffer from the inverter's input to the rising pin edge:
 
-- setup margin = T/2 + t_inv - t_cq - 1.5 ns - s - 0.2 ns
-- hold margin = T/2 - 1.0 ns + t_cq - t_inv - s - 0.05 ns
+- setup margin = T/2 + t_fwd - t_cq - t_out - 1.5 ns - s - 0.2 ns
+- hold margin = T/2 - 1.0 ns + t_cq + t_out - t_fwd - s - 0.05 ns
 
-We take T/2 = 3.333 ns, s = 150 ps, and the kit's Liberty for
-sg13g2_sdfrbp_1 and sg13g2_inv_4 at a 0.15 ns input slew and a 22 fF load
-(the 20 fF pin load and about 2 fF of wire):
+We take T/2 = 3.333 ns and s = 150 ps. The cells are those of the layout of
+release 2.1: sg13g2_sdfrbpq_1 launch registers, sg13g2_buf_1 or
+sg13g2_buf_2 output buffers on the TX pins, and sg13g2_inv_4 with an
+sg13g2_buf_1 output buffer on the forwarded clock, each pin loaded with the
+20 fF of the constraints. The delays are the timer's on the extracted
+layout with 5% OCV, late on the data side and early on the forwarded side
+for setup (``make check-tx`` on the release 2.1 layout). ``t_cq + t_out``
+is the worst pin of each port: port 0's register of ``p0_tx_data[15]``
+drives a long wire to its output buffer by the pin.
 
-==========  ==============  ==============  ==============  ==============
-corner      t_cq            t_inv (rise)    setup margin    hold margin
-==========  ==============  ==============  ==============  ==============
-slow        0.417-0.448 ns  0.086 ns        1.12 ns         2.46 ns
-fast        0.194-0.207 ns  0.043 ns        1.32 ns         2.28 ns
-==========  ==============  ==============  ==============  ==============
+==========  ======  ============  ==============  ==============
+corner      port    t_fwd         t_cq + t_out    setup margin
+==========  ======  ============  ==============  ==============
+slow        0       0.212 ns      0.685 ns        1.010 ns
+slow        1       0.215 ns      0.611 ns        1.088 ns
+fast        0       0.088 ns      0.269 ns        1.302 ns
+fast        1       0.090 ns      0.244 ns        1.329 ns
+==========  ======  ============  ==============  ==============
 
-Setup uses the larger clock-to-output, hold the smaller. 5% OCV on the two
-cells takes at most another 0.03 ns. The earlier estimate of 1.2 ns of
-setup margin is therefore corrected to 1.1 ns, and the hold margin is about
-2.3 ns. These figures assume that phy_txclk is high for half its period at
-the branch. Any shortening of the high phase comes off the setup margin.
+The TX setup margin at the slow corner must be at least 1.010 ns on port 0
+and 1.088 ns on port 1. The measured margin is higher by the 150 ps less
+the spread that the layout has, and by the credit for the clock path that
+launch and capture share. The hold side has over 2 ns at both corners. The
+earlier derivation (1.12 ns at the slow corner) took a pin driven by the
+launch register itself, with no output buffer on either side.
+
+These figures assume that phy_txclk is high for half its period at the
+branch. Any shortening of the high phase comes off the setup margin.
 
 RX capture
 ~~~~~~~~~~
@@ -1310,3 +1325,74 @@ their cases, fixes and covering runs (G1 to G5 there): a registered enable
 that writes one cycle late, a gate balanced without its buffer level, the
 constant registers that must stay, the size of the shrink against the
 ceiling, and the crossing FIFO words that must stay gated.
+
+Release 2.1: TX window and delay cells
+--------------------------------------
+
+Release 2.1 changes no function and no RTL. It corrects the shift-mode
+window of the TX pins in the constraints and removes, by a scripted ECO on
+the routed database of release 2.0, the delay cells that hold repair had
+put there for the old window.
+
+Shift-mode TX window
+~~~~~~~~~~~~~~~~~~~~
+
+Releases 2.0 and earlier timed the TX pins in shift mode from 0 to 1.5 ns
+against the mean phy_txclk arrival of the whole domain, as a tester's
+strobe. No receiver sees that reference. It moved with the gated trees of
+release 2.0, and hold repair added up to 1 ns of delay cells to every TX
+output to meet it, which the functional setup margin lost. The PHY is the
+only receiver wired to the TX pins, and it is clocked by the forwarded
+clock in every mode, so shift mode now uses the functional window against
+``pN_txclk_fwd`` at the pin. At 40 ns that leaves about 20 ns of hold, and
+hold repair has nothing to add. The hold check stays, no path is false, and
+no functional budget changes. The RX, scan and reset windows stay as they
+were: RX shift hold counts from the mean, which is looser than the
+functional window and added no delay, the resets have no hold check, and
+the scan ports are the tester's.
+
+ECO steps
+~~~~~~~~~
+
+- The script walks back from each of the 42 TX pins to its launch register
+  and takes out every buffer and delay cell on the way except the output
+  buffer that the flow put at the port. The inverter behind the
+  ``tx_elecidle`` register, which resets to 1, is part of the function and
+  stays. A removed cell's loads move to its input net, unless its output is
+  the port's own net, which then takes the driver of the input net.
+- The sites that the cells leave are filled. No other cell is added, moved
+  or resized.
+- In a scratch session every other net holds its wiring as special wiring,
+  and only the nets whose pins changed (one a path) are routed, on Metal2
+  and Metal3. Their wiring is spliced into the edited DEF. A routing
+  violation on a touched net or an antenna stops the run.
+- The old wiring of the removed nets reached Metal4 in places, so Via4 and
+  the layers above are frozen, and sign-off holds them.
+
+Targets
+~~~~~~~
+
+- TX setup margin at the slow corner at least the figure of "Forwarded
+  clock" on each port (1.010 and 1.088 ns), and TX hold margin positive at
+  both corners.
+- Only the output buffer between each TX launch register and its pin,
+  besides the inverter of ``tx_elecidle``.
+- TX launch spread within 150 ps and insertion within 1.0 ns.
+- Every timing figure outside the TX output paths within 5 ps of release
+  2.0: setup and hold slack in both modes at both corners, the clock check
+  of each domain at both corners, sign-off's port skew and the RX figures of
+  the interface sheets. Power and IR drop no higher than in release 2.0.
+
+``make check-tx`` holds the first three on the layout, ``make compare-2.0``
+the fourth against the figures that the rebuild of release 2.0 leaves, and
+the sign-off configuration of release 2.1 holds the cell and net counts,
+the frozen layers, the slacks, skews, power and drop as goals.
+
+Review
+~~~~~~
+
+The review of this plan found five faults, which the review table keeps as
+K1 to K5: the sign-off configuration's old TX window, the unproven premise
+that nobody samples the TX pins in shift mode, a new layout that would have
+reopened thin figures of release 2.0, an underived TX goal, and a release
+2.0 reference that the next run would have overwritten.
