@@ -605,9 +605,12 @@ Murphi models.
        fails the shift-mode port budget.
      - major
      - The SDC (every mode, the flow's too), the configuration's shift-mode
-       TX entry (the functional window, against the pin) and the comment of
-       the ECO script that explains the two-mode repair changed in one
-       commit.
+       TX entry (the functional window) and the comment of the ECO script
+       that explains the two-mode repair changed in one commit. The entry
+       was to name the pin as its reference, which the sign-off command's
+       lock check refuses outside the locked file; the window counts from
+       the pin because its clock is the forwarded clock, generated on the
+       output port.
      - The recording sign-off run of release 2.1 ("Release 2.1: sign-off"
        in runs/).
    * - K2

@@ -135,7 +135,7 @@ COMPARE_LIMIT = 0.005
 RELEASE_2.0_CHECKS = $(RELEASE_BUILD)/2.0/build/checks
 # $(call release_figures,CLOCKS,SHEETS,TIMING), as three Tcl lists
 release_figures = {$(1)/slow.log $(1)/fast.log} {$(2)/slow.tcl $(2)/fast.tcl} \
-	{$(foreach table,$(TIMING_TABLES:.tsv=.log),$(3)/$(table))}
+	{$(foreach table,$(TIMING_TABLES),$(3)/$(table))}
 COMPARE_BEFORE = $(call release_figures,$(RELEASE_2.0_CHECKS)/clocks,$(RELEASE_2.0_CHECKS)/sheets,$(TX_INPUT_FLOW)/eco/timing)
 COMPARE_AFTER = $(call release_figures,$(CHECKS_BUILD)/clocks,$(CHECKS_BUILD)/sheets,$(TX_TIMING))
 COMPARE_CASE = $(CHECKS_BUILD)/compare_case

@@ -1,7 +1,7 @@
 # Timing figures of two layouts outside the TX output paths, which must agree
 # within a limit: tclsh compare_releases.tcl LIMIT BEFORE AFTER, each of
 # BEFORE and AFTER a list of the clock check's logs (slow, fast), the
-# interface figures (slow, fast) and the flow's final timing logs.
+# interface figures (slow, fast) and the flow's final endpoint tables.
 lassign $argv limit before after
 set failures {}
 
@@ -49,15 +49,24 @@ proc sheet_figures {files} {
     return $figures
 }
 
-# Final timing: worst setup and hold slack of each mode and corner
-proc timing_figures {logs} {
+# Final timing: the worst setup and hold slack of each mode and corner over
+# the endpoints that are not TX pins, from the endpoint tables
+proc timing_figures {tables} {
     set figures {}
-    foreach log $logs {
-        if {![regexp -line {^Timing (\w+) (\w+): setup WNS (-?[0-9.]+) ns, TNS \S+ ns, hold WNS (-?[0-9.]+) ns} [read_file $log] -> mode corner setup hold]} {
-            error "FAIL: no timing line in $log"
+    foreach table $tables {
+        if {![regexp {^(\w+)_(\w+)\.tsv$} [file tail $table] -> mode corner]} { error "FAIL: $table is no timing table" }
+        set count 0
+        foreach line [split [string trim [read_file $table]] \n] {
+            if {[llength [split $line \t]] != 4} { error "FAIL: unparsed line in $table: $line" }
+            lassign [split $line \t] side kind pin slack
+            if {![string is double -strict $slack]} { error "FAIL: unparsed slack in $table: $line" }
+            incr count
+            dict set ::endpoints($mode,$corner) $side,$pin $slack
+            if {[regexp {^p[01]_tx_} $pin]} continue
+            set name "timing $mode $corner [expr {$side eq "max" ? "setup" : "hold"}]"
+            if {![dict exists $figures $name] || $slack < [dict get $figures $name]} { dict set figures $name $slack }
         }
-        dict set figures "timing $mode $corner setup" $setup
-        dict set figures "timing $mode $corner hold" $hold
+        if {$count < 1000} { error "FAIL: $table holds $count endpoints" }
     }
     return $figures
 }
@@ -69,6 +78,8 @@ proc all_figures {files} {
 
 if {[catch {
     set old [all_figures $before]
+    array set old_endpoints [array get ::endpoints]
+    array unset ::endpoints
     set new [all_figures $after]
 } message]} {
     puts $message
@@ -90,6 +101,24 @@ dict for {name value} $old {
 }
 foreach name [dict keys $new] {
     if {![dict exists $old $name]} { lappend failures "$name is new" }
+}
+
+# Endpoints other than TX pins whose slack moved, for the record: paths that
+# share a net with the TX paths, or lie beside a rerouted net
+foreach table [lsort [array names old_endpoints]] {
+    set moved 0
+    set largest 0.0
+    set where ""
+    dict for {key slack} $old_endpoints($table) {
+        if {[regexp {,p[01]_tx_} $key] || ![dict exists $::endpoints($table) $key]} continue
+        set change [expr {[dict get $::endpoints($table) $key] - $slack}]
+        if {abs($change) > $limit + 1e-9} {
+            incr moved
+            if {abs($change) > abs($largest)} { set largest $change; set where $key }
+        }
+    }
+    puts [format "Endpoints %s: %d other than TX pins moved by over %.3f ns%s" [string map {, " "} $table] $moved $limit \
+        [expr {$moved ? [format ", most %+.3f ns at %s" $largest $where] : ""}]]
 }
 
 foreach failure $failures { puts "FAIL: $failure" }

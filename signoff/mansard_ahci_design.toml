@@ -55,12 +55,14 @@ input_ns = [1.4, 38.2]
 
 # The PHY captures the TX pins on each port's forwarded clock in every mode,
 # so in shift mode they keep the functional window at the pins, where the
-# chain data must not upset the PHY's capture registers.
+# chain data must not upset the PHY's capture registers. The window counts
+# from the forwarded clock at its pin, since that clock is generated on the
+# output port. The lock check refuses a reference set outside the locked
+# file, so the entry names none.
 [[timing.port]]
 name = ["p0_tx_*", "p1_tx_*"]
 modes = ["shift"]
 output_ns = [-1.0, 1.5]
-against = "pin"
 
 [[timing.port]]
 name = ["axi_*"]

@@ -57,10 +57,12 @@ figure = "hold_slack_func_slow_1p08V_125C_ns"
 min = 0.155168
 max = 0.165168
 
+# At the fast corner the worst setup endpoints of release 2.0 were TX pins
+# (1.130527 ns at p1_tx_data[15]), which the ECO moves, so that figure may
+# only rise.
 [[goal]]
 figure = "setup_slack_func_fast_1p32V_m40C_ns"
 min = 1.125527
-max = 1.135527
 
 [[goal]]
 figure = "hold_slack_func_fast_1p32V_m40C_ns"
