@@ -52,11 +52,12 @@ $(CURDIR)/$(TX_ECO)/$(TOP).odb: $(TX_ECO)/$(TOP).def ;
 # GDS, with the layer technology of the release 2.0 flow
 TX_LEFS = $(TX_INPUT_FLOW)/objects/ihp-sg13g2/$(TOP)/base/klayout_tech.lef $(wordlist 2,4,$(LEF_FILES))
 $(TX_ECO)/$(TOP).gds: $(TX_ECO)/$(TOP).def
-	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TX_LEFS),<lef-files>$(CURDIR)/$(lef)</lef-files>)|' \
+	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TX_LEFS),<lef-files>$(abspath $(lef))</lef-files>)|' \
 		$(TX_INPUT_FLOW)/objects/ihp-sg13g2/$(TOP)/base/klayout.lyt > $(TX_ECO)/klayout.lyt
 	GDS_ALLOW_EMPTY='$(ECO_GDS_EMPTY)' klayout -zz -rd design_name=$(TOP) -rd in_def=$(CURDIR)/$< -rd in_files="$(ECO_GDS_CELLS)" \
 		-rd seal_file="" -rd out_file=$(CURDIR)/$@ -rd tech_file=$(CURDIR)/$(TX_ECO)/klayout.lyt \
 		-rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(TX_ECO)/gds.log 2>&1 || { tail -20 $(TX_ECO)/gds.log; exit 1; }
+	@! grep -m5 'not found in LEF' $(TX_ECO)/gds.log || { echo "FAIL: the merge lacks cells of the DEF"; rm -f $@; exit 1; }
 
 # TIMING OF THE ECO LAYOUT
 $(eval $(call timing_rules,$(TX_TIMING),$(CURDIR)/$(TX_ECO)/$(TOP).odb,$(TX_CORRELATE_WITH)))
