@@ -261,4 +261,12 @@ name = "compare_moved_margin"
 build = "awk '/^set margin\\(p1,rx,hold\\) / { $3 = sprintf(\"%.3f\", $3 - 0.006) } { print }' build/checks/sheets/slow.tcl > build/checks/sheets/moved.tcl && mv build/checks/sheets/moved.tcl build/checks/sheets/slow.tcl"
 command = "make compare-2.0"
 says = "FAIL: sheet slow margin p1 rx hold moved by"
-needs = ["build/checks/sheets/slow.tcl", "build/checks/sheets/fast.tcl", "build/checks/clocks/slow.log", "build/checks/clocks/fast.log"]
+needs = ["build/checks/sheets/slow.tcl", "build/checks/sheets/fast.tcl", "build/checks/clocks/slow.log", "build/checks/clocks/fast.log",
+         "build/release/2.0/build/flow/eco/timing/func_slow.tsv",
+         "build/release/2.0/build/flow/eco/timing/func_fast.tsv",
+         "build/release/2.0/build/flow/eco/timing/shift_slow.tsv",
+         "build/release/2.0/build/flow/eco/timing/shift_fast.tsv",
+         "build/tx/eco/timing/func_slow.tsv",
+         "build/tx/eco/timing/func_fast.tsv",
+         "build/tx/eco/timing/shift_slow.tsv",
+         "build/tx/eco/timing/shift_fast.tsv"]
