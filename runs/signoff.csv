@@ -50,3 +50,20 @@ mansard_ahci_sclo,setup_slack_ns,0.040532
 mansard_ahci_sclo,synth_cells,59010
 mansard_ahci_sclo,timed_endpoints,58600
 mansard_ahci_sclo,wire_length_um,4.82549e+06
+mansard_ahci_tx,bench_cycles,114335
+mansard_ahci_tx,bench_data_mbps,296.3
+mansard_ahci_tx,bench_host_hold_dwords,0
+mansard_ahci_tx,bench_tag_switch_cycles,2
+mansard_ahci_tx,cell_area_um2,1.32695e+06
+mansard_ahci_tx,core_area_um2,3.83966e+06
+mansard_ahci_tx,die_area_um2,4.11949e+06
+mansard_ahci_tx,excepted_endpoints,10090
+mansard_ahci_tx,exceptions,12
+mansard_ahci_tx,hold_slack_ns,0.066574
+mansard_ahci_tx,max_delays_ns,53.33
+mansard_ahci_tx,period_ns,6.666
+mansard_ahci_tx,power_mw,51.7714
+mansard_ahci_tx,setup_slack_ns,0.086209
+mansard_ahci_tx,synth_cells,38760
+mansard_ahci_tx,timed_endpoints,58360
+mansard_ahci_tx,wire_length_um,4.53762e+06
