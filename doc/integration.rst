@@ -7,6 +7,32 @@ at the north edge. These notes give what the SoC must provide and what it
 receives. The ports and registers are specified in the interface
 specification, and the floorplan and budgets in the plan.
 
+Release 2.1
+-----------
+
+Release 2.1 keeps the outline, the pins, the ports, the function and the
+register map of release 2.0. It removes the delay cells that hold repair had
+put on the TX outputs of release 2.0, which leaves one output buffer
+between each TX launch register and its pin, and corrects the shift-mode
+window of the TX pins. For the SoC it changes three things:
+
+- The timing views. The clock-to-output arcs of the TX pins are about
+  0.66 to 0.89 ns shorter at the slow corner, so TX setup margin at the PHY grows and TX hold
+  margin shrinks (the interface sheets give both). The other arcs come
+  from a layout whose timing outside the TX paths is within 5 ps of
+  release 2.0's (``make compare-2.0``); the views were not compared arc
+  by arc.
+- The shift-mode SDC. The TX pins are timed there against each port's
+  forwarded clock with the functional window, as in functional mode, and no
+  longer against the mean phy_txclk arrival.
+- A new test-mode requirement. The TX pins toggle with the chain data in
+  shift mode, and the SoC must hold each PHY so that it does not act on
+  them (interface specification, "Test mode").
+
+The abstract keeps every pin shape and obstruction of release 2.0. Only
+the antenna figures of the 37 TX pins whose port net was rerouted change,
+and the pin entries stand in another order.
+
 Release 2.0
 -----------
 
@@ -153,11 +179,17 @@ every flop's reset comes straight from its reset pin, so the SoC's test
 controller must hold the four resets. The assignment of chains to clocks is
 in the interface specification, section "Test mode".
 
-In shift mode the PHY samples nothing, so the TX outputs are timed like
-the tester's other strobes, against the mean phy_txclk arrival from 0 ns
-before to 1.5 ns after it. Hold repair puts delay cells between each TX
-launch register and its output buffer to hold that window at the fast
-corner.
+In shift mode the TX outputs follow their launch registers, which sit in
+the phy_txclk chains, so every TX pin of both ports toggles with the chain
+data at 25 MHz, ``tx_cominit``, ``tx_comwake`` and ``tx_elecidle`` among
+them, and the forwarded clocks run. The PHY is the only receiver of these
+pins. The SoC must hold each PHY during shift, in reset or in a test state
+of its own, so that it acts on none of them. The pins are timed in shift
+mode with the functional window against each port's forwarded clock (valid
+from 1.5 ns before to 1.0 ns after its rising edge at the pins), so a PHY
+that captures them still sees clean values. Releases 2.0 and earlier
+timed them against the mean phy_txclk arrival instead, and hold repair put
+delay cells on every TX output for that window (below).
 
 TX setup margin by release
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -192,6 +224,14 @@ Two delay cells give 0.98 ns of its 1.49 ns from the clock pin. The same
 pin has +0.328 ns of shift-mode hold at the fast corner, so the window has
 room on both sides. The margins of release 1.2 and of commit 5c55dd0 come
 from their sheets; their layouts were not rebuilt for this comparison.
+
+Release 2.1 removes those cells by an ECO on the layout of release 2.0. The
+worst TX setup margin at the slow corner is then 1.180 ns on port 0
+(``p0_tx_data[15]``) and 1.257 ns on port 1 (``p1_tx_data[11]``), and the
+worst TX hold margin 2.346 ns (port 1, fast corner), from the interface sheets of the release 2.1
+sign-off run. Port 0's worst pin gained less than the others because its
+launch register now drives the long wire to its output buffer near the pin,
+which the removed delay cell drove before.
 
 Some scan inputs run a long way inside the block before their first cell
 (``scan_in[8]`` reaches port 0's TX launch registers from the north edge).
@@ -246,7 +286,7 @@ Hand-off views
 --------------
 
 ``make views`` writes every view into build/views/ from the sign-off layout,
-which is the ECO stage's output beside the frozen layout. The abstract, the
+which is the layout of release 2.1, the ECO on the layout of release 2.0. The abstract, the
 SDC of each mode and the slow and fast timing views are committed in views/
 (``make views-commit`` copies them there), and sign-off checks that they
 equal the ones just built. The GDS, netlist and SPEF are built only.

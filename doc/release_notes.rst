@@ -1,3 +1,70 @@
+Release 2.1
+===========
+
+Release 2.1 is commit f2355ef. It is an ECO on the routed layout of
+release 2.0 and keeps its RTL, function, register map, outline, pins and
+clock trees. The recording sign-off on commit 6aeceda gave SIGNOFF OPEN:
+every check passed but one goal of the release, a static IR drop 0.005
+points above release 2.0's, so release 2.1 is not signed off.
+
+Changed
+-------
+
+- Constraints: the TX pins are timed in shift mode with the functional
+  window against each port's forwarded clock, as in functional mode, and
+  no longer from the mean phy_txclk arrival. The hand-off SDC of shift mode
+  changes with them.
+- Layout: the 83 buffers and delay cells that hold repair had put between
+  the TX launch registers and their pins for the old window are removed
+  (41 on port 0, 42 on port 1), their sites filled, and the 42 nets whose
+  pins changed rerouted on Metal2 and Metal3 with every other net held.
+  Every layer from Via4 up is unchanged.
+- Views: TX clock-to-output arcs 0.66 to 0.89 ns shorter at the slow
+  corner. The LEF keeps every pin shape and obstruction; the antenna
+  figures of 37 TX pins change.
+- Test mode: the SoC must hold each PHY during shift so that it does not
+  act on the TX pins, which toggle with the chain data (interface
+  specification, "Test mode").
+- Build: ``make signoff`` rebuilds release 2.0 from commit b4abc96 with
+  ``make release-2.0``, which must reproduce the recorded DEF hash, and
+  then builds and signs off release 2.1.
+
+Figures
+-------
+
+Figures come from ``make signoff SIGNOFF_ARGS=--record`` on commit
+6aeceda ("Release 2.1: sign-off" under runs/), and the release 2.0
+column from the rebuild of release 2.0 in the same session.
+
+===============================  =====================  =====================
+figure                           release 2.0            release 2.1
+===============================  =====================  =====================
+TX setup, slow (port 0, 1)       0.421, 0.389 ns        1.180, 1.257 ns
+TX hold, slow and fast           3.132, 2.636 ns        2.439, 2.346 ns
+setup WNS, func slow             +0.086 ns              +0.086 ns
+hold WNS, fast                   +0.067 ns              +0.067 ns
+port skew (sign-off), slow       0.362 ns               0.362 ns
+power on the workload            51.85 mW               51.77 mW
+static IR drop                   0.14175%               0.14708% (open)
+cells                            65,975 placed          65,892 placed (83 removed)
+mutants                          26 of 30, 17 of 20     26 of 30, 17 of 20
+===============================  =====================  =====================
+
+Known weaknesses
+----------------
+
+- The static IR drop rose from 0.14175% to 0.14708% (limit 3%): the TX
+  pin loads are now driven by the output buffers, on port 1's row where the
+  worst node lies. It is the release's open item (tb/pending).
+- Port 0's worst TX pin (``p0_tx_data[15]``) gained less than the others:
+  its register now drives the long wire to its output buffer.
+- Two scan paths that leave TX launch registers lost about 0.3 ns of hold
+  at the fast corner with the removed cells (0.113 and 0.174 ns left).
+- The bench runs take well over the 40 s that sign-off asks for, and seven
+  mutants of the sign-off draw survive the locked bench; each is caught by
+  a unit bench outside it. This release does not touch either.
+
+
 Release 2.0
 ===========
 

@@ -291,3 +291,35 @@ of the core with the macros.
      - not recorded
      - 0
      - 1,328,197 um2 cells, 57.3%
+   * - `Release 2.0 rebuilt by make release-2.0 (b4abc96, DEF hash equal) <signoff_2p1.rst>`_
+     - full sign-off: SIGNOFF PASS
+     - +0.086 ns
+     - 0
+     - +0.067 ns
+     - not recorded
+     - 0
+     - 1,328,197 um2 cells, 57.3%
+   * - `Release 2.1: TX delay cells removed by ECO (71b784b) <tx_eco_2p1.rst>`_
+     - ECO, held route, extraction
+     - +0.086 ns (flow)
+     - 0
+     - +0.067 ns (fast)
+     - not judged (42 nets)
+     - 0 on touched nets (router)
+     - not recorded
+   * - `Release 2.1: recording tries (aaf53c6 to f4e61e7) <signoff_2p1.rst>`_
+     - full sign-off: SIGNOFF FAIL (LVS on an empty-cell GDS; then goals and a fault entry)
+     - +0.086 ns
+     - 0
+     - +0.067 ns
+     - not judged
+     - 0
+     - 1,326,952 um2 cells, 57.2%
+   * - `Release 2.1: recording sign-off (6aeceda) <signoff_2p1.rst>`_
+     - full sign-off, recording: SIGNOFF OPEN (IR drop goal)
+     - +0.086 ns
+     - 0
+     - +0.067 ns
+     - not judged
+     - 0
+     - 1,326,952 um2 cells, 57.2%
