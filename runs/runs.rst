@@ -323,3 +323,11 @@ of the core with the macros.
      - not judged
      - 0
      - 1,326,952 um2 cells, 57.2%
+   * - `Release 2.1: --release and clean-checkout make signoff (f2355ef) <signoff_2p1.rst>`_
+     - full sign-off: release SIGNOFF FAIL (open IR goal); clean checkout SIGNOFF OPEN, same figures and DEF
+     - +0.086 ns
+     - 0
+     - +0.067 ns
+     - not judged
+     - 0
+     - 1,326,952 um2 cells, 57.2%

@@ -10,13 +10,15 @@ the AHCI registers through a request/acknowledge register port.
 
 ![layout](runs/layout.png)
 
-**Status: release 2.0 (commit b4abc96) is signed off.** `make signoff
-SIGNOFF_ARGS=--record` on commit c09b42e gave SIGNOFF PASS with 31 checks
-and every project check passing ("Release 2.0: sign-off" in runs/), and
-wrote runs/signoff.csv in commit b4abc96. See "Release 2.0 sign-off" below
-for the `--release` run and the rebuild from a clean clone. Release 1.2
-(commit 2b6a1dc) is the previous signed-off release and is rebuilt from its
-commit.
+**Status: release 2.1 (commit f2355ef) is not signed off.** Its one open
+item is a goal of the release: the static IR drop of 0.14708% is 0.005
+points above release 2.0's 0.14175% (limit 3%), and stands in
+tb/pending with its cause. `make signoff SIGNOFF_ARGS=--record` on
+commit 6aeceda rebuilt release 2.0 from its commit (SIGNOFF PASS, DEF
+with the recorded SHA-256), built the release 2.1 ECO on it and gave
+SIGNOFF OPEN for release 2.1: every check passed but that goal, and every
+project check passed ("Release 2.1: sign-off" in runs/). Release 2.0
+(commit b4abc96) is the signed-off release, rebuilt by `make release-2.0`.
 
 ## Releases
 
@@ -25,7 +27,8 @@ commit.
 | 1.0 | 879811d | first signed-off layout | `make release-1.0` |
 | 1.1 | f667c38 | PxIS.OFS and PxIE.OFE, a functional ECO on the 1.0 layout | `make release-1.1` |
 | 1.2 | 2b6a1dc | CAP.SCLO, a metal-only ECO on the 1.1 layout | `make release-1.2` |
-| 2.0 | b4abc96 | clock gating throughout, constant registers removed, a new layout, balanced clock trees | `make signoff` on main |
+| 2.0 | b4abc96 | clock gating throughout, constant registers removed, a new layout, balanced clock trees | `make release-2.0` |
+| 2.1 | f2355ef | shift-mode TX window against the forwarded clock, TX delay cells removed by an ECO on the 2.0 layout | `make signoff` on main |
 
 `make release-N` clones this repository into build/release/N, checks out
 the release's commit there and runs that commit's `make signoff`, which
@@ -36,6 +39,81 @@ applies to main only. `make release-1.2` ran once in this form: releases
 1.0, 1.1 and 1.2 gave SIGNOFF PASS (31, 32 and 32 checks, lock not
 applicable), exit 0, about 125 minutes ("Power of release 1.2" in runs/).
 The release notes of every release are in doc/release_notes.rst.
+
+## Release 2.1
+
+Release 2.1 is an ECO on the routed database of release 2.0, as `make
+release-2.0` rebuilds it from commit b4abc96. It keeps the RTL, the
+function, the outline, the pins and the clock trees of release 2.0.
+
+Releases 2.0 and earlier timed the TX pins in shift mode against the mean
+phy_txclk arrival of the whole domain, a reference that no receiver sees,
+and hold repair put up to 1 ns of delay cells on every TX output for it,
+which the functional TX setup margin lost (0.389 ns on port 1 in release
+2.0). The PHY is the only receiver of the TX pins and is clocked by the
+forwarded clock in every mode, so the constraints and the sign-off
+configuration now hold the TX pins to the functional window against each
+port's forwarded clock in shift mode too, and the SoC must keep its PHY
+from acting on them during shift (interface specification, "Test mode").
+`make eco-tx` removes the 83 buffers and delay cells that hold repair put
+between the TX launch registers and their pins, keeps the output buffer on
+each pin, fills their sites, and reroutes only the 42 nets whose pins
+changed while every other net holds its wiring (plan, "Release 2.1: TX
+window and delay cells"). Its sign-off configuration is
+`signoff/mansard_ahci_tx.toml`, with the same locked limits, a frozen table
+that starts from the release 2.0 DEF and holds every layer from Via4 up,
+and goals that hold every timing figure outside the TX paths, power and
+drop to release 2.0's. Main's constraints carry the corrected window, so the
+next new layout takes it from the flow.
+
+The plan first named the pin as the reference of the configuration's
+shift-mode TX entry (`against = "pin"`); the sign-off command's lock check
+refuses that key outside the locked file, so the entry names no reference
+and counts from the forwarded clock at its pin, as the clock is generated
+on the output port ("Release 2.1: TX window and delay cells removed by
+ECO" in runs/).
+
+| figure | release 2.0 | release 2.1 |
+|---|---|---|
+| worst TX setup margin, slow (port 0, port 1) | 0.421, 0.389 ns | 1.180, 1.257 ns (bar 1.010, 1.088 ns) |
+| worst TX hold margin, slow and fast | 3.132, 2.636 ns | 2.439, 2.346 ns |
+| cells between TX launch register and pin | output buffer and one or two delay cells | the output buffer |
+| cells added, removed, moved, resized | | 0, 83, 0, 0 (118 fill cells added) |
+| nets rerouted, other nets changed | | 42 (and the 83 nets of the removed cells), 0 |
+| masks changed (GDS XOR against release 2.0) | | Activ, GatPoly, Cont, Metal1 (drawing, pin, text), Via1, Metal2, Via2, Metal3, Via3, Metal4; none from Via4 up |
+| setup WNS func slow, hold WNS fast | +0.086, +0.067 ns | +0.086, +0.067 ns |
+| figures outside the TX paths (`make compare-2.0`) | | 88, none apart by over 5 ps |
+| power on the workload | 51.85 mW | 51.77 mW |
+| static IR drop | 0.14175% | 0.14708% (goal missed, open) |
+
+### Release 2.1 sign-off
+
+- Recording run, `make signoff SIGNOFF_ARGS=--record` on commit 6aeceda
+  (clean tree, eight jobs, about 34 minutes), reusing the release 2.0
+  build of `make release-2.0` (SIGNOFF PASS, 31 checks, DEF hash equal):
+  SIGNOFF OPEN for release 2.1, 31 checks passed and the IR drop goal
+  open; every project check passed. It wrote runs/signoff.csv in commit
+  f2355ef.
+- `signoff run signoff/mansard_ahci_tx.toml --release` from commit f2355ef
+  on the same layout: SIGNOFF FAIL, 32 checks passed with the record check
+  (19 of 19), and goals failed on the open IR drop item, since nothing may
+  be open at a release.
+- `make signoff` on a clean clone of commit f2355ef, with the locked files
+  beside it: exit 0 in 86 minutes. It rebuilt release 2.0 by `make
+  release-2.0` (SIGNOFF PASS, 31 checks, DEF hash equal), then the release
+  2.1 ECO, its views and project checks (all passed), and gave SIGNOFF
+  OPEN for release 2.1 with 32 checks passed, the record check among them
+  (19 of 19), and the IR drop goal open. Its figures line equals the
+  recording run's, the release 2.1 DEF has the same SHA-256
+  (`4a0c4d8e...`), its views equal the committed ones byte for byte, and
+  its interface sheets differ only in the commit line.
+- GDS comparison by layer: two builds of release 2.0 by `make
+  release-2.0`, 0 of 34 layers differ; release 2.1, recording run against
+  the clean clone, 0 of 34 layers differ; release 2.0 against 2.1, 12
+  layers differ (front end, Metal1 to Metal4 and Via1 to Via3), none from
+  Via4 up.
+- CI (`.ci/run` with an empty HOME) on clean clones of commits a1c0c88 and
+  e882bf8: exit 0 each, about 14 minutes.
 
 ## Release 2.0
 
@@ -83,39 +161,42 @@ result of the first.
 
 ## Targets and results
 
-The release 2.0 column comes from `make signoff SIGNOFF_ARGS=--record` on
-commit c09b42e ("Release 2.0: sign-off" in runs/), with the flow's figures
-and the project checks of that run and the clock figures of "Release 2.0:
-closure of setup and core_clk skew"; the release 1.2 column from its
-recording run and the clean-clone run of 2b6a1dc ("Sign-off of release
-1.2", "Power of release 1.2"). Figures of the SRAMs rest on the kit's
-Liberty views.
+The release 2.1 column comes from `make signoff SIGNOFF_ARGS=--record` on
+commit 6aeceda ("Release 2.1: sign-off" and "Release 2.1: TX window
+and delay cells removed by ECO" in runs/), with the project checks of that
+run; the release 2.0 column from its recording run on commit c09b42e
+("Release 2.0: sign-off"), whose figures the rebuild of release 2.0 in the
+2.1 run gave again. Figures of the SRAMs rest on the kit's Liberty views.
 
-| target | limit | release 1.2 | release 2.0 | status 2.0 |
+| target | limit | release 2.0 | release 2.1 | status 2.1 |
 |---|---|---|---|---|
-| power on the workload | at most 102.38 mW (2.0 goal) | 113.76 mW | 51.85 mW | met |
-| clock, sequential power | recorded | 28.96, 70.77 mW | 18.01, 20.51 mW | |
-| registers behind a clock gate | gating throughout | 576 of 12,004 (4.8%) | 9,739 of 11,808 flops (82.5%), 394 gates and 138 copies | met (gating report) |
-| constant registers | only those with a reason | 220 (215 without one) | 7, each listed | met |
-| synthesized cells, registers | about 31,000 cells (estimate), ceiling 62,000 | 59,020, 12,004 | 38,760, 11,769 | ceiling met |
-| die area | at most 4,355,000 um2; 2.0 goal 4,119,487 | 4,354,845 um2 | 4,119,486 um2 (3,515.52 x 1,171.80 um) | met |
-| starting utilization, placed before the tree | 52% | 53.2% | 52.0% | met |
-| func setup at the slow corner | WNS >= 0 | +0.041 ns | +0.086 ns | met |
-| hold, every mode and corner | >= 0 | +0.074 ns | +0.067 ns | met |
-| RX and TX port margins, both ports, both corners | positive | all positive | all positive; worst TX setup 0.389 ns (port 1, slow) | met |
-| arrival spread at the port registers | 150 ps | 5 ps | 7 ps | met |
-| insertion to the port registers, slow | 1.0 ns | 0.93 ns TX | 0.925 ns TX, 0.826 ns RX | met |
-| insertion to all other flops and macros | 3.0 ns | 2.07 ns | 2.40 ns | met |
-| skew within each domain, slow | 0.6 ns | 0.595 ns core_clk | core_clk 0.453, phy_txclk 0.360, rxclk 0.471 and 0.473 ns | met |
-| port registers near their domain's mean (sign-off clocks) | 0.5 ns | met | worst 0.362 ns (p1_rxclk); phy_txclk 0.241 ns | met |
-| static IR drop per rail | 3% | 0.13% | 0.14% | met |
+| TX setup margin, slow | at least the plan's derivation at 150 ps spread: 1.010 ns port 0, 1.088 ns port 1 | 0.421, 0.389 ns | 1.180, 1.257 ns | met |
+| TX hold margin, slow and fast | positive | 3.132 ns slow, 2.636 ns fast (worst, port 0) | 2.439 ns slow, 2.346 ns fast (worst, port 1) | met |
+| cells between TX launch register and pin | the output buffer only | output buffer and 1 or 2 delay cells | output buffer only (and the inverter of `tx_elecidle`) | met |
+| cells added, removed, moved, resized by the ECO | 0, counted, 0, 0 | | 0, 83, 0, 0 | met |
+| nets rerouted | only TX path nets | | 42 rerouted and 83 removed with their cells; 0 other nets changed | met |
+| figures outside the TX paths | within 5 ps of release 2.0 | | 88 figures, none apart by over 5 ps | met |
+| power on the workload | at most 102.38 mW; 2.1: at most release 2.0's | 51.85 mW | 51.77 mW | met |
+| static IR drop per rail | 3% | 0.14% | 0.15% | met |
+| static IR drop against release 2.0 | no higher (2.1 goal) | 0.14175% (1.701 mV) | 0.14708% (1.765 mV) | missed, in tb/pending |
+| synthesized cells, registers | about 31,000 cells (estimate), ceiling 62,000 | 38,760, 11,769 | the same netlist | ceiling met |
+| die area | at most 4,355,000 um2; goal 4,119,487 | 4,119,486 um2 (3,515.52 x 1,171.80 um) | the same | met |
+| starting utilization, placed before the tree | 52% | 52.0% | the same placement | met |
+| func setup at the slow corner | WNS >= 0 | +0.086 ns | +0.086 ns | met |
+| hold, every mode and corner | >= 0 | +0.067 ns | +0.067 ns | met |
+| RX and TX port margins, both ports, both corners | positive | all positive | all positive | met |
+| arrival spread at the port registers | 150 ps | 7 ps | 7 ps | met |
+| insertion to the port registers, slow | 1.0 ns | 0.925 ns TX, 0.826 ns RX | 0.924 ns TX, 0.826 ns RX | met |
+| insertion to all other flops and macros | 3.0 ns | 2.40 ns | the same | met |
+| skew within each domain, slow | 0.6 ns | core_clk 0.453, phy_txclk 0.360, rxclk 0.471 and 0.473 ns | the same | met |
+| port registers near their domain's mean (sign-off clocks) | 0.5 ns | worst 0.362 ns (p1_rxclk) | worst 0.362 ns (p1_rxclk); phy_txclk 0.241 ns | met |
 | data_mbps, host_hold_dwords, tag_switch_cycles | >= 290, 0, <= 8 | 296.3, 0, 2 | 296.3, 0, 2 | met |
-| line and branch coverage | 90% | met | 98.5%, 98.0% | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 28 of 30, 19 of 20 | 26 of 30 (86.7%), 17 of 20 | met |
+| line and branch coverage | 90% | 98.5%, 98.0% | 98.5%, 98.0% | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 26 of 30, 17 of 20 | 26 of 30 (86.7%), 17 of 20 | met |
 | DRC, LVS | no marker | clean | clean | met |
-| bench time in sign-off | 40 s (the sign-off command's budget) | about 40 s | 127 s | missed, listed |
+| bench time in sign-off | 40 s (the sign-off command's budget) | 127 s | 133 s | missed, listed |
 
-runs/signoff.csv holds the main figures that the recording run wrote; its
+runs/signoff.csv holds the main figures that each recording run wrote; its
 record check holds later runs to them.
 
 ## Release 1.1 (as signed off)
@@ -265,7 +346,7 @@ machine's tools.
 | `make bench` | the eleven testbench runs, outside the sign-off command, with the workload goals; `make bench-jitter` with random synchronizer delay |
 | `make synth`, `make place` | synthesis, and the flow through placement |
 | `make final` | the flow on to the routed, filled layout and its GDS |
-| `make eco` | final timing of the balanced, routed layout, then the ECO by analysis in two rounds, the second on the extracted result of the first (each a no-op when nothing violates), which sign-off reads |
+| `make eco` | final timing of the balanced, routed layout, then the ECO by analysis in two rounds, the second on the extracted result of the first (each a no-op when nothing violates); the layout of the next new release |
 | `make eco-case` | the ECO on a copy with a planted downsized driver |
 | `make views`, `make check-views` | the hand-off views, and their comparison with flat timing |
 | `make correlation` | the flow's final timing against the last whole sign-off run, endpoint by endpoint |
@@ -273,12 +354,19 @@ machine's tools.
 | `make check-floorplan` | the placed design against the outline, floorplan and scan targets |
 | `make eq` | equivalence of the placed netlist with the RTL |
 | `make early` | early sign-off of the placed design |
-| `make signoff` | release 2.0 from a clean checkout to GDS, with its views, all project checks and the whole sign-off |
+| `make signoff` | release 2.0 rebuilt and signed off from its commit (reused when a finished build of it with the recorded DEF hash stands in build/release/2.0), then the release 2.1 ECO, its views, all project checks, the comparison with release 2.0 and the whole sign-off of release 2.1 |
+| `make release-2.0` | release 2.0 rebuilt from commit b4abc96 at eight threads and signed off, and its DEF checked against runs/release_2p0_def.sha256 |
+| `make eco-tx` | the release 2.1 ECO on the release 2.0 layout: TX delay cells removed, sites filled, touched nets routed with every other net held, GDS and extraction |
+| `make check-tx`, `make check-tx-case` | the TX targets of release 2.1 at both corners, and the same check failing on the release 2.0 layout |
+| `make compare-2.0`, `make compare-2.0-case` | the figures outside the TX paths against release 2.0 within 5 ps, and a case with one margin moved 6 ps |
+| `make tx-paths` | every TX pin timed on the 2.0 layout, the edited layout and the 2.1 layout, into runs/tx_pins.tsv |
+| `make gds-xor GDS_A=.. GDS_B=.. XOR_DIR=..`, `make gds-xor-case GDS_A=.. XOR_DIR=..` | layer-by-layer XOR of two GDS files, and a copy with one Metal2 shape moved that must fail |
+| `make tx-pictures` | port 1's TX pins and cells on the 2.0 and 2.1 layouts, in runs/ |
 | `make gating-report`, `make constant-registers` | the share of registers behind a gate and the ungated enable groups; the constant registers against their reasons; each has a `-case` target |
 | `make spares-case` | a spare setting that leaves a port's strip without a group, which must stop placement |
 | `make release-1.0`, `make release-1.1`, `make release-1.2` | an earlier release rebuilt and signed off from its own commit, in build/release/ |
 | `make -j2 ofs-mutants`, `make -j2 sclo-mutants` | the listed mutants of the OFS and SCLO logic, each of which the overflow run, or the sclo or registers run, must fail; the `-case` targets show an unchanged mutant surviving |
-| `make scan-sim`, `make xcheck`, `make check-clocks`, `make interface-sheets` | the project's own checks, one at a time; each has a `-case` target and a `[[fault]]` entry |
+| `make scan-sim`, `make xcheck`, `make check-clocks`, `make interface-sheets` | the project's own checks, one at a time, on the sign-off layout of release 2.1 and its extracted parasitics unless a make variable names another; each has a `-case` target and a `[[fault]]` entry |
 | `make scan-sim-mutant` | the shift simulation of the stitched netlist with one clock gate's test enable inverted, which must break a chain |
 | `make unit` | the link, TX buffer, transport and AXI unit benches; `make unit-link`, `make unit-tx-buffer`, `make unit-transport` and `make unit-axi` run one each |
 | `make -j2 unit-mutants` | the survivors of the sign-off draw and a planted fault for each check of the TX buffer bench, as listed mutants that their unit bench must fail; `unit-mutants-case` shows an unchanged mutant surviving |
@@ -289,8 +377,10 @@ machine's tools.
 ## Tools
 
 The project needs the machine's sign-off command, `signoff`, which is its
-sign-off; the configuration is `signoff/mansard_ahci.toml`, which includes
-the locked limits `signoff/mansard_ahci.limits.toml`. Synthesis, layout,
+sign-off. The configuration of release 2.1 is `signoff/mansard_ahci_tx.toml`,
+and `signoff/mansard_ahci.toml` is that of main's own flow, which CI runs;
+both include the locked limits `signoff/mansard_ahci.limits.toml`. The
+GDS comparison uses KLayout's Python module through `$PYTHON_EXE`. Synthesis, layout,
 simulation and equivalence run through the tool layer in tools/, whose
 README gives each tool's version and the step it runs. The flow uses
 OpenROAD-flow-scripts from `$FLOW_HOME` and the IHP SG13G2 kit from
@@ -307,33 +397,40 @@ OpenROAD-flow-scripts from `$FLOW_HOME` and the IHP SG13G2 kit from
   phy_txclk launch registers stay at 0.92 ns, below the 0.95 to 1.0 ns of
   the plan's first budget, since the rest of the domain ends within
   0.36 ns of them ("Release 2.0: closure of setup and core_clk skew").
-- `make check-clocks` without arguments reads the flow's routed layout
-  before the balancing stage and the ECO, which fails on core_clk
-  (0.648 ns); sign-off and `make signoff` run it on the ECO layout, as the
-  configuration names it.
+- Release 2.1: the static IR drop (0.14708%) is 0.005 points above
+  release 2.0's (0.14175%), against the release's goal of no rise; it
+  stands in tb/pending. The TX pin loads are now driven by the output
+  buffers, on port 1's row at y 64.26 um, where the worst node drops
+  64 uV more; total power fell. Meeting the goal would need a cell moved,
+  which this ECO excludes.
+- Release 2.1: port 0's worst TX pin (`p0_tx_data[15]`) gained 0.66 ns
+  against 0.71 to 0.89 ns elsewhere, since its register now drives the long
+  wire to its output buffer. Two scan data inputs fed from TX launch
+  registers lost about 0.3 ns of hold at the fast corner with the removed
+  cells (0.113 and 0.174 ns left).
+- Release 2.1: the configuration's shift-mode TX entry names no reference,
+  since the sign-off command's lock check refuses `against` outside the
+  locked file; the budget counts from the forwarded clock's pin as its
+  clock is generated there.
 - The realigner is not held by a region: four regions cost the layout
   ("Release 2.0: layout" in runs/), and the plan leaves the item open.
-- The bench runs took 127 s together in sign-off's bench check of the
-  recording run, with the extra-rule DRC running beside it (103 s in an
-  earlier run), against the 40 s that it asks for. They simulate 3.4 times
-  slower than those of release 1.2, and about 60% of the time goes to
-  Verilator's scheduling of the 394 gated clocks. No change outside the
-  locked bench that keeps the RTL's behaviour brings them within budget
-  ("Release 2.0: tests for the mutant survivors" in runs/). Gate
-  simulation and the mutant check are slowed (CI about 10 min).
+- The bench runs took 133 s together in sign-off's bench check of the
+  release 2.1 recording run, and 127 s in that of release 2.0, with the
+  extra-rule DRC running beside it (103 s in an earlier run), against the
+  40 s that it asks for. They simulate 3.4 times slower than those of release
+  1.2, and about 60% of the time goes to Verilator's scheduling of the 394
+  gated clocks. No change outside the locked bench that keeps the RTL's
+  behaviour brings them within budget ("Release 2.0: tests for the mutant
+  survivors" in runs/). Gate simulation and the mutant check are slowed (CI about
+  10 min).
 - Seven mutants of the sign-off draw survive the locked bench (13, 14, 22
   and 32 of the whole draw, 96, 101 and 102 of the control draw). Each is
   caught by a unit bench as a listed mutant (`make unit-mutants`), and the
   inverted test enable of a clock gate also breaks a chain in the shift
   simulation of the netlist (`make scan-sim-mutant`). Sign-off runs only
   the locked bench, so its draw still counts them.
-- The TX outputs carry about 1 ns of delay cells at the slow corner, sized
-  by hold repair for the shift-mode window against the domain's mean
-  arrival, and shift-mode hold keeps +0.33 ns of it at the fast corner; the
-  functional TX setup margin (0.389 ns) could grow by resizing them, which
-  was not tried (integration notes, "Scan").
-- Not run on release 2.0: the kit's density rules (the layout has no metal
-  fill).
+- Not run on releases 2.0 and 2.1: the kit's density rules (the layout has
+  no metal fill), and the full decks on the 2.1 layout (see "Full decks").
 - Spare groups: 42 groups in all four clock domains on the final layout.
 
 Earlier releases:
