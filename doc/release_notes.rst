@@ -34,7 +34,7 @@ Figures
 
 Figures come from ``make signoff SIGNOFF_ARGS=--record`` on commit
 6aeceda ("Release 2.1: sign-off" under runs/), and the release 2.0
-column from the rebuild of release 2.0 in the same session.
+column from the rebuild of release 2.0 that the same make signoff reused.
 
 ===============================  =====================  =====================
 figure                           release 2.0            release 2.1

@@ -5,10 +5,12 @@ Release 2.1 corrects the shift-mode window of the TX pins and removes the
 delay cells that hold repair had put on the TX outputs of release 2.0, by a
 scripted ECO on the routed database of release 2.0 (``make eco-tx``). The
 input is the layout that ``make release-2.0`` rebuilt from commit b4abc96
-in this session, whose DEF has the recorded SHA-256 ("Release 2.1:
+on 2026-12-24, whose DEF has the recorded SHA-256 ("Release 2.1:
 sign-off"). The ECO figures below come from ``make eco-tx`` and
-``make tx-paths`` on commit 71b784b; the ECO's inputs and scripts did not
-change after it, and the recording sign-off run rebuilt nothing of it.
+``make tx-paths`` on commit 71b784b. The edit, route and finish scripts
+did not change after it, so the recording sign-off run rebuilt none of
+that; only the GDS merge was corrected later (commit f4e61e7, "Release
+2.1: sign-off").
 
 Cause
 -----
