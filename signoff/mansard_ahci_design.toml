@@ -48,21 +48,12 @@ output_ns = [0.0, 8.0]
 # The same windows as in func mode, against the mean clock arrival, since
 # the PHY samples nothing during shift. The RX window keeps its 1.8 ns
 # before the 40 ns edge.
+# The TX pins keep their functional window in shift mode too, which the
+# specification's limits set for both modes.
 [[timing.port]]
 name = ["p0_rx_*", "p1_rx_*"]
 modes = ["shift"]
 input_ns = [1.4, 38.2]
-
-# The PHY captures the TX pins on each port's forwarded clock in every mode,
-# so in shift mode they keep the functional window at the pins, where the
-# chain data must not upset the PHY's capture registers. The window counts
-# from the forwarded clock at its pin, since that clock is generated on the
-# output port. The lock check refuses a reference set outside the locked
-# file, so the entry names none.
-[[timing.port]]
-name = ["p0_tx_*", "p1_tx_*"]
-modes = ["shift"]
-output_ns = [-1.0, 1.5]
 
 [[timing.port]]
 name = ["axi_*"]
