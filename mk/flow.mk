@@ -389,10 +389,18 @@ clock-figures: $(ECO_TIMING)/nominal.spef
 DECKS = build/decks
 DECK_LAYOUT ?= $(DECKS)/layout
 DECK_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-.PHONY: decks-layout drc-extra antenna-strict antenna-strict-case
+DECK_CONFIG ?= $(CONFIG)
+.PHONY: decks-layout decks-layout-2.1 drc-extra antenna-strict antenna-strict-case
 decks-layout: eco
 	rm -rf $(DECK_LAYOUT) && mkdir -p $(DECK_LAYOUT)
 	cp $(ECO_BUILD)/$(TOP).def $(ECO_BUILD)/$(TOP).gds $(DECK_LAYOUT)/
+	git describe --always --dirty > $(DECK_LAYOUT)/commit
+
+# The layout of release 2.1, which the TX ECO writes, is copied in the same
+# way; its configuration names that layout's folder.
+decks-layout-2.1: eco-tx
+	rm -rf $(DECK_LAYOUT) && mkdir -p $(DECK_LAYOUT)
+	cp $(TX_ECO)/$(TOP).def $(TX_ECO)/$(TOP).gds $(DECK_LAYOUT)/
 	git describe --always --dirty > $(DECK_LAYOUT)/commit
 
 # The deck setting stands in the design part of the configuration, which the
@@ -400,9 +408,11 @@ decks-layout: eco
 drc-extra:
 	sed -e 's|^extra_rules = false|extra_rules = true|' signoff/$(TOP)_design.toml > $(DECK_LAYOUT)/$(TOP)_design_extra_rules.toml
 	grep -q '^extra_rules = true' $(DECK_LAYOUT)/$(TOP)_design_extra_rules.toml
-	sed -e 's|signoff/$(TOP)_design.toml|$(DECK_LAYOUT)/$(TOP)_design_extra_rules.toml|' -e 's|build/flow/eco/|$(DECK_LAYOUT)/|' \
-		$(CONFIG) > $(DECK_LAYOUT)/$(TOP)_extra_rules.toml
+	sed -e 's|signoff/$(TOP)_design.toml|$(DECK_LAYOUT)/$(TOP)_design_extra_rules.toml|' \
+		-e 's|"build/flow/eco/|"$(DECK_LAYOUT)/|' -e 's|"build/tx/eco/|"$(DECK_LAYOUT)/|' \
+		$(DECK_CONFIG) > $(DECK_LAYOUT)/$(TOP)_extra_rules.toml
 	grep -q '$(DECK_LAYOUT)/$(TOP)_design_extra_rules.toml' $(DECK_LAYOUT)/$(TOP)_extra_rules.toml
+	grep -q '^gds = "$(DECK_LAYOUT)/$(TOP).gds"' $(DECK_LAYOUT)/$(TOP)_extra_rules.toml
 	signoff run $(DECK_LAYOUT)/$(TOP)_extra_rules.toml --only drc --out build/signoff/drc_extra_$(notdir $(DECK_LAYOUT)) -j $(JOBS)
 
 # The kit's antenna deck counts a gate as protected by any driver that a
