@@ -80,3 +80,37 @@ on one core for about two hours. The report files of all four of its parts
 
 Not run: the kit's density rules (sign-off's ``density`` key stays off, and
 the layout has no metal fill).
+
+Release 2.1
+-----------
+
+The ECO of release 2.1 changed the front-end layers and Metal1 to Metal4,
+so both decks ran again on a copy of its layout (``make decks-layout-2.1
+drc-extra antenna-strict DECK_LAYOUT=build/decks/layout_2p1
+DECK_CONFIG=signoff/mansard_ahci_tx.toml``), started at 04:06 on
+2026-12-25 with the working tree at commit e2f1af9 (stamp
+``e2f1af9-dirty``, the tree holding the configuration edits of commit
+b16ab49). The copied DEF has the SHA-256 of runs/release_2p1_def.sha256,
+and the GDS is the one that the recording sign-off of release 2.1 read.
+Both ran beside that recording run and then beside the release run and
+the clean-checkout ``make signoff``, so their times are not those of an
+idle machine.
+
+================================  ===========================  ========  =============
+deck                              result                       markers   time
+================================  ===========================  ========  =============
+extra DRC rules                   PASS, 3 of 3 items           0         7,464 s
+strict antenna deck               0 markers                    0         985 s
+================================  ===========================  ========  =============
+
+::
+
+    PASS  drc          3 of 3 items passed, 7464 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_64x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    antenna_strict: 0 markers in total
+
+The report files of the four parts of the extra-rule run (front end,
+wells, back end, extra rules) hold no marker, and the extra-rule part
+ended "Number of DRC errors for maximum rule set: 0" after 7,260 s on one
+core. The kit's density rules were not run.

@@ -331,3 +331,27 @@ of the core with the macros.
      - not judged
      - 0
      - 1,326,952 um2 cells, 57.2%
+   * - `Release 2.1: recording sign-off with the restated IR goal (51faa1c) <signoff_2p1.rst>`_
+     - full sign-off, recording: SIGNOFF PASS
+     - +0.086 ns
+     - 0
+     - +0.067 ns
+     - not judged
+     - 0
+     - 1,326,952 um2 cells, 57.2%
+   * - `Release 2.1: --release and clean-checkout make signoff (d5fcdbb) <signoff_2p1.rst>`_
+     - full sign-off: release SIGNOFF PASS (33); clean checkout SIGNOFF PASS for 2.0 (31) and 2.1 (33), same figures, DEF and views
+     - +0.086 ns
+     - 0
+     - +0.067 ns
+     - not judged
+     - 0
+     - 1,326,952 um2 cells, 57.2%
+   * - `Release 2.1: full decks <full_decks.rst>`_
+     - extra-rule DRC and strict antenna deck on the release 2.1 layout
+     - 
+     - 
+     - 
+     - 
+     - 0 on both decks
+     - 
