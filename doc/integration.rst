@@ -14,7 +14,8 @@ Release 2.1 keeps the outline, the pins, the ports, the function and the
 register map of release 2.0. It removes the delay cells that hold repair had
 put on the TX outputs of release 2.0, which leaves one output buffer
 between each TX launch register and its pin, and corrects the shift-mode
-window of the TX pins. For the SoC it changes three things:
+window of the TX pins. It is signed off at commit d5fcdbb. For the SoC it
+changes three things:
 
 - The timing views. The clock-to-output arcs of the TX pins are about
   0.66 to 0.89 ns shorter at the slow corner, so TX setup margin at the PHY grows and TX hold
@@ -41,8 +42,7 @@ Release 2.0 keeps the ports, the function and the register map of release
 (3,515.52 x 1,171.80 um against 3,612.96 x 1,205.34 um), new pin positions
 along the same edges in the same order, new timing views and new interface
 sheets. The workload power on the sign-off layout fell from 113.76 mW to
-the figure in the README. Release 2.0 is not signed off: its open items are
-listed in the README.
+51.85 mW. Release 2.0 was signed off at commit b4abc96.
 
 Pins
 ----
