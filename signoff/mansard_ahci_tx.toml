@@ -108,12 +108,7 @@ max = 2.008789
 figure = "power_mw"
 max = 51.8516
 
-# Within 0.01 points of release 2.0's 0.14175%, restated after release 2.1
-# measured 0.14708%: a worst-node static drop moves whenever a driver's load
-# moves, and the TX output buffers now drive the pin loads (64 uV more at
-# port 1's buffers), so no rise at all can't hold for an ECO that changes a
-# driver; 0.01 points is about 120 uV at 1.2 V, a third of a percent of the
-# 3% limit.
+# Within 0.01 points of release 2.0, since a worst-node drop moves with every driver's load.
 [[goal]]
 figure = "ir_drop_pct"
 max = 0.15175
