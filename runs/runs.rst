@@ -340,7 +340,7 @@ of the core with the macros.
      - 0
      - 1,326,952 um2 cells, 57.2%
    * - `Release 2.1: --release and clean-checkout make signoff (d5fcdbb) <signoff_2p1.rst>`_
-     - full sign-off: release SIGNOFF PASS (33); clean checkout SIGNOFF PASS for 2.0 (31) and 2.1 (33), same figures, DEF and views
+     - full sign-off: release SIGNOFF PASS (33); clean checkouts of d5fcdbb and of main at 3e2c2ef SIGNOFF PASS for 2.0 (31) and 2.1 (33), same figures, DEF and views
      - +0.086 ns
      - 0
      - +0.067 ns

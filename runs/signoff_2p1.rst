@@ -90,6 +90,15 @@ The bench runs took 122 s in the release 2.0 sign-off and 106 s in the
 release 2.1 one. CI (``.ci/run``, empty HOME) on another clean clone of
 d5fcdbb passed in 737 s (05:30 to 05:42).
 
+The same ``make signoff`` on a clean clone of main at commit 3e2c2ef, whose
+changes since d5fcdbb are documents, records and one comment line of the
+release 2.1 configuration, exited 0 in 4,213 s (06:11 to 07:22): release
+2.0 SIGNOFF PASS (31 checks, DEF hash equal) and release 2.1 SIGNOFF PASS
+(33 checks, record 19 of 19), every project check passing, the figures
+line, release 2.1 DEF hash and views equal to the recording run's, and the
+interface sheets different only in their commit line. CI on a clean clone
+of 3e2c2ef passed in 684 s.
+
 Release 2.0 rebuilt
 -------------------
 

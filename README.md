@@ -17,8 +17,10 @@ signoff/mansard_ahci_tx.toml --release` on it gave SIGNOFF PASS with 33
 checks. `make signoff` on a clean checkout of d5fcdbb rebuilt release 2.0
 from its commit (SIGNOFF PASS, DEF with its recorded SHA-256) and gave
 SIGNOFF PASS for release 2.1 (33 checks), with every project check
-passing and the recording run's figures, DEF hash and views ("Release
-2.1: sign-off" in runs/).
+passing and the recording run's figures, DEF hash and views. The same run
+on a clean checkout of main at commit 3e2c2ef, which changes only
+documents and a comment since, gave the same ("Release 2.1: sign-off" in
+runs/).
 
 Release 2.1 is an ECO on the routed layout of release 2.0. It removes the
 83 cells that hold repair had put on the TX outputs for the old shift-mode
