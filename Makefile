@@ -2,7 +2,41 @@
 SHELL := /bin/bash
 TOP := mansard_ahci
 CONFIG := signoff/$(TOP).toml
+
+# OUTLINE
+# One setting selects the outline. The specification's outline is the
+# default and builds under build/. The compact derivative builds under
+# build/compact, so that neither product writes on the other's results.
+OUTLINE ?= specification
+export OUTLINE
+ifeq ($(OUTLINE),specification)
 BUILD := build
+else ifeq ($(OUTLINE),compact)
+BUILD := build/compact
+else
+$(error OUTLINE is $(OUTLINE), not specification or compact)
+endif
+
+# PRODUCT
+# The layout that the project's checks, views and interface sheets read:
+# release 2.1's at the specification's outline, the flow's own ECO layout
+# for the compact derivative. Each product commits its views and sheets
+# under its own names.
+ifeq ($(OUTLINE),compact)
+FLOW_SIGNOFF_CONFIG = signoff/$(TOP)_compact.toml
+PRODUCT_LAYOUT = $(ECO_BUILD)
+PRODUCT_TIMING = $(ECO_TIMING)
+PRODUCT_VIEWS = views/compact
+PRODUCT_SHEET_SUFFIX = _compact
+PRODUCT_RELEASE = compact derivative 1.0
+else
+FLOW_SIGNOFF_CONFIG = signoff/$(TOP).toml
+PRODUCT_LAYOUT = $(TX_ECO)
+PRODUCT_TIMING = $(TX_TIMING)
+PRODUCT_VIEWS = views
+PRODUCT_SHEET_SUFFIX =
+PRODUCT_RELEASE =
+endif
 JOBS ?= 8
 
 RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -24,6 +58,7 @@ all: place
 -include mk/releases.mk
 -include mk/tx_eco.mk
 -include mk/gds_xor.mk
+-include mk/compact.mk
 
 # KIT MODELS
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref

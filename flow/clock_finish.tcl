@@ -60,11 +60,20 @@ proc driver_arrival {net} {
 # gives the target at a buffer placed at the pin, or the best count of them.
 # The estimate counts the wire at 0.4 ps/um, the buffer at 120 ps and the miss
 # of an earlier pick. A late arrival counts twice, since it widens the skew.
+# Only the pin's net or a net driven by a buffer of drive 8 or 16 can take a
+# branch: an SRAM across the core adds up to 0.1 pF of wire, which held a
+# buf_1 of the core_clk tree, and all the registers below it, 0.6 ns late.
+proc strong_driver {net} {
+    set driver [driver_of $net]
+    expr {$driver eq "NULL" || [regexp {^sg13g2_buf_(8|16)$} [[[$driver getInst] getMaster] getName]]}
+}
+
 proc pick_source {root pin_box target offset current {count 0}} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set ranked {}
     foreach net [tree_nets_of $root] {
         if {[$net isDoNotTouch] || ([load_count $net] >= 8 && $net ne $current)} continue
+        if {![strong_driver $net]} continue
         lassign [driver_arrival $net] arrival x y
         set distance [expr {(abs($x - [$pin_box xCenter]) + abs($y - [$pin_box yCenter])) / double($dbu)}]
         set estimate [expr {$arrival + 0.0004 * $distance + 0.12}]

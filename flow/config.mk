@@ -25,6 +25,7 @@ export CORNERS = slow fast
 # the netlist gives, and the floorplan check judges it on the placed design.
 export DIE_AREA = 0 0 3515.52 1171.80
 export CORE_AREA = 30.24 30.24 3485.28 1141.56
+export DIE_AREA_LIMIT = 4355000
 export CORE_UTILIZATION_TARGET = 0.52
 export PLACEMENT_GROWTH = 1.05
 export LINK_BAND_HEIGHT = 190
@@ -59,8 +60,10 @@ export SKIP_REPORT_METRICS = 1
 # SPARE CELLS
 # Groups of spare gates, ties and a scan flop go in with the scan chains. The
 # grid clock's groups stand on a grid of a twelfth of the core's width and a
-# quarter of its height. Every other clock gets groups among its own registers
-# on each side of the core.
+# quarter of its height. The pitch was set on the core of release 1.x
+# (3,552.48 x 1,145.34 um) and kept for the smaller core of release 2.0,
+# whose layout was built with it. Every other clock gets groups among its
+# own registers on each side of the core.
 export SPARE_GATES = sg13g2_inv_1 sg13g2_inv_1 sg13g2_nand2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nor2_1 \
 	sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_buf_2
 export SPARE_FLOP = sg13g2_sdfrbpq_1
@@ -79,3 +82,10 @@ export SPARE_FANOUT_LIMIT = 8
 
 # CLOCK TREE, ROUTING AND FINISH
 include $(PROJECT_DIR)/flow/backend.mk
+
+# OUTLINE
+# The compact derivative's settings come last, so that they override the
+# ones above.
+ifeq ($(OUTLINE),compact)
+include $(PROJECT_DIR)/flow/compact.mk
+endif

@@ -21,10 +21,15 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# The die and core boxes are fixed in the settings. The macro column must
-# still fit: the link band, four macros, two channels and the gap.
+# The die and core boxes are fixed in the settings. The die must stay within
+# the outline goal, and the macro column must still fit: the link band, four
+# macros, two channels and the gap.
 lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
 lassign $::env(DIE_AREA) die_x0 die_y0 die_x1 die_y1
+set die_area [expr {($die_x1 - $die_x0) * ($die_y1 - $die_y0)}]
+if {$die_area > $::env(DIE_AREA_LIMIT)} {
+    utl::error FLW 909 [format "die of %.0f um2 exceeds the outline goal of %s um2" $die_area $::env(DIE_AREA_LIMIT)]
+}
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
 set sram [$db findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]

@@ -1,11 +1,11 @@
-CHECKS_BUILD = $(CURDIR)/build/checks
+CHECKS_BUILD = $(CURDIR)/$(BUILD)/checks
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
 
-# The checks read the sign-off layout, release 2.1's, and its parasitics.
-SIGNOFF_DB = $(CURDIR)/$(TX_ECO)/$(TOP).odb
-SIGNOFF_SPEF_DIR = $(TX_TIMING)
+# The checks read the product's sign-off layout and its parasitics.
+SIGNOFF_DB = $(CURDIR)/$(PRODUCT_LAYOUT)/$(TOP).odb
+SIGNOFF_SPEF_DIR = $(PRODUCT_TIMING)
 STITCHED_DB ?= $(SIGNOFF_DB)
 CLOCK_DB ?= $(SIGNOFF_DB)
 CLOCK_SPEF_DIR ?= $(SIGNOFF_SPEF_DIR)
@@ -134,6 +134,7 @@ $(SHEET_FIGURES): $(SHEETS_BUILD)/%.tcl: $(SHEET_DB) scripts/interface_figures.t
 	$(call pnr_script,scripts/interface_figures.tcl,$(SHEETS_BUILD)/$*.log)
 
 interface-sheets: $(SHEET_FIGURES)
+	SHEET_SUFFIX="$(PRODUCT_SHEET_SUFFIX)" SHEET_RELEASE="$(PRODUCT_RELEASE)" \
 	tclsh scripts/interface_sheet.tcl $(SHEET_FIGURES) doc $(SPREAD_LIMIT) "$(SHEET_RUN)"
 
 # The sheet of a port with a negative margin is written, and the run fails.

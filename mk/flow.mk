@@ -8,11 +8,11 @@ SLOW_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib
 RTL_SOURCES ?= $(RTL_FILES)
 
-SYNTH_BUILD = build/synth
-FLOW_BUILD = $(CURDIR)/build/flow
+SYNTH_BUILD = $(BUILD)/synth
+FLOW_BUILD = $(CURDIR)/$(BUILD)/flow
 SYNTH_NETLIST = $(CURDIR)/$(SYNTH_BUILD)/$(TOP).v
 RESULTS = $(FLOW_BUILD)/results/ihp-sg13g2/$(TOP)/base
-STAMPS = build/flow/stamps
+STAMPS = $(BUILD)/flow/stamps
 PLACED_DEF = $(FLOW_BUILD)/placed.def
 
 FLOW_SDC = constraints/func.sdc constraints/shift.sdc constraints/flow.sdc constraints/mansard_ahci.sdc
@@ -20,12 +20,17 @@ FLOORPLAN_SCRIPTS = flow/config.mk flow/layer_rc.tcl flow/scan_cells.tcl flow/fl
 	flow/scan_replace.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/tracks.tcl
 PLACE_SCRIPTS = flow/scan_stitch.tcl flow/spares.tcl flow/place_repair.tcl
 CTS_SCRIPTS = flow/backend.mk flow/scan_enable_tree.tcl flow/clock_trunk.tcl flow/clock_finish.tcl flow/clock_figures.tcl $(CTS_HOOKS)
+# The compact derivative's settings file joins every stamp whose stage reads
+# a setting that it changes.
+OUTLINE_SETTINGS = $(if $(filter compact,$(OUTLINE)),flow/compact.mk)
+FLOORPLAN_SCRIPTS += $(OUTLINE_SETTINGS)
+CTS_SCRIPTS += $(OUTLINE_SETTINGS)
 GRT_SCRIPTS = flow/global_route_start.tcl flow/route_layers.tcl flow/macro_diodes.tcl flow/global_route_finish.tcl
-FINAL = build/flow/final
-ECO_BUILD = build/flow/eco
+FINAL = $(BUILD)/flow/final
+ECO_BUILD = $(BUILD)/flow/eco
 # Release 2.1, the ECO on the layout of release 2.0, is the sign-off layout
 # (mk/tx_eco.mk).
-TX = build/tx
+TX = $(BUILD)/tx
 TX_ECO = $(TX)/eco
 TX_TIMING = $(CURDIR)/$(TX_ECO)/timing
 
@@ -46,6 +51,20 @@ $(eval $(call content_stamp,$(STAMPS)/floorplan.sha,$(FLOORPLAN_SCRIPTS) $(FLOW_
 $(eval $(call content_stamp,$(STAMPS)/place.sha,$(PLACE_SCRIPTS)))
 $(eval $(call content_stamp,$(STAMPS)/cts.sha,$(CTS_SCRIPTS) $(FLOW_SDC)))
 $(eval $(call content_stamp,$(STAMPS)/grt.sha,$(GRT_SCRIPTS)))
+
+# RESOLVED SETTINGS
+# The readers outside the flow tool take the settings as flow/config.mk
+# resolves them for the outline: one value by name, or the whole set in one
+# file, which is rewritten only when its content changes.
+flow_setting = $(shell MAKEFLAGS= $(MAKE) -s --no-print-directory -f flow/config.mk -f flow/print_settings.mk \
+	print-setting SETTING=$(1) OUTLINE=$(OUTLINE))
+FLOW_SETTINGS = $(CURDIR)/$(BUILD)/flow/settings.mk
+
+$(FLOW_SETTINGS): flow-stamps-force
+	@mkdir -p $(dir $@)
+	@MAKEFLAGS= $(MAKE) -s --no-print-directory -f flow/config.mk -f flow/print_settings.mk print-settings OUTLINE=$(OUTLINE) > $@.new
+	@grep -q '^export CORE_AREA = ' $@.new || { echo "no resolved settings in $@.new"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # SYNTHESIS
 synth: $(SYNTH_NETLIST)
@@ -127,11 +146,18 @@ runs/tx_eco_2p0.png runs/tx_eco_2p1.png: runs/tx_eco_%.png: flow/layout_picture.
 # Slack and electrical checks between layouts, and the whole run with the
 # project's own scripts after it.
 slack: eco
-	signoff run $(CONFIG) --only slack,electrical --out build/signoff/slack -j $(JOBS)
+	signoff run $(CONFIG) --only slack,electrical --out $(BUILD)/signoff/slack -j $(JOBS)
 
-# The sign-off of release 2.1 and its project checks are in mk/tx_eco.mk.
-# Earlier releases are rebuilt from their own commits (mk/releases.mk).
-signoff: signoff-2.1
+# The sign-off of release 2.1 and its project checks are in mk/tx_eco.mk,
+# those of the compact derivative in mk/compact.mk. The derivative runs after
+# release 2.1, with 2.1's results in place, and each runs even where the
+# other fails. Earlier releases are rebuilt from their own commits
+# (mk/releases.mk).
+signoff:
+	@test "$(OUTLINE)" = specification || { echo "signoff: run it without OUTLINE, which selects both products"; exit 1; }
+	$(MAKE) --no-print-directory signoff-2.1; status=$$?; \
+	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	exit $$status
 
 # FLOORPLAN CHECK
 # The placed design against the floorplan and scan targets, then each planted
@@ -139,9 +165,9 @@ signoff: signoff-2.1
 LEF_FILES = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
 	$(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_64x64_c2_bm_bist.lef
 FLOORPLAN_FAULTS = $(sort $(wildcard tests/cases/floorplan_*.tcl))
-CHECK_FLOORPLAN = PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=flow/config.mk LEF_FILES="$(LEF_FILES)"
+CHECK_FLOORPLAN = PLACED_DEF=$(PLACED_DEF) FLOW_CONFIG=$(FLOW_SETTINGS) LEF_FILES="$(LEF_FILES)"
 
-check-floorplan: $(PLACED_DEF)
+check-floorplan: $(PLACED_DEF) $(FLOW_SETTINGS)
 	$(CHECK_FLOORPLAN) $(call pnr_script,scripts/check_floorplan.tcl,$(FLOW_BUILD)/check_floorplan.log)
 	@grep -E '^(FAIL|ok|chain|Floorplan)' $(FLOW_BUILD)/check_floorplan.log
 	@for fault in $(FLOORPLAN_FAULTS); do \
@@ -158,7 +184,7 @@ check-floorplan: $(PLACED_DEF)
 # The RTL against the synthesized netlist, guided by the stages of synthesis,
 # then that netlist against the placed one. Both are taken without their scan
 # outputs.
-EQ_REAL = $(realpath build)/eq
+EQ_REAL = $(realpath build)$(patsubst build%,%,$(BUILD))/eq
 
 eq: $(PLACED_DEF)
 	rm -rf $(EQ_REAL) && mkdir -p $(EQ_REAL)/in
@@ -206,10 +232,24 @@ spares-case: $(RESULTS)/3_place.odb
 		> $(SPARE_CASE)/case.log 2>&1
 	@$(call caught,$(SPARE_CASE)/case.log,FLW-0933)
 
+# OUTLINE CASE
+# A die over the outline goal must stop the floorplan, since CI's early run
+# judges no goals.
+OUTLINE_CASE = $(FLOW_BUILD)/cases/outline
+
+.PHONY: outline-case
+outline-case: $(SYNTH_NETLIST)
+	rm -rf $(OUTLINE_CASE) && mkdir -p $(OUTLINE_CASE)/results/ihp-sg13g2/$(TOP)/base
+	cp $(SYNTH_NETLIST) $(OUTLINE_CASE)/results/ihp-sg13g2/$(TOP)/base/1_2_yosys.v
+	echo "source $(CURDIR)/constraints/flow.sdc" > $(OUTLINE_CASE)/results/ihp-sg13g2/$(TOP)/base/1_2_yosys.sdc
+	-$(call orfs_with,$(CURDIR)/tests/cases/outline_over_goal.mk,$(OUTLINE_CASE),do-1_synth do-floorplan) \
+		> $(OUTLINE_CASE)/case.log 2>&1
+	@$(call caught,$(OUTLINE_CASE)/case.log,FLW-0909)
+
 # EARLY SIGN-OFF
 # Constraints, exceptions and taps on the placed design.
 early: $(PLACED_DEF)
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+	signoff run $(FLOW_SIGNOFF_CONFIG) --early $(PLACED_DEF) --out $(BUILD)/signoff/early
 
 # FINAL TIMING
 # Extraction of a routed database, then one session per mode and corner with
@@ -221,7 +261,7 @@ TIMING_CORNERS = slow fast
 TIMING_TABLES = $(foreach mode,$(TIMING_MODES),$(TIMING_CORNERS:%=$(mode)_%.tsv))
 ENDPOINT_COUNT = 20
 CORRELATION_LIMIT = 0.025
-SIGNOFF_TIMING = build/signoff/full/timing
+SIGNOFF_TIMING = $(BUILD)/signoff/full/timing
 corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
 signoff_corner = $(if $(filter slow,$(1)),slow_1p08V_125C,fast_1p32V_m40C)
 
@@ -260,7 +300,7 @@ ECO_TIMING = $(CURDIR)/$(ECO_BUILD)/timing
 FAST_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
-ECO_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/backend.mk)
+ECO_FILL_CELLS := $(call flow_setting,FILL_CELLS)
 ECO_LEFS = $(FLOW_BUILD)/objects/ihp-sg13g2/$(TOP)/base/klayout_tech.lef $(wordlist 2,4,$(LEF_FILES))
 ECO_GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 	$(SRAM_DIR)/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds $(SRAM_DIR)/gds/RM_IHPSG13_1P_64x64_c2_bm_bist.gds
@@ -271,7 +311,7 @@ ECO_GDS_EMPTY = $(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(PLATFORM_DIR)
 # until every clock's registers lie in a window of BALANCE_SKEW and its SRAM
 # clock pins at most BALANCE_MACRO_LEAD ahead of the window's end. The
 # window of a clock with port registers starts at their branch.
-BALANCE_BUILD = build/flow/balance
+BALANCE_BUILD = $(BUILD)/flow/balance
 BALANCE_BEFORE = $(CURDIR)/$(BALANCE_BUILD)/before
 BALANCE_DB = $(CURDIR)/$(BALANCE_BUILD)/$(TOP).odb
 BALANCE_SKEW = 0.45
@@ -298,9 +338,8 @@ $(eval $(call timing_rules,$(BALANCE_BEFORE),$(RESULTS)/6_final.odb,))
 ECO_INPUT_DB ?= $(BALANCE_DB)
 ECO_BEFORE = $(CURDIR)/$(ECO_BUILD)/before
 ECO_SETUP_MARGIN = 0.02
-ECO_REPAIR_MARGIN = $(shell sed -n 's/^export $(1) = //p' flow/backend.mk)
-SLEW_MARGIN = $(call ECO_REPAIR_MARGIN,SLEW_MARGIN)
-CAP_MARGIN = $(call ECO_REPAIR_MARGIN,CAP_MARGIN)
+SLEW_MARGIN := $(call flow_setting,SLEW_MARGIN)
+CAP_MARGIN := $(call flow_setting,CAP_MARGIN)
 ECO_HOLD_MARGIN = 0.02
 
 .PHONY: eco
@@ -386,7 +425,7 @@ clock-figures: $(ECO_TIMING)/nominal.spef
 # copy of the sign-off layout, since the extra rules take over an hour on
 # this die. The routine configuration keeps the extra rules out; this run
 # reads a copy of it with them in.
-DECKS = build/decks
+DECKS = $(BUILD)/decks
 DECK_LAYOUT ?= $(DECKS)/layout
 DECK_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 DECK_CONFIG ?= $(CONFIG)
@@ -409,11 +448,11 @@ drc-extra:
 	sed -e 's|^extra_rules = false|extra_rules = true|' signoff/$(TOP)_design.toml > $(DECK_LAYOUT)/$(TOP)_design_extra_rules.toml
 	grep -q '^extra_rules = true' $(DECK_LAYOUT)/$(TOP)_design_extra_rules.toml
 	sed -e 's|signoff/$(TOP)_design.toml|$(DECK_LAYOUT)/$(TOP)_design_extra_rules.toml|' \
-		-e 's|"build/flow/eco/|"$(DECK_LAYOUT)/|' -e 's|"build/tx/eco/|"$(DECK_LAYOUT)/|' \
+		-e 's|"build/flow/eco/|"$(DECK_LAYOUT)/|' -e 's|"build/tx/eco/|"$(DECK_LAYOUT)/|' -e 's|"build/compact/flow/eco/|"$(DECK_LAYOUT)/|' \
 		$(DECK_CONFIG) > $(DECK_LAYOUT)/$(TOP)_extra_rules.toml
 	grep -q '$(DECK_LAYOUT)/$(TOP)_design_extra_rules.toml' $(DECK_LAYOUT)/$(TOP)_extra_rules.toml
 	grep -q '^gds = "$(DECK_LAYOUT)/$(TOP).gds"' $(DECK_LAYOUT)/$(TOP)_extra_rules.toml
-	signoff run $(DECK_LAYOUT)/$(TOP)_extra_rules.toml --only drc --out build/signoff/drc_extra_$(notdir $(DECK_LAYOUT)) -j $(JOBS)
+	signoff run $(DECK_LAYOUT)/$(TOP)_extra_rules.toml --only drc --out $(BUILD)/signoff/drc_extra_$(notdir $(DECK_LAYOUT)) -j $(JOBS)
 
 # The kit's antenna deck counts a gate as protected by any driver that a
 # higher metal joins; this copy counts only a diode, so that antennas on
@@ -424,7 +463,7 @@ antenna-strict:
 # ECO CASE
 # The ECO on a routed database with one driver downsized, in a folder of its
 # own: it must find the miss by analysis and repair it.
-ECO_CASE = build/flow/eco_case
+ECO_CASE = $(BUILD)/flow/eco_case
 .PHONY: eco-case
 eco-case: $(ECO_BEFORE)/nominal.spef
 	@mkdir -p $(ECO_CASE)

@@ -1,5 +1,5 @@
-GATING_BUILD = $(CURDIR)/build/checks/gating
-CONSTANT_BUILD = $(CURDIR)/build/checks/constant
+GATING_BUILD = $(CURDIR)/$(BUILD)/checks/gating
+CONSTANT_BUILD = $(CURDIR)/$(BUILD)/checks/constant
 CHECK_TIMEOUT = 120
 NETLIST ?=
 

@@ -69,10 +69,14 @@ eco-tx: $(TX_ECO)/$(TOP).gds $(TX_ECO)/$(TOP).spef $(TX_TIMING)/tables
 
 # TX CHECK
 # The TX targets of release 2.1 at both corners. The setup bar is the
-# plan's derivation for the allowed 150 ps spread ("Forwarded clock").
+# plan's derivation for the allowed 150 ps spread ("Forwarded clock") on
+# release 2.1's layout, and it holds for the compact derivative too. A bar
+# derived from the layout under test would fall with its own margin, so the
+# check prints that derivation beside the bar and never judges by it.
 TX_SETUP_BAR = p0 1.010 p1 1.088
-TX_DB ?= $(CURDIR)/$(TX_ECO)/$(TOP).odb
-TX_SPEF_DIR ?= $(TX_TIMING)
+TX_FAULT ?=
+TX_DB ?= $(SIGNOFF_DB)
+TX_SPEF_DIR ?= $(SIGNOFF_SPEF_DIR)
 TX_CHECK = $(CHECKS_BUILD)/tx
 # $(call check_tx,CORNER,LOG,TABLE,FAULT)
 check_tx = TX_DB=$(TX_DB) CORNER=$(1) TX_SPEF=$(if $(TX_ESTIMATED),estimated,$(TX_SPEF_DIR)/$(1).spef) \
@@ -88,7 +92,7 @@ check-tx:
 	for corner in slow fast; do \
 		log=$(TX_CHECK)/$$corner.log; \
 		rm -f $(TX_CHECK)/$$corner.paths; \
-		$(call check_tx,$$corner,$$log,$(TX_CHECK)/$$corner.tsv,,$(TX_CHECK)/$$corner.paths) || status=1; \
+		$(call check_tx,$$corner,$$log,$(TX_CHECK)/$$corner.tsv,$(TX_FAULT),$(TX_CHECK)/$$corner.paths) || status=1; \
 		grep -E '^(TX check|FAIL|p[01] )' $$log || tail -20 $$log; \
 		grep -q '^TX check passed' $$log || status=1; \
 	done; \
@@ -181,7 +185,7 @@ TX_FLOORPLAN = FLOW_BUILD=$(CURDIR)/$(TX_INPUT_FLOW) -o $(CURDIR)/$(TX_INPUT_FLO
 
 # Both timers' slacks on the worst endpoints of each mode and corner, after
 # a whole sign-off run of release 2.1.
-TX_SIGNOFF = build/signoff/tx
+TX_SIGNOFF = $(BUILD)/signoff/tx
 .PHONY: correlation-2.1
 correlation-2.1:
 	@test -d $(TX_SIGNOFF)/timing || { echo "correlation-2.1: no sign-off timing in $(TX_SIGNOFF)/timing"; exit 1; }

@@ -2,7 +2,7 @@
 # Each bench builds in a folder of its own and fails when one of its tests
 # fails. The link script's own list, which the jitter runs use, leaves out
 # the abandoned-frame test, and unit-link adds it.
-UNIT_BUILD = $(CURDIR)/build/unit
+UNIT_BUILD = $(CURDIR)/$(BUILD)/unit
 UNIT_LINK_TESTS = basic hold errors flush resets comreset oob latency abandon
 
 .PHONY: unit unit-link unit-tx-buffer unit-transport unit-axi unit-mutants unit-mutants-case

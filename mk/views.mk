@@ -1,13 +1,13 @@
 # HAND-OFF VIEWS
-# The views are those of the layout in VIEW_LAYOUT, by default the layout of
-# release 2.1 that sign-off reads.
+# The views are those of the layout in VIEW_LAYOUT, by default the product's
+# sign-off layout.
 # Timing views are written from a copy of the constraints without the input
 # driving cells, because write_timing_model would count that cell of the
 # slow library into every arc. One session writes each corner of each mode,
 # since a view written with several corners loaded takes the slow corner's
 # clock-to-output.
-VIEW_LAYOUT = $(TX_ECO)
-VIEWS = build/views
+VIEW_LAYOUT = $(PRODUCT_LAYOUT)
+VIEWS = $(BUILD)/views
 VIEW_WORK = $(VIEWS)/work
 VIEW_MODES = func shift
 VIEW_CORNERS = slow typ fast
@@ -20,7 +20,7 @@ VIEW_LIBS_fast = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 	$(SRAM_DIR)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_fast_1p32V_m55C.lib
 VIEW_LIBRARIES = $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_$(mode)_%.lib))
 VIEW_FILES = $(addprefix $(VIEWS)/$(TOP),.gds .lef .v $(VIEW_CORNERS:%=_%.spef) $(VIEW_MODES:%=_%.sdc)) $(VIEW_LIBRARIES)
-VIEW_FILL_CELLS = $(shell sed -n 's/^export FILL_CELLS = //p' flow/backend.mk)
+VIEW_FILL_CELLS = $(ECO_FILL_CELLS)
 VIEW_CONSTRAINTS = $(FLOW_SDC:constraints/%=$(VIEW_WORK)/constraints/%) $(VIEW_WORK)/constraints/drivers.sdc
 VIEW_ENV = VIEW_DB=$(CURDIR)/$(VIEW_LAYOUT)/$(TOP).odb VIEW_DIR=$(VIEWS) VIEW_TOP=$(TOP) SIGNOFF_DIR=$(SIGNOFF_DIR)
 
@@ -105,8 +105,9 @@ $(VIEWS)/$(TOP)_%.sdc: flow/view_sdc.tcl \
 
 # COMMITTED VIEWS
 # The abstract, the SDC of each mode and the slow and fast timing views are
-# committed under views/ for the SoC team; this copies the built ones there.
-VIEW_COMMIT_DIR = views
+# committed under the product's folder for the SoC team; this copies the
+# built ones there.
+VIEW_COMMIT_DIR = $(PRODUCT_VIEWS)
 
 views-commit: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
 	@mkdir -p $(VIEW_COMMIT_DIR)

@@ -1,6 +1,6 @@
 # MODEL CHECKING
 
-MODEL_DIR := build/model
+MODEL_DIR := $(BUILD)/model
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 MODELS := sata_link tag_context

@@ -100,8 +100,8 @@ foreach port {0 1} {
     set forwarded [expr {[get_property [get_ports p${port}_txclk_fwd] arrival_min_rise] - [get_property [get_pins $inverter/A] arrival_min_fall]}]
     set data [tcl::mathfunc::max {*}[dict values [dict get $data_of $port]]]
     set derived [expr {$half_period + $forwarded - $data - 1.5 - 0.2 - $spread_limit}]
-    puts [format "p%d TX derivation: forwarded side %.3f ns, launch to pin %.3f ns, margin at %.3f ns spread %.3f ns" \
-        $port $forwarded $data $spread_limit $derived]
+    puts [format "p%d TX derivation: forwarded side %.3f ns, launch to pin %.3f ns, margin at %.3f ns spread %.3f ns, bar %.3f ns" \
+        $port $forwarded $data $spread_limit $derived [dict get $setup_bar p$port]]
 }
 
 # MARGINS

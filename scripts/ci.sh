@@ -8,8 +8,9 @@ jobs=8
 # LOCK, DESIGN RULES, TESTBENCH, COVERAGE AND MUTANTS
 signoff run signoff/mansard_ahci.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j "$jobs"
 
-# CONFIGURATION OF RELEASE 2.1, READ WITHOUT A RUN
+# CONFIGURATIONS OF RELEASE 2.1 AND THE COMPACT DERIVATIVE, READ WITHOUT A RUN
 signoff validate signoff/mansard_ahci_tx.toml
+signoff validate signoff/mansard_ahci_compact.toml
 
 # CLOCK GATING AND CONSTANT REGISTERS, EACH WITH ITS PLANTED CASE
 make synth
@@ -28,3 +29,10 @@ make eq
 
 # EARLY SIGN-OFF ON THE PLACED DESIGN
 make early
+
+# COMPACT DERIVATIVE THROUGH PLACEMENT, WITH ITS OUTLINE CASE
+make OUTLINE=compact place
+make OUTLINE=compact outline-case
+make OUTLINE=compact check-floorplan
+make OUTLINE=compact eq
+make OUTLINE=compact early

@@ -1,0 +1,144 @@
+include = ["signoff/mansard_ahci_compact.limits.toml", "signoff/mansard_ahci_design.toml"]
+name = "mansard_ahci_compact"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/compact/synth/mansard_ahci.v"
+def = "build/compact/flow/eco/mansard_ahci.def"
+gds = "build/compact/flow/eco/mansard_ahci.gds"
+
+# LAYOUT GOALS
+# Release 2.1 drew 51.77 mW on the workload. The derivative is the same
+# netlist on shorter wires, so it may draw at most 1% more.
+[[goal]]
+figure = "power_mw"
+max = 52.3
+
+# VIEWS
+# The committed hand-off views equal the ones that make views builds from the
+# derivative's layout.
+[[rebuilt]]
+committed = "views/compact/mansard_ahci.lef"
+built = "build/compact/views/mansard_ahci.lef"
+
+[[rebuilt]]
+committed = "views/compact/mansard_ahci_func.sdc"
+built = "build/compact/views/mansard_ahci_func.sdc"
+
+[[rebuilt]]
+committed = "views/compact/mansard_ahci_shift.sdc"
+built = "build/compact/views/mansard_ahci_shift.sdc"
+
+[[rebuilt]]
+committed = "views/compact/mansard_ahci_func_slow.lib"
+built = "build/compact/views/mansard_ahci_func_slow.lib"
+
+[[rebuilt]]
+committed = "views/compact/mansard_ahci_func_fast.lib"
+built = "build/compact/views/mansard_ahci_func_fast.lib"
+
+[[rebuilt]]
+committed = "views/compact/mansard_ahci_shift_slow.lib"
+built = "build/compact/views/mansard_ahci_shift_slow.lib"
+
+[[rebuilt]]
+committed = "views/compact/mansard_ahci_shift_fast.lib"
+built = "build/compact/views/mansard_ahci_shift_fast.lib"
+
+# FAULTS
+# Each check of the project runs as make signoff runs it, on a copy with one
+# bad input.
+[[fault]]
+name = "scan_open_chain"
+build = '''
+printf '%s\n' 'read_db build/compact/flow/eco/mansard_ahci.odb' 'source tests/cases/scan_open_chain.tcl' \
+    'write_db build/compact/flow/eco/mansard_ahci.odb' > build/compact/flow/eco/scan_open_chain.tcl
+make --no-print-directory OUTLINE=compact --eval 'plant: ; $(call pnr_script,build/compact/flow/eco/scan_open_chain.tcl,build/compact/flow/eco/scan_open_chain.log)' plant THREADS=1
+'''
+command = "make OUTLINE=compact scan-sim STITCHED_DB=build/compact/flow/eco/mansard_ahci.odb THREADS=1 SIM_THREADS=1"
+says = "FAIL: chain"
+needs = ["build/compact/flow/eco/mansard_ahci.odb"]
+
+[[fault]]
+name = "xcheck_awvalid_no_reset"
+build = "patch -s -p1 < tests/cases/xcheck_awvalid_no_reset.patch"
+command = "make OUTLINE=compact xcheck SIM_THREADS=1"
+says = "FAIL: axi_awvalid"
+
+# The clock check reads each corner's extracted parasitics, so the fault goes
+# into both SPEFs: the wire to one RX capture register of port 0 gets
+# 100,000 times its resistance, about 200 kOhm.
+[[fault]]
+name = "clocks_slow_capture_branch"
+build = '''
+for corner in slow fast; do
+    spef=build/compact/flow/eco/timing/$corner.spef
+    awk '/^\*/ { resistors = /^\*RES/ }
+        !pin && index($2, "u_port0") == 1 && index($2, "rx_capture_data") && index($2, "_DFF") { pin = $1 ":CLK" }
+        resistors && pin && ($2 == pin || $3 == pin) { $4 = $4 * 100000 }
+        { print }' $spef > $spef.planted
+    cmp -s $spef $spef.planted && { echo "no capture register clock pin in $spef"; exit 1; }
+    mv $spef.planted $spef
+done
+'''
+command = "make OUTLINE=compact check-clocks CLOCK_DB=build/compact/flow/eco/mansard_ahci.odb CLOCK_SPEF_DIR=build/compact/flow/eco/timing THREADS=1"
+says = "FAIL: p0 rx_capture spread"
+needs = ["build/compact/flow/eco/mansard_ahci.odb", "build/compact/flow/eco/timing/slow.spef", "build/compact/flow/eco/timing/fast.spef"]
+
+# The figures are brought up to date first, so that the sheet step reads the
+# planted margin instead of measuring it again.
+[[fault]]
+name = "sheet_negative_margin"
+build = '''
+make --no-print-directory OUTLINE=compact "$(pwd -P)/build/compact/checks/sheets/slow.tcl" "$(pwd -P)/build/compact/checks/sheets/fast.tcl" \
+    SHEET_DB=build/compact/flow/eco/mansard_ahci.odb THREADS=1
+cat tests/cases/sheet_negative_margin.tcl >> build/compact/checks/sheets/slow.tcl
+'''
+command = "make OUTLINE=compact interface-sheets SHEET_DB=build/compact/flow/eco/mansard_ahci.odb THREADS=1"
+says = "FAIL: port 0 RX hold"
+needs = ["build/compact/flow/eco/mansard_ahci.odb", "build/compact/flow/eco/mansard_ahci.spef"]
+
+# An ungated 8-bit counter in a copy of the reset synchronizer, which the
+# gating report must name.
+[[fault]]
+name = "gating_ungated_counter"
+build = "patch -s -p1 < tests/cases/gating_release_counter.patch"
+command = "make OUTLINE=compact gating-report"
+says = "FAIL: ungated enable group of 8 bits"
+
+# The list of reasons without the AXI master's bus_on_q.
+[[fault]]
+name = "constant_register_unlisted"
+build = "cp tests/cases/constant_registers_no_bus_on.txt flow/constant_registers.txt"
+command = "make OUTLINE=compact constant-registers"
+says = "FAIL: tied high u_axi_master.bus_on_q"
+needs = ["build/compact/synth/mansard_ahci.v"]
+
+# Port 0's RX bank 0 turned to R0 in the placed DEF, which is first written
+# again if it is older than the placed database. The database is taken as it
+# stands (-o), so that the copy never reruns placement.
+[[fault]]
+name = "floorplan_turned_macro"
+build = '''
+make --no-print-directory OUTLINE=compact "$(pwd -P)/build/compact/flow/placed.def" THREADS=1 \
+    -o "$(pwd -P)/build/compact/flow/results/ihp-sg13g2/mansard_ahci/base/3_place.odb"
+sed -i '/ u_port0\.u_link\.u_rx_buffer\.u_bank0\.u_macro RM_/s/ FS ;$/ N ;/' build/compact/flow/placed.def
+grep -q ' u_port0\.u_link\.u_rx_buffer\.u_bank0\.u_macro RM_.* N ;$' build/compact/flow/placed.def
+'''
+command = 'make OUTLINE=compact check-floorplan THREADS=1 -o "$(pwd -P)/build/compact/flow/results/ihp-sg13g2/mansard_ahci/base/3_place.odb"'
+says = "Floorplan check failed"
+needs = ["build/compact/flow/results/ihp-sg13g2/mansard_ahci/base/3_place.odb", "build/compact/flow/placed.def"]
+
+# The slow functional view is replaced by the fast one once every view and
+# flat figure is up to date, and the view check must fail on it. The layout
+# is taken as it stands (-o), so that the copy never reruns the flow.
+[[fault]]
+name = "views_wrong_corner"
+build = '''
+make --no-print-directory OUTLINE=compact check-views -o build/compact/flow/eco/mansard_ahci.gds
+cp build/compact/views/mansard_ahci_func_fast.lib build/compact/views/mansard_ahci_func_slow.lib
+'''
+command = "make OUTLINE=compact check-views -o build/compact/flow/eco/mansard_ahci.gds"
+says = "View check failed for func at the slow corner"
+needs = ["build/compact/flow/eco/mansard_ahci.odb", "build/compact/flow/eco/mansard_ahci.def"]
