@@ -24,6 +24,19 @@ export TX_LINK_TRUNK_STAGE = 2
 export TX_LANE_STEP = 800
 export REPAIR_SDC = $(PROJECT_DIR)/constraints/flow.sdc
 
+# CLOCK BALANCE
+# Clock pins move between nets of their trees on the routed, extracted layout,
+# until every clock's registers lie in a window of BALANCE_SKEW (ns) and its
+# SRAM clock pins at most BALANCE_MACRO_LEAD ahead of the window's end. The
+# window of a clock with port registers starts at their branch. A moved pin
+# takes a net with a load within BALANCE_REACH (um).
+export BALANCE_SKEW = 0.45
+export BALANCE_MACRO_LEAD = 0.5
+export BALANCE_PASSES = 3
+export BALANCE_CLOCKS = core_clk p0_rxclk p1_rxclk
+export BALANCE_DELAY_CELL = sg13g2_dlygate4sd1_1
+export BALANCE_REACH = 100
+
 # TIMING REPAIR
 # Design rules are repaired 15% inside the constraints' limits, which leaves
 # room for extraction after routing (a repaired 0.55 ns slope read 0.61 ns

@@ -179,11 +179,23 @@ proc best_source {iterm candidates wanted excluded} {
     list $best $best_estimate
 }
 
+# The phy_txclk trunk script marks its branch nets do-not-touch against the
+# tree builder; a pin leaves or joins such a net with the mark lifted for
+# that step only.
+proc reconnect {iterm net} {
+    set old [$iterm getNet]
+    set marks [list $old [$old isDoNotTouch] $net [$net isDoNotTouch]]
+    $old setDoNotTouch 0
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    foreach {marked mark} $marks { $marked setDoNotTouch $mark }
+}
+
 proc move_input {iterm name} {
     set net [[ord::get_db_block] findNet $name]
     set old [$iterm getNet]
-    $iterm disconnect
-    $iterm connect $net
+    reconnect $iterm $net
     dict set ::touched [$old getName] $old
     dict set ::touched $name $net
     lappend ::undo [list move $iterm $old]
@@ -194,8 +206,7 @@ proc move_input {iterm name} {
 proc undo_moves {} {
     foreach step [lreverse $::undo] {
         lassign $step kind iterm old cell
-        $iterm disconnect
-        $iterm connect $old
+        reconnect $iterm $old
         if {$kind eq "delay"} {
             set net [[$cell findITerm X] getNet]
             dict unset ::touched [$net getName]
@@ -307,10 +318,12 @@ proc add_delay {buffer input name time lack} {
     set cell [odb::dbInst_create $block [[ord::get_db] findMaster $::env(BALANCE_DELAY_CELL)] "clock_balance_delay_$::delay_cells"]
     set net [odb::dbNet_create $block "clock_balance_delay_net_$::delay_cells"]
     $net setSigType CLOCK
+    set mark [$source isDoNotTouch]
+    $source setDoNotTouch 0
     [$cell findITerm A] connect $source
     [$cell findITerm X] connect $net
-    $input disconnect
-    $input connect $net
+    reconnect $input $net
+    $source setDoNotTouch $mark
     $cell setLocation {*}[$buffer getLocation]
     $cell setPlacementStatus PLACED
     lappend ::new_cells $cell

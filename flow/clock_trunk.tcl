@@ -346,16 +346,17 @@ global_connect
 detailed_placement
 puts "Clock: $slice_copies more copies of phy_txclk gates, at most $::env(TX_GATE_CLUSTER_SIZE) registers each"
 
-# ROOTS AT THE MOUTH
-# The phy_txclk gates of each port, copies included, are cut into slices
-# along the channel of at most CTS_CLUSTER_SIZE gates, and each slice gets a
-# root beside the first one at the mouth of C2. The tree builder would put
-# two levels between the mouth and the gates, about 0.5 ns at the slow
-# corner.
+# GATE ROOTS
+# The phy_txclk gates of each port, copies included, are cut into slices of
+# at most CTS_CLUSTER_SIZE gates by location, and each slice gets a root of
+# its own fed from the top of the lane. The tree builder would put two
+# levels between the mouth of C2 and the gates, about 0.5 ns at the slow
+# corner. Each root stands at the median of its gates: on the compact
+# outline one port's link logic lies in C1, and roots at the mouth of C2 ran
+# seven wires of about 400 um each on a net that toggles every cycle.
 foreach port {0 1} {
     set first [$block findInst p${port}_txclk_gate_root]
     set source [[$first findITerm A] getNet]
-    lassign [$first getLocation] root_x root_y
     set points {}
     foreach iterm [[$block findNet p${port}_txclk_gates] getITerms] {
         if {[$iterm isOutputSignal]} continue
@@ -366,10 +367,14 @@ foreach port {0 1} {
     set groups [expr {$count > 1 ? [clusters_of $points $count 0] : [list $points]}]
     lappend ::clock_branch_cells [$first getName]
     lappend ::clock_branch_nets p${port}_txclk_gates
+    set centres [lmap group $groups {
+        list [expr {[median [lmap point $group { lindex $point 0 }]] / double($dbu)}] \
+            [expr {[median [lmap point $group { lindex $point 1 }]] / double($dbu)}]
+    }]
+    $first setLocation {*}[lmap value [lindex $centres 0] { expr {round($value * $dbu)} }]
     for {set index 1} {$index < [llength $groups]} {incr index} {
         set net [new_net p${port}_txclk_gates_$index]
-        set root [new_buffer p${port}_txclk_gate_root_$index sg13g2_buf_16 $source $net \
-            [expr {double($root_x) / $dbu}] [expr {double($root_y) / $dbu + 4.0 * $index}]]
+        set root [new_buffer p${port}_txclk_gate_root_$index sg13g2_buf_16 $source $net {*}[lindex $centres $index]]
         foreach point [lindex $groups $index] {
             set iterm [lindex $point 2]
             $iterm disconnect

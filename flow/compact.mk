@@ -21,6 +21,12 @@ export CORE_UTILIZATION_TARGET = 0.659
 # 15 to 20% after placement, so a bin placed at 72% ends near 85%.
 export PLACE_DENSITY = 0.72
 
+# CLOCK BALANCE
+# One port's phy_txclk link logic lies in channel C1 here, below the roots
+# at the mouth of C2, and its latest gated registers came 0.62 ns after the
+# TX launch registers (0.6 ns allowed), so phy_txclk is balanced too.
+export BALANCE_CLOCKS = core_clk phy_txclk p0_rxclk p1_rxclk
+
 # SPARE CELLS
 # A twelfth of this core's width and a quarter of its height.
 export SPARE_PITCH_X = 256.72

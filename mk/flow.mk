@@ -307,21 +307,20 @@ ECO_GDS_CELLS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds \
 ECO_GDS_EMPTY = $(shell sed -n 's/^export GDS_ALLOW_EMPTY = //p' $(PLATFORM_DIR)/config.mk)
 
 # CLOCK BALANCE
-# Clock pins move between nets of their trees on the routed, extracted layout,
-# until every clock's registers lie in a window of BALANCE_SKEW and its SRAM
-# clock pins at most BALANCE_MACRO_LEAD ahead of the window's end. The
-# window of a clock with port registers starts at their branch.
+# Clock pins move between nets of the routed, extracted trees; the stage and
+# its settings are described in flow/backend.mk.
 BALANCE_BUILD = $(BUILD)/flow/balance
 BALANCE_BEFORE = $(CURDIR)/$(BALANCE_BUILD)/before
 BALANCE_DB = $(CURDIR)/$(BALANCE_BUILD)/$(TOP).odb
-BALANCE_SKEW = 0.45
-BALANCE_MACRO_LEAD = 0.5
-BALANCE_PASSES = 3
-BALANCE_CLOCKS = core_clk p0_rxclk p1_rxclk
-BALANCE_DELAY_CELL = sg13g2_dlygate4sd1_1
-BALANCE_REACH = 100
+BALANCE_SKEW := $(call flow_setting,BALANCE_SKEW)
+BALANCE_MACRO_LEAD := $(call flow_setting,BALANCE_MACRO_LEAD)
+BALANCE_PASSES := $(call flow_setting,BALANCE_PASSES)
+BALANCE_CLOCKS := $(call flow_setting,BALANCE_CLOCKS)
+BALANCE_DELAY_CELL := $(call flow_setting,BALANCE_DELAY_CELL)
+BALANCE_REACH := $(call flow_setting,BALANCE_REACH)
 
-$(BALANCE_BUILD)/$(TOP).def: $(RESULTS)/6_final.odb $(BALANCE_BEFORE)/nominal.spef flow/clock_balance.tcl flow/route_layers.tcl $(FLOW_SDC)
+$(BALANCE_BUILD)/$(TOP).def: $(RESULTS)/6_final.odb $(BALANCE_BEFORE)/nominal.spef flow/clock_balance.tcl flow/route_layers.tcl $(FLOW_SDC) \
+		$(FLOW_SETTINGS)
 	@mkdir -p $(BALANCE_BUILD)
 	BALANCE_INPUT_DB=$(RESULTS)/6_final.odb BALANCE_SPEF=$(BALANCE_BEFORE)/slow.spef BALANCE_DIR=$(CURDIR)/$(BALANCE_BUILD) \
 	BALANCE_OUTPUT_DB=$(BALANCE_DB) BALANCE_DEF=$(CURDIR)/$@ SLOW_LIBS="$(SLOW_LIBS)" FUNC_SDC=$(CURDIR)/constraints/func.sdc \
@@ -369,12 +368,13 @@ define eco_round
 	@grep -E '^ECO: [^sch]|^\[(ERROR|INFO DRT-0199)' $(3)/eco.log || true
 endef
 
-$(ECO_ROUND1)/$(TOP).def: $(ECO_INPUT_DB) $(ECO_BEFORE)/tables flow/eco.tcl flow/route_layers.tcl $(FLOW_SDC)
+$(ECO_ROUND1)/$(TOP).def: $(ECO_INPUT_DB) $(ECO_BEFORE)/tables flow/eco.tcl flow/route_layers.tcl $(FLOW_SDC) $(FLOW_SETTINGS)
 	$(call eco_round,$(ECO_INPUT_DB),$(ECO_BEFORE),$(ECO_ROUND1),1)
 
 $(ECO_ROUND1)/$(TOP).odb: $(ECO_ROUND1)/$(TOP).def ;
 
-$(ECO_BUILD)/$(TOP).def: $(ECO_ROUND1)/$(TOP).odb $(ECO_ROUND1)/timing/tables flow/eco.tcl flow/route_layers.tcl $(FLOW_SDC)
+$(ECO_BUILD)/$(TOP).def: $(ECO_ROUND1)/$(TOP).odb $(ECO_ROUND1)/timing/tables flow/eco.tcl flow/route_layers.tcl $(FLOW_SDC) \
+		$(FLOW_SETTINGS)
 	$(call eco_round,$(ECO_ROUND1)/$(TOP).odb,$(ECO_ROUND1)/timing,$(CURDIR)/$(ECO_BUILD),2)
 
 $(CURDIR)/$(ECO_BUILD)/$(TOP).odb: $(ECO_BUILD)/$(TOP).def ;

@@ -111,7 +111,7 @@ says = "FAIL: ungated enable group of 8 bits"
 [[fault]]
 name = "constant_register_unlisted"
 build = "cp tests/cases/constant_registers_no_bus_on.txt flow/constant_registers.txt"
-command = "make OUTLINE=compact constant-registers"
+command = 'make OUTLINE=compact constant-registers -o "$(pwd -P)/build/compact/synth/mansard_ahci.v"'
 says = "FAIL: tied high u_axi_master.bus_on_q"
 needs = ["build/compact/synth/mansard_ahci.v"]
 
@@ -142,3 +142,14 @@ cp build/compact/views/mansard_ahci_func_fast.lib build/compact/views/mansard_ah
 command = "make OUTLINE=compact check-views -o build/compact/flow/eco/mansard_ahci.gds"
 says = "View check failed for func at the slow corner"
 needs = ["build/compact/flow/eco/mansard_ahci.odb", "build/compact/flow/eco/mansard_ahci.def"]
+
+# The wire from p1_tx_data[13]'s output buffer to its pin at eight times its
+# extracted resistance and capacitance in both SPEFs, as if the buffer stood
+# about 300 um away. The TX check must fail on release 2.1's bar; a bar
+# derived from this layout falls with the margin and would pass it.
+[[fault]]
+name = "tx_far_output_buffer"
+build = "python3 tests/cases/tx_far_output_buffer.py build/compact/flow/eco/timing/slow.spef build/compact/flow/eco/timing/fast.spef"
+command = "make OUTLINE=compact check-tx THREADS=1"
+says = "FAIL: p1 TX setup margin"
+needs = ["build/compact/flow/eco/mansard_ahci.odb", "build/compact/flow/eco/timing/slow.spef", "build/compact/flow/eco/timing/fast.spef"]
