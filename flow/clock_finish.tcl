@@ -60,12 +60,15 @@ proc driver_arrival {net} {
 # gives the target at a buffer placed at the pin, or the best count of them.
 # The estimate counts the wire at 0.4 ps/um, the buffer at 120 ps and the miss
 # of an earlier pick. A late arrival counts twice, since it widens the skew.
-# Only the pin's net or a net driven by a buffer of drive 8 or 16 can take a
-# branch: an SRAM across the core adds up to 0.1 pF of wire, which held a
-# buf_1 of the core_clk tree, and all the registers below it, 0.6 ns late.
+# Only a net driven by a buffer of drive 8 or 16 can take a branch: an SRAM
+# across the core adds up to 0.1 pF of wire, which held a buf_1 of the
+# core_clk tree, and all the registers below it, 0.6 ns late. The clock
+# pin's own net takes none either, since the timing views lump its wire into
+# the pin: with port 1's RX bank branches on it, the views' RX margins of
+# that port came out 25 ps off flat timing.
 proc strong_driver {net} {
     set driver [driver_of $net]
-    expr {$driver eq "NULL" || [regexp {^sg13g2_buf_(8|16)$} [[[$driver getInst] getMaster] getName]]}
+    expr {$driver ne "NULL" && [regexp {^sg13g2_buf_(8|16)$} [[[$driver getInst] getMaster] getName]]}
 }
 
 proc pick_source {root pin_box target offset current {count 0}} {
