@@ -672,3 +672,70 @@ Murphi models.
        goal stays at no rise.
      - The goals check of the release 2.1 sign-off ("Release 2.1: sign-off"
        in runs/).
+   * - L1
+     - The compact plan's outline of 3,146 x 1,049 um is 3,300,154 um2,
+       over the goal of 3,300,000, and rounding the core up to whole rows as
+       release 2.0 did gives 262 rows and 3,312,920 um2. The floorplan script
+       checked only the column height and CI's early run judges no goals, so
+       the miss would first show after a full build.
+     - major
+     - The outline is derived from the goal and rounded down: 261 rows by
+       6,418 sites, a die of 3,141.12 x 1,047.06 um (3,288,941 um2) at 65.7%
+       placed utilization, with the departure from 52% and its reason in the
+       plan. The floorplan script refuses a die over its area limit.
+     - ``make outline-case`` (in CI), which plants the first guess and must
+       stop at the floorplan, and the goals check of the derivative's
+       sign-off.
+   * - L2
+     - ``make check-floorplan`` read only ``flow/config.mk`` by a pattern,
+       so on the derivative's placed DEF it would fail on the die, the core
+       and utilization, and pointed at a file holding only what differs it
+       would crash on a missing key. The floorplan stamp listed
+       ``flow/config.mk`` alone, and the ECO and views read
+       ``flow/backend.mk`` directly.
+     - major
+     - ``flow/config.mk`` includes ``flow/compact.mk`` last under
+       ``OUTLINE=compact``. The floorplan check reads the resolved settings
+       that a make rule writes, the ECO and views read resolved values, and
+       the file joins the floorplan and tree stamps.
+     - The floorplan check on the derivative's placed design with its three
+       planted faults (CI and sign-off).
+   * - L3
+     - The views, project checks, interface sheets and flow stage folders
+       were fixed paths. A derivative LEF (3,141.12 BY 1,047.06) would
+       replace release 2.1's and fail its ``[[rebuilt]]`` check, and the
+       derivative's clock and sheet figures in ``build/checks`` would make
+       release 2.1's comparison with 2.0 fail, so its planted case would
+       catch nothing.
+     - major
+     - Every build folder derives from one root per product (``build`` and
+       ``build/compact``), and the derivative's views and sheets are
+       committed under ``views/compact`` and ``*_compact.rst``. ``make
+       signoff`` signs off release 2.1 and then the derivative in one
+       checkout.
+     - A clean-checkout ``make signoff`` that passes both products, and
+       ``--release`` on both.
+   * - L4
+     - The plan asked for ``[[rebuilt]]`` entries for the GDS, netlist and
+       SPEF, which would need committed copies that the requirements
+       forbid; two builds of one GDS also differ in its date record.
+     - minor
+     - ``[[rebuilt]]`` covers the LEF, the two SDCs and the four Liberty
+       files, as in release 2.1. ``make compact-views`` builds the GDS,
+       netlist and SPEF for hand-off, and ``make gds-xor`` compares GDS
+       files by layer.
+     - The rebuilt check of the derivative's sign-off.
+   * - L5
+     - A TX bar derived from the layout under test cancels against the
+       measured margin: their difference is 0.150 ns less the spread plus
+       the shared-path credit, never negative while the spread check
+       passes. An output buffer 300 um further from its register would
+       lower the bar to about 0.71 ns and pass at about 0.88 ns.
+     - major
+     - Release 2.1's bars, 1.010 ns on port 0 and 1.088 ns on port 1, are
+       the floor for the derivative. ``make check-tx`` prints the
+       derivation on the layout under test beside them.
+     - The TX check on the derivative with its planted case
+       (``tx_far_output_buffer``: the buffer's wire at eight times its
+       extracted R and C fails at 0.818 ns against 1.088, while the
+       derivation on that layout gives 0.652 ns).

@@ -335,6 +335,9 @@ The floorplan sizes the core so that the placed database, with its
 placement buffers, reaches 52% before the clock tree (52.4% in the run
 recorded under runs/); the floorplan itself starts at 50.6%.
 
+The compact derivative takes its outline from an area goal instead of from
+52% ("Compact derivative 1.0" below).
+
 Columns
 ~~~~~~~
 
@@ -1399,3 +1402,147 @@ reopened thin figures of release 2.0, an underived TX goal, and a release
 2.0 reference that the next run would have overwritten. A sixth, K6, came
 from the first measurement: the IR drop goal had no tolerance, and is now
 within 0.01 points of release 2.0.
+
+Compact derivative 1.0
+----------------------
+
+A second SoC has a site for the block that is 20% smaller than release 2.1's
+outline. The derivative is the same design, with main's RTL (release 2.0's)
+and main's constraints (which carry release 2.1's TX window), laid out anew
+by the flow in a 3:1 outline of at most 3,300,000 um2. Release 2.1 stays the
+product at the specification's outline. One setting, ``OUTLINE=compact``,
+selects the derivative: ``flow/config.mk`` then reads ``flow/compact.mk``
+last, which holds only what differs, and every build folder moves under
+``build/compact``. The derivative's views and interface sheets are committed
+under ``views/compact`` and as ``doc/interface_sheet_p0_compact.rst`` and
+``p1``.
+
+Outline
+~~~~~~~
+
+The outline is derived from the goal and rounded down, because rounding up
+to whole rows breaks it. With the die at 3H x H and 30.24 um margins, the
+goal of 3,300,000 um2 gives H = 1,048.8 um.
+
+- 1,048.8 - 60.48 = 988.3 um of core height, rounded down to 261 rows of
+  3.78 um: 986.58 um.
+- The width follows at 3:1: 3 x (986.58 + 60.48) - 60.48 = 3,080.7 um,
+  rounded down to 6,418 sites of 0.48 um: 3,080.64 um.
+- The core is 3,080.64 x 986.58 um (3,039,298 um2), the die 3,141.12 x
+  1,047.06 um (3,288,941 um2, aspect 2.99994).
+- The first guess of 3,146 x 1,049 um is 3,300,154 um2, over the goal, and
+  262 rows give 3,312,920 um2.
+
+On this core the placed netlist takes 65.7% (floorplan check on the placed
+database of the first compact layout, against a plan figure of 65.9%). The
+derivative therefore departs from the specification's 52% by design: the
+site that the SoC offers is smaller than the outline that 52% gives. The
+floorplan check judges the figure against 65.9%, within two points, and the
+floorplan script refuses a die over the goal (``make outline-case`` plants
+the first guess and must stop with FLW-0909), since CI's early run judges
+no goals.
+
+Floorplan
+~~~~~~~~~
+
+The data flow and its structure are release 2.0's: each port's buffer
+column at its own end, the tag-context stack and its channel in the middle,
+the AXI pins at the centre of the north edge, and the PHY pins on the south
+edge with port 0 west. The pins, fences and macro orders come from the
+scripts, which find every object by query, so nothing in them changes. The
+planned heights from the south of the 986.58 um core are, with each macro
+on a whole row:
+
+======================  ==========  =========
+item                    height      top at
+======================  ==========  =========
+link band               192.78 um   192.78 um
+RX bank 0               136.97 um   329.75 um
+channel C1              101.17 um   430.92 um
+RX bank 1               136.97 um   567.89 um
+gap                     10.45 um    578.34 um
+TX bank 0               136.97 um   715.31 um
+channel C2              101.17 um   816.48 um
+TX bank 1               136.97 um   953.45 um
+left over               33.13 um    986.58 um
+======================  ==========  =========
+
+The middle between the column halos is 3,080.64 - 2 x (702.83 + 10) =
+1,654.98 um wide, 81.5% of release 2.0's 2,029.38 um, and 986.58 um high,
+88.8% of 1,111.32 um. Taken as in "Middle and south band", without the two
+60 um lanes, it is 1,554.98 um, and the 784.48 um tag-context macros leave
+385.25 um on each side for north-south traffic (at least 300 um is
+planned). The stack with its 140 um channel stands from 457.38 to 729.64 um
+above the core's south edge, so 257 um stay above it and 265 um between it
+and the link band. The middle's free area, without the tag-context macros
+and their halos, falls to 0.706 of release 2.0's (1,497,038 against
+2,119,559 um2), and the share of it that cells take at placement rises from
+48.5% to 60.2% (placed databases of release 2.0 and of the first compact
+layout).
+
+Figures that follow from the core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Placement density 0.72. Cells take 54% of the area that macros and halos
+  leave (1,070,166 of 1,979,088 um2 in the placer's report, 58.2% with its
+  timing-driven padding), against 38.5% on release 2.0's outline. The tree,
+  hold cells and repair add 15 to 20% after placement, so a bin placed at
+  72% ends near 85%; release 2.0's 0.62 would leave the placer 4 points
+  above its padded need.
+- Spare-cell grid pitch 256.72 x 246.645 um, a twelfth of this core's width
+  and a quarter of its height. Main's 296.04 x 286.335 um is a twelfth and
+  a quarter of release 1.x's core and was kept for release 2.0, whose layout
+  was built with it.
+- phy_txclk trunk: at most 260 um between trunk buffers, so a span over
+  780 um takes four stages. The taps lie 795 and 861 um from the pin (tree
+  stage of the first compact layout), so four stages are built, as in
+  release 2.0, and the link branch still leaves at stage 2
+  (``TX_LINK_TRUNK_STAGE``), two stages before the tap.
+- The lane step (800 um), the gate cluster span (250 um), the fence reach
+  (60 um), the halos, channels and the balancing settings do not follow
+  from the core and stay as they are.
+
+The realigner region stays open. The congestion map at global placement
+and global route and the AXI paths did not point to it ("Compact derivative
+1.0: layout" under runs/).
+
+Clock trees
+~~~~~~~~~~~
+
+The derivative keeps release 2.0's clock structure: the hand-built
+phy_txclk trunk and lane, gate copies for wide groups, SRAM early branches
+and the balancing stage on the routed, extracted layout. One rule changed
+in the tree stage: an SRAM early branch now hangs only on a net driven by
+a buffer of drive 8 or 16. On the first compact layout the branch of port
+1's RX bank 1 hung on a level-3 core_clk buffer of drive 1, 951 um away,
+whose 0.15 pF then held the 800 registers below it about 0.6 ns late
+(routed skew 1.33 ns before balancing and 1.13 ns after it).
+
+Targets
+~~~~~~~
+
+Every limit of the specification's file holds, with the outline goal at
+most 3,300,000 um2 in the derivative's own locked file, and:
+
+- the clock targets of the specification, measured by ``make check-clocks``
+  on the routed layout: 150 ps spread and 1.0 ns insertion at the port
+  registers, 3.0 ns insertion elsewhere, 0.6 ns skew within each domain;
+- only the output buffer between each TX launch register and its pin, TX
+  setup margin at the slow corner at least release 2.1's bar on each port
+  (1.010 ns on port 0, 1.088 ns on port 1), and TX hold margin positive at
+  both corners. A bar derived from the layout under test falls with its
+  own margin and could never fail, so ``make check-tx`` prints that
+  derivation beside the bar and judges by release 2.1's;
+- positive margins on both interface sheets within the 150 ps spread;
+- power on the workload at most 52.3 mW, release 2.1's 51.77 mW plus 1%,
+  since the same netlist on shorter wires should draw less.
+
+Review
+~~~~~~
+
+The review of this plan found five faults, which the review table keeps as
+L1 to L5: an outline figure over the area goal, a settings file that the
+floorplan check and the stamps could not see, outputs that would have
+overwritten release 2.1's, ``[[rebuilt]]`` entries for views that are never
+committed, and a TX bar that could never fail.
+
