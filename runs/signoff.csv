@@ -16,6 +16,23 @@ mansard_ahci,setup_slack_ns,0.086209
 mansard_ahci,synth_cells,38760
 mansard_ahci,timed_endpoints,58360
 mansard_ahci,wire_length_um,4.53884e+06
+mansard_ahci_compact,bench_cycles,114335
+mansard_ahci_compact,bench_data_mbps,296.3
+mansard_ahci_compact,bench_host_hold_dwords,0
+mansard_ahci_compact,bench_tag_switch_cycles,2
+mansard_ahci_compact,cell_area_um2,1.31742e+06
+mansard_ahci_compact,core_area_um2,3.0393e+06
+mansard_ahci_compact,die_area_um2,3.28894e+06
+mansard_ahci_compact,excepted_endpoints,10094
+mansard_ahci_compact,exceptions,12
+mansard_ahci_compact,hold_slack_ns,0.079032
+mansard_ahci_compact,max_delays_ns,53.33
+mansard_ahci_compact,period_ns,6.666
+mansard_ahci_compact,power_mw,52.1869
+mansard_ahci_compact,setup_slack_ns,0.136622
+mansard_ahci_compact,synth_cells,38760
+mansard_ahci_compact,timed_endpoints,58392
+mansard_ahci_compact,wire_length_um,4.38295e+06
 mansard_ahci_ofs,bench_cycles,114335
 mansard_ahci_ofs,bench_data_mbps,296.3
 mansard_ahci_ofs,bench_host_hold_dwords,0
