@@ -34,6 +34,57 @@ The abstract keeps every pin shape and obstruction of release 2.0. Only
 the antenna figures of the 37 TX pins whose port net was rerouted change,
 and the pin entries stand in another order.
 
+Compact derivative 1.0
+----------------------
+
+The compact derivative is the same design for an SoC site 20% smaller than
+release 2.1's outline. It has release 2.1's ports, function, register map,
+constraints and clock structure, on a layout of its own. Everything else in
+these notes holds for it, except what this section gives. Its views are in
+``views/compact`` and its sheets are "Port 0 PHY interface sheet, release
+compact derivative 1.0" and the same for port 1.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The block is 3,141.12 x 1,047.06 um (3,288,941 um2), against 3,515.52 x
+1,171.80 um for release 2.1. The pins keep their edges, layers, order and
+pitches. The groups that the floorplan places from the ends of the die keep
+their positions, and those placed from the centre move with it:
+
+=======================================  ======================  ======================
+group (x of the pin centres, um)         release 2.1             compact derivative
+=======================================  ======================  ======================
+port 0 RX, ``p0_rxclk``, TX, fwd clock   629.76 to 836.16        629.76 to 836.16
+``phy_txclk``                            1,757.76                1,570.56
+port 1 TX, fwd clock, RX, ``p1_rxclk``   2,679.36 to 2,885.76    2,304.96 to 2,511.36
+register port and ``irq`` (north)        958.56 to 1,243.68      771.36 to 1,032.48
+AXI4 master (north)                      1,278.24 to 2,237.28    1,092.00 to 2,050.08
+clock, resets, scan, test (north)        2,258.40 to 2,457.12    2,071.20 to 2,269.92
+=======================================  ======================  ======================
+
+The figures come from the committed abstracts. Port 1's group stays
+centred on the inner end of the east buffer column, which moves west with
+the die's east edge, so it lies 374.4 um further west than in release 2.1,
+and its distance to the die's east edge is the same.
+
+Timing and margins
+~~~~~~~~~~~~~~~~~~
+
+The timing views and SDCs are the derivative's own. The budgets at the pins
+are unchanged. The interface sheets of the derivative give its margins; on
+the sign-off layout, measured by ``make check-tx`` and ``make
+check-clocks``:
+
+- TX setup margin at the slow corner 1.114 ns on port 0 and 1.118 ns on port
+  1, against 1.180 and 1.257 ns in release 2.1. Release 2.1's figures of
+  1.010 and 1.088 ns are the derivative's floor.
+- TX hold margin at least 2.487 ns (slow) and 2.364 ns (fast).
+- Insertion to the TX launch registers 0.903 and 0.931 ns at the slow
+  corner, and to the RX capture registers within 1.0 ns, each group within
+  150 ps.
+- Workload power 52.19 mW against release 2.1's 51.77 mW.
+
 Release 2.0
 -----------
 
@@ -289,7 +340,10 @@ Hand-off views
 which is the layout of release 2.1, the ECO on the layout of release 2.0. The abstract, the
 SDC of each mode and the slow and fast timing views are committed in views/
 (``make views-commit`` copies them there), and sign-off checks that they
-equal the ones just built. The GDS, netlist and SPEF are built only.
+equal the ones just built. The GDS, netlist and SPEF are built only. The
+compact derivative's views are built the same way by ``make compact-views``
+into build/compact/views from its own sign-off layout, and committed in
+views/compact.
 
 ==================================  ===================================================================
 view                                content

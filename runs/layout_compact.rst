@@ -3,8 +3,9 @@ Compact derivative 1.0: layout
 
 The derivative was laid out by main's flow from synthesis in the outline of
 ``flow/compact.mk`` (``make compact``, eight threads, each stage's database
-kept under build/compact). Runs 1 to 3 share synthesis and placement; each
-later run changed one clock-tree step, which the notes give. Flow figures
+kept under build/compact). All five runs placed the same netlist to the same
+placed database; each later run changed the clock-tree steps, which the
+notes give. Run 5 is the sign-off layout. Flow figures
 are at the slow corner unless named, and the clock figures of the routed
 layouts come from ``make check-clocks`` on the ECO layout and its
 extraction.
@@ -51,10 +52,10 @@ of the tag-context channel, as in release 2.0:
 
    [INFO GRT-9011] Tightest area (1872.0, 633.6) (1900.8, 662.4) um: 108% of what detailed routing can fill; 0.4% of the die is above 100%.
 
-After the repair at global route every run kept 1,250 to 1,370 gcell
-edges over the adjusted capacity by 1,850 to 1,990 tracks, all with free
-tracks, so no edge overflowed its real capacity. The congestion picture
-(``congestion_compact.png``, run 4) shows the edges over the adjusted
+After the repair at global route the runs kept 1,250 to 1,620 gcell
+edges over the adjusted capacity by 1,850 to 2,300 tracks (run 5: 1,620
+edges, 2,303 tracks), all with free tracks, so no edge overflowed its real
+capacity. The congestion picture (``congestion_compact.png``, run 5) shows the edges over the adjusted
 capacity after the last repair at global route: most lie in the east half
 of the tag-context channel and at its two mouths, and a few in port 1's
 lane beside channel C1. None lies along the realigner's nets or the AXI
@@ -82,43 +83,55 @@ but one (a buf_4). Since run 2 a branch hangs only on the pin's own net or a
 net driven by a buf_8 or buf_16.
 
 Run 3 moved each phy_txclk gate root from the mouth of C2 to the median of
-its gates, for power (below), and run 4 added phy_txclk to the balancing
-stage. The routed figures:
+its gates, for power (below), run 4 added phy_txclk to the balancing stage,
+and run 5 took the SRAM early branches off the clock pins' own nets (under
+"Views"). The routed figures:
 
-==========================================  =========  =========  =========  =========
-figure                                      run 1      run 2      run 3      run 4
-==========================================  =========  =========  =========  =========
-core_clk skew before balancing              1.331 ns   0.677 ns   0.678 ns
-core_clk skew after balancing               1.129 ns   0.374 ns   0.425 ns
-core_clk domain skew (clock check)          not run    0.417 ns   0.444 ns
-phy_txclk domain skew (clock check)         not run    0.544 ns   0.616 ns
-TX launch insertion, port 0 and 1           not run    0.904,     0.903,
-                                                       0.929 ns   0.925 ns
-==========================================  =========  =========  =========  =========
+===================================  ========  ========  ========  ========  ========
+figure                               run 1     run 2     run 3     run 4     run 5
+===================================  ========  ========  ========  ========  ========
+core_clk skew before balancing       1.331 ns  0.677 ns  0.678 ns  0.678 ns  0.667 ns
+core_clk skew after balancing        1.129 ns  0.374 ns  0.425 ns  0.425 ns  0.408 ns
+phy_txclk skew after balancing       not       not       not       0.551 ns  0.561 ns
+                                     balanced  balanced  balanced
+core_clk domain skew (clock check)   not run   0.417 ns  0.444 ns  0.444 ns  0.447 ns
+phy_txclk domain skew (clock check)  not run   0.544 ns  0.616 ns  0.588 ns  0.598 ns
+TX launch insertion, port 0 and 1    not run   0.904,    0.903,    0.903,    0.903,
+                                               0.929 ns  0.925 ns  0.925 ns  0.931 ns
+===================================  ========  ========  ========  ========  ========
 
 The phy_txclk trunk was built in four stages of at most 260 um (spans of
 795 and 861 um), and the link branch left at stage 2, as planned.
 
-In run 2 and 3 the latest phy_txclk registers are port 1's link control,
+In every run the latest phy_txclk registers are port 1's link control,
 which the placer put in channel C1 (y = 170 to 430 um) rather than in the
 lane and C2 as on release 2.0's outline, so their clock runs back down from
-the mouth of C2.
+the mouth of C2. In run 3 the latest was a gated read-pointer register at
+y = 185 um, whose gate the balancing stage of run 4 moved to an earlier
+net; in run 5 it is an ungated synchronizer stage on a link root's tree
+(1.498 ns against the launch registers' 0.900 ns), which the balancing
+stage does not move. The 0.6 ns limit is met with 2 ps to spare.
 
 Routing and ECO
 ---------------
 
-==========================================  =========  =========  =========  =========
-figure                                      run 1      run 2      run 3      run 4
-==========================================  =========  =========  =========  =========
-setup before the ECO                        -0.186 ns  -0.439 ns  +0.075 ns
-hold before the ECO                         -0.423 ns  -0.110 ns  -0.044 ns
-cells new or resized, rounds 1 and 2        2,316, 1   323, 7     249, 0
-setup after the ECO                         not timed  +0.066 ns  +0.076 ns
-hold after the ECO (fast)                   not timed  +0.036 ns  +0.051 ns
-design-rule violations after the ECO        3 slew     0          0
-wire length                                 4,405,889  4,426,562  4,415,494
-                                            um         um         um
-==========================================  =========  =========  =========  =========
+=====================================  ========  ========  ========  ========  ========
+figure                                 run 1     run 2     run 3     run 4     run 5
+=====================================  ========  ========  ========  ========  ========
+setup at global route (estimate)       +0.430    +0.209    +0.426    +0.426    +0.521
+hold at global route (estimate)        +0.135    +0.097    +0.108    +0.108    +0.092
+setup before the ECO                   -0.186    -0.439    +0.075    +0.075    +0.140
+hold before the ECO                    -0.423    -0.110    -0.044    -0.044    -0.024
+cells new or resized, rounds 1 and 2   2,316, 1  323, 7    249, 0    219, 0    309, 0
+setup after the ECO                    not       +0.066    +0.076    +0.076    +0.137
+                                       timed
+hold after the ECO (fast corner)       not       +0.036    +0.051    +0.046    +0.079
+                                       timed
+design-rule violations after the ECO   3 slew    0         0         0         0
+routed wire length (mm)                4,406     4,427     4,415     4,415     4,380
+=====================================  ========  ========  ========  ========  ========
+
+Slacks are in ns, from the flow's final timing of each stage's layout.
 
 In run 2 the worst setup paths before the ECO (-0.439 ns) ended on the AXI
 master's write address registers, whose gate the balancing stage had moved
@@ -127,17 +140,18 @@ earlier; the ECO's first round repaired them.
 Power
 -----
 
-Sign-off's power check on run 2 (``--only`` runs of slack, clocks, power
-and IR drop) gave 52.301 mW against the goal of 52.3 mW and release 2.1's
-51.771 mW. The wire capacitance fell by 4 pF (804 against 808 pF at the
-slow corner) and the clock nets' by 1.2 pF, but:
+Sign-off's power check on run 2 (an ``--only`` run of slack, clocks,
+power and IR drop) gave 52.301 mW against the goal of 52.3 mW and release
+2.1's 51.771 mW. The wire capacitance fell by 4 pF (804 against 808 pF at
+the slow corner), and on run 3 the clock nets' by 1.2 pF (49.1 against
+50.3 pF nominal), but:
 
 =========================  ==========  ==========
 item                       release 2.1 run 2
 =========================  ==========  ==========
 clock tree cells           15.620 mW   15.718 mW
 repair buffers             2.285 mW    2.492 mW
-phy_txclk gate and link    0.852 mW    0.985 mW
+phy_txclk gate and link    0.696 mW    0.852 mW
 roots
 spare cells                0.258 mW    0.301 mW
 hold buffers               0.220 mW    0.193 mW
@@ -149,4 +163,38 @@ spare flops at its smaller pitch, and port 1's gate roots at the mouth of
 C2 drove gates in C1 about 400 um away. Run 3's roots at their gates' median
 brought the power to 52.162 mW, and its phy_txclk skew to 0.616 ns, over the
 0.6 ns limit: the slice that holds port 1's read-pointer gate, at y = 185
-um, got its root in C1, about 200 um from that gate.
+um, got its root in C1, about 200 um from that gate. Run 4 gave 52.116 mW
+and run 5, the sign-off layout, 52.187 mW, 0.113 mW inside the goal and
+0.416 mW (0.8%) above release 2.1. No single fault explains the rise: the
+shorter wires save less than the larger repair drivers, the spare flops and
+the longer phy_txclk roots of port 1 cost.
+
+Views
+-----
+
+On run 4 ``make check-views`` failed at every mode and corner with 88 to 91
+differences, all on port 1's RX pins and its rxclk reset:
+
+::
+
+   FAIL: p1_rx_data[15] setup differs by -0.0250 ns (flat -0.1121, view -0.1371)
+   FAIL: p1_rx_data[15] hold differs by +0.0278 ns (flat 0.5637, view 0.5914)
+
+The SRAM early branches of port 1's RX banks hung on the ``p1_rxclk`` pin's
+own net, which the timing view lumps into the pin capacitance, so the view's
+clock reached the capture registers 25 ps off flat timing. They had hung
+there in every run; release 2.0's hung on tree nets. Since run 5 the pin's
+own net takes no branch, and the view check passes at both corners in both
+modes.
+
+Run 5
+-----
+
+Run 5 meets every clock and TX target by the project's checks: core_clk
+skew 0.447 ns, phy_txclk 0.598 ns, p0_rxclk 0.458 ns and p1_rxclk 0.304 ns
+at the slow corner, TX launch insertion 0.903 and 0.931 ns with 4 and 3 ps
+of spread, and TX setup margins of 1.114 ns on port 0 and 1.118 ns on port 1
+against release 2.1's bars of 1.010 and 1.088 ns (the derivation on this
+layout gives 0.943 and 0.953 ns). TX hold is at least 2.487 ns (slow) and
+2.364 ns (fast). Its sign-off is recorded in "Compact derivative 1.0:
+sign-off".

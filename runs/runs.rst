@@ -355,3 +355,43 @@ of the core with the macros.
      - 
      - 0 on both decks
      - 
+   * - `Compact derivative: run 1, first layout <layout_compact.rst>`_
+     - ECO layout; core_clk skew 1.13 ns after balancing
+     - -0.186 ns before the ECO
+     - -0.812 ns
+     - -0.423 ns before the ECO
+     - 0, 1,325 edges over adjusted capacity
+     - 0
+     - not kept
+   * - `Compact derivative: run 2, SRAM branches on strong nets only <layout_compact.rst>`_
+     - ECO layout, sign-off's slack, clocks, power and IR checks
+     - +0.066 ns
+     - 0
+     - +0.036 ns
+     - 0, 1,367 edges over adjusted capacity
+     - 0
+     - 1,323,979 um2 cells; power 52.301 mW, over 52.3
+   * - `Compact derivative: run 3, phy_txclk gate roots at their gates <layout_compact.rst>`_
+     - ECO layout, sign-off's slack, clocks, power and IR checks
+     - +0.076 ns
+     - 0
+     - +0.051 ns
+     - 0, 1,246 edges over adjusted capacity
+     - 0
+     - power 52.162 mW; phy_txclk skew 0.616 ns, over 0.6
+   * - `Compact derivative: run 4, phy_txclk balanced <layout_compact.rst>`_
+     - ECO layout, sign-off's slack, clocks, power and IR checks
+     - +0.076 ns
+     - 0
+     - +0.046 ns
+     - 0, 1,246 edges over adjusted capacity
+     - 0
+     - power 52.116 mW; view check failed on port 1's RX pins
+   * - `Compact derivative: run 5, recording sign-off (885f1d6) <signoff_compact.rst>`_
+     - full sign-off, recording: SIGNOFF PASS (31)
+     - +0.137 ns
+     - 0
+     - +0.079 ns
+     - 0, 1,620 edges over adjusted capacity
+     - 0 (router and deck)
+     - 1,317,416 um2 cells, 72.0%

@@ -29,8 +29,9 @@ proc um {value} { expr {double($value) / $::dbu} }
 
 # OUTLINE AND UTILIZATION
 # The die and core are the fixed boxes of the settings, to the database unit.
-# Utilization is judged before the clock tree against the 52% that sized the
-# outline, within two points, since repair and port buffers move it.
+# Utilization is judged before the clock tree against the settings' figure,
+# the 52% that sized the outline or the compact derivative's 65.9%, within
+# two points, since repair and port buffers move it.
 proc box_of {rect} { lmap value [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]] { um $value } }
 foreach {name rect} [list DIE_AREA $die CORE_AREA $core] {
     set expected [lmap value [setting $name] { expr {double($value)} }]
