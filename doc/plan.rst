@@ -1499,8 +1499,9 @@ Figures that follow from the core
   release 2.0, and the link branch still leaves at stage 2
   (``TX_LINK_TRUNK_STAGE``), two stages before the tap.
 - The lane step (800 um), the gate cluster span (250 um), the fence reach
-  (60 um), the halos, channels and the balancing settings do not follow
-  from the core and stay as they are.
+  (60 um), the halos, channels and the balancing window do not follow from
+  the core and stay as they are. The balancing stage also takes phy_txclk
+  here ("Clock trees" below).
 
 The realigner region stays open. The congestion map at global placement
 and global route and the AXI paths did not point to it ("Compact derivative
@@ -1511,12 +1512,26 @@ Clock trees
 
 The derivative keeps release 2.0's clock structure: the hand-built
 phy_txclk trunk and lane, gate copies for wide groups, SRAM early branches
-and the balancing stage on the routed, extracted layout. One rule changed
-in the tree stage: an SRAM early branch now hangs only on a net driven by
-a buffer of drive 8 or 16. On the first compact layout the branch of port
-1's RX bank 1 hung on a level-3 core_clk buffer of drive 1, 951 um away,
-whose 0.15 pF then held the 800 registers below it about 0.6 ns late
-(routed skew 1.33 ns before balancing and 1.13 ns after it).
+and the balancing stage on the routed, extracted layout. Three steps
+changed, each after a run that showed the need ("Compact derivative 1.0:
+layout" under runs/), and the first two hold for both outlines:
+
+- An SRAM early branch hangs only on a net driven by a buffer of drive 8 or
+  16, and never on a clock pin's own net. On the first compact layout the
+  branch of port 1's RX bank 1 hung on a level-3 core_clk buffer of drive
+  1, 951 um away, whose 0.15 pF then held the registers below it about
+  0.6 ns late (routed skew 1.33 ns before balancing and 1.13 ns after it).
+  Port 1's RX bank branches hung on the ``p1_rxclk`` pin's net, which the
+  timing views lump into the pin, and the views' RX margins of that port
+  came 25 ps off flat timing.
+- Each phy_txclk gate root stands at the median of its gates instead of at
+  the mouth of C2. On this outline port 1's link logic lies in channel C1,
+  and roots at the mouth ran wires of about 400 um to each gate on nets
+  that toggle every cycle; the move saved 0.14 mW.
+- The balancing stage takes phy_txclk too (``BALANCE_CLOCKS`` in
+  ``flow/compact.mk``), whose skew the move had raised to 0.616 ns; the
+  stage brought a gated register of port 1 earlier, and the sign-off layout
+  has 0.598 ns.
 
 Targets
 ~~~~~~~
