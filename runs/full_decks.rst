@@ -114,3 +114,29 @@ The report files of the four parts of the extra-rule run (front end,
 wells, back end, extra rules) hold no marker, and the extra-rule part
 ended "Number of DRC errors for maximum rule set: 0" after 7,260 s on one
 core. The kit's density rules were not run.
+
+Compact derivative 1.0
+----------------------
+
+Both decks ran on a copy of the derivative's layout (``make
+OUTLINE=compact decks-layout drc-extra antenna-strict
+DECK_CONFIG=signoff/mansard_ahci_compact.toml``), started at 10:08 on
+2026-12-25 at commit 885f1d6 (stamp ``885f1d6``), beside the derivative's
+recording sign-off. The copied DEF has the SHA-256 of
+runs/compact_1p0_def.sha256.
+
+================================  ===========================  ========  =============
+deck                              result                       markers   time
+================================  ===========================  ========  =============
+extra DRC rules                   PASS, 3 of 3 items           0         2,877 s
+strict antenna deck               0 markers                    0         781 s
+================================  ===========================  ========  =============
+
+::
+
+    PASS  drc          3 of 3 items passed, 2877 s
+            note: density was not checked
+    antenna_strict: 0 markers in total
+
+The extra-rule part ended "Number of DRC errors for maximum rule set: 0".
+The kit's density rules were not run.

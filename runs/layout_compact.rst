@@ -132,6 +132,11 @@ routed wire length (mm)                4,406     4,427     4,415     4,415     4
 =====================================  ========  ========  ========  ========  ========
 
 Slacks are in ns, from the flow's final timing of each stage's layout.
+Run 1 was stopped at global route and read before detailed routing. Runs 2
+to 5 went to the routed layout in one make call, since what they changed
+(clock branches and the balancing stage) shows only on the extracted,
+routed trees; each had no edge over its real capacity and positive setup
+slack at global route before its detailed route started.
 
 In run 2 the worst setup paths before the ECO (-0.439 ns) ended on the AXI
 master's write address registers, whose gate the balancing stage had moved

@@ -395,3 +395,11 @@ of the core with the macros.
      - 0, 1,620 edges over adjusted capacity
      - 0 (router and deck)
      - 1,317,416 um2 cells, 72.0%
+   * - `Compact derivative: full decks <full_decks.rst>`_
+     - extra-rule DRC and strict antenna deck on the derivative's layout
+     - 
+     - 
+     - 
+     - 
+     - 0 on both decks
+     - 

@@ -47,3 +47,16 @@ static IR drop                       0.14708%               0.15817%
 line and branch coverage             98.5%, 98.0%           98.5%, 98.0%
 mutants                              26 of 30, 17 of 20     26 of 30, 17 of 20
 ===================================  =====================  =====================
+
+Release run
+-----------
+
+``signoff run signoff/mansard_ahci_compact.toml --release --out
+build/compact/signoff/release -j 6`` at commit 537c477, on the same
+layout, beside the clean-checkout run below and the extra DRC rules, in
+1,990 s (10:45 to 11:18)::
+
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mansard_ahci_compact: 32 passed; not applicable: frozen, levels
+
+Its figures line equals the recording run's.
