@@ -1,3 +1,81 @@
+Compact derivative 1.0
+======================
+
+The compact derivative 1.0 is commit 537c477. It is the same design as
+release 2.1 (main's RTL, which is release 2.0's, and main's constraints,
+which carry release 2.1's TX window) laid out anew by the flow in a 3:1
+outline of 3,141.12 x 1,047.06 um for an SoC site 20% smaller than release
+2.1's. Release 2.1 stays the product at the specification's outline.
+
+Changed
+-------
+
+- Outline: 3,288,941 um2 against 4,119,486 um2, derived from the goal of at
+  most 3,300,000 um2 and rounded down to 261 rows by 6,418 sites. The
+  placed netlist fills 65.7% of the core, against the specification's 52%,
+  by design.
+- Pins: the same edges, order and pitches. The groups placed from the die's
+  centre and port 1's group, which follows the east column, move west
+  (integration notes, "Compact derivative 1.0").
+- Settings (``flow/compact.mk``): placement density 0.72, the spare-cell
+  grid at a twelfth and a quarter of this core (256.72 x 246.645 um), and
+  phy_txclk among the clocks of the balancing stage.
+- Flow, for both outlines: an SRAM early branch hangs only on a net driven
+  by a buf_8 or buf_16, never on a clock pin's own net, and each phy_txclk
+  gate root stands at the median of its gates.
+- Build: ``OUTLINE=compact`` moves every build folder under build/compact;
+  the views are committed under views/compact and the sheets as
+  ``interface_sheet_p0_compact.rst`` and ``p1``. ``make signoff`` signs off
+  release 2.1 and then the derivative.
+
+Figures
+-------
+
+From ``make signoff-compact SIGNOFF_ARGS=--record`` on commit 885f1d6 and
+its project checks ("Compact derivative 1.0: sign-off" under runs/):
+
+====================================  =====================  =====================
+figure                                release 2.1            compact 1.0
+====================================  =====================  =====================
+die area                              4,119,486 um2          3,288,941 um2
+TX setup, slow (port 0, 1)            1.180, 1.257 ns        1.114, 1.118 ns
+TX hold, slow and fast                2.439, 2.346 ns        2.487, 2.364 ns
+setup WNS, func slow                  +0.086 ns              +0.137 ns
+hold WNS, fast                        +0.067 ns              +0.079 ns
+phy_txclk skew, slow                  0.360 ns               0.598 ns
+port skew (sign-off), slow            0.362 ns               0.344 ns
+power on the workload                 51.77 mW               52.19 mW
+static IR drop                        0.14708%               0.15817%
+====================================  =====================  =====================
+
+Sign-off runs
+-------------
+
+- ``make signoff-compact SIGNOFF_ARGS=--record`` on commit 885f1d6 gave
+  SIGNOFF PASS with 31 checks and every project check passing, and wrote
+  the interface sheets of commit 537c477.
+- ``signoff run signoff/mansard_ahci_compact.toml --release`` on commit
+  537c477 gave SIGNOFF PASS with 32 checks, the record check among them
+  (19 of 19).
+- ``make signoff`` on a clean clone of commit 537c477, with an empty build
+  folder and an empty HOME, rebuilt release 2.0 from its commit (SIGNOFF
+  PASS, 31 checks, its recorded DEF hash), gave SIGNOFF PASS for release 2.1
+  (33 checks, its recorded DEF hash) and then for the derivative (32
+  checks), every project check passing, in 7,560 s. The derivative's DEF
+  has the SHA-256 of runs/compact_1p0_def.sha256, its views equal the
+  committed ones, its figures line equals the recording run's, and its
+  sheets differ only in their commit line.
+
+Known weaknesses
+----------------
+
+- The phy_txclk skew is met with 2 ps to spare, and port 1's TX setup
+  margin lies 30 ps above release 2.1's bar.
+- Workload power rose 0.8% over release 2.1 although the wires are shorter;
+  the larger repair drivers, seven more spare flops and port 1's longer
+  phy_txclk roots outweigh them.
+- The bench time and the mutant survivors are those of release 2.1.
+
 Release 2.1
 ===========
 

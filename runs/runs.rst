@@ -403,3 +403,11 @@ of the core with the macros.
      - 
      - 0 on both decks
      - 
+   * - `Compact derivative: --release and clean-checkout make signoff (537c477) <signoff_compact.rst>`_
+     - full sign-off: release SIGNOFF PASS (32); clean checkout SIGNOFF PASS for 2.0 (31), 2.1 (33) and the derivative (32), same DEF and figures
+     - +0.137 ns
+     - 0
+     - +0.079 ns
+     - 0, 1,620 edges over adjusted capacity
+     - 0 (router and deck)
+     - 1,317,416 um2 cells, 72.0%

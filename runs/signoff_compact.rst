@@ -60,3 +60,30 @@ layout, beside the clean-checkout run below and the extra DRC rules, in
     SIGNOFF PASS mansard_ahci_compact: 32 passed; not applicable: frozen, levels
 
 Its figures line equals the recording run's.
+
+Clean checkout
+--------------
+
+``make signoff`` on a clean clone of commit 537c477, with the locked files
+beside it, an empty build folder and an empty HOME, at eight jobs, beside
+the release run and CI, in 7,560 s (10:44 to 12:51). It rebuilt release 2.0
+from its commit and signed off each product after the one before:
+
+::
+
+    release 2.0 DEF SHA-256 7a2fa035... (recorded 7a2fa035...)
+    SIGNOFF PASS mansard_ahci: 31 passed; not applicable: lock, frozen, levels
+    SIGNOFF PASS mansard_ahci_tx: 33 passed; not applicable: levels
+    SIGNOFF PASS mansard_ahci_compact: 32 passed; not applicable: frozen, levels
+
+Release 2.1's DEF has the SHA-256 of runs/release_2p1_def.sha256. The
+derivative's DEF has the SHA-256 of runs/compact_1p0_def.sha256, its
+committed views equal the rebuilt ones (rebuilt 7 of 7), its figures line
+equals the recording run's (record 19 of 19), and its sheets differ from
+the committed ones only in their commit line. Every project check of both
+products passed, among them release 2.1's comparison with release 2.0 and
+both correlations.
+
+CI (``.ci/run``, empty HOME) on a clean clone of commit 8f79b02 passed in
+875 s, with the derivative's placement, outline case, floorplan check,
+equivalence and early sign-off.
