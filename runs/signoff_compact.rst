@@ -87,3 +87,22 @@ both correlations.
 CI (``.ci/run``, empty HOME) on a clean clone of commit 8f79b02 passed in
 875 s, with the derivative's placement, outline case, floorplan check,
 equivalence and early sign-off.
+
+Release 2.1 again, with the derivative in place
+-----------------------------------------------
+
+``make signoff-2.1`` in the same clean checkout, started once the
+derivative's layout, views, project checks and interface sheets were in
+place (12:32, while the derivative's sign-off command ran), in 1,896 s. It
+reused release 2.0 (DEF hash equal) and release 2.1's ECO layout, and
+ended::
+
+    Release comparison: 88 figures outside the TX paths, 0 apart by over 0.005 ns
+    PASS  rebuilt      7 of 7 items passed, 3 s
+    PASS  faults       10 of 10 items passed, 335 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mansard_ahci_tx: 33 passed; not applicable: levels
+
+So each product signed off with the other's outputs in place: the
+derivative after release 2.1 in the first call, and release 2.1, with its
+comparison and its ``compare_moved_margin`` fault, after the derivative.

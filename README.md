@@ -41,7 +41,9 @@ with 32 checks. `make signoff` on a clean checkout of 537c477 gave SIGNOFF
 PASS for release 2.0 (31, DEF hash equal), release 2.1 (33, DEF hash
 equal) and the derivative (32, record 19 of 19), with every project check
 passing and the derivative's DEF, views and figures equal to its recording
-run's ("Compact derivative 1.0: sign-off" in runs/). It is the same design
+run's. `make signoff-2.1` run again in that checkout, with the derivative's
+outputs in place, gave SIGNOFF PASS (33) with release 2.1's comparison with
+release 2.0 passing ("Compact derivative 1.0: sign-off" in runs/). It is the same design
 laid out anew by main's flow in a 3:1 outline of 3,141.12 x 1,047.06 um
 (3,288,941 um2) for an SoC site 20% smaller, with `OUTLINE=compact`
 selecting its settings (`flow/compact.mk`) and its build folder
