@@ -737,5 +737,6 @@ Murphi models.
        derivation on the layout under test beside them.
      - The TX check on the derivative with its planted case
        (``tx_far_output_buffer``: the buffer's wire at eight times its
-       extracted R and C fails at 0.818 ns against 1.088, while the
-       derivation on that layout gives 0.652 ns).
+       extracted R and C failed at 0.818 ns against 1.088 on the second
+       compact layout, where the derivation gave 0.652 ns), in every
+       sign-off run of the derivative.
