@@ -86,7 +86,8 @@ both correlations.
 
 CI (``.ci/run``, empty HOME) on a clean clone of commit 8f79b02 passed in
 875 s, with the derivative's placement, outline case, floorplan check,
-equivalence and early sign-off.
+equivalence and early sign-off, and on a clean clone of commit a819ecb,
+whose changes since are documents and records, in 790 s.
 
 Release 2.1 again, with the derivative in place
 -----------------------------------------------
