@@ -127,7 +127,9 @@ The master raises reg_req with reg_we, reg_addr and reg_wdata, and holds all
 four stable until reg_ack is high for one cycle, which ends the access; for
 a read, reg_rdata is valid in that cycle. The master drops reg_req in the
 cycle after reg_ack and may raise it again one cycle later. An access takes
-at least three cycles from reg_req to reg_ack. Every address is
+at least three cycles from reg_req to reg_ack, counted from the first
+rising edge that samples reg_req to the edge that raises reg_ack. Every
+address is
 acknowledged; one with no register reads 0 and ignores writes. Outside the
 reg_ack cycle of a read, reg_rdata is 0, also with the reg_ack of a write.
 
@@ -146,8 +148,9 @@ offset  register  bits  access     meaning
                   1     RW         IE, enables irq
                   0     RW1, self  HR: resets the ports and their registers (PxCLB,
                                    PxCLBU, PxFB and PxFBU keep their values, as
-                                   in AHCI), starts COMRESET on both ports, and
-                                   reads 1 until done
+                                   in AHCI), clears GHC.IE and IS, starts
+                                   COMRESET on both ports, and reads 1 until
+                                   done
 08h     IS        1:0   RW1C       IPS, port N interrupt pending
 0Ch     PI        31:0  RO         0000_0003h
 10h     VS        31:0  RO         0001_0300h
@@ -178,7 +181,8 @@ offset  register  bits    access     meaning
                   0       RW1C       DHRS, Register D2H FIS with I
 14h     PxIE      as IS   RW         interrupt enables, same positions
                   24      RW         OFE, enables OFS (release 1.1)
-18h     PxCMD     15      RO         CR, command list running
+18h     PxCMD     15      RO         CR, command list running, reads 1 from
+                                     the first access after ST is written 1
                   14      RO         FR, FIS receive running
                   12:8    RO         CCS, slot last issued
                   4       RW         FRE, FIS receive enable
@@ -241,7 +245,8 @@ Restrictions: DBA must be dword aligned and each entry's byte count a
 multiple of 4. The command FIS is always sent as 5 dwords (Register H2D).
 Port multipliers, ATAPI, FIS-based switching, power management, staggered
 spin-up, command completion coalescing and enclosure management are not
-implemented. A DMA Setup FIS's buffer offset is ignored; the data of a tag
+implemented. BIST loopback is not implemented, and a BIST Activate FIS is
+handled as an unknown FIS. A DMA Setup FIS's buffer offset is ignored; the data of a tag
 continues where its last Data FIS ended, which is the order in which NCQ
 devices send it.
 
@@ -254,7 +259,9 @@ Command flow
   the Register H2D FIS is sent, PxCMD.CCS is set to the slot and
   PxTFD.STS.BSY is set.
 - NCQ command (its PxSACT bit set before PxCI): the slot's PxCI bit clears
-  when the device answers with a Register D2H FIS with BSY clear. Its data
+  when the device answers with a Register D2H FIS with BSY, DRQ and ERR
+  clear. A Register D2H FIS with ERR leaves the bit set until ST is
+  cleared. Its data
   follows a DMA Setup FIS naming its tag. Its PxSACT bit clears on a Set
   Device Bits FIS whose SActive field names it.
 - Non-queued DMA or PIO command: the tag context is loaded at issue. The
@@ -266,17 +273,20 @@ Command flow
 - Device-to-host data of a Data FIS is written to the PRD entries of the
   current tag in order. Host-to-device data is sent on DMA Activate, on a
   DMA Setup FIS with A set and D clear, or after a PIO Setup FIS with D
-  clear, as one Data FIS of at most 8 KB, bounded by the DMA Setup or PIO
-  Setup transfer count, or for a non-queued DMA command by the sector count
-  of its command FIS times 512. The count is 8 bits (FIS byte 12, 0 meaning
+  clear, as one Data FIS of exactly 8 KB, or what is left of that count if
+  less. The count is the DMA Setup or PIO Setup transfer count, or for a
+  non-queued DMA command the sector count of its command FIS times 512. The count is 8 bits (FIS byte 12, 0 meaning
   256) for C8h and CAh, and 16 bits (bytes 12 and 13, 0 meaning 65536) for
   every other command.
-- With FRE set, every received FIS but Data FIS is copied to its area. The
-  copy's AWVALID rises at most 8 core cycles after the FIS becomes visible
-  to core logic, when no other write of the port waits for the channel.
+- With FRE set, every received FIS but Data FIS and DMA Activate is copied
+  to its area. The copy's AWVALID rises at most 8 core cycles after the FIS
+  becomes visible to core logic, when no other write of the port waits for
+  the channel. With FRE clear a received FIS has the same register effects
+  and is not copied.
 - Header C bit: when it is set, the command needs no answer from the
   device. BSY and the slot's PxCI bit clear once the device answers the
-  command FIS with R_OK (as for a software reset FIS, AHCI).
+  command FIS with R_OK (as for a software reset FIS, AHCI). PRDBC is not
+  written.
 - Completion order: PxCI and PxSACT bits are cleared, and PxIS bits set,
   only after the write responses of all earlier data writes of that port
   and of the received-FIS copy have returned. When software sees a command
@@ -315,9 +325,13 @@ RX buffer part way
 received FIS that starts with no room in the                            answered R_ERR, dropped
 RX buffer
 primitive that is not in the link table         ERR.P                   ignored
-received FIS of a known type with a wrong       ERR.P           IFS     dropped
-length, Register H2D FIS from the device, Data
+received FIS of a known type with a wrong       ERR.P           IFS     dropped; an unknown
+length, a Data FIS of more than 2,049 dwords                            FIS may have its first
+(8 KB of data), an unknown FIS of more than 16                          64 bytes copied
+dwords, Register H2D FIS from the device, Data
 FIS with no current command
+Data FIS while a host-to-device command is                              dropped, no status
+current
 DMA Setup FIS for a tag with no context, or     ERR.P           IFS     not acted on
 whose D bit differs from the direction of the
 tag's command
@@ -337,7 +351,10 @@ loss of the link                                DIAG.N, ERR.C   IFS     command 
                                                                         with a command outstanding
 ==============================================  ==============  ======  ==========================
 
-A host Data FIS that fails sets ERR.T and INFS as well.
+A host Data FIS that fails sets ERR.T and INFS as well. For the loss of
+the link, a command is outstanding when the port has taken its FIS for
+sending and it has not completed, or when any PxSACT bit is set. A command
+not yet taken stays in PxCI and is issued once the link is back.
 
 Overflow status (release 1.1). OFS is set in the same cycle as IFS when a
 device-to-host data transfer brings more data than the command's PRD table
@@ -348,6 +365,10 @@ holds, nothing has been received, so IFS is set alone and OFS stays clear.
 OFS reaches IS.IPS and irq through PxIE.OFE like every other bit, is
 cleared by writing 1 to it, by core_rst_n and by GHC.HR, and is kept
 through a link or rxclk reset and a COMRESET.
+
+A Data FIS longer than its PIO Setup FIS announces is a device error whose
+outcome is not specified. Data beyond the PRD table is an overflow as
+above.
 
 AXI4 master
 -----------
@@ -400,7 +421,7 @@ DMAT       3636_B57Ch   received: treated as R_IP; never sent
 =========  ===========  ==================================================
 
 After CONT, received dwords that are not primitives are ignored until the
-next primitive. The block never sends CONT, so it sends every primitive as
+next primitive other than ALIGN. The block never sends CONT, so it sends every primitive as
 often as it lasts.
 
 Scrambling and CRC. Every dword between SOF and EOF (FIS content and CRC)
@@ -431,7 +452,8 @@ COMRESET request (PxSCTL.DET = 1, held while DET is 1):
    repeated.
 3. pN_tx_comwake is high for 64 cycles. The block waits for pN_rx_comwake
    to rise and fall. If it has not risen 2^16 cycles after the block's
-   COMWAKE ended, the sequence starts again at step 1.
+   COMWAKE ended, the sequence starts again at step 1. A COMINIT during the
+   block's COMWAKE restarts its 64 cycles.
 4. The transmitter leaves electrical idle and sends D10.2 (4A4A_4A4Ah as
    data) until it receives an ALIGN, then sends ALIGN until it receives
    three primitives other than ALIGN in a row. The link is then up
@@ -440,14 +462,17 @@ COMRESET request (PxSCTL.DET = 1, held while DET is 1):
    step 1.
 
 A COMINIT from the device at any later time, with the link up or not,
-sets PxSERR.DIAG.X and restarts the sequence at step 3. The first Register
+sets PxSERR.DIAG.X and restarts the sequence at step 3. It also sets
+PxTFD.STS.BSY and leaves the other bits of PxTFD. The first Register
 D2H FIS after the link comes up sets PxSIG.
 
 Transmitting a FIS: from idle (sending SYNC and receiving SYNC), the block
 sends X_RDY until it receives R_RDY, then SOF, the scrambled dwords and
 CRC, EOF, then WTRM until it receives R_OK or R_ERR, then SYNC. It starts a
 frame only when the whole FIS, or at least 256 dwords of it, is in the TX
-buffer. If the device sends HOLD, the block sends HOLDA within 20 dwords and
+buffer. The newest two dwords of a FIS wait until two more, or its end,
+are in the buffer, so a frame can send HOLD after 254 dwords. If the device
+sends HOLD, the block sends HOLDA within 20 dwords and
 resumes when HOLD stops. If the TX buffer runs dry inside a frame, the block
 sends HOLD until data is there. If the device sends SYNC inside a frame, the
 block sends SYNC, drops the rest of the FIS and reports it as failed (see
@@ -460,7 +485,7 @@ WTRM still waits for its result.
 Receiving a FIS: on X_RDY the block sends R_RDY, on SOF it sends R_IP, and
 it stores the descrambled dwords. The RX buffer is full when it holds 384
 dwords or more (its high-water mark, derived in the plan) or 7 received FIS
-that the core has not yet taken. While it is full, the block sends HOLD
+whose last pair the core has not yet read. While it is full, the block sends HOLD
 inside a frame until the level falls, and in idle it answers X_RDY with
 SYNC, not R_RDY. It answers the device's HOLD with HOLDA. After EOF it sends
 R_IP until the CRC is checked, then R_OK if the CRC was good, no word had
@@ -493,10 +518,17 @@ both ports request AXI in one cycle        served in turn; order between ports
 DMA Setup for a tag whose progress is      the pending progress is used
 still being written back
 device X_RDY while the host sends X_RDY    host gives way (see above)
-COMRESET during a transfer                 as ST cleared, then out of band
+COMRESET during a transfer                 the link is lost (see "Errors"): a
+                                           command outstanding fails with IFS
+                                           and keeps its PxCI bit until ST is
+                                           cleared, then out of band
                                            initialization
 link or rxclk reset during a write burst   burst completed with WSTRB zero,
                                            command failed
+a FIS that completes while a port abort    its PxIS bits and its PxCI or PxSACT
+or a fatal error begins                    clear may or may not be made (the
+                                           order is free); its copy is written
+                                           when FRE is set
 irq and a register write in one cycle      irq follows the new value one cycle
                                            later
 PxCMD.CLO takes effect in the cycle that   PxTFD.STS takes the new status with

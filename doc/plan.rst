@@ -555,7 +555,9 @@ response 2.0 us after the last beat. At 300 MB/s, L covers
   344 dwords (1,376 bytes) remain, so L may reach 1,376 B / 300 MB/s =
   4.6 us. At 2.0 us the buffer holds 150 dwords.
 - In the TX direction the link starts a frame with at least 256 dwords
-  (1 KB, 3.41 us of link time) buffered, which covers one more read latency.
+  buffered. The newest two dwords wait for two more or for the FIS's end,
+  so the lead is 254 dwords (3.39 us of link time), which still covers one
+  more read latency.
 - To keep 600 bytes in flight, each port needs 600 / 128 = 4.7, so five
   16-beat bursts outstanding per direction. Write responses don't hold
   buffer space, because a buffer pair is freed when its W beat leaves.
