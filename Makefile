@@ -18,24 +18,23 @@ $(error OUTLINE is $(OUTLINE), not specification or compact)
 endif
 
 # PRODUCT
-# The layout that the project's checks, views and interface sheets read:
-# release 2.1's at the specification's outline, the flow's own ECO layout
-# for the compact derivative. Each product commits its views and sheets
-# under its own names.
-ifeq ($(OUTLINE),compact)
-FLOW_SIGNOFF_CONFIG = signoff/$(TOP)_compact.toml
+# The project's checks, views and interface sheets read the flow's own ECO
+# layout at either outline. Each product commits its views and sheets under
+# its own names.
 PRODUCT_LAYOUT = $(ECO_BUILD)
 PRODUCT_TIMING = $(ECO_TIMING)
+ifeq ($(OUTLINE),compact)
+FLOW_SIGNOFF_CONFIG = signoff/$(TOP)_compact.toml
 PRODUCT_VIEWS = views/compact
 PRODUCT_SHEET_SUFFIX = _compact
 PRODUCT_RELEASE = compact derivative 1.0
+PRODUCT_SIGNOFF_RUN = make signoff-compact
 else
 FLOW_SIGNOFF_CONFIG = signoff/$(TOP).toml
-PRODUCT_LAYOUT = $(TX_ECO)
-PRODUCT_TIMING = $(TX_TIMING)
 PRODUCT_VIEWS = views
 PRODUCT_SHEET_SUFFIX =
 PRODUCT_RELEASE =
+PRODUCT_SIGNOFF_RUN = make signoff
 endif
 JOBS ?= 8
 
@@ -56,7 +55,6 @@ all: place
 -include mk/mutants.mk
 -include mk/unit.mk
 -include mk/releases.mk
--include mk/tx_eco.mk
 -include mk/gds_xor.mk
 -include mk/compact.mk
 

@@ -148,3 +148,34 @@ interface-sheets-case: $(SHEET_FIGURES)
 	@$(call caught,$(SHEETS_BUILD)/case/sheet.log,^FAIL: port 0 RX hold)
 
 check-cases: scan-sim-case scan-sim-mutant xcheck-case check-clocks-case interface-sheets-case
+
+# TX CHECK
+# The TX targets at both corners. The setup bar is the plan's derivation
+# for the allowed 150 ps spread ("Forwarded clock") on release 2.1's
+# layout, and it holds for every later layout at either outline. A bar
+# derived from the layout under test would fall with its own margin, so the
+# check prints that derivation beside the bar and never judges by it.
+TX_SETUP_BAR = p0 1.010 p1 1.088
+TX_FAULT ?=
+TX_DB ?= $(SIGNOFF_DB)
+TX_SPEF_DIR ?= $(SIGNOFF_SPEF_DIR)
+TX_CHECK = $(CHECKS_BUILD)/tx
+# $(call check_tx,CORNER,LOG,TABLE,FAULT)
+check_tx = TX_DB=$(TX_DB) CORNER=$(1) TX_SPEF=$(if $(TX_ESTIMATED),estimated,$(TX_SPEF_DIR)/$(1).spef) \
+	LIB_FILES="$$(if [ $(1) = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)" \
+	SDC_FILE=$(CURDIR)/constraints/func.sdc TX_SETUP_BAR="$(TX_SETUP_BAR)" SPREAD_LIMIT=$(SPREAD_LIMIT) \
+	PORT_INSERTION_LIMIT=$(PORT_INSERTION_LIMIT) TX_TABLE=$(3) FAULT=$(4) TX_PATHS=$(5) PLATFORM_DIR=$(PLATFORM_DIR) \
+	$(call pnr_run,scripts/check_tx.tcl,$(2))
+
+.PHONY: check-tx
+check-tx:
+	@mkdir -p $(TX_CHECK)
+	@status=0; \
+	for corner in slow fast; do \
+		log=$(TX_CHECK)/$$corner.log; \
+		rm -f $(TX_CHECK)/$$corner.paths; \
+		$(call check_tx,$$corner,$$log,$(TX_CHECK)/$$corner.tsv,$(TX_FAULT),$(TX_CHECK)/$$corner.paths) || status=1; \
+		grep -E '^(TX check|FAIL|p[01] )' $$log || tail -20 $$log; \
+		grep -q '^TX check passed' $$log || status=1; \
+	done; \
+	exit $$status

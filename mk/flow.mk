@@ -28,11 +28,6 @@ CTS_SCRIPTS += $(OUTLINE_SETTINGS)
 GRT_SCRIPTS = flow/global_route_start.tcl flow/route_layers.tcl flow/macro_diodes.tcl flow/global_route_finish.tcl
 FINAL = $(BUILD)/flow/final
 ECO_BUILD = $(BUILD)/flow/eco
-# Release 2.1, the ECO on the layout of release 2.0, is the sign-off layout
-# (mk/tx_eco.mk).
-TX = $(BUILD)/tx
-TX_ECO = $(TX)/eco
-TX_TIMING = $(CURDIR)/$(TX_ECO)/timing
 
 .PHONY: synth place cts grt route final picture slack eq early check-floorplan check-place-faults flow-stamps-force
 
@@ -127,20 +122,9 @@ $(FINAL)/$(TOP).gds: $(RESULTS)/5_route.odb
 # LAYOUT PICTURE
 picture: runs/layout.png
 
-runs/layout.png: $(TX_ECO)/$(TOP).gds flow/layout_picture.tcl
-	LEF_FILES="$(LEF_FILES)" LAYOUT_DEF=$(TX_ECO)/$(TOP).def LAYOUT_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
-	openroad -no_splash -exit flow/layout_picture.tcl > $(TX_ECO)/picture.log 2>&1 || { tail -20 $(TX_ECO)/picture.log; exit 1; }
-
-# The TX pins of port 1 and their cells, on the layouts of releases 2.0 and
-# 2.1, one picture each
-TX_PICTURE_AREA = 2620 25 2760 100
-.PHONY: tx-pictures
-tx-pictures: runs/tx_eco_2p0.png runs/tx_eco_2p1.png
-
-runs/tx_eco_2p0.png runs/tx_eco_2p1.png: runs/tx_eco_%.png: flow/layout_picture.tcl $(TX_ECO)/$(TOP).def
-	LEF_FILES="$(LEF_FILES)" LAYOUT_DEF=$(if $(filter 2p0,$*),$(TX_INPUT_DEF),$(TX_ECO)/$(TOP).def) LAYOUT_PNG=$(CURDIR)/$@ \
-	LAYOUT_AREA="$(TX_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen \
-	openroad -no_splash -exit flow/layout_picture.tcl > $(TX_ECO)/picture_$*.log 2>&1 || { tail -20 $(TX_ECO)/picture_$*.log; exit 1; }
+runs/layout.png: $(ECO_BUILD)/$(TOP).gds flow/layout_picture.tcl
+	LEF_FILES="$(LEF_FILES)" LAYOUT_DEF=$(ECO_BUILD)/$(TOP).def LAYOUT_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit flow/layout_picture.tcl > $(ECO_BUILD)/picture.log 2>&1 || { tail -20 $(ECO_BUILD)/picture.log; exit 1; }
 
 # SIGN-OFF
 # Slack and electrical checks between layouts, and the whole run with the
@@ -148,15 +132,18 @@ runs/tx_eco_2p0.png runs/tx_eco_2p1.png: runs/tx_eco_%.png: flow/layout_picture.
 slack: eco
 	signoff run $(CONFIG) --only slack,electrical --out $(BUILD)/signoff/slack -j $(JOBS)
 
-# The sign-off of release 2.1 and its project checks are in mk/tx_eco.mk,
-# those of the compact derivative in mk/compact.mk. The derivative runs after
-# release 2.1, with 2.1's results in place, and each runs even where the
-# other fails. Earlier releases are rebuilt from their own commits
-# (mk/releases.mk).
+# The flow's ECO layout, its views, every project check and the whole run.
+# Each check runs even where another fails. Earlier releases are rebuilt
+# from their own commits (mk/releases.mk).
+PROJECT_CHECKS = scan-sim xcheck check-clocks interface-sheets check-views check-floorplan \
+	constant-registers gating-report check-tx
+
 signoff:
-	@test "$(OUTLINE)" = specification || { echo "signoff: run it without OUTLINE, which selects both products"; exit 1; }
-	$(MAKE) --no-print-directory signoff-2.1; status=$$?; \
-	$(MAKE) --no-print-directory signoff-compact || status=1; \
+	$(MAKE) --no-print-directory eco eco-timing views
+	$(MAKE) -k --no-print-directory $(PROJECT_CHECKS) NETLIST=$(RESULTS)/6_final.v \
+		SHEET_RUN="$(PRODUCT_SIGNOFF_RUN)" ; status=$$?; \
+	signoff run $(FLOW_SIGNOFF_CONFIG) --out $(BUILD)/signoff/full -j $(JOBS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory correlation || status=1; \
 	exit $$status
 
 # FLOORPLAN CHECK
@@ -429,17 +416,10 @@ DECKS = $(BUILD)/decks
 DECK_LAYOUT ?= $(DECKS)/layout
 DECK_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 DECK_CONFIG ?= $(CONFIG)
-.PHONY: decks-layout decks-layout-2.1 drc-extra antenna-strict antenna-strict-case
+.PHONY: decks-layout drc-extra antenna-strict antenna-strict-case
 decks-layout: eco
 	rm -rf $(DECK_LAYOUT) && mkdir -p $(DECK_LAYOUT)
 	cp $(ECO_BUILD)/$(TOP).def $(ECO_BUILD)/$(TOP).gds $(DECK_LAYOUT)/
-	git describe --always --dirty > $(DECK_LAYOUT)/commit
-
-# The layout of release 2.1, which the TX ECO writes, is copied in the same
-# way; its configuration names that layout's folder.
-decks-layout-2.1: eco-tx
-	rm -rf $(DECK_LAYOUT) && mkdir -p $(DECK_LAYOUT)
-	cp $(TX_ECO)/$(TOP).def $(TX_ECO)/$(TOP).gds $(DECK_LAYOUT)/
 	git describe --always --dirty > $(DECK_LAYOUT)/commit
 
 # The deck setting stands in the design part of the configuration, which the

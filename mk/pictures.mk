@@ -4,7 +4,7 @@
 # placement before the clock tree instead.
 # KLayout runs with -z because text needs its Qt application, which -zz
 # leaves out.
-PLACEMENT_DEF ?= $(TX_ECO)/$(TOP).def
+PLACEMENT_DEF ?= $(ECO_BUILD)/$(TOP).def
 
 .PHONY: placement-picture
 placement-picture: runs/placement.png

@@ -3,6 +3,9 @@
 # rebuilds it from its own commit. It removes the cells that hold repair put
 # on the TX paths, routes only the nets whose pins changed while every other
 # net holds its wiring, and fills the sites left.
+TX = $(BUILD)/tx
+TX_ECO = $(TX)/eco
+TX_TIMING = $(CURDIR)/$(TX_ECO)/timing
 TX_EDIT = $(TX)/edit
 TX_INPUT_DB = $(RELEASE_ODB_2.0)
 TX_INPUT_DEF = $(RELEASE_DEF_2.0)
@@ -67,39 +70,9 @@ $(TX_ECO)/$(TOP).spef: $(TX_TIMING)/nominal.spef
 
 eco-tx: $(TX_ECO)/$(TOP).gds $(TX_ECO)/$(TOP).spef $(TX_TIMING)/tables
 
-# TX CHECK
-# The TX targets of release 2.1 at both corners. The setup bar is the
-# plan's derivation for the allowed 150 ps spread ("Forwarded clock") on
-# release 2.1's layout, and it holds for the compact derivative too. A bar
-# derived from the layout under test would fall with its own margin, so the
-# check prints that derivation beside the bar and never judges by it.
-TX_SETUP_BAR = p0 1.010 p1 1.088
-TX_FAULT ?=
-TX_DB ?= $(SIGNOFF_DB)
-TX_SPEF_DIR ?= $(SIGNOFF_SPEF_DIR)
-TX_CHECK = $(CHECKS_BUILD)/tx
-# $(call check_tx,CORNER,LOG,TABLE,FAULT)
-check_tx = TX_DB=$(TX_DB) CORNER=$(1) TX_SPEF=$(if $(TX_ESTIMATED),estimated,$(TX_SPEF_DIR)/$(1).spef) \
-	LIB_FILES="$$(if [ $(1) = slow ]; then echo $(SLOW_LIBS); else echo $(FAST_LIBS); fi)" \
-	SDC_FILE=$(CURDIR)/constraints/func.sdc TX_SETUP_BAR="$(TX_SETUP_BAR)" SPREAD_LIMIT=$(SPREAD_LIMIT) \
-	PORT_INSERTION_LIMIT=$(PORT_INSERTION_LIMIT) TX_TABLE=$(3) FAULT=$(4) TX_PATHS=$(5) PLATFORM_DIR=$(PLATFORM_DIR) \
-	$(call pnr_run,scripts/check_tx.tcl,$(2))
-
-.PHONY: check-tx check-tx-case
-check-tx:
-	@mkdir -p $(TX_CHECK)
-	@status=0; \
-	for corner in slow fast; do \
-		log=$(TX_CHECK)/$$corner.log; \
-		rm -f $(TX_CHECK)/$$corner.paths; \
-		$(call check_tx,$$corner,$$log,$(TX_CHECK)/$$corner.tsv,$(TX_FAULT),$(TX_CHECK)/$$corner.paths) || status=1; \
-		grep -E '^(TX check|FAIL|p[01] )' $$log || tail -20 $$log; \
-		grep -q '^TX check passed' $$log || status=1; \
-	done; \
-	exit $$status
-
 # The release 2.0 layout, whose TX paths still hold the delay cells, must
 # fail the check on its cells and its setup margin.
+.PHONY: check-tx-case
 check-tx-case: $(TX_INPUT_DB)
 	@mkdir -p $(TX_CHECK)
 	-@$(MAKE) --no-print-directory check-tx TX_DB=$(CURDIR)/$(TX_INPUT_DB) TX_SPEF_DIR=$(CURDIR)/$(TX_INPUT_FLOW)/eco/timing \
@@ -194,3 +167,21 @@ correlation-2.1:
 	cat $(TIMING_TABLES:%.tsv=$(TX_TIMING)/%.correlation) > $(TX_TIMING)/correlation.tsv
 	@! grep -q '	\(apart\|unmatched\)$$' $(TX_TIMING)/correlation.tsv || { echo "correlation-2.1: endpoints apart by over $(CORRELATION_LIMIT) ns"; \
 		grep '	\(apart\|unmatched\)$$' $(TX_TIMING)/correlation.tsv | head -20; exit 1; }
+
+# The TX pins of port 1 and their cells, on the layouts of releases 2.0 and
+# 2.1, one picture each
+TX_PICTURE_AREA = 2620 25 2760 100
+.PHONY: tx-pictures
+tx-pictures: runs/tx_eco_2p0.png runs/tx_eco_2p1.png
+
+runs/tx_eco_2p0.png runs/tx_eco_2p1.png: runs/tx_eco_%.png: flow/layout_picture.tcl $(TX_ECO)/$(TOP).def
+	LEF_FILES="$(LEF_FILES)" LAYOUT_DEF=$(if $(filter 2p0,$*),$(TX_INPUT_DEF),$(TX_ECO)/$(TOP).def) LAYOUT_PNG=$(CURDIR)/$@ \
+	LAYOUT_AREA="$(TX_PICTURE_AREA)" QT_QPA_PLATFORM=offscreen \
+	openroad -no_splash -exit flow/layout_picture.tcl > $(TX_ECO)/picture_$*.log 2>&1 || { tail -20 $(TX_ECO)/picture_$*.log; exit 1; }
+
+# The layout of release 2.1, which the TX ECO writes, is copied in the same
+# way; its configuration names that layout's folder.
+decks-layout-2.1: eco-tx
+	rm -rf $(DECK_LAYOUT) && mkdir -p $(DECK_LAYOUT)
+	cp $(TX_ECO)/$(TOP).def $(TX_ECO)/$(TOP).gds $(DECK_LAYOUT)/
+	git describe --always --dirty > $(DECK_LAYOUT)/commit

@@ -8,8 +8,10 @@ jobs=8
 # LOCK, DESIGN RULES, TESTBENCH, COVERAGE AND MUTANTS
 signoff run signoff/mansard_ahci.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci -j "$jobs"
 
-# CONFIGURATIONS OF RELEASE 2.1 AND THE COMPACT DERIVATIVE, READ WITHOUT A RUN
-signoff validate signoff/mansard_ahci_tx.toml
+# UNIT TESTBENCHES
+make unit
+
+# CONFIGURATION OF THE COMPACT DERIVATIVE, READ WITHOUT A RUN
 signoff validate signoff/mansard_ahci_compact.toml
 
 # CLOCK GATING AND CONSTANT REGISTERS, EACH WITH ITS PLANTED CASE

@@ -146,3 +146,14 @@ cp build/views/mansard_ahci_func_fast.lib build/views/mansard_ahci_func_slow.lib
 command = "make check-views -o build/flow/eco/mansard_ahci.gds"
 says = "View check failed for func at the slow corner"
 needs = ["build/flow/eco/mansard_ahci.odb", "build/flow/eco/mansard_ahci.def"]
+
+# The wire from p1_tx_data[13]'s output buffer to its pin at eight times its
+# extracted resistance and capacitance in both SPEFs, as if the buffer stood
+# about 300 um away. The TX check must fail on release 2.1's bar; a bar
+# derived from this layout falls with the margin and would pass it.
+[[fault]]
+name = "tx_far_output_buffer"
+build = "python3 tests/cases/tx_far_output_buffer.py build/flow/eco/timing/slow.spef build/flow/eco/timing/fast.spef"
+command = "make check-tx THREADS=1"
+says = "FAIL: p1 TX setup margin"
+needs = ["build/flow/eco/mansard_ahci.odb", "build/flow/eco/timing/slow.spef", "build/flow/eco/timing/fast.spef"]
