@@ -8,12 +8,13 @@ def = "build/flow/eco/mansard_ahci.def"
 gds = "build/flow/eco/mansard_ahci.gds"
 
 # LAYOUT GOALS
-# Power 10% below the 113.76 mW of the ungated layout on the same workload
-# and period, and the outline derived from the first placement of the gated
-# netlist (3,515.52 x 1,171.80 um), under the specification's ceiling.
+# Release 2.1 drew 51.77 mW on the workload. Release 2.2 adds the logic of
+# its mends and is laid out anew, so it may draw at most 1% more. The
+# outline is the one derived from the first placement of the gated netlist
+# (3,515.52 x 1,171.80 um), under the specification's ceiling.
 [[goal]]
 figure = "power_mw"
-max = 102.38
+max = 52.3
 
 [[goal]]
 figure = "die_area_um2"
