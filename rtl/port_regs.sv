@@ -162,6 +162,7 @@ module port_regs (
   logic        link_up_q;
   logic        pio_wait_q;
   logic        pio_reached_q;
+  logic        pio_counted_q;                 // PRDBC has reached the end of the PIO block
   logic        pio_irq_q;
   logic        pio_in_q;                      // last PIO Setup was device to host
   logic [7:0]  pio_e_status_q;
@@ -212,6 +213,7 @@ module port_regs (
   // EVENT DECODE
   logic        issue_taken;
   logic        d2h_ends;
+  logic        pio_counted;
   logic        pio_done;
   logic        pio_ends;
   logic        ncq_clear;
@@ -227,7 +229,8 @@ module port_regs (
 
   assign issue_taken = issue & st_q;
   assign d2h_ends = ev_d2h & ~ev_d2h_status[7] & ~ev_d2h_status[3] & ~ev_d2h_status[0];
-  assign pio_done = pio_wait_q & pio_reached_q;
+  assign pio_counted = pio_wait_q & ~ev_pio & (prdbc >= pio_target_q);
+  assign pio_done = pio_wait_q & (pio_reached_q | (pio_counted_q & (ev_d2h | ev_sdb | ev_pio)));
   assign pio_ends = pio_done & pio_in_q & ~pio_e_status_q[7] & ~pio_e_status_q[3] & ~pio_e_status_q[0];
   assign ncq_clear = issued_q & issued_ncq_q & d2h_ends;
   assign release_clear = issued_q & release_busy;
@@ -499,6 +502,9 @@ module port_regs (
   always_comb begin
     tfd_status_next = tfd_status_q;
     tfd_error_next = tfd_error_q;
+    if (pio_done) begin
+      tfd_status_next = pio_e_status_q;
+    end
     if (ev_d2h) begin
       tfd_status_next = ev_d2h_status;
       tfd_error_next = ev_d2h_error;
@@ -511,9 +517,6 @@ module port_regs (
     if (ev_pio) begin
       tfd_status_next = ev_pio_status;
       tfd_error_next = ev_pio_error;
-    end
-    if (pio_done) begin
-      tfd_status_next = pio_e_status_q;
     end
     if (release_clear) begin
       tfd_status_next[7] = 1'b0;
@@ -592,6 +595,11 @@ module port_regs (
   // as PRDBC reaching the sum of the counts announced since issue, and the
   // walker has the write responses of that data. The sum is kept instead of
   // PRDBC plus the count because the event can arrive after its data moved.
+  // The next Register D2H, Set Device Bits or PIO Setup event ends the block
+  // at the latest, and the block's end takes effect first. Writes of later
+  // blocks can keep data_writes_open above zero, and the transport releases
+  // that event only once the earlier data writes are answered. A block that
+  // PRDBC has not reached by then ends without E_status or PSS.
   logic pio_target_gclk;
   logic pio_gclk;
 
@@ -599,14 +607,16 @@ module port_regs (
     if (!core_rst_sync_n) begin
       pio_wait_q <= 1'b0;
       pio_reached_q <= 1'b0;
+      pio_counted_q <= 1'b0;
     end else begin
       // PIO data-in ends only once every data write of the port has its response.
-      pio_reached_q <= pio_wait_q & ~ev_pio & pos_idle & (data_writes_open == 6'd0) & (prdbc >= pio_target_q);
+      pio_reached_q <= pio_counted & pos_idle & (data_writes_open == 6'd0);
+      pio_counted_q <= pio_counted;
       if (hba_reset || !st_q || abort_q) begin
         pio_wait_q <= 1'b0;
       end else if (ev_pio) begin
         pio_wait_q <= 1'b1;
-      end else if (pio_done) begin
+      end else if (pio_done || ev_d2h || ev_sdb) begin
         pio_wait_q <= 1'b0;
       end
     end

@@ -7,7 +7,7 @@ SEED ?= 1
 
 .PHONY: run fault lint
 
-$(BUILD)/Vtb_regs: $(SOURCES) $(CELLS)
+$(BUILD)/Vtb_regs: $(SOURCES) $(CELLS) $(wildcard *.svh)
 	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wall -Wno-fatal --top-module tb_regs --Mdir $(BUILD) $(CELLS) $(SOURCES)
 
 run: $(BUILD)/Vtb_regs

@@ -687,6 +687,8 @@ module tb_regs;
     expect_register(port_address(p, 7'h18), 32'h0000_C017, "CMD running");
   endtask
 
+  `include "pio_cases.svh"
+
   // TEST SEQUENCE
   initial begin
     int order_errors;
@@ -1167,6 +1169,10 @@ module tb_regs;
     expect_register(port_address(0, 7'h20), 32'h0000_007F, "TFD after the core reset");
 
     check(write_count == 4, $sformatf("one PRDBC write per completion: %0d writes", write_count));
+
+    // PIO SETUP ORDER
+    pio_setup_order(0);
+
     if (errors != 0) begin
       $fatal(1, "FAIL tb_regs: %0d errors", errors);
     end
