@@ -291,6 +291,8 @@ module sata_port #(
     .fb                  (fb),
     .fre                 (fre),
     .port_abort          (port_abort),
+    .ci                  (ci),
+    .sact                (sact),
     .transport_idle      (transport_idle),
     .prdbc               (prdbc),
     .ev_d2h              (ev_d2h),

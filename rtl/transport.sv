@@ -41,6 +41,8 @@ module transport (
   input  logic [63:0]   fb,
   input  logic          fre,
   input  logic          port_abort,
+  input  logic [31:0]   ci,
+  input  logic [31:0]   sact,
   output logic          transport_idle,
   output logic [31:0]   prdbc,
   output logic          ev_d2h,
@@ -186,7 +188,7 @@ module transport (
   /* verilator lint_off UNUSEDSIGNAL */
   logic unused_inputs;
   assign unused_inputs = ^{fis_rd_valid, fis_rd_data, fis_rd_last, fis_rd_err, fb[7:0], cfis_ctba[6:0],
-                           context_read_word0[4:0], context_read_word1[9:0]};
+                           context_read_word0[5:0], context_read_word1[9:0]};
   /* verilator lint_on UNUSEDSIGNAL */
 
   // KIND TABLES
@@ -292,6 +294,7 @@ module transport (
 
   logic [4:0]  ctx_tag;
   logic        context_current;  // committed context that data FIS may use
+  logic [31:0] tag_outstanding;  // issued and still in PxCI or PxSACT
   logic [4:0]  current_tag;
   logic [15:0] current_prdtl;
 
@@ -1090,7 +1093,7 @@ module transport (
   assign command_accept = cfis_valid && cfis_ready;
   assign command_data = (cfis_prdtl != 16'd0);
   assign context_load = (ctx_state == CTX_READ) && context_read_done;
-  assign context_invalid = !context_read_word0[5] || (context_read_word0[6] != dma_flags[0]);
+  assign context_invalid = !tag_outstanding[ctx_tag] || (context_read_word0[6] != dma_flags[0]);
   assign dma_eof_offered = (rx_state == RX_FIS) && (fis_kind == KIND_DMA_SETUP) && rx_pair_valid && rx_pair_eof &&
                            !verdict_good && !verdict_bad;
   assign eof_good_now = dma_eof_offered && rx_pair_good && (rx_pair_dwords == 12'd7);
@@ -1143,6 +1146,8 @@ module transport (
         context_current <= 1'b0;
       end else if (commit_now) begin
         context_current <= 1'b1;
+      end else if (!tag_outstanding[current_tag]) begin
+        context_current <= 1'b0;
       end
 
       case (ctx_state)
@@ -1336,6 +1341,27 @@ module transport (
   assign context_write_word0 = {cfis_ctba[63:7], !cfis_write, 1'b1, 5'd0};
   assign context_write_word1 = issue_write ? {cfis_prdtl, 16'd0, 22'd0, 10'd0} :
                                               {current_prdtl, pos_index, pos_offset, 10'd0};
+
+  // Outstanding tags
+  // A tag has a context from its issue write only while its PxCI or PxSACT
+  // bit is set, because the valid bit of context word 0 stays set after the
+  // command completes.
+  logic tag_outstanding_gclk;
+
+  clock_gate u_tag_outstanding_gate (
+    .clk         (core_clk),
+    .enable      (in_reset || issue_write || ((tag_outstanding & ~(ci | sact)) != 32'd0)),
+    .test_enable (scan_en),
+    .gated_clk   (tag_outstanding_gclk)
+  );
+
+  always_ff @(posedge tag_outstanding_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      tag_outstanding <= 32'd0;
+    end else begin
+      tag_outstanding <= (tag_outstanding & (ci | sact)) | (issue_write ? (32'd1 << cfis_slot) : 32'd0);
+    end
+  end
 
   // DEVICE-TO-HOST PAYLOAD
   logic        fifo_pop;

@@ -19,7 +19,7 @@ cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 mkdir -p "$build"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-  --top-module tb_transport --Mdir "$build/obj" -o tb_transport \
+  --top-module tb_transport -I"$here" --Mdir "$build/obj" -o tb_transport \
   "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" "$rtl/clock_gate.sv" \
   $memory "$rtl/tag_ctx.sv" "$rtl/transport.sv" "$here/tb_transport.sv" > "$build/build.log" 2>&1 \
   || { cat "$build/build.log"; exit 1; }

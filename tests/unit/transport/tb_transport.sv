@@ -42,6 +42,8 @@ module tb_transport;
   logic [63:0]   fb;
   logic          fre;
   logic          port_abort;
+  logic [31:0]   ci = '1;
+  logic [31:0]   sact = '1;
   logic          transport_idle;
   logic [31:0]   prdbc;
   logic          ev_d2h;
@@ -149,6 +151,8 @@ module tb_transport;
     .fb                  (fb),
     .fre                 (fre),
     .port_abort          (port_abort),
+    .ci                  (ci),
+    .sact                (sact),
     .transport_idle      (transport_idle),
     .prdbc               (prdbc),
     .ev_d2h              (ev_d2h),
@@ -1027,6 +1031,8 @@ module tb_transport;
     end
   end
 
+`include "context_cases.svh"
+
   // TESTS
 
   initial begin
@@ -1457,6 +1463,8 @@ module tb_transport;
       rx_pair_cycles = 4;
     end
     end_section();
+
+    context_cases();
 
     // abort while a command FIS waits for the link, then in a data FIS
     begin_section("port abort");
