@@ -1078,7 +1078,6 @@ module transport (
   logic        eof_bad_now;
   logic        writeback_take;
   logic        command_accept;
-  logic        command_data;
   logic        commit_now;
   logic        cancel_now;
   logic        taken_now;
@@ -1091,7 +1090,6 @@ module transport (
   logic        ctx_position_gclk;
 
   assign command_accept = cfis_valid && cfis_ready;
-  assign command_data = (cfis_prdtl != 16'd0);
   assign context_load = (ctx_state == CTX_READ) && context_read_done;
   assign context_invalid = !tag_outstanding[ctx_tag] || (context_read_word0[6] != dma_flags[0]);
   assign dma_eof_offered = (rx_state == RX_FIS) && (fis_kind == KIND_DMA_SETUP) && rx_pair_valid && rx_pair_eof &&
@@ -1133,7 +1131,7 @@ module transport (
       if (dma_start) begin
         verdict_good <= 1'b0;
         verdict_bad <= 1'b0;
-      end else if (command_accept && !cfis_ncq && command_data) begin
+      end else if (command_accept && !cfis_ncq) begin
         verdict_good <= 1'b1;
         verdict_bad <= 1'b0;
       end else if (eof_good_now) begin
@@ -1154,7 +1152,7 @@ module transport (
         CTX_IDLE: begin
           if (dma_start) begin
             ctx_state <= CTX_READ;
-          end else if (command_accept && !cfis_ncq && command_data) begin
+          end else if (command_accept && !cfis_ncq) begin
             ctx_state <= CTX_HOLD;
           end
         end
@@ -1201,7 +1199,7 @@ module transport (
   clock_gate u_ctx_tag_gate (
     .clk         (core_clk),
     .enable      (in_reset || (!port_abort && (ctx_state == CTX_IDLE) &&
-                               (dma_start || (command_accept && !cfis_ncq && command_data)))),
+                               (dma_start || (command_accept && !cfis_ncq)))),
     .test_enable (scan_en),
     .gated_clk   (ctx_tag_gclk)
   );
@@ -1238,7 +1236,7 @@ module transport (
 
   // Offered context
   // The table base and PRD count load together, 80 flops on two gates.
-  assign context_from_command = (ctx_state == CTX_IDLE) && !dma_start && command_accept && !cfis_ncq && command_data;
+  assign context_from_command = (ctx_state == CTX_IDLE) && !dma_start && command_accept && !cfis_ncq;
   assign context_progress = (ctx_state == CTX_HOLD) && writeback_take && (current_tag == ctx_tag);
 
   clock_gate u_ctx_ctba_gate (
@@ -1319,7 +1317,7 @@ module transport (
   logic payload_end_tx;
   logic issue_write;
 
-  assign issue_write = command_accept && !port_abort && (cfis_ncq || command_data);
+  assign issue_write = command_accept && !port_abort;
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
@@ -1518,7 +1516,7 @@ module transport (
                       (bytes_left != 32'd0);
   assign command_start = (tx_state == TX_IDLE) && !port_abort && !data_start && cfis_valid &&
                          context_write_ready && !writeback_take &&
-                         (cfis_ncq || !command_data || (ctx_state == CTX_IDLE));
+                         (cfis_ncq || (ctx_state == CTX_IDLE));
   assign payload_end_tx = (in_count != 2'd0) && (txd_need == {10'd0, in_count});
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
@@ -1758,7 +1756,7 @@ module transport (
   assign request_served = (tx_state == TX_IDLE) && data_request && context_current;
   assign pio_out_done = finish_ok && (fis_kind == KIND_PIO) && !parse_dir;
   assign activate_done = finish_ok && (fis_kind == KIND_ACTIVATE);
-  assign command_write = command_accept && !cfis_ncq && command_data && cfis_write;
+  assign command_write = command_accept && !cfis_ncq && cfis_write;
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin

@@ -87,6 +87,59 @@
     end_section();
   endtask
 
+  // A non-queued command with PRDTL 0 gets a context like any other
+  task automatic expect_command_context(input int slot, input longint ctba, input bit write);
+    context_expect_t expect_context;
+    tag_position[slot] = 0;
+    expect_context.tag = slot;
+    expect_context.ctba = ctba;
+    expect_context.prdtl = 0;
+    expect_context.position = 0;
+    expect_context.dir = !write;
+    expect_context.cancel = 1'b0;
+    context_expected.push_back(expect_context);
+  endtask
+
+  task automatic empty_table();
+    int errors_before;
+    begin_section("non-queued commands with PRDTL 0");
+
+    // READ DMA EXT: the data goes to the walker, which finds the table used up
+    expect_command_context(18, CTBA_BASE + 64'h4200, 1'b0);
+    issue(18, 1'b0, 1'b0, 0, CTBA_BASE + 64'h4200, 8'h25, 4);
+    errors_before = error_events[0];
+    make_data(18, 0, 2048);
+    send_fis(fis, 1'b1);
+    wait_rx_settled();
+    check(error_events[0] == errors_before, "the Data FIS of a READ DMA EXT with PRDTL 0 was refused");
+    check(walker_position == 2048, "the Data FIS of a READ DMA EXT with PRDTL 0 did not reach the walker");
+    make_d2h(8'h50, 8'h00, 1'b1);
+    send_fis(fis, 1'b1);
+    expect_event(0);
+    wait_events_done();
+
+    // WRITE DMA EXT and WRITE SECTORS: the walker is asked for the data
+    expect_command_context(19, CTBA_BASE + 64'h4300, 1'b1);
+    issue(19, 1'b0, 1'b1, 0, CTBA_BASE + 64'h4300, 8'h35, 4);
+    fis = {32'h0000_0039};
+    send_fis(fis, 1'b1);
+    expect_data_fis(19, 0, 2048);
+    make_d2h(8'h50, 8'h00, 1'b1);
+    send_fis(fis, 1'b1);
+    expect_event(0);
+    wait_events_done();
+    expect_command_context(24, CTBA_BASE + 64'h4400, 1'b1);
+    issue(24, 1'b0, 1'b1, 0, CTBA_BASE + 64'h4400, 8'h30, 1);
+    make_pio_setup(512, 1'b0, 8'h50);
+    send_fis(fis, 1'b1);
+    expect_event(2);
+    expect_data_fis(24, 0, 512);
+    wait_events_done();
+    check(context_expected.size() == 0, "a command with PRDTL 0 offered no context");
+    end_section();
+  endtask
+
   task automatic context_cases();
     data_after_completion();
+    empty_table();
   endtask
