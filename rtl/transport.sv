@@ -301,6 +301,7 @@ module transport (
   logic        writeback_owed;   // a data FIS ended, progress not yet taken
 
   logic        data_request;
+  logic        request_stray;    // no context current or coming
   logic [31:0] bytes_left;
   logic        prdbc_enable;
   logic [2:0]  prdbc_step;       // payload dwords moved in the last cycle
@@ -1305,7 +1306,8 @@ module transport (
       ev_error[0] <= drop_error || data_end_error_length ||
                      ((rx_state == RX_FINISH) && !fis_crc_bad && fis_length_bad) ||
                      (context_load && context_invalid) ||
-                     ((tx_state == TX_IDLE) && data_request && context_current && (bytes_left == 32'd0));
+                     ((tx_state == TX_IDLE) && data_request && context_current && (bytes_left == 32'd0)) ||
+                     request_stray;
       ev_error[1] <= (drop_error && !rx_pair_good) || data_end_error_crc ||
                      ((rx_state == RX_FINISH) && fis_crc_bad) || tx_error;
       ev_error[2] <= fis_b_valid && fis_b_err;
@@ -1754,6 +1756,7 @@ module transport (
   end
 
   assign request_served = (tx_state == TX_IDLE) && data_request && context_current;
+  assign request_stray = data_request && !context_current && (ctx_state == CTX_IDLE);
   assign pio_out_done = finish_ok && (fis_kind == KIND_PIO) && !parse_dir;
   assign activate_done = finish_ok && (fis_kind == KIND_ACTIVATE);
   assign command_write = command_accept && !cfis_ncq && cfis_write;
@@ -1766,7 +1769,7 @@ module transport (
     end else if (port_abort) begin
       data_request <= 1'b0;
     end else begin
-      if (request_served) begin
+      if (request_served || request_stray) begin
         data_request <= 1'b0;
       end else if (dma_load) begin
         data_request <= !dma_flags[0] && dma_flags[2];

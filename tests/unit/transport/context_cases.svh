@@ -139,7 +139,47 @@
     end_section();
   endtask
 
+  // DMA Activate and PIO Setup for data-out with no command, then a write
+  // that must send its data only when its own DMA Activate asks
+  task automatic request_without_command();
+    int errors_before;
+    int frames;
+    begin_section("DMA Activate and PIO Setup with no command");
+    ci = '0;
+    sact = '0;
+    wait_cycles(4);
+    errors_before = error_events[0];
+    frames = tx_frames.size();
+    fis = {32'h0000_0039};
+    send_fis(fis, 1'b1);
+    wait_rx_settled();
+    check(error_events[0] == errors_before + 1, "a DMA Activate FIS with no command was not reported");
+    make_pio_setup(512, 1'b0, 8'h50);
+    send_fis(fis, 1'b1);
+    expect_event(2);
+    wait_events_done();
+    wait_cycles(20);
+    check(error_events[0] == errors_before + 2, "a PIO Setup FIS for data-out with no command was not reported");
+    check(tx_frames.size() == frames, "data sent with no command");
+    ci = '1;
+    sact = '1;
+
+    issue(25, 1'b0, 1'b1, 1, CTBA_BASE + 64'h4500, 8'h35, 1);
+    wait_cycles(300);
+    check(tx_frames.size() == frames + 1, "a WRITE DMA EXT sent data before the device asked for it");
+    fis = {32'h0000_0039};
+    send_fis(fis, 1'b1);
+    expect_data_fis(25, 0, 512);
+    make_d2h(8'h50, 8'h00, 1'b1);
+    send_fis(fis, 1'b1);
+    expect_event(0);
+    wait_events_done();
+    check(error_events[0] == errors_before + 2, "the write after the stray FIS reported an error");
+    end_section();
+  endtask
+
   task automatic context_cases();
     data_after_completion();
     empty_table();
+    request_without_command();
   endtask
