@@ -5,7 +5,7 @@
 UNIT_BUILD = $(CURDIR)/$(BUILD)/unit
 UNIT_LINK_TESTS = basic hold errors flush resets comreset oob latency abandon
 
-.PHONY: unit unit-link unit-tx-buffer unit-transport unit-axi unit-mutants unit-mutants-case
+.PHONY: unit unit-link unit-tx-buffer unit-transport unit-axi unit-regs unit-mutants unit-mutants-case
 
 unit-link:
 	BUILD_DIR=$(UNIT_BUILD)/link TESTS="$(UNIT_LINK_TESTS)" tests/unit/link/run.sh
@@ -25,8 +25,14 @@ unit-axi:
 		|| { grep -E '^ERROR|^FAIL' $(UNIT_BUILD)/axi/run.log | head -20; exit 1; }
 	@grep -E '^(PASS|FAIL)' $(UNIT_BUILD)/axi/run.log
 
+unit-regs:
+	@mkdir -p $(UNIT_BUILD)/regs
+	$(MAKE) --no-print-directory -C tests/unit/regs run BUILD=$(UNIT_BUILD)/regs > $(UNIT_BUILD)/regs/run.log 2>&1 \
+		|| { grep -E '^FAIL|Fatal' $(UNIT_BUILD)/regs/run.log | head -20; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(UNIT_BUILD)/regs/run.log
+
 unit:
-	$(MAKE) -k --no-print-directory unit-link unit-tx-buffer unit-transport unit-axi
+	$(MAKE) -k --no-print-directory unit-link unit-tx-buffer unit-transport unit-axi unit-regs
 
 # LISTED MUTANTS OF THE UNIT BENCHES
 # Survivors of the sign-off draw, each built into a copy of the sources and

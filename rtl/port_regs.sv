@@ -220,6 +220,7 @@ module port_regs (
   logic        release_clear;
   logic        complete_start;
   logic        complete_taken;
+  logic        phy_ready;
   logic        link_lost;
   logic        task_error;
   logic        interface_fatal;
@@ -236,7 +237,10 @@ module port_regs (
   assign release_clear = issued_q & release_busy;
   assign complete_start = issued_q & ~issued_ncq_q & ~complete_req_q & (d2h_ends | pio_ends);
   assign complete_taken = complete_req_q & complete_ack;
-  assign link_lost = link_up_q & ~link_up;
+  // A link domain reset while core_clk is stopped can end with the link up
+  // again, and is then seen here only as a crossing of the port going down.
+  assign phy_ready = link_up & link_ready;
+  assign link_lost = link_up_q & ~phy_ready;
   assign tx_failed = tx_done & (tx_done_status == 2'd1 | (tx_done_status == 2'd2 & ~abort_q));
   assign task_error = (ev_d2h & ev_d2h_status[0]) | (ev_sdb & ev_sdb_status[0]) | (ev_pio & ev_pio_status[0]) | (pio_done & pio_e_status_q[0]);
   assign interface_fatal = ev_error[0] | prd_overflow | tx_failed | (link_lost & (issued_q | (|sact_q)));
@@ -664,7 +668,7 @@ module port_regs (
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       sig_pending_q <= 1'b1;
-    end else if (hba_reset || !link_up || comreset_q) begin
+    end else if (hba_reset || !phy_ready || comreset_q) begin
       sig_pending_q <= 1'b1;
     end else if (ev_d2h) begin
       sig_pending_q <= 1'b0;
@@ -742,7 +746,7 @@ module port_regs (
     serr_set[ERR_C] = link_lost;
     serr_set[ERR_P] = ev_error[0] | serr_event[2];
     serr_set[ERR_E] = host_error;
-    serr_set[DIAG_N] = link_up ^ link_up_q;
+    serr_set[DIAG_N] = phy_ready ^ link_up_q;
     serr_set[DIAG_B] = serr_event[1];
     serr_set[DIAG_C] = serr_event[0];
     serr_set[DIAG_H] = tx_done & (tx_done_status == 2'd1);
@@ -754,7 +758,7 @@ module port_regs (
     if (!core_rst_sync_n) begin
       link_up_q <= 1'b0;
     end else begin
-      link_up_q <= link_up;
+      link_up_q <= phy_ready;
     end
   end
 

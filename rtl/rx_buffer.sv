@@ -197,16 +197,18 @@ module rx_buffer (
       bank0_write_q        <= 1'b0;
       bank1_write_q        <= 1'b0;
 
+      // While the crossing is down the buffer reads as full, so link control
+      // answers no X_RDY, and a frame that overlaps the clear ends with R_ERR.
       if (link_clear) begin
         write_gray_q       <= '0;
         frame_write_gray_q <= '0;
         fis_open_q         <= 1'b0;
-        fis_dropped_q      <= 1'b0;
+        fis_dropped_q      <= 1'b1;
         fis_lost_q         <= 1'b0;
         odd_q              <= 1'b0;
         flush_delay_q      <= '0;
         flush_ack_q        <= 1'b0;
-        almost_full_q      <= 1'b0;
+        almost_full_q      <= 1'b1;
       end else begin
         flush_delay_q      <= {flush_delay_q[2:0], flush_seen};
         flush_ack_q        <= &flush_delay_q;

@@ -1144,6 +1144,8 @@ module port_link_tb;
     rx_check = 1;
     traffic(4, 200);
     wait_idle(200000);
+
+    rx_reset_core_stopped();
   endtask
 
   task automatic test_flush();
@@ -1253,6 +1255,8 @@ module port_link_tb;
     end
     if (tx_done_count[2] != 4) fail($sformatf("%0d aborted tx_done, expected 4", tx_done_count[2]));
   endtask
+
+  `include "crossing_cases.svh"
 
   // Without an answer, COMRESET bursts of 64 cycles repeat every 2^16 cycles.
   task automatic test_oob();

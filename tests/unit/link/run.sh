@@ -16,7 +16,7 @@ fi
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
   --assert -DFUNCTIONAL --timescale 1ns/1ps \
-  --top-module port_link_tb -Mdir "$build/obj" -o port_link_tb \
+  --top-module port_link_tb -Mdir "$build/obj" -o port_link_tb -I"$root/tests/unit/link" \
   "$root/tests/unit/link/port_link_tb.sv" \
   "${RTL_DIR:-$root/rtl}"/{port_link,link_rx,link_ctrl,rx_buffer,tx_buffer,crossing_reset,reset_sync,clock_gate,clock_inv,sram_2p_256x32}.sv \
   "$sync" \

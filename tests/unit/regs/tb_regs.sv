@@ -688,6 +688,7 @@ module tb_regs;
   endtask
 
   `include "pio_cases.svh"
+  `include "crossing_cases.svh"
 
   // TEST SEQUENCE
   initial begin
@@ -802,6 +803,7 @@ module tb_regs;
     // BRING-UP
     bring_up(0);
     bring_up(1);
+    crossing_down_link_up(1);
     check(fb[1] == 64'h0000_0000_0004_0100, "FB output");
     check(fre[1] == 1'b1, "FRE output");
 
