@@ -14,6 +14,7 @@ module crossing_reset (
   logic peer_ack_seen;
   logic req_q;
   logic ack_delay_q;
+  logic ack_wait_q;
   logic ack_q;
 
   sync_2ff #(.RESET_VALUE(1'b0)) u_peer_req_sync (
@@ -40,21 +41,24 @@ module crossing_reset (
   end
 
   // ANSWER TO THE PEER
-  // The answer trails the clear by one cycle, so the peer sees this half's
-  // pointers settle before it sees the answer.
+  // The answer trails the clear by two cycles. A cleared pointer or toggle
+  // may resolve one cycle late in the peer's synchronizer, and it must still
+  // reach the peer no later than the answer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_delay_q <= 1'b0;
+      ack_wait_q  <= 1'b0;
       ack_q       <= 1'b0;
     end else begin
       ack_delay_q <= peer_req_seen;
-      ack_q       <= ack_delay_q & peer_req_seen;
+      ack_wait_q  <= ack_delay_q & peer_req_seen;
+      ack_q       <= ack_wait_q & peer_req_seen;
     end
   end
 
   assign req   = req_q;
   assign ack   = ack_q;
-  assign clear = req_q | peer_req_seen | ack_delay_q | ack_q;
+  assign clear = req_q | peer_req_seen | ack_delay_q | ack_wait_q | ack_q;
   assign up    = ~clear;
 
 endmodule

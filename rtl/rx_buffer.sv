@@ -505,8 +505,10 @@ module rx_buffer (
     end else begin
       write_visible_q       <= from_gray9(write_gray_seen);
       frame_write_visible_q <= from_gray4(frame_write_gray_seen);
+      // The detector loads both stages while the crossing is down, so a toggle
+      // that the link side clears just before its answer arrives is no event.
       event_delay_q         <= event_toggle_seen;
-      event_last_q          <= event_delay_q;
+      event_last_q          <= core_clear ? event_toggle_seen : event_delay_q;
       serr_event_q          <= (event_delay_q ^ event_last_q) & {3{~core_clear}};
       read_gray_q           <= core_clear ? 9'd0 : to_gray9(pop_ptr_q);
       frame_read_gray_q     <= core_clear ? 4'd0 : to_gray4(frame_read_q);

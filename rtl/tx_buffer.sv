@@ -247,10 +247,12 @@ module tx_buffer (
     end else begin
       read_visible_q       <= from_gray9(read_gray_seen);
       frame_read_visible_q <= from_gray4(frame_read_gray_seen);
+      // The detectors load both stages while the crossing is down, so a toggle
+      // that the link side clears just before its answer arrives is no event.
       done_delay_q         <= done_toggle_seen;
-      done_last_q          <= done_delay_q;
+      done_last_q          <= core_clear ? done_toggle_seen : done_delay_q;
       cominit_delay_q      <= cominit_toggle_seen;
-      cominit_last_q       <= cominit_delay_q;
+      cominit_last_q       <= core_clear ? cominit_toggle_seen : cominit_delay_q;
       link_up_q            <= link_up_seen & core_up;
       dev_present_q        <= dev_present_seen & core_up;
       link_path_up_q       <= prim_up_seen & core_up;

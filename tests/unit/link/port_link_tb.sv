@@ -1146,6 +1146,7 @@ module port_link_tb;
     wait_idle(200000);
 
     rx_reset_core_stopped();
+    core_reset_link_clocks_stopped(4);
   endtask
 
   task automatic test_flush();
