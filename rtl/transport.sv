@@ -1516,7 +1516,24 @@ module transport (
   assign fis_payload = fis_bytes[13:2] + {11'd0, (fis_bytes[1:0] != 2'd0)};
   assign data_start = (tx_state == TX_IDLE) && !port_abort && data_request && context_current &&
                       (bytes_left != 32'd0);
-  assign command_start = (tx_state == TX_IDLE) && !port_abort && !data_start && cfis_valid &&
+  // Data that the device has asked for goes out ahead of any command FIS,
+  // from the cycle that its DMA Activate, or DMA Setup with A set and D
+  // clear, is offered until the Data FIS starts. A request whose context
+  // failed is left to the error path.
+  logic request_offered;
+  logic request_parsed;
+  logic data_owed;
+
+  assign request_offered = (rx_state == RX_IDLE) && rx_pair_valid && rx_pair_sof &&
+                           ((offered_kind == KIND_ACTIVATE) ||
+                            ((offered_kind == KIND_DMA_SETUP) && rx_pair_data[15] && !rx_pair_data[13]));
+  assign request_parsed = ((rx_state == RX_FIS) || (rx_state == RX_PAD) || (rx_state == RX_FINISH)) &&
+                          ((fis_kind == KIND_ACTIVATE) ||
+                           ((fis_kind == KIND_DMA_SETUP) && dma_flags[2] && !dma_flags[0]));
+  assign data_owed = request_offered || request_parsed ||
+                     (data_request && (context_current || (ctx_state != CTX_IDLE)));
+
+  assign command_start = (tx_state == TX_IDLE) && !port_abort && !data_start && !data_owed && cfis_valid &&
                          context_write_ready && !writeback_take &&
                          (cfis_ncq || (ctx_state == CTX_IDLE));
   assign payload_end_tx = (in_count != 2'd0) && (txd_need == {10'd0, in_count});

@@ -1032,6 +1032,7 @@ module tb_transport;
   end
 
 `include "context_cases.svh"
+  `include "data_order_cases.svh"
 
   // TESTS
 
@@ -1311,6 +1312,8 @@ module tb_transport;
     expect_event(1);
     wait_events_done();
     end_section();
+
+    write_data_before_command();
 
     begin_section("non-queued WRITE DMA into a small TX buffer");
     tx_capacity = 12;
