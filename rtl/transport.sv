@@ -282,7 +282,7 @@ module transport (
   logic [2:0]  dma_flags;        // A, I, D
   // Every pair loads on its own gated clock.
   // verilator lint_off MULTIDRIVEN
-  logic [3:0][63:0] dma_pair;     // whole DMA Setup FIS for its copy
+  logic [3:0][63:0] dma_pair;     // whole DMA Setup, D2H, SDB or PIO FIS for its copy
   // verilator lint_on MULTIDRIVEN
   logic        dma_copy_pending;
   logic        dma_copy_requested;
@@ -347,10 +347,12 @@ module transport (
   assign fifo_room = (fifo_entries != 2'd2);
   assign slot_free_kind = (offered_kind == KIND_D2H) || (offered_kind == KIND_SDB) ||
                           (offered_kind == KIND_PIO) || (offered_kind == KIND_UNKNOWN);
-  // The DMA Setup is popped at link pace into its own registers and copied
-  // from there, so that its eof mark, and with it ctx_commit, is never held
-  // back behind write data.
-  assign stream_copy = fre && (kind_beats(offered_kind) != 4'd0) && (offered_kind != KIND_DMA_SETUP);
+  // A FIS of a known type is popped at link pace into dma_pair and copied
+  // from there once its CRC and length are known to be good, so a dropped
+  // FIS is never copied, and the eof mark of a DMA Setup, with ctx_commit,
+  // is never held back behind write data. Only an unknown FIS streams its
+  // copy before its end is known.
+  assign stream_copy = fre && (offered_kind == KIND_UNKNOWN);
   assign stream_busy = fis_copy && (((rx_state == RX_REQUEST) && fis_req_valid) || (rx_state == RX_FIS) ||
                                     (rx_state == RX_PAD));
   assign copy_issue = !fis_req_valid && (copies_open != COPIES_MAX) && !dma_copy_pending &&
@@ -383,7 +385,7 @@ module transport (
                           (tx_state != TX_COMMAND) && (tx_state != TX_ACCEPT);
               fis_start = dma_start;
             end else if (slot_free_kind) begin
-              fis_start = !parse_pending;
+              fis_start = !parse_pending && !dma_copy_pending;
             end else if (offered_kind == KIND_ACTIVATE) begin
               fis_start = 1'b1;
             end
@@ -626,7 +628,7 @@ module transport (
 
   assign capture_slot = rx_pop && (rx_state == RX_FIS) &&
                         ((fis_kind == KIND_D2H) || (fis_kind == KIND_SDB) || (fis_kind == KIND_PIO));
-  assign capture_dma = rx_pop && (rx_state == RX_FIS) && (fis_kind == KIND_DMA_SETUP);
+  assign capture_dma = (rx_pop && (rx_state == RX_FIS) && (fis_kind == KIND_DMA_SETUP)) || (capture_slot && fis_fre);
 
   clock_gate u_parse_pair0_gate (
     .clk         (core_clk),
@@ -689,12 +691,27 @@ module transport (
   end
 
   // COPY REQUEST AND WRITE DATA
-  logic dma_copy_start;
-  logic dma_wd_load;
-  logic copy_request_gclk;
-  logic copy_strobe_gclk;
-  logic copy_data_gclk;
-  logic copies_gclk;
+  kind_t held_kind;
+  logic  held_last;
+  logic  dma_copy_start;
+  logic  dma_wd_load;
+  logic  copy_request_gclk;
+  logic  copy_strobe_gclk;
+  logic  copy_data_gclk;
+  logic  copies_gclk;
+
+  // The held copy takes its kind from its own type byte, because fis_kind
+  // moves on with a DMA Activate taken while the copy waits.
+  always_comb begin
+    case (dma_pair[0][7:0])
+      TYPE_REGISTER_D2H: held_kind = KIND_D2H;
+      TYPE_SET_DEVICE_BITS: held_kind = KIND_SDB;
+      TYPE_PIO_SETUP: held_kind = KIND_PIO;
+      default: held_kind = KIND_DMA_SETUP;
+    endcase
+  end
+
+  assign held_last = (dma_copy_beat == 2'(kind_beats(held_kind) - 4'd1));
 
   assign dma_copy_start = dma_copy_pending && !dma_copy_requested && !fis_req_valid && !stream_busy &&
                           (copies_open != COPIES_MAX);
@@ -720,20 +737,20 @@ module transport (
         fis_req_valid <= 1'b1;
       end
 
-      if (finish_ok && (fis_kind == KIND_DMA_SETUP) && fis_fre) begin
+      if (finish_ok && fis_fre && (fis_kind != KIND_UNKNOWN) && (kind_beats(fis_kind) != 4'd0)) begin
         dma_copy_pending <= 1'b1;
-      end else if (dma_wd_load && (dma_copy_beat == 2'd3)) begin
+      end else if (dma_wd_load && held_last) begin
         dma_copy_pending <= 1'b0;
       end
 
       if (fis_req_valid && fis_req_ready && request_is_dma) begin
         dma_copy_requested <= 1'b1;
-      end else if (dma_wd_load && (dma_copy_beat == 2'd3)) begin
+      end else if (dma_wd_load && held_last) begin
         dma_copy_requested <= 1'b0;
       end
 
       if (dma_wd_load) begin
-        dma_copy_beat <= dma_copy_beat + 2'd1;
+        dma_copy_beat <= held_last ? 2'd0 : dma_copy_beat + 2'd1;
       end
 
       if (dma_wd_load || wd_load) begin
@@ -760,8 +777,8 @@ module transport (
       fis_req_len[3:0] <= 4'd0;
       request_is_dma <= 1'b0;
     end else if (dma_copy_start) begin
-      copy_offset <= 4'(kind_offset(KIND_DMA_SETUP) >> 3);
-      fis_req_len[3:0] <= 4'd3;
+      copy_offset <= 4'(kind_offset(held_kind) >> 3);
+      fis_req_len[3:0] <= kind_beats(held_kind) - 4'd1;
       request_is_dma <= 1'b1;
     end else begin
       copy_offset <= 4'(kind_offset(fis_kind) >> 3);
@@ -785,8 +802,8 @@ module transport (
       fis_wd_last <= 1'b0;
       fis_wd_strb <= 8'd0;
     end else if (dma_wd_load) begin
-      fis_wd_strb <= (dma_copy_beat == 2'd3) ? 8'h0F : 8'hFF;
-      fis_wd_last <= (dma_copy_beat == 2'd3);
+      fis_wd_strb <= (held_last && (held_kind != KIND_SDB)) ? 8'h0F : 8'hFF;
+      fis_wd_last <= held_last;
     end else begin
       fis_wd_strb <= wd_load_strb;
       fis_wd_last <= (beats_after == copy_beats);

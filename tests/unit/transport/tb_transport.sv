@@ -1174,14 +1174,12 @@ module tb_transport;
     begin_section("bad CRC, bad length and oversized unknown FIS");
     make_d2h(8'h41, 8'h04, 1'b1);
     send_fis(fis, 1'b0);
-    copies_sent++;
     wait_rx_drained();
     wait_cycles(60);
     check(error_events[1] == 1, "bad CRC not reported");
     make_d2h(8'h41, 8'h04, 1'b1);
     fis.push_back(32'h0);
     send_fis(fis, 1'b1);
-    copies_sent++;
     wait_rx_drained();
     wait_cycles(60);
     check(error_events[0] == 1, "bad length not reported");
@@ -1367,6 +1365,8 @@ module tb_transport;
     tx_status_next = 2'd0;
     end_section();
 
+    verdict_cases();
+
     // progress taken in each cycle of a context read for the same tag
     begin_section("write-back during a context read");
     begin
@@ -1532,6 +1532,8 @@ module tb_transport;
     end
     $finish;
   end
+
+  `include "verdict_cases.svh"
 
   initial begin
     #20000000;
