@@ -1312,17 +1312,33 @@ module transport (
   assign context_read_tag = rx_pair_data[36:32];
 
   // ERROR EVENTS
+  // A FIS with a bad CRC is only dropped, so an error of its type, length or
+  // tag is raised only with a good verdict. The context of a DMA Setup is
+  // read before its end, and a refused context waits here for the verdict.
   logic tx_error;
+  logic context_error;
+  logic context_refused;
 
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      context_refused <= 1'b0;
+    end else if (port_abort || dma_start || eof_good_now || eof_bad_now) begin
+      context_refused <= 1'b0;
+    end else if (context_load && context_invalid && !verdict_good && !verdict_bad) begin
+      context_refused <= 1'b1;
+    end
+  end
+
+  assign context_error = (context_load && context_invalid && (verdict_good || eof_good_now)) ||
+                         (context_refused && eof_good_now);
   assign tx_error = (tx_state == TX_DATA_WAIT) && tx_done && (tx_done_status != 2'd0);
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       ev_error <= 3'd0;
     end else begin
-      ev_error[0] <= drop_error || data_end_error_length ||
-                     ((rx_state == RX_FINISH) && !fis_crc_bad && fis_length_bad) ||
-                     (context_load && context_invalid) ||
+      ev_error[0] <= ((drop_error || data_end_error_length) && rx_pair_good) ||
+                     ((rx_state == RX_FINISH) && !fis_crc_bad && fis_length_bad) || context_error ||
                      ((tx_state == TX_IDLE) && data_request && context_current && (bytes_left == 32'd0)) ||
                      request_stray;
       ev_error[1] <= (drop_error && !rx_pair_good) || data_end_error_crc ||

@@ -1,6 +1,7 @@
   // FIS VERDICT CASES
   task automatic verdict_cases();
     dropped_fis_not_copied();
+    errors_after_verdict();
   endtask
 
   // DROPPED FIS
@@ -54,5 +55,66 @@
     check(memory_dword(longint'(fb) + 64'h34) == 32'hEEEE_EEEE, "PIO Setup copy written past its end");
     check(memory_dword(longint'(fb) + 64'h54) == 32'hEEEE_EEEE, "Register D2H copy written past its end");
     check(memory_dword(longint'(fb) + 64'h60) == 32'hEEEE_EEEE, "Set Device Bits copy written past its end");
+    end_section();
+  endtask
+
+  // CONTENT ERRORS AND THE FIS VERDICT
+  // Tag 0 never has a context here. A DMA Setup cut after dword 0 takes its
+  // tag from the pad dword, which the receive model fills with zeros.
+  task automatic errors_after_verdict();
+    int malformed;
+    int damaged;
+    begin_section("content errors wait for the FIS verdict");
+    malformed = error_events[0];
+    damaged = error_events[1];
+    issue(15, 1'b1, 1'b1, 2, CTBA_BASE + 64'hF00, 8'h61, 0);
+    make_dma_setup(0, 512, 1'b1, 1'b0);
+    fis = {fis[0]};
+    send_fis(fis, 1'b0);
+    make_dma_setup(0, 512, 1'b1, 1'b0);
+    send_fis(fis, 1'b0);
+    make_dma_setup(15, 512, 1'b1, 1'b0);
+    send_fis(fis, 1'b0);
+    fis = {32'h0000_0027, 32'h0, 32'h0, 32'h0, 32'h0};
+    send_fis(fis, 1'b0);
+    make_data(0, 0, 64);
+    send_fis(fis, 1'b0);
+    wait_rx_drained();
+    wait_cycles(40);
+    check(error_events[0] == malformed, $sformatf("%0d FIS with a bad CRC reported for their contents",
+                                                  error_events[0] - malformed));
+    check(error_events[1] == damaged + 5, "a FIS with a bad CRC not reported");
+
+    // The same DMA Setup FIS whole and good, for no context and for a context of the other direction
+    malformed = error_events[0];
+    damaged = error_events[1];
+    clear_area();
+    make_dma_setup(0, 512, 1'b1, 1'b0);
+    send_fis(fis, 1'b1);
+    copies_sent++;
+    make_dma_setup(15, 512, 1'b1, 1'b0);
+    send_fis(fis, 1'b1);
+    copies_sent++;
+    wait_rx_drained();
+    wait_cycles(60);
+    check(error_events[0] == malformed + 2, "a DMA Setup FIS for a tag without its context not reported");
+    check(error_events[1] == damaged, "a good DMA Setup FIS reported as damaged");
+    for (int d = 0; d < 7; d++) begin
+      check(memory_dword(longint'(fb) + 64'(4 * d)) == fis[d], $sformatf("DMA Setup copy dword %0d", d));
+    end
+    check(memory_dword(longint'(fb) + 64'h1C) == 32'hEEEE_EEEE, "DMA Setup copy written past its end");
+
+    // A Data FIS of 2,051 dwords, once with a bad CRC and once good
+    malformed = error_events[0];
+    damaged = error_events[1];
+    issue(24, 1'b0, 1'b0, 40, CTBA_BASE + 64'h1C00, 8'hC8, 40);
+    make_data(24, 0, 8200);
+    send_fis(fis, 1'b0);
+    make_data(24, 8200, 8200);
+    send_fis(fis, 1'b1);
+    wait_rx_drained();
+    wait_cycles(40);
+    check(error_events[0] == malformed + 1, "a Data FIS too long not reported once");
+    check(error_events[1] == damaged + 1, "a Data FIS too long with a bad CRC not reported");
     end_section();
   endtask
