@@ -1318,6 +1318,7 @@ module transport (
   logic tx_error;
   logic context_error;
   logic context_refused;
+  logic data_result_owed;        // a host Data FIS still owes its link result
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
@@ -1331,7 +1332,23 @@ module transport (
 
   assign context_error = (context_load && context_invalid && (verdict_good || eof_good_now)) ||
                          (context_refused && eof_good_now);
-  assign tx_error = (tx_state == TX_DATA_WAIT) && tx_done && (tx_done_status != 2'd0);
+
+  // The device may end a Data FIS while it still fills the TX buffer, and a
+  // frame in WTRM still gets its R_OK or R_ERR after a port abort, so the
+  // claim on the result outlives the transmit state until the abort ends.
+  // An aborted result during an abort is the abort's own flush.
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      data_result_owed <= 1'b0;
+    end else if (data_start) begin
+      data_result_owed <= 1'b1;
+    end else if (tx_done || (!port_abort && (tx_state == TX_IDLE))) begin
+      data_result_owed <= 1'b0;
+    end
+  end
+
+  assign tx_error = data_result_owed && tx_done &&
+                    ((tx_done_status == 2'd1) || ((tx_done_status == 2'd2) && !port_abort));
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin

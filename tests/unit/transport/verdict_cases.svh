@@ -2,6 +2,7 @@
   task automatic verdict_cases();
     dropped_fis_not_copied();
     errors_after_verdict();
+    data_fis_failures();
   endtask
 
   // DROPPED FIS
@@ -116,5 +117,79 @@
     wait_cycles(40);
     check(error_events[0] == malformed + 1, "a Data FIS too long not reported once");
     check(error_events[1] == damaged + 1, "a Data FIS too long with a bad CRC not reported");
+    end_section();
+  endtask
+
+  // HOST DATA FIS FAILURES
+  // One result pulse from the link, given in place of the link model's own.
+  task automatic link_result(input logic [1:0] status);
+    tx_done <= 1'b1;
+    tx_done_status <= status;
+    @(negedge clk);
+  endtask
+
+  // A non-queued write of one Data FIS, stopped once its last pair is in the TX buffer
+  task automatic data_fis_then_abort(input int slot, input int sectors);
+    issue(slot, 1'b0, 1'b1, sectors, CTBA_BASE + 64'h1000 + 64'(128 * slot), 8'hCA, sectors);
+    fis = {32'h0000_0039};
+    send_fis(fis, 1'b1);
+    while (!(tx_pair_valid && tx_pair_ready && tx_pair_eof)) @(negedge clk);
+    @(negedge clk);
+    port_abort <= 1'b1;
+    wait_cycles(5);
+  endtask
+
+  task automatic abort_done();
+    while (!transport_idle || !pos_idle) @(negedge clk);
+    walker_active <= 1'b0;
+    wait_cycles(4);
+    port_abort <= 1'b0;
+    @(negedge clk);
+  endtask
+
+  task automatic data_fis_failures();
+    int damaged;
+    begin_section("host Data FIS failures");
+
+    // SYNC from the device while the TX buffer still fills
+    tx_capacity = 12;
+    walker_read_latency = 3;
+    walker_read_gap = 0;
+    issue(16, 1'b0, 1'b1, 16, CTBA_BASE + 64'h1800, 8'hCA, 16);
+    fis = {32'h0000_0039};
+    send_fis(fis, 1'b1);
+    while (!((u_transport.tx_state == 3'd4) && (tx_frame.size() >= 64))) @(negedge clk);
+    damaged = error_events[1];
+    link_result(2'd2);
+    wait_cycles(4);
+    check(error_events[1] == damaged + 1, "a Data FIS ended by SYNC while the TX buffer filled not reported");
+    port_abort <= 1'b1;
+    abort_done();
+    tx_capacity = 256;
+    walker_read_latency = 10;
+    walker_read_gap = 2;
+
+    // R_ERR, and then an aborted result, for a Data FIS in WTRM during a port abort
+    data_fis_then_abort(17, 1);
+    damaged = error_events[1];
+    link_result(2'd1);
+    wait_cycles(4);
+    check(error_events[1] == damaged + 1, "R_ERR for a Data FIS during a port abort not reported");
+    abort_done();
+    data_fis_then_abort(18, 1);
+    damaged = error_events[1];
+    link_result(2'd2);
+    wait_cycles(4);
+    check(error_events[1] == damaged, "a Data FIS aborted by the port's own abort reported as failed");
+    abort_done();
+
+    // A Data FIS lost with no result leaves nothing behind for the next command FIS
+    data_fis_then_abort(19, 1);
+    abort_done();
+    damaged = error_events[1];
+    tx_status_next = 2'd1;
+    issue(25, 1'b0, 1'b0, 0, 64'd0, 8'hEC, 1, 1'b0);
+    tx_status_next = 2'd0;
+    check(error_events[1] == damaged, "R_ERR for a command FIS reported as a failed Data FIS");
     end_section();
   endtask
