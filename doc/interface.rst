@@ -95,7 +95,8 @@ A reset of one domain alone behaves as follows:
   both halves restart together once both sides have answered. Nothing is
   cleared asynchronously in a domain whose reset is not asserted.
 - txclk_rst_n or pN_rxclk_rst_n takes the affected ports' links down.
-  PxSSTS.DET falls to 0, PxSERR.DIAG.N and PxIS.PRCS are set, a command in
+  PxSSTS.DET falls to 0, PxSERR.DIAG.N and PxIS.PRCS are set (once
+  core_clk runs, if it was stopped during the reset), a command in
   progress on the port fails (PxIS.IFS and PxTFD.STS.ERR), any write burst
   of the port that owes data is completed with WSTRB zero, and its read data
   is dropped, so that the other port is never held. After the reset ends
@@ -270,6 +271,13 @@ Command flow
   its last PIO Setup FIS has BSY and DRQ clear (as ATA devices send no
   Register D2H FIS after PIO data-in). At the end, PRDBC is written into
   header dword 1, then the PxCI bit clears.
+- PIO Setup FIS: each one's data block ends when PRDBC reaches the counts
+  announced since issue and its data writes have their responses, and at
+  the latest at the next Register D2H, Set Device Bits or PIO Setup FIS,
+  ahead of that FIS's own effects. At the end of the block its E_Status
+  goes to PxTFD.STS and its I bit sets PxIS.PSS, so the status effects of
+  the FIS take place in their order. A block that PRDBC has not reached by
+  then ends without E_Status or PSS.
 - Device-to-host data of a Data FIS is written to the PRD entries of the
   current tag in order. Host-to-device data is sent on DMA Activate, on a
   DMA Setup FIS with A set and D clear, or after a PIO Setup FIS with D
@@ -309,7 +317,11 @@ Errors
 
 Each case sets the bits shown. After IFS, HBFS or TFES the command in
 progress fails and the port issues no further command until software clears
-ST (AHCI error recovery). INFS alone stops nothing.
+ST (AHCI error recovery). INFS alone stops nothing. A received FIS with a
+bad CRC, a decoding error or an early end gets only its own row, whatever
+its type, length or tag. A command is current from its issue until its PxCI
+and PxSACT bits are both clear, so a Data FIS after that has no current
+command and a DMA Setup FIS for its tag finds no context.
 
 ==============================================  ==============  ======  ==========================
 case                                            PxSERR          PxIS    the FIS or command
@@ -351,7 +363,10 @@ loss of the link                                DIAG.N, ERR.C   IFS     command 
                                                                         with a command outstanding
 ==============================================  ==============  ======  ==========================
 
-A host Data FIS that fails sets ERR.T and INFS as well. For the loss of
+A host Data FIS that fails (answered R_ERR, or ended by the device's SYNC
+when the port is not already aborting) sets ERR.T and INFS as well, at any
+point of the FIS and also for R_ERR to a frame in WTRM after ST was
+cleared. For the loss of
 the link, a command is outstanding when the port has taken its FIS for
 sending and it has not completed, or when any PxSACT bit is set. A command
 not yet taken stays in PxCI and is issued once the link is back.
@@ -359,8 +374,8 @@ not yet taken stays in PxCI and is issued once the link is back.
 Overflow status (release 1.1). OFS is set in the same cycle as IFS when a
 device-to-host data transfer brings more data than the command's PRD table
 holds, whether the table is already used up at a DMA Setup FIS or runs out
-inside a Data FIS. The command fails and recovery is the same as for any
-IFS. When the device asks for more host-to-device data than the PRD table
+inside a Data FIS. A table with no entries (PRDTL 0) is used up from the
+start. The command fails and recovery is the same as for any IFS. When the device asks for more host-to-device data than the PRD table
 holds, nothing has been received, so IFS is set alone and OFS stays clear.
 OFS reaches IS.IPS and irq through PxIE.OFE like every other bit, is
 cleared by writing 1 to it, by core_rst_n and by GHC.HR, and is kept
@@ -485,7 +500,10 @@ WTRM still waits for its result.
 Receiving a FIS: on X_RDY the block sends R_RDY, on SOF it sends R_IP, and
 it stores the descrambled dwords. The RX buffer is full when it holds 384
 dwords or more (its high-water mark, derived in the plan) or 7 received FIS
-whose last pair the core has not yet read. While it is full, the block sends HOLD
+whose last pair the core has not yet read. It also counts as full while its
+crossing is down, from a reset of either clock domain until both clocks run
+and the crossing restarts, and a frame during which the crossing went down
+is answered R_ERR. While it is full, the block sends HOLD
 inside a frame until the level falls, and in idle it answers X_RDY with
 SYNC, not R_RDY. It answers the device's HOLD with HOLDA. After EOF it sends
 R_IP until the CRC is checked, then R_OK if the CRC was good, no word had

@@ -102,9 +102,11 @@ domain's synchronized reset. The other half is cleared synchronously through
 - Each side owns ``req`` (its half was reset), set asynchronously by its own
   reset and cleared once it sees the peer's ``ack``, and ``ack``, which
   follows the peer's synchronized ``req``.
-- The answering side raises ``ack`` one cycle after it starts clearing.
+- The answering side raises ``ack`` two cycles after it starts clearing.
   While ``clear`` is high, every register of that half that uses a
-  synchronized value is cleared too.
+  synchronized value is cleared too, and both stages of each toggle
+  detector load from its synchronizer, so a toggle cleared by the peer
+  gives no event once ``clear`` falls.
 - A side keeps ``clear`` high and its outputs blocked while its own ``req``
   is set, while the peer's synchronized ``req`` is set, or while its own
   ``ack`` is set. It reports ``up`` only when none holds, so the side that
@@ -308,9 +310,12 @@ Completion of a non-queued command: ``port_regs`` raises ``complete_req``
 with ``complete_slot``, ``cmd_engine`` writes ``prdbc`` (32, from the
 transport) into header dword 1 and answers ``complete_ack`` after the write
 response, and ``port_regs`` then clears the CI bit and sets the interrupt
-status. A PIO data-in command completes when PRDBC reaches the count that its
-PIO Setup FIS announced and ``pos_idle`` is high: PRDBC is written, then the
-PxCI bit clears, then PSS is set.
+status. A PIO block ends when PRDBC reaches the sum of the counts announced
+since issue, ``pos_idle`` is high and the port has no data write open, or at
+the latest with the next ``ev_d2h``, ``ev_sdb`` or ``ev_pio``, whose own
+effects follow in the same cycle. A PIO data-in command completes at the end
+of its last block: PRDBC is written, then the PxCI bit clears, then PSS is
+set.
 
 ``port_regs`` also drives ``fb`` (64), ``fre``, ``comreset_hold`` and
 ``port_abort``. ``comreset_hold`` is high while PxSCTL.DET is 1 and while
@@ -343,16 +348,23 @@ Transport
 
 Command FIS and contexts:
 
-- Every accepted ``cfis`` with ``cfis_ncq`` set or a nonzero PRDTL writes
-  that slot's context with index 0 and offset 0. A non-queued command with a
-  nonzero PRDTL is also made the current context, with ``ctx_dir`` set to
-  the inverse of ``cfis_write``.
+- Every accepted ``cfis`` writes that slot's context with index 0 and
+  offset 0. A non-queued command, PRDTL 0 included, is also made the current
+  context, with ``ctx_dir`` set to the inverse of ``cfis_write``.
+- The transport takes ``ci`` and ``sact`` (32 each) from ``port_regs``. A
+  tag is outstanding from its issue write until its bit is in neither, and
+  only an outstanding tag's context is offered. The current context is
+  dropped when its tag stops being outstanding.
 - The transfer count of a non-queued DMA command is taken from the command
   FIS: 8 bits of sector count for C8h and CAh, 16 bits for every other
   opcode.
-- On a DMA Setup FIS, ``ctx_dir`` is its D bit. A context whose valid bit is
-  clear, or whose direction differs from D, is not offered and raises
-  ``ev_error[0]``.
+- On a DMA Setup FIS, ``ctx_dir`` is its D bit. A context whose tag is not
+  outstanding, or whose direction differs from D, is not offered and raises
+  ``ev_error[0]`` once the FIS's CRC and length are good.
+- A data request (DMA Activate, DMA Setup with A set, PIO Setup for
+  data-out) with no context current or being loaded is dropped and raises
+  ``ev_error[0]``. While a data request is owed, or such a FIS is offered or
+  being parsed, no command FIS starts.
 - A context is offered only after the progress of the previous Data FIS was
   taken at ``pos_idle`` and the transport's payload FIFO is empty. ``ctx_commit`` or ``ctx_cancel`` comes in the cycle
   after both the acceptance and the EOF pair. The payload of a Data FIS
@@ -362,10 +374,13 @@ Command FIS and contexts:
   from the device raises ``ev_error[0]``.
 
 FIS copies go out with ``fis_req_addr = {fb[63:8], offset}``, so PxFB may
-change only while FRE is clear. An unknown FIS is always copied as one
-8-beat burst with zero strobes after its end. The copy is requested once
-``rx_pairs_visible`` covers it, when the EOF pair is offered, or after 31
-cycles without change.
+change only while FRE is clear. A Register D2H, Set Device Bits, PIO Setup
+or DMA Setup FIS is held and copied only once its CRC and length are good
+(3, 1, 3 and 4 beats), and the next such FIS waits while a held copy
+loads. An unknown FIS is always copied as one 8-beat burst with zero
+strobes after its end. Its copy is requested once ``rx_pairs_visible``
+covers it, when the EOF pair is offered, or after 31 cycles without
+change.
 
 Transport events to ``port_regs`` are pulses on core_clk. Each waits until no
 FIS copy of the port is open and every data burst of the port that was open
@@ -382,16 +397,19 @@ ev_pio        status, error, e_status (8), irq bit, transfer count (16), directi
 ev_dma        irq bit (DMA Setup received)
 ev_unknown    an unknown FIS was copied to the UFIS area
 ev_error      3: [0] bad FIS type or length, DMA Setup without a matching
-              context, Register H2D from the device, [1] received FIS bad
-              (CRC, decoding, overflow, escape) or host Data FIS failed,
-              [2] AXI error on a FIS copy
+              context, data request with no command, Register H2D from
+              the device, each with a good CRC, [1] received FIS bad (CRC,
+              decoding, overflow, escape) or host Data FIS failed (R_ERR,
+              or SYNC when not aborting, in any transmit state), [2] AXI
+              error on a FIS copy
 ============  =================================================================
 
 Tag context
 -----------
 
 ``tag_ctx`` holds two words per tag in a 64x64 macro. Word 0 is
-``{ctba[63:7], dir, valid, 5'b0}`` and word 1 is
+``{ctba[63:7], dir, valid, 5'b0}``, whose valid bit is written but not read,
+and word 1 is
 ``{prdtl[15:0], index[15:0], offset[21:0], 10'b0}``. The transport loads a
 tag's context on a DMA Setup FIS (early header read, plan section
 "Throughput and latency") or on the issue of a command, and writes progress

@@ -645,7 +645,9 @@ Dword 1 ends seven dwords (14 link cycles) before the second word of EOF.
 The two synchronizers may differ by one cycle of phase, and the frame mark
 also waits for the CRC check, which only adds to the lead. Pair 0 is
 therefore visible at least 13 core cycles before the mark, and the ten
-cycles above leave three to spare. After the mark:
+cycles above leave three to spare. A context refused by the early read
+raises its error only once the FIS's CRC and length are good, so a damaged
+DMA Setup FIS that the device sends again fails nothing. After the mark:
 
 =====  ==============================================================
 cycle  step
