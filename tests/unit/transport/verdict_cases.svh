@@ -188,6 +188,7 @@
     abort_done();
     damaged = error_events[1];
     tx_status_next = 2'd1;
+    expect_command_context(25, 64'd0, 1'b0);
     issue(25, 1'b0, 1'b0, 0, 64'd0, 8'hEC, 1, 1'b0);
     tx_status_next = 2'd0;
     check(error_events[1] == damaged, "R_ERR for a command FIS reported as a failed Data FIS");
