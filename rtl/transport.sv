@@ -302,6 +302,7 @@ module transport (
 
   logic        data_request;
   logic        request_stray;    // no context current or coming
+  logic        pio_stray;        // PIO Setup with no context current or coming
   logic [31:0] bytes_left;
   logic        prdbc_enable;
   logic [2:0]  prdbc_step;       // payload dwords moved in the last cycle
@@ -881,7 +882,7 @@ module transport (
   assign slot_fire = slot_pending && slot_counted && (slot_writes_owed == 6'd0) && copies_clear;
   assign slot_free = !slot_pending;
   assign parse_done = finish_ok && ((fis_kind == KIND_D2H) || (fis_kind == KIND_SDB) ||
-                                    (fis_kind == KIND_PIO) || (fis_kind == KIND_UNKNOWN));
+                                    ((fis_kind == KIND_PIO) && !pio_stray) || (fis_kind == KIND_UNKNOWN));
   assign slot_load = (parse_done || parse_pending) && slot_free;
   assign dma_load = finish_ok && (fis_kind == KIND_DMA_SETUP);
   assign dma_fire = dma_event_pending && dma_counted && (dma_writes_owed == 6'd0) && copies_clear;
@@ -1357,7 +1358,7 @@ module transport (
       ev_error[0] <= ((drop_error || data_end_error_length) && rx_pair_good) ||
                      ((rx_state == RX_FINISH) && !fis_crc_bad && fis_length_bad) || context_error ||
                      ((tx_state == TX_IDLE) && data_request && context_current && (bytes_left == 32'd0)) ||
-                     request_stray;
+                     request_stray || pio_stray;
       ev_error[1] <= (drop_error && !rx_pair_good) || data_end_error_crc ||
                      ((rx_state == RX_FINISH) && fis_crc_bad) || tx_error;
       ev_error[2] <= fis_b_valid && fis_b_err;
@@ -1824,7 +1825,8 @@ module transport (
 
   assign request_served = (tx_state == TX_IDLE) && data_request && context_current;
   assign request_stray = data_request && !context_current && (ctx_state == CTX_IDLE);
-  assign pio_out_done = finish_ok && (fis_kind == KIND_PIO) && !parse_dir;
+  assign pio_stray = finish_ok && (fis_kind == KIND_PIO) && !context_current && (ctx_state == CTX_IDLE);
+  assign pio_out_done = finish_ok && (fis_kind == KIND_PIO) && !parse_dir && !pio_stray;
   assign activate_done = finish_ok && (fis_kind == KIND_ACTIVATE);
   assign command_write = command_accept && !cfis_ncq && cfis_write;
 

@@ -156,9 +156,8 @@
     check(error_events[0] == errors_before + 1, "a DMA Activate FIS with no command was not reported");
     make_pio_setup(512, 1'b0, 8'h50);
     send_fis(fis, 1'b1);
-    expect_event(2);
-    wait_events_done();
-    wait_cycles(20);
+    copies_sent++;
+    wait_rx_settled();
     check(error_events[0] == errors_before + 2, "a PIO Setup FIS for data-out with no command was not reported");
     check(tx_frames.size() == frames, "data sent with no command");
     ci = '1;

@@ -1033,6 +1033,7 @@ module tb_transport;
 
 `include "context_cases.svh"
   `include "data_order_cases.svh"
+`include "stray_cases.svh"
 
   // TESTS
 
@@ -1147,11 +1148,7 @@ module tb_transport;
     wait_events_done();
     end_section();
 
-    begin_section("PIO Setup and unknown FIS");
-    make_pio_setup(512, 1'b1, 8'h50);
-    send_fis(fis, 1'b1);
-    expect_event(2);
-    wait_events_done();
+    begin_section("unknown FIS");
     clear_area();
     fis = {32'h0000_00C7, 32'h1111_1111, 32'h2222_2222, 32'h3333_3333, 32'h4444_4444, 32'h5555_5555,
            32'h6666_6666, 32'h7777_7777, 32'h8888_8888};
@@ -1468,6 +1465,7 @@ module tb_transport;
     end_section();
 
     context_cases();
+    stray_cases();
 
     // abort while a command FIS waits for the link, then in a data FIS
     begin_section("port abort");
