@@ -344,6 +344,8 @@ dwords, Register H2D FIS from the device, Data
 FIS with no current command
 Data FIS while a host-to-device command is                              dropped, no status
 current
+DMA Activate or PIO Setup FIS with no command   ERR.P           IFS     not acted on
+in progress
 DMA Setup FIS for a tag with no context, or     ERR.P           IFS     not acted on
 whose D bit differs from the direction of the
 tag's command
