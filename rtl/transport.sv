@@ -327,6 +327,7 @@ module transport (
   logic        fis_start;
   logic        dma_start;
   logic        command_start;
+  logic        data_start;
   logic        fis_eof_pop;
   logic        wd_load;
   logic [63:0] wd_load_data;
@@ -1539,7 +1540,6 @@ module transport (
   logic [31:0] stream1;
   logic [31:0] stream2;
   logic        pair_free;
-  logic        data_start;
   logic [31:0] fis_bytes;
   logic [11:0] fis_payload;
   logic        pack_pair;
