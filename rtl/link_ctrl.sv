@@ -569,6 +569,13 @@ module link_ctrl (
   assign pair_ready = (act & take_dword & (dword_select_q | feed_last))
                     | (discard_q & pair_valid);
 
+  // The flush and the end of the dropped FIS clear a discard during a
+  // restart too, which lasts as long as the COMRESET request, because the
+  // flush waits for the discard to end.
+  logic discard_keep;
+
+  assign discard_keep = discard_q & ~flush & ~(pair_valid & pair_eof);
+
   // The device may send a single SYNC between R_OK and its next X_RDY. That
   // dword can fall between slot boundaries or in a slot taken by an ALIGN,
   // so it is kept until the state machine next acts.
@@ -614,7 +621,7 @@ module link_ctrl (
         dev_present_q  <= 1'b0;
         cominit_high_q <= 1'b0;
         dword_select_q <= 1'b0;
-        discard_q      <= discard_q | (state_q == S_TX_DATA & ~fis_read_q);
+        discard_q      <= discard_keep | (state_q == S_TX_DATA & ~fis_read_q);
         align_second_q <= 1'b0;
         if (frame_state && state_q != S_TX_XRDY && state_q != S_RX_RRDY
             && state_q != S_RX_DATA && state_q != S_RX_STATUS) begin
@@ -645,7 +652,7 @@ module link_ctrl (
           kind_q         <= KIND_PRIMITIVE;
           level_seen_q   <= 1'b0;
           dword_select_q <= 1'b0;
-          discard_q      <= discard_q | (state_q == S_TX_DATA & ~fis_read_q);
+          discard_q      <= discard_keep | (state_q == S_TX_DATA & ~fis_read_q);
           if (frame_state && state_q != S_TX_XRDY && state_q != S_RX_RRDY
               && state_q != S_RX_DATA && state_q != S_RX_STATUS) begin
             frame_done_q        <= 1'b1;

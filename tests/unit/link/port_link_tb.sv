@@ -1297,6 +1297,8 @@ module port_link_tb;
     $display("FIGURE link_rx_cycles %0d", link_rx_cycles_max);
   endtask
 
+  `include "link_cases.svh"
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) test_name = "basic";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1323,6 +1325,7 @@ module port_link_tb;
       "comreset": test_comreset();
       "oob":      test_oob();
       "abandon":  test_abandon();
+      "restart_flush": test_restart_flush();
       default:   fail({"unknown test ", test_name});
     endcase
 
