@@ -532,10 +532,10 @@ module link_ctrl (
         end else if (result_valid_q) begin
           next_state = S_RX_STATUS;
           next_dword = result_good_q ? PRIM_ROK : PRIM_RERR;
-        end else if (rx_code_q == CODE_HOLD) begin
-          next_dword = PRIM_HOLDA;
         end else if (almost_full_sync) begin
           next_dword = PRIM_HOLD;
+        end else if (rx_code_q == CODE_HOLD) begin
+          next_dword = PRIM_HOLDA;
         end
       end
 

@@ -57,3 +57,57 @@
     traffic(3, 100);
     wait_idle(100000);
   endtask
+
+  // DEVICE ANSWER TO HOLD
+  // The device goes on sending data for dev_hold_latency dwords after the host's HOLD. While held, it may pause with
+  // HOLD of its own for 1 to 4 dwords, as a transmitter without data may.
+  int dev_hold_latency = 0;
+  int dev_held_pause_percent = 0;                // chance in each held dword that a pause begins
+  int dev_held_pause_left = 0;
+  int dev_held_pauses = 0;
+  int dev_host_hold_dwords = 0;
+
+  function automatic bit device_answers_hold();
+    if (host_prim != P_HOLD) begin
+      dev_host_hold_dwords = 0;
+      return 0;
+    end
+    dev_host_hold_dwords++;
+    return dev_host_hold_dwords > dev_hold_latency;
+  endfunction
+
+  function automatic logic [31:0] device_held_reply();
+    if (dev_held_pause_percent > 0 && dev_held_pause_left == 0 && $urandom_range(99) < dev_held_pause_percent) begin
+      dev_held_pause_left = $urandom_range(1, 4);
+      dev_held_pauses++;
+    end
+    if (dev_held_pause_left == 0) return P_HOLDA;
+    dev_held_pause_left--;
+    return P_HOLD;
+  endfunction
+
+  // HOLD WITH A FULL RX BUFFER
+  // The core stops reading during a 2,049-dword device FIS. The device answers HOLD after 20 dwords and pauses with
+  // HOLD of its own 40 times while held, and the host must keep its HOLD through every pause.
+  task automatic test_hold_full();
+    int ok_before;
+    int waited;
+    ok_before              = dev_results_ok;
+    dev_hold_latency       = 20;
+    dev_held_pause_percent = 10;
+    rx_ready_percent       = 0;
+    device_queue_frame(2049, 0, 0, -1, -1, 1);
+    waited = 0;
+    while (dev_held_pauses < 40 && waited < 50000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    rx_ready_percent = 100;
+    wait_idle(100000);
+    if (dev_held_pauses < 40) fail($sformatf("device paused %0d times while held, expected 40", dev_held_pauses));
+    if (dev_results_ok - ok_before != 1) fail("device FIS not answered with R_OK");
+    dev_hold_latency       = 0;
+    dev_held_pause_percent = 0;
+    traffic(3, 100);
+    wait_idle(100000);
+  endtask

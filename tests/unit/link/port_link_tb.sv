@@ -402,8 +402,8 @@ module port_link_tb;
           end else begin
             device_send($urandom(), 0);
           end
-        end else if (host_prim == P_HOLD) begin
-          device_send(P_HOLDA, 1);
+        end else if (device_answers_hold()) begin
+          device_send(device_held_reply(), 1);
         end else if (host_prim == P_SYNC) begin
           dev_state = DEV_IDLE;
           device_send(P_SYNC, 1);
@@ -1326,6 +1326,7 @@ module port_link_tb;
       "oob":      test_oob();
       "abandon":  test_abandon();
       "restart_flush": test_restart_flush();
+      "hold_full": test_hold_full();
       default:   fail({"unknown test ", test_name});
     endcase
 
