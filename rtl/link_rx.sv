@@ -180,6 +180,12 @@ module link_rx (
           in_frame_q <= 1'b0;
         end
       end
+
+      // A COMINIT closes the frame, because the words during and after it
+      // are not the device's data.
+      if (rx_capture_cominit) begin
+        in_frame_q <= 1'b0;
+      end
     end
   end
 
@@ -239,6 +245,7 @@ module link_rx (
   logic        dword_filler_q;                  // data dword after CONT
   logic        dword_in_frame_q;
   logic        dword_decerr_q;
+  logic        dword_cut_q;                     // COMINIT inside an open frame
   logic [31:0] dword_plain_q;
 
   always_ff @(posedge rxclk or negedge rxclk_rst_sync_n) begin
@@ -250,14 +257,16 @@ module link_rx (
       dword_filler_q     <= 1'b0;
       dword_in_frame_q   <= 1'b0;
       dword_decerr_q     <= 1'b0;
+      dword_cut_q        <= 1'b0;
     end else begin
       dword_valid_q      <= is_second_word;
       dword_primitive_q  <= dword_primitive & ~dword_bad_k;
       dword_code_q       <= dword_cont ? CODE_DATA : dword_code;
-      dword_frame_data_q <= is_second_word & ~dword_primitive & in_frame_q & ~cont_q;
+      dword_frame_data_q <= is_second_word & ~dword_primitive & in_frame_q & ~cont_q & ~rx_capture_cominit;
       dword_filler_q     <= ~dword_primitive & cont_q;
       dword_in_frame_q   <= in_frame_q;
       dword_decerr_q     <= low_decerr_q | rx_capture_decerr | dword_bad_k;
+      dword_cut_q        <= rx_capture_cominit & in_frame_q;
     end
   end
 
@@ -280,11 +289,12 @@ module link_rx (
   logic dword_cont_seen;
 
   assign dword_cont_seen = dword_valid_q & dword_primitive_q & dword_code_q == CODE_DATA;
-  // A second SOF inside a frame ends it as bad, like SYNC.
+  // A second SOF or a COMINIT inside a frame ends it as bad, like SYNC.
   assign dword_sof       = dword_valid_q & dword_primitive_q & dword_code_q == CODE_SOF & ~dword_in_frame_q;
   assign dword_eof       = dword_valid_q & dword_primitive_q & dword_code_q == CODE_EOF & dword_in_frame_q;
-  assign dword_abort     = dword_valid_q & dword_primitive_q & dword_in_frame_q
-                         & (dword_code_q == CODE_SYNC | dword_code_q == CODE_SOF);
+  assign dword_abort     = (dword_valid_q & dword_primitive_q & dword_in_frame_q
+                            & (dword_code_q == CODE_SYNC | dword_code_q == CODE_SOF))
+                         | dword_cut_q;
 
   // FRAME CHECK
   logic [31:0] crc_q;

@@ -111,3 +111,93 @@
     traffic(3, 100);
     wait_idle(100000);
   endtask
+
+  // COMINIT FROM THE DEVICE
+  // Called just after a rising rxclk edge. The pins carry zero words during the burst, and D10.2 from the device's
+  // out of band state after it, until the host's COMWAKE restarts the link.
+  task automatic device_cominit(input int burst);
+    force rx_data = 16'h0000;
+    force rx_charisk = 2'b00;
+    rx_cominit = 1'b1;
+    dev_state = DEV_OOB;
+    dev_oob_cominit_sent = 1;
+    dev_oob_comwake_sent = 0;
+    host_comwake_done = 0;
+    repeat (burst) @(posedge rxclk);
+    #0.2;
+    rx_cominit = 1'b0;
+    release rx_data;
+    release rx_charisk;
+    dev_oob_timer = 0;
+  endtask
+
+  // COMINIT INSIDE A DEVICE FIS
+  // The device stops its frame at a dword boundary and raises COMINIT at once, with zero words on the pins for the
+  // burst and D10.2 after it. Every dword that reaches the core must be one that the device sent, in its own place.
+  logic [31:0] cut_words[$];
+  int          cut_sent = 0;
+  bit          cut_check = 0;
+  bit          cut_ended = 0;
+  int          cut_pair = 0;
+
+  always @(posedge core_clk) begin
+    if (cut_check && rx_pair_valid && rx_pair_ready) begin
+      int dwords;
+      if (rx_pair_sof) cut_pair = 0;
+      dwords = rx_pair_eof ? rx_pair_dwords - 2 * cut_pair : 2;
+      for (int half = 0; half < 2 && half < dwords; half++) begin
+        int index;
+        index = 2 * cut_pair + half;
+        if (index >= cut_sent) begin
+          fail($sformatf("dword %0d of a FIS cut by COMINIT reached the core, the device sent %0d", index, cut_sent));
+        end else if (rx_pair_data[32 * half +: 32] !== cut_words[index]) begin
+          fail($sformatf("dword %0d of a FIS cut by COMINIT is %h, the device sent %h", index,
+                         rx_pair_data[32 * half +: 32], cut_words[index]));
+        end
+      end
+      cut_pair++;
+      if (rx_pair_eof && rx_pair_good) fail("a FIS cut by COMINIT reached the core as good");
+      if (rx_pair_eof) cut_ended = 1;
+    end
+  end
+
+  task automatic cominit_in_device_frame(input int sent, input int burst);
+    int events_before;
+    rx_check = 0;
+    device_queue_frame(2049, 0, 0, -1, -1, 0);
+    cut_words = dev_queue[dev_queue.size() - 1].words;
+    cut_sent = cut_words.size();
+    cut_ended = 0;
+    cut_check = 1;
+
+    // Cut where the next dword would begin
+    do @(negedge rxclk);
+    while (!(dev_state == DEV_TX_DATA && dev_index >= sent && !dev_second));
+    cut_sent = dev_index;
+    events_before = cominit_count;
+    @(posedge rxclk);
+    #0.2;
+    device_cominit(burst);
+
+    // The port aborts on the COMINIT event and flushes
+    wait (cominit_count != events_before);
+    if (!cut_ended) fail($sformatf("a FIS cut by COMINIT after %0d dwords had not ended when the port aborted", cut_sent));
+    set_flush(1'b1);
+    wait (flush_ack);
+    cut_check = 0;
+    wait_core(20);
+    set_flush(1'b0);
+    rx_got.delete();
+    rx_pair_index = 0;
+    wait_link_up(400000);
+    wait_core(100);
+    rx_check = 1;
+  endtask
+
+  task automatic test_cominit_frame();
+    for (int trial = 0; trial < 3; trial++) begin
+      cominit_in_device_frame($urandom_range(20, 1950), $urandom_range(20, 60));
+    end
+    traffic(3, 100);
+    wait_idle(100000);
+  endtask

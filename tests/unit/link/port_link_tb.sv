@@ -1327,6 +1327,7 @@ module port_link_tb;
       "abandon":  test_abandon();
       "restart_flush": test_restart_flush();
       "hold_full": test_hold_full();
+      "cominit_frame": test_cominit_frame();
       default:   fail({"unknown test ", test_name});
     endcase
 
