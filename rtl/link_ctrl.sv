@@ -653,6 +653,7 @@ module link_ctrl (
           level_seen_q   <= 1'b0;
           dword_select_q <= 1'b0;
           discard_q      <= discard_keep | (state_q == S_TX_DATA & ~fis_read_q);
+          align_second_q <= 1'b0;
           if (frame_state && state_q != S_TX_XRDY && state_q != S_RX_RRDY
               && state_q != S_RX_DATA && state_q != S_RX_STATUS) begin
             frame_done_q        <= 1'b1;

@@ -201,3 +201,93 @@
     traffic(3, 100);
     wait_idle(100000);
   endtask
+
+  // ALIGN PAIRS FROM THE HOST
+  // Once the host has sent a primitive other than ALIGN after electrical idle, ALIGN goes out only in pairs. A run cut
+  // short by electrical idle is counted, not judged.
+  logic [15:0] pair_low;
+  bit          pair_low_k;
+  realtime     pair_low_time;
+  bit          pair_second = 0;
+  bit          pair_host_up = 0;
+  int          align_run = 0;
+  realtime     align_run_time;                  // first word of the current ALIGN run
+  realtime     align_pair_time = 0;             // first word of the last whole pair
+  realtime     align_pair_period = 0;
+  int          align_runs_cut = 0;              // odd runs ended by electrical idle with the link up
+  realtime     elecidle_time = 0;
+  event        align_pair_seen;
+
+  always @(posedge txclk_fwd) begin
+    if (tx_elecidle) begin
+      if (pair_host_up) begin
+        elecidle_time = $realtime;
+        if (align_run % 2 == 1) align_runs_cut++;
+      end
+      align_run    = 0;
+      pair_host_up = 0;
+      pair_second  = 0;
+    end else if (tx_charisk[0] || !pair_second) begin
+      pair_low      = tx_data;
+      pair_low_k    = tx_charisk[0];
+      pair_low_time = $realtime;
+      pair_second   = 1;
+    end else begin
+      pair_second = 0;
+      if (pair_low_k && {tx_data, pair_low} == P_ALIGN) begin
+        if (align_run == 0) align_run_time = pair_low_time;
+        align_run++;
+        if (align_run == 2 && pair_host_up) begin
+          if (align_pair_time > 0) align_pair_period = align_run_time - align_pair_time;
+          align_pair_time = align_run_time;
+          -> align_pair_seen;
+        end
+      end else begin
+        if (pair_host_up && align_run % 2 == 1) fail($sformatf("host sent %0d ALIGN in a row with the link up", align_run));
+        if (pair_low_k) pair_host_up = 1;
+        align_run = 0;
+      end
+    end
+  end
+
+  // One COMINIT whose end is placed, from the measured latency to electrical idle, so that the pins would go idle
+  // right after the first ALIGN of the next pair, and then moved by offset_ns.
+  task automatic cominit_at_align_pair(input realtime latency, input realtime offset_ns, input int burst,
+                                       output realtime measured);
+    realtime fall;
+    realtime start;
+    @(align_pair_seen);
+    @(align_pair_seen);
+    fall  = align_pair_time + align_pair_period + 2 * tx_period - latency + offset_ns;
+    start = fall - burst * rx_period;
+    if (start > $realtime) #(start - $realtime);
+    @(posedge rxclk);
+    #0.2;
+    device_cominit(burst);
+    fall = $realtime;
+    wait (elecidle_time > fall);
+    measured = elecidle_time - fall;
+    wait_link_up(400000);
+    wait_core(1200);
+  endtask
+
+  task automatic test_align_pairs();
+    realtime latency;
+    realtime measured;
+    int trials;
+
+    // Latency from the end of the burst to electrical idle at the pins
+    cominit_at_align_pair(-100.0, 0.0, 30, latency);
+
+    // Ends spread over three phy_txclk cycles each side of the pair
+    trials = 0;
+    for (int step = -6; step <= 6 && align_runs_cut < 3; step++) begin
+      cominit_at_align_pair(latency, step * tx_period / 2.0, $urandom_range(20, 40), measured);
+      trials++;
+    end
+    $display("%0d COMINIT bursts, %0d met the start of an ALIGN pair", trials, align_runs_cut);
+    if (align_runs_cut == 0) fail("no COMINIT met the start of an ALIGN pair");
+
+    traffic(3, 100);
+    wait_idle(100000);
+  endtask

@@ -1328,6 +1328,7 @@ module port_link_tb;
       "restart_flush": test_restart_flush();
       "hold_full": test_hold_full();
       "cominit_frame": test_cominit_frame();
+      "align_pairs": test_align_pairs();
       default:   fail({"unknown test ", test_name});
     endcase
 
