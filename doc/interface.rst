@@ -331,9 +331,9 @@ received FIS with pN_rx_decerr on one of its    DIAG.B, ERR.T   INFS    answered
 words
 pN_rx_decerr on a word outside a frame, while   DIAG.B                  none
 the link is up
-received FIS ended by SYNC or by a second SOF,  ERR.T           INFS    dropped
-longer than 4,095 dwords, or overflowing the
-RX buffer part way
+received FIS ended by SYNC, by a second SOF or  ERR.T           INFS    dropped
+by a COMINIT, longer than 4,095 dwords, or
+overflowing the RX buffer part way
 received FIS that starts with no room in the                            answered R_ERR, dropped
 RX buffer
 primitive that is not in the link table         ERR.P                   ignored
@@ -507,11 +507,12 @@ crossing is down, from a reset of either clock domain until both clocks run
 and the crossing restarts, and a frame during which the crossing went down
 is answered R_ERR. While it is full, the block sends HOLD
 inside a frame until the level falls, and in idle it answers X_RDY with
-SYNC, not R_RDY. It answers the device's HOLD with HOLDA. After EOF it sends
+SYNC, not R_RDY. It answers the device's HOLD with HOLDA, except while it
+is full, when it goes on sending HOLD. After EOF it sends
 R_IP until the CRC is checked, then R_OK if the CRC was good, no word had
 pN_rx_decerr and the FIS fitted in the buffer, else R_ERR, until the device
-sends SYNC. A SYNC or a second SOF inside a frame ends it, and the FIS is
-dropped.
+sends SYNC. A SYNC, a second SOF or a COMINIT inside a frame ends it, and
+the FIS is dropped.
 
 Ordering where requests meet
 ----------------------------
