@@ -57,6 +57,7 @@ all: place
 -include mk/releases.mk
 -include mk/gds_xor.mk
 -include mk/compact.mk
+-include mk/system.mk
 
 # KIT MODELS
 KIT_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref
