@@ -34,6 +34,7 @@ module link_ctrl (
   output logic        link_up_level,
   output logic        dev_present_level,
   output logic        prim_up_level,
+  output logic        receiving_level,
   input  logic        flush,
   output logic        link_idle,
   input  logic        core_side_reset
@@ -862,19 +863,23 @@ module link_ctrl (
   // synchronizer sees a single source and no decode glitch.
   logic link_up_q;
   logic prim_up_q;
+  logic receiving_q;                            // answering X_RDY or receiving a frame
 
   always_ff @(posedge phy_txclk or negedge txclk_rst_sync_n) begin
     if (!txclk_rst_sync_n) begin
       link_up_q <= 1'b0;
       prim_up_q <= 1'b0;
+      receiving_q <= 1'b0;
     end else begin
       link_up_q <= ~oob_state & (state_q != S_D102) & (state_q != S_ALIGN);
       prim_up_q <= prim_up;
+      receiving_q <= (state_q == S_RX_RRDY) | (state_q == S_RX_DATA) | (state_q == S_RX_STATUS);
     end
   end
 
   assign link_up_level     = link_up_q;
   assign prim_up_level     = prim_up_q;
+  assign receiving_level   = receiving_q;
   assign link_idle         = ~frame_state & ~discard_q;
 
   // POINTER CHECK

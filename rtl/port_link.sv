@@ -30,6 +30,7 @@ module port_link (
   output logic        rx_pair_good,
   output logic [8:0]  rx_pairs_visible,
   output logic        rx_fis_complete,
+  output logic        rx_receiving,
   input  logic        tx_pair_valid,
   output logic        tx_pair_ready,
   input  logic [63:0] tx_pair_data,
@@ -86,6 +87,7 @@ module port_link (
   logic        link_up_level;
   logic        dev_present_level;
   logic        prim_up_level;
+  logic        receiving_level;
   logic        link_flush;
   logic        link_idle;
   logic        core_side_reset;
@@ -165,6 +167,7 @@ module port_link (
     .link_up_level       (link_up_level),
     .dev_present_level   (dev_present_level),
     .prim_up_level       (prim_up_level),
+    .receiving_level     (receiving_level),
     .flush               (link_flush),
     .link_idle           (link_idle),
     .core_side_reset     (core_side_reset)
@@ -260,6 +263,13 @@ module port_link (
       serr_event_q <= rx_serr_event & {3{link_up}};
     end
   end
+
+  sync_2ff #(.RESET_VALUE(1'b0)) u_receiving_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .d     (receiving_level),
+    .q     (rx_receiving)
+  );
 
   assign flush_ack  = flush_ack_q;
   assign link_ready = link_ready_q;

@@ -129,6 +129,7 @@ module sata_port #(
   logic        rx_pair_good;
   logic [8:0]  rx_pairs_visible;
   logic        rx_fis_complete;
+  logic        rx_receiving;
   logic        tx_pair_valid;
   logic        tx_pair_ready;
   logic [63:0] tx_pair_data;
@@ -238,6 +239,7 @@ module sata_port #(
     .rx_pair_good     (rx_pair_good),
     .rx_pairs_visible (rx_pairs_visible),
     .rx_fis_complete  (rx_fis_complete),
+    .rx_receiving     (rx_receiving),
     .tx_pair_valid    (tx_pair_valid),
     .tx_pair_ready    (tx_pair_ready),
     .tx_pair_data     (tx_pair_data),
@@ -270,6 +272,7 @@ module sata_port #(
     .rx_pair_good        (rx_pair_good),
     .rx_pairs_visible    (rx_pairs_visible),
     .rx_fis_complete     (rx_fis_complete),
+    .rx_receiving        (rx_receiving),
     .tx_pair_valid       (tx_pair_valid),
     .tx_pair_ready       (tx_pair_ready),
     .tx_pair_data        (tx_pair_data),

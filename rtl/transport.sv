@@ -14,6 +14,7 @@ module transport (
   input  logic          rx_pair_good,
   input  logic [8:0]    rx_pairs_visible,
   input  logic          rx_fis_complete,
+  input  logic          rx_receiving,
 
   // PORT LINK, TRANSMIT
   output logic          tx_pair_valid,
@@ -1584,8 +1585,14 @@ module transport (
   assign data_owed = request_offered || request_parsed ||
                      (data_request && (context_current || (ctx_state != CTX_IDLE)));
 
+  // A FIS still on its way in may be such a request, so no command FIS
+  // starts until the link and the receive buffer have handed it over.
+  logic receive_pending;
+
+  assign receive_pending = rx_receiving || rx_pair_valid || (rx_pairs_visible != 9'd0);
+
   assign command_start = (tx_state == TX_IDLE) && !port_abort && !data_start && !data_owed && cfis_valid &&
-                         context_write_ready && !writeback_take &&
+                         !receive_pending && context_write_ready && !writeback_take &&
                          (cfis_ncq || (ctx_state == CTX_IDLE));
   assign payload_end_tx = (in_count != 2'd0) && (txd_need == {10'd0, in_count});
 

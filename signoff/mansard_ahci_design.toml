@@ -109,6 +109,7 @@ from = ["u_port*.u_port_regs.abort_q", "u_port*.u_port_regs.comreset_q",
         "u_port*.u_link.u_rx_buffer.flush_ack_q", "u_port*.u_link.u_tx_buffer.flush_ack_q",
         "u_port*.u_link.u_rx_buffer.almost_full_q", "u_port*.u_link.u_link_ctrl.dev_present_q",
         "u_port*.u_link.u_link_ctrl.link_up_q", "u_port*.u_link.u_link_ctrl.prim_up_q",
+        "u_port*.u_link.u_link_ctrl.receiving_q",
         "u_port*.u_link.u_link_rx.run_level_q", "u_port*.u_link.u_link_rx.rx_capture_cominit",
         "u_port*.u_link.u_link_rx.rx_capture_comwake"]
 reason = "slow levels: abort and COMRESET requests and their answers, buffer level, link and device status, OOB detection"

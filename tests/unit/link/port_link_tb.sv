@@ -73,6 +73,7 @@ module port_link_tb;
   logic [11:0] rx_pair_dwords;
   logic        rx_pair_good;
   logic [8:0]  rx_pairs_visible;
+  logic        rx_receiving;
   logic        tx_pair_valid = 1'b0;
   logic        tx_pair_ready;
   logic [63:0] tx_pair_data = '0;
@@ -120,6 +121,7 @@ module port_link_tb;
     .rx_pair_dwords   (rx_pair_dwords),
     .rx_pair_good     (rx_pair_good),
     .rx_pairs_visible (rx_pairs_visible),
+    .rx_receiving     (rx_receiving),
     .tx_pair_valid    (tx_pair_valid),
     .tx_pair_ready    (tx_pair_ready),
     .tx_pair_data     (tx_pair_data),
@@ -1258,6 +1260,7 @@ module port_link_tb;
   endtask
 
   `include "crossing_cases.svh"
+  `include "order_cases.svh"
 
   // Without an answer, COMRESET bursts of 64 cycles repeat every 2^16 cycles.
   task automatic test_oob();
@@ -1329,6 +1332,7 @@ module port_link_tb;
       "hold_full": test_hold_full();
       "cominit_frame": test_cominit_frame();
       "align_pairs": test_align_pairs();
+      "receiving": test_receiving();
       default:   fail({"unknown test ", test_name});
     endcase
 

@@ -21,6 +21,7 @@ module tb_transport;
   logic [11:0]   rx_pair_dwords;
   logic          rx_pair_good;
   logic [8:0]    rx_pairs_visible;
+  logic          rx_receiving = 1'b0;
   logic          tx_pair_valid;
   logic          tx_pair_ready;
   logic [63:0]   tx_pair_data;
@@ -130,6 +131,7 @@ module tb_transport;
     .rx_pair_dwords      (rx_pair_dwords),
     .rx_pair_good        (rx_pair_good),
     .rx_pairs_visible    (rx_pairs_visible),
+    .rx_receiving        (rx_receiving),
     .tx_pair_valid       (tx_pair_valid),
     .tx_pair_ready       (tx_pair_ready),
     .tx_pair_data        (tx_pair_data),
@@ -1034,6 +1036,7 @@ module tb_transport;
 `include "context_cases.svh"
   `include "data_order_cases.svh"
 `include "stray_cases.svh"
+  `include "order_cases.svh"
 
   // TESTS
 
@@ -1309,6 +1312,8 @@ module tb_transport;
     end_section();
 
     write_data_before_command();
+    command_behind_link_frame();
+    command_behind_buffered_fis();
 
     begin_section("non-queued WRITE DMA into a small TX buffer");
     tx_capacity = 12;
