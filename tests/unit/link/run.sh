@@ -14,8 +14,11 @@ if [ -n "${SYNC_JITTER:-}" ]; then
   jitter=+sync_jitter
 fi
 
+# The simulator splits the bench's long processes into several C++
+# functions and then loses the state of a 'wait fork' between them, so the
+# build fails to compile. One function per process avoids that.
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
-  --assert -DFUNCTIONAL --timescale 1ns/1ps \
+  --assert -DFUNCTIONAL --timescale 1ns/1ps --output-split-cfuncs 0 \
   --top-module port_link_tb -Mdir "$build/obj" -o port_link_tb -I"$root/tests/unit/link" \
   "$root/tests/unit/link/port_link_tb.sv" \
   "${RTL_DIR:-$root/rtl}"/{port_link,link_rx,link_ctrl,rx_buffer,tx_buffer,crossing_reset,reset_sync,clock_gate,clock_inv,sram_2p_256x32}.sv \
