@@ -254,8 +254,9 @@ devices send it.
 Command flow
 ------------
 
-- Issue: when ST is set, PxTFD.STS has BSY and DRQ clear, and PxCI has a
-  bit set that is not the command in progress, the lowest such slot is
+- Issue: when ST is set, PxTFD.STS has BSY and DRQ clear, PxCI has a bit
+  set that is not the command in progress, and no host-to-device data that
+  the device has asked for is still to be sent, the lowest such slot is
   issued. Ports are served in turn. The header and command FIS are read,
   the Register H2D FIS is sent, PxCMD.CCS is set to the slot and
   PxTFD.STS.BSY is set.

@@ -364,7 +364,10 @@ Command FIS and contexts:
 - A data request (DMA Activate, DMA Setup with A set, PIO Setup for
   data-out) with no context current or being loaded is dropped and raises
   ``ev_error[0]``. While a data request is owed, or such a FIS is offered or
-  being parsed, no command FIS starts.
+  being parsed, no command FIS starts. Nor does one start while a device FIS
+  is ahead of the transport: ``rx_receiving`` (link control answering X_RDY
+  or receiving a frame, synchronized into core_clk in ``port_link``) is
+  high, a pair is offered, or ``rx_pairs_visible`` is not zero.
 - A context is offered only after the progress of the previous Data FIS was
   taken at ``pos_idle`` and the transport's payload FIFO is empty. ``ctx_commit`` or ``ctx_cancel`` comes in the cycle
   after both the acceptance and the EOF pair. The payload of a Data FIS
