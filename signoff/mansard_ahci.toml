@@ -7,6 +7,17 @@ synth = "build/synth/mansard_ahci.v"
 def = "build/flow/eco/mansard_ahci.def"
 gds = "build/flow/eco/mansard_ahci.gds"
 
+# SYSTEM TESTBENCH
+# The project's own bench of the block at its ports, beside the customer's,
+# for the task file, received-FIS copies and FIS that find no context.
+[[extra_bench]]
+top = "mansard_ahci_system_tb"
+files = ["model/sata_model_pkg.sv", "model/ahci_model_pkg.sv", "tb/register_port_if.sv", "tb/bench_pkg.sv",
+         "tb/axi_memory.sv", "tb/sata_device.sv", "tests/system/mansard_ahci_system_tb.sv"]
+inc = ["tb", "tests/system"]
+plusargs = ["+test=task_file", "+test=stale_setup"]
+timescale = "1ns/1ps"
+
 # LAYOUT GOALS
 # Release 2.1 drew 51.77 mW on the workload. Release 2.2 adds the logic of
 # its mends and is laid out anew, so it may draw at most 1% more. The
