@@ -3,7 +3,7 @@
 # fails. The link script's own list, which the jitter runs use, leaves out
 # the abandoned-frame test, and unit-link adds it.
 UNIT_BUILD = $(CURDIR)/$(BUILD)/unit
-UNIT_LINK_TESTS = basic hold errors flush resets comreset oob latency abandon restart_flush hold_full cominit_frame align_pairs receiving
+UNIT_LINK_TESTS = basic hold errors flush resets comreset oob latency abandon restart_flush hold_full cominit_frame align_pairs receiving collision_hold withdraw
 
 .PHONY: unit unit-link unit-tx-buffer unit-transport unit-axi unit-regs unit-mutants unit-mutants-case
 

@@ -35,6 +35,7 @@ module link_ctrl (
   output logic        dev_present_level,
   output logic        prim_up_level,
   output logic        receiving_level,
+  output logic        receive_end,
   input  logic        flush,
   output logic        link_idle,
   input  logic        core_side_reset
@@ -569,6 +570,11 @@ module link_ctrl (
 
   assign pair_ready = (act & take_dword & (dword_select_q | feed_last))
                     | (discard_q & pair_valid);
+
+  // Any way back to S_IDLE from the receive states holds the TX buffer's
+  // next frame until the core has seen what came in.
+  assign receive_end = ~restart & ~cominit_unsolicited & act & (next_state == S_IDLE)
+                     & ((state_q == S_RX_RRDY) | (state_q == S_RX_DATA) | (state_q == S_RX_STATUS));
 
   // The flush and the end of the dropped FIS clear a discard during a
   // restart too, which lasts as long as the COMRESET request, because the

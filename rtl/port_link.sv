@@ -39,6 +39,10 @@ module port_link (
   output logic [8:0]  tx_free_pairs,
   output logic        tx_done,
   output logic [1:0]  tx_done_status,
+  output logic        tx_hold,
+  input  logic        tx_release,
+  input  logic        tx_withdraw_req,
+  output logic        tx_withdraw_done,
   output logic        link_up,
   output logic        dev_present,
   output logic        cominit_event,
@@ -88,6 +92,7 @@ module port_link (
   logic        dev_present_level;
   logic        prim_up_level;
   logic        receiving_level;
+  logic        receive_end;
   logic        link_flush;
   logic        link_idle;
   logic        core_side_reset;
@@ -168,6 +173,7 @@ module port_link (
     .dev_present_level   (dev_present_level),
     .prim_up_level       (prim_up_level),
     .receiving_level     (receiving_level),
+    .receive_end         (receive_end),
     .flush               (link_flush),
     .link_idle           (link_idle),
     .core_side_reset     (core_side_reset)
@@ -230,6 +236,10 @@ module port_link (
     .flush_req         (flush_req),
     .flush_done        (tx_flush_done),
     .core_up           (tx_core_up),
+    .tx_hold           (tx_hold),
+    .tx_release        (tx_release),
+    .tx_withdraw_req   (tx_withdraw_req),
+    .tx_withdraw_done  (tx_withdraw_done),
     .pair_valid        (pair_valid),
     .pair_ready        (pair_ready),
     .pair_data         (pair_data),
@@ -244,6 +254,7 @@ module port_link (
     .prim_up_level     (prim_up_level),
     .flush             (link_flush),
     .link_idle         (link_idle),
+    .receive_end       (receive_end),
     .core_side_reset   (core_side_reset)
   );
 

@@ -130,6 +130,10 @@ module sata_port #(
   logic [8:0]  rx_pairs_visible;
   logic        rx_fis_complete;
   logic        rx_receiving;
+  logic        tx_hold;
+  logic        tx_release;
+  logic        tx_withdraw_req;
+  logic        tx_withdraw_done;
   logic        tx_pair_valid;
   logic        tx_pair_ready;
   logic [63:0] tx_pair_data;
@@ -248,6 +252,10 @@ module sata_port #(
     .tx_free_pairs    (tx_free_pairs),
     .tx_done          (tx_done),
     .tx_done_status   (tx_done_status),
+    .tx_hold          (tx_hold),
+    .tx_release       (tx_release),
+    .tx_withdraw_req  (tx_withdraw_req),
+    .tx_withdraw_done (tx_withdraw_done),
     .link_up          (link_up),
     .dev_present      (dev_present),
     .cominit_event    (cominit_event),
@@ -281,6 +289,10 @@ module sata_port #(
     .tx_free_pairs       (tx_free_pairs),
     .tx_done             (tx_done),
     .tx_done_status      (tx_done_status),
+    .tx_hold             (tx_hold),
+    .tx_release          (tx_release),
+    .tx_withdraw_req     (tx_withdraw_req),
+    .tx_withdraw_done    (tx_withdraw_done),
     .cfis_valid          (cfis_valid),
     .cfis_ready          (cfis_ready),
     .cfis_data           (cfis_data),

@@ -25,6 +25,10 @@ module transport (
   input  logic [8:0]    tx_free_pairs,
   input  logic          tx_done,
   input  logic [1:0]    tx_done_status,
+  input  logic          tx_hold,
+  output logic          tx_release,
+  output logic          tx_withdraw_req,
+  input  logic          tx_withdraw_done,
 
   // COMMAND ENGINE
   input  logic          cfis_valid,
@@ -322,6 +326,8 @@ module transport (
   logic [31:0] carry_dword;
   logic [11:0] tx_left;          // FIS dwords not yet in the pair register
   logic [11:0] tx_fis_dwords;
+  logic        command_resend;   // withdrawn command FIS still to go
+  logic        withdraw_busy;
 
   // RECEIVE CONTROL
   logic        rx_pop;
@@ -1359,7 +1365,8 @@ module transport (
     end else begin
       ev_error[0] <= ((drop_error || data_end_error_length) && rx_pair_good) ||
                      ((rx_state == RX_FINISH) && !fis_crc_bad && fis_length_bad) || context_error ||
-                     ((tx_state == TX_IDLE) && data_request && context_current && (bytes_left == 32'd0)) ||
+                     ((tx_state == TX_IDLE) && !withdraw_busy && data_request && context_current &&
+                      (bytes_left == 32'd0)) ||
                      request_stray || pio_stray;
       ev_error[1] <= (drop_error && !rx_pair_good) || data_end_error_crc ||
                      ((rx_state == RX_FINISH) && fis_crc_bad) || tx_error;
@@ -1566,7 +1573,9 @@ module transport (
 
   assign fis_bytes = (bytes_left > DATA_FIS_MAX_BYTES) ? DATA_FIS_MAX_BYTES : bytes_left;
   assign fis_payload = fis_bytes[13:2] + {11'd0, (fis_bytes[1:0] != 2'd0)};
-  assign data_start = (tx_state == TX_IDLE) && !port_abort && data_request && context_current &&
+  // No FIS starts until a withdrawal's handshake has ended.
+  assign withdraw_busy = tx_withdraw_req || tx_withdraw_done;
+  assign data_start = (tx_state == TX_IDLE) && !port_abort && !withdraw_busy && data_request && context_current &&
                       (bytes_left != 32'd0);
   // Data that the device has asked for goes out ahead of any command FIS,
   // from the cycle that its DMA Activate, or DMA Setup with A set and D
@@ -1586,20 +1595,82 @@ module transport (
                      (data_request && (context_current || (ctx_state != CTX_IDLE)));
 
   // A FIS still on its way in may be such a request, so no command FIS
-  // starts until the link and the receive buffer have handed it over.
+  // starts until the link and the receive buffer have handed it over. The
+  // buffer counts the next FIS's pairs only a cycle after the last pair of
+  // a FIS is taken, so that cycle counts as pending too.
   logic receive_pending;
+  logic end_taken_q;
 
-  assign receive_pending = rx_receiving || rx_pair_valid || (rx_pairs_visible != 9'd0);
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      end_taken_q <= 1'b0;
+    end else begin
+      end_taken_q <= rx_pop && rx_pair_eof;
+    end
+  end
+
+  assign receive_pending = rx_receiving || rx_pair_valid || (rx_pairs_visible != 9'd0) || end_taken_q;
 
   assign command_start = (tx_state == TX_IDLE) && !port_abort && !data_start && !data_owed && cfis_valid &&
-                         !receive_pending && context_write_ready && !writeback_take &&
-                         (cfis_ncq || (ctx_state == CTX_IDLE));
+                         !receive_pending && !command_resend && !withdraw_busy && context_write_ready &&
+                         !writeback_take && (cfis_ncq || (ctx_state == CTX_IDLE));
+
+  // HELD FRAME AFTER A RECEPTION
+  // The link holds its next frame after every reception until the received
+  // FIS have been parsed here. A command FIS that was held while the device
+  // now asks for write data is withdrawn, and goes again after the Data FIS.
+  logic resend_start;
+  logic withdraw_start;
+  logic command_in_buffer;
+  logic hold_settled;
+
+  assign command_in_buffer = (tx_state == TX_COMMAND) || (tx_state == TX_ACCEPT) ||
+                             (tx_state == TX_COMMAND_WAIT);
+  assign hold_settled = tx_hold && !receive_pending && !withdraw_busy;
+  assign tx_release = hold_settled && (!data_owed || !command_in_buffer);
+  assign withdraw_start = hold_settled && !port_abort && data_owed && (tx_state == TX_COMMAND_WAIT);
+  assign resend_start = (tx_state == TX_IDLE) && !port_abort && !data_start && !data_owed && command_resend &&
+                        !receive_pending && !withdraw_busy;
+
+  // The request stays up through a port abort until it is answered, so that
+  // its handshake always ends. A FIS lost with the link side's reset ends
+  // it through tx_done.
+  logic withdraw_req_q;
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      withdraw_req_q <= 1'b0;
+    end else if (tx_withdraw_done || tx_done) begin
+      withdraw_req_q <= 1'b0;
+    end else if (withdraw_start) begin
+      withdraw_req_q <= 1'b1;
+    end
+  end
+
+  assign tx_withdraw_req = withdraw_req_q;
+
+  // Command dwords, kept until the frame is sent
+  logic [159:0] command_copy;
+  logic         command_copy_gclk;
+
+  clock_gate u_command_copy_gate (
+    .clk         (core_clk),
+    .enable      (command_start),
+    .test_enable (scan_en),
+    .gated_clk   (command_copy_gclk)
+  );
+
+  always_ff @(posedge command_copy_gclk) begin
+    command_copy <= cfis_data;
+  end
+
   assign payload_end_tx = (in_count != 2'd0) && (txd_need == {10'd0, in_count});
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       tx_state <= TX_IDLE;
       command_pair <= 2'd0;
+      command_resend <= 1'b0;
       cfis_ready <= 1'b0;
       cfis_sent <= 1'b0;
       cfis_sent_ok <= 1'b0;
@@ -1607,8 +1678,9 @@ module transport (
       carry_valid <= 1'b0;
     end else if (port_abort) begin
       tx_state <= TX_IDLE;
+      command_resend <= 1'b0;
       cfis_ready <= 1'b0;
-      cfis_sent <= (tx_state == TX_ACCEPT) || (tx_state == TX_COMMAND_WAIT);
+      cfis_sent <= (tx_state == TX_ACCEPT) || (tx_state == TX_COMMAND_WAIT) || command_resend;
       cfis_sent_ok <= 1'b0;
       tx_pair_valid <= 1'b0;
       carry_valid <= 1'b0;
@@ -1625,7 +1697,7 @@ module transport (
           if (data_start) begin
             tx_state <= TX_DATA;
             carry_valid <= 1'b1;
-          end else if (command_start) begin
+          end else if (command_start || resend_start) begin
             tx_state <= TX_COMMAND;
           end
         end
@@ -1635,7 +1707,8 @@ module transport (
             tx_pair_valid <= 1'b1;
             command_pair <= command_pair + 2'd1;
             if (command_pair == 2'd2) begin
-              cfis_ready <= 1'b1;
+              cfis_ready <= !command_resend;
+              command_resend <= 1'b0;
               tx_state <= TX_ACCEPT;
             end
           end
@@ -1649,6 +1722,9 @@ module transport (
           if (tx_done) begin
             cfis_sent <= 1'b1;
             cfis_sent_ok <= (tx_done_status == 2'd0);
+            tx_state <= TX_IDLE;
+          end else if (tx_withdraw_req && tx_withdraw_done) begin
+            command_resend <= 1'b1;
             tx_state <= TX_IDLE;
           end
         end
@@ -1778,9 +1854,9 @@ module transport (
   always_ff @(posedge tx_pair_data_gclk) begin
     if (tx_state == TX_COMMAND) begin
       case (command_pair)
-        2'd0: tx_pair_data <= cfis_data[63:0];
-        2'd1: tx_pair_data <= cfis_data[127:64];
-        default: tx_pair_data <= {32'd0, cfis_data[159:128]};
+        2'd0: tx_pair_data <= command_copy[63:0];
+        2'd1: tx_pair_data <= command_copy[127:64];
+        default: tx_pair_data <= {32'd0, command_copy[159:128]};
       endcase
     end else if (pack_pair) begin
       tx_pair_data <= {stream1, stream0};
@@ -1830,7 +1906,7 @@ module transport (
     end
   end
 
-  assign request_served = (tx_state == TX_IDLE) && data_request && context_current;
+  assign request_served = (tx_state == TX_IDLE) && !withdraw_busy && data_request && context_current;
   assign request_stray = data_request && !context_current && (ctx_state == CTX_IDLE);
   assign pio_stray = finish_ok && (fis_kind == KIND_PIO) && !context_current && (ctx_state == CTX_IDLE);
   assign pio_out_done = finish_ok && (fis_kind == KIND_PIO) && !parse_dir && !pio_stray;
@@ -1917,7 +1993,7 @@ module transport (
                         (fifo_entries == 2'd0) && !fis_req_valid && !fis_wd_valid && !tx_pair_valid &&
                         (copies_open == 4'd0) && !slot_pending && !parse_pending && !dma_event_pending &&
                         !dma_copy_pending && !writeback_owed && !data_request && context_idle &&
-                        !cfis_ready && !cfis_sent;
+                        !cfis_ready && !cfis_sent && !command_resend && !tx_withdraw_req;
     end
   end
 

@@ -24,6 +24,10 @@ module tx_buffer (
   input  logic        flush_req,
   output logic        flush_done,
   output logic        core_up,
+  output logic        tx_hold,
+  input  logic        tx_release,
+  input  logic        tx_withdraw_req,
+  output logic        tx_withdraw_done,
   output logic        pair_valid,
   input  logic        pair_ready,
   output logic [63:0] pair_data,
@@ -38,6 +42,7 @@ module tx_buffer (
   input  logic        prim_up_level,
   output logic        flush,
   input  logic        link_idle,
+  input  logic        receive_end,
   output logic        core_side_reset
 );
 
@@ -108,6 +113,9 @@ module tx_buffer (
   logic [1:0]  done_status_q;                   // phy_txclk
   logic        cominit_toggle_q;                // phy_txclk
   logic        flush_ack_q;                     // phy_txclk
+  logic        hold_toggle_q;                   // phy_txclk
+  logic        withdraw_ack_q;                  // phy_txclk
+  logic        release_toggle_q;                // core_clk
 
   // CORE SIDE SYNCHRONIZERS
   logic [8:0] read_gray_seen;
@@ -118,6 +126,8 @@ module tx_buffer (
   logic       link_up_seen;
   logic       dev_present_seen;
   logic       prim_up_seen;
+  logic       hold_seen;
+  logic       withdraw_ack_seen;
 
   for (genvar i = 0; i < 9; i++) begin : g_read_sync
     sync_2ff #(.RESET_VALUE(1'b0)) u_sync (
@@ -177,6 +187,20 @@ module tx_buffer (
     .rst_n (core_rst_sync_n),
     .d     (prim_up_level),
     .q     (prim_up_seen)
+  );
+
+  sync_2ff #(.RESET_VALUE(1'b0)) u_hold_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .d     (hold_toggle_q),
+    .q     (hold_seen)
+  );
+
+  sync_2ff #(.RESET_VALUE(1'b0)) u_withdraw_ack_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_sync_n),
+    .d     (withdraw_ack_q),
+    .q     (withdraw_ack_seen)
   );
 
   // CLOCK GATES
@@ -327,11 +351,31 @@ module tx_buffer (
     end
   end
 
+  // Held frame release and withdrawal
+  // The detector loads the seen toggle while the crossing is down, like
+  // the done and COMINIT detectors.
+  logic withdraw_finish;
+
+  assign tx_hold          = core_up & (hold_seen ^ release_toggle_q);
+  assign tx_withdraw_done = core_up & withdraw_ack_seen & (read_visible_q == fill_ptr_q)
+                          & (frame_read_visible_q == frame_fill_q);
+  assign withdraw_finish  = tx_withdraw_req & tx_withdraw_done;
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      release_toggle_q <= 1'b0;
+    end else if (core_clear) begin
+      release_toggle_q <= hold_seen;
+    end else if (tx_hold && tx_release) begin
+      release_toggle_q <= ~release_toggle_q;
+    end
+  end
+
   // FIS on their way to the link
   logic pending_load;
   logic pending_gclk;
 
-  assign pending_load = core_clear | (flush_req & drained) | (accept_eof & ~link_done)
+  assign pending_load = core_clear | (flush_req & drained) | withdraw_finish | (accept_eof & ~link_done)
                       | (~accept_eof & link_done & (pending_fis_q != 4'd0));
 
   clock_gate u_pending_gate (
@@ -344,7 +388,7 @@ module tx_buffer (
   always_ff @(posedge pending_gclk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       pending_fis_q <= '0;
-    end else if (core_clear || (flush_req && drained)) begin
+    end else if (core_clear || (flush_req && drained) || withdraw_finish) begin
       pending_fis_q <= '0;
     end else if (accept_eof && !link_done) begin
       pending_fis_q <= pending_fis_q + 4'd1;
@@ -411,6 +455,8 @@ module tx_buffer (
   logic [8:0] write_gray_seen;
   logic [3:0] frame_write_gray_seen;
   logic       flush_seen;
+  logic       release_seen;
+  logic       withdraw_seen;
 
   for (genvar i = 0; i < 9; i++) begin : g_write_sync
     sync_2ff #(.RESET_VALUE(1'b0)) u_sync (
@@ -437,6 +483,20 @@ module tx_buffer (
     .q     (flush_seen)
   );
 
+  sync_2ff #(.RESET_VALUE(1'b0)) u_release_sync (
+    .clk   (phy_txclk),
+    .rst_n (txclk_rst_sync_n),
+    .d     (release_toggle_q),
+    .q     (release_seen)
+  );
+
+  sync_2ff #(.RESET_VALUE(1'b0)) u_withdraw_sync (
+    .clk   (phy_txclk),
+    .rst_n (txclk_rst_sync_n),
+    .d     (tx_withdraw_req),
+    .q     (withdraw_seen)
+  );
+
   // LINK SIDE READS
   // Every register below is cleared while the crossing is down, so a pointer
   // caught in the middle of the core side's reset is never acted on.
@@ -459,6 +519,7 @@ module tx_buffer (
   logic [63:0] out_data_q;
   logic        frame_ready_q;
   logic [2:0]  flush_delay_q;
+  logic        hold_again_q;                    // a reception ended with a hold outstanding
 
   logic [31:0] bank0_read_data;
   logic [31:0] bank1_read_data;
@@ -475,6 +536,16 @@ module tx_buffer (
   logic        issue_eof;
   logic        head_load;
   logic [8:0]  written_pairs;
+  logic        held;
+  logic        withdraw_go;
+  logic        drain;
+
+  // A frame waits after every reception until the core releases it. A
+  // withdrawal drains the TX side like a flush, but only while the frame
+  // is held, so that link control has not started it.
+  assign held        = (hold_toggle_q ^ release_seen) | hold_again_q;
+  assign withdraw_go = withdraw_seen & held;
+  assign drain       = flush_seen | withdraw_go;
 
   assign head_end       = head_q[9:1];
   assign pop            = out_valid_q & pair_ready;
@@ -491,7 +562,7 @@ module tx_buffer (
   // decision out of the path and still reads a pair every three cycles.
   assign macro_full     = read_enable_q | (macro_valid_q & out_valid_q);
   assign out_full       = out_valid_q | macro_valid_q;
-  assign issue          = link_side_up & ~flush_seen & ~end_issued_q & pair_available & ~(macro_full & out_full);
+  assign issue          = link_side_up & ~drain & ~end_issued_q & pair_available & ~(macro_full & out_full);
   assign issue_eof      = head_valid_q & (issue_next_ptr == head_end);
   assign head_load      = ~head_valid_q & (frame_read_q != frame_write_visible_q);
   assign written_pairs  = write_visible_q - pop_ptr_q;
@@ -510,6 +581,9 @@ module tx_buffer (
       frame_ready_q         <= 1'b0;
       flush_delay_q         <= '0;
       flush_ack_q           <= 1'b0;
+      hold_toggle_q         <= 1'b0;
+      hold_again_q          <= 1'b0;
+      withdraw_ack_q        <= 1'b0;
       done_toggle_q         <= 1'b0;
       done_status_q         <= '0;
       cominit_toggle_q      <= 1'b0;
@@ -528,6 +602,9 @@ module tx_buffer (
         frame_ready_q    <= 1'b0;
         flush_delay_q    <= '0;
         flush_ack_q      <= 1'b0;
+        hold_toggle_q    <= 1'b0;
+        hold_again_q     <= 1'b0;
+        withdraw_ack_q   <= 1'b0;
         done_toggle_q    <= 1'b0;
         done_status_q    <= '0;
         cominit_toggle_q <= 1'b0;
@@ -535,6 +612,19 @@ module tx_buffer (
         flush_delay_q <= {flush_delay_q[1:0], flush_seen & link_idle};
         flush_ack_q   <= (&flush_delay_q) & (pop_ptr_q == write_visible_q)
                        & (frame_read_q == frame_write_visible_q);
+
+        // One hold request is outstanding at a time. A reception that ends
+        // meanwhile raises the next one after the release.
+        if (hold_toggle_q == release_seen) begin
+          if (receive_end || hold_again_q) begin
+            hold_toggle_q <= ~hold_toggle_q;
+            hold_again_q  <= 1'b0;
+          end
+        end else if (receive_end) begin
+          hold_again_q <= 1'b1;
+        end
+        withdraw_ack_q <= withdraw_go & (pop_ptr_q == write_visible_q)
+                        & (frame_read_q == frame_write_visible_q);
 
         if (frame_done) begin
           done_toggle_q <= ~done_toggle_q;
@@ -544,7 +634,7 @@ module tx_buffer (
           cominit_toggle_q <= ~cominit_toggle_q;
         end
 
-        if (flush_seen) begin
+        if (drain) begin
           head_valid_q  <= 1'b0;
           end_issued_q  <= 1'b0;
           read_enable_q <= 1'b0;
@@ -584,7 +674,7 @@ module tx_buffer (
 
   clock_gate u_issue_gate (
     .clk         (phy_txclk),
-    .enable      (txclk_in_reset || link_clear | flush_seen | issue),
+    .enable      (txclk_in_reset || link_clear | drain | issue),
     .test_enable (scan_en),
     .gated_clk   (issue_gclk)
   );
@@ -594,7 +684,7 @@ module tx_buffer (
       issue_ptr_q <= '0;
     end else if (link_clear) begin
       issue_ptr_q <= '0;
-    end else if (flush_seen) begin
+    end else if (drain) begin
       if (pop_ptr_q != write_visible_q) begin
         issue_ptr_q <= pop_ptr_q + 9'd1;
       end else begin
@@ -607,7 +697,7 @@ module tx_buffer (
 
   clock_gate u_pop_gate (
     .clk         (phy_txclk),
-    .enable      (txclk_in_reset || link_clear | (flush_seen & (pop_ptr_q != write_visible_q)) | (~flush_seen & pop)),
+    .enable      (txclk_in_reset || link_clear | (drain & (pop_ptr_q != write_visible_q)) | (~drain & pop)),
     .test_enable (scan_en),
     .gated_clk   (pop_gclk)
   );
@@ -624,7 +714,7 @@ module tx_buffer (
 
   clock_gate u_frame_read_gate (
     .clk         (phy_txclk),
-    .enable      (txclk_in_reset || link_clear | (flush_seen & (frame_read_q != frame_write_visible_q)) | (issue & issue_eof)),
+    .enable      (txclk_in_reset || link_clear | (drain & (frame_read_q != frame_write_visible_q)) | (issue & issue_eof)),
     .test_enable (scan_en),
     .gated_clk   (frame_read_gclk)
   );
@@ -713,7 +803,7 @@ module tx_buffer (
   assign pair_data   = out_data_q;
   assign pair_eof    = out_eof_q;
   assign pair_odd    = end_odd_q;
-  assign frame_ready = frame_ready_q;
+  assign frame_ready = frame_ready_q & ~held;
   assign flush       = flush_seen;
 
   // BANKS

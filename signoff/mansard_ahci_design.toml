@@ -100,8 +100,9 @@ reason = "request and answer levels of the reset handshake of each crossing stru
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_port*.u_link.u_rx_buffer.event_toggle_q", "u_port*.u_link.u_tx_buffer.done_toggle_q",
-        "u_port*.u_link.u_tx_buffer.cominit_toggle_q"]
-reason = "toggles for error events, FIS done and COMINIT, each held until the next one"
+        "u_port*.u_link.u_tx_buffer.cominit_toggle_q", "u_port*.u_link.u_tx_buffer.hold_toggle_q",
+        "u_port*.u_link.u_tx_buffer.release_toggle_q"]
+reason = "toggles for error events, FIS done, COMINIT and the held frame's request and release, each held until the next one"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -109,10 +110,11 @@ from = ["u_port*.u_port_regs.abort_q", "u_port*.u_port_regs.comreset_q",
         "u_port*.u_link.u_rx_buffer.flush_ack_q", "u_port*.u_link.u_tx_buffer.flush_ack_q",
         "u_port*.u_link.u_rx_buffer.almost_full_q", "u_port*.u_link.u_link_ctrl.dev_present_q",
         "u_port*.u_link.u_link_ctrl.link_up_q", "u_port*.u_link.u_link_ctrl.prim_up_q",
-        "u_port*.u_link.u_link_ctrl.receiving_q",
+        "u_port*.u_link.u_link_ctrl.receiving_q", "u_port*.u_transport.withdraw_req_q",
+        "u_port*.u_link.u_tx_buffer.withdraw_ack_q",
         "u_port*.u_link.u_link_rx.run_level_q", "u_port*.u_link.u_link_rx.rx_capture_cominit",
         "u_port*.u_link.u_link_rx.rx_capture_comwake"]
-reason = "slow levels: abort and COMRESET requests and their answers, buffer level, link and device status, OOB detection"
+reason = "slow levels: abort, COMRESET and withdrawal requests and their answers, buffer level, link and device status, OOB detection"
 
 [[crossing]]
 scheme = "qualified"

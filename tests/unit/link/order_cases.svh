@@ -6,11 +6,14 @@
   bit receiving_check = 0;
   int receiving_rises = 0;
   bit receiving_last = 0;
+  bit end_taken = 0;                            // the buffer counts the next FIS a cycle later
+
+  always @(posedge core_clk) end_taken <= rx_pair_valid && rx_pair_ready && rx_pair_eof;
 
   always @(negedge core_clk) begin
     if (receiving_check) begin
       if (rx_receiving && !receiving_last) receiving_rises++;
-      if (!rx_receiving && !rx_pair_valid && (rx_pairs_visible == 0)
+      if (!rx_receiving && !rx_pair_valid && (rx_pairs_visible == 0) && !end_taken
           && (dev_results_ok + dev_results_err > rx_frames_seen)) begin
         fail($sformatf("%0d answered FIS not taken, and neither receiving nor pairs visible",
                        dev_results_ok + dev_results_err - rx_frames_seen));

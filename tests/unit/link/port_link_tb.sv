@@ -82,6 +82,10 @@ module port_link_tb;
   logic [8:0]  tx_free_pairs;
   logic        tx_done;
   logic [1:0]  tx_done_status;
+  logic        tx_hold;
+  logic        tx_release;
+  logic        tx_withdraw_req = 1'b0;
+  logic        tx_withdraw_done;
   logic        link_up;
   logic        dev_present;
   logic        cominit_event;
@@ -130,6 +134,10 @@ module port_link_tb;
     .tx_free_pairs    (tx_free_pairs),
     .tx_done          (tx_done),
     .tx_done_status   (tx_done_status),
+    .tx_hold          (tx_hold),
+    .tx_release       (tx_release),
+    .tx_withdraw_req  (tx_withdraw_req),
+    .tx_withdraw_done (tx_withdraw_done),
     .link_up          (link_up),
     .dev_present      (dev_present),
     .cominit_event    (cominit_event),
@@ -1261,6 +1269,7 @@ module port_link_tb;
 
   `include "crossing_cases.svh"
   `include "order_cases.svh"
+  `include "withdraw_cases.svh"
 
   // Without an answer, COMRESET bursts of 64 cycles repeat every 2^16 cycles.
   task automatic test_oob();
@@ -1333,6 +1342,8 @@ module port_link_tb;
       "cominit_frame": test_cominit_frame();
       "align_pairs": test_align_pairs();
       "receiving": test_receiving();
+      "collision_hold": test_collision_hold();
+      "withdraw": test_withdraw();
       default:   fail({"unknown test ", test_name});
     endcase
 

@@ -28,7 +28,7 @@ verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN
   "$kit/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" > "$build/build.log" 2>&1
 
 status=0
-for test in ${TESTS:-basic hold errors flush resets comreset oob latency restart_flush hold_full cominit_frame align_pairs receiving}; do
+for test in ${TESTS:-basic hold errors flush resets comreset oob latency restart_flush hold_full cominit_frame align_pairs receiving collision_hold withdraw}; do
   if ! "$build/obj/port_link_tb" +test=$test +seed=${SEED:-1} $jitter > "$build/$test.log" 2>&1; then
     status=1
   fi

@@ -30,6 +30,10 @@ module tb_transport;
   logic [8:0]    tx_free_pairs;
   logic          tx_done;
   logic [1:0]    tx_done_status;
+  logic          tx_hold = 1'b0;
+  logic          tx_release;
+  logic          tx_withdraw_req;
+  logic          tx_withdraw_done = 1'b0;
   logic          cfis_valid;
   logic          cfis_ready;
   logic [159:0]  cfis_data;
@@ -140,6 +144,10 @@ module tb_transport;
     .tx_free_pairs       (tx_free_pairs),
     .tx_done             (tx_done),
     .tx_done_status      (tx_done_status),
+    .tx_hold             (tx_hold),
+    .tx_release          (tx_release),
+    .tx_withdraw_req     (tx_withdraw_req),
+    .tx_withdraw_done    (tx_withdraw_done),
     .cfis_valid          (cfis_valid),
     .cfis_ready          (cfis_ready),
     .cfis_data           (cfis_data),
@@ -1037,6 +1045,7 @@ module tb_transport;
   `include "data_order_cases.svh"
 `include "stray_cases.svh"
   `include "order_cases.svh"
+  `include "withdraw_cases.svh"
 
   // TESTS
 
@@ -1314,6 +1323,8 @@ module tb_transport;
     write_data_before_command();
     command_behind_link_frame();
     command_behind_buffered_fis();
+    command_withdrawn_for_data();
+    command_between_received_fis();
 
     begin_section("non-queued WRITE DMA into a small TX buffer");
     tx_capacity = 12;

@@ -79,6 +79,10 @@ module tb_tx_buffer;
     .flush_req         (flush_req),
     .flush_done        (flush_done),
     .core_up           (core_up),
+    .tx_hold           (),
+    .tx_release        (1'b0),
+    .tx_withdraw_req   (1'b0),
+    .tx_withdraw_done  (),
     .pair_valid        (pair_valid),
     .pair_ready        (pair_ready),
     .pair_data         (pair_data),
@@ -93,6 +97,7 @@ module tb_tx_buffer;
     .prim_up_level     (prim_up_level),
     .flush             (flush),
     .link_idle         (link_idle),
+    .receive_end       (1'b0),
     .core_side_reset   (core_side_reset)
   );
 
