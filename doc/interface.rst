@@ -495,7 +495,11 @@ resumes when HOLD stops. If the TX buffer runs dry inside a frame, the block
 sends HOLD until data is there. If the device sends SYNC inside a frame, the
 block sends SYNC, drops the rest of the FIS and reports it as failed (see
 "Errors"). If both sides send X_RDY, the block gives way: it answers R_RDY,
-receives the device's frame, and then sends its own. While a port abort is
+receives the device's frame, and then sends its own. After every FIS that
+it receives, a host FIS that has not started waits until the core has taken
+every received FIS. A command FIS that waits while a DMA Activate, or a DMA
+Setup FIS with A set and D clear, asks for write data is withdrawn and sent
+again after that Data FIS. While a port abort is
 in progress (ST cleared, COMRESET, GHC.HR, a reset, a fatal error), the
 block sends SYNC, answers no X_RDY and starts no frame. A frame already in
 WTRM still waits for its result.

@@ -263,6 +263,13 @@ link_ready             out   1      level: every crossing structure is up
 - ``flush_req`` is ``port_abort``. ``flush_ack`` follows a four-phase
   handshake and falls some cycles after ``flush_req`` falls. While flushing,
   the link sends SYNC, answers no X_RDY and starts no frame.
+- When link control returns from a reception to S_IDLE it raises
+  ``receive_end``, and the TX buffer holds ``frame_ready`` low until the
+  core answers with a release through a synchronizer. One hold is
+  outstanding at a time, and a reception that ends meanwhile raises the
+  next one after the release. While a frame is held, the core may instead
+  withdraw it (``tx_withdraw_req``): the TX side alone is emptied, as in a
+  flush, and answered by its own done signal, with no ``tx_done``.
 
 Command path
 ------------
@@ -367,7 +374,15 @@ Command FIS and contexts:
   being parsed, no command FIS starts. Nor does one start while a device FIS
   is ahead of the transport: ``rx_receiving`` (link control answering X_RDY
   or receiving a frame, synchronized into core_clk in ``port_link``) is
-  high, a pair is offered, or ``rx_pairs_visible`` is not zero.
+  high, a pair is offered, ``rx_pairs_visible`` is not zero, or the last
+  pair of a FIS was taken in the cycle before (the next FIS's pairs show one
+  cycle later).
+- The transport releases a held frame at once when nothing is left in the
+  receive path and either no write data is owed or no command FIS is in the
+  TX buffer. Otherwise it withdraws the command FIS and sends it again,
+  from its own copy of the five dwords (``command_copy``), after the Data
+  FIS. ``cfis_ready`` is not pulsed again, so the issue write and the
+  engine's issue run once.
 - A context is offered only after the progress of the previous Data FIS was
   taken at ``pos_idle`` and the transport's payload FIFO is empty. ``ctx_commit`` or ``ctx_cancel`` comes in the cycle
   after both the acceptance and the EOF pair. The payload of a Data FIS

@@ -658,17 +658,34 @@ cycle  step
 3      AR register, ``axi_arvalid`` high
 =====  ==============================================================
 
-==========================  ===================
-figure                      value
-==========================  ===================
-planned tag switch          3 cycles
-``tag_switch_cycles``       **not yet measured**
-==========================  ===================
-
 The five spare cycles against the limit absorb an early sequence that
 finishes up to five cycles late. A tag's progress is written back when its
 Data FIS ends, and a DMA Setup for a tag whose write-back is still pending
 takes the progress from the bypass.
+
+The sequence assumes that the DMA Setup FIS is the next FIS in the RX
+buffer. The transport takes FIS in order, and a Data FIS's payload leaves
+only once its own PRD read has returned, so a DMA Setup that follows a
+short Data FIS closely waits until that payload has drained. With reads
+answered after 300 cycles and a 512-byte Data FIS, the switch misses the
+limit until the device leaves about 35 idle dwords before the next DMA
+Setup. Meeting it there would need the transport to parse past a Data FIS
+that has not drained, or the walker to hold a second context.
+
+==============================================  ============================
+figure                                          value
+==============================================  ============================
+planned tag switch                              3 cycles
+``tag_switch_cycles``, workload (8 KB Data      2 cycles
+FIS)
+after a 512-byte Data FIS, gap of 0 to 1 dword  up to 78 cycles
+after a 512-byte Data FIS, gap of 39 dwords     2 cycles
+or more
+==============================================  ============================
+
+The workload figure comes from the testbench's workload run and the others
+from ``make tag-switch-sweep`` (gaps of 0 to 44 dwords, three switches
+each), both on commit 8219fcd.
 
 Test
 ----
