@@ -7,8 +7,11 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_trunk.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/clock_finish.tcl
 export CTS_CLUSTER_SIZE = 8
 # A clock gate whose registers spread over more than this (half the
-# perimeter of their box, in um) gets a copy for each cluster of them.
-export GATE_CLUSTER_SPAN = 250
+# perimeter of their box, in um) gets a copy for each cluster of them. At
+# 250 um, port 0's dword gate kept 32 registers over 240 um, its own tree
+# took 0.69 ns, and the tree above it was padded to that, so the link
+# registers of p0_rxclk came 0.72 ns after its capture registers.
+export GATE_CLUSTER_SPAN = 200
 # Registers behind one phy_txclk gate or copy at most
 export TX_GATE_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1

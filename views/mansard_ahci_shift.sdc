@@ -11,14 +11,14 @@ if {![info exists ::view_corner] || $::view_corner ni {slow typ fast}} {
     error "set view_corner to one of slow typ fast before reading the shift constraints of mansard_ahci"
 }
 array set early_insertion [dict get {
-    slow {core_clk 1.9034 p0_rxclk 1.0162 p1_rxclk 1.0889 phy_txclk 1.0579}
-    typ {core_clk 1.2144 p0_rxclk 0.6408 p1_rxclk 0.6870 phy_txclk 0.6983}
-    fast {core_clk 0.8191 p0_rxclk 0.4239 p1_rxclk 0.4566 phy_txclk 0.5034}
+    slow {core_clk 1.5934 p0_rxclk 1.1936 p1_rxclk 1.0172 phy_txclk 1.0951}
+    typ {core_clk 1.0286 p0_rxclk 0.7535 p1_rxclk 0.6428 phy_txclk 0.7321}
+    fast {core_clk 0.7034 p0_rxclk 0.5026 p1_rxclk 0.4307 phy_txclk 0.5276}
 } $::view_corner]
 array set late_insertion [dict get {
-    slow {core_clk 2.1038 p0_rxclk 1.1231 p1_rxclk 1.2036 phy_txclk 1.1693}
-    typ {core_clk 1.3422 p0_rxclk 0.7082 p1_rxclk 0.7594 phy_txclk 0.7719}
-    fast {core_clk 0.9053 p0_rxclk 0.4686 p1_rxclk 0.5046 phy_txclk 0.5563}
+    slow {core_clk 1.7611 p0_rxclk 1.3192 p1_rxclk 1.1243 phy_txclk 1.2103}
+    typ {core_clk 1.1368 p0_rxclk 0.8328 p1_rxclk 0.7104 phy_txclk 0.8092}
+    fast {core_clk 0.7775 p0_rxclk 0.5555 p1_rxclk 0.4761 phy_txclk 0.5831}
 } $::view_corner]
 current_design mansard_ahci
 
