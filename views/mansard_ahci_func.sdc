@@ -11,14 +11,14 @@ if {![info exists ::view_corner] || $::view_corner ni {slow typ fast}} {
     error "set view_corner to one of slow typ fast before reading the func constraints of mansard_ahci"
 }
 array set early_insertion [dict get {
-    slow {core_clk 1.5934 p0_rxclk 1.1936 p1_rxclk 1.0172 phy_txclk 1.0951}
-    typ {core_clk 1.0286 p0_rxclk 0.7535 p1_rxclk 0.6428 phy_txclk 0.7321}
-    fast {core_clk 0.7034 p0_rxclk 0.5026 p1_rxclk 0.4307 phy_txclk 0.5276}
+    slow {core_clk 1.7058 p0_rxclk 0.9719 p1_rxclk 0.9900 phy_txclk 1.0974}
+    typ {core_clk 1.1030 p0_rxclk 0.6219 p1_rxclk 0.6262 phy_txclk 0.7350}
+    fast {core_clk 0.7559 p0_rxclk 0.4222 p1_rxclk 0.4141 phy_txclk 0.5294}
 } $::view_corner]
 array set late_insertion [dict get {
-    slow {core_clk 1.7611 p0_rxclk 1.3192 p1_rxclk 1.1243 phy_txclk 1.2103}
-    typ {core_clk 1.1368 p0_rxclk 0.8328 p1_rxclk 0.7104 phy_txclk 0.8092}
-    fast {core_clk 0.7775 p0_rxclk 0.5555 p1_rxclk 0.4761 phy_txclk 0.5831}
+    slow {core_clk 1.8853 p0_rxclk 1.0742 p1_rxclk 1.0942 phy_txclk 1.2129}
+    typ {core_clk 1.2191 p0_rxclk 0.6874 p1_rxclk 0.6922 phy_txclk 0.8124}
+    fast {core_clk 0.8355 p0_rxclk 0.4666 p1_rxclk 0.4577 phy_txclk 0.5851}
 } $::view_corner]
 current_design mansard_ahci
 
