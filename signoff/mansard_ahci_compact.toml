@@ -143,10 +143,10 @@ command = "make OUTLINE=compact check-views -o build/compact/flow/eco/mansard_ah
 says = "View check failed for func at the slow corner"
 needs = ["build/compact/flow/eco/mansard_ahci.odb", "build/compact/flow/eco/mansard_ahci.def"]
 
-# The wire from p1_tx_data[13]'s output buffer to its pin at eight times its
-# extracted resistance and capacitance in both SPEFs, as if the buffer stood
-# about 300 um away. The TX check must fail on release 2.1's bar; a bar
-# derived from this layout falls with the margin and would pass it.
+# The wire from p1_tx_data[13]'s output buffer to its pin scaled in both
+# SPEFs to the capacitance of 500 um of signal wire, as if the buffer stood
+# that far away. The TX check must fail on release 2.1's bar; a bar derived
+# from this layout falls with the margin and would pass it.
 [[fault]]
 name = "tx_far_output_buffer"
 build = "python3 tests/cases/tx_far_output_buffer.py build/compact/flow/eco/timing/slow.spef build/compact/flow/eco/timing/fast.spef"
