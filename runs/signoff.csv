@@ -1,21 +1,21 @@
 name,figure,value
-mansard_ahci,bench_cycles,114335
+mansard_ahci,bench_cycles,114783
 mansard_ahci,bench_data_mbps,296.3
 mansard_ahci,bench_host_hold_dwords,0
 mansard_ahci,bench_tag_switch_cycles,2
-mansard_ahci,cell_area_um2,1.3282e+06
+mansard_ahci,cell_area_um2,1.36361e+06
 mansard_ahci,core_area_um2,3.83966e+06
 mansard_ahci,die_area_um2,4.11949e+06
-mansard_ahci,excepted_endpoints,10090
+mansard_ahci,excepted_endpoints,10398
 mansard_ahci,exceptions,12
-mansard_ahci,hold_slack_ns,0.066574
+mansard_ahci,hold_slack_ns,0.05093
 mansard_ahci,max_delays_ns,53.33
 mansard_ahci,period_ns,6.666
-mansard_ahci,power_mw,51.8516
-mansard_ahci,setup_slack_ns,0.086209
-mansard_ahci,synth_cells,38760
-mansard_ahci,timed_endpoints,58360
-mansard_ahci,wire_length_um,4.53884e+06
+mansard_ahci,power_mw,52.9233
+mansard_ahci,setup_slack_ns,0.092162
+mansard_ahci,synth_cells,39888
+mansard_ahci,timed_endpoints,60454
+mansard_ahci,wire_length_um,4.46062e+06
 mansard_ahci_compact,bench_cycles,114335
 mansard_ahci_compact,bench_data_mbps,296.3
 mansard_ahci_compact,bench_host_hold_dwords,0
