@@ -9,13 +9,14 @@ gds = "build/flow/eco/mansard_ahci.gds"
 
 # SYSTEM TESTBENCH
 # The project's own bench of the block at its ports, beside the customer's,
-# for the task file, received-FIS copies and FIS that find no context.
+# for the task file, received-FIS copies, FIS that find no context, and
+# error cases from end to end.
 [[extra_bench]]
 top = "mansard_ahci_system_tb"
 files = ["model/sata_model_pkg.sv", "model/ahci_model_pkg.sv", "tb/register_port_if.sv", "tb/bench_pkg.sv",
          "tb/axi_memory.sv", "tb/sata_device.sv", "tests/system/mansard_ahci_system_tb.sv"]
 inc = ["tb", "tests/system"]
-plusargs = ["+test=task_file", "+test=stale_setup"]
+plusargs = ["+test=task_file", "+test=stale_setup", "+test=faults"]
 timescale = "1ns/1ps"
 
 # LAYOUT GOALS

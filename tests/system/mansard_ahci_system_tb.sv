@@ -117,6 +117,8 @@ module mansard_ahci_system_tb;
   logic        p1_tx_elecidle;
   logic        p1_txclk_fwd;
 
+  logic        cominit_early[2] = '{1'b0, 1'b0};   // COMINIT at the pin ahead of the device model's own
+
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
   logic [11:0] scan_in = '0;
@@ -175,7 +177,7 @@ module mansard_ahci_system_tb;
     .p0_rx_data     (p0_rx_data),
     .p0_rx_charisk  (p0_rx_charisk),
     .p0_rx_decerr   (p0_rx_decerr),
-    .p0_rx_cominit  (p0_rx_cominit),
+    .p0_rx_cominit  (p0_rx_cominit | cominit_early[0]),
     .p0_rx_comwake  (p0_rx_comwake),
     .p0_tx_data     (p0_tx_data),
     .p0_tx_charisk  (p0_tx_charisk),
@@ -187,7 +189,7 @@ module mansard_ahci_system_tb;
     .p1_rx_data     (p1_rx_data),
     .p1_rx_charisk  (p1_rx_charisk),
     .p1_rx_decerr   (p1_rx_decerr),
-    .p1_rx_cominit  (p1_rx_cominit),
+    .p1_rx_cominit  (p1_rx_cominit | cominit_early[1]),
     .p1_rx_comwake  (p1_rx_comwake),
     .p1_tx_data     (p1_tx_data),
     .p1_tx_charisk  (p1_tx_charisk),
@@ -463,6 +465,7 @@ module mansard_ahci_system_tb;
   endtask
 
   `include "system_cases.svh"
+  `include "fault_cases.svh"
 
   // WATCHDOG
   real watchdog_ns = 2_000_000.0;
@@ -493,6 +496,7 @@ module mansard_ahci_system_tb;
     case (test_name)
       "task_file":   test_task_file();
       "stale_setup": test_stale_setup();
+      "faults":      test_faults();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     $display("%0d register accesses; %0d read and %0d write bursts, %0d beats with no strobe", registers_if.accesses,

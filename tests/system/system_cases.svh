@@ -44,9 +44,13 @@ function automatic void fill_area(int port);
   end
 endfunction
 
-function automatic void expect_copy(int port, int offset, dword_queue_t fis, string what);
+function automatic void note_copy(int port, int offset, dword_queue_t fis);
   foreach (fis[index])
     area_image[port][offset / 4 + index] = fis[index];
+endfunction
+
+function automatic void expect_copy(int port, int offset, dword_queue_t fis, string what);
+  note_copy(port, offset, fis);
   for (int index = 0; index < 64; index++) begin
     logic [31:0] value;
     value = memory_read_dword(fis_area_address(port) + 4 * index);
@@ -142,17 +146,21 @@ endtask
 // A non-queued read whose Register H2D FIS has the C bit clear, which the device model takes and leaves unanswered,
 // so that the bench alone sends what follows.
 task automatic issue_silent(int port, int slot, output ahci_command command);
-  int taken;
-  taken = port == 0 ? u_device0.host_frames_taken : u_device1.host_frames_taken;
   command = software[port].make_command(slot, KIND_PIO, 0, 1, PRD_FIXED, 512);
   command.fields.command_bit = 1'b0;
+  issue_silent_command(port, command);
+endtask
+
+task automatic issue_silent_command(int port, ahci_command command);
+  int taken;
+  taken = port == 0 ? u_device0.host_frames_taken : u_device1.host_frames_taken;
   software[port].issue(command);
   for (int waited = 0; waited < 20_000; waited += 10) begin
     if ((port == 0 ? u_device0.host_frames_taken : u_device1.host_frames_taken) != taken)
       return;
     wait_core(10);
   end
-  fail($sformatf("port %0d did not send the command FIS of slot %0d", port, slot));
+  fail($sformatf("port %0d did not send the command FIS of slot %0d", port, command.slot));
 endtask
 
 // The PIO Setup FIS announce 512 bytes that never come, so each ends the block of the one before it without E_Status,
@@ -297,7 +305,6 @@ task automatic stale_setup_case(int port, int tag);
     wait_core(10);
   if (!sent)
     fail($sformatf("port %0d did not take the FIS after %s", port, what));
-  wait_core(300);
   writes_watched[port] = 0;
 
   software[port].start(0);
