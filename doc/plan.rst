@@ -683,9 +683,10 @@ after a 512-byte Data FIS, gap of 39 dwords     2 cycles
 or more
 ==============================================  ============================
 
-The workload figure comes from the testbench's workload run and the others
-from ``make tag-switch-sweep`` (gaps of 0 to 44 dwords, three switches
-each), both on commit 8219fcd.
+The workload figure comes from the testbench's workload run in the
+recording sign-off of commit bf95b31, and the others from ``make
+tag-switch-sweep`` (gaps of 0 to 44 dwords, three switches each) on commit
+1ef5995, which fails on the limit.
 
 Test
 ----

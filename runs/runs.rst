@@ -411,3 +411,27 @@ of the core with the macros.
      - 0, 1,620 edges over adjusted capacity
      - 0 (router and deck)
      - 1,317,416 um2 cells, 72.0%
+   * - `Release 2.2: flow at the specification's outline on the unmended RTL (0fff8f5) <layout_2p2.rst>`_
+     - ECO layout, slack, clocks, power and IR checks
+     - +0.047 ns
+     - 0
+     - +0.078 ns
+     - not kept
+     - not kept
+     - not kept
+   * - `Release 2.2: mended RTL, gates split at 250 um (280bb47) <layout_2p2.rst>`_
+     - ECO layout; clock check failed on p0_rxclk skew 0.721 ns
+     - +0.049 ns
+     - 0
+     - +0.068 ns
+     - not kept
+     - not kept
+     - not kept
+   * - `Release 2.2: recording sign-off (bf95b31) <signoff_2p2.rst>`_
+     - full sign-off, recording: SIGNOFF FAIL (goals, faults), 29 passed
+     - +0.092 ns
+     - 0
+     - +0.051 ns
+     - 2,829 tracks over adjusted capacity, 25 edges short
+     - 0 (deck)
+     - 1,363,607 um2 cells, 58.2%
