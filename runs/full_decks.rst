@@ -140,3 +140,28 @@ strict antenna deck               0 markers                    0         781 s
 
 The extra-rule part ended "Number of DRC errors for maximum rule set: 0".
 The kit's density rules were not run.
+
+Release 2.2
+-----------
+
+Both decks ran on a copy of release 2.2's layout (``make drc-extra
+antenna-strict DECK_LAYOUT=... DECK_CONFIG=signoff/mansard_ahci.toml``, the
+layout copied by hand from the working tree of commit bf95b31, beside its
+recording sign-off). The copied DEF has the SHA-256 of
+runs/release_2p2_def.sha256.
+
+================================  ===========================  ========  =============
+deck                              result                       markers   time
+================================  ===========================  ========  =============
+extra DRC rules                   PASS, 3 of 3 items           0         4,170 s
+strict antenna deck               0 markers                    0         1,437 s
+================================  ===========================  ========  =============
+
+::
+
+    PASS  drc          3 of 3 items passed, 4170 s
+            note: density was not checked
+    antenna_strict: 0 markers in total
+
+The runs shared the machine with two clean-checkout runs, which made them
+slower than before. The kit's density rules were not run.

@@ -22,7 +22,7 @@ RTL of commit           setup WNS   hold WNS    power     p0_rxclk skew   outcom
 a7a3dcb                 +0.023 ns   +0.071 ns   52.744    not checked     core_clk tree 0.8 mW above the first
 55249a1                 +0.125 ns   +0.072 ns   52.495    not checked     the same tree shape
 280bb47                 +0.049 ns   +0.068 ns   52.158    0.721 ns        clock check failed on p0_rxclk
-280bb47, span 200 um    +0.092 ns   +0.172 ns   {PWR}     0.351 ns        the sign-off layout
+280bb47, span 200 um    +0.092 ns   +0.172 ns   52.923    0.351 ns        the sign-off layout
 ======================  ==========  ==========  ========  ==============  ========================================
 
 Power is in mW on the workload, from sign-off's power check. Setup and
@@ -73,5 +73,9 @@ units are within 0.1 mW of each other, and the difference is the core_clk
 tree: 197 buf_4 and 63 buf_8 leaves on the unmended layout, against 82 to
 100 buf_4 and 176 to 201 buf_8 on the mended ones, with 394 buffers under
 the ungated root against 435 to 496 for 0.8% more sinks. The tree builder's
-choice follows the placement, and we found no single cause. The goal of at
-most 52.3 mW was set before these runs.
+choice follows the placement, and we found no single cause. The sign-off
+layout, with its gates split at 200 um, drew 52.923 mW: its core_clk tree
+took 0.91 mW more than on 280bb47 with fewer but larger buffers (450
+against 523), and its 68 more gate copies 0.19 mW. The goal of at most
+52.3 mW was set before these runs, and the sign-off layout missed it
+("Release 2.2: sign-off").

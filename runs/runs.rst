@@ -435,3 +435,19 @@ of the core with the macros.
      - 2,829 tracks over adjusted capacity, 25 edges short
      - 0 (deck)
      - 1,363,607 um2 cells, 58.2%
+   * - `Release 2.2: full decks <full_decks.rst>`_
+     - extra-rule DRC and strict antenna deck on release 2.2's layout
+     - 
+     - 
+     - 
+     - 
+     - 0 on both decks
+     - 
+   * - `Release 2.2: clean-checkout make signoff (1ef5995) <signoff_2p2.rst>`_
+     - full sign-off: SIGNOFF PASS (32), same DEF, views and figures as the recording run
+     - +0.092 ns
+     - 0
+     - +0.051 ns
+     - 2,829 tracks over adjusted capacity, 25 edges short
+     - 0 (deck)
+     - 1,363,607 um2 cells, 58.2%

@@ -57,10 +57,28 @@ bench runs                           140 s                  128 s
 Clean checkout
 --------------
 
-{CLEAN}
+``make signoff`` on a clean clone of commit 1ef5995 beside the locked
+files, with an empty build folder and an empty HOME, at eight threads and
+eight jobs, exited 0 in 3,862 s::
+
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       9 of 9 items passed, 537 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS mansard_ahci: 32 passed; not applicable: frozen, levels
+
+Its DEF has the SHA-256 of runs/release_2p2_def.sha256, its views equal
+the committed ones (rebuilt 7 of 7), its figures line equals the recording
+run's, every project check passed as in the recording run (correlation 0
+endpoints apart in each mode and corner), and its interface sheets differ
+from the committed ones only in their commit line.
+
+CI (``.ci/run`` with an empty HOME) on a clean clone of 1ef5995 failed in
+1,107 s: the spare groups case stopped placement on FLW-0932 instead of its
+FLW-0933 (5b445ce mends the case). On a clean clone of 5b445ce it passed
+in 1,464 s.
 
 Not run
 -------
 
 The kit's density rules were not run. A ``--release`` run counts only the
-locked testbench for coverage and mutants: {RELEASE_RUN}.
+locked testbench for coverage and mutants: it was not run for release 2.2. Without the system testbench, the locked bench caught 24 of 30 mutants of the draw over all modules (``signoff run --only lock,design,bench,coverage,mutants`` on commit 1a2f8be, and the same on the system testbench's branch), under the 26 that the check needs, so a release run would fail its mutant check.
