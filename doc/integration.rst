@@ -7,6 +7,26 @@ at the north edge. These notes give what the SoC must provide and what it
 receives. The ports and registers are specified in the interface
 specification, and the floorplan and budgets in the plan.
 
+Release 2.2
+-----------
+
+Release 2.2 keeps release 2.1's outline, pins, ports, register map and the
+form of its views. Its RTL mends functional faults at the SATA links and
+in the transport, so the SoC sees the behaviour that the interface
+specification now states: a host FIS that has not started waits after
+every received FIS until the block has taken it, a command FIS held while
+the device asks for write data is withdrawn and sent again after the Data
+FIS, and the RX buffer refuses frames while its crossing is down after a
+reset. The views, the interface sheets and the timing figures are rebuilt
+from release 2.2's layout, which is new:
+
+- TX setup margins 1.228 and 1.203 ns at the slow corner, against release
+  2.1's bars of 1.010 and 1.088 ns; TX hold 2.502 ns (slow) and 2.369 ns
+  (fast).
+- Port registers 0.932 ns (TX) and 0.827 ns (RX) after their clock pins at
+  the slow corner.
+- Workload power 52.92 mW against release 2.1's 51.77 mW.
+
 Release 2.1
 -----------
 
