@@ -75,7 +75,8 @@ from the committed ones only in their commit line.
 CI (``.ci/run`` with an empty HOME) on a clean clone of 1ef5995 failed in
 1,107 s: the spare groups case stopped placement on FLW-0932 instead of its
 FLW-0933 (5b445ce mends the case). On a clean clone of 5b445ce it passed
-in 1,464 s.
+in 1,464 s, and on a clean clone of ce0f369, whose later commits change
+only documents, in 1,284 s, both over the 20 minutes that CI aims at.
 
 Not run
 -------
