@@ -332,9 +332,9 @@ received FIS with pN_rx_decerr on one of its    DIAG.B, ERR.T   INFS    answered
 words
 pN_rx_decerr on a word outside a frame, while   DIAG.B                  none
 the link is up
-received FIS ended by SYNC, by a second SOF or  ERR.T           INFS    dropped
-by a COMINIT, longer than 4,095 dwords, or
-overflowing the RX buffer part way
+received FIS ended by SYNC or by a second SOF,  ERR.T           INFS    dropped
+longer than 4,095 dwords, or overflowing the
+RX buffer part way
 received FIS that starts with no room in the                            answered R_ERR, dropped
 RX buffer
 primitive that is not in the link table         ERR.P                   ignored
@@ -372,7 +372,9 @@ point of the FIS and also for R_ERR to a frame in WTRM after ST was
 cleared. For the loss of
 the link, a command is outstanding when the port has taken its FIS for
 sending and it has not completed, or when any PxSACT bit is set. A command
-not yet taken stays in PxCI and is issued once the link is back.
+not yet taken stays in PxCI and is issued once the link is back. A COMINIT
+is a loss of the link. A FIS that it cuts, in either direction, may also
+set ERR.T and INFS.
 
 Overflow status (release 1.1). OFS is set in the same cycle as IFS when a
 device-to-host data transfer brings more data than the command's PRD table
