@@ -342,7 +342,8 @@ received FIS of a known type with a wrong       ERR.P           IFS     dropped;
 length, a Data FIS of more than 2,049 dwords                            FIS may have its first
 (8 KB of data), an unknown FIS of more than 16                          64 bytes copied
 dwords, Register H2D FIS from the device, Data
-FIS with no current command
+FIS with no current command, a FIS with no
+dwords between SOF and its CRC
 Data FIS while a host-to-device command is                              dropped, no status
 current
 DMA Activate or PIO Setup FIS with no command   ERR.P           IFS     not acted on
@@ -405,7 +406,8 @@ data is in the block, and a read burst only when space is reserved for all
 its data, so that one stalled port never holds a channel. Partial beats
 carry WSTRB of 0Fh or F0h. An unknown FIS is copied to its area as one
 burst of 8 beats (64 bytes) before its end is known, so beats past its end
-carry WSTRB zero. Every port abort (ST cleared, COMRESET, GHC.HR,
+carry WSTRB zero. A FIS that ends before any of its dwords is stored has
+no type and is not copied. Every port abort (ST cleared, COMRESET, GHC.HR,
 a link or rxclk reset, a fatal error) completes a write burst of that port
 that still owes beats with WSTRB zero, and drops the port's read data.
 

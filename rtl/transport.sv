@@ -231,6 +231,11 @@ module transport (
   endfunction
 
   kind_t offered_kind;
+  logic  offered_empty;
+
+  // A FIS that ended before any of its dwords was stored arrives as one
+  // pair of stale data, so it has no type and is dropped.
+  assign offered_empty = rx_pair_sof && rx_pair_eof && (rx_pair_dwords == 12'd0);
 
   always_comb begin
     case (rx_pair_data[7:0])
@@ -243,6 +248,9 @@ module transport (
       TYPE_REGISTER_H2D: offered_kind = KIND_BAD;
       default: offered_kind = KIND_UNKNOWN;
     endcase
+    if (offered_empty) begin
+      offered_kind = KIND_BAD;
+    end
   end
 
   // STATE

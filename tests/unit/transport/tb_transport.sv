@@ -1046,6 +1046,7 @@ module tb_transport;
 `include "stray_cases.svh"
   `include "order_cases.svh"
   `include "withdraw_cases.svh"
+  `include "cut_fis_cases.svh"
 
   // TESTS
 
@@ -1482,6 +1483,7 @@ module tb_transport;
 
     context_cases();
     stray_cases();
+    cut_fis_cases();
 
     // abort while a command FIS waits for the link, then in a data FIS
     begin_section("port abort");
