@@ -190,6 +190,11 @@ Buffers
   three cycles, against the one in four that the link needs.
 - Once the EOF pair of a FIS has been read from the RX macro, nothing more is
   read until it is popped.
+- While the FIS being read waits, the RX buffer reads the first pair of the
+  FIS behind it once (``rx_next_header``) and passes on that FIS's mark when
+  it is visible. The read takes a cycle with no read in flight, and a pair
+  waiting in the macro stage is given up and read again. Both are held
+  until the EOF pair of the FIS being read is popped.
 - The core side of the TX buffer enables the write port of both TX banks
   only in the cycle after it accepts a pair. The SRAM power of the plan
   (section "Power target and measures") counts a macro port only while it
@@ -225,6 +230,15 @@ rx_pair_dwords         out   12     FIS length in dwords without CRC, with eof
 rx_pair_good           out   1      with eof: CRC and 10b decoding good
 rx_pairs_visible       out   9      pairs of the FIS being read that can be
                                     popped now, including the offered one
+rx_next_valid          out   1      the first pair of the FIS behind the one
+                                    being read was read ahead
+rx_next_header         out   14     its tag (dword 1 bits 4:0), D bit and type
+rx_next_end            out   1      that FIS's mark is visible
+rx_next_good           out   1      with rx_next_end: CRC and decoding good
+rx_next_dwords         out   12     with rx_next_end: its length in dwords
+rx_head_end            out   1      the mark of the FIS being read is visible
+rx_head_good           out   1      with rx_head_end: CRC and decoding good
+rx_head_dwords         out   12     with rx_head_end: its length in dwords
 tx_pair_valid          in    1      a pair for the TX buffer
 tx_pair_ready          out   1      TX buffer has room
 tx_pair_data           in    64     two dwords, FIS dword 0 first
@@ -387,6 +401,15 @@ Command FIS and contexts:
   taken at ``pos_idle`` and the transport's payload FIFO is empty. ``ctx_commit`` or ``ctx_cancel`` comes in the cycle
   after both the acceptance and the EOF pair. The payload of a Data FIS
   waits in the RX buffer until ``ctx_commit`` of the DMA Setup before it.
+- While a Data FIS is received for the current context, a DMA Setup FIS
+  for another tag behind it (``rx_next_header``) has its context read at
+  once. When that FIS reaches the head it finds its context held and reads
+  none. Any other FIS at the head drops the held context first, and a
+  context that the early read refuses is read again in order, so that its
+  error is raised as usual.
+- A held context for another tag than the current one raises ``ctx_next``
+  while its offer waits for the previous tag's payload, once the FIS's mark
+  is good (``rx_next_*`` or ``rx_head_*``), and keeps it through the offer.
 - On ``port_abort`` everything is dropped. A ``cfis`` already accepted is
   answered with ``cfis_sent`` and ``cfis_sent_ok`` low. A Register H2D FIS
   from the device raises ``ev_error[0]``.
@@ -472,6 +495,8 @@ ctx_offset        out   22     byte offset inside it, dword aligned (asserted)
 ctx_dir           out   1      1: device to host (memory writes)
 ctx_commit        out   1      pulse: FIS good, start fetching
 ctx_cancel        out   1      pulse: FIS bad, drop the context
+ctx_next          out   1      level: the context on ``ctx_*`` is good and
+                               waits for the current tag's payload
 pos_index         in    16     position after the last byte handed to AXI
 pos_offset        in    22
 pos_idle          in    1      no burst of this port owed or in flight
@@ -487,8 +512,13 @@ at the write response.
   follows two cycles after a commit, or three when the commit comes in the
   cycle of the handshake.
 - Each PRD read asks for half the FIFO (``PRD_DEPTH``/2 entries), and a
-  second one may follow before the first returns, so at most two PRD reads
-  per port are outstanding.
+  second one may follow before the first returns.
+- While ``ctx_next`` is high the walker reads that context's first entry
+  into registers of its own, with one read of two beats. No other PRD read
+  is issued while it is owed, so its beats follow those of the reads before
+  it, and at most three PRD reads per port are outstanding. When the offered
+  context is taken with ``ctx_next`` still high, it starts with that entry
+  and fetches from the next one. A context that goes away drops the entry.
 - ``ctx_ready`` and ``pos_idle`` come from registered idle state. They need
   no burst owed or in flight and no payload left for the current FIS, and
   they do not wait for PRD reads. A context is taken while PRD reads of the

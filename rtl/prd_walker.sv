@@ -18,6 +18,7 @@ module prd_walker #(
   input  logic        ctx_dir,
   input  logic        ctx_commit,
   input  logic        ctx_cancel,
+  input  logic        ctx_next,
   output logic [15:0] pos_index,
   output logic [21:0] pos_offset,
   output logic        pos_idle,
@@ -172,8 +173,118 @@ module prd_walker #(
   logic               request_gclk;
   logic [COUNT_W-1:0] count_q;
   logic [7:0]         first_low;
+  logic [59:0]        first_entry;
+  logic               adopt;
 
   assign first_low = ctx_ctba[11:4] + ctx_index[7:0] + 8'd8;
+  assign first_entry = ctx_ctba[63:4] + {44'd0, ctx_index} + 60'd8;
+
+  // NEXT CONTEXT'S FIRST ENTRY
+  // While a context for another tag is held back behind the current tag's
+  // payload, its first entry is read into registers of its own. No other
+  // PRD read is issued while that read is owed, so its beats come right
+  // after those of the reads before it.
+  logic        ahead_live_q;      // the entry read is for the context on ctx_*
+  logic        ahead_request_q;   // the PRD request is that read
+  logic [1:0]  ahead_owed_q;      // its beats still to come
+  logic        ahead_full_q;
+  logic        ahead_err_q;
+  logic        ahead_taken_q;     // the active context starts with it
+  logic [59:0] ahead_entry_q;
+  logic [61:0] ahead_dba_q;
+  logic [20:0] ahead_dwords_q;
+  logic        ahead_irq_q;
+  logic        ahead_want;
+  logic        ahead_beat;
+  logic        ahead_take;
+  logic        ahead_entry_gclk;
+  logic        ahead_dba_gclk;
+  logic        ahead_dwords_gclk;
+
+  assign ahead_want = ctx_next && !ctx_valid && !ahead_live_q && ahead_owed_q == '0 && !prd_req_valid
+                      && !loaded_q && ctx_prdtl > ctx_index && !port_abort;
+  assign ahead_beat = prd_rd_valid && ahead_owed_q != '0 && stale_q == '0 && !prd_busy;
+  assign adopt = accept && ctx_next && ahead_live_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_live_q <= 1'b0;
+      ahead_request_q <= 1'b0;
+      ahead_owed_q <= '0;
+      ahead_full_q <= 1'b0;
+      ahead_err_q <= 1'b0;
+      ahead_taken_q <= 1'b0;
+    end else if (port_abort) begin
+      ahead_live_q <= 1'b0;
+      ahead_request_q <= 1'b0;
+      ahead_owed_q <= '0;
+      ahead_full_q <= 1'b0;
+      ahead_err_q <= 1'b0;
+      ahead_taken_q <= 1'b0;
+    end else begin
+      if (ahead_want) begin
+        ahead_request_q <= 1'b1;
+      end else if (prd_req_valid && prd_req_ready) begin
+        ahead_request_q <= 1'b0;
+      end
+
+      if (ahead_want) begin
+        ahead_owed_q <= 2'd2;
+        ahead_full_q <= 1'b0;
+        ahead_err_q <= 1'b0;
+      end else if (ahead_beat) begin
+        ahead_owed_q <= ahead_owed_q - 2'd1;
+        ahead_full_q <= ahead_owed_q == 2'd1;
+        ahead_err_q <= ahead_err_q || prd_rd_err;
+      end
+
+      if (ahead_want) begin
+        ahead_live_q <= 1'b1;
+      end else if (accept || !ctx_next) begin
+        ahead_live_q <= 1'b0;
+      end
+
+      if (accept) begin
+        ahead_taken_q <= adopt;
+      end else if (ahead_take) begin
+        ahead_taken_q <= 1'b0;
+      end
+    end
+  end
+
+  clock_gate u_ahead_entry_gate (
+    .clk         (clk),
+    .enable      (ahead_want),
+    .test_enable (scan_en),
+    .gated_clk   (ahead_entry_gclk)
+  );
+
+  always_ff @(posedge ahead_entry_gclk) begin
+    ahead_entry_q <= first_entry;
+  end
+
+  clock_gate u_ahead_dba_gate (
+    .clk         (clk),
+    .enable      (ahead_beat && ahead_owed_q == 2'd2),
+    .test_enable (scan_en),
+    .gated_clk   (ahead_dba_gclk)
+  );
+
+  always_ff @(posedge ahead_dba_gclk) begin
+    ahead_dba_q <= prd_rd_data[63:2];
+  end
+
+  clock_gate u_ahead_dwords_gate (
+    .clk         (clk),
+    .enable      (ahead_beat && ahead_owed_q == 2'd1),
+    .test_enable (scan_en),
+    .gated_clk   (ahead_dwords_gclk)
+  );
+
+  always_ff @(posedge ahead_dwords_gclk) begin
+    ahead_dwords_q <= {1'b0, prd_rd_data[53:34]} + 21'd1;
+    ahead_irq_q <= prd_rd_data[63];
+  end
 
   always_comb begin
     fetch_entries = 9'(HALF);
@@ -186,7 +297,7 @@ module prd_walker #(
   end
 
   // The fetch pointer moves on when the read is taken, so it is the address.
-  assign prd_req_addr = {fetch_entry_q, 4'd0};
+  assign prd_req_addr = ahead_request_q ? {ahead_entry_q, 4'd0} : {fetch_entry_q, 4'd0};
   assign prd_busy = pending_q != '0;
 
   // STALE PRD READS
@@ -208,10 +319,11 @@ module prd_walker #(
   end
 
   assign fetch_now = (active_q || commit_go) && !failed_q && !prd_req_valid && fetch_left_q != '0
-                     && (COUNT_W + 1)'(count_q) + (COUNT_W + 1)'(pending_q) <= (COUNT_W + 1)'(PRD_DEPTH - HALF)
-                     && !port_abort && !accept;
+                     && (COUNT_W + 1)'(count_q) + (COUNT_W + 1)'(pending_q) + (COUNT_W + 1)'(ahead_taken_q)
+                        <= (COUNT_W + 1)'(PRD_DEPTH - HALF)
+                     && ahead_owed_q == '0 && !ahead_want && !port_abort && !accept;
 
-  assign fetch_step = prd_req_valid && prd_req_ready && !port_abort && !accept;
+  assign fetch_step = prd_req_valid && prd_req_ready && !ahead_request_q && !port_abort && !accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -222,18 +334,20 @@ module prd_walker #(
       pending_q <= '0;
       prd_beat_q <= 1'b0;
       prd_req_valid <= 1'b0;
-    end else if (accept) begin
-      pending_q <= '0;
-      prd_beat_q <= 1'b0;
     end else begin
-      if (fetch_now) begin
+      if (fetch_now || ahead_want) begin
         prd_req_valid <= 1'b1;
       end else if (prd_req_valid && prd_req_ready) begin
         prd_req_valid <= 1'b0;
       end
-      pending_q <= pending_q + (fetch_now ? COUNT_W'(fetch_entries) : '0) - COUNT_W'(fifo_push);
-      if (prd_beat) begin
-        prd_beat_q <= !prd_beat_q;
+      if (accept) begin
+        pending_q <= '0;
+        prd_beat_q <= 1'b0;
+      end else begin
+        pending_q <= pending_q + (fetch_now ? COUNT_W'(fetch_entries) : '0) - COUNT_W'(fifo_push);
+        if (prd_beat) begin
+          prd_beat_q <= !prd_beat_q;
+        end
       end
     end
   end
@@ -251,7 +365,7 @@ module prd_walker #(
     if (!rst_n) begin
       fetch_entry_q <= '0;
     end else if (accept) begin
-      fetch_entry_q <= ctx_ctba[63:4] + {44'd0, ctx_index} + 60'd8;
+      fetch_entry_q <= first_entry + {59'd0, adopt};
     end else begin
       fetch_entry_q <= fetch_entry_q + 60'(request_entries_q);
     end
@@ -267,6 +381,8 @@ module prd_walker #(
   always_ff @(posedge fetch_boundary_gclk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_to4k_q <= '0;
+    end else if (adopt) begin
+      fetch_to4k_q <= (first_low == 8'hFF) ? 9'd256 : 9'd255 - {1'b0, first_low};
     end else if (accept) begin
       fetch_to4k_q <= 9'd256 - {1'b0, first_low};
     end else begin
@@ -287,7 +403,7 @@ module prd_walker #(
     end else if (port_abort) begin
       fetch_left_q <= '0;
     end else if (accept) begin
-      fetch_left_q <= (ctx_prdtl > ctx_index) ? {1'b0, ctx_prdtl} - {1'b0, ctx_index} : '0;
+      fetch_left_q <= (ctx_prdtl > ctx_index) ? {1'b0, ctx_prdtl} - {1'b0, ctx_index} - {16'd0, adopt} : '0;
     end else begin
       fetch_left_q <= fetch_left_q - 17'(request_entries_q);
     end
@@ -312,7 +428,7 @@ module prd_walker #(
   end
 
   // Two beats an entry, so the beat count minus one is always odd.
-  assign prd_req_len = {request_beats_q, 1'b1};
+  assign prd_req_len = ahead_request_q ? 8'd1 : {request_beats_q, 1'b1};
 
   // PRD FIFO
   // Every entry loads on its own gated clock.
@@ -461,10 +577,12 @@ module prd_walker #(
   logic        pos_index_gclk;
   logic        pos_offset_gclk;
 
-  assign fifo_pop = state_q == E_LOAD && !head_valid_q && count_q != '0 && active_q && !failed_q
+  assign fifo_pop = state_q == E_LOAD && !head_valid_q && count_q != '0 && !ahead_taken_q && active_q && !failed_q
                     && !port_abort && !accept;
+  assign ahead_take = state_q == E_LOAD && !head_valid_q && ahead_taken_q && ahead_full_q && !ahead_err_q
+                      && active_q && !failed_q && !port_abort && !accept;
   assign issue = state_q == E_ISSUE && !port_abort && !accept;
-  assign entries_gone = count_q == '0 && !prd_busy && !prd_req_valid && fetch_left_q == '0;
+  assign entries_gone = count_q == '0 && !prd_busy && !prd_req_valid && fetch_left_q == '0 && !ahead_taken_q;
   assign adjusted_left = 22'(entry_left_q) - 22'(offset_q[21:2]);
   assign adjust_step = state_q == E_ADJUST && !port_abort && !accept;
   assign size_step = state_q == E_SIZE && !port_abort && !accept;
@@ -528,15 +646,15 @@ module prd_walker #(
         failed_q <= 1'b0;
         load_wait_q <= 1'b0;
       end else begin
-        if (prd_beat && prd_rd_err) begin
+        if ((prd_beat && prd_rd_err) || (ahead_taken_q && ahead_full_q && ahead_err_q && active_q)) begin
           failed_q <= 1'b1;
         end
         case (state_q)
           E_LOAD: begin
-            load_wait_q <= active_q && !head_valid_q && !fifo_pop;
-            if (fifo_pop) begin
+            load_wait_q <= active_q && !head_valid_q && !fifo_pop && !ahead_take;
+            if (fifo_pop || ahead_take) begin
               head_valid_q <= 1'b1;
-              entry_irq_q <= fifo_irq_q[rd_ptr_q];
+              entry_irq_q <= ahead_taken_q ? ahead_irq_q : fifo_irq_q[rd_ptr_q];
               first_q <= 1'b0;
               state_q <= (first_q && offset_q != '0) ? E_ADJUST : E_SIZE;
             end else if (head_valid_q) begin
@@ -584,7 +702,7 @@ module prd_walker #(
   // The address and the dwords left load together, 83 flops on two gates.
   clock_gate u_entry_address_gate (
     .clk         (clk),
-    .enable      (in_reset || fifo_pop || (adjust_step && adjusted_left > 22'sd0) || issue),
+    .enable      (in_reset || fifo_pop || ahead_take || (adjust_step && adjusted_left > 22'sd0) || issue),
     .test_enable (scan_en),
     .gated_clk   (entry_address_gclk)
   );
@@ -594,7 +712,7 @@ module prd_walker #(
       entry_addr_q <= '0;
     end else begin
       case (state_q)
-        E_LOAD: entry_addr_q <= fifo_dba_q[rd_ptr_q];
+        E_LOAD: entry_addr_q <= ahead_taken_q ? ahead_dba_q : fifo_dba_q[rd_ptr_q];
         E_ADJUST: entry_addr_q <= entry_addr_q + 62'(offset_q[21:2]);
         default: entry_addr_q <= entry_addr_q + 62'(issue_dwords_q);
       endcase
@@ -603,7 +721,7 @@ module prd_walker #(
 
   clock_gate u_entry_left_gate (
     .clk         (clk),
-    .enable      (in_reset || fifo_pop || (adjust_step && adjusted_left > 22'sd0) || issue),
+    .enable      (in_reset || fifo_pop || ahead_take || (adjust_step && adjusted_left > 22'sd0) || issue),
     .test_enable (scan_en),
     .gated_clk   (entry_left_gclk)
   );
@@ -613,7 +731,7 @@ module prd_walker #(
       entry_left_q <= '0;
     end else begin
       case (state_q)
-        E_LOAD: entry_left_q <= fifo_dwords_q[rd_ptr_q];
+        E_LOAD: entry_left_q <= ahead_taken_q ? ahead_dwords_q : fifo_dwords_q[rd_ptr_q];
         E_ADJUST: entry_left_q <= adjusted_left[20:0];
         default: entry_left_q <= entry_left_q - 21'(issue_dwords_q);
       endcase
@@ -756,7 +874,7 @@ module prd_walker #(
   // The walker is idle when no burst is owed or in flight and the current
   // FIS has no payload left for it. PRD reads may still be outstanding.
   assign quiet = !burst_valid && !prd_req_valid && inflight_q == '0
-                 && state_q != E_ISSUE && !fetch_now && !(state_q == E_DECIDE && decide_ok);
+                 && state_q != E_ISSUE && !fetch_now && !ahead_want && !(state_q == E_DECIDE && decide_ok);
   assign idle_now = quiet && (!active_q || failed_q || port_abort || demand_q == '0);
 
   always_ff @(posedge clk or negedge rst_n) begin

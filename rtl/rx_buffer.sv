@@ -27,6 +27,14 @@ module rx_buffer (
   output logic        rx_pair_good,
   output logic [8:0]  rx_pairs_visible,
   output logic        rx_fis_complete,
+  output logic        rx_next_valid,
+  output logic [13:0] rx_next_header,
+  output logic        rx_next_end,
+  output logic        rx_next_good,
+  output logic [11:0] rx_next_dwords,
+  output logic        rx_head_end,
+  output logic        rx_head_good,
+  output logic [11:0] rx_head_dwords,
   output logic [2:0]  serr_event,
   input  logic        flush_req,
   output logic        flush_done,
@@ -434,6 +442,13 @@ module rx_buffer (
   logic [63:0] out_data_q;
   logic [8:0]  visible_q;
   logic        complete_q;                    // every pair of the FIS being read is visible
+  logic        peek_done_q;                   // the first pair behind the head FIS was read
+  logic        peek_read_q;                   // the macro reads that pair
+  logic        peek_load_q;                   // that pair is at the macro output
+  logic        next_valid_q;
+  logic [13:0] next_header_q;
+  logic        next_end_q;
+  logic [12:0] next_mark_q;
 
   logic [31:0] bank0_read_data;
   logic [31:0] bank1_read_data;
@@ -451,11 +466,16 @@ module rx_buffer (
   logic [8:0]  head_pairs;
   logic [8:0]  visible_pairs;
   logic [3:0]  frame_write_seen;
+  logic        peek_want;
+  logic        peek_issue;
+  logic        peek_rewind;
+  logic        next_mark_now;
+  logic [2:0]  next_frame;
 
   assign head_end       = head_q[21:13];
   assign pop            = out_valid_q & rx_pair_ready;
   assign out_load       = macro_valid_q & (~out_valid_q | pop);
-  assign macro_next     = read_enable_q | (macro_valid_q & ~out_load);
+  assign macro_next     = (read_enable_q & ~peek_read_q) | (macro_valid_q & ~out_load);
   assign out_next       = out_load | (out_valid_q & ~pop);
   assign issue_next_ptr = issue_ptr_q + 9'd1;
 
@@ -463,7 +483,8 @@ module rx_buffer (
   // waits until a later pair or the FIS's mark is visible.
   assign pair_available = (issue_ptr_q != write_visible_q)
                         & (head_valid_q | (issue_next_ptr != write_visible_q));
-  assign issue          = core_up & ~flush_req & ~end_issued_q & pair_available & ~(macro_next & out_next);
+  assign issue          = core_up & ~flush_req & ~end_issued_q & pair_available & ~(macro_next & out_next)
+                        & ~peek_want;
   assign issue_eof      = head_valid_q & (issue_next_ptr == head_end);
   // The mark pointer is used straight from its synchronizer: what it loads
   // is registered again and cleared with the rest, so a pointer caught in
@@ -522,8 +543,8 @@ module rx_buffer (
         visible_q     <= '0;
         complete_q    <= 1'b0;
       end else begin
-        read_enable_q <= issue;
-        macro_valid_q <= macro_next;
+        read_enable_q <= issue | peek_issue;
+        macro_valid_q <= macro_next & ~peek_rewind;
         out_valid_q   <= out_next;
 
         if (issue && issue_eof) begin
@@ -554,7 +575,7 @@ module rx_buffer (
 
   clock_gate u_issue_gate (
     .clk         (core_clk),
-    .enable      (core_in_reset || core_clear | flush_req | issue),
+    .enable      (core_in_reset || core_clear | flush_req | issue | peek_rewind),
     .test_enable (scan_en),
     .gated_clk   (issue_gclk)
   );
@@ -573,6 +594,9 @@ module rx_buffer (
       end else begin
         issue_ptr_q <= pop_ptr_q;
       end
+    end else if (peek_rewind) begin
+      issue_ptr_q <= issue_ptr_q - 9'd1;
+      sof_next_q  <= macro_sof_q;
     end else begin
       issue_ptr_q <= issue_next_ptr;
       sof_next_q  <= issue_eof;
@@ -637,7 +661,7 @@ module rx_buffer (
 
   clock_gate u_read_gate (
     .clk         (core_clk),
-    .enable      (core_in_reset || issue),
+    .enable      (core_in_reset || issue || peek_issue),
     .test_enable (scan_en),
     .gated_clk   (read_gclk)
   );
@@ -653,7 +677,7 @@ module rx_buffer (
   end
 
   always_ff @(posedge read_gclk) begin
-    read_address_q <= issue_ptr_q[7:0];
+    read_address_q <= peek_issue ? head_end[7:0] : issue_ptr_q[7:0];
   end
 
   // Frame mark at the head
@@ -683,6 +707,83 @@ module rx_buffer (
     end_dwords_q <= head_q[12:1];
     end_good_q   <= head_q[0];
   end
+
+  // LOOK-AHEAD
+  // While the head FIS waits, the first pair of the FIS behind it is read
+  // once, so that the transport can act on a DMA Setup FIS early. The read
+  // takes a cycle with no read in flight, and a pair that waits in the macro
+  // stage is given up and read again. The FIS's mark is passed on once
+  // visible. Both hold until the head FIS's last pair is taken. The mark of
+  // the head FIS itself is passed on as soon as it is loaded.
+  assign peek_want   = core_up & ~flush_req & head_valid_q & ~end_issued_q & ~peek_done_q
+                     & (written_pairs > head_pairs);
+  assign peek_issue  = peek_want & ~read_enable_q;
+  assign peek_rewind = peek_issue & macro_valid_q & ~out_load;
+  assign next_frame  = end_issued_q ? frame_read_q[2:0] : frame_read_q[2:0] + 3'd1;
+  assign next_mark_now = ~next_end_q & (end_issued_q ? (frame_write_seen != frame_read_q)
+                                                     : (head_valid_q & ((frame_write_seen - frame_read_q) >= 4'd2)));
+
+  logic next_header_gclk;
+  logic next_mark_gclk;
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      peek_done_q  <= 1'b0;
+      peek_read_q  <= 1'b0;
+      peek_load_q  <= 1'b0;
+      next_valid_q <= 1'b0;
+      next_end_q   <= 1'b0;
+    end else if (core_clear || flush_req || (pop && out_eof_q)) begin
+      peek_done_q  <= 1'b0;
+      peek_read_q  <= 1'b0;
+      peek_load_q  <= 1'b0;
+      next_valid_q <= 1'b0;
+      next_end_q   <= 1'b0;
+    end else begin
+      peek_read_q <= peek_issue;
+      peek_load_q <= peek_read_q;
+      if (peek_issue) begin
+        peek_done_q <= 1'b1;
+      end
+      if (peek_load_q) begin
+        next_valid_q <= 1'b1;
+      end
+      if (next_mark_now) begin
+        next_end_q <= 1'b1;
+      end
+    end
+  end
+
+  clock_gate u_next_header_gate (
+    .clk         (core_clk),
+    .enable      (peek_load_q),
+    .test_enable (scan_en),
+    .gated_clk   (next_header_gclk)
+  );
+
+  always_ff @(posedge next_header_gclk) begin
+    next_header_q <= {bank1_read_data[4:0], bank0_read_data[13], bank0_read_data[7:0]};
+  end
+
+  clock_gate u_next_mark_gate (
+    .clk         (core_clk),
+    .enable      (next_mark_now),
+    .test_enable (scan_en),
+    .gated_clk   (next_mark_gclk)
+  );
+
+  always_ff @(posedge next_mark_gclk) begin
+    next_mark_q <= frame_entry_q[next_frame][12:0];
+  end
+
+  assign rx_next_valid  = next_valid_q;
+  assign rx_next_header = next_header_q;
+  assign rx_next_end    = next_end_q;
+  assign rx_next_good   = next_mark_q[0];
+  assign rx_next_dwords = next_mark_q[12:1];
+  assign rx_head_end    = end_issued_q | head_valid_q;
+  assign rx_head_good   = end_issued_q ? end_good_q : head_q[0];
+  assign rx_head_dwords = end_issued_q ? end_dwords_q : head_q[12:1];
 
   // Output pair
   logic out_data_gclk;

@@ -129,6 +129,14 @@ module sata_port #(
   logic        rx_pair_good;
   logic [8:0]  rx_pairs_visible;
   logic        rx_fis_complete;
+  logic        rx_next_valid;
+  logic [13:0] rx_next_header;
+  logic        rx_next_end;
+  logic        rx_next_good;
+  logic [11:0] rx_next_dwords;
+  logic        rx_head_end;
+  logic        rx_head_good;
+  logic [11:0] rx_head_dwords;
   logic        rx_receiving;
   logic        tx_hold;
   logic        tx_release;
@@ -187,6 +195,7 @@ module sata_port #(
   logic        ctx_dir;
   logic        ctx_commit;
   logic        ctx_cancel;
+  logic        ctx_next;
   logic [15:0] pos_index;
   logic [21:0] pos_offset;
   logic        pos_idle;
@@ -243,6 +252,14 @@ module sata_port #(
     .rx_pair_good     (rx_pair_good),
     .rx_pairs_visible (rx_pairs_visible),
     .rx_fis_complete  (rx_fis_complete),
+    .rx_next_valid    (rx_next_valid),
+    .rx_next_header   (rx_next_header),
+    .rx_next_end      (rx_next_end),
+    .rx_next_good     (rx_next_good),
+    .rx_next_dwords   (rx_next_dwords),
+    .rx_head_end      (rx_head_end),
+    .rx_head_good     (rx_head_good),
+    .rx_head_dwords   (rx_head_dwords),
     .rx_receiving     (rx_receiving),
     .tx_pair_valid    (tx_pair_valid),
     .tx_pair_ready    (tx_pair_ready),
@@ -280,6 +297,14 @@ module sata_port #(
     .rx_pair_good        (rx_pair_good),
     .rx_pairs_visible    (rx_pairs_visible),
     .rx_fis_complete     (rx_fis_complete),
+    .rx_next_valid       (rx_next_valid),
+    .rx_next_header      (rx_next_header),
+    .rx_next_end         (rx_next_end),
+    .rx_next_good        (rx_next_good),
+    .rx_next_dwords      (rx_next_dwords),
+    .rx_head_end         (rx_head_end),
+    .rx_head_good        (rx_head_good),
+    .rx_head_dwords      (rx_head_dwords),
     .rx_receiving        (rx_receiving),
     .tx_pair_valid       (tx_pair_valid),
     .tx_pair_ready       (tx_pair_ready),
@@ -359,6 +384,7 @@ module sata_port #(
     .ctx_dir             (ctx_dir),
     .ctx_commit          (ctx_commit),
     .ctx_cancel          (ctx_cancel),
+    .ctx_next            (ctx_next),
     .pos_index           (pos_index),
     .pos_offset          (pos_offset),
     .pos_idle            (pos_idle),
@@ -425,6 +451,7 @@ module sata_port #(
     .ctx_dir        (ctx_dir),
     .ctx_commit     (ctx_commit),
     .ctx_cancel     (ctx_cancel),
+    .ctx_next       (ctx_next),
     .pos_index      (pos_index),
     .pos_offset     (pos_offset),
     .pos_idle       (pos_idle),

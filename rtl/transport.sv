@@ -15,6 +15,14 @@ module transport (
   input  logic [8:0]    rx_pairs_visible,
   input  logic          rx_fis_complete,
   input  logic          rx_receiving,
+  input  logic          rx_next_valid,
+  input  logic [13:0]   rx_next_header,
+  input  logic          rx_next_end,
+  input  logic          rx_next_good,
+  input  logic [11:0]   rx_next_dwords,
+  input  logic          rx_head_end,
+  input  logic          rx_head_good,
+  input  logic [11:0]   rx_head_dwords,
 
   // PORT LINK, TRANSMIT
   output logic          tx_pair_valid,
@@ -103,6 +111,7 @@ module transport (
   output logic          ctx_dir,
   output logic          ctx_commit,
   output logic          ctx_cancel,
+  output logic          ctx_next,
   input  logic [15:0]   pos_index,
   input  logic [21:0]   pos_offset,
   input  logic          pos_idle,
@@ -307,6 +316,10 @@ module transport (
 
   logic [4:0]  ctx_tag;
   logic        context_current;  // committed context that data FIS may use
+  logic        early_q;          // context read ahead of its DMA Setup FIS
+  logic        early_tried_q;    // the FIS behind this Data FIS was looked at
+  logic        early_good_q;     // that FIS's mark is good and seven dwords long
+  logic        next_ok_q;        // the held context's tag is not the current one
   logic [31:0] tag_outstanding;  // issued and still in PxCI or PxSACT
   logic [4:0]  current_tag;
   logic [15:0] current_prdtl;
@@ -360,6 +373,16 @@ module transport (
   logic        stream_copy;
   logic        stream_busy;
   logic        finish_ok;
+  logic        early_start;
+  logic        early_head;
+  logic        early_match;
+  logic        dma_match;
+  logic        early_cancel;
+  logic        early_block;
+  logic        dma_taken;
+  logic        next_mark_good;
+  logic        head_mark_good;
+  logic        mark_good_now;
 
   assign fifo_room = (fifo_entries != 2'd2);
   assign slot_free_kind = (offered_kind == KIND_D2H) || (offered_kind == KIND_SDB) ||
@@ -396,11 +419,11 @@ module transport (
     if (!port_abort) begin
       case (rx_state)
         RX_IDLE: begin
-          if (rx_pair_valid && rx_pair_sof) begin
+          if (rx_pair_valid && rx_pair_sof && !early_block) begin
             if (offered_kind == KIND_DMA_SETUP) begin
               dma_start = (ctx_state == CTX_IDLE) && context_read_ready && !dma_copy_pending && !command_start &&
                           (tx_state != TX_COMMAND) && (tx_state != TX_ACCEPT);
-              fis_start = dma_start;
+              fis_start = dma_start || dma_match;
             end else if (slot_free_kind) begin
               fis_start = !parse_pending && !dma_copy_pending;
             end else if (offered_kind == KIND_ACTIVATE) begin
@@ -483,6 +506,8 @@ module transport (
         RX_IDLE: begin
           if (rx_pair_valid && !rx_pair_sof) begin
             rx_state <= RX_DROP;
+          end else if (early_block) begin
+            rx_state <= RX_IDLE;
           end else if (rx_pair_valid && (offered_kind == KIND_BAD)) begin
             rx_state <= RX_DROP;
           end else if (rx_pair_valid && (offered_kind == KIND_DATA)) begin
@@ -702,7 +727,7 @@ module transport (
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       dma_flags <= 3'd0;
-    end else if (dma_start) begin
+    end else if (dma_taken) begin
       dma_flags <= {rx_pair_data[15], rx_pair_data[14], rx_pair_data[13]};
     end
   end
@@ -1126,7 +1151,7 @@ module transport (
 
   assign command_accept = cfis_valid && cfis_ready;
   assign context_load = (ctx_state == CTX_READ) && context_read_done;
-  assign context_invalid = !tag_outstanding[ctx_tag] || (context_read_word0[6] != dma_flags[0]);
+  assign context_invalid = !tag_outstanding[ctx_tag] || (context_read_word0[6] != ctx_dir);
   assign dma_eof_offered = (rx_state == RX_FIS) && (fis_kind == KIND_DMA_SETUP) && rx_pair_valid && rx_pair_eof &&
                            !verdict_good && !verdict_bad;
   assign eof_good_now = dma_eof_offered && rx_pair_good && (rx_pair_dwords == 12'd7);
@@ -1134,6 +1159,73 @@ module transport (
   assign taken_now = (ctx_state == CTX_TAKEN) || ((ctx_state == CTX_OFFER) && ctx_ready);
   assign commit_now = !port_abort && taken_now && (verdict_good || eof_good_now);
   assign cancel_now = !port_abort && taken_now && (verdict_bad || eof_bad_now);
+
+  // LOOK-AHEAD CONTEXT
+  // A DMA Setup FIS that waits in the RX buffer behind a Data FIS whose
+  // payload has not drained has its context read at once. The FIS is still
+  // taken in order and then finds its context held. Any other FIS at the
+  // head drops that context first.
+  assign early_start = !port_abort && (rx_state == RX_DATA) && rx_next_valid &&
+                       (rx_next_header[7:0] == TYPE_DMA_SETUP) && !early_tried_q && (ctx_state == CTX_IDLE) &&
+                       context_current && (rx_next_header[13:9] != current_tag) && context_read_ready &&
+                       !command_start && (tx_state != TX_COMMAND) && (tx_state != TX_ACCEPT) && !data_request;
+  assign early_head = early_q && (rx_state == RX_IDLE) && rx_pair_valid && rx_pair_sof;
+  assign early_match = (offered_kind == KIND_DMA_SETUP) && (rx_pair_data[36:32] == ctx_tag) &&
+                       (rx_pair_data[13] == ctx_dir) && tag_outstanding[ctx_tag];
+  assign dma_match = !port_abort && early_head && (ctx_state == CTX_HOLD) && early_match && !dma_copy_pending &&
+                     !command_start && (tx_state != TX_COMMAND) && (tx_state != TX_ACCEPT);
+  assign early_cancel = !port_abort && early_head && (ctx_state == CTX_HOLD) && !early_match;
+  assign early_block = early_head && !dma_match;
+  assign dma_taken = dma_start || dma_match;
+
+  // A held context for another tag is passed to the walker as the next one
+  // once its FIS's mark is good, so that the walker can fetch its first PRD
+  // entry while the current tag's payload still drains.
+  assign next_mark_good = rx_next_end && rx_next_good && (rx_next_dwords == 12'd7);
+  assign head_mark_good = rx_head_end && rx_head_good && (rx_head_dwords == 12'd7);
+  assign mark_good_now = (rx_state == RX_FIS) && (fis_kind == KIND_DMA_SETUP) && head_mark_good && !verdict_bad;
+  assign ctx_next = next_ok_q && (((ctx_state == CTX_HOLD) && (early_q || writeback_owed || (fifo_entries != 2'd0)) &&
+                                   (early_q ? early_good_q : (verdict_good || mark_good_now))) ||
+                                  ((ctx_state == CTX_OFFER) && (verdict_good || mark_good_now)));
+
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      early_q <= 1'b0;
+      early_tried_q <= 1'b0;
+      early_good_q <= 1'b0;
+      next_ok_q <= 1'b0;
+    end else if (port_abort) begin
+      early_q <= 1'b0;
+      early_tried_q <= 1'b0;
+      early_good_q <= 1'b0;
+      next_ok_q <= 1'b0;
+    end else begin
+      if (early_start) begin
+        early_q <= 1'b1;
+      end else if (dma_match || early_cancel || (context_load && context_invalid)) begin
+        early_q <= 1'b0;
+      end
+
+      if (rx_state != RX_DATA) begin
+        early_tried_q <= 1'b0;
+      end else if (early_start) begin
+        early_tried_q <= 1'b1;
+      end
+
+      if (early_start) begin
+        early_good_q <= 1'b0;
+      end else if (early_q && (((rx_state == RX_DATA) && next_mark_good) ||
+                               ((rx_state == RX_IDLE) && head_mark_good))) begin
+        early_good_q <= 1'b1;
+      end
+
+      if (context_load) begin
+        next_ok_q <= (ctx_tag != current_tag);
+      end else if (context_from_command) begin
+        next_ok_q <= 1'b0;
+      end
+    end
+  end
 
   // Progress is taken once the walker is idle after the last payload dword
   // and goes straight into the tag-context memory, whose bypass covers a
@@ -1166,6 +1258,9 @@ module transport (
       if (dma_start) begin
         verdict_good <= 1'b0;
         verdict_bad <= 1'b0;
+      end else if (dma_match) begin
+        verdict_good <= early_good_q;
+        verdict_bad <= 1'b0;
       end else if (command_accept && !cfis_ncq) begin
         verdict_good <= 1'b1;
         verdict_bad <= 1'b0;
@@ -1175,7 +1270,7 @@ module transport (
         verdict_bad <= 1'b1;
       end
 
-      if (dma_start || (command_accept && !cfis_ncq)) begin
+      if (dma_taken || (command_accept && !cfis_ncq)) begin
         context_current <= 1'b0;
       end else if (commit_now) begin
         context_current <= 1'b1;
@@ -1185,7 +1280,7 @@ module transport (
 
       case (ctx_state)
         CTX_IDLE: begin
-          if (dma_start) begin
+          if (dma_start || early_start) begin
             ctx_state <= CTX_READ;
           end else if (command_accept && !cfis_ncq) begin
             ctx_state <= CTX_HOLD;
@@ -1202,7 +1297,11 @@ module transport (
         // tail of the last Data FIS can sit there before its write-back is
         // owed, and the walker would then start from stale progress.
         CTX_HOLD: begin
-          if (verdict_bad || eof_bad_now) begin
+          if (early_cancel) begin
+            ctx_state <= CTX_IDLE;
+          end else if (early_q) begin
+            ctx_state <= CTX_HOLD;
+          end else if (verdict_bad || eof_bad_now) begin
             ctx_state <= CTX_IDLE;
           end else if (!writeback_owed && (fifo_entries == 2'd0)) begin
             ctx_state <= CTX_OFFER;
@@ -1234,7 +1333,7 @@ module transport (
   clock_gate u_ctx_tag_gate (
     .clk         (core_clk),
     .enable      (in_reset || (!port_abort && (ctx_state == CTX_IDLE) &&
-                               (dma_start || (command_accept && !cfis_ncq)))),
+                               (dma_start || early_start || (command_accept && !cfis_ncq)))),
     .test_enable (scan_en),
     .gated_clk   (ctx_tag_gclk)
   );
@@ -1246,6 +1345,9 @@ module transport (
     end else if (dma_start) begin
       ctx_tag <= rx_pair_data[36:32];
       ctx_dir <= rx_pair_data[13];
+    end else if (early_start) begin
+      ctx_tag <= rx_next_header[13:9];
+      ctx_dir <= rx_next_header[8];
     end else begin
       ctx_tag <= cfis_slot;
       ctx_dir <= !cfis_write;
@@ -1271,7 +1373,7 @@ module transport (
 
   // Offered context
   // The table base and PRD count load together, 80 flops on two gates.
-  assign context_from_command = (ctx_state == CTX_IDLE) && !dma_start && command_accept && !cfis_ncq;
+  assign context_from_command = (ctx_state == CTX_IDLE) && !dma_start && !early_start && command_accept && !cfis_ncq;
   assign context_progress = (ctx_state == CTX_HOLD) && writeback_take && (current_tag == ctx_tag);
 
   clock_gate u_ctx_ctba_gate (
@@ -1325,8 +1427,8 @@ module transport (
   end
 
   assign ctx_valid = (ctx_state == CTX_OFFER);
-  assign context_read_valid = dma_start;
-  assign context_read_tag = rx_pair_data[36:32];
+  assign context_read_valid = dma_start || early_start;
+  assign context_read_tag = early_start ? rx_next_header[13:9] : rx_pair_data[36:32];
 
   // ERROR EVENTS
   // A FIS with a bad CRC is only dropped, so an error of its type, length or
@@ -1340,14 +1442,14 @@ module transport (
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
       context_refused <= 1'b0;
-    end else if (port_abort || dma_start || eof_good_now || eof_bad_now) begin
+    end else if (port_abort || dma_taken || eof_good_now || eof_bad_now) begin
       context_refused <= 1'b0;
-    end else if (context_load && context_invalid && !verdict_good && !verdict_bad) begin
+    end else if (context_load && context_invalid && !early_q && !verdict_good && !verdict_bad) begin
       context_refused <= 1'b1;
     end
   end
 
-  assign context_error = (context_load && context_invalid && (verdict_good || eof_good_now)) ||
+  assign context_error = (context_load && context_invalid && !early_q && (verdict_good || eof_good_now)) ||
                          (context_refused && eof_good_now);
 
   // The device may end a Data FIS while it still fills the TX buffer, and a

@@ -11,6 +11,9 @@ signoff run signoff/mansard_ahci.toml --only lock,design,bench,coverage,mutants 
 # UNIT TESTBENCHES
 make unit
 
+# TAG SWITCH AFTER A SHORT DATA FIS
+make tag-switch-sweep
+
 # CONFIGURATION OF THE COMPACT DERIVATIVE, READ WITHOUT A RUN
 signoff validate signoff/mansard_ahci_compact.toml
 
