@@ -12,7 +12,12 @@ module tag_switch_tb;
   localparam int SECOND_TAG = 9;
   localparam int LAST_GAP = 44;
   localparam int SAMPLES = 3;               // switches at each gap, each at its own clock phase
+  localparam int CASE_SAMPLES = 2;
+  localparam int LIMIT_CYCLES = 8;          // requirements, tag switch without contention
+  localparam int SERVE_CYCLES = 20_000;     // bound on the device firmware serving a released write
   localparam int TURNAROUND_DWORDS = 4;     // the device model's default
+  localparam int SAME_TAG_GAPS[3] = '{0, 16, 40};
+  localparam int SAME_TAG_ENTRIES[2] = '{512, 384};    // 384 ends the first half inside entry 1
 
   // CLOCKS
   // The same periods and down-spread as the top-level testbench, so that the phase of p0_rxclk against core_clk
@@ -268,82 +273,375 @@ module tag_switch_tb;
   always @(posedge p1_rxclk_rst_n)
     comreset_rules[1].reset_release(1, txclk_edges);
 
+  // COMRESET REQUESTS AT THE REGISTER PORT
+  // Port 1 is brought up by a PxSCTL write, which the device model must know to judge that COMRESET.
+  always @(negedge core_clk)
+    if (core_rst_n && reg_req === 1'b1 && reg_ack === 1'b1 && reg_we)
+      for (int port = 0; port < 2; port++)
+        if ({reg_addr[11:2], 2'b00} == port_address(port, PXSCTL)) begin
+          if (reg_wdata[3:0] == 4'h1)
+            comreset_rules[port].request_start(REQUEST_DET, txclk_edges);
+          else
+            comreset_rules[port].request_end(REQUEST_DET, txclk_edges, txclk_edges);
+        end
+
   // SOFTWARE
   register_access    registers;
-  ahci_port_software software;
+  ahci_port_software software[2];
 
   // Takes each accepted tag off the device's own queue, so that its firmware serves none of them and the sequence
   // below is the only traffic on the link.
-  task automatic withhold_tags(int count);
+  task automatic withhold_tags(int port, int count);
     repeat (count) begin
       int tag;
-      wait (u_device0.queued_order.size() > 0);
-      tag = u_device0.queued_order.pop_front();
-      u_device0.queued[tag].active = 0;
+      if (port == 0) begin
+        wait (u_device0.queued_order.size() > 0);
+        tag = u_device0.queued_order.pop_front();
+        u_device0.queued[tag].active = 0;
+      end
+      else begin
+        wait (u_device1.queued_order.size() > 0);
+        tag = u_device1.queued_order.pop_front();
+        u_device1.queued[tag].active = 0;
+      end
     end
   endtask
 
-  task automatic send_fis(dword_queue_t fis);
-    bit ok;
-    u_device0.send(fis, ok);
-    if (!ok)
-      fail($sformatf("the block did not take FIS %02h", fis[0][7:0]));
+  // Hands a withheld tag back to the device firmware, which then serves it alone
+  function automatic void release_tag(int port, int tag);
+    if (port == 0) begin
+      u_device0.queued[tag].active = 1;
+      u_device0.queued_order.push_back(tag);
+    end
+    else begin
+      u_device1.queued[tag].active = 1;
+      u_device1.queued_order.push_back(tag);
+    end
+  endfunction
+
+  function automatic bit tag_served(int port, int tag);
+    return port == 0 ? !u_device0.queued[tag].active : !u_device1.queued[tag].active;
+  endfunction
+
+  task automatic wait_data_fis_start(int port);
+    if (port == 0)
+      wait (u_device0.sending_data_fis);
+    else
+      wait (u_device1.sending_data_fis);
   endtask
 
-  task automatic send_data(longint lba, int bytes);
+  function automatic int frames_rejected(int port);
+    return port == 0 ? u_device0.frames_rejected : u_device1.frames_rejected;
+  endfunction
+
+  task automatic send_fis(int port, dword_queue_t fis);
     bit ok;
-    u_device0.send_read_data(lba, 0, bytes, ok);
+    if (port == 0)
+      u_device0.send(fis, ok);
+    else
+      u_device1.send(fis, ok);
     if (!ok)
-      fail("the block did not take a Data FIS");
+      fail($sformatf("port %0d did not take FIS %02h", port, fis[0][7:0]));
   endtask
 
-  // One switch from the first tag to the second. The gap is the device's turnaround after the first tag's Data
-  // FIS: the SYNC dwords between the host's R_OK and the next X_RDY, at least one.
-  task automatic measure(int gap, int sectors, output int cycles);
+  task automatic send_data(int port, longint lba, int offset, int bytes);
+    bit ok;
+    if (port == 0)
+      u_device0.send_read_data(lba, offset, bytes, ok);
+    else
+      u_device1.send_read_data(lba, offset, bytes, ok);
+    if (!ok)
+      fail($sformatf("port %0d did not take a Data FIS", port));
+  endtask
+
+  // SWITCH CASES
+  typedef struct {
+    string       name;
+    int          port;
+    int          gap;                   // device turnaround after the first tag's last Data FIS
+    int          first_sectors;
+    int          first_fis_bytes;       // 0 sends the first tag's data as one Data FIS
+    int          second_sectors;
+    int          second_entry_bytes;
+    logic [63:0] second_table;          // 0 keeps the slot's own command table
+    bit          second_write;
+    bit          bad_setup;             // the second tag's DMA Setup goes once with a bad CRC
+  } switch_case_t;
+
+  function automatic switch_case_t basic_case(string name, int port, int gap, int sectors);
+    switch_case_t setting;
+    setting.name = name;
+    setting.port = port;
+    setting.gap = gap;
+    setting.first_sectors = sectors;
+    setting.first_fis_bytes = 0;
+    setting.second_sectors = sectors;
+    setting.second_entry_bytes = 512;
+    setting.second_table = '0;
+    setting.second_write = 0;
+    setting.bad_setup = 0;
+    return setting;
+  endfunction
+
+  // The scoreboard arms its check on PRD reads when the device ends a DMA Setup with a bad CRC
+  bit bad_setup_armed = 0;
+
+  always @(posedge core_clk)
+    if (board.bad_setup_pending[0][SECOND_TAG] || board.bad_setup_pending[1][SECOND_TAG])
+      bad_setup_armed = 1;
+
+  // One switch from the first tag to the second. The gap is the device's turnaround after the first tag's last Data
+  // FIS: the SYNC dwords between the host's R_OK and the next X_RDY, at least one. A bad DMA Setup and its good
+  // copy follow each other with the same gap.
+  task automatic measure(switch_case_t setting, output int cycles);
     ahci_command first;
     ahci_command second;
-    first = software.make_command(FIRST_TAG, KIND_NCQ, 0, sectors, PRD_FIXED, 512);
-    second = software.make_command(SECOND_TAG, KIND_NCQ, 0, sectors, PRD_FIXED, 512);
+    int port;
+    int rejected;
+    port = setting.port;
+    first = software[port].make_command(FIRST_TAG, KIND_NCQ, 0, setting.first_sectors, PRD_FIXED, 512);
+    second = software[port].make_command(SECOND_TAG, KIND_NCQ, setting.second_write, setting.second_sectors,
+                                         PRD_FIXED, setting.second_entry_bytes, setting.second_table);
     fork
-      withhold_tags(2);
+      withhold_tags(port, 2);
       begin
-        software.issue(first);
-        software.issue(second);
+        software[port].issue(first);
+        software[port].issue(second);
       end
     join
 
+    // First tag
     clear_figures();
-    send_fis(dma_setup_fis(FIRST_TAG, 1, 0, 0, sectors * 512));
-    device_turnaround_dwords[0] = gap;
-    send_data(first.lba, sectors * 512);
-    device_turnaround_dwords[0] = TURNAROUND_DWORDS;
+    send_fis(port, dma_setup_fis(FIRST_TAG, 1, 0, 0, setting.first_sectors * 512));
+    if (setting.first_fis_bytes > 0)
+      device_data_fis_bytes[port] = '{setting.first_fis_bytes};
+    device_turnaround_dwords[port] = setting.gap;
+    if (setting.second_write)
+      fork
+        send_data(port, first.lba, 0, setting.first_sectors * 512);
+        begin
+          wait_data_fis_start(port);
+          release_tag(port, SECOND_TAG);
+        end
+      join
+    else
+      send_data(port, first.lba, 0, setting.first_sectors * 512);
+    if (!setting.bad_setup)
+      device_turnaround_dwords[port] = TURNAROUND_DWORDS;
+    if (setting.first_fis_bytes > 0) begin
+      int expected;
+      device_data_fis_bytes[port].delete();
+      expected = (setting.first_sectors * 512 + setting.first_fis_bytes - 1) / setting.first_fis_bytes;
+      if (data_frames[port][0] != expected)
+        fail($sformatf("%s: the device sent tag %0d's data in %0d Data FIS, expected %0d", setting.name, FIRST_TAG,
+                       data_frames[port][0], expected));
+    end
 
     // The scoreboard measures every switch, so its figures are cleared once the first tag's has been taken.
     if (tag_switch_samples + tag_switch_contended != 1)
       fail($sformatf("%0d switches measured for tag %0d", tag_switch_samples + tag_switch_contended, FIRST_TAG));
     clear_figures();
-    send_fis(dma_setup_fis(SECOND_TAG, 1, 0, 0, sectors * 512));
-    send_data(second.lba, sectors * 512);
-    send_fis(set_bits_fis((32'h1 << FIRST_TAG) | (32'h1 << SECOND_TAG), 1));
-    software.wait_all();
+
+    // Second tag
+    if (setting.second_write) begin
+      for (int cycle = 0; !tag_served(port, SECOND_TAG); cycle++) begin
+        if (cycle == SERVE_CYCLES)
+          fail($sformatf("%s, gap %0d: the device had no write data for tag %0d after %0d cycles", setting.name,
+                         setting.gap, SECOND_TAG, SERVE_CYCLES));
+        @(posedge core_clk);
+      end
+      send_fis(port, set_bits_fis(32'h1 << FIRST_TAG, 1));
+    end
+    else begin
+      if (setting.bad_setup) begin
+        device_bad_crc_type[port] = FIS_DMA_SETUP;
+        device_bad_crc_frames[port] = 1;
+        software[port].errors_allowed = 1;
+        rejected = frames_rejected(port);
+        bad_setup_armed = 0;
+      end
+      send_fis(port, dma_setup_fis(SECOND_TAG, 1, 0, 0, setting.second_sectors * 512));
+      device_turnaround_dwords[port] = TURNAROUND_DWORDS;
+      if (setting.bad_setup) begin
+        device_bad_crc_type[port] = 0;
+        if (frames_rejected(port) != rejected + 1)
+          fail($sformatf("%s: port %0d rejected %0d device FIS, expected the DMA Setup with a bad CRC",
+                         setting.name, port, frames_rejected(port) - rejected));
+        if (!bad_setup_armed)
+          fail($sformatf("%s: the scoreboard never held tag %0d's PRD table closed after its bad DMA Setup",
+                         setting.name, SECOND_TAG));
+      end
+      send_data(port, second.lba, 0, setting.second_sectors * 512);
+      send_fis(port, set_bits_fis((32'h1 << FIRST_TAG) | (32'h1 << SECOND_TAG), 1));
+    end
+    software[port].wait_all();
 
     if (tag_switch_samples != 1 || tag_switch_contended != 0)
-      fail($sformatf("gap %0d: %0d uncontended and %0d contended switches to tag %0d", gap, tag_switch_samples,
-                     tag_switch_contended, SECOND_TAG));
+      fail($sformatf("%s, gap %0d: %0d uncontended and %0d contended switches to tag %0d", setting.name,
+                     setting.gap, tag_switch_samples, tag_switch_contended, SECOND_TAG));
     cycles = tag_switch_worst;
+
+    // Bad CRC status
+    // The dropped DMA Setup must leave the errors of a received FIS with a bad CRC and nothing else.
+    if (setting.bad_setup) begin
+      logic [31:0] status;
+      logic [31:0] errors;
+      software[port].read(PXIS, status);
+      software[port].read(PXSERR, errors);
+      if ((status & 32'h6D00_0000) != (32'h1 << IS_INFS)
+          || errors != ((32'h1 << SERR_DIAG_C) | (32'h1 << SERR_ERR_T)))
+        fail($sformatf("%s, gap %0d: PxIS %08h and PxSERR %08h after a bad DMA Setup, expected INFS, DIAG.C, ERR.T",
+                       setting.name, setting.gap, status, errors));
+      software[port].write(PXSERR, 32'hFFFF_FFFF);
+      software[port].write(PXIS, 32'hFFFF_FFFF);
+      software[port].errors_allowed = 0;
+    end
   endtask
 
-  task automatic measure_gap(int gap, int sectors, output int lowest, output int highest);
+  task automatic measure_gap(switch_case_t setting, int samples, output int lowest, output int highest);
     lowest = 1 << 30;
     highest = -1;
-    repeat (SAMPLES) begin
+    repeat (samples) begin
       int cycles;
-      measure(gap, sectors, cycles);
+      measure(setting, cycles);
       if (cycles < lowest)
         lowest = cycles;
       if (cycles > highest)
         highest = cycles;
     end
+  endtask
+
+  // The same tag twice, as a device that splits one command over two DMA Setup FIS. The second names the buffer
+  // offset of the second half, which the block ignores, since the tag continues where its last Data FIS ended.
+  task automatic same_tag_twice(int gap, int entry_bytes);
+    ahci_command command;
+    dword_queue_t setup;
+    command = software[0].make_command(FIRST_TAG, KIND_NCQ, 0, 2, PRD_FIXED, entry_bytes);
+    fork
+      withhold_tags(0, 1);
+      software[0].issue(command);
+    join
+
+    send_fis(0, dma_setup_fis(FIRST_TAG, 1, 0, 0, 512));
+    device_turnaround_dwords[0] = gap;
+    send_data(0, command.lba, 0, 512);
+    device_turnaround_dwords[0] = TURNAROUND_DWORDS;
+
+    setup = dma_setup_fis(FIRST_TAG, 1, 0, 0, 512);
+    setup[4] = 32'd512;
+    send_fis(0, setup);
+    send_data(0, command.lba, 512, 512);
+    send_fis(0, set_bits_fis(32'h1 << FIRST_TAG, 1));
+    software[0].wait_all();
+  endtask
+
+  // PHASES
+  int    cases_worst = -1;
+  string cases_worst_where = "";
+
+  function automatic bit phase_selected(string phases, int phase);
+    for (int index = 0; index < phases.len(); index++)
+      if (phases.getc(index) == 8'h30 + phase)
+        return 1;
+    return 0;
+  endfunction
+
+  // Runs one setting at each gap, prints each gap and returns the worst switch
+  task automatic run_gaps(switch_case_t setting, int gaps[$], int samples, inout int worst);
+    foreach (gaps[index]) begin
+      int lowest;
+      int highest;
+      setting.gap = gaps[index];
+      measure_gap(setting, samples, lowest, highest);
+      $display("%s, gap %2d dwords: %2d to %2d cycles", setting.name, gaps[index], lowest, highest);
+      if (highest > worst)
+        worst = highest;
+      if (highest > cases_worst) begin
+        cases_worst = highest;
+        cases_worst_where = $sformatf("%s, gap %0d dwords", setting.name, gaps[index]);
+      end
+    end
+  endtask
+
+  function automatic void phase_verdict(string phase, int worst);
+    $display("PHASE %s %s worst %0d cycles, limit %0d", phase, worst <= LIMIT_CYCLES ? "PASS" : "FAIL", worst,
+             LIMIT_CYCLES);
+  endfunction
+
+  task automatic phase_bad_crc();
+    switch_case_t setting;
+    int worst;
+    worst = -1;
+    setting = basic_case("bad CRC", 0, 0, 1);
+    setting.bad_setup = 1;
+
+    // At a gap of 40 dwords the first tag's data has left before the bad DMA Setup arrives, so the block acts on
+    // that FIS at once and a read of the table would fall between the two copies.
+    run_gaps(setting, '{0, 4, 16, 40}, CASE_SAMPLES, worst);
+    phase_verdict("bad_crc", worst);
+  endtask
+
+  // The second tag's table holds 4 entries of 128 bytes, or 12 whose entry 7 takes the last 16 bytes of a 4 KB page
+  task automatic phase_prd_table();
+    switch_case_t setting;
+    int worst;
+    worst = -1;
+    setting = basic_case("4 PRD entries", 0, 0, 1);
+    setting.second_entry_bytes = 128;
+    run_gaps(setting, '{0, 4, 16}, CASE_SAMPLES, worst);
+    setting = basic_case("12 PRD entries over a 4 KB boundary", 0, 0, 1);
+    setting.second_sectors = 3;
+    setting.second_entry_bytes = 128;
+    setting.second_table = command_table_address(0, SECOND_TAG) + 'hF00;
+    run_gaps(setting, '{0, 4, 16}, CASE_SAMPLES, worst);
+    phase_verdict("prd_table", worst);
+  endtask
+
+  task automatic phase_short_last_fis();
+    switch_case_t setting;
+    int worst;
+    worst = -1;
+    for (int dwords = 1; dwords <= 3; dwords++) begin
+      setting = basic_case($sformatf("%0d and %0d bytes", 512 - 4 * dwords, 4 * dwords), 0, 0, 1);
+      setting.first_fis_bytes = 512 - 4 * dwords;
+      run_gaps(setting, '{0, 4, 16}, 1, worst);
+    end
+    phase_verdict("short_last_fis", worst);
+  endtask
+
+  task automatic phase_write_after_read();
+    switch_case_t setting;
+    int worst;
+    worst = -1;
+    setting = basic_case("write after read", 0, 0, 1);
+    setting.second_write = 1;
+    run_gaps(setting, '{0, 4, 16}, CASE_SAMPLES, worst);
+    phase_verdict("write_after_read", worst);
+  endtask
+
+  // At a gap of 0 the second DMA Setup meets the first half's progress still owed, and at 40 that progress is
+  // already back in the tag-context memory.
+  task automatic phase_same_tag();
+    foreach (SAME_TAG_ENTRIES[entry])
+      foreach (SAME_TAG_GAPS[gap]) begin
+        same_tag_twice(SAME_TAG_GAPS[gap], SAME_TAG_ENTRIES[entry]);
+        $display("same tag twice, %0d-byte entries, gap %2d dwords: data intact", SAME_TAG_ENTRIES[entry],
+                 SAME_TAG_GAPS[gap]);
+      end
+    $display("PHASE same_tag PASS no cycle limit");
+  endtask
+
+  // Port 1 comes up only here, so that the sweep above runs with its device offline as before
+  task automatic phase_port1();
+    switch_case_t setting;
+    int worst;
+    worst = -1;
+    device_online[1] = 1;
+    software[1].comreset();
+    software[1].start();
+    setting = basic_case("port 1", 1, 0, 1);
+    run_gaps(setting, '{0, 8, 16}, SAMPLES, worst);
+    phase_verdict("port1", worst);
   endtask
 
   // RUN
@@ -353,16 +651,22 @@ module tag_switch_tb;
     int lowest;
     int highest;
     string problem;
+    string phases;
     test_name = "tag_switch_sweep";
     trace = $test$plusargs("trace");
+    // +phases=0123456 picks the phases to run, 0 being the sweep
+    if (!$value$plusargs("phases=%s", phases))
+      phases = "0123456";
     link_rx_cycles = LINK_RX_CYCLES;
     device_online = '{1, 0};
     problem = self_test();
     if (problem != "")
       fail($sformatf("link model self test: %s", problem));
     registers = new(registers_if);
-    software = new(0, registers);
-    software.poll_gap_cycles = 20;
+    for (int port = 0; port < 2; port++) begin
+      software[port] = new(port, registers);
+      software[port].poll_gap_cycles = 20;
+    end
 
     repeat (20)
       @(posedge core_clk);
@@ -376,35 +680,53 @@ module tag_switch_tb;
     repeat (3)
       @(posedge p1_rxclk);
     #0.7 p1_rxclk_rst_n = 1'b1;
-    software.start();
+    software[0].start();
 
-    // Data FIS of 8 KB drain before the next DMA Setup, as in the workload run, so this case must give the
-    // workload's figure. Anything else means that the measurement itself is off.
-    measure_gap(0, 16, lowest, highest);
-    $display("8 KB Data FIS, gap 0 dwords: %0d to %0d cycles", lowest, highest);
-    if (lowest < 1 || highest > PLANNED_CYCLES)
-      fail($sformatf("tag switch after an 8 KB Data FIS took %0d to %0d cycles, planned %0d", lowest, highest,
-                     PLANNED_CYCLES));
+    // Sweep
+    if (phase_selected(phases, 0)) begin
+      // Data FIS of 8 KB drain before the next DMA Setup, as in the workload run, so this case must give the
+      // workload's figure. Anything else means that the measurement itself is off.
+      measure_gap(basic_case("8 KB", 0, 0, 16), SAMPLES, lowest, highest);
+      $display("8 KB Data FIS, gap 0 dwords: %0d to %0d cycles", lowest, highest);
+      if (lowest < 1 || highest > PLANNED_CYCLES)
+        fail($sformatf("tag switch after an 8 KB Data FIS took %0d to %0d cycles, planned %0d", lowest, highest,
+                       PLANNED_CYCLES));
 
-    worst = -1;
-    worst_gap = 0;
-    for (int gap = 0; gap <= LAST_GAP; gap++) begin
-      measure_gap(gap, 1, lowest, highest);
-      $display("gap %2d dwords: %2d to %2d cycles", gap, lowest, highest);
-      if (highest > worst) begin
-        worst = highest;
-        worst_gap = gap;
+      worst = -1;
+      worst_gap = 0;
+      for (int gap = 0; gap <= LAST_GAP; gap++) begin
+        measure_gap(basic_case("sweep", 0, gap, 1), SAMPLES, lowest, highest);
+        $display("gap %2d dwords: %2d to %2d cycles", gap, lowest, highest);
+        if (highest > worst) begin
+          worst = highest;
+          worst_gap = gap;
+        end
       end
+
+      $display("FIGURE tag_switch_worst %0d cycles at gap %0d dwords", worst, worst_gap);
     end
 
-    $display("FIGURE tag_switch_worst %0d cycles at gap %0d dwords", worst, worst_gap);
+    // Cases
+    if (phase_selected(phases, 1))
+      phase_bad_crc();
+    if (phase_selected(phases, 2))
+      phase_prd_table();
+    if (phase_selected(phases, 3))
+      phase_short_last_fis();
+    if (phase_selected(phases, 4))
+      phase_write_after_read();
+    if (phase_selected(phases, 5))
+      phase_same_tag();
+    if (phase_selected(phases, 6))
+      phase_port1();
+    $display("FIGURE tag_switch_worst_cases %0d cycles at %s", cases_worst, cases_worst_where);
     $finish;
   end
 
   // WATCHDOG
   initial begin
-    #4_000_000;
-    fail("the sweep did not finish within 4 ms");
+    #8_000_000;
+    fail("the run did not finish within 8 ms");
   end
 
 endmodule
