@@ -193,8 +193,10 @@ Buffers
 - While the FIS being read waits, the RX buffer reads the first pair of the
   FIS behind it once (``rx_next_header``) and passes on that FIS's mark when
   it is visible. The read takes a cycle with no read in flight, and a pair
-  waiting in the macro stage is given up and read again. Both are held
-  until the EOF pair of the FIS being read is popped.
+  waiting in the macro stage is given up and read again. On
+  ``rx_next_skip`` the look-ahead moves on to the FIS behind that one. All
+  of it starts again behind the next FIS once the EOF pair of the FIS being
+  read is popped.
 - The core side of the TX buffer enables the write port of both TX banks
   only in the cycle after it accepts a pair. The SRAM power of the plan
   (section "Power target and measures") counts a macro port only while it
@@ -230,8 +232,9 @@ rx_pair_dwords         out   12     FIS length in dwords without CRC, with eof
 rx_pair_good           out   1      with eof: CRC and 10b decoding good
 rx_pairs_visible       out   9      pairs of the FIS being read that can be
                                     popped now, including the offered one
-rx_next_valid          out   1      the first pair of the FIS behind the one
+rx_next_valid          out   1      the first pair of a FIS behind the one
                                     being read was read ahead
+rx_next_skip           in    1      pass over that FIS, whose mark is visible
 rx_next_header         out   14     its tag (dword 1 bits 4:0), D bit and type
 rx_next_end            out   1      that FIS's mark is visible
 rx_next_good           out   1      with rx_next_end: CRC and decoding good
@@ -403,10 +406,13 @@ Command FIS and contexts:
   waits in the RX buffer until ``ctx_commit`` of the DMA Setup before it.
 - While a Data FIS is received for the current context, a DMA Setup FIS
   for another tag behind it (``rx_next_header``) has its context read at
-  once. When that FIS reaches the head it finds its context held and reads
-  none. Any other FIS at the head drops the held context first, and a
-  context that the early read refuses is read again in order, so that its
-  error is raised as usual.
+  once. The look-ahead passes over further Data FIS and over FIS whose mark
+  is bad. In order, such a Data FIS is received for the current context and
+  such a bad FIS is dropped with its usual error, while the context stays
+  held. The DMA Setup FIS then finds its context and reads none. Any other
+  FIS at the head drops the held context first, and a context that the
+  early read refuses is read again in order, so that its error is raised as
+  usual.
 - A held context for another tag than the current one raises ``ctx_next``
   while its offer waits for the previous tag's payload, once the FIS's mark
   is good (``rx_next_*`` or ``rx_head_*``), and keeps it through the offer.

@@ -28,6 +28,7 @@ module rx_buffer (
   output logic [8:0]  rx_pairs_visible,
   output logic        rx_fis_complete,
   output logic        rx_next_valid,
+  input  logic        rx_next_skip,
   output logic [13:0] rx_next_header,
   output logic        rx_next_end,
   output logic        rx_next_good,
@@ -448,7 +449,9 @@ module rx_buffer (
   logic        next_valid_q;
   logic [13:0] next_header_q;
   logic        next_end_q;
-  logic [12:0] next_mark_q;
+  logic [21:0] next_mark_q;
+  logic [2:0]  skip_count_q;                  // FIS that the look-ahead passed over
+  logic [8:0]  skip_ptr_q;                    // first pair of the FIS behind them
 
   logic [31:0] bank0_read_data;
   logic [31:0] bank1_read_data;
@@ -469,6 +472,9 @@ module rx_buffer (
   logic        peek_want;
   logic        peek_issue;
   logic        peek_rewind;
+  logic [8:0]  peek_address;
+  logic [8:0]  peek_pairs;
+  logic [3:0]  next_offset;
   logic        next_mark_now;
   logic [2:0]  next_frame;
 
@@ -677,7 +683,7 @@ module rx_buffer (
   end
 
   always_ff @(posedge read_gclk) begin
-    read_address_q <= peek_issue ? head_end[7:0] : issue_ptr_q[7:0];
+    read_address_q <= peek_issue ? peek_address[7:0] : issue_ptr_q[7:0];
   end
 
   // Frame mark at the head
@@ -709,22 +715,28 @@ module rx_buffer (
   end
 
   // LOOK-AHEAD
-  // While the head FIS waits, the first pair of the FIS behind it is read
+  // While the head FIS waits, the first pair of a FIS behind it is read
   // once, so that the transport can act on a DMA Setup FIS early. The read
   // takes a cycle with no read in flight, and a pair that waits in the macro
-  // stage is given up and read again. The FIS's mark is passed on once
-  // visible. Both hold until the head FIS's last pair is taken. The mark of
-  // the head FIS itself is passed on as soon as it is loaded.
-  assign peek_want   = core_up & ~flush_req & head_valid_q & ~end_issued_q & ~peek_done_q
-                     & (written_pairs > head_pairs);
-  assign peek_issue  = peek_want & ~read_enable_q;
-  assign peek_rewind = peek_issue & macro_valid_q & ~out_load;
-  assign next_frame  = end_issued_q ? frame_read_q[2:0] : frame_read_q[2:0] + 3'd1;
-  assign next_mark_now = ~next_end_q & (end_issued_q ? (frame_write_seen != frame_read_q)
-                                                     : (head_valid_q & ((frame_write_seen - frame_read_q) >= 4'd2)));
+  // stage is given up and read again. That FIS's mark is passed on once
+  // visible. The transport may skip a FIS whose mark is visible, and the
+  // look-ahead then moves to the FIS behind it. All of it restarts when the
+  // head FIS's last pair is taken. The mark of the head FIS itself is passed
+  // on as soon as it is loaded.
+  assign peek_address = (skip_count_q == 3'd0) ? head_end : skip_ptr_q;
+  assign peek_pairs   = peek_address - pop_ptr_q;
+  assign peek_want    = core_up & ~flush_req & head_valid_q & ~end_issued_q & ~peek_done_q
+                      & (written_pairs > peek_pairs);
+  assign peek_issue   = peek_want & ~read_enable_q;
+  assign peek_rewind  = peek_issue & macro_valid_q & ~out_load;
+  assign next_offset  = {3'd0, ~end_issued_q} + {1'b0, skip_count_q};
+  assign next_frame   = frame_read_q[2:0] + next_offset[2:0];
+  assign next_mark_now = ~next_end_q & (end_issued_q | head_valid_q)
+                       & ((frame_write_seen - frame_read_q) > next_offset);
 
   logic next_header_gclk;
   logic next_mark_gclk;
+  logic skip_gclk;
 
   always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
     if (!core_rst_sync_n) begin
@@ -733,7 +745,7 @@ module rx_buffer (
       peek_load_q  <= 1'b0;
       next_valid_q <= 1'b0;
       next_end_q   <= 1'b0;
-    end else if (core_clear || flush_req || (pop && out_eof_q)) begin
+    end else if (core_clear || flush_req || (pop && out_eof_q) || rx_next_skip) begin
       peek_done_q  <= 1'b0;
       peek_read_q  <= 1'b0;
       peek_load_q  <= 1'b0;
@@ -751,6 +763,25 @@ module rx_buffer (
       if (next_mark_now) begin
         next_end_q <= 1'b1;
       end
+    end
+  end
+
+  clock_gate u_skip_gate (
+    .clk         (core_clk),
+    .enable      (core_in_reset || core_clear || flush_req || (pop && out_eof_q) || rx_next_skip),
+    .test_enable (scan_en),
+    .gated_clk   (skip_gclk)
+  );
+
+  always_ff @(posedge skip_gclk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      skip_count_q <= 3'd0;
+      skip_ptr_q   <= '0;
+    end else if (core_clear || flush_req || (pop && out_eof_q)) begin
+      skip_count_q <= 3'd0;
+    end else begin
+      skip_count_q <= skip_count_q + 3'd1;
+      skip_ptr_q   <= next_mark_q[21:13];
     end
   end
 
@@ -773,7 +804,7 @@ module rx_buffer (
   );
 
   always_ff @(posedge next_mark_gclk) begin
-    next_mark_q <= frame_entry_q[next_frame][12:0];
+    next_mark_q <= frame_entry_q[next_frame];
   end
 
   assign rx_next_valid  = next_valid_q;

@@ -130,6 +130,7 @@ module sata_port #(
   logic [8:0]  rx_pairs_visible;
   logic        rx_fis_complete;
   logic        rx_next_valid;
+  logic        rx_next_skip;
   logic [13:0] rx_next_header;
   logic        rx_next_end;
   logic        rx_next_good;
@@ -253,6 +254,7 @@ module sata_port #(
     .rx_pairs_visible (rx_pairs_visible),
     .rx_fis_complete  (rx_fis_complete),
     .rx_next_valid    (rx_next_valid),
+    .rx_next_skip     (rx_next_skip),
     .rx_next_header   (rx_next_header),
     .rx_next_end      (rx_next_end),
     .rx_next_good     (rx_next_good),
@@ -298,6 +300,7 @@ module sata_port #(
     .rx_pairs_visible    (rx_pairs_visible),
     .rx_fis_complete     (rx_fis_complete),
     .rx_next_valid       (rx_next_valid),
+    .rx_next_skip        (rx_next_skip),
     .rx_next_header      (rx_next_header),
     .rx_next_end         (rx_next_end),
     .rx_next_good        (rx_next_good),

@@ -16,6 +16,7 @@ module transport (
   input  logic          rx_fis_complete,
   input  logic          rx_receiving,
   input  logic          rx_next_valid,
+  output logic          rx_next_skip,
   input  logic [13:0]   rx_next_header,
   input  logic          rx_next_end,
   input  logic          rx_next_good,
@@ -379,6 +380,9 @@ module transport (
   logic        dma_match;
   logic        early_cancel;
   logic        early_block;
+  logic        early_pass;
+  logic        early_drop;
+  logic        head_bad;
   logic        dma_taken;
   logic        next_mark_good;
   logic        head_mark_good;
@@ -419,7 +423,7 @@ module transport (
     if (!port_abort) begin
       case (rx_state)
         RX_IDLE: begin
-          if (rx_pair_valid && rx_pair_sof && !early_block) begin
+          if (rx_pair_valid && rx_pair_sof && !early_block && !early_drop) begin
             if (offered_kind == KIND_DMA_SETUP) begin
               dma_start = (ctx_state == CTX_IDLE) && context_read_ready && !dma_copy_pending && !command_start &&
                           (tx_state != TX_COMMAND) && (tx_state != TX_ACCEPT);
@@ -508,6 +512,8 @@ module transport (
             rx_state <= RX_DROP;
           end else if (early_block) begin
             rx_state <= RX_IDLE;
+          end else if (early_drop) begin
+            rx_state <= RX_DROP;
           end else if (rx_pair_valid && (offered_kind == KIND_BAD)) begin
             rx_state <= RX_DROP;
           end else if (rx_pair_valid && (offered_kind == KIND_DATA)) begin
@@ -1162,20 +1168,28 @@ module transport (
 
   // LOOK-AHEAD CONTEXT
   // A DMA Setup FIS that waits in the RX buffer behind a Data FIS whose
-  // payload has not drained has its context read at once. The FIS is still
-  // taken in order and then finds its context held. Any other FIS at the
-  // head drops that context first.
+  // payload has not drained has its context read at once. The look-ahead
+  // passes over further Data FIS and over FIS whose mark is bad. In order,
+  // those pass the head with the context held, a bad one dropped, and the
+  // DMA Setup FIS then finds its context. Any other FIS at the head drops
+  // the held context first.
+  assign rx_next_skip = !port_abort && (rx_state == RX_DATA) && rx_next_valid && rx_next_end &&
+                        (!rx_next_good || (rx_next_header[7:0] == TYPE_DATA));
   assign early_start = !port_abort && (rx_state == RX_DATA) && rx_next_valid &&
-                       (rx_next_header[7:0] == TYPE_DMA_SETUP) && !early_tried_q && (ctx_state == CTX_IDLE) &&
-                       context_current && (rx_next_header[13:9] != current_tag) && context_read_ready &&
-                       !command_start && (tx_state != TX_COMMAND) && (tx_state != TX_ACCEPT) && !data_request;
+                       (rx_next_header[7:0] == TYPE_DMA_SETUP) && !(rx_next_end && !rx_next_good) &&
+                       !early_tried_q && (ctx_state == CTX_IDLE) && context_current &&
+                       (rx_next_header[13:9] != current_tag) && context_read_ready && !command_start &&
+                       (tx_state != TX_COMMAND) && (tx_state != TX_ACCEPT) && !data_request;
   assign early_head = early_q && (rx_state == RX_IDLE) && rx_pair_valid && rx_pair_sof;
+  assign head_bad = rx_head_end && !rx_head_good;
+  assign early_drop = early_head && head_bad && (offered_kind != KIND_DATA);
+  assign early_pass = early_head && (((offered_kind == KIND_DATA) && context_current) || head_bad);
   assign early_match = (offered_kind == KIND_DMA_SETUP) && (rx_pair_data[36:32] == ctx_tag) &&
-                       (rx_pair_data[13] == ctx_dir) && tag_outstanding[ctx_tag];
+                       (rx_pair_data[13] == ctx_dir) && tag_outstanding[ctx_tag] && !head_bad;
   assign dma_match = !port_abort && early_head && (ctx_state == CTX_HOLD) && early_match && !dma_copy_pending &&
                      !command_start && (tx_state != TX_COMMAND) && (tx_state != TX_ACCEPT);
-  assign early_cancel = !port_abort && early_head && (ctx_state == CTX_HOLD) && !early_match;
-  assign early_block = early_head && !dma_match;
+  assign early_cancel = !port_abort && early_head && (ctx_state == CTX_HOLD) && !early_match && !early_pass;
+  assign early_block = early_head && !dma_match && !early_pass;
   assign dma_taken = dma_start || dma_match;
 
   // A held context for another tag is passed to the walker as the next one
@@ -1206,7 +1220,7 @@ module transport (
         early_q <= 1'b0;
       end
 
-      if (rx_state != RX_DATA) begin
+      if ((rx_state != RX_DATA) || rx_next_skip) begin
         early_tried_q <= 1'b0;
       end else if (early_start) begin
         early_tried_q <= 1'b1;
@@ -1214,8 +1228,9 @@ module transport (
 
       if (early_start) begin
         early_good_q <= 1'b0;
-      end else if (early_q && (((rx_state == RX_DATA) && next_mark_good) ||
-                               ((rx_state == RX_IDLE) && head_mark_good))) begin
+      end else if (early_q && (rx_state == RX_DATA) && rx_next_valid && next_mark_good &&
+                   (rx_next_header[7:0] == TYPE_DMA_SETUP) && (rx_next_header[13:9] == ctx_tag) &&
+                   (rx_next_header[8] == ctx_dir)) begin
         early_good_q <= 1'b1;
       end
 
@@ -1259,7 +1274,7 @@ module transport (
         verdict_good <= 1'b0;
         verdict_bad <= 1'b0;
       end else if (dma_match) begin
-        verdict_good <= early_good_q;
+        verdict_good <= early_good_q || head_mark_good;
         verdict_bad <= 1'b0;
       end else if (command_accept && !cfis_ncq) begin
         verdict_good <= 1'b1;
