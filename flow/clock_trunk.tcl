@@ -287,7 +287,10 @@ detailed_placement
 # to eight registers the tree builder puts one buffer level, behind one with
 # 32 it put two (0.4 against 0.55 ns), so each phy_txclk gate is cut into
 # slices of at most TX_GATE_CLUSTER_SIZE registers along its wider side, one
-# more copy of the gate for each. These copies are made after the scan enable
+# more copy of the gate for each. Slices cut along one side can still hold
+# registers far apart on the other (port 1's read gate kept three over
+# 550 um, behind two buffer levels), so a slice wider than GATE_CLUSTER_SPAN
+# is cut again. These copies are made after the scan enable
 # tree, whose groups of eight run through all its loads in order: made
 # before it, they moved every group behind them, and the placement and the
 # core_clk tree changed with them (core_clk registers spread 0.36 to 0.79 ns
@@ -307,8 +310,12 @@ foreach gate $tx_gates {
         lappend points [list [$box xCenter] [$box yCenter] $iterm]
     }
     set count [expr {int(ceil([llength $points] / double($::env(TX_GATE_CLUSTER_SIZE))))}]
-    if {$count < 2} continue
-    set groups [clusters_of $points $count 0]
+    set groups [expr {$count > 1 ? [clusters_of $points $count 0] : [list $points]}]
+    set groups [concat {*}[lmap group $groups {
+        set pieces [expr {int(ceil([span_of $group] / double($gate_span)))}]
+        expr {$pieces > 1 ? [clusters_of $group $pieces 0] : [list $group]}
+    }]]
+    if {[llength $groups] < 2} continue
     set enable_net [odb::dbNet_create $block "[$gate getName]_test_enable"]
     set enable_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "[$gate getName]_test_enable_buffer"]
     [$enable_buffer findITerm A] connect [[$gate findITerm SCE] getNet]
