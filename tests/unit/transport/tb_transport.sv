@@ -22,6 +22,14 @@ module tb_transport;
   logic          rx_pair_good;
   logic [8:0]    rx_pairs_visible;
   logic          rx_receiving = 1'b0;
+  logic          rx_next_valid = 1'b0;
+  logic [13:0]   rx_next_header = '0;
+  logic          rx_next_end = 1'b0;
+  logic          rx_next_good = 1'b0;
+  logic [11:0]   rx_next_dwords = '0;
+  logic          rx_head_end = 1'b0;
+  logic          rx_head_good = 1'b0;
+  logic [11:0]   rx_head_dwords = '0;
   logic          tx_pair_valid;
   logic          tx_pair_ready;
   logic [63:0]   tx_pair_data;
@@ -96,6 +104,7 @@ module tb_transport;
   logic          ctx_dir;
   logic          ctx_commit;
   logic          ctx_cancel;
+  logic          ctx_next;
   logic [15:0]   pos_index;
   logic [21:0]   pos_offset;
   logic          pos_idle;
@@ -136,6 +145,14 @@ module tb_transport;
     .rx_pair_good        (rx_pair_good),
     .rx_pairs_visible    (rx_pairs_visible),
     .rx_receiving        (rx_receiving),
+    .rx_next_valid       (rx_next_valid),
+    .rx_next_header      (rx_next_header),
+    .rx_next_end         (rx_next_end),
+    .rx_next_good        (rx_next_good),
+    .rx_next_dwords      (rx_next_dwords),
+    .rx_head_end         (rx_head_end),
+    .rx_head_good        (rx_head_good),
+    .rx_head_dwords      (rx_head_dwords),
     .tx_pair_valid       (tx_pair_valid),
     .tx_pair_ready       (tx_pair_ready),
     .tx_pair_data        (tx_pair_data),
@@ -214,6 +231,7 @@ module tb_transport;
     .ctx_dir             (ctx_dir),
     .ctx_commit          (ctx_commit),
     .ctx_cancel          (ctx_cancel),
+    .ctx_next            (ctx_next),
     .pos_index           (pos_index),
     .pos_offset          (pos_offset),
     .pos_idle            (pos_idle),
@@ -359,6 +377,26 @@ module tb_transport;
   assign rx_pair_good = rxq_good[rx_head];
   assign rx_pair_dwords = rxq_dwords[rx_head];
 
+  // Look-ahead of the RX buffer. Once the mark of the FIS being read is
+  // visible and the first pair behind it is written, that pair shows after
+  // rx_next_delay cycles and its FIS's mark once visible. A FIS may carry a
+  // forced look-ahead header, as one cut before its dwords were stored does.
+  int          rx_next_delay = 3;
+  bit          header_forced [4096];
+  logic [13:0] header_force [4096];
+  int          read_fis = -1;             // FIS being read and its EOF pair
+  int          read_last = 0;
+  int          behind_fis = -1;           // FIS behind it and its EOF pair
+  int          behind_last = 0;
+  int          behind_since = -1;
+
+  function automatic int last_pair(input int first);
+    int p;
+    p = first;
+    while ((p + 1 < rxq_tail) && !rxq_eof[p]) p++;
+    return p;
+  endfunction
+
   // Queue one FIS, its pairs crossing at the link rate.
   task automatic send_fis(input logic [31:0] dwords [$], input bit good, input int gap = 2);
     int pairs;
@@ -403,6 +441,45 @@ module tb_transport;
     end
     rx_head <= head_next;
     rx_visible <= visible;
+
+    // marks and look-ahead
+    if (head_next < rxq_tail) begin
+      bit head_marked;
+      bit behind_written;
+      int behind_first;
+      if (rxq_fis[head_next] != read_fis) begin
+        read_fis = rxq_fis[head_next];
+        read_last = last_pair(head_next);
+        behind_since = -1;
+      end
+      head_marked = (rxq_mark[read_last] <= now);
+      behind_first = read_last + 1;
+      behind_written = head_marked && (behind_first < rxq_tail) && (rxq_arrive[behind_first] <= now);
+      if (behind_written && (rxq_fis[behind_first] != behind_fis)) begin
+        behind_fis = rxq_fis[behind_first];
+        behind_last = last_pair(behind_first);
+      end
+      if (behind_written && (behind_since < 0)) begin
+        behind_since = now;
+      end
+      rx_head_end <= head_marked;
+      rx_head_good <= rxq_good[read_last];
+      rx_head_dwords <= rxq_dwords[read_last];
+      rx_next_valid <= behind_written && (now >= behind_since + rx_next_delay);
+      if (behind_written && header_forced[behind_fis]) begin
+        rx_next_header <= header_force[behind_fis];
+      end else begin
+        rx_next_header <= {rxq_data[behind_first][36:32], rxq_data[behind_first][13], rxq_data[behind_first][7:0]};
+      end
+      rx_next_end <= behind_written && (rxq_mark[behind_last] <= now);
+      rx_next_good <= rxq_good[behind_last];
+      rx_next_dwords <= rxq_dwords[behind_last];
+    end else begin
+      read_fis = -1;
+      rx_head_end <= 1'b0;
+      rx_next_valid <= 1'b0;
+      rx_next_end <= 1'b0;
+    end
   end
 
   // TRANSMIT SINK (port link model)
@@ -568,6 +645,7 @@ module tb_transport;
   // latch closes at the edge, and the flops would see different values.
   bit          walker_counts_idle = 1'b1;
   bit          expect_no_rxd = 1'b0;
+  bit          walker_paused = 1'b0;     // no new device-to-host burst
 
   assign ctx_ready = !walker_holding && pos_idle && ready_random;
   assign pos_index = 16'(walker_position / 512);
@@ -625,7 +703,7 @@ module tb_transport;
 
     // device-to-host bursts, sized by what the transport reports
     burst_next = burst_left;
-    if (walker_active && walker_dir && (burst_left <= 0) && (rxd_avail > 0)) begin
+    if (walker_active && walker_dir && !walker_paused && (burst_left <= 0) && (rxd_avail > 0)) begin
       burst_next = burst_next + ((int'(rxd_avail) > 32) ? 32 : int'(rxd_avail));
     end
     if (rxd_valid && rxd_ready) begin
@@ -723,7 +801,7 @@ module tb_transport;
       check(!context_write_valid || context_write_ready, "context write offered while the memory is busy");
       check(!$isunknown({rx_pair_ready, tx_pair_valid, cfis_ready, cfis_sent, transport_idle, prdbc, ev_d2h, ev_sdb,
                          ev_pio, ev_dma, ev_unknown, ev_error, fis_req_valid, fis_wd_valid, ctx_valid, ctx_commit,
-                         ctx_cancel, rxd_valid, rxd_avail, txd_space, txd_need, context_read_valid,
+                         ctx_cancel, ctx_next, rxd_valid, rxd_avail, txd_space, txd_need, context_read_valid,
                          context_write_valid}), "control output unknown after reset");
     end
     wr_pending_before <= wr_pending;
@@ -982,10 +1060,11 @@ module tb_transport;
 
   always @(negedge clk) begin
     if ((cycle >= trace_from) && (cycle <= trace_to)) begin
-      $display("%0d rx=%0d tx=%0d ctx=%0d cur=%0d cv=%b cr=%b commit=%b rxv=%b rxr=%b sof=%b eof=%b type=%h vis=%0d owed=%b idle=%b avail=%0d rxdv=%b need=%0d space=%0d txdv=%b",
+      $display("%0d rx=%0d tx=%0d ctx=%0d cur=%0d cv=%b cr=%b next=%b commit=%b rxv=%b rxr=%b sof=%b eof=%b type=%h vis=%0d owed=%b idle=%b avail=%0d rxdv=%b need=%0d space=%0d txdv=%b ahead=%b%b%b head=%b",
                cycle, u_transport.rx_state, u_transport.tx_state, u_transport.ctx_state, u_transport.context_current,
-               ctx_valid, ctx_ready, ctx_commit, rx_pair_valid, rx_pair_ready, rx_pair_sof, rx_pair_eof, rx_pair_data[7:0],
-               rx_pairs_visible, u_transport.writeback_owed, pos_idle, rxd_avail, rxd_valid, txd_need, txd_space, txd_valid);
+               ctx_valid, ctx_ready, ctx_next, ctx_commit, rx_pair_valid, rx_pair_ready, rx_pair_sof, rx_pair_eof, rx_pair_data[7:0],
+               rx_pairs_visible, u_transport.writeback_owed, pos_idle, rxd_avail, rxd_valid, txd_need, txd_space, txd_valid,
+               rx_next_valid, rx_next_end, rx_next_good, rx_head_end);
     end
   end
 
@@ -1047,6 +1126,7 @@ module tb_transport;
   `include "order_cases.svh"
   `include "withdraw_cases.svh"
   `include "cut_fis_cases.svh"
+  `include "lookahead_cases.svh"
 
   // TESTS
 
@@ -1484,6 +1564,7 @@ module tb_transport;
     context_cases();
     stray_cases();
     cut_fis_cases();
+    lookahead_cases();
 
     // abort while a command FIS waits for the link, then in a data FIS
     begin_section("port abort");
@@ -1542,6 +1623,7 @@ module tb_transport;
     check(events_expected.size() == 0, "events left at the end");
     if (sections_failed == 0 && errors != 0) sections_failed = 1;
     $display("%0d cycles, %0d commits, %0d cancels, %0d copies", cycle, commits, cancels, copies_accepted);
+    $display("%0d early context reads, ctx_next high in %0d cycles", early_reads, next_cycles);
     $display("transport unit test: %0d passed, %0d failed", sections_passed, sections_failed);
     if (errors != 0) begin
       $fatal(1, "%0d errors", errors);
