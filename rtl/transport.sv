@@ -321,6 +321,7 @@ module transport (
   logic        early_tried_q;    // the FIS behind this Data FIS was looked at
   logic        early_good_q;     // that FIS's mark is good and seven dwords long
   logic        next_ok_q;        // the held context's tag is not the current one
+  logic        next_up_q;        // ctx_next was raised for the held context
   logic [31:0] tag_outstanding;  // issued and still in PxCI or PxSACT
   logic [4:0]  current_tag;
   logic [15:0] current_prdtl;
@@ -1194,11 +1195,14 @@ module transport (
 
   // A held context for another tag is passed to the walker as the next one
   // once its FIS's mark is good, so that the walker can fetch its first PRD
-  // entry while the current tag's payload still drains.
+  // entry while the current tag's payload still drains. Once raised it stays
+  // up through the cycle in which the payload has drained and the offer is
+  // not yet made, or the walker would drop that entry.
   assign next_mark_good = rx_next_end && rx_next_good && (rx_next_dwords == 12'd7);
   assign head_mark_good = rx_head_end && rx_head_good && (rx_head_dwords == 12'd7);
   assign mark_good_now = (rx_state == RX_FIS) && (fis_kind == KIND_DMA_SETUP) && head_mark_good && !verdict_bad;
-  assign ctx_next = next_ok_q && (((ctx_state == CTX_HOLD) && (early_q || writeback_owed || (fifo_entries != 2'd0)) &&
+  assign ctx_next = next_ok_q && (((ctx_state == CTX_HOLD) &&
+                                   (early_q || writeback_owed || (fifo_entries != 2'd0) || next_up_q) &&
                                    (early_q ? early_good_q : (verdict_good || mark_good_now))) ||
                                   ((ctx_state == CTX_OFFER) && (verdict_good || mark_good_now)));
 
@@ -1208,12 +1212,16 @@ module transport (
       early_tried_q <= 1'b0;
       early_good_q <= 1'b0;
       next_ok_q <= 1'b0;
+      next_up_q <= 1'b0;
     end else if (port_abort) begin
       early_q <= 1'b0;
       early_tried_q <= 1'b0;
       early_good_q <= 1'b0;
       next_ok_q <= 1'b0;
+      next_up_q <= 1'b0;
     end else begin
+      next_up_q <= ctx_next && (ctx_state == CTX_HOLD);
+
       if (early_start) begin
         early_q <= 1'b1;
       end else if (dma_match || early_cancel || (context_load && context_invalid)) begin
