@@ -19,6 +19,7 @@ module prd_walker #(
   input  logic        ctx_commit,
   input  logic        ctx_cancel,
   input  logic        ctx_next,
+  output logic        ahead_busy,
   output logic [15:0] pos_index,
   output logic [21:0] pos_offset,
   output logic        pos_idle,
@@ -167,6 +168,9 @@ module prd_walker #(
   logic [REQUEST_W-1:0] request_entries_q;
   logic [6:0]         request_beats_q;
   logic               fetch_step;      // the PRD read is taken
+  logic               fetch_advance;   // the fetch pointer moves on
+  logic [REQUEST_W-1:0] step_entries;
+  logic               adopted_q;       // a read-ahead entry was taken with the context
   logic               fetch_entry_gclk;
   logic               fetch_boundary_gclk;
   logic               fetch_left_gclk;
@@ -181,46 +185,49 @@ module prd_walker #(
 
   // NEXT CONTEXT'S FIRST ENTRY
   // While a context for another tag is held back behind the current tag's
-  // payload, its first entry is read into registers of its own. No other
-  // PRD read is issued while that read is owed, so its beats come right
-  // after those of the reads before it.
+  // payload, its first entry is read into the FIFO behind the current
+  // context's entries and outside their count. No other PRD read is issued
+  // while that read is owed or its entry waits, so the entry stays last. The
+  // read's address comes from the context, which the transport keeps while
+  // the request waits. An entry that finds the FIFO full is dropped, and a
+  // current context that runs out of entries gives the slot back and fetches
+  // again. Either way the context reads that entry again once taken.
   logic        ahead_live_q;      // the entry read is for the context on ctx_*
   logic        ahead_request_q;   // the PRD request is that read
   logic [1:0]  ahead_owed_q;      // its beats still to come
-  logic        ahead_full_q;
+  logic        ahead_stored_q;    // the entry is in the FIFO, last
   logic        ahead_err_q;
-  logic        ahead_taken_q;     // the active context starts with it
-  logic [59:0] ahead_entry_q;
-  logic [61:0] ahead_dba_q;
-  logic [20:0] ahead_dwords_q;
-  logic        ahead_irq_q;
   logic        ahead_want;
   logic        ahead_beat;
-  logic        ahead_take;
-  logic        ahead_entry_gclk;
-  logic        ahead_dba_gclk;
-  logic        ahead_dwords_gclk;
+  logic        ahead_write;       // a beat of a live read-ahead, into the FIFO
+  logic        ahead_push;        // its second beat
+  logic        ahead_give_back;
+  logic        ahead_ready;       // taken with the context, entry in the FIFO
+  logic [1:0]  ahead_owed_next;
 
-  assign ahead_want = ctx_next && !ctx_valid && !ahead_live_q && ahead_owed_q == '0 && !prd_req_valid
-                      && !loaded_q && ctx_prdtl > ctx_index && !port_abort;
+  assign ahead_want = ctx_next && !ctx_valid && !ahead_live_q && ahead_owed_q == '0 && !ahead_stored_q
+                      && !prd_req_valid && !loaded_q && ctx_prdtl > ctx_index && !port_abort;
   assign ahead_beat = prd_rd_valid && ahead_owed_q != '0 && stale_q == '0 && !prd_busy;
-  assign adopt = accept && ctx_next && ahead_live_q;
+  assign ahead_write = ahead_beat && ahead_live_q && (ahead_owed_q == 2'd1 || count_q != COUNT_W'(PRD_DEPTH));
+  assign ahead_push = ahead_write && ahead_owed_q == 2'd1;
+  assign ahead_owed_next = ahead_owed_q - 2'(ahead_beat);
+  assign adopt = accept && ctx_next && ahead_live_q && (ahead_stored_q || ahead_owed_q != '0);
+  assign ahead_ready = adopt && (ahead_stored_q || ahead_push);
+  assign ahead_busy = ahead_request_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ahead_live_q <= 1'b0;
       ahead_request_q <= 1'b0;
       ahead_owed_q <= '0;
-      ahead_full_q <= 1'b0;
+      ahead_stored_q <= 1'b0;
       ahead_err_q <= 1'b0;
-      ahead_taken_q <= 1'b0;
     end else if (port_abort) begin
       ahead_live_q <= 1'b0;
       ahead_request_q <= 1'b0;
       ahead_owed_q <= '0;
-      ahead_full_q <= 1'b0;
+      ahead_stored_q <= 1'b0;
       ahead_err_q <= 1'b0;
-      ahead_taken_q <= 1'b0;
     end else begin
       if (ahead_want) begin
         ahead_request_q <= 1'b1;
@@ -230,60 +237,26 @@ module prd_walker #(
 
       if (ahead_want) begin
         ahead_owed_q <= 2'd2;
-        ahead_full_q <= 1'b0;
         ahead_err_q <= 1'b0;
-      end else if (ahead_beat) begin
-        ahead_owed_q <= ahead_owed_q - 2'd1;
-        ahead_full_q <= ahead_owed_q == 2'd1;
-        ahead_err_q <= ahead_err_q || prd_rd_err;
+      end else begin
+        ahead_owed_q <= adopt ? 2'd0 : ahead_owed_next;
+        if (ahead_write && prd_rd_err) begin
+          ahead_err_q <= 1'b1;
+        end
+      end
+
+      if (accept || ahead_give_back || (!ctx_next && !ahead_push)) begin
+        ahead_stored_q <= 1'b0;
+      end else if (ahead_push) begin
+        ahead_stored_q <= 1'b1;
       end
 
       if (ahead_want) begin
         ahead_live_q <= 1'b1;
-      end else if (accept || !ctx_next) begin
+      end else if (accept || !ctx_next || (ahead_beat && !ahead_write)) begin
         ahead_live_q <= 1'b0;
       end
-
-      if (accept) begin
-        ahead_taken_q <= adopt;
-      end else if (ahead_take) begin
-        ahead_taken_q <= 1'b0;
-      end
     end
-  end
-
-  clock_gate u_ahead_entry_gate (
-    .clk         (clk),
-    .enable      (ahead_want),
-    .test_enable (scan_en),
-    .gated_clk   (ahead_entry_gclk)
-  );
-
-  always_ff @(posedge ahead_entry_gclk) begin
-    ahead_entry_q <= first_entry;
-  end
-
-  clock_gate u_ahead_dba_gate (
-    .clk         (clk),
-    .enable      (ahead_beat && ahead_owed_q == 2'd2),
-    .test_enable (scan_en),
-    .gated_clk   (ahead_dba_gclk)
-  );
-
-  always_ff @(posedge ahead_dba_gclk) begin
-    ahead_dba_q <= prd_rd_data[63:2];
-  end
-
-  clock_gate u_ahead_dwords_gate (
-    .clk         (clk),
-    .enable      (ahead_beat && ahead_owed_q == 2'd1),
-    .test_enable (scan_en),
-    .gated_clk   (ahead_dwords_gclk)
-  );
-
-  always_ff @(posedge ahead_dwords_gclk) begin
-    ahead_dwords_q <= {1'b0, prd_rd_data[53:34]} + 21'd1;
-    ahead_irq_q <= prd_rd_data[63];
   end
 
   always_comb begin
@@ -297,7 +270,7 @@ module prd_walker #(
   end
 
   // The fetch pointer moves on when the read is taken, so it is the address.
-  assign prd_req_addr = ahead_request_q ? {ahead_entry_q, 4'd0} : {fetch_entry_q, 4'd0};
+  assign prd_req_addr = ahead_request_q ? {first_entry, 4'd0} : {fetch_entry_q, 4'd0};
   assign prd_busy = pending_q != '0;
 
   // STALE PRD READS
@@ -319,11 +292,24 @@ module prd_walker #(
   end
 
   assign fetch_now = (active_q || commit_go) && !failed_q && !prd_req_valid && fetch_left_q != '0
-                     && (COUNT_W + 1)'(count_q) + (COUNT_W + 1)'(pending_q) + (COUNT_W + 1)'(ahead_taken_q)
-                        <= (COUNT_W + 1)'(PRD_DEPTH - HALF)
-                     && ahead_owed_q == '0 && !ahead_want && !port_abort && !accept;
+                     && (COUNT_W + 1)'(count_q) + (COUNT_W + 1)'(pending_q) <= (COUNT_W + 1)'(PRD_DEPTH - HALF)
+                     && ahead_owed_q == '0 && !ahead_stored_q && !ahead_want && !adopted_q && !port_abort && !accept;
 
   assign fetch_step = prd_req_valid && prd_req_ready && !ahead_request_q && !port_abort && !accept;
+
+  // A context taken with its read-ahead entry steps over that entry in the
+  // next cycle, as if a read of one entry had been taken, and fetches
+  // nothing in that cycle.
+  assign fetch_advance = fetch_step || adopted_q;
+  assign step_entries = adopted_q ? REQUEST_W'(1) : request_entries_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      adopted_q <= 1'b0;
+    end else begin
+      adopted_q <= adopt && !port_abort;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -341,8 +327,8 @@ module prd_walker #(
         prd_req_valid <= 1'b0;
       end
       if (accept) begin
-        pending_q <= '0;
-        prd_beat_q <= 1'b0;
+        pending_q <= COUNT_W'(adopt && !ahead_ready);
+        prd_beat_q <= adopt && !ahead_ready && ahead_owed_next == 2'd1;
       end else begin
         pending_q <= pending_q + (fetch_now ? COUNT_W'(fetch_entries) : '0) - COUNT_W'(fifo_push);
         if (prd_beat) begin
@@ -356,7 +342,7 @@ module prd_walker #(
   // The entry address and the 4 KB count load together, 69 flops on two gates.
   clock_gate u_fetch_entry_gate (
     .clk         (clk),
-    .enable      (in_reset || accept || fetch_step),
+    .enable      (in_reset || accept || fetch_advance),
     .test_enable (scan_en),
     .gated_clk   (fetch_entry_gclk)
   );
@@ -365,15 +351,15 @@ module prd_walker #(
     if (!rst_n) begin
       fetch_entry_q <= '0;
     end else if (accept) begin
-      fetch_entry_q <= first_entry + {59'd0, adopt};
+      fetch_entry_q <= first_entry;
     end else begin
-      fetch_entry_q <= fetch_entry_q + 60'(request_entries_q);
+      fetch_entry_q <= fetch_entry_q + 60'(step_entries);
     end
   end
 
   clock_gate u_fetch_boundary_gate (
     .clk         (clk),
-    .enable      (in_reset || accept || fetch_step),
+    .enable      (in_reset || accept || fetch_advance),
     .test_enable (scan_en),
     .gated_clk   (fetch_boundary_gclk)
   );
@@ -381,18 +367,16 @@ module prd_walker #(
   always_ff @(posedge fetch_boundary_gclk or negedge rst_n) begin
     if (!rst_n) begin
       fetch_to4k_q <= '0;
-    end else if (adopt) begin
-      fetch_to4k_q <= (first_low == 8'hFF) ? 9'd256 : 9'd255 - {1'b0, first_low};
     end else if (accept) begin
       fetch_to4k_q <= 9'd256 - {1'b0, first_low};
     end else begin
-      fetch_to4k_q <= (fetch_to4k_q == 9'(request_entries_q)) ? 9'd256 : fetch_to4k_q - 9'(request_entries_q);
+      fetch_to4k_q <= (fetch_to4k_q == 9'(step_entries)) ? 9'd256 : fetch_to4k_q - 9'(step_entries);
     end
   end
 
   clock_gate u_fetch_left_gate (
     .clk         (clk),
-    .enable      (in_reset || port_abort || accept || fetch_step),
+    .enable      (in_reset || port_abort || accept || fetch_advance),
     .test_enable (scan_en),
     .gated_clk   (fetch_left_gclk)
   );
@@ -403,9 +387,9 @@ module prd_walker #(
     end else if (port_abort) begin
       fetch_left_q <= '0;
     end else if (accept) begin
-      fetch_left_q <= (ctx_prdtl > ctx_index) ? {1'b0, ctx_prdtl} - {1'b0, ctx_index} - {16'd0, adopt} : '0;
+      fetch_left_q <= (ctx_prdtl > ctx_index) ? {1'b0, ctx_prdtl} - {1'b0, ctx_index} : '0;
     end else begin
-      fetch_left_q <= fetch_left_q - 17'(request_entries_q);
+      fetch_left_q <= fetch_left_q - 17'(step_entries);
     end
   end
 
@@ -442,18 +426,35 @@ module prd_walker #(
 
   assign fifo_push = prd_beat && prd_beat_q && !port_abort && !accept;
 
+  // The read-ahead entry sits at the write pointer while it is written and
+  // just behind it once stored. A stored entry that its context no longer
+  // wants frees its slot.
+  logic [PTR_W-1:0] ahead_slot;
+  logic [PTR_W-1:0] slot_after;
+  logic             ahead_release;
+
+  assign ahead_slot = !ahead_stored_q ? wr_ptr_q : (wr_ptr_q == '0) ? PTR_W'(PRD_DEPTH - 1) : wr_ptr_q - 1'b1;
+  assign slot_after = (wr_ptr_q == PTR_W'(PRD_DEPTH - 1)) ? '0 : wr_ptr_q + 1'b1;
+  assign ahead_release = ahead_stored_q && !accept && (ahead_give_back || !ctx_next);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_ptr_q <= '0;
       rd_ptr_q <= '0;
       count_q <= '0;
-    end else if (port_abort || accept) begin
+    end else if (port_abort || (accept && !adopt)) begin
       wr_ptr_q <= '0;
       rd_ptr_q <= '0;
       count_q <= '0;
+    end else if (accept) begin
+      rd_ptr_q <= ahead_slot;
+      wr_ptr_q <= ahead_push ? slot_after : wr_ptr_q;
+      count_q <= COUNT_W'(ahead_ready);
     end else begin
-      if (fifo_push) begin
-        wr_ptr_q <= (wr_ptr_q == PTR_W'(PRD_DEPTH - 1)) ? '0 : wr_ptr_q + 1'b1;
+      if (fifo_push || ahead_push) begin
+        wr_ptr_q <= slot_after;
+      end else if (ahead_release) begin
+        wr_ptr_q <= ahead_slot;
       end
       if (fifo_pop) begin
         rd_ptr_q <= (rd_ptr_q == PTR_W'(PRD_DEPTH - 1)) ? '0 : rd_ptr_q + 1'b1;
@@ -470,7 +471,7 @@ module prd_walker #(
 
     clock_gate u_fifo_dba_gate (
       .clk         (clk),
-      .enable      (prd_beat && !prd_beat_q && (wr_ptr_q == PTR_W'(i))),
+      .enable      (((prd_beat && !prd_beat_q) || (ahead_write && ahead_owed_q == 2'd2)) && (wr_ptr_q == PTR_W'(i))),
       .test_enable (scan_en),
       .gated_clk   (fifo_dba_gclk)
     );
@@ -481,7 +482,7 @@ module prd_walker #(
 
     clock_gate u_fifo_dwords_gate (
       .clk         (clk),
-      .enable      (fifo_push && (wr_ptr_q == PTR_W'(i))),
+      .enable      ((fifo_push || ahead_push) && (wr_ptr_q == PTR_W'(i))),
       .test_enable (scan_en),
       .gated_clk   (fifo_dwords_gclk)
     );
@@ -577,12 +578,12 @@ module prd_walker #(
   logic        pos_index_gclk;
   logic        pos_offset_gclk;
 
-  assign fifo_pop = state_q == E_LOAD && !head_valid_q && count_q != '0 && !ahead_taken_q && active_q && !failed_q
+  assign fifo_pop = state_q == E_LOAD && !head_valid_q && count_q != '0 && active_q && !failed_q
                     && !port_abort && !accept;
-  assign ahead_take = state_q == E_LOAD && !head_valid_q && ahead_taken_q && ahead_full_q && !ahead_err_q
-                      && active_q && !failed_q && !port_abort && !accept;
   assign issue = state_q == E_ISSUE && !port_abort && !accept;
-  assign entries_gone = count_q == '0 && !prd_busy && !prd_req_valid && fetch_left_q == '0 && !ahead_taken_q;
+  assign entries_gone = count_q == '0 && !prd_busy && !prd_req_valid && fetch_left_q == '0;
+  assign ahead_give_back = ahead_stored_q && load_wait_q && demand_q > 14'sd0 && fetch_left_q != '0 && !prd_busy
+                           && !prd_req_valid && !failed_q && !accept && !port_abort;
   assign adjusted_left = 22'(entry_left_q) - 22'(offset_q[21:2]);
   assign adjust_step = state_q == E_ADJUST && !port_abort && !accept;
   assign size_step = state_q == E_SIZE && !port_abort && !accept;
@@ -646,15 +647,15 @@ module prd_walker #(
         failed_q <= 1'b0;
         load_wait_q <= 1'b0;
       end else begin
-        if ((prd_beat && prd_rd_err) || (ahead_taken_q && ahead_full_q && ahead_err_q && active_q)) begin
+        if ((prd_beat && prd_rd_err) || (adopted_q && ahead_err_q)) begin
           failed_q <= 1'b1;
         end
         case (state_q)
           E_LOAD: begin
-            load_wait_q <= active_q && !head_valid_q && !fifo_pop && !ahead_take;
-            if (fifo_pop || ahead_take) begin
+            load_wait_q <= active_q && !head_valid_q && !fifo_pop;
+            if (fifo_pop) begin
               head_valid_q <= 1'b1;
-              entry_irq_q <= ahead_taken_q ? ahead_irq_q : fifo_irq_q[rd_ptr_q];
+              entry_irq_q <= fifo_irq_q[rd_ptr_q];
               first_q <= 1'b0;
               state_q <= (first_q && offset_q != '0) ? E_ADJUST : E_SIZE;
             end else if (head_valid_q) begin
@@ -702,7 +703,7 @@ module prd_walker #(
   // The address and the dwords left load together, 83 flops on two gates.
   clock_gate u_entry_address_gate (
     .clk         (clk),
-    .enable      (in_reset || fifo_pop || ahead_take || (adjust_step && adjusted_left > 22'sd0) || issue),
+    .enable      (in_reset || fifo_pop || (adjust_step && adjusted_left > 22'sd0) || issue),
     .test_enable (scan_en),
     .gated_clk   (entry_address_gclk)
   );
@@ -712,7 +713,7 @@ module prd_walker #(
       entry_addr_q <= '0;
     end else begin
       case (state_q)
-        E_LOAD: entry_addr_q <= ahead_taken_q ? ahead_dba_q : fifo_dba_q[rd_ptr_q];
+        E_LOAD: entry_addr_q <= fifo_dba_q[rd_ptr_q];
         E_ADJUST: entry_addr_q <= entry_addr_q + 62'(offset_q[21:2]);
         default: entry_addr_q <= entry_addr_q + 62'(issue_dwords_q);
       endcase
@@ -721,7 +722,7 @@ module prd_walker #(
 
   clock_gate u_entry_left_gate (
     .clk         (clk),
-    .enable      (in_reset || fifo_pop || ahead_take || (adjust_step && adjusted_left > 22'sd0) || issue),
+    .enable      (in_reset || fifo_pop || (adjust_step && adjusted_left > 22'sd0) || issue),
     .test_enable (scan_en),
     .gated_clk   (entry_left_gclk)
   );
@@ -731,7 +732,7 @@ module prd_walker #(
       entry_left_q <= '0;
     end else begin
       case (state_q)
-        E_LOAD: entry_left_q <= ahead_taken_q ? ahead_dwords_q : fifo_dwords_q[rd_ptr_q];
+        E_LOAD: entry_left_q <= fifo_dwords_q[rd_ptr_q];
         E_ADJUST: entry_left_q <= adjusted_left[20:0];
         default: entry_left_q <= entry_left_q - 21'(issue_dwords_q);
       endcase

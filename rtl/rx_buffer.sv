@@ -449,7 +449,7 @@ module rx_buffer (
   logic        next_valid_q;
   logic [13:0] next_header_q;
   logic        next_end_q;
-  logic [21:0] next_mark_q;
+  logic [12:0] next_mark_q;
   logic [2:0]  skip_count_q;                  // FIS that the look-ahead passed over
   logic [8:0]  skip_ptr_q;                    // first pair of the FIS behind them
 
@@ -781,7 +781,7 @@ module rx_buffer (
       skip_count_q <= 3'd0;
     end else begin
       skip_count_q <= skip_count_q + 3'd1;
-      skip_ptr_q   <= next_mark_q[21:13];
+      skip_ptr_q   <= frame_entry_q[next_frame][21:13];
     end
   end
 
@@ -804,7 +804,7 @@ module rx_buffer (
   );
 
   always_ff @(posedge next_mark_gclk) begin
-    next_mark_q <= frame_entry_q[next_frame];
+    next_mark_q <= frame_entry_q[next_frame][12:0];
   end
 
   assign rx_next_valid  = next_valid_q;

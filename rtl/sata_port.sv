@@ -197,6 +197,7 @@ module sata_port #(
   logic        ctx_commit;
   logic        ctx_cancel;
   logic        ctx_next;
+  logic        ahead_busy;
   logic [15:0] pos_index;
   logic [21:0] pos_offset;
   logic        pos_idle;
@@ -388,6 +389,7 @@ module sata_port #(
     .ctx_commit          (ctx_commit),
     .ctx_cancel          (ctx_cancel),
     .ctx_next            (ctx_next),
+    .ahead_busy          (ahead_busy),
     .pos_index           (pos_index),
     .pos_offset          (pos_offset),
     .pos_idle            (pos_idle),
@@ -455,6 +457,7 @@ module sata_port #(
     .ctx_commit     (ctx_commit),
     .ctx_cancel     (ctx_cancel),
     .ctx_next       (ctx_next),
+    .ahead_busy     (ahead_busy),
     .pos_index      (pos_index),
     .pos_offset     (pos_offset),
     .pos_idle       (pos_idle),

@@ -113,6 +113,7 @@ module transport (
   output logic          ctx_commit,
   output logic          ctx_cancel,
   output logic          ctx_next,
+  input  logic          ahead_busy,
   input  logic [15:0]   pos_index,
   input  logic [21:0]   pos_offset,
   input  logic          pos_idle,
@@ -427,7 +428,7 @@ module transport (
           if (rx_pair_valid && rx_pair_sof && !early_block && !early_drop) begin
             if (offered_kind == KIND_DMA_SETUP) begin
               dma_start = (ctx_state == CTX_IDLE) && context_read_ready && !dma_copy_pending && !command_start &&
-                          (tx_state != TX_COMMAND) && (tx_state != TX_ACCEPT);
+                          (tx_state != TX_COMMAND) && (tx_state != TX_ACCEPT) && !ahead_busy;
               fis_start = dma_start || dma_match;
             end else if (slot_free_kind) begin
               fis_start = !parse_pending && !dma_copy_pending;
@@ -1173,13 +1174,15 @@ module transport (
   // passes over further Data FIS and over FIS whose mark is bad. In order,
   // those pass the head with the context held, a bad one dropped, and the
   // DMA Setup FIS then finds its context. Any other FIS at the head drops
-  // the held context first.
+  // the held context first. No context is read while the walker's
+  // read-ahead request waits (ahead_busy), since that request takes its
+  // address from the context registers.
   assign rx_next_skip = !port_abort && (rx_state == RX_DATA) && rx_next_valid && rx_next_end &&
                         (!rx_next_good || (rx_next_header[7:0] == TYPE_DATA));
   assign early_start = !port_abort && (rx_state == RX_DATA) && rx_next_valid &&
                        (rx_next_header[7:0] == TYPE_DMA_SETUP) && !(rx_next_end && !rx_next_good) &&
                        !early_tried_q && (ctx_state == CTX_IDLE) && context_current &&
-                       (rx_next_header[13:9] != current_tag) && context_read_ready && !command_start &&
+                       (rx_next_header[13:9] != current_tag) && context_read_ready && !ahead_busy && !command_start &&
                        (tx_state != TX_COMMAND) && (tx_state != TX_ACCEPT) && !data_request;
   assign early_head = early_q && (rx_state == RX_IDLE) && rx_pair_valid && rx_pair_sof;
   assign head_bad = rx_head_end && !rx_head_good;
@@ -1746,7 +1749,7 @@ module transport (
 
   assign command_start = (tx_state == TX_IDLE) && !port_abort && !data_start && !data_owed && cfis_valid &&
                          !receive_pending && !command_resend && !withdraw_busy && context_write_ready &&
-                         !writeback_take && (cfis_ncq || (ctx_state == CTX_IDLE));
+                         !writeback_take && (cfis_ncq || ((ctx_state == CTX_IDLE) && !ahead_busy));
 
   // HELD FRAME AFTER A RECEPTION
   // The link holds its next frame after every reception until the received
