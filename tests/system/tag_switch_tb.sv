@@ -361,6 +361,7 @@ module tag_switch_tb;
     int          gap;                   // device turnaround after the first tag's last Data FIS
     int          first_sectors;
     int          first_fis_bytes;       // 0 sends the first tag's data as one Data FIS
+    int          first_entry_bytes;
     int          second_sectors;
     int          second_entry_bytes;
     logic [63:0] second_table;          // 0 keeps the slot's own command table
@@ -375,6 +376,7 @@ module tag_switch_tb;
     setting.gap = gap;
     setting.first_sectors = sectors;
     setting.first_fis_bytes = 0;
+    setting.first_entry_bytes = 512;
     setting.second_sectors = sectors;
     setting.second_entry_bytes = 512;
     setting.second_table = '0;
@@ -399,7 +401,8 @@ module tag_switch_tb;
     int port;
     int rejected;
     port = setting.port;
-    first = software[port].make_command(FIRST_TAG, KIND_NCQ, 0, setting.first_sectors, PRD_FIXED, 512);
+    first = software[port].make_command(FIRST_TAG, KIND_NCQ, 0, setting.first_sectors, PRD_FIXED,
+                                        setting.first_entry_bytes);
     second = software[port].make_command(SECOND_TAG, KIND_NCQ, setting.second_write, setting.second_sectors,
                                          PRD_FIXED, setting.second_entry_bytes, setting.second_table);
     fork
@@ -644,7 +647,32 @@ module tag_switch_tb;
     phase_verdict("port1", worst);
   endtask
 
+  // Slow write channel and small PRD entries. With AWREADY and WREADY stalled, the first tag's payload drains
+  // slowly, so the second tag's first PRD entry comes back before the switch and waits in the walker. With entries
+  // of 64 bytes, the first tag runs out of entries while that entry waits, and 8 KB of them keep its FIFO full when
+  // the second DMA Setup arrives.
+  task automatic phase_stalls();
+    switch_case_t setting;
+    int worst;
+    worst = -1;
+    awready_stall_percent = 50;
+    wready_stall_percent = 85;
+    setting = basic_case("write stalls", 0, 0, 1);
+    run_gaps(setting, '{0, 8, 16}, CASE_SAMPLES, worst);
+    awready_stall_percent = 0;
+    wready_stall_percent = 0;
+    setting = basic_case("64-byte entries", 0, 0, 1);
+    setting.first_entry_bytes = 64;
+    run_gaps(setting, '{0, 8, 16}, CASE_SAMPLES, worst);
+    setting = basic_case("8 KB of 64-byte entries", 0, 0, 16);
+    setting.first_entry_bytes = 64;
+    run_gaps(setting, '{0}, CASE_SAMPLES, worst);
+    phase_verdict("stalls_and_small_entries", worst);
+  endtask
+
   // RUN
+  // Phase 7 runs ahead of phase 5, which leaves the first tag as the last one set up, so that the scoreboard would
+  // not count the next DMA Setup for it as a switch.
   initial begin
     int worst;
     int worst_gap;
@@ -654,9 +682,9 @@ module tag_switch_tb;
     string phases;
     test_name = "tag_switch_sweep";
     trace = $test$plusargs("trace");
-    // +phases=0123456 picks the phases to run, 0 being the sweep
+    // +phases=01234567 picks the phases to run, 0 being the sweep
     if (!$value$plusargs("phases=%s", phases))
-      phases = "0123456";
+      phases = "01234567";
     link_rx_cycles = LINK_RX_CYCLES;
     device_online = '{1, 0};
     problem = self_test();
@@ -715,6 +743,8 @@ module tag_switch_tb;
       phase_short_last_fis();
     if (phase_selected(phases, 4))
       phase_write_after_read();
+    if (phase_selected(phases, 7))
+      phase_stalls();
     if (phase_selected(phases, 5))
       phase_same_tag();
     if (phase_selected(phases, 6))
