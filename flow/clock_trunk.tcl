@@ -183,7 +183,10 @@ foreach port {0 1} {
 # moves to the median of its registers, and a group wider than
 # GATE_CLUSTER_SPAN (half the perimeter of its box) is cut into clusters by
 # location, each driven by its own copy of the gate on the same clock,
-# enable and test enable. A copy changes no register's clock or enable.
+# enable and test enable. A cluster that still spans more is cut again, since
+# one copy of the AXI master's write strobe gate kept three registers over
+# 681 um behind three buffer levels. A copy changes no register's clock or
+# enable.
 proc median {values} {
     set values [lsort -real $values]
     lindex $values [expr {[llength $values] / 2}]
@@ -247,6 +250,10 @@ foreach inst $gates {
     if {![llength $points]} continue
     set count [expr {max(1, int(ceil([span_of $points] / $gate_span)))}]
     set groups [expr {$count > 1 ? [clusters_of $points $count] : [list $points]}]
+    set groups [concat {*}[lmap group $groups {
+        set pieces [expr {int(ceil([span_of $group] / double($gate_span)))}]
+        expr {$pieces > 1 ? [clusters_of $group $pieces] : [list $group]}
+    }]]
     set width [[$inst getMaster] getWidth]
     set copy 0
     foreach group $groups {
