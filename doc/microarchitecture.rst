@@ -503,6 +503,8 @@ ctx_commit        out   1      pulse: FIS good, start fetching
 ctx_cancel        out   1      pulse: FIS bad, drop the context
 ctx_next          out   1      level: the context on ``ctx_*`` is good and
                                waits for the current tag's payload
+ahead_busy        in    1      the walker's read of that context's first
+                               entry waits to be taken; no context is read
 pos_index         in    16     position after the last byte handed to AXI
 pos_offset        in    22
 pos_idle          in    1      no burst of this port owed or in flight
@@ -519,12 +521,18 @@ at the write response.
   cycle of the handshake.
 - Each PRD read asks for half the FIFO (``PRD_DEPTH``/2 entries), and a
   second one may follow before the first returns.
-- While ``ctx_next`` is high the walker reads that context's first entry
-  into registers of its own, with one read of two beats. No other PRD read
-  is issued while it is owed, so its beats follow those of the reads before
-  it, and at most three PRD reads per port are outstanding. When the offered
-  context is taken with ``ctx_next`` still high, it starts with that entry
-  and fetches from the next one. A context that goes away drops the entry.
+- While ``ctx_next`` is high the walker reads that context's first entry,
+  with one read of two beats whose address comes from ``ctx_*``, and puts it
+  into the FIFO behind the current context's entries, outside their count.
+  No other PRD read is issued while that read is owed or its entry waits,
+  so its beats follow those of the reads before it, the entry stays last,
+  and at most three PRD reads per port are outstanding. When the offered
+  context is taken with ``ctx_next`` still high, it starts with that entry,
+  stored or still on its way, and fetches from the next one. The entry is
+  dropped when the FIFO is full at its first beat or its context goes away,
+  and it gives its slot back when the current context runs out of entries
+  with payload waiting. A context taken without it reads its first entry
+  again.
 - ``ctx_ready`` and ``pos_idle`` come from registered idle state. They need
   no burst owed or in flight and no payload left for the current FIS, and
   they do not wait for PRD reads. A context is taken while PRD reads of the

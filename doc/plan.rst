@@ -663,30 +663,31 @@ finishes up to five cycles late. A tag's progress is written back when its
 Data FIS ends, and a DMA Setup for a tag whose write-back is still pending
 takes the progress from the bypass.
 
-The sequence assumes that the DMA Setup FIS is the next FIS in the RX
-buffer. The transport takes FIS in order, and a Data FIS's payload leaves
-only once its own PRD read has returned, so a DMA Setup that follows a
-short Data FIS closely waits until that payload has drained. With reads
-answered after 300 cycles and a 512-byte Data FIS, the switch misses the
-limit until the device leaves about 35 idle dwords before the next DMA
-Setup. Meeting it there would need the transport to parse past a Data FIS
-that has not drained, or the walker to hold a second context.
+The sequence assumes that the DMA Setup FIS is the next FIS to parse. When
+it follows a Data FIS whose payload still waits for that tag's own PRD
+read, the RX buffer reads the DMA Setup's first pair ahead, in a cycle that
+its stalled pipeline leaves free, and the transport reads the new tag's
+context at once. The look-ahead passes over further Data FIS of the old tag
+and over FIS whose mark is bad, such as a damaged DMA Setup FIS that the
+device sends again. The walker then reads the new tag's first PRD entry into a
+register of its own as soon as the FIS's mark is good, which is the
+switch's first AXI request, and the context is offered once the old tag's
+payload has drained. The walker issues no other PRD read while that one is
+owed, so its beats follow those of the old tag's reads on the port's PRD
+ID. A damaged DMA Setup FIS reads no PRD entry, because the read waits for
+the good mark.
 
 ==============================================  ============================
 figure                                          value
 ==============================================  ============================
 planned tag switch                              3 cycles
-``tag_switch_cycles``, workload (8 KB Data      2 cycles
+``tag_switch_cycles``, workload (8 KB Data      RUN_WORKLOAD
 FIS)
-after a 512-byte Data FIS, gap of 0 to 1 dword  up to 78 cycles
-after a 512-byte Data FIS, gap of 39 dwords     2 cycles
-or more
+after a 512-byte Data FIS, gaps of 0 to 44      RUN_SWEEP
+dwords
 ==============================================  ============================
 
-The workload figure comes from the testbench's workload run in the
-recording sign-off of commit bf95b31, and the others from ``make
-tag-switch-sweep`` (gaps of 0 to 44 dwords, three switches each) on commit
-1ef5995, which fails on the limit.
+RUN_SOURCE
 
 Test
 ----

@@ -1,3 +1,55 @@
+Release 2.3
+===========
+
+Release 2.3 is commit RELEASE_COMMIT. It mends the two faults that testing
+at the ports found left in release 2.2: the tag switch after a short Data
+FIS, which release 2.2 listed as a miss, and the copy left by a received FIS
+that ends before any of its dwords is stored. It is laid out anew by the
+flow at the specification's outline. Its pins, outline and views' form are
+release 2.2's.
+
+Changed
+-------
+
+- RX buffer: while the FIS being read waits, the first pair of a FIS behind
+  it is read ahead, and that FIS's mark is passed on. The look-ahead can pass
+  over FIS whose mark is visible.
+- Transport: a DMA Setup FIS for another tag behind a Data FIS that has not
+  drained has its context read at once; further Data FIS and FIS with a bad
+  mark in between are passed over and taken in order. The walker is told the
+  held context once its FIS's mark is good (``ctx_next``). A received FIS
+  with no dwords of its own has no type and is dropped, with ERR.T and INFS,
+  or ERR.P and IFS when its CRC is good.
+- PRD walker: it reads the held context's first PRD entry into its FIFO
+  behind the current tag's entries, so that the switch's first AXI request
+  no longer waits for the old tag's payload, and starts the new context from
+  that entry.
+- Flow: a clock gate cluster, and a phy_txclk gate slice, that still spans
+  more than 200 um after clustering is cut again ("Release 2.3: layout").
+- Tests: cut-FIS and look-ahead cases in the transport unit bench; the
+  tag-switch sweep gained seven phases and runs in CI.
+- Build: ``make signoff`` signs off release 2.3; ``make release-2.2``
+  rebuilds release 2.2 from its commit.
+
+Figures
+-------
+
+FIGURES_TABLE
+
+Sign-off runs
+-------------
+
+SIGNOFF_RUNS
+
+Known weaknesses
+----------------
+
+- The look-ahead passes over Data FIS and FIS with a bad mark only, so a
+  DMA Setup FIS behind a Set Device Bits or Register FIS still waits for the
+  Data FIS ahead of them to drain.
+- The transport unit bench's RX model does not model ``rx_next_skip``; the
+  pass-over is tested at the block's ports by the tag-switch sweep only.
+
 Release 2.2
 ===========
 

@@ -251,7 +251,7 @@ foreach inst $gates {
     set count [expr {max(1, int(ceil([span_of $points] / $gate_span)))}]
     set groups [expr {$count > 1 ? [clusters_of $points $count] : [list $points]}]
     set groups [concat {*}[lmap group $groups {
-        set pieces [expr {int(ceil([span_of $group] / double($gate_span)))}]
+        set pieces [expr {min([llength $group], int(ceil([span_of $group] / double($gate_span))))}]
         expr {$pieces > 1 ? [clusters_of $group $pieces] : [list $group]}
     }]]
     set width [[$inst getMaster] getWidth]
@@ -319,7 +319,7 @@ foreach gate $tx_gates {
     set count [expr {int(ceil([llength $points] / double($::env(TX_GATE_CLUSTER_SIZE))))}]
     set groups [expr {$count > 1 ? [clusters_of $points $count 0] : [list $points]}]
     set groups [concat {*}[lmap group $groups {
-        set pieces [expr {int(ceil([span_of $group] / double($gate_span)))}]
+        set pieces [expr {min([llength $group], int(ceil([span_of $group] / double($gate_span))))}]
         expr {$pieces > 1 ? [clusters_of $group $pieces 0] : [list $group]}
     }]]
     if {[llength $groups] < 2} continue
