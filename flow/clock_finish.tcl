@@ -240,6 +240,42 @@ foreach {port_root link_root} {p0_rxclk_port p0_rxclk_link p1_rxclk_port p1_rxcl
     puts [format "Clock: %s at %.3f ns against %.3f ns for %s, %d buffers ahead" $port_root $port_mean $link_mean \
         $link_root [expr {max(0, $stages)}]]
 }
+
+# CLOCK FANOUT
+# The tree builder can hang more loads on a clock net than the library's
+# fanout limit: port 0's second phy_txclk link root drove ten leaf buffers
+# on the layout of 52da43b, which sign-off failed. The loads farthest from
+# the driver, all but seven, move onto a buffer of their own at their median.
+set fanout_limit $::env(CTS_CLUSTER_SIZE)
+set fanout_splits 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] <= $fanout_limit} continue
+    set origin [[$driver getInst] getBBox]
+    set ranked {}
+    foreach iterm $loads {
+        set box [[$iterm getInst] getBBox]
+        lappend ranked [list [expr {abs([$box xCenter] - [$origin xCenter]) + abs([$box yCenter] - [$origin yCenter])}] $iterm]
+    }
+    set ranked [lsort -integer -index 0 $ranked]
+    set moved [lmap entry [lrange $ranked [expr {$fanout_limit - 1}] end] { lindex $entry 1 }]
+    set xs [lsort -integer [lmap iterm $moved { [[$iterm getInst] getBBox] xCenter }]]
+    set ys [lsort -integer [lmap iterm $moved { [[$iterm getInst] getBBox] yCenter }]]
+    set middle [expr {[llength $moved] / 2}]
+    set cell [expr {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]] ? [[[$driver getInst] getMaster] getName] : "sg13g2_buf_8"}]
+    insert_buffer -load_pins [get_pins [lmap iterm $moved { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]] \
+        -buffer_cell $cell -location [list [expr {[lindex $xs $middle] / double($dbu)}] [expr {[lindex $ys $middle] / double($dbu)}]] \
+        -buffer_name clock_fanout_split -net_name clock_fanout_split
+    [[lindex $moved 0] getNet] setSigType CLOCK
+    incr fanout_splits
+}
+puts "Clock: $fanout_splits clock nets split at the fanout limit"
 global_connect
 detailed_placement
 estimate_parasitics -placement
