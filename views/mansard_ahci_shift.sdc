@@ -11,14 +11,14 @@ if {![info exists ::view_corner] || $::view_corner ni {slow typ fast}} {
     error "set view_corner to one of slow typ fast before reading the shift constraints of mansard_ahci"
 }
 array set early_insertion [dict get {
-    slow {core_clk 1.7058 p0_rxclk 0.9719 p1_rxclk 0.9900 phy_txclk 1.0974}
-    typ {core_clk 1.1030 p0_rxclk 0.6219 p1_rxclk 0.6262 phy_txclk 0.7350}
-    fast {core_clk 0.7559 p0_rxclk 0.4222 p1_rxclk 0.4141 phy_txclk 0.5294}
+    slow {core_clk 1.5045 p0_rxclk 1.1402 p1_rxclk 0.8511 phy_txclk 1.0955}
+    typ {core_clk 0.9654 p0_rxclk 0.7233 p1_rxclk 0.5423 phy_txclk 0.7318}
+    fast {core_clk 0.6565 p0_rxclk 0.4849 p1_rxclk 0.3622 phy_txclk 0.5257}
 } $::view_corner]
 array set late_insertion [dict get {
-    slow {core_clk 1.8853 p0_rxclk 1.0742 p1_rxclk 1.0942 phy_txclk 1.2129}
-    typ {core_clk 1.2191 p0_rxclk 0.6874 p1_rxclk 0.6922 phy_txclk 0.8124}
-    fast {core_clk 0.8355 p0_rxclk 0.4666 p1_rxclk 0.4577 phy_txclk 0.5851}
+    slow {core_clk 1.6628 p0_rxclk 1.2602 p1_rxclk 0.9407 phy_txclk 1.2108}
+    typ {core_clk 1.0671 p0_rxclk 0.7994 p1_rxclk 0.5994 phy_txclk 0.8088}
+    fast {core_clk 0.7256 p0_rxclk 0.5360 p1_rxclk 0.4003 phy_txclk 0.5810}
 } $::view_corner]
 current_design mansard_ahci
 
