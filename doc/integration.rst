@@ -7,6 +7,25 @@ at the north edge. These notes give what the SoC must provide and what it
 receives. The ports and registers are specified in the interface
 specification, and the floorplan and budgets in the plan.
 
+Release 2.3
+-----------
+
+Release 2.3 keeps release 2.2's outline, pins, ports, register map and the
+form of its views. For the SoC it changes the order of AXI reads on each
+port's PRD ID: once a DMA Setup FIS for another tag is known to be good,
+the block may read that tag's first PRD entry while the previous tag's data
+is still being written, so up to three PRD reads of a port can be
+outstanding. A received FIS that ends before any of its dwords is stored is
+no longer copied. The views, the interface sheets and the timing figures
+are rebuilt from release 2.3's layout, which is new:
+
+- TX setup margins 1.211 and 1.224 ns at the slow corner, against release
+  2.1's bars of 1.010 and 1.088 ns; TX hold 2.491 ns (slow) and 2.365 ns
+  (fast).
+- Port registers 0.944 ns (TX) and 0.826 ns (RX) after their clock pins at
+  the slow corner.
+- Workload power 55.77 mW against release 2.2's 52.92 mW.
+
 Release 2.2
 -----------
 

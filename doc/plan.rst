@@ -669,25 +669,32 @@ read, the RX buffer reads the DMA Setup's first pair ahead, in a cycle that
 its stalled pipeline leaves free, and the transport reads the new tag's
 context at once. The look-ahead passes over further Data FIS of the old tag
 and over FIS whose mark is bad, such as a damaged DMA Setup FIS that the
-device sends again. The walker then reads the new tag's first PRD entry into a
-register of its own as soon as the FIS's mark is good, which is the
+device sends again. The walker then reads the new tag's first PRD entry into its FIFO, behind
+the old tag's entries, as soon as the FIS's mark is good, which is the
 switch's first AXI request, and the context is offered once the old tag's
 payload has drained. The walker issues no other PRD read while that one is
-owed, so its beats follow those of the old tag's reads on the port's PRD
-ID. A damaged DMA Setup FIS reads no PRD entry, because the read waits for
+owed or its entry waits, so its beats follow those of the old tag's reads
+on the port's PRD ID. A damaged DMA Setup FIS reads no PRD entry, because the read waits for
 the good mark.
 
 ==============================================  ============================
 figure                                          value
 ==============================================  ============================
 planned tag switch                              3 cycles
-``tag_switch_cycles``, workload (8 KB Data      RUN_WORKLOAD
+``tag_switch_cycles``, workload (8 KB Data      2 cycles
 FIS)
-after a 512-byte Data FIS, gaps of 0 to 44      RUN_SWEEP
+after a 512-byte Data FIS, gaps of 0 to 44      -1 to 2 cycles
 dwords
+after a bad-CRC DMA Setup, a short last Data    at most 2 cycles
+FIS, longer PRD tables, a write, write stalls
+or 64-byte PRD entries
 ==============================================  ============================
 
-RUN_SOURCE
+The workload figure comes from the testbench's workload run in the
+recording sign-off of commit cefaf61, and the others from ``make
+tag-switch-sweep`` on the RTL of commit 8b815fe. A figure of -1 is a PRD
+read 9 cycles after the pin sample of the EOF, inside the 10 cycles of
+``LINK_RX_CYCLES``.
 
 Test
 ----

@@ -1,7 +1,7 @@
 Release 2.3
 ===========
 
-Release 2.3 is commit RELEASE_COMMIT. It mends the two faults that testing
+Release 2.3 is commit f860bbc. It mends the two faults that testing
 at the ports found left in release 2.2: the tag switch after a short Data
 FIS, which release 2.2 listed as a miss, and the copy left by a received FIS
 that ends before any of its dwords is stored. It is laid out anew by the
@@ -25,7 +25,9 @@ Changed
   no longer waits for the old tag's payload, and starts the new context from
   that entry.
 - Flow: a clock gate cluster, and a phy_txclk gate slice, that still spans
-  more than 200 um after clustering is cut again ("Release 2.3: layout").
+  more than 200 um after clustering is cut again, and a clock net with more
+  loads than the fanout limit after the tree stage hands its farthest loads
+  to a buffer of its own ("Release 2.3: layout").
 - Tests: cut-FIS and look-ahead cases in the transport unit bench; the
   tag-switch sweep gained seven phases and runs in CI.
 - Build: ``make signoff`` signs off release 2.3; ``make release-2.2``
@@ -34,12 +36,44 @@ Changed
 Figures
 -------
 
-FIGURES_TABLE
+From ``make signoff SIGNOFF_ARGS=--record`` on commit cefaf61 and its
+project checks ("Release 2.3: sign-off" under runs/). Mutant counts include
+the project's system testbench.
+
+====================================  =====================  =====================
+figure                                release 2.2            release 2.3
+====================================  =====================  =====================
+synthesized cells, registers          39,888, 12,207         41,445, 12,319
+starting utilization                  52.9%                  53.5%
+setup WNS, func slow                  +0.092 ns              +0.028 ns
+hold WNS                              +0.051 ns              +0.066 ns
+TX setup, slow (port 0, 1)            1.228, 1.203 ns        1.211, 1.224 ns
+TX hold, slow and fast                2.502, 2.369 ns        2.491, 2.365 ns
+skew, core_clk and phy_txclk, slow    0.421, 0.491 ns        0.548, 0.452 ns
+skew, p0_rxclk and p1_rxclk, slow     0.351, 0.359 ns        0.561, 0.264 ns
+port skew (sign-off), slow            0.287 ns               0.418 ns
+power on the workload                 52.92 mW               55.77 mW
+static IR drop                        0.1772%                0.2085%
+tag switch after a 512-byte Data FIS  up to 78 cycles        -1 to 2 cycles
+mutants, all and control              27 of 30, 16 of 20     27 of 30, 14 of 20
+bench runs in sign-off                128 s                  101 s
+====================================  =====================  =====================
 
 Sign-off runs
 -------------
 
-SIGNOFF_RUNS
+- ``make signoff SIGNOFF_ARGS=--record`` on commit cefaf61 passed 30
+  checks and failed one, ``rebuilt``, since the committed views were still
+  release 2.2's (f860bbc commits them); every project check passed. Two
+  earlier recording runs were stopped on failures that needed a new layout
+  (utilization on bb9ab5b, clock fanout on 52da43b).
+- ``make signoff`` on a clean clone of commit f860bbc, with an empty build
+  folder and an empty HOME, gave SIGNOFF PASS with 32 checks (record 19 of
+  19) and every project check passing, in 2,662 s, with the recording
+  run's DEF (runs/release_2p3_def.sha256), views and figures.
+- The strict antenna deck on the same layout: 0 markers. The extra DRC
+  rules had not finished when these notes were written ("Full decks").
+- No ``--release`` run was made; it would count only the locked bench.
 
 Known weaknesses
 ----------------
@@ -49,6 +83,10 @@ Known weaknesses
   Data FIS ahead of them to drain.
 - The transport unit bench's RX model does not model ``rx_next_skip``; the
   pass-over is tested at the block's ports by the tag-switch sweep only.
+- Workload power is 5.4% over release 2.2 (55.77 against 52.92 mW); the
+  sign-off goal of 102.38 mW is met.
+- The control draw of mutants sits at its 70% bar (14 of 20).
+- The kit's extra DRC rules were not judged on this layout.
 
 Release 2.2
 ===========

@@ -165,3 +165,28 @@ strict antenna deck               0 markers                    0         1,437 s
 
 The runs shared the machine with two clean-checkout runs, which made them
 slower than before. The kit's density rules were not run.
+
+Release 2.3
+-----------
+
+Both decks ran on a copy of release 2.3's layout (``make decks-layout
+drc-extra antenna-strict``, with ``JOBS=2`` for the extra rules), in the
+working tree of commit f860bbc after its recording sign-off. The copied DEF
+has the SHA-256 of runs/release_2p3_def.sha256.
+
+================================  ===========================  ========  =============
+deck                              result                       markers   time
+================================  ===========================  ========  =============
+extra DRC rules                   not finished                 not read  over 4,500 s
+strict antenna deck               0 markers                    0         946 s
+================================  ===========================  ========  =============
+
+::
+
+    antenna_strict: 0 markers in total
+
+The extra-rule run started at the same time, beside a clean-checkout
+sign-off and a CI run, and its front, back and well decks had ended within
+17 minutes; its extra rules were still running 75 minutes in, when these
+records were written, so the extra DRC rules are not judged for release
+2.3. The kit's density rules were not run.

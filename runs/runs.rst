@@ -451,3 +451,59 @@ of the core with the macros.
      - 2,829 tracks over adjusted capacity, 25 edges short
      - 0 (deck)
      - 1,363,607 um2 cells, 58.2%
+   * - `Release 2.3: look-ahead RTL, first layouts (3cee60d, 7947efe) <layout_2p3.rst>`_
+     - ECO layout; clock check failed on phy_txclk skew 0.640 ns (7947efe)
+     - +0.033 ns
+     - 0
+     - +0.062 ns
+     - not kept
+     - not kept
+     - not kept
+   * - `Release 2.3: recording sign-off stopped at the floorplan check (bb9ab5b) <signoff_2p3.rst>`_
+     - ECO layout and part of sign-off; utilization 0.542 against 0.52 and its two points
+     - met
+     - 0
+     - met
+     - not kept
+     - 0 (deck)
+     - 54.2% placed
+   * - `Release 2.3: read-ahead entry in the walker's FIFO (e35d04b) <layout_2p3.rst>`_
+     - ECO layout; clock check failed on core_clk skew 0.601 ns
+     - +0.140 ns (flow)
+     - 0
+     - +0.075 ns (flow)
+     - not kept
+     - not kept
+     - 53.5% placed
+   * - `Release 2.3: recording sign-off stopped at the fanout check (52da43b) <signoff_2p3.rst>`_
+     - ECO layout and part of sign-off; one clock pin with ten loads
+     - met
+     - 0
+     - met
+     - not kept
+     - not kept
+     - 53.5% placed
+   * - `Release 2.3: recording sign-off (cefaf61) <signoff_2p3.rst>`_
+     - full sign-off, recording: SIGNOFF FAIL (rebuilt, views not yet committed), 30 passed
+     - +0.028 ns
+     - 0
+     - +0.066 ns
+     - 3,704 tracks over adjusted capacity, 53 edges short
+     - 0 (deck)
+     - 1,416,900 um2 cells, 59.6%
+   * - `Release 2.3: full decks <full_decks.rst>`_
+     - strict antenna deck on release 2.3's layout; extra-rule DRC not finished
+     - 
+     - 
+     - 
+     - 
+     - 0 on the antenna deck
+     - 
+   * - `Release 2.3: clean-checkout make signoff (f860bbc) <signoff_2p3.rst>`_
+     - full sign-off: SIGNOFF PASS (32), same DEF, views and figures as the recording run
+     - +0.028 ns
+     - 0
+     - +0.066 ns
+     - 3,704 tracks over adjusted capacity, 53 edges short
+     - 0 (deck)
+     - 1,416,900 um2 cells, 59.6%

@@ -12,66 +12,65 @@ the AHCI registers through a request/acknowledge register port.
 
 ## Status
 
-**Release 2.2 (commit 1ef5995) is signed off.** `make signoff` on a clean
-checkout of 1ef5995, with an empty build folder and an empty HOME, gave
-SIGNOFF PASS (32 checks) with every project check passing ("Release 2.2:
-sign-off" in runs/).
+**Release 2.3 (commit f860bbc) is signed off.** `make signoff` on a
+clean checkout of f860bbc, with an empty build folder and an empty HOME,
+gave SIGNOFF PASS (32 checks) with every project check passing
+("Release 2.3: sign-off" in runs/).
 
-Release 2.2 mends seventeen functional faults that testing at the ports
-against the interface specification, AHCI 1.3 and SATA 2.6 found in release
-2.1, and is laid out anew by the flow at the specification's outline. Each
-mend has a unit-bench test that failed before it ("Release 2.2: tests of the
-functional faults"). One fault is not mended: after a short Data FIS, the
-next tag's switch waits until that FIS's payload has drained (Open items).
-The RTL's new logic is not exercised by the customer's locked testbench, so
-the project's own system testbench (tests/system/) is counted as an extra
-bench for coverage and mutants.
+Release 2.3 mends the two faults that testing at the ports found left in
+release 2.2: the tag switch after a short Data FIS now takes at most 2
+cycles (it took up to 78), and a received FIS that ends before any of its
+dwords is stored is no longer copied. The RX buffer reads ahead the first
+pair of a FIS behind the one being read, the transport reads a DMA Setup's
+context early, and the PRD walker reads the new tag's first PRD entry while
+the old tag's data drains. Each mend has a test that failed before it
+("Release 2.3: tests of the functional faults"). The release is laid out
+anew by the flow at the specification's outline.
 
-Release 2.1 (commit d5fcdbb) and the compact derivative 1.0 (commit
-537c477) stay signed off, and each is rebuilt from its own commit
-(Releases). Release 2.1's ECO scripts (mk/tx_eco.mk, flow/tx_*.tcl,
-signoff/mansard_ahci_tx.toml) stay in the tree outside the build and CI,
-and run at d5fcdbb. `OUTLINE=compact` still lays out main's RTL at the
-derivative's outline, but release 2.2's RTL has not been signed off there.
+Release 2.2 (commit 1ef5995), release 2.1 (commit d5fcdbb) and the compact
+derivative 1.0 (commit 537c477) stay signed off, and each is rebuilt from
+its own commit (Releases). Release 2.1's ECO scripts (mk/tx_eco.mk,
+flow/tx_*.tcl, signoff/mansard_ahci_tx.toml) stay in the tree outside the
+build and CI, and run at d5fcdbb. `OUTLINE=compact` still lays out main's
+RTL at the derivative's outline, but neither release 2.2's nor release
+2.3's RTL has been signed off there.
 
 ## Targets and results
 
-Figures of release 2.2 come from `make signoff SIGNOFF_ARGS=--record` on
-commit bf95b31 and its project checks, which `make signoff` on a clean
-checkout of 1ef5995 repeated with the same DEF ("Release 2.2: sign-off" in
-runs/), the full decks from "Full decks", and the tag switch after a short
-Data FIS from `make tag-switch-sweep` on 1ef5995. The release 2.1
-column, filled only where its figure differs, comes from its recording run
-on commit 51faa1c ("Release 2.1: sign-off"). The compact derivative's
-figures are in the release notes. SRAM figures rest on the kit's Liberty
-views.
+Figures of release 2.3 come from `make signoff SIGNOFF_ARGS=--record` on
+commit cefaf61 and its project checks ("Release 2.3: sign-off" in runs/),
+and the tag switch after a short Data FIS from `make tag-switch-sweep` on
+the RTL of 8b815fe. The release 2.2 column, filled only where its figure
+differs, comes from its recording run on commit bf95b31 ("Release 2.2:
+sign-off"). The compact derivative's figures are in the release notes. SRAM
+figures rest on the kit's Liberty views.
 
-| target | limit | release 2.2 | release 2.1 | status |
+| target | limit | release 2.3 | release 2.2 | status |
 |---|---|---|---|---|
-| synthesized cells, registers | about 31,000 cells (estimate), ceiling 62,000 | 39,888, 12,207 | 38,760, 11,769 | ceiling met |
+| synthesized cells, registers | about 31,000 cells (estimate), ceiling 62,000 | 41,445, 12,319 | 39,888, 12,207 | ceiling met |
 | die area | at most 4,355,000 um2 | 4,119,486 um2 (3,515.52 x 1,171.80 um) | | met |
-| starting utilization, placed before the tree | 52% | 52.9% | 52.0% | met |
-| func setup at the slow corner | WNS >= 0 | +0.092 ns | +0.086 ns | met |
-| hold, every mode and corner | >= 0 | +0.051 ns | +0.067 ns | met |
+| starting utilization, placed before the tree | 52% | 53.5% | 52.9% | met (within the floorplan check's 2 points) |
+| func setup at the slow corner | WNS >= 0 | +0.028 ns | +0.092 ns | met |
+| hold, every mode and corner | >= 0 | +0.066 ns | +0.051 ns | met |
 | TX window, func and shift mode | [-1.0, 1.5] ns at the pin against the forwarded clock | sdc and slack checks pass | | met |
-| TX setup margin, slow | the plan's derivation at 150 ps spread on release 2.1: 1.010 ns port 0, 1.088 ns port 1 | 1.228, 1.203 ns | 1.180, 1.257 ns | met |
-| TX hold margin, slow and fast | positive | 2.502, 2.369 ns | 2.439, 2.346 ns | met |
+| TX setup margin, slow | the plan's derivation at 150 ps spread on release 2.1: 1.010 ns port 0, 1.088 ns port 1 | 1.211, 1.224 ns | 1.228, 1.203 ns | met |
+| TX hold margin, slow and fast | positive | 2.491, 2.365 ns | 2.502, 2.369 ns | met |
 | cells between TX launch register and pin | the output buffer | the output buffer (and the inverter of `tx_elecidle`) | | met |
 | RX port margins, both ports and corners | positive | all positive | | met |
-| arrival spread at the port registers | 150 ps | 4 ps | 7 ps | met |
-| insertion to the port registers, slow | 1.0 ns | 0.932 ns TX, 0.827 ns RX | 0.924 ns TX, 0.826 ns RX | met |
-| insertion to all other flops and macros | 3.0 ns | 2.17 ns | 2.40 ns | met |
-| skew within each domain, slow | 0.6 ns | core_clk 0.421, phy_txclk 0.491, rxclk 0.351 and 0.359 ns | core_clk 0.453, phy_txclk 0.360, rxclk 0.471 and 0.473 ns | met |
-| port registers near their domain's mean | 0.5 ns | sign-off port skew 0.287 ns | worst 0.362 ns (p1_rxclk) | met |
-| power on the workload | sign-off goal at most 102.38 mW; release 2.2's own aim at most 52.3 mW (1% over 2.1) | 52.92 mW | 51.77 mW | goal met; aim missed, listed |
-| static IR drop | 3% | 0.1772% | 0.14708% | met |
+| arrival spread at the port registers | 150 ps | 3 ps | 4 ps | met |
+| insertion to the port registers, slow | 1.0 ns | 0.944 ns TX, 0.826 ns RX | 0.932 ns TX, 0.827 ns RX | met |
+| insertion to all other flops and macros | 3.0 ns | 2.07 ns | 2.17 ns | met |
+| skew within each domain, slow | 0.6 ns | core_clk 0.548, phy_txclk 0.452, rxclk 0.561 and 0.264 ns | core_clk 0.421, phy_txclk 0.491, rxclk 0.351 and 0.359 ns | met |
+| port registers near their domain's mean | 0.5 ns | sign-off port skew 0.418 ns | 0.287 ns | met |
+| power on the workload | sign-off goal at most 102.38 mW | 55.77 mW | 52.92 mW | met |
+| static IR drop | 3% | 0.2085% | 0.1772% | met |
 | data_mbps, host_hold_dwords, tag_switch_cycles | >= 290, 0, <= 8 | 296.3, 0, 2 | | met |
-| tag switch after a 512-byte Data FIS | 8 cycles without contention | up to 78 cycles at a gap of 0 to 1 dword, 2 from 39 dwords | up to 79 cycles | missed, listed |
-| line and branch coverage | 90% | 98.6%, 98.2% (98.4%, 97.9% by the locked bench alone) | 98.5%, 98.0% | met |
-| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 16 of 20 with the system bench; 24 of 30 by the locked bench alone | 26 of 30 (86.7%), 17 of 20 | met |
+| tag switch after a 512-byte Data FIS | 8 cycles without contention | -1 to 2 cycles at gaps of 0 to 44 dwords; at most 2 in every further case of the sweep | up to 78 cycles | met |
+| line and branch coverage | 90% | 97.4%, 96.2% (97.1%, 95.8% by the locked bench alone) | 98.6%, 98.2% | met |
+| mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 14 of 20 (70%) with the system bench | 27 of 30, 16 of 20 | met |
 | DRC, LVS | no marker | clean | | met |
-| extra DRC rules, strict antenna deck | no marker | 0, 0 markers | 0, 0 markers | met |
-| bench time in sign-off | 40 s | 128 s | 140 s | missed, listed |
+| extra DRC rules, strict antenna deck | no marker | extra rules not finished; strict antenna 0 markers | 0, 0 markers | antenna met; extra rules not judged, listed |
+| bench time in sign-off | 40 s | 101 s | 128 s | missed, listed |
 
 ## Releases
 
@@ -83,12 +82,14 @@ views.
 | 2.0 | b4abc96 | clock gating throughout, constant registers removed, a new layout, balanced clock trees | `make release-2.0` |
 | 2.1 | d5fcdbb | TX pins held to the forwarded clock in shift mode too, TX delay cells removed by an ECO on the 2.0 layout | `make release-2.1` |
 | compact 1.0 | 537c477 | release 2.1's design laid out anew in a 3:1 outline of 3,288,941 um2 for a smaller SoC site | `make release-compact-1.0` |
-| 2.2 | 1ef5995 | seventeen functional faults mended (one in part), a new layout at the specification's outline | `make signoff` |
+| 2.2 | 1ef5995 | seventeen functional faults mended (one in part), a new layout at the specification's outline | `make release-2.2` |
+| 2.3 | f860bbc | the tag switch after a short Data FIS and the cut-FIS copy mended, a new layout at the specification's outline | `make signoff` |
 
 `make release-N` rebuilds a release from its own commit in build/release/N
 by that commit's `make signoff` (`make signoff-compact` for the compact
-derivative); `make release-2.0`, `release-2.1` and `release-compact-1.0`
-also check the DEF against its recorded SHA-256 in runs/. The release notes
+derivative); `make release-2.0`, `release-2.1`, `release-2.2` and
+`release-compact-1.0` also check the DEF against its recorded SHA-256 in
+runs/. None of these rebuilds was run for release 2.3. The release notes
 give each release's changes, figures and sign-off runs, and runs/ holds a
 record of each run that decided something ("Runs"). The plan in doc/ is the
 specification.
@@ -109,6 +110,10 @@ from a report, a review or a failing test, named in its commit message.
 | 9eccb35, 55249a1, 280bb47 | no command FIS goes out between a device's request for write data and that Data FIS | the transport bench's `write_data_before_command`, `command_behind_link_frame`, `command_withdrawn_for_data`, the link bench's `collision_hold` and `withdraw` |
 | 3126cc6, dedc5f8, 1a2f8be, b707c18 | received FIS are copied and judged after their verdict, a failed host Data FIS sets ERR.T and INFS in every transmit state | the transport bench's `dropped_fis_not_copied`, `errors_after_verdict` and `data_fis_failures`; the clock gating report's elaboration |
 | 3bf92e8, 71fde1b, ce22a7b, 6d5e768 | a flush ends a discard during a restart, HOLD while full wins over HOLDA, a COMINIT ends an open frame, ALIGN only in pairs after a restart | the link bench's `restart_flush`, `hold_full`, `cominit_frame` and `align_pairs` |
+| 293c980 | a received FIS with no dwords of its own has no type and is dropped | the transport bench's cut-FIS sections (`cut_fis_cases.svh`) |
+| 3cee60d, 7947efe | a DMA Setup FIS behind an undrained Data FIS has its context read early, past further Data FIS and bad FIS, and the walker reads the new tag's first PRD entry ahead | `make tag-switch-sweep` (78 cycles), its bad-CRC and short-last-Data-FIS phases (40 and 58 cycles) |
+| 1aa219d | `ctx_next` stays up until the offer | the transport bench's look-ahead sections |
+| 8b815fe | the read-ahead entry is kept in the walker's PRD FIFO, and its address comes from the context | the floorplan check's utilization 0.542 in the recording sign-off of bb9ab5b |
 
 ## Building and testing
 
@@ -118,7 +123,7 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks (the system testbench counted as an extra bench), the unit
-testbenches, then synthesis and the flow through placement, the floorplan
+testbenches, the tag-switch sweep, then synthesis and the flow through placement, the floorplan
 check, equivalence of the placed netlist with the RTL and the early
 sign-off, at the specification's outline and then at the compact
 derivative's, whose outline case must stop a floorplan over its area goal.
@@ -126,20 +131,20 @@ It needs no HOME and installs nothing beyond the machine's tools.
 
 | target | what it does |
 |---|---|
-| `make signoff` | release 2.2 from synthesis to its ECO layout, its views, every project check and its sign-off |
-| `make release-2.1`, `make release-compact-1.0` | release 2.1 and the compact derivative 1.0 rebuilt and signed off from their commits |
-| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of release 2.2 |
+| `make signoff` | release 2.3 from synthesis to its ECO layout, its views, every project check and its sign-off |
+| `make release-2.2`, `make release-2.1`, `make release-compact-1.0` | releases 2.2 and 2.1 and the compact derivative 1.0 rebuilt and signed off from their commits |
+| `make views` | the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC) of release 2.3 |
 | `make bench`, `make unit`, `make lint` | the testbench runs with the workload goals, the unit benches, and lint |
-| `make tag-switch-sweep` | the tag switch after a 512-byte Data FIS at gaps of 0 to 44 dwords; it fails while the worst is over 8 cycles |
+| `make tag-switch-sweep` | the tag switch after a 512-byte Data FIS at gaps of 0 to 44 dwords, and seven phases of further cases; it fails when any switch is over 8 cycles |
 | `make bench-jitter`, `make unit-mutants` | the bench and link unit bench with the synchronizer delay model, and the unit benches' listed mutants |
 | `make synth`, `make place`, `make final`, `make eco` | the flow's stages |
-| `make scan-sim`, `make xcheck`, `make check-clocks`, `make interface-sheets`, `make check-views`, `make check-tx` | the project checks, one at a time, on the release 2.2 layout; each has a `-case` target or a `[[fault]]` entry |
-| `make decks-layout drc-extra antenna-strict` | the full decks on a copy of the release 2.2 layout; `make gds-xor` compares two GDS files by layer |
+| `make scan-sim`, `make xcheck`, `make check-clocks`, `make interface-sheets`, `make check-views`, `make check-tx` | the project checks, one at a time, on the release 2.3 layout; each has a `-case` target or a `[[fault]]` entry |
+| `make decks-layout drc-extra antenna-strict` | the full decks on a copy of the release 2.3 layout; `make gds-xor` compares two GDS files by layer |
 | `make OUTLINE=compact ...` | the same targets at the compact derivative's outline, under build/compact |
 
 ## Tools
 
-The project needs the machine's sign-off command, `signoff`. Release 2.2's
+The project needs the machine's sign-off command, `signoff`. Release 2.3's
 configuration is `signoff/mansard_ahci.toml`, the compact derivative's
 `signoff/mansard_ahci_compact.toml`, and release 2.1's
 `signoff/mansard_ahci_tx.toml`, which runs at its own commit. Each includes
@@ -152,44 +157,38 @@ SG13G2 kit (`$PDK_ROOT`); Verilator builds the testbenches, and KLayout
 
 ## Open items
 
-- The tag switch after a short Data FIS is not mended. A DMA Setup FIS that follows a
-  short Data FIS closely waits in the RX buffer until that FIS's payload has
-  drained, which cannot happen before its own PRD read returns, since the
-  transport takes FIS in order. After a 512-byte Data FIS with reads
-  answered after 300 cycles the tag switch took up to 78 cycles against the
-  limit of 8 (`make tag-switch-sweep`, which fails on it). Meeting the limit
-  there needs the transport to parse past an undrained Data FIS, or the
-  walker to hold a second context (plan, "Tag switch").
-- The customer's locked testbench does not exercise the logic that the
-  release 2.2 mends added, and alone catches 24 of 30 mutants of the draw
-  over all modules. `make signoff` counts the project's system testbench
-  as an extra bench (27 of 30, 16 of 20). A `--release` run counts only
-  the locked bench, so it would fail the mutant check; none was made for
-  release 2.2.
-- Mutants that survive both benches: 13, 14 and 31 of the draw over all
-  modules and 96, 102, 103 and 104 of the control draw. Each but 102 is
-  caught by a unit bench as a listed mutant (`make unit-mutants`), which
-  sign-off does not run. 102 inverts a term of the transport's hold of a
-  command FIS for a DMA Setup being parsed, which the hold on any FIS in
-  the receive path also covers; the transport bench does not catch it, and
-  no proof was run.
-- Weaknesses found while mending, not mended: an empty device FIS cut by
-  SYNC after its first dword can have a stale type and be copied with full
-  strobes; a DMA Setup or Data FIS between a command's completing FIS and
-  the clear of its PxCI or PxSACT bit is still accepted; a PIO Setup FIS
-  while an NCQ context is current is acted on ("Release 2.2: tests of the
-  functional faults").
-- The bench runs took 128 s in the release 2.2 recording run, against the
+- Mutants that survive both benches: 13, 14 and 32 of the draw over all
+  modules and 90, 96, 97, 103, 104 and 105 of the control draw, which sits
+  at its 70% bar. 96 is the transport bench's listed mutant
+  `ctx_next_payload_fifo_inverted` and 97, 104 and 105 are caught by listed
+  unit mutants (`make unit-mutants`), which sign-off does not run. 90 sets
+  the walker's FIFO pointers to the read-ahead slot when a context is taken
+  without its entry, which differs only in a cycle that no bench makes, and
+  the walker has no unit bench. 103 inverts a term of the transport's hold
+  of a command FIS for a DMA Setup being parsed, which the hold on any FIS
+  in the receive path also covers; no proof was run for 90 or 103.
+- A `--release` run counts only the locked bench, which catches fewer
+  mutants than the limits ask; none was made for release 2.3.
+- Weaknesses found while mending, not mended: a DMA Setup or Data FIS
+  between a command's completing FIS and the clear of its PxCI or PxSACT
+  bit is still accepted; a PIO Setup FIS while an NCQ context is current is
+  acted on ("Release 2.2: tests of the functional faults"). The look-ahead
+  passes over Data FIS and FIS with a bad mark only, so a DMA Setup FIS
+  behind a Set Device Bits or Register FIS still waits for the Data FIS
+  ahead of them to drain ("Release 2.3: tests of the functional faults").
+- The bench runs took 101 s in the release 2.3 recording run, against the
   40 s that the bench check asks for, mostly in Verilator's scheduling of
   the gated clocks.
-- Release 2.2's workload power is 52.92 mW, 2.2% over release 2.1's
-  51.77 mW, against the release's aim of 1%. The unmended RTL drew
-  51.74 mW on the same flow, and four layouts of the mended RTL drew 52.16
-  to 52.92 mW, the difference mostly in the core_clk tree's buffer sizes
-  and, on the last, 68 more clock gate copies ("Release 2.2: layout"). The
-  sign-off goal is the gated design's 102.38 mW.
+- Release 2.3's workload power is 55.77 mW, 5.4% over release 2.2's
+  52.92 mW. The look-ahead RTL drew 54.00 mW on the layout of 7947efe, and
+  cutting wide gate clusters again raised the clock tree's share from
+  19.65 to 21.41 mW ("Release 2.3: layout"). The sign-off goal is the gated
+  design's 102.38 mW.
 - The realigner is not held by a region: four regions cost the layout
   ("Release 2.0: layout" in runs/).
+- The kit's extra DRC rules had not finished on release 2.3's layout when
+  these records were written ("Full decks"); the strict antenna deck
+  found 0 markers.
 - The kit's density rules were not run on any layout; none has metal fill.
 - Random synchronizer delay runs only in the jitter targets (`make
   bench-jitter`, the link unit bench with `SYNC_JITTER=1`). Some same-cycle
