@@ -258,8 +258,8 @@ Command flow
   set that is not the command in progress, and no host-to-device data that
   the device has asked for is still to be sent, the lowest such slot is
   issued. Ports are served in turn. The header and command FIS are read,
-  the Register H2D FIS is sent, PxCMD.CCS is set to the slot and
-  PxTFD.STS.BSY is set.
+  PxCMD.CCS is set to the slot and PxTFD.STS.BSY is set, and the Register
+  H2D FIS is sent.
 - NCQ command (its PxSACT bit set before PxCI): the slot's PxCI bit clears
   when the device answers with a Register D2H FIS with BSY, DRQ and ERR
   clear. A Register D2H FIS with ERR leaves the bit set until ST is
