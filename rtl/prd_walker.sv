@@ -185,34 +185,46 @@ module prd_walker #(
 
   // NEXT CONTEXT'S FIRST ENTRY
   // While a context for another tag is held back behind the current tag's
-  // payload, its first entry is read into the FIFO behind the current
-  // context's entries and outside their count. No other PRD read is issued
-  // while that read is owed or its entry waits, so the entry stays last. The
-  // read's address comes from the context, which the transport keeps while
-  // the request waits. An entry that finds the FIFO full is dropped, and a
-  // current context that runs out of entries gives the slot back and fetches
-  // again. Either way the context reads that entry again once taken.
-  logic        ahead_live_q;      // the entry read is for the context on ctx_*
-  logic        ahead_request_q;   // the PRD request is that read
-  logic [1:0]  ahead_owed_q;      // its beats still to come
-  logic        ahead_stored_q;    // the entry is in the FIFO, last
-  logic        ahead_err_q;
-  logic        ahead_want;
-  logic        ahead_beat;
-  logic        ahead_write;       // a beat of a live read-ahead, into the FIFO
-  logic        ahead_push;        // its second beat
-  logic        ahead_give_back;
-  logic        ahead_ready;       // taken with the context, entry in the FIFO
-  logic [1:0]  ahead_owed_next;
+  // payload, its first entry is read into the FIFO outside the current
+  // context's count. Its beats come after those of every read issued before
+  // it and are told apart by that count, so the current context keeps
+  // fetching meanwhile, with one slot fewer. Both FIFO pointers step over
+  // the entry's slot. An entry that finds the FIFO full, or whose context
+  // goes away, is dropped, and a dropped entry's slot is stepped over until
+  // the read pointer has passed it. The read's address comes from the
+  // context, which the transport keeps while the request waits.
+  logic               ahead_live_q;      // the entry read is for the context on ctx_*
+  logic               ahead_request_q;   // the PRD request is that read
+  logic [1:0]         ahead_owed_q;      // its beats still to come
+  logic [STALE_W:0]   ahead_before_q;    // beats of earlier reads still to come first
+  logic               ahead_stored_q;    // the entry is in its slot and wanted
+  logic               ahead_err_q;
+  logic               adopt_wait_q;      // taken with the entry still owed
+  logic               skip_q;            // the pointers step over skip_slot_q
+  logic [PTR_W-1:0]   skip_slot_q;
+  logic               ahead_want;
+  logic               ahead_turn;        // the read channel's next beat is the entry's
+  logic               ahead_beat;
+  logic               ahead_write;       // a beat of a wanted read-ahead, into the FIFO
+  logic               ahead_push;        // its last beat
+  logic               ahead_hold;        // a FIFO slot is kept for the entry
+  logic               ahead_ready;       // taken with the context, entry in the FIFO
+  logic               ahead_release;
+  logic [STALE_W:0]   beats_owed;
 
   assign ahead_want = ctx_next && !ctx_valid && !ahead_live_q && ahead_owed_q == '0 && !ahead_stored_q
-                      && !prd_req_valid && !loaded_q && ctx_prdtl > ctx_index && !port_abort;
-  assign ahead_beat = prd_rd_valid && ahead_owed_q != '0 && stale_q == '0 && !prd_busy;
-  assign ahead_write = ahead_beat && ahead_live_q && (ahead_owed_q == 2'd1 || count_q != COUNT_W'(PRD_DEPTH));
+                      && !skip_q && !adopt_wait_q && !prd_req_valid && !loaded_q && ctx_prdtl > ctx_index
+                      && !port_abort;
+  assign ahead_turn = ahead_owed_q != '0 && ahead_before_q == '0;
+  assign ahead_beat = prd_rd_valid && ahead_turn;
+  assign ahead_write = ahead_beat && ((ahead_live_q && ctx_next && !accept) || adopt || adopt_wait_q)
+                       && (ahead_owed_q == 2'd1 || count_q != COUNT_W'(PRD_DEPTH));
   assign ahead_push = ahead_write && ahead_owed_q == 2'd1;
-  assign ahead_owed_next = ahead_owed_q - 2'(ahead_beat);
+  assign ahead_hold = (ahead_owed_q != '0 && !adopt_wait_q) || skip_q;
+  assign beats_owed = (STALE_W + 1)'(stale_q) + (STALE_W + 1)'({pending_q, 1'b0}) - (STALE_W + 1)'(prd_beat_q);
   assign adopt = accept && ctx_next && ahead_live_q && (ahead_stored_q || ahead_owed_q != '0);
   assign ahead_ready = adopt && (ahead_stored_q || ahead_push);
+  assign ahead_release = ahead_stored_q && !accept && !ctx_next;
   assign ahead_busy = ahead_request_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -220,14 +232,18 @@ module prd_walker #(
       ahead_live_q <= 1'b0;
       ahead_request_q <= 1'b0;
       ahead_owed_q <= '0;
+      ahead_before_q <= '0;
       ahead_stored_q <= 1'b0;
       ahead_err_q <= 1'b0;
+      adopt_wait_q <= 1'b0;
     end else if (port_abort) begin
       ahead_live_q <= 1'b0;
       ahead_request_q <= 1'b0;
       ahead_owed_q <= '0;
+      ahead_before_q <= '0;
       ahead_stored_q <= 1'b0;
       ahead_err_q <= 1'b0;
+      adopt_wait_q <= 1'b0;
     end else begin
       if (ahead_want) begin
         ahead_request_q <= 1'b1;
@@ -237,18 +253,28 @@ module prd_walker #(
 
       if (ahead_want) begin
         ahead_owed_q <= 2'd2;
+        ahead_before_q <= beats_owed - (STALE_W + 1)'(prd_rd_valid);
         ahead_err_q <= 1'b0;
       end else begin
-        ahead_owed_q <= adopt ? 2'd0 : ahead_owed_next;
+        ahead_owed_q <= ahead_owed_q - 2'(ahead_beat);
+        if (prd_rd_valid && ahead_before_q != '0) begin
+          ahead_before_q <= ahead_before_q - 1'b1;
+        end
         if (ahead_write && prd_rd_err) begin
           ahead_err_q <= 1'b1;
         end
       end
 
-      if (accept || ahead_give_back || (!ctx_next && !ahead_push)) begin
+      if (accept || ahead_release) begin
         ahead_stored_q <= 1'b0;
-      end else if (ahead_push) begin
+      end else if (ahead_push && !adopt_wait_q) begin
         ahead_stored_q <= 1'b1;
+      end
+
+      if (adopt && !ahead_ready) begin
+        adopt_wait_q <= 1'b1;
+      end else if (accept || ahead_push) begin
+        adopt_wait_q <= 1'b0;
       end
 
       if (ahead_want) begin
@@ -277,8 +303,8 @@ module prd_walker #(
   // A new context is taken while PRD reads of the last one are outstanding,
   // so that the tag switch does not wait for memory. Those beats return first
   // on the port's PRD ID and are counted off and dropped.
-  assign stale_beat = prd_rd_valid && stale_q != '0;
-  assign prd_beat = prd_rd_valid && stale_q == '0 && prd_busy;
+  assign stale_beat = prd_rd_valid && stale_q != '0 && !ahead_turn;
+  assign prd_beat = prd_rd_valid && stale_q == '0 && prd_busy && !ahead_turn;
   assign stale_added = STALE_W'({pending_q, 1'b0}) - STALE_W'(prd_beat_q) - STALE_W'(prd_beat);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -292,8 +318,9 @@ module prd_walker #(
   end
 
   assign fetch_now = (active_q || commit_go) && !failed_q && !prd_req_valid && fetch_left_q != '0
-                     && (COUNT_W + 1)'(count_q) + (COUNT_W + 1)'(pending_q) <= (COUNT_W + 1)'(PRD_DEPTH - HALF)
-                     && ahead_owed_q == '0 && !ahead_stored_q && !ahead_want && !adopted_q && !port_abort && !accept;
+                     && (COUNT_W + 1)'(count_q) + (COUNT_W + 1)'(pending_q) + (COUNT_W + 1)'(ahead_hold)
+                        <= (COUNT_W + 1)'(PRD_DEPTH - HALF)
+                     && !ahead_want && !adopted_q && !port_abort && !accept;
 
   assign fetch_step = prd_req_valid && prd_req_ready && !ahead_request_q && !port_abort && !accept;
 
@@ -328,9 +355,10 @@ module prd_walker #(
       end
       if (accept) begin
         pending_q <= COUNT_W'(adopt && !ahead_ready);
-        prd_beat_q <= adopt && !ahead_ready && ahead_owed_next == 2'd1;
+        prd_beat_q <= 1'b0;
       end else begin
-        pending_q <= pending_q + (fetch_now ? COUNT_W'(fetch_entries) : '0) - COUNT_W'(fifo_push);
+        pending_q <= pending_q + (fetch_now ? COUNT_W'(fetch_entries) : '0) - COUNT_W'(fifo_push)
+                     - COUNT_W'(ahead_push && adopt_wait_q);
         if (prd_beat) begin
           prd_beat_q <= !prd_beat_q;
         end
@@ -426,40 +454,67 @@ module prd_walker #(
 
   assign fifo_push = prd_beat && prd_beat_q && !port_abort && !accept;
 
-  // The read-ahead entry sits at the write pointer while it is written and
-  // just behind it once stored. A stored entry that its context no longer
-  // wants frees its slot.
-  logic [PTR_W-1:0] ahead_slot;
-  logic [PTR_W-1:0] slot_after;
-  logic             ahead_release;
+  // The read-ahead entry is written at the write pointer. Once stored, its
+  // slot is stepped over, and the read pointer never rests on it.
+  logic [PTR_W-1:0] wr_next;
+  logic [PTR_W-1:0] rd_next;
+  logic [PTR_W-1:0] wr_after;
+  logic [PTR_W-1:0] rd_after;
+  logic             store_ahead;       // the entry takes its slot outside the count
 
-  assign ahead_slot = !ahead_stored_q ? wr_ptr_q : (wr_ptr_q == '0) ? PTR_W'(PRD_DEPTH - 1) : wr_ptr_q - 1'b1;
-  assign slot_after = (wr_ptr_q == PTR_W'(PRD_DEPTH - 1)) ? '0 : wr_ptr_q + 1'b1;
-  assign ahead_release = ahead_stored_q && !accept && (ahead_give_back || !ctx_next);
+  function automatic logic [PTR_W-1:0] slot_after(input logic [PTR_W-1:0] slot);
+    return (slot == PTR_W'(PRD_DEPTH - 1)) ? '0 : slot + 1'b1;
+  endfunction
+
+  assign wr_next = slot_after(wr_ptr_q);
+  assign rd_next = slot_after(rd_ptr_q);
+  assign wr_after = (skip_q && wr_next == skip_slot_q) ? slot_after(wr_next) : wr_next;
+  assign rd_after = (skip_q && rd_next == skip_slot_q) ? slot_after(rd_next) : rd_next;
+  assign store_ahead = ahead_push && !adopt_wait_q && !accept;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_ptr_q <= '0;
       rd_ptr_q <= '0;
       count_q <= '0;
+      skip_q <= 1'b0;
+      skip_slot_q <= '0;
     end else if (port_abort || (accept && !adopt)) begin
       wr_ptr_q <= '0;
       rd_ptr_q <= '0;
       count_q <= '0;
+      skip_q <= 1'b0;
     end else if (accept) begin
-      rd_ptr_q <= ahead_slot;
-      wr_ptr_q <= ahead_push ? slot_after : wr_ptr_q;
+      skip_q <= 1'b0;
+      if (ahead_stored_q) begin
+        rd_ptr_q <= skip_slot_q;
+        wr_ptr_q <= slot_after(skip_slot_q);
+      end else begin
+        rd_ptr_q <= wr_ptr_q;
+        wr_ptr_q <= ahead_push ? wr_next : wr_ptr_q;
+      end
       count_q <= COUNT_W'(ahead_ready);
     end else begin
-      if (fifo_push || ahead_push) begin
-        wr_ptr_q <= slot_after;
-      end else if (ahead_release) begin
-        wr_ptr_q <= ahead_slot;
+      if (store_ahead) begin
+        skip_q <= 1'b1;
+        skip_slot_q <= wr_ptr_q;
+        wr_ptr_q <= wr_next;
+        if (count_q == '0) begin
+          rd_ptr_q <= wr_next;
+        end
+      end else if (fifo_push || ahead_push) begin
+        wr_ptr_q <= wr_after;
       end
       if (fifo_pop) begin
-        rd_ptr_q <= (rd_ptr_q == PTR_W'(PRD_DEPTH - 1)) ? '0 : rd_ptr_q + 1'b1;
+        rd_ptr_q <= rd_after;
+        if (skip_q && rd_next == skip_slot_q && !ahead_stored_q) begin
+          skip_q <= 1'b0;
+        end
       end
-      count_q <= count_q + COUNT_W'(fifo_push) - COUNT_W'(fifo_pop);
+      if (ahead_release && count_q == '0) begin
+        skip_q <= 1'b0;
+      end
+      count_q <= count_q + COUNT_W'(fifo_push) + COUNT_W'(ahead_push && adopt_wait_q) - COUNT_W'(fifo_pop);
     end
   end
 
@@ -579,11 +634,9 @@ module prd_walker #(
   logic        pos_offset_gclk;
 
   assign fifo_pop = state_q == E_LOAD && !head_valid_q && count_q != '0 && active_q && !failed_q
-                    && !port_abort && !accept;
+                    && !store_ahead && !port_abort && !accept;
   assign issue = state_q == E_ISSUE && !port_abort && !accept;
   assign entries_gone = count_q == '0 && !prd_busy && !prd_req_valid && fetch_left_q == '0;
-  assign ahead_give_back = ahead_stored_q && load_wait_q && demand_q > 14'sd0 && fetch_left_q != '0 && !prd_busy
-                           && !prd_req_valid && !failed_q && !accept && !port_abort;
   assign adjusted_left = 22'(entry_left_q) - 22'(offset_q[21:2]);
   assign adjust_step = state_q == E_ADJUST && !port_abort && !accept;
   assign size_step = state_q == E_SIZE && !port_abort && !accept;
@@ -647,7 +700,7 @@ module prd_walker #(
         failed_q <= 1'b0;
         load_wait_q <= 1'b0;
       end else begin
-        if ((prd_beat && prd_rd_err) || (adopted_q && ahead_err_q)) begin
+        if ((prd_beat && prd_rd_err) || (adopted_q && ahead_err_q) || (ahead_write && adopt_wait_q && prd_rd_err)) begin
           failed_q <= 1'b1;
         end
         case (state_q)

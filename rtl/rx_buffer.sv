@@ -452,6 +452,8 @@ module rx_buffer (
   logic [12:0] next_mark_q;
   logic [2:0]  skip_count_q;                  // FIS that the look-ahead passed over
   logic [8:0]  skip_ptr_q;                    // first pair of the FIS behind them
+  logic        redo_q;                        // the last pair, given up by a look-ahead read, is read again
+  logic        redo_eof_q;
 
   logic [31:0] bank0_read_data;
   logic [31:0] bank1_read_data;
@@ -477,6 +479,8 @@ module rx_buffer (
   logic [3:0]  next_offset;
   logic        next_mark_now;
   logic [2:0]  next_frame;
+  logic        head_done;
+  logic        issue_last;
 
   assign head_end       = head_q[21:13];
   assign pop            = out_valid_q & rx_pair_ready;
@@ -489,9 +493,10 @@ module rx_buffer (
   // waits until a later pair or the FIS's mark is visible.
   assign pair_available = (issue_ptr_q != write_visible_q)
                         & (head_valid_q | (issue_next_ptr != write_visible_q));
-  assign issue          = core_up & ~flush_req & ~end_issued_q & pair_available & ~(macro_next & out_next)
+  assign issue          = core_up & ~flush_req & (end_issued_q ? redo_q : pair_available) & ~(macro_next & out_next)
                         & ~peek_want;
-  assign issue_eof      = head_valid_q & (issue_next_ptr == head_end);
+  assign issue_eof      = head_valid_q & ~end_issued_q & (issue_next_ptr == head_end);
+  assign issue_last     = issue_eof | (end_issued_q & redo_eof_q);
   // The mark pointer is used straight from its synchronizer: what it loads
   // is registered again and cleared with the rest, so a pointer caught in
   // the link side's reset still never reaches an output.
@@ -605,7 +610,7 @@ module rx_buffer (
       sof_next_q  <= macro_sof_q;
     end else begin
       issue_ptr_q <= issue_next_ptr;
-      sof_next_q  <= issue_eof;
+      sof_next_q  <= issue_last;
     end
   end
 
@@ -678,7 +683,7 @@ module rx_buffer (
       read_eof_q <= 1'b0;
     end else begin
       read_sof_q <= sof_next_q;
-      read_eof_q <= issue_eof;
+      read_eof_q <= issue_last;
     end
   end
 
@@ -715,17 +720,20 @@ module rx_buffer (
   end
 
   // LOOK-AHEAD
-  // While the head FIS waits, the first pair of a FIS behind it is read
-  // once, so that the transport can act on a DMA Setup FIS early. The read
-  // takes a cycle with no read in flight, and a pair that waits in the macro
-  // stage is given up and read again. That FIS's mark is passed on once
-  // visible. The transport may skip a FIS whose mark is visible, and the
-  // look-ahead then moves to the FIS behind it. All of it restarts when the
-  // head FIS's last pair is taken. The mark of the head FIS itself is passed
-  // on as soon as it is loaded.
-  assign peek_address = (skip_count_q == 3'd0) ? head_end : skip_ptr_q;
+  // While the head FIS waits, also once its last pair has been read, the
+  // first pair of a FIS behind it is read once, so that the transport can
+  // act on a DMA Setup FIS early. The read takes a cycle with no read in
+  // flight, and a pair that waits in the macro stage is given up and read
+  // again. That FIS's mark is passed on once visible. The transport may skip
+  // a FIS whose mark is visible, and the look-ahead then moves to the FIS
+  // behind it. When the head FIS's last pair is taken, a look-ahead that has
+  // skipped keeps its place, and any other restarts, so no look-ahead read
+  // starts in that cycle. The mark of the head FIS itself is passed on as
+  // soon as it is loaded.
+  assign head_done    = pop & out_eof_q;
+  assign peek_address = (skip_count_q != 3'd0) ? skip_ptr_q : end_issued_q ? end_ptr_q : head_end;
   assign peek_pairs   = peek_address - pop_ptr_q;
-  assign peek_want    = core_up & ~flush_req & head_valid_q & ~end_issued_q & ~peek_done_q
+  assign peek_want    = core_up & ~flush_req & (head_valid_q | end_issued_q) & ~peek_done_q & ~head_done
                       & (written_pairs > peek_pairs);
   assign peek_issue   = peek_want & ~read_enable_q;
   assign peek_rewind  = peek_issue & macro_valid_q & ~out_load;
@@ -745,7 +753,7 @@ module rx_buffer (
       peek_load_q  <= 1'b0;
       next_valid_q <= 1'b0;
       next_end_q   <= 1'b0;
-    end else if (core_clear || flush_req || (pop && out_eof_q) || rx_next_skip) begin
+    end else if (core_clear || flush_req || (head_done && skip_count_q == 3'd0) || rx_next_skip) begin
       peek_done_q  <= 1'b0;
       peek_read_q  <= 1'b0;
       peek_load_q  <= 1'b0;
@@ -768,7 +776,7 @@ module rx_buffer (
 
   clock_gate u_skip_gate (
     .clk         (core_clk),
-    .enable      (core_in_reset || core_clear || flush_req || (pop && out_eof_q) || rx_next_skip),
+    .enable      (core_in_reset || core_clear || flush_req || head_done || rx_next_skip),
     .test_enable (scan_en),
     .gated_clk   (skip_gclk)
   );
@@ -777,11 +785,29 @@ module rx_buffer (
     if (!core_rst_sync_n) begin
       skip_count_q <= 3'd0;
       skip_ptr_q   <= '0;
-    end else if (core_clear || flush_req || (pop && out_eof_q)) begin
+    end else if (core_clear || flush_req || (head_done && skip_count_q == 3'd0)) begin
       skip_count_q <= 3'd0;
     end else begin
-      skip_count_q <= skip_count_q + 3'd1;
-      skip_ptr_q   <= frame_entry_q[next_frame][21:13];
+      skip_count_q <= skip_count_q - {2'd0, head_done} + {2'd0, rx_next_skip};
+      if (rx_next_skip) begin
+        skip_ptr_q <= frame_entry_q[next_frame][21:13];
+      end
+    end
+  end
+
+  // Last pair read again
+  always_ff @(posedge core_clk or negedge core_rst_sync_n) begin
+    if (!core_rst_sync_n) begin
+      redo_q     <= 1'b0;
+      redo_eof_q <= 1'b0;
+    end else if (core_clear || flush_req) begin
+      redo_q     <= 1'b0;
+      redo_eof_q <= 1'b0;
+    end else if (peek_rewind && end_issued_q) begin
+      redo_q     <= 1'b1;
+      redo_eof_q <= macro_eof_q;
+    end else if (issue) begin
+      redo_q     <= 1'b0;
     end
   end
 

@@ -319,7 +319,7 @@ module transport (
   logic [4:0]  ctx_tag;
   logic        context_current;  // committed context that data FIS may use
   logic        early_q;          // context read ahead of its DMA Setup FIS
-  logic        early_tried_q;    // the FIS behind this Data FIS was looked at
+  logic        early_tried_q;    // the FIS behind the head was looked at
   logic        early_good_q;     // that FIS's mark is good and seven dwords long
   logic        next_ok_q;        // the held context's tag is not the current one
   logic        next_up_q;        // ctx_next was raised for the held context
@@ -389,6 +389,9 @@ module transport (
   logic        next_mark_good;
   logic        head_mark_good;
   logic        mark_good_now;
+  logic        ahead_state;
+  logic        next_passes;
+  logic        head_passes;
 
   assign fifo_room = (fifo_entries != 2'd2);
   assign slot_free_kind = (offered_kind == KIND_D2H) || (offered_kind == KIND_SDB) ||
@@ -1170,16 +1173,23 @@ module transport (
 
   // LOOK-AHEAD CONTEXT
   // A DMA Setup FIS that waits in the RX buffer behind a Data FIS whose
-  // payload has not drained has its context read at once. The look-ahead
-  // passes over further Data FIS and over FIS whose mark is bad. In order,
-  // those pass the head with the context held, a bad one dropped, and the
-  // DMA Setup FIS then finds its context. Any other FIS at the head drops
-  // the held context first. No context is read while the walker's
-  // read-ahead request waits (ahead_busy), since that request takes its
-  // address from the context registers.
-  assign rx_next_skip = !port_abort && (rx_state == RX_DATA) && rx_next_valid && rx_next_end &&
-                        (!rx_next_good || (rx_next_header[7:0] == TYPE_DATA));
-  assign early_start = !port_abort && (rx_state == RX_DATA) && rx_next_valid &&
+  // payload has not drained, or behind a FIS being dropped, has its context
+  // read at once. The look-ahead passes over FIS whose mark is bad and over
+  // Data, Set Device Bits, Register D2H and unknown FIS. In order, those pass
+  // the head with the context held, a bad one dropped, and the DMA Setup FIS
+  // then finds its context. Any other FIS at the head drops the held context
+  // first. No context is read while the walker's read-ahead request waits
+  // (ahead_busy), since that request takes its address from the context
+  // registers.
+  assign ahead_state = (rx_state == RX_DATA) || (rx_state == RX_DROP);
+  assign next_passes = (rx_next_dwords != 12'd0) &&
+                       ((rx_next_header[7:0] == TYPE_DATA) || (rx_next_header[7:0] == TYPE_SET_DEVICE_BITS) ||
+                        (rx_next_header[7:0] == TYPE_REGISTER_D2H) ||
+                        ((rx_next_header[7:0] != TYPE_PIO_SETUP) && (rx_next_header[7:0] != TYPE_DMA_SETUP) &&
+                         (rx_next_header[7:0] != TYPE_DMA_ACTIVATE) && (rx_next_header[7:0] != TYPE_REGISTER_H2D)));
+  assign head_passes = (offered_kind == KIND_SDB) || (offered_kind == KIND_D2H) || (offered_kind == KIND_UNKNOWN);
+  assign rx_next_skip = !port_abort && ahead_state && rx_next_valid && rx_next_end && (!rx_next_good || next_passes);
+  assign early_start = !port_abort && ahead_state && rx_next_valid &&
                        (rx_next_header[7:0] == TYPE_DMA_SETUP) && !(rx_next_end && !rx_next_good) &&
                        !early_tried_q && (ctx_state == CTX_IDLE) && context_current &&
                        (rx_next_header[13:9] != current_tag) && context_read_ready && !ahead_busy && !command_start &&
@@ -1187,7 +1197,7 @@ module transport (
   assign early_head = early_q && (rx_state == RX_IDLE) && rx_pair_valid && rx_pair_sof;
   assign head_bad = rx_head_end && !rx_head_good;
   assign early_drop = early_head && head_bad && (offered_kind != KIND_DATA);
-  assign early_pass = early_head && (((offered_kind == KIND_DATA) && context_current) || head_bad);
+  assign early_pass = early_head && (((offered_kind == KIND_DATA) && context_current) || head_bad || head_passes);
   assign early_match = (offered_kind == KIND_DMA_SETUP) && (rx_pair_data[36:32] == ctx_tag) &&
                        (rx_pair_data[13] == ctx_dir) && tag_outstanding[ctx_tag] && !head_bad;
   assign dma_match = !port_abort && early_head && (ctx_state == CTX_HOLD) && early_match && !dma_copy_pending &&
@@ -1231,7 +1241,7 @@ module transport (
         early_q <= 1'b0;
       end
 
-      if ((rx_state != RX_DATA) || rx_next_skip) begin
+      if (!rx_next_valid || rx_next_skip) begin
         early_tried_q <= 1'b0;
       end else if (early_start) begin
         early_tried_q <= 1'b1;
@@ -1239,7 +1249,7 @@ module transport (
 
       if (early_start) begin
         early_good_q <= 1'b0;
-      end else if (early_q && (rx_state == RX_DATA) && rx_next_valid && next_mark_good &&
+      end else if (early_q && rx_next_valid && next_mark_good &&
                    (rx_next_header[7:0] == TYPE_DMA_SETUP) && (rx_next_header[13:9] == ctx_tag) &&
                    (rx_next_header[8] == ctx_dir)) begin
         early_good_q <= 1'b1;
