@@ -18,6 +18,8 @@ module tag_switch_tb;
   localparam int TURNAROUND_DWORDS = 4;     // the device model's default
   localparam int SAME_TAG_GAPS[3] = '{0, 16, 40};
   localparam int SAME_TAG_ENTRIES[2] = '{512, 384};    // 384 ends the first half inside entry 1
+  localparam int NINE_ENTRY_TAILS[2] = '{24, 32};       // bytes of the ninth entry
+  localparam int COPY_SAMPLES = 3;
 
   // CLOCKS
   // The same periods and down-spread as the top-level testbench, so that the phase of p0_rxclk against core_clk
@@ -367,6 +369,9 @@ module tag_switch_tb;
     logic [63:0] second_table;          // 0 keeps the slot's own command table
     bit          second_write;
     bit          bad_setup;             // the second tag's DMA Setup goes once with a bad CRC
+    bit          set_bits_between;      // the first tag's Set Device Bits FIS precedes the second DMA Setup
+    int          split_last_bytes;      // nonzero cuts this many bytes off the end of both tables into a new entry
+    int          data_turnaround;       // device turnaround between the first DMA Setup and its data
   } switch_case_t;
 
   function automatic switch_case_t basic_case(string name, int port, int gap, int sectors);
@@ -382,7 +387,23 @@ module tag_switch_tb;
     setting.second_table = '0;
     setting.second_write = 0;
     setting.bad_setup = 0;
+    setting.set_bits_between = 0;
+    setting.split_last_bytes = 0;
+    setting.data_turnaround = TURNAROUND_DWORDS;
     return setting;
+  endfunction
+
+  // The new entry is placed one gap of 64 bytes beyond the shortened one, as make_command spaces fixed entries
+  function automatic void split_last_entry(ahci_command command, int tail_bytes);
+    prd_entry_t entry;
+    entry = command.prds.pop_back();
+    if (tail_bytes >= entry.bytes)
+      fail($sformatf("bench cannot cut %0d bytes off a PRD entry of %0d bytes", tail_bytes, entry.bytes));
+    entry.bytes -= tail_bytes;
+    command.prds.push_back(entry);
+    entry.address += entry.bytes + 64;
+    entry.bytes = tail_bytes;
+    command.prds.push_back(entry);
   endfunction
 
   // The scoreboard arms its check on PRD reads when the device ends a DMA Setup with a bad CRC
@@ -394,7 +415,7 @@ module tag_switch_tb;
 
   // One switch from the first tag to the second. The gap is the device's turnaround after the first tag's last Data
   // FIS: the SYNC dwords between the host's R_OK and the next X_RDY, at least one. A bad DMA Setup and its good
-  // copy follow each other with the same gap.
+  // copy follow each other with the same gap, and so do the Set Device Bits FIS between and the next DMA Setup.
   task automatic measure(switch_case_t setting, output int cycles);
     ahci_command first;
     ahci_command second;
@@ -405,6 +426,10 @@ module tag_switch_tb;
                                         setting.first_entry_bytes);
     second = software[port].make_command(SECOND_TAG, KIND_NCQ, setting.second_write, setting.second_sectors,
                                          PRD_FIXED, setting.second_entry_bytes, setting.second_table);
+    if (setting.split_last_bytes > 0) begin
+      split_last_entry(first, setting.split_last_bytes);
+      split_last_entry(second, setting.split_last_bytes);
+    end
     fork
       withhold_tags(port, 2);
       begin
@@ -415,6 +440,7 @@ module tag_switch_tb;
 
     // First tag
     clear_figures();
+    device_turnaround_dwords[port] = setting.data_turnaround;
     send_fis(port, dma_setup_fis(FIRST_TAG, 1, 0, 0, setting.first_sectors * 512));
     if (setting.first_fis_bytes > 0)
       device_data_fis_bytes[port] = '{setting.first_fis_bytes};
@@ -429,6 +455,8 @@ module tag_switch_tb;
       join
     else
       send_data(port, first.lba, 0, setting.first_sectors * 512);
+    if (setting.set_bits_between)
+      send_fis(port, set_bits_fis(32'h1 << FIRST_TAG, 1));
     if (!setting.bad_setup)
       device_turnaround_dwords[port] = TURNAROUND_DWORDS;
     if (setting.first_fis_bytes > 0) begin
@@ -475,7 +503,10 @@ module tag_switch_tb;
                          setting.name, SECOND_TAG));
       end
       send_data(port, second.lba, 0, setting.second_sectors * 512);
-      send_fis(port, set_bits_fis((32'h1 << FIRST_TAG) | (32'h1 << SECOND_TAG), 1));
+      if (setting.set_bits_between)
+        send_fis(port, set_bits_fis(32'h1 << SECOND_TAG, 1));
+      else
+        send_fis(port, set_bits_fis((32'h1 << FIRST_TAG) | (32'h1 << SECOND_TAG), 1));
     end
     software[port].wait_all();
 
@@ -542,9 +573,10 @@ module tag_switch_tb;
   int    cases_worst = -1;
   string cases_worst_where = "";
 
+  // Phases past 9 are named a, b and so on
   function automatic bit phase_selected(string phases, int phase);
     for (int index = 0; index < phases.len(); index++)
-      if (phases.getc(index) == 8'h30 + phase)
+      if (phases.getc(index) == (phase < 10 ? 8'h30 + phase : 8'h61 + phase - 10))
         return 1;
     return 0;
   endfunction
@@ -670,9 +702,53 @@ module tag_switch_tb;
     phase_verdict("stalls_and_small_entries", worst);
   endtask
 
+  task automatic phase_set_bits_between();
+    switch_case_t setting;
+    int worst;
+    worst = -1;
+    setting = basic_case("Set Device Bits between", 0, 0, 1);
+    setting.set_bits_between = 1;
+    run_gaps(setting, '{0, 4, 16}, CASE_SAMPLES, worst);
+    phase_verdict("set_bits_between", worst);
+  endtask
+
+  // Nine entries of 64 bytes and less per tag, so that the ninth comes from a third PRD read. At gaps of 44 and 56
+  // dwords the second DMA Setup arrives while the first tag's last bytes wait for that read.
+  task automatic phase_nine_entries();
+    switch_case_t setting;
+    int worst;
+    worst = -1;
+    foreach (NINE_ENTRY_TAILS[tail]) begin
+      setting = basic_case($sformatf("nine entries, %0d and %0d bytes last", 64 - NINE_ENTRY_TAILS[tail],
+                                     NINE_ENTRY_TAILS[tail]), 0, 0, 1);
+      setting.first_entry_bytes = 64;
+      setting.second_entry_bytes = 64;
+      setting.split_last_bytes = NINE_ENTRY_TAILS[tail];
+      run_gaps(setting, '{44, 56}, CASE_SAMPLES, worst);
+    end
+    phase_verdict("nine_entries", worst);
+  endtask
+
+  // The damaged DMA Setup and its copy must arrive while the first tag's payload drains to memory, the copy close to
+  // the end of it. Device turnarounds of 14 to 18 dwords after the first DMA Setup place them there. ALIGN pairs and
+  // clock phases still move the copy by up to 20 cycles from one sample to the next, so each turnaround is sampled
+  // three times.
+  task automatic phase_bad_crc_copy();
+    switch_case_t setting;
+    int worst;
+    worst = -1;
+    for (int turnaround = 14; turnaround <= 18; turnaround++) begin
+      setting = basic_case($sformatf("bad CRC and copy, turnaround %0d", turnaround), 0, 0, 1);
+      setting.bad_setup = 1;
+      setting.data_turnaround = turnaround;
+      run_gaps(setting, '{0}, COPY_SAMPLES, worst);
+    end
+    phase_verdict("bad_crc_copy", worst);
+  endtask
+
   // RUN
-  // Phase 7 runs ahead of phase 5, which leaves the first tag as the last one set up, so that the scoreboard would
-  // not count the next DMA Setup for it as a switch.
+  // Phases 7 to a run ahead of phase 5, which leaves the first tag as the last one set up, so that the scoreboard
+  // would not count the next DMA Setup for it as a switch.
   initial begin
     int worst;
     int worst_gap;
@@ -682,9 +758,9 @@ module tag_switch_tb;
     string phases;
     test_name = "tag_switch_sweep";
     trace = $test$plusargs("trace");
-    // +phases=01234567 picks the phases to run, 0 being the sweep
+    // +phases=0123456789a picks the phases to run, 0 being the sweep
     if (!$value$plusargs("phases=%s", phases))
-      phases = "01234567";
+      phases = "0123456789a";
     link_rx_cycles = LINK_RX_CYCLES;
     device_online = '{1, 0};
     problem = self_test();
@@ -745,6 +821,12 @@ module tag_switch_tb;
       phase_write_after_read();
     if (phase_selected(phases, 7))
       phase_stalls();
+    if (phase_selected(phases, 8))
+      phase_set_bits_between();
+    if (phase_selected(phases, 9))
+      phase_nine_entries();
+    if (phase_selected(phases, 10))
+      phase_bad_crc_copy();
     if (phase_selected(phases, 5))
       phase_same_tag();
     if (phase_selected(phases, 6))
