@@ -211,6 +211,7 @@ module prd_walker #(
   logic               ahead_ready;       // taken with the context, entry in the FIFO
   logic               ahead_release;
   logic [STALE_W:0]   beats_owed;
+  logic               ahead_before_gclk;
 
   assign ahead_want = ctx_next && !ctx_valid && !ahead_live_q && ahead_owed_q == '0 && !ahead_stored_q
                       && !skip_q && !adopt_wait_q && !prd_req_valid && !loaded_q && ctx_prdtl > ctx_index
@@ -232,7 +233,6 @@ module prd_walker #(
       ahead_live_q <= 1'b0;
       ahead_request_q <= 1'b0;
       ahead_owed_q <= '0;
-      ahead_before_q <= '0;
       ahead_stored_q <= 1'b0;
       ahead_err_q <= 1'b0;
       adopt_wait_q <= 1'b0;
@@ -240,7 +240,6 @@ module prd_walker #(
       ahead_live_q <= 1'b0;
       ahead_request_q <= 1'b0;
       ahead_owed_q <= '0;
-      ahead_before_q <= '0;
       ahead_stored_q <= 1'b0;
       ahead_err_q <= 1'b0;
       adopt_wait_q <= 1'b0;
@@ -253,13 +252,9 @@ module prd_walker #(
 
       if (ahead_want) begin
         ahead_owed_q <= 2'd2;
-        ahead_before_q <= beats_owed - (STALE_W + 1)'(prd_rd_valid);
         ahead_err_q <= 1'b0;
       end else begin
         ahead_owed_q <= ahead_owed_q - 2'(ahead_beat);
-        if (prd_rd_valid && ahead_before_q != '0) begin
-          ahead_before_q <= ahead_before_q - 1'b1;
-        end
         if (ahead_write && prd_rd_err) begin
           ahead_err_q <= 1'b1;
         end
@@ -282,6 +277,25 @@ module prd_walker #(
       end else if (accept || !ctx_next || (ahead_beat && !ahead_write)) begin
         ahead_live_q <= 1'b0;
       end
+    end
+  end
+
+  clock_gate u_ahead_before_gate (
+    .clk         (clk),
+    .enable      (in_reset || port_abort || ahead_want || (prd_rd_valid && ahead_before_q != '0)),
+    .test_enable (scan_en),
+    .gated_clk   (ahead_before_gclk)
+  );
+
+  always_ff @(posedge ahead_before_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      ahead_before_q <= '0;
+    end else if (port_abort) begin
+      ahead_before_q <= '0;
+    end else if (ahead_want) begin
+      ahead_before_q <= beats_owed - (STALE_W + 1)'(prd_rd_valid);
+    end else begin
+      ahead_before_q <= ahead_before_q - 1'b1;
     end
   end
 
