@@ -183,10 +183,12 @@ foreach port {0 1} {
 # moves to the median of its registers, and a group wider than
 # GATE_CLUSTER_SPAN (half the perimeter of its box) is cut into clusters by
 # location, each driven by its own copy of the gate on the same clock,
-# enable and test enable. A cluster that still spans more is cut again, since
-# one copy of the AXI master's write strobe gate kept three registers over
-# 681 um behind three buffer levels. A copy changes no register's clock or
-# enable.
+# enable and test enable. A cluster that still spans more is halved at its
+# widest gap until none does, since one copy of the AXI master's write strobe
+# gate kept three registers over 681 um behind three buffer levels, and a
+# cluster of one hold address gate kept 13 registers and 4 more 250 um away
+# behind three (2.45 ns, core_clk skew 0.81 ns). A copy changes no
+# register's clock or enable.
 proc median {values} {
     set values [lsort -real $values]
     lindex $values [expr {[llength $values] / 2}]
@@ -233,6 +235,29 @@ proc clusters_of {points count {rounds 10}} {
     return $groups
 }
 
+# Halves a cluster along its wider side at the widest gap that leaves a
+# quarter of its registers or more on each side, until it spans no more
+# than the limit.
+proc split_wide {group limit} {
+    set total [llength $group]
+    if {$total < 2 || [span_of $group] <= $limit} { return [list $group] }
+    set xs [lmap point $group { lindex $point 0 }]
+    set ys [lmap point $group { lindex $point 1 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -real -index $axis $group]
+    set least [expr {max(1, $total / 4)}]
+    set cut $least
+    set widest -1
+    for {set index $least} {$index <= $total - $least} {incr index} {
+        set gap [expr {[lindex $sorted $index $axis] - [lindex $sorted [expr {$index - 1}] $axis]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $index
+        }
+    }
+    concat [split_wide [lrange $sorted 0 [expr {$cut - 1}]] $limit] [split_wide [lrange $sorted $cut end] $limit]
+}
+
 set gate_span [expr {$::env(GATE_CLUSTER_SPAN) * $dbu}]
 set gates {}
 foreach inst [$block getInsts] {
@@ -250,10 +275,7 @@ foreach inst $gates {
     if {![llength $points]} continue
     set count [expr {max(1, int(ceil([span_of $points] / $gate_span)))}]
     set groups [expr {$count > 1 ? [clusters_of $points $count] : [list $points]}]
-    set groups [concat {*}[lmap group $groups {
-        set pieces [expr {min([llength $group], int(ceil([span_of $group] / double($gate_span))))}]
-        expr {$pieces > 1 ? [clusters_of $group $pieces] : [list $group]}
-    }]]
+    set groups [concat {*}[lmap group $groups { split_wide $group $gate_span }]]
     set width [[$inst getMaster] getWidth]
     set copy 0
     foreach group $groups {
