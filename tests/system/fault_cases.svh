@@ -236,6 +236,70 @@ task automatic unsent_command_case(int port);
   software[port].run_one(KIND_DMA, 0, 2);
 endtask
 
+// READ-AHEAD OF THE NEXT TAG'S FIRST PRD ENTRY
+// The write channel is stalled, so the first tag's payload drains slowly and the second tag's context waits behind
+// it. The walker reads that tag's first entry ahead, keeps it until the context is taken and starts the tag from it,
+// so the entry is read exactly once.
+logic [63:0] watched_entry = '1;
+int          watched_reads = 0;
+
+always @(posedge core_clk)
+  if (axi_arvalid && axi_arready && axi_araddr == watched_entry)
+    watched_reads++;
+
+task automatic read_ahead_case(int port);
+  ahci_command first;
+  ahci_command second;
+  bit ok;
+  first = software[port].make_command(5, KIND_NCQ, 0, 1, PRD_FIXED, 512);
+  second = software[port].make_command(9, KIND_NCQ, 0, 1, PRD_FIXED, 512);
+  fork
+    repeat (2) begin
+      int tag;
+      if (port == 0) begin
+        wait (u_device0.queued_order.size() > 0);
+        tag = u_device0.queued_order.pop_front();
+        u_device0.queued[tag].active = 0;
+      end
+      else begin
+        wait (u_device1.queued_order.size() > 0);
+        tag = u_device1.queued_order.pop_front();
+        u_device1.queued[tag].active = 0;
+      end
+    end
+    begin
+      software[port].issue(first);
+      software[port].issue(second);
+    end
+  join
+
+  watched_entry = second.table_address + 'h80;
+  watched_reads = 0;
+  awready_stall_percent = 50;
+  wready_stall_percent = 85;
+  send_good_fis(port, dma_setup_fis(5, 1, 0, 0, 512), "tag 5's DMA Setup FIS");
+  if (port == 0)
+    u_device0.send_read_data(first.lba, 0, 512, ok);
+  else
+    u_device1.send_read_data(first.lba, 0, 512, ok);
+  if (!ok)
+    fail($sformatf("port %0d did not take tag 5's Data FIS", port));
+  send_good_fis(port, dma_setup_fis(9, 1, 0, 0, 512), "tag 9's DMA Setup FIS");
+  if (port == 0)
+    u_device0.send_read_data(second.lba, 0, 512, ok);
+  else
+    u_device1.send_read_data(second.lba, 0, 512, ok);
+  if (!ok)
+    fail($sformatf("port %0d did not take tag 9's Data FIS", port));
+  send_good_fis(port, set_bits_fis((32'h1 << 5) | (32'h1 << 9), 1), "the Set Device Bits FIS");
+  software[port].wait_all();
+  awready_stall_percent = 0;
+  wready_stall_percent = 0;
+  watched_entry = '1;
+  if (watched_reads != 1)
+    fail($sformatf("port %0d read tag 9's first PRD entry %0d times, expected once", port, watched_reads));
+endtask
+
 task automatic test_faults();
   read_latency_cycles = 20;
   write_latency_cycles = 20;
@@ -270,6 +334,7 @@ task automatic test_faults();
     software[port].start(0);
     pio_copies_late_case(port);
     pio_two_blocks_case(port);
+    read_ahead_case(port);
   end
 
   hba_reset_in_data_case(0);
