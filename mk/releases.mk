@@ -8,6 +8,7 @@ RELEASE_COMMIT_1.2 := 2b6a1dc
 RELEASE_COMMIT_2.0 := b4abc96
 RELEASE_COMMIT_2.1 := d5fcdbb
 RELEASE_COMMIT_2.2 := 1ef5995
+RELEASE_COMMIT_2.3 := f860bbc
 RELEASE_COMMIT_compact-1.0 := 537c477
 RELEASE_BUILD := $(BUILD)/release
 
@@ -20,7 +21,8 @@ RELEASE_GDS_2.0 := $(RELEASE_BUILD)/2.0/build/flow/eco/$(TOP).gds
 RELEASE_ODB_2.0 := $(RELEASE_BUILD)/2.0/build/flow/eco/$(TOP).odb
 RELEASE_2.0_KEY = $(RELEASE_COMMIT_2.0) threads $(RELEASE_THREADS_2.0) jobs $(RELEASE_JOBS_2.0)
 
-.PHONY: release-1.0 release-1.1 release-1.2 release-2.0 release-2.0-hash release-2.1 release-2.2 release-compact-1.0
+.PHONY: release-1.0 release-1.1 release-1.2 release-2.0 release-2.0-hash release-2.1 release-2.2 release-2.3 \
+	release-compact-1.0
 
 release-1.0 release-1.1 release-1.2: release-%:
 	rm -rf $(RELEASE_BUILD)/$*
@@ -50,8 +52,8 @@ release-2.0-hash:
 	test -n "$$expected" && test "$$measured" = "$$expected"
 
 # Release 2.1 is the ECO of its commit's mk/tx_eco.mk on release 2.0, which
-# that commit's make signoff rebuilds first. Release 2.2 is its commit's
-# make signoff, and the compact derivative 1.0 its commit's make
+# that commit's make signoff rebuilds first. Releases 2.2 and 2.3 are their
+# commits' make signoff, and the compact derivative 1.0 its commit's make
 # signoff-compact. Each DEF must come back with the hash recorded at its
 # release.
 RELEASE_TARGET_2.1 := signoff
@@ -60,11 +62,14 @@ RELEASE_HASH_2.1 := runs/release_2p1_def.sha256
 RELEASE_TARGET_2.2 := signoff
 RELEASE_DEF_2.2 := build/flow/eco/$(TOP).def
 RELEASE_HASH_2.2 := runs/release_2p2_def.sha256
+RELEASE_TARGET_2.3 := signoff
+RELEASE_DEF_2.3 := build/flow/eco/$(TOP).def
+RELEASE_HASH_2.3 := runs/release_2p3_def.sha256
 RELEASE_TARGET_compact-1.0 := signoff-compact
 RELEASE_DEF_compact-1.0 := build/compact/flow/eco/$(TOP).def
 RELEASE_HASH_compact-1.0 := runs/compact_1p0_def.sha256
 
-release-2.1 release-2.2 release-compact-1.0: release-%:
+release-2.1 release-2.2 release-2.3 release-compact-1.0: release-%:
 	rm -rf $(RELEASE_BUILD)/$*
 	mkdir -p $(RELEASE_BUILD)
 	git clone -q --no-checkout $(CURDIR) $(RELEASE_BUILD)/$*
