@@ -188,15 +188,16 @@ Buffers
   macro and an output register, which is ``rx_pair_data``. It can pop two
   pairs in three cycles. The link side of the TX buffer reads one pair in
   three cycles, against the one in four that the link needs.
-- Once the EOF pair of a FIS has been read from the RX macro, nothing more is
-  read until it is popped.
-- While the FIS being read waits, the RX buffer reads the first pair of the
-  FIS behind it once (``rx_next_header``) and passes on that FIS's mark when
-  it is visible. The read takes a cycle with no read in flight, and a pair
-  waiting in the macro stage is given up and read again. On
-  ``rx_next_skip`` the look-ahead moves on to the FIS behind that one. All
-  of it starts again behind the next FIS once the EOF pair of the FIS being
-  read is popped.
+- Once the EOF pair of a FIS has been read from the RX macro, no pair of the
+  next FIS is read for the output until it is popped.
+- While the FIS being read waits, also after its EOF pair has been read,
+  the RX buffer reads the first pair of the FIS behind it once
+  (``rx_next_header``) and passes on that FIS's mark when it is visible. The
+  read takes a cycle with no read in flight, and a pair waiting in the
+  macro stage, the EOF pair included, is given up and read again. On
+  ``rx_next_skip`` the look-ahead moves on to the FIS behind that one. When
+  the EOF pair of the FIS being read is popped, a look-ahead that has moved
+  on keeps its place, and any other starts again behind the next FIS.
 - The core side of the TX buffer enables the write port of both TX banks
   only in the cycle after it accepts a pair. The SRAM power of the plan
   (section "Power target and measures") counts a macro port only while it
@@ -404,18 +405,20 @@ Command FIS and contexts:
   taken at ``pos_idle`` and the transport's payload FIFO is empty. ``ctx_commit`` or ``ctx_cancel`` comes in the cycle
   after both the acceptance and the EOF pair. The payload of a Data FIS
   waits in the RX buffer until ``ctx_commit`` of the DMA Setup before it.
-- While a Data FIS is received for the current context, a DMA Setup FIS
-  for another tag behind it (``rx_next_header``) has its context read at
-  once. The look-ahead passes over further Data FIS and over FIS whose mark
-  is bad. In order, such a Data FIS is received for the current context and
-  such a bad FIS is dropped with its usual error, while the context stays
-  held. The DMA Setup FIS then finds its context and reads none. Any other
+- While a Data FIS is received for the current context or a FIS is
+  dropped, a DMA Setup FIS for another tag behind it (``rx_next_header``)
+  has its context read at once. The look-ahead passes over FIS whose mark
+  is bad and over Data, Set Device Bits, Register D2H and unknown FIS. In
+  order, such a Data FIS is received for the current context, such a bad
+  FIS is dropped with its usual error, and the others are acted on as
+  usual, while the context stays held. The DMA Setup FIS then finds its context and reads none. Any other
   FIS at the head drops the held context first, and a context that the
   early read refuses is read again in order, so that its error is raised as
   usual.
 - A held context for another tag than the current one raises ``ctx_next``
   while its offer waits for the previous tag's payload, once the FIS's mark
-  is good (``rx_next_*`` or ``rx_head_*``), and keeps it through the offer.
+  is good (``rx_next_*`` in any receive state, or ``rx_head_*``), and keeps
+  it through the offer.
 - On ``port_abort`` everything is dropped. A ``cfis`` already accepted is
   answered with ``cfis_sent`` and ``cfis_sent_ok`` low. A Register H2D FIS
   from the device raises ``ev_error[0]``.
@@ -522,16 +525,16 @@ at the write response.
 - Each PRD read asks for half the FIFO (``PRD_DEPTH``/2 entries), and a
   second one may follow before the first returns.
 - While ``ctx_next`` is high the walker reads that context's first entry,
-  with one read of two beats whose address comes from ``ctx_*``, and puts it
-  into the FIFO behind the current context's entries, outside their count.
-  No other PRD read is issued while that read is owed or its entry waits,
-  so its beats follow those of the reads before it, the entry stays last,
-  and at most three PRD reads per port are outstanding. When the offered
-  context is taken with ``ctx_next`` still high, it starts with that entry,
-  stored or still on its way, and fetches from the next one. The entry is
-  dropped when the FIFO is full at its first beat or its context goes away,
-  and it gives its slot back when the current context runs out of entries
-  with payload waiting. A context taken without it reads its first entry
+  with one read of two beats whose address comes from ``ctx_*``, into the
+  FIFO outside the current context's count. The walker counts the beats of
+  the PRD reads issued before it, which come first on the port's PRD ID, to
+  tell its beats apart. The current context keeps fetching meanwhile, with
+  one FIFO slot fewer, and both FIFO pointers step over the entry's slot.
+  When the offered context is taken with ``ctx_next`` still high, it starts
+  with that entry, stored or still on its way, and fetches from the next
+  one. The entry is dropped when the FIFO is full at its first beat or its
+  context goes away, and the pointers step over a dropped entry's slot until
+  the read pointer has passed it. A context taken without the entry reads it
   again.
 - ``ctx_ready`` and ``pos_idle`` come from registered idle state. They need
   no burst owed or in flight and no payload left for the current FIS, and

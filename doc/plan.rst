@@ -664,18 +664,21 @@ Data FIS ends, and a DMA Setup for a tag whose write-back is still pending
 takes the progress from the bypass.
 
 The sequence assumes that the DMA Setup FIS is the next FIS to parse. When
-it follows a Data FIS whose payload still waits for that tag's own PRD
-read, the RX buffer reads the DMA Setup's first pair ahead, in a cycle that
-its stalled pipeline leaves free, and the transport reads the new tag's
-context at once. The look-ahead passes over further Data FIS of the old tag
-and over FIS whose mark is bad, such as a damaged DMA Setup FIS that the
-device sends again. The walker then reads the new tag's first PRD entry into its FIFO, behind
-the old tag's entries, as soon as the FIS's mark is good, which is the
-switch's first AXI request, and the context is offered once the old tag's
-payload has drained. The walker issues no other PRD read while that one is
-owed or its entry waits, so its beats follow those of the old tag's reads
-on the port's PRD ID. A damaged DMA Setup FIS reads no PRD entry, because the read waits for
-the good mark.
+it follows a Data FIS whose payload still waits for that tag's PRD reads,
+the RX buffer reads the DMA Setup's first pair ahead, in a cycle that its
+stalled pipeline leaves free, also once the Data FIS's last pair has been
+read from the macro, and the transport reads the new tag's context at once.
+The look-ahead passes over Data FIS of the old tag, Set Device Bits,
+Register D2H and unknown FIS, and FIS whose mark is bad, such as a damaged
+DMA Setup FIS that the device sends again. It goes on while a FIS is
+dropped, and the transport takes the good mark of the DMA Setup FIS from it
+in any receive state. The walker then reads the new tag's first PRD entry
+as soon as the FIS's mark is good, which is the switch's first AXI request,
+and the context is offered once the old tag's payload has drained. The
+walker counts the beats of the PRD reads issued before that read, so the
+old tag keeps fetching its own entries meanwhile, and the new entry waits
+in a FIFO slot that the old tag's entries step over. A damaged DMA Setup
+FIS reads no PRD entry, because the read waits for the good mark.
 
 ==============================================  ============================
 figure                                          value
@@ -685,14 +688,16 @@ planned tag switch                              3 cycles
 FIS)
 after a 512-byte Data FIS, gaps of 0 to 44      -1 to 2 cycles
 dwords
-after a bad-CRC DMA Setup, a short last Data    at most 2 cycles
-FIS, longer PRD tables, a write, write stalls
-or 64-byte PRD entries
+after a Set Device Bits FIS between, a Data     at most 2 cycles
+FIS whose tail waits for a third PRD read, a
+damaged DMA Setup sent again, a short last
+Data FIS, longer PRD tables, a write, write
+stalls or 64-byte PRD entries
 ==============================================  ============================
 
 The workload figure comes from the testbench's workload run in the
-recording sign-off of commit cefaf61, and the others from ``make
-tag-switch-sweep`` on the RTL of commit 8b815fe. A figure of -1 is a PRD
+recording sign-off of commit 4d1ebff, and the others from ``make
+tag-switch-sweep`` on the RTL of commit 05615d3. A figure of -1 is a PRD
 read 9 cycles after the pin sample of the EOF, inside the 10 cycles of
 ``LINK_RX_CYCLES``.
 
