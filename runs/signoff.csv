@@ -3,19 +3,19 @@ mansard_ahci,bench_cycles,114783
 mansard_ahci,bench_data_mbps,296.3
 mansard_ahci,bench_host_hold_dwords,0
 mansard_ahci,bench_tag_switch_cycles,2
-mansard_ahci,cell_area_um2,1.41695e+06
+mansard_ahci,cell_area_um2,1.40268e+06
 mansard_ahci,core_area_um2,3.83966e+06
 mansard_ahci,die_area_um2,4.11949e+06
-mansard_ahci,excepted_endpoints,10790
+mansard_ahci,excepted_endpoints,10848
 mansard_ahci,exceptions,12
-mansard_ahci,hold_slack_ns,0.066142
+mansard_ahci,hold_slack_ns,0.075854
 mansard_ahci,max_delays_ns,53.33
 mansard_ahci,period_ns,6.666
-mansard_ahci,power_mw,55.7703
-mansard_ahci,setup_slack_ns,0.027955
-mansard_ahci,synth_cells,41435
-mansard_ahci,timed_endpoints,61642
-mansard_ahci,wire_length_um,4.63919e+06
+mansard_ahci,power_mw,56.4114
+mansard_ahci,setup_slack_ns,0.261595
+mansard_ahci,synth_cells,41942
+mansard_ahci,timed_endpoints,62082
+mansard_ahci,wire_length_um,4.62496e+06
 mansard_ahci_compact,bench_cycles,114335
 mansard_ahci_compact,bench_data_mbps,296.3
 mansard_ahci_compact,bench_host_hold_dwords,0

@@ -11,14 +11,14 @@ if {![info exists ::view_corner] || $::view_corner ni {slow typ fast}} {
     error "set view_corner to one of slow typ fast before reading the func constraints of mansard_ahci"
 }
 array set early_insertion [dict get {
-    slow {core_clk 1.5045 p0_rxclk 1.1402 p1_rxclk 0.8511 phy_txclk 1.0955}
-    typ {core_clk 0.9654 p0_rxclk 0.7233 p1_rxclk 0.5423 phy_txclk 0.7318}
-    fast {core_clk 0.6565 p0_rxclk 0.4849 p1_rxclk 0.3622 phy_txclk 0.5257}
+    slow {core_clk 1.6963 p0_rxclk 0.9327 p1_rxclk 0.9849 phy_txclk 1.1044}
+    typ {core_clk 1.0994 p0_rxclk 0.5946 p1_rxclk 0.6238 phy_txclk 0.7355}
+    fast {core_clk 0.7538 p0_rxclk 0.3992 p1_rxclk 0.4141 phy_txclk 0.5284}
 } $::view_corner]
 array set late_insertion [dict get {
-    slow {core_clk 1.6628 p0_rxclk 1.2602 p1_rxclk 0.9407 phy_txclk 1.2108}
-    typ {core_clk 1.0671 p0_rxclk 0.7994 p1_rxclk 0.5994 phy_txclk 0.8088}
-    fast {core_clk 0.7256 p0_rxclk 0.5360 p1_rxclk 0.4003 phy_txclk 0.5810}
+    slow {core_clk 1.8749 p0_rxclk 1.0309 p1_rxclk 1.0886 phy_txclk 1.2207}
+    typ {core_clk 1.2151 p0_rxclk 0.6571 p1_rxclk 0.6894 phy_txclk 0.8129}
+    fast {core_clk 0.8332 p0_rxclk 0.4412 p1_rxclk 0.4577 phy_txclk 0.5840}
 } $::view_corner]
 current_design mansard_ahci
 
