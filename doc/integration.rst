@@ -7,6 +7,26 @@ at the north edge. These notes give what the SoC must provide and what it
 receives. The ports and registers are specified in the interface
 specification, and the floorplan and budgets in the plan.
 
+Release 2.4
+-----------
+
+Release 2.4 keeps release 2.3's outline, pins, ports, register map and the
+form of its views. For the SoC it changes the order of AXI reads on each
+port's PRD ID once more: the block reads the next tag's first PRD entry as
+soon as that tag's DMA Setup FIS is known to be good, also behind Set
+Device Bits and Register D2H FIS and after a damaged copy of that FIS, and
+the previous tag may go on reading its own PRD entries while that read is
+outstanding. All PRD reads of a port stay on its PRD ID, so AXI returns
+them in order. The views, the interface sheets and the timing figures are rebuilt
+from release 2.4's layout, which is new:
+
+- TX setup margins 1.218 and 1.215 ns at the slow corner, against release
+  2.1's bars of 1.010 and 1.088 ns; TX hold 2.494 ns (slow) and 2.369 ns
+  (fast).
+- Port registers 0.929 ns (TX) and 0.831 ns (RX) after their clock pins at
+  the slow corner.
+- Workload power 56.41 mW against release 2.3's 55.77 mW.
+
 Release 2.3
 -----------
 

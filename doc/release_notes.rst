@@ -1,3 +1,104 @@
+Release 2.4
+===========
+
+Release 2.4 is commit 03d495a. It mends the tag switch in the orders of
+FIS that testing at the ports found still waiting for a later PRD read of
+the previous tag in release 2.3: a Set Device Bits FIS between the Data FIS
+and the next DMA Setup FIS, a previous tag whose last PRD entry comes from a
+later PRD read, and a damaged DMA Setup FIS that the device sends again. It
+is laid out anew by the flow at the specification's outline. Its pins,
+outline and views' form are release 2.3's.
+
+Changed
+-------
+
+- RX buffer: the look-ahead also reads once the EOF pair of the FIS being
+  read has left the macro, reading that pair again if the look-ahead read
+  displaces it, and it keeps its place when that FIS's last pair is taken
+  after it has moved on.
+- Transport: the look-ahead runs while a Data FIS is received and while a
+  FIS is dropped, and passes over Set Device Bits, Register D2H and unknown
+  FIS as well as Data FIS and FIS with a bad mark; those pass the head with
+  the held context and are acted on as usual. The good mark of the held
+  context's DMA Setup FIS is taken from the look-ahead in any receive state.
+- PRD walker: the read-ahead entry's beats are told apart by a count of the
+  beats of earlier PRD reads, so the previous tag keeps fetching its own
+  entries, with one FIFO slot fewer, while that entry is owed or waits. Both
+  FIFO pointers step over its slot, and the entry no longer gives its slot
+  back.
+- Flow: a clock gate cluster that still spans more than 200 um after
+  clustering is halved at its widest gap until none does ("Release 2.4:
+  layout").
+- Tests: the tag-switch sweep gained three phases (a Set Device Bits FIS
+  between, nine PRD entries per tag, a damaged DMA Setup sent again while
+  the first tag drains), and the system testbench's faults test checks that
+  a read-ahead entry is read once.
+- Build: ``make signoff`` signs off release 2.4; ``make release-2.3``
+  rebuilds release 2.3 from its commit.
+
+Figures
+-------
+
+From ``make signoff SIGNOFF_ARGS=--record`` on commit 4d1ebff and its
+project checks ("Release 2.4: sign-off" under runs/), and the tag switch
+from ``make tag-switch-sweep`` on the RTL of 05615d3. Mutant counts include
+the project's system testbench.
+
+====================================  =====================  =====================
+figure                                release 2.3            release 2.4
+====================================  =====================  =====================
+synthesized cells, registers          41,445, 12,319         41,942, 12,390
+starting utilization                  53.5%                  53.7%
+setup WNS, func slow                  +0.028 ns              +0.262 ns
+hold WNS                              +0.066 ns              +0.076 ns
+TX setup, slow (port 0, 1)            1.211, 1.224 ns        1.218, 1.215 ns
+TX hold, slow and fast                2.491, 2.365 ns        2.494, 2.369 ns
+skew, core_clk and phy_txclk, slow    0.548, 0.452 ns        0.374, 0.434 ns
+skew, p0_rxclk and p1_rxclk, slow     0.561, 0.264 ns        0.279, 0.324 ns
+port skew (sign-off), slow            0.418 ns               0.287 ns
+power on the workload                 55.77 mW               56.41 mW
+static IR drop                        0.2085%                0.1646%
+tag switch, Set Device Bits between   up to 50 cycles        -1 to 2 cycles
+tag switch, nine PRD entries          up to 218 cycles       -1 cycles
+tag switch, damaged DMA Setup again   up to 13 cycles        -1 to 2 cycles
+mutants, all and control              27 of 30, 14 of 20     27 of 30, 14 of 20
+bench runs in sign-off                101 s                  157 s
+====================================  =====================  =====================
+
+Sign-off runs
+-------------
+
+- ``make signoff SIGNOFF_ARGS=--record`` on commit 4d1ebff passed 30
+  checks and failed one, ``rebuilt``, since the committed views were still
+  release 2.3's (03d495a commits them); every project check passed. An
+  earlier recording run, on f87e6d3, failed the clock check (core_clk skew
+  0.807 ns), the gating check, parasitics and slew, and needed a new layout
+  ("Release 2.4: layout").
+- ``make signoff`` on a clean clone of commit 03d495a, with an empty build
+  folder and an empty HOME, gave SIGNOFF PASS with 32 checks (record 19 of
+  19) and every project check passing, in 3,484 s, with the recording
+  run's DEF (runs/release_2p4_def.sha256), views and figures.
+- CI on a clean clone of 211a530 passed in 1,551 s; on 03d495a it had
+  failed at the spare groups case, whose planted margin 211a530 widens
+  ("Release 2.4: sign-off").
+- No ``--release`` run was made; it would count only the locked bench.
+- Neither the extra DRC rules nor the strict antenna deck was run on this
+  layout.
+
+Known weaknesses
+----------------
+
+- A PIO Setup or DMA Activate FIS between a Data FIS and the next DMA
+  Setup FIS stops the look-ahead and drops a held context; that DMA Setup
+  FIS is then acted on in order. NCQ reads send neither there.
+- The transport unit bench's RX model does not model ``rx_next_skip``; the
+  pass-over is tested at the block's ports by the tag-switch sweep only.
+- Workload power is 1.1% over release 2.3 (56.41 against 55.77 mW); the
+  sign-off goal of 102.38 mW is met.
+- The control draw of mutants sits at its 70% bar (14 of 20).
+- The kit's extra DRC rules and the strict antenna deck were not run on
+  this layout.
+
 Release 2.3
 ===========
 

@@ -507,3 +507,35 @@ of the core with the macros.
      - 3,704 tracks over adjusted capacity, 53 edges short
      - 0 (deck)
      - 1,416,900 um2 cells, 59.6%
+   * - `Release 2.4: recording sign-off (f87e6d3) <signoff_2p4.rst>`_
+     - full sign-off, recording: SIGNOFF FAIL (rebuilt, parasitics, electrical, mutants); clock check failed on core_clk skew 0.807 ns
+     - +0.034 ns
+     - 0
+     - +0.068 ns
+     - not kept
+     - 0 (deck)
+     - 1,420,500 um2 cells, 60.3%
+   * - `Release 2.4: cluster halving, trial in a worktree (a8b52c0) <layout_2p4.rst>`_
+     - ECO layout; slack, electrical, parasitics, clock and gating checks passed
+     - +0.262 ns
+     - 0
+     - +0.076 ns
+     - 3,916 tracks over adjusted capacity, 61 edges short
+     - not run
+     - 1,402,680 um2 cells, 59.8%
+   * - `Release 2.4: recording sign-off (4d1ebff) <signoff_2p4.rst>`_
+     - full sign-off, recording: SIGNOFF FAIL (rebuilt, views not yet committed), 30 passed
+     - +0.262 ns
+     - 0
+     - +0.076 ns
+     - 3,916 tracks over adjusted capacity, 61 edges short
+     - 0 (deck)
+     - 1,402,680 um2 cells, 59.8%
+   * - `Release 2.4: clean-checkout make signoff (03d495a) <signoff_2p4.rst>`_
+     - full sign-off: SIGNOFF PASS (32), same DEF, views and figures as the recording run
+     - +0.262 ns
+     - 0
+     - +0.076 ns
+     - 3,916 tracks over adjusted capacity, 61 edges short
+     - 0 (deck)
+     - 1,402,680 um2 cells, 59.8%
