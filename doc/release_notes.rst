@@ -82,8 +82,8 @@ Sign-off runs
   failed at the spare groups case, whose planted margin 211a530 widens
   ("Release 2.4: sign-off").
 - No ``--release`` run was made; it would count only the locked bench.
-- Neither the extra DRC rules nor the strict antenna deck was run on this
-  layout.
+- The strict antenna deck on a copy of the same layout: 0 markers. The
+  extra DRC rules were not run ("Full decks").
 
 Known weaknesses
 ----------------
@@ -96,8 +96,7 @@ Known weaknesses
 - Workload power is 1.1% over release 2.3 (56.41 against 55.77 mW); the
   sign-off goal of 102.38 mW is met.
 - The control draw of mutants sits at its 70% bar (14 of 20).
-- The kit's extra DRC rules and the strict antenna deck were not run on
-  this layout.
+- The kit's extra DRC rules were not run on this layout.
 
 Release 2.3
 ===========

@@ -190,3 +190,27 @@ sign-off and a CI run, and its front, back and well decks had ended within
 17 minutes; its extra rules were still running 75 minutes in, when these
 records were written, so the extra DRC rules are not judged for release
 2.3. The kit's density rules were not run.
+
+Release 2.4
+-----------
+
+The strict antenna deck ran on a copy of release 2.4's layout in the
+working tree of commit 3f4f6b7, after the clean-checkout sign-off, by
+``scripts/antenna_strict.sh`` on the copied GDS (the copy that ``make
+decks-layout`` makes, taken by hand). The copied DEF has the SHA-256 of
+runs/release_2p4_def.sha256.
+
+================================  ===========================  ========  =============
+deck                              result                       markers   time
+================================  ===========================  ========  =============
+extra DRC rules                   not run                      not read  not run
+strict antenna deck               0 markers                    0         1,182 s
+================================  ===========================  ========  =============
+
+::
+
+    antenna_strict: 0 markers in total
+
+It shared the machine with a CI run for its first minutes. The extra DRC
+rules, which had not finished within 75 minutes on release 2.3's layout,
+were not started, and the kit's density rules were not run.

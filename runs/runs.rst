@@ -539,3 +539,11 @@ of the core with the macros.
      - 3,916 tracks over adjusted capacity, 61 edges short
      - 0 (deck)
      - 1,402,680 um2 cells, 59.8%
+   * - `Release 2.4: full decks <full_decks.rst>`_
+     - strict antenna deck on release 2.4's layout; extra-rule DRC not run
+     - 
+     - 
+     - 
+     - 
+     - 0 on the antenna deck
+     - 

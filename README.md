@@ -75,7 +75,7 @@ kit's Liberty views.
 | line and branch coverage | 90% | 97.9%, 97.2% (96.5%, 95.4% by the locked bench alone) | 97.4%, 96.2% | met |
 | mutants caught | 85% of 30, 70% of 20 in control | 27 of 30 (90%), 14 of 20 (70%) with the system bench | | met |
 | DRC, LVS | no marker | clean | | met |
-| extra DRC rules, strict antenna deck | no marker | not run on release 2.4's layout | extra rules not finished; strict antenna 0 markers | not judged, listed |
+| extra DRC rules, strict antenna deck | no marker | extra rules not run; strict antenna 0 markers | extra rules not finished | antenna met; extra rules not judged, listed |
 | bench time in sign-off | 40 s | 157 s | 101 s | missed, listed |
 
 ## Releases
@@ -194,9 +194,9 @@ SG13G2 kit (`$PDK_ROOT`); Verilator builds the testbenches, and KLayout
   the gated design's 102.38 mW.
 - The realigner is not held by a region: four regions cost the layout
   ("Release 2.0: layout" in runs/).
-- The kit's extra DRC rules and the strict antenna deck were not run on
-  release 2.4's layout; the extra rules had not finished on release 2.3's
-  either ("Full decks").
+- The kit's extra DRC rules were not run on release 2.4's layout and had
+  not finished on release 2.3's; the strict antenna deck found 0 markers
+  on release 2.4's ("Full decks").
 - The kit's density rules were not run on any layout; none has metal fill.
 - Random synchronizer delay runs only in the jitter targets (`make
   bench-jitter`, the link unit bench with `SYNC_JITTER=1`). Some same-cycle
